@@ -1,0 +1,303 @@
+Dolly-PDE decode engine: specification
+======================================
+
+The decode engine sits in the acquisition ASIC of a 32-channel logic analyzer, between
+the capture front end and the host DMA and trigger blocks. It takes four streams of
+64-bit edge records, recovers bits on 32 channels, frames UART, SPI, I2C and CAN 2.0
+traffic, matches the frames against programmable predicates and sends every frame to the
+host on one result stream, with four trigger lines. It is built on IHP SG13G2 as four
+identical hardened pods (``decode_pod``, 8 channels each) and a top level
+(``decode_engine``) that holds the shared logic. Ports, formats and registers are in the
+interface note.
+
+Data flow
+---------
+
+In each pod:
+
+1. ``record_ingest`` (``clk_core``) takes one record per cycle from ``s_rec`` into a
+   1,024-record buffer (two 1024x32 two-port SRAMs, low and high word at one address),
+   with a bypass register around the empty buffer.
+2. ``bit_recovery`` (``clk_bit``) takes the records and the local timebase, recovers the
+   bits of each channel, decides where frames start and end, and packs each channel's
+   bits and events into *chunks* of up to 16 bits.
+3. ``frame_decoder`` (``clk_core``) takes one chunk per cycle, frames it by protocol,
+   checks the CAN stuffing and CRC, and hands complete frames to ``packet_writer``. It
+   keeps each channel's bytes in a 64-bit register and the first eight bytes of a longer
+   frame in the channel's words of the 64x64 context SRAM.
+4. ``packet_writer`` (``clk_core``) writes each frame into the 512x32 packet buffer and
+   reads frames out on the packet stream.
+5. ``pod_registers`` (``clk_core``) holds the channel settings.
+
+At the top, ``packet_arbiter`` reads whole frames from the four packet streams in turn,
+``predicate_matcher`` compares each frame with the predicates and drives the trigger
+lines, ``result_fifo`` turns each frame into result beats in two 512x32 SRAMs, and
+``axil_registers`` serves AXI4-Lite. ``clock_reset_unit`` divides the clocks and
+synchronizes the resets.
+
+Decoding
+--------
+
+Decoding is defined on the sequence of records of one pod and on the local timebase. It
+depends on nothing else: not on the cycle in which a record arrives, nor on the other
+pods. The reference model (``model/``) implements this section.
+
+Levels
+~~~~~~
+
+Each channel has a level, taken from the records' ``level`` field and inverted when the
+channel's ``invert`` bit is set. A record with ``change[c]`` set is an *edge* of channel
+``c`` at the record's timestamp. After reset, and after a write to the channel's
+settings, a channel has seen no edge.
+
+Sample points (UART and CAN)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A UART or CAN channel samples its level at points set by its last edge. After an edge at
+time ``E`` the sample points are ``E + floor(U/2) + k U`` for ``k`` = 0, 1, 2 ..., where
+``U`` is the unit-interval estimate in force at ``E``. A sample takes the level between
+``E`` and the next edge. Sample points stop at the next edge, which sets new ones, and at
+the idle deadline ``E + IDLE`` (``CH_IDLE``): a point at or after the deadline is never
+taken. A channel that has seen no edge takes no samples.
+
+The estimate ``U`` is ``CH_UNIT``. With tracking on (``CH_CONTROL`` bit 17), every edge
+after the first updates it from the interval ``I`` to the previous edge: when
+``4 |I - U| <= U``, ``U`` becomes ``U + floor((I - U) / 16)``; otherwise it is kept. The
+new value applies from the next edge on; the sample points that follow the edge that
+updated it still use the old one.
+
+Time passes a sample point ``s`` when a record with timestamp ``t > s`` is processed, or
+when the local timebase passes ``s``. Samples are therefore taken in time order, and a
+sample at the same time as an edge comes after the edge.
+
+Local timebase
+~~~~~~~~~~~~~~
+
+Bit recovery may take a sample point, or pass an idle deadline, only once it is sure that
+no record with an earlier time is still to come. Records give that assurance up to their
+own timestamp. The local timebase gives it beyond the last record, as follows. When bit
+recovery processes a time mark with timestamp ``M``, the timebase starts at ``M`` and
+advances 8 units in every ``clk_bit`` cycle; the *limit* is then
+``max(M, M + 8n - G)`` after ``n`` cycles, with ``G`` the timebase guard
+(``POD_CONTROL``). The timebase stops as soon as another record arrives at bit recovery
+or the ingest buffer holds a record, and it never starts again before the next time mark.
+It also stops for good, until the next time mark, if ``s_rec_tready`` is low in any
+cycle after the mark was accepted, because records may then wait in the front end.
+
+Passing a point by the timebase has the same outcome as passing it by a record, so the
+frames and results do not depend on the timebase. Only their latency does.
+
+UART
+~~~~
+
+A UART frame is one character: a start bit, 5 to 8 data bits sent least significant
+first, an optional parity bit and one or two stop bits, ``N`` bits in all. The channel's
+frame tracker is *armed* after reset and after each character.
+
+- A falling edge while armed at time ``E`` is a start candidate. Its first sample (at
+  ``E + floor(U/2)``, unless another edge comes first and sets new points) decides: low
+  starts a character with timestamp ``E``, high is a false start and the tracker stays
+  armed. The start candidate is always the last falling edge before that first sample.
+- A character takes ``N`` samples, the first being the start bit, whatever edges come
+  between; then the tracker is armed again.
+- Data bits give byte 0 (unused high bits zero), so the frame has one byte. A low stop
+  bit gives ``FRAMING``; otherwise a parity mismatch gives ``CHECK``. Even parity means
+  the data bits and the parity bit hold an even number of ones.
+- A character cut short by the idle deadline ends with ``TRUNCATED`` and no byte.
+
+CAN
+~~~
+
+Recessive is high (after ``invert``). The frame tracker is armed after reset and after
+11 recessive samples in a row; while armed the channel passes no bits to the framer. A
+dominant edge while armed at time ``E`` starts a frame with timestamp ``E``; its first
+sample is the start-of-frame bit. An idle deadline arms the tracker too.
+
+The framer reads the bits from the start of frame on. Stuffing covers the start of frame
+up to the last CRC bit: after five equal bits in a row (stuff bits included), the next
+bit is a stuff bit and is dropped; a stuff bit equal to the five before it is a stuff
+error, and the frame ends there with ``STUFF``. The destuffed fields are, for a standard
+frame: start of frame, identifier (11), RTR, IDE (0), r0, DLC (4), data, CRC (15); for
+an extended frame: start of frame, identifier A (11), SRR, IDE (1), identifier B (18),
+RTR, r1, r0, DLC (4), data, CRC (15). Data is ``8 min(DLC, 8)`` bits, none when RTR is
+set. After the CRC come the CRC delimiter, the ACK slot, the ACK delimiter and seven end
+of frame bits, none stuffed.
+
+- The CRC is CRC-15 with generator x^15 + x^14 + x^10 + x^8 + x^7 + x^4 + x^3 + 1
+  (0x4599), initial value 0, over the destuffed bits from the start of frame to the end
+  of the data field. A mismatch with the received CRC gives ``CHECK``.
+- A dominant CRC delimiter, ACK delimiter or end-of-frame bit ends the frame at once
+  with ``FRAMING``. A recessive ACK slot gives ``NACK``.
+- Otherwise the frame ends on its seventh end-of-frame bit. At the end the code is
+  ``CHECK`` if the CRC mismatched, else ``NACK`` if the slot was recessive, else ``OK``.
+- The bytes are: byte 0 = ``{IDE, RTR, 0, 0, DLC}``; for a standard frame bytes 1 and 2
+  = ``{00000, ID[10:8]}`` and ``ID[7:0]``; for an extended frame bytes 1 to 4 =
+  ``{000, ID[28:24]}``, ``ID[23:16]``, ``ID[15:8]``, ``ID[7:0]`` with
+  ``ID[28:18]`` = identifier A; then the data bytes in order. A frame has 3 or 5 bytes
+  plus its data bytes.
+- A frame cut short (idle deadline, or a new start of frame before its end) ends with
+  ``TRUNCATED``; its count is 0 before the DLC is complete, and otherwise the header
+  bytes plus the data bytes complete so far. A stuff or form error keeps the bytes that
+  were complete before it, counted the same way.
+
+After any frame end the framer ignores bits until the tracker's next start of frame.
+
+SPI
+~~~
+
+The SPI data channel ``c`` names its clock channel (``CH_CONTROL`` bits 6:4) and select
+channel (bits 9:7); those two channels are set to protocol 0. Only the data channel's
+``invert`` applies. Select is active low. The sampling edge is rising when CPOL equals
+CPHA and falling otherwise. In each record, in this order:
+
+- select falling starts a frame with the record's timestamp;
+- a sampling edge of the clock while select is low after this record takes one bit: the
+  data channel's level before this record;
+- select rising ends the open frame.
+
+Bits are gathered most significant first into bytes. A frame that ends with a partial
+byte drops it and has ``TRUNCATED``; a frame of more than 16 bytes keeps the first 16 and
+has ``OVERLONG``. The idle deadline of an SPI channel is ``IDLE`` after the last edge of
+its data, clock or select channel; passing it with a frame open ends the frame with
+``TRUNCATED``.
+
+I2C
+~~~
+
+The I2C data channel ``c`` is SDA and names its SCL channel (bits 6:4), set to protocol
+0. In each record, in this order:
+
+- SDA falling while SCL is high and unchanged in this record is a START: it ends an open
+  frame (a repeated START) and starts a frame with the record's timestamp;
+- SCL rising while a frame is open takes one bit: SDA's level before this record;
+- SDA rising while SCL is high and unchanged is a STOP and ends the open frame.
+
+Bits come in groups of nine: eight data bits, most significant first, then the
+acknowledge bit (low = ACK). Each complete group gives one byte. An acknowledge bit high
+on the first byte gives ``NACK``. A frame that ends inside a group drops the group and has
+``TRUNCATED`` (which wins over ``NACK``); more than 16 bytes gives ``OVERLONG``. The idle
+deadline is ``IDLE`` after the last edge of SDA or SCL; passing it with a frame open ends
+the frame with ``TRUNCATED``. A START followed by a STOP gives a frame of no bytes.
+
+Frame timestamp
+~~~~~~~~~~~~~~~
+
+A frame's timestamp is the time of the edge that started it: the UART start edge, the
+CAN start-of-frame edge, the SPI select falling edge, the I2C START.
+
+Error precedence
+~~~~~~~~~~~~~~~~
+
+Where this section gives two codes for one frame, the first that the frame meets in time
+is kept, except as stated for CAN at the end of frame and for I2C.
+
+Matching
+--------
+
+A frame of channel ``ch`` (0 to 31), protocol ``pr``, count ``n`` and bytes
+``b[0..15]`` hits predicate ``p`` when ``CONTROL.match_enable`` is set, the predicate is
+enabled, bit ``ch`` of its channel mask is set, bit ``pr - 1`` of its protocol mask is
+set, and for each byte ``i`` from 0 to 3 whose mask byte ``m_i`` is not zero,
+``offset + i < n`` and ``b[offset + i] & m_i == v_i & m_i``. A byte at or past the count
+never matches. Hit bit ``k`` of the header is the OR of the hits of the predicates whose
+trigger line is ``k``. A frame is matched against the predicate registers as they stand
+in the cycle in which its header enters the compare stage; a write that lands while
+frames are in flight applies to a frame either wholly or not at all.
+
+Throughput
+----------
+
+- Each pod takes one record per ``clk_core`` cycle as long as its channels together pass
+  at most 16 bits per record to the framer, or a gap exceeds the idle time. A record that brings more bits stalls ingest for the extra cycles; the
+  1,024-record buffer absorbs bursts.
+- The frame path from the arbiter onwards carries one packet word per ``clk_core`` cycle
+  for the whole block. A one-byte frame is two words. Beyond that bound the packet
+  buffers fill, then the framers stall, then ingest, and ``s_rec_tready`` falls; no frame
+  is lost or duplicated.
+
+Latency
+-------
+
+Without contention, a frame's last result beat is valid on ``m_res`` at most 28
+``clk_core`` cycles after the cycle in which the record that completes the frame is
+accepted on ``s_rec``, with ``m_res_tready`` high. For a frame that no record completes,
+the count starts in the cycle in which the local timebase passes its last sample point.
+The trigger pulse comes before the header beat.
+
+Resets
+------
+
+``rst_n`` clears every flop at once (asynchronous assertion) and is released per domain
+through a two-flop reset synchronizer. It also holds the clock divider, so ``clk_core``
+and ``clk_cfg`` stay low while it is asserted and restart without a short pulse, in a
+fixed phase to ``clk_bit``. Pod registers are cleared only by ``rst_n``.
+
+``rst_bit_n``, ``rst_core_n`` and ``rst_cfg_n`` act on running domains, so their
+assertion is synchronized as well as their release. In the domain's own clock, the
+request passes a two-flop synchronizer; in the next cycle the domain closes its ports
+and its outgoing crossings with registered disables; in the cycle after that its flops
+are cleared by a registered reset. Release runs the other way round: the flops are
+released first and the ports open last. Every change that another domain sees therefore
+comes from a register and is timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it clears
+     - what the other side sees
+   * - ``rst_bit_n``
+     - bit recovery in every pod: lanes, frame trackers, timebase, chunks
+     - ``s_rec_tready`` low; the ingest buffer is emptied; every open frame in the
+       framers is dropped without a result; frames already complete are delivered
+   * - ``rst_core_n``
+     - ingest, framer, packet buffer, packet stream in every pod; arbiter, matcher,
+       result FIFO at the top
+     - ``s_rec_tready`` and ``m_res_tvalid`` low; every frame in flight is lost; bit
+       recovery's lanes and chunks are cleared too, because the frames they feed are
+       gone; pod and AXI4-Lite registers are kept
+   * - ``rst_cfg_n``
+     - the AXI4-Lite slave and its registers
+     - AXI4-Lite ready and valid outputs low; an access in flight is dropped without a
+       response; predicates read as disabled, so frames matched meanwhile have no hits
+
+A single-domain reset closes its domain's ports within 16 ``clk_bit`` cycles after the
+reset port falls, and keeps them closed until after the port rises. A transfer taken in
+those first cycles counts as taken before the reset.
+
+Every reset port must be held low for at least 64 ``clk_bit`` cycles (16 ``clk_cfg``
+cycles). That covers the two-flop synchronizers, the close and clear steps, the divider
+restart and the configuration handshake in the slowest clock. A port accepts no transfer
+while the logic behind it is in reset, and the first transfer after a reset ends may come
+in the first cycle in which ready is high.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - ``clk_bit``
+     - port
+     - 5 ns
+     - 150 / 50 ps
+   * - ``clk_core``
+     - divide-by-2 flop in ``clock_reset_unit``
+     - 10 ns
+     - 300 / 50 ps
+   * - ``clk_cfg``
+     - divide-by-4 flop in ``clock_reset_unit``
+     - 20 ns
+     - 600 / 50 ps
+   * - ``scan_clk``
+     - port
+     - 40 ns
+     - 600 / 50 ps
+
+In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) the three clock roots select
+``scan_clk`` through clock muxes and the dividers are bypassed. The three functional
+clocks are synchronous, with no false or multicycle path among them.
