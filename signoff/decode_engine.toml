@@ -1,0 +1,47 @@
+include = "signoff/decode_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/decode_engine/results/1_synth.v"
+odb = "build/decode_engine/results/6_final.odb"
+gds = "build/decode_engine/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/decode_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/decode_engine.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "decode_pod"
+lef = "build/decode_pod/views/decode_pod.lef"
+gds = "build/decode_pod/results/6_final.gds"
+lib = { slow = "build/decode_pod/views/decode_pod_slow.lib", typical = "build/decode_pod/views/decode_pod_typ.lib", fast = "build/decode_pod/views/decode_pod_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after synthesis and the chains are stitched in the layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "block reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_bit_n", "rst_core_n", "rst_cfg_n"]
+reason = "single-domain resets, synchronized for assertion and release in the domain they reset"

@@ -1,0 +1,53 @@
+include = "signoff/decode_pod.limits.toml"
+design = "designs/decode_pod.json"
+
+[files]
+synth = "build/decode_pod/results/1_synth.v"
+odb = "build/decode_pod/results/6_final.odb"
+gds = "build/decode_pod/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/decode_pod.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/decode_pod.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[timing.port]]
+name = "s_rec_*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after synthesis and the chains are stitched in the layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "block reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_bit_n", "rst_core_n"]
+reason = "single-domain resets, synchronized for assertion and release in the domain they reset"
