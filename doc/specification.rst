@@ -58,7 +58,8 @@ time ``E`` the sample points are ``E + floor(U/2) + k U`` for ``k`` = 0, 1, 2 ..
 ``U`` is the unit-interval estimate in force at ``E``. A sample takes the level between
 ``E`` and the next edge. Sample points stop at the next edge, which sets new ones, and at
 the idle deadline ``E + IDLE`` (``CH_IDLE``): a point at or after the deadline is never
-taken. A channel that has seen no edge takes no samples.
+taken. The deadline is passed by a record with a later timestamp, so an edge at exactly
+the deadline comes first and sets new points. A channel that has seen no edge takes no samples.
 
 The estimate ``U`` is ``CH_UNIT``. With tracking on (``CH_CONTROL`` bit 17), every edge
 after the first updates it from the interval ``I`` to the previous edge: when
@@ -115,7 +116,7 @@ sample is the start-of-frame bit. An idle deadline arms the tracker too.
 
 The framer reads the bits from the start of frame on. Stuffing covers the start of frame
 up to the last CRC bit: after five equal bits in a row (stuff bits included), the next
-bit is a stuff bit and is dropped; a stuff bit equal to the five before it is a stuff
+bit is a stuff bit and is dropped, also when the five end with the last CRC bit; a stuff bit equal to the five before it is a stuff
 error, and the frame ends there with ``STUFF``. The destuffed fields are, for a standard
 frame: start of frame, identifier (11), RTR, IDE (0), r0, DLC (4), data, CRC (15); for
 an extended frame: start of frame, identifier A (11), SRR, IDE (1), identifier B (18),
@@ -126,10 +127,12 @@ of frame bits, none stuffed.
 - The CRC is CRC-15 with generator x^15 + x^14 + x^10 + x^8 + x^7 + x^4 + x^3 + 1
   (0x4599), initial value 0, over the destuffed bits from the start of frame to the end
   of the data field. A mismatch with the received CRC gives ``CHECK``.
-- A dominant CRC delimiter, ACK delimiter or end-of-frame bit ends the frame at once
-  with ``FRAMING``. A recessive ACK slot gives ``NACK``.
-- Otherwise the frame ends on its seventh end-of-frame bit. At the end the code is
-  ``CHECK`` if the CRC mismatched, else ``NACK`` if the slot was recessive, else ``OK``.
+- A dominant CRC delimiter or ACK delimiter gives ``FRAMING``. A recessive ACK slot
+  gives ``NACK``.
+- The frame ends on its ACK delimiter. The end-of-frame bits are not checked, because
+  an unacknowledged frame whose CRC ends in recessive bits re-arms the tracker inside
+  them. At the end the code is ``FRAMING`` if a delimiter was dominant, else ``CHECK``
+  if the CRC mismatched, else ``NACK`` if the slot was recessive, else ``OK``.
 - The bytes are: byte 0 = ``{IDE, RTR, 0, 0, DLC}``; for a standard frame bytes 1 and 2
   = ``{00000, ID[10:8]}`` and ``ID[7:0]``; for an extended frame bytes 1 to 4 =
   ``{000, ID[28:24]}``, ``ID[23:16]``, ``ID[15:8]``, ``ID[7:0]`` with
@@ -141,6 +144,9 @@ of frame bits, none stuffed.
   were complete before it, counted the same way.
 
 After any frame end the framer ignores bits until the tracker's next start of frame.
+The CAN tracker is a plain recessive-run counter, so the end-of-frame bits and the
+intermission of an acknowledged frame (eleven recessive bits after the ACK slot) re-arm
+it exactly in time for a start of frame that follows with no idle.
 
 SPI
 ~~~
@@ -169,8 +175,12 @@ The I2C data channel ``c`` is SDA and names its SCL channel (bits 6:4), set to p
 
 - SDA falling while SCL is high and unchanged in this record is a START: it ends an open
   frame (a repeated START) and starts a frame with the record's timestamp;
-- SCL rising while a frame is open takes one bit: SDA's level before this record;
+- SCL rising while a frame is open samples SDA's level before this record as a
+  pending bit; SCL falling in a later record makes the pending bit a bit of the frame;
 - SDA rising while SCL is high and unchanged is a STOP and ends the open frame.
+
+A START or STOP discards a pending bit, because every STOP and repeated START is led by
+an SCL rise that carries no data.
 
 Bits come in groups of nine: eight data bits, most significant first, then the
 acknowledge bit (low = ACK). Each complete group gives one byte. An acknowledge bit high
@@ -189,7 +199,8 @@ Error precedence
 ~~~~~~~~~~~~~~~~
 
 Where this section gives two codes for one frame, the first that the frame meets in time
-is kept, except as stated for CAN at the end of frame and for I2C.
+is kept, except as stated for a UART character (a low stop bit wins over parity), for
+CAN at the end of frame and for I2C.
 
 Matching
 --------

@@ -1,0 +1,279 @@
+from .decode import PodDecoder
+
+PODS = 4
+PREDICATES = 16
+INITIAL = 0xF
+WAIT_FLAG = 1
+
+# Core cycles between the acceptance of a time mark and the local timebase reaching its
+# full rate, plus the cycle in which the next record stops it. A frame whose last point
+# falls inside this allowance is credited to the next record instead.
+TIMEBASE_ALLOWANCE = 8
+
+
+class Write:
+    def __init__(self, flags, pod, index, address, data):
+        self.flags = flags
+        self.pod = pod
+        self.index = index
+        self.address = address & 0xFFF
+        self.data = data & 0xFFFFFFFF
+
+    @property
+    def wait(self):
+        return bool(self.flags & WAIT_FLAG)
+
+
+class Predicates:
+    def __init__(self):
+        self.control = 0
+        self.value = [0] * PREDICATES
+        self.mask = [0] * PREDICATES
+        self.setup = [0] * PREDICATES
+        self.channels = [0] * PREDICATES
+
+    def copy(self):
+        other = Predicates()
+        other.control = self.control
+        other.value = list(self.value)
+        other.mask = list(self.mask)
+        other.setup = list(self.setup)
+        other.channels = list(self.channels)
+        return other
+
+    def write(self, address, data):
+        if address == 0x004:
+            self.control = data & 1
+            return True
+        if 0x100 <= address < 0x100 + 32 * PREDICATES:
+            number = (address - 0x100) >> 5
+            field = (address >> 2) & 7
+            if field == 0:
+                self.value[number] = data
+            elif field == 1:
+                self.mask[number] = data
+            elif field == 2:
+                self.setup[number] = data & 0xF033D
+            elif field == 3:
+                self.channels[number] = data
+            return True
+        return False
+
+    def hits(self, frame):
+        if not self.control & 1:
+            return 0
+        channel = frame.global_channel
+        count = len(frame.data)
+        result = 0
+        for number in range(PREDICATES):
+            setup = self.setup[number]
+            if not setup & 1:
+                continue
+            if not (self.channels[number] >> channel) & 1:
+                continue
+            if not (setup >> (16 + frame.protocol - 1)) & 1:
+                continue
+            offset = (setup >> 2) & 0xF
+            line = (setup >> 8) & 3
+            matched = True
+            for index in range(4):
+                mask = (self.mask[number] >> (8 * index)) & 0xFF
+                if mask == 0:
+                    continue
+                value = (self.value[number] >> (8 * index)) & 0xFF
+                position = offset + index
+                if position >= count or (frame.data[position] & mask) != (value & mask):
+                    matched = False
+                    break
+            if matched:
+                result |= 1 << line
+        return result
+
+
+def predicate_number(address):
+    if 0x100 <= address < 0x100 + 32 * PREDICATES and (address & 0x1F) < 16:
+        return (address - 0x100) >> 5
+    return None
+
+
+def pod_window(address):
+    if address >= 0x800:
+        return (address - 0x800) >> 9, ((address - 0x800) & 0x1FF) >> 2
+    return None
+
+
+def is_mark(record):
+    return (record >> 48) & 0xFF == 0
+
+
+class Result:
+    def __init__(self, frames, bits_per_record, cycles):
+        self.frames = frames
+        self.bits_per_record = bits_per_record
+        self.cycles = cycles
+
+    def beats(self):
+        for frame in self.frames:
+            for beat in frame_beats(frame):
+                yield beat
+
+
+def frame_beats(frame):
+    count = len(frame.data)
+    header = (frame.timestamp & 0xFFFFFFFFFF)
+    header |= frame.global_channel << 40
+    header |= frame.protocol << 45
+    header |= count << 48
+    header |= frame.code << 53
+    header |= frame.hits << 56
+    user = frame.hits | (frame.protocol << 4) | ((1 if frame.code else 0) << 7)
+    payload = []
+    for first in range(0, count, 8):
+        word = 0
+        for index, value in enumerate(frame.data[first:first + 8]):
+            word |= value << (8 * index)
+        payload.append(word)
+    words = [header] + payload
+    return [(word, user, 1 if index == len(words) - 1 else 0) for index, word in enumerate(words)]
+
+
+def stream_cycles(stream):
+    """Acceptance cycle of every record when ingest never stalls."""
+    cycles = []
+    cycle = -1
+    for gap, _ in stream:
+        cycle += gap + 1
+        cycles.append(cycle)
+    return cycles
+
+
+def classify(frame, stream, guard):
+    """Kind, completing index and position of a frame in its pod's stream."""
+    last = len(stream) - 1
+    if frame.end_record is None:
+        frame.kind = 1
+        frame.mark = last
+        frame.position = last
+        return
+    index = frame.end_record
+    frame.kind = 0
+    frame.mark = index
+    frame.position = index
+    if frame.by_edge or index == 0:
+        return
+    previous = stream[index - 1][1]
+    if not is_mark(previous):
+        return
+    mark_time = previous & 0xFFFFFFFFFF
+    gap = stream[index][0]
+    reach = mark_time + 16 * (gap + 1 - TIMEBASE_ALLOWANCE) - guard
+    if frame.end_time < reach:
+        frame.kind = 1
+        frame.mark = index - 1
+        frame.position = index - 1
+    else:
+        frame.ambiguous = True
+
+
+def run(writes, streams, trace=()):
+    """Expected frames, in the order in which they end, for one bench run.
+
+    writes: Write objects in file order. streams: four lists of (gap, record).
+    trace: (pod, channel) pairs whose sample points are recorded on the lane.
+    """
+    decoders = [PodDecoder(pod) for pod in range(PODS)]
+    for pod, channel in trace:
+        decoders[pod].trace_channels.add(channel)
+        decoders[pod].restart(channel)
+    initial = Predicates()
+    timed = {pod: {} for pod in range(PODS)}
+    predicate_events = {pod: [] for pod in range(PODS)}
+    for write in writes:
+        window = pod_window(write.address)
+        if write.pod == INITIAL:
+            if window is not None:
+                decoders[window[0]].write(window[1], write.data)
+            else:
+                initial.write(write.address, write.data)
+            continue
+        if write.pod >= PODS:
+            raise ValueError("write to an unknown pod slot %x" % write.pod)
+        if window is not None and window[0] != write.pod:
+            raise ValueError("pod %d write at record %d addresses pod %d" % (
+                write.pod, write.index, window[0]))
+        if window is None:
+            if write.address == 0x004:
+                raise ValueError("CONTROL written mid-stream: order against frames undefined")
+            if predicate_number(write.address) is not None:
+                predicate_events[write.pod].append(write)
+                continue
+        timed[write.pod].setdefault(write.index, []).append(write)
+
+    check_predicate_events(initial, predicate_events)
+
+    frames = []
+    bits = []
+    channel_bits = []
+    cycles = []
+    for pod, decoder in enumerate(decoders):
+        stream = streams[pod]
+        for index, (_, record) in enumerate(stream):
+            for write in timed[pod].get(index, []):
+                window = pod_window(write.address)
+                if window is None:
+                    continue
+                channel = window[1] >> 2
+                if window[1] < 32 and decoder.busy(channel, decoder.last_time or 0):
+                    raise ValueError("pod %d record %d: settings of busy channel %d rewritten" % (
+                        pod, index, channel))
+                decoder.write(window[1], write.data)
+            decoder.process(index, record)
+        pod_frames = decoder.finish()
+        guard = decoder.guard
+        kept = []
+        for frame in pod_frames:
+            if frame.end_record is None and (not stream or not is_mark(stream[-1][1])):
+                continue
+            classify(frame, stream, guard)
+            kept.append(frame)
+        frames.extend(kept)
+        bits.append(decoder.bits_per_record)
+        channel_bits.append(decoder.channel_bits)
+        cycles.append(stream_cycles(stream))
+
+    for frame in frames:
+        state = initial.copy()
+        for write in predicate_events[frame.pod]:
+            if write.index <= frame.position:
+                if write.index == frame.position and frame.ambiguous:
+                    raise ValueError("predicate write at pod %d record %d races %r" % (
+                        frame.pod, write.index, frame))
+                state.write(write.address, write.data)
+        frame.hits = state.hits(frame)
+
+    frames.sort(key=lambda f: (f.end_time, f.pod, f.channel))
+    result = Result(frames, bits, cycles)
+    result.channel_bits = channel_bits
+    return result
+
+
+def check_predicate_events(initial, events):
+    """A predicate rewritten in one pod's stream must only ever watch that pod."""
+    owner = {}
+    for pod, writes in events.items():
+        for write in writes:
+            number = predicate_number(write.address)
+            if owner.setdefault(number, pod) != pod:
+                raise ValueError("predicate %d rewritten in two pods' streams" % number)
+    for pod, writes in events.items():
+        state = initial.copy()
+        allowed = 0xFF << (8 * pod)
+        for write in sorted(writes, key=lambda w: w.index):
+            number = predicate_number(write.address)
+            if not write.wait:
+                raise ValueError("predicate write in pod %d stream without the wait flag" % pod)
+            if state.channels[number] & ~allowed:
+                raise ValueError("predicate %d watches channels outside pod %d" % (number, pod))
+            state.write(write.address, write.data)
+            if state.channels[number] & ~allowed:
+                raise ValueError("predicate %d watches channels outside pod %d" % (number, pod))

@@ -1,0 +1,58 @@
+import os
+
+from .engine import frame_beats
+
+
+def hex_line(value, digits):
+    return "%0*x" % (digits, value)
+
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(hex_line(value, digits) + "\n")
+        handle.write("f" * digits + "\n")
+
+
+def read_lines(path, digits):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line == "f" * digits:
+                break
+            values.append(int(line, 16))
+    return values
+
+
+def config_word(write):
+    return ((write.flags << 68) | (write.pod << 64) | (write.index << 44)
+            | (write.address << 32) | write.data)
+
+
+def record_word(gap, record):
+    if gap > 0xFFFF:
+        raise ValueError("gap of %d cycles does not fit" % gap)
+    return (gap << 64) | record
+
+
+def beat_word(beat):
+    data, user, last = beat
+    return (last << 72) | (user << 64) | data
+
+
+def latency_word(frame):
+    return ((frame.kind << 92) | (frame.pod << 88) | (frame.mark << 64)
+            | (int(frame.end_time) & 0xFFFFFFFFFF))
+
+
+def write_case(directory, name, writes, streams, result):
+    base = os.path.join(directory, name)
+    write_lines(base + ".cfg.hex", [config_word(w) for w in writes], 18)
+    for pod, stream in enumerate(streams):
+        write_lines(base + ".rec%d.hex" % pod, [record_word(g, r) for g, r in stream], 20)
+    beats = []
+    for frame in result.frames:
+        beats += [beat_word(b) for b in frame_beats(frame)]
+    write_lines(base + ".exp.hex", beats, 19)
+    write_lines(base + ".lat.hex", [latency_word(f) for f in result.frames], 24)

@@ -1,0 +1,907 @@
+import math
+import os
+import random
+import sys
+
+from .dolly.decode import UART, SPI, I2C, CAN
+from .dolly.engine import Write, run, TIMEBASE_ALLOWANCE, PODS
+from .dolly.frontend import (PodWave, SLOT, realtime_stream, back_to_back_stream,
+                             record_time)
+from .dolly.encoders import (uart, uart_control, can, can_control, can_frame_bits,
+                             can_protected, spi, spi_control, byte_bits, i2c_control,
+                             I2cBus)
+from .dolly.formats import write_case
+
+OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                      "tests", "cases")
+INITIAL = 0xF
+WAIT = 1
+GUARD = 128          # timebase guard written to POD_CONTROL
+MAX_WAIT = 300       # longest gap given to the timebase in a compressed case
+IDLE_GAP = 0         # gap between records of a compressed case
+RECORD_LIMIT = 1024  # ingest buffer depth
+
+
+def pod_address(pod, word):
+    return 0x800 + 0x200 * pod + 4 * word
+
+
+def predicate(number, value, mask, offset, line, protocols, channels, enable=1):
+    base = 0x100 + 32 * number
+    control = enable | (offset << 2) | (line << 8) | (protocols << 16)
+    return [(base, value), (base + 4, mask), (base + 8, control), (base + 12, channels)]
+
+
+def protocol_mask(*protocols):
+    mask = 0
+    for protocol in protocols:
+        mask |= 1 << (protocol - 1)
+    return mask
+
+
+def pod_channels(pod):
+    return 0xFF << (8 * pod)
+
+
+# CAN FRAMES
+
+def can_raw(ident, data, extended=False, rtr=False, dlc=None, shape=None, **options):
+    """CAN bits of one frame. A shape adjusts the last data byte, or the identifier of a
+    frame without data, until the stuffed bits end as asked: "stuffed" with a stuff bit
+    after the last CRC bit, "recessive" with at least three recessive CRC bits."""
+    if shape is None:
+        return can_frame_bits(ident, data, extended, rtr, dlc, **options)
+    for tweak in range(1, 256):
+        trial = list(data)
+        trial_ident = ident
+        if trial and not rtr:
+            trial[-1] ^= tweak
+        else:
+            trial_ident ^= tweak
+        raw, positions = can_protected(trial_ident, trial, extended, rtr, dlc,
+                                       options.get("crc_error", False))
+        if shape == "stuffed" and positions and positions[-1] == len(raw) - 1:
+            break
+        if shape == "recessive" and raw[-3:] == [1, 1, 1]:
+            break
+    else:
+        raise ValueError("no CAN frame of shape %s" % shape)
+    return can_frame_bits(trial_ident, trial, extended, rtr, dlc, **options)
+
+
+# CASE
+
+class Case:
+    def __init__(self, name, mode, start=1000, seed=1):
+        self.name = name
+        self.mode = mode
+        self.start = start
+        self.random = random.Random(seed)
+        self.waves = [PodWave() for _ in range(PODS)]
+        self.writes = [Write(0, INITIAL, 0, 0x004, 1)]
+        for pod in range(PODS):
+            self.writes.append(Write(0, INITIAL, 0, pod_address(pod, 32), GUARD))
+        self.timed = []
+
+    def channel(self, pod, channel, control, unit=0, idle=0):
+        for field, value in enumerate((control, unit, idle)):
+            self.writes.append(Write(0, INITIAL, 0, pod_address(pod, 4 * channel + field), value))
+
+    def predicate(self, number, *args, **kwargs):
+        for address, value in predicate(number, *args, **kwargs):
+            self.writes.append(Write(0, INITIAL, 0, address, value))
+
+    def later(self, pod, time, address, data, wait=False):
+        """A write placed before the first record of the pod at or after time."""
+        self.timed.append((pod, time, address, data, WAIT if wait else 0))
+
+    def streams(self):
+        streams = []
+        firsts = [w.records()[0] for w in self.waves if w.records()]
+        if firsts:
+            earliest = min(record_time(r) for r in firsts)
+            self.start = min(self.start, (earliest - 2 * SLOT) // SLOT * SLOT)
+        for wave in self.waves:
+            records = wave.records()
+            if self.mode == "back_to_back":
+                streams.append(back_to_back_stream(records, self.start, wave.initial))
+            else:
+                streams.append(realtime_stream(records, self.start, wave.initial))
+        return streams
+
+    def all_writes(self, streams):
+        writes = list(self.writes)
+        for pod, time, address, data, flags in self.timed:
+            times = [record_time(r) for _, r in streams[pod]]
+            index = next(i for i, t in enumerate(times) if t >= time)
+            writes.append(Write(flags, pod, index, address, data))
+        return writes
+
+    def build(self):
+        streams = self.streams()
+        writes = self.all_writes(streams)
+        result = run(writes, streams)
+        if self.mode == "compressed":
+            streams = compress(streams, result)
+            writes = self.all_writes(streams)
+            result = run(writes, streams)
+        self.streams_built = streams
+        self.writes_built = writes
+        self.result = result
+        return streams, writes, result
+
+
+def compress(streams, result):
+    """Shortens every gap to IDLE_GAP, except after a time mark whose timebase completes
+    a frame in real time: that gap is made long enough, up to MAX_WAIT and never beyond
+    real time, so the timebase passes the frame's last point before the next record."""
+    needs = {}
+    for frame in result.frames:
+        index = frame.end_record
+        if index is None or frame.kind != 1:
+            continue
+        stream = streams[frame.pod]
+        mark_time = record_time(stream[index - 1][1])
+        need = math.ceil((frame.end_time - mark_time + GUARD) / SLOT) + TIMEBASE_ALLOWANCE + 4
+        key = (frame.pod, index)
+        needs[key] = max(needs.get(key, 0), need)
+    shortened = []
+    for pod, stream in enumerate(streams):
+        items = []
+        for index, (gap, record) in enumerate(stream):
+            target = IDLE_GAP
+            need = needs.get((pod, index))
+            if need is not None and need <= MAX_WAIT:
+                target = need
+            items.append((min(gap, target), record))
+        shortened.append(items)
+    return shortened
+
+
+# STATISTICS
+
+def frame_words(frame):
+    count = len(frame.data)
+    return 2 + (math.ceil((count - 1) / 4) if count > 1 else 0)
+
+
+def ingest_model(stream, bits):
+    """Acceptance cycle of every record and the peak buffer occupancy, when a record of
+    b bits holds bit recovery for ceil(b/16) cycles and the frame path never stalls."""
+    accepted = []
+    cycle = -1
+    busy_until = 0
+    occupancy_peak = 0
+    pending = []
+    for index, (gap, _) in enumerate(stream):
+        cycle += gap + 1
+        while pending and pending[0] <= cycle:
+            pending.pop(0)
+        if len(pending) >= RECORD_LIMIT:
+            cycle = pending[0]
+            pending.pop(0)
+        cost = max(1, math.ceil(bits[index] / 16))
+        start = max(cycle, busy_until)
+        busy_until = start + cost
+        pending.append(busy_until)
+        occupancy_peak = max(occupancy_peak, len(pending))
+        accepted.append(cycle)
+    return accepted, occupancy_peak
+
+
+def summary(case):
+    result = case.result
+    streams = case.streams_built
+    records = [len(s) for s in streams]
+    frames = len(result.frames)
+    beats = sum(1 for _ in result.beats())
+    bits_all = [b for pod_bits in result.bits_per_record for b in pod_bits]
+    bit_mean = max((sum(b) / len(b)) for b in result.bits_per_record if b)
+    bit_peak = max(bits_all) if bits_all else 0
+    accepted = []
+    peak_fill = 0
+    for pod in range(PODS):
+        cycles, fill = ingest_model(streams[pod], result.bits_per_record[pod])
+        accepted.append(cycles)
+        peak_fill = max(peak_fill, fill)
+    events = []
+    for frame in result.frames:
+        cycle = accepted[frame.pod][frame.position]
+        if frame.kind == 1:
+            mark_time = record_time(streams[frame.pod][frame.mark][1])
+            cycle += max(0, math.ceil((frame.end_time - mark_time + GUARD) / SLOT))
+        events.append((cycle, frame_words(frame)))
+    events.sort()
+    window = 1000
+    peak = 0
+    total = 0
+    first = 0
+    for cycle, words in events:
+        total += words
+        while events[first][0] <= cycle - window:
+            total -= events[first][1]
+            first += 1
+        peak = max(peak, total)
+    case.length = max(c[-1] for c in accepted if c)
+    kinds = sum(1 for f in result.frames if f.kind == 1)
+    return ("%-12s records %s  frames %d (%d by timebase)  beats %d  bits/record mean %.2f "
+            "peak %d  words/cycle %.2f  ingest estimate %d  cycles estimate %d" % (
+                case.name, "/".join(str(r) for r in records), frames, kinds, beats,
+                bit_mean, bit_peak, peak / window, peak_fill, case.length))
+
+
+def check_budget(case):
+    records, cycles = BUDGETS[case.name]
+    longest = max(len(s) for s in case.streams_built)
+    if longest > records or case.length > cycles:
+        raise ValueError("%s: %d records in a pod and %d cycles, budget %d and %d" % (
+            case.name, longest, case.length, records, cycles))
+
+
+def channel_summary(case, pod):
+    records = len(case.streams_built[pod])
+    rates = " ".join("%.2f" % (bits / records) for bits in case.result.channel_bits[pod])
+    return "%-12s pod %d bits/record by channel %s" % ("", pod, rates)
+
+
+# PROTOCOLS
+
+def protocols():
+    case = Case("protocols", "compressed", seed=11)
+    rng = case.random
+    uart_formats = [
+        dict(data_bits=8, parity=0, stop_bits=1, unit=16, invert=0, tracking=0, skew=1.0),
+        dict(data_bits=7, parity=1, stop_bits=1, unit=160, invert=0, tracking=1, skew=1.03),
+        dict(data_bits=8, parity=2, stop_bits=2, unit=400, invert=1, tracking=0, skew=1.0),
+        dict(data_bits=5, parity=0, stop_bits=1, unit=5000, invert=0, tracking=0, skew=1.0),
+    ]
+    can_units = [16, 32, 64, 40]
+    spi_halves = [16, 16, 16, 24]
+    i2c_quarters = [8, 8, 8, 12]
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        form = uart_formats[pod]
+        unit = form["unit"]
+        idle = 16 * unit
+        case.channel(pod, 0, uart_control(form["data_bits"], form["parity"], form["stop_bits"],
+                                          form["invert"], form["tracking"]), unit, idle)
+        wave.idle(0, 1 ^ form["invert"])
+        can_unit = can_units[pod]
+        invert = 1 if pod == 2 else 0
+        can_idle = 5 * can_unit + can_unit // 4 if pod == 3 else 20 * can_unit
+        case.channel(pod, 1, can_control(invert), can_unit, can_idle)
+        wave.idle(1, 1 ^ invert)
+        half = spi_halves[pod]
+        data_invert = 1 if pod == 1 else 0
+        case.channel(pod, 2, spi_control(4, 5, pod), 0, 20 * half)
+        case.channel(pod, 3, spi_control(4, 5, pod, data_invert), 0, 20 * half)
+        wave.idle(4, (pod >> 1) & 1)
+        quarter = i2c_quarters[pod]
+        case.channel(pod, 6, i2c_control(7), 0, 20 * quarter)
+
+        # one protocol after the other, so that each burst ends in silence
+        time = 2000 + 37 * pod
+        time = uart_sequence(wave, 0, time, form, rng) + 3000
+        time = can_sequence(wave, 1, time, can_unit, invert, pod, rng) + 3000
+        time = spi_sequence(wave, time, half, pod, data_invert, rng) + 3000
+        i2c_sequence(wave, time, quarter, pod, rng)
+    set_protocol_predicates(case)
+    return case
+
+
+def set_protocol_predicates(case):
+    everything = 0xFFFFFFFF
+    case.predicate(0, 0x55, 0xFF, 0, 0, protocol_mask(UART), everything)
+    case.predicate(1, 0x2301, 0xFFFF, 1, 1, protocol_mask(CAN), everything)
+    case.predicate(2, 0x00, 0x00, 0, 2, 0, everything)
+    case.predicate(3, 0xA0, 0xFE, 0, 3, protocol_mask(I2C), everything)
+    case.predicate(4, 0x11, 0xFF, 3, 0, protocol_mask(CAN), everything)
+    case.predicate(5, 0x00, 0x00, 0, 3, 0xF, pod_channels(2))
+    case.predicate(6, 0x00, 0x00, 0, 0, 0xF, everything, enable=0)
+    case.predicate(7, 0x00A500A5, 0x00FF00FF, 0, 1, protocol_mask(SPI), everything)
+    case.predicate(8, 0x05, 0x0F, 0, 2, protocol_mask(UART), everything)
+    case.predicate(9, 0x0000, 0xFFFF, 15, 0, protocol_mask(SPI, I2C), everything)
+    case.predicate(10, 0x80, 0x80, 0, 1, protocol_mask(CAN), everything)
+    case.predicate(11, 0x00, 0xFF, 0, 3, protocol_mask(UART), 0x01000001)
+    case.predicate(12, 0x5A, 0xFF, 1, 0, protocol_mask(I2C), everything)
+    case.predicate(13, 0x00, 0x00, 0, 1, 0, everything)
+    case.predicate(14, 0x0C, 0x0F, 0, 2, protocol_mask(CAN), everything)
+    case.predicate(15, 0x33000000, 0xFF000000, 12, 3, protocol_mask(SPI, I2C), everything)
+
+
+def uart_sequence(wave, channel, time, form, rng):
+    unit = form["unit"]
+    bit = unit * form["skew"]
+    invert = form["invert"]
+    shape = dict(data_bits=form["data_bits"], parity=form["parity"],
+                 stop_bits=form["stop_bits"], invert=invert)
+    top = (1 << form["data_bits"]) - 1
+    quiet = 20 * unit
+
+    def burst(start, values, **extra):
+        for value in values:
+            start = uart(wave, channel, start, value & top, bit, **shape, **extra)
+        return start
+
+    if unit >= 5000:
+        time = burst(time, [0x15, 0x00, 0x1F]) + quiet
+    else:
+        time = burst(time, [0x55, 0x00, 0xFF, rng.randrange(256), rng.randrange(256)]) + quiet
+        time = burst(time, [0x5A, 0xA5]) + quiet
+    wave.set(channel, time, 0 ^ invert)
+    wave.set(channel, time + unit // 4, 1 ^ invert)
+    time = burst(time + 3 * unit, [0x3C]) + quiet
+    if form["parity"]:
+        time = burst(time, [0x47], bad_parity=True) + quiet
+    end = burst(time, [0x0D], bad_stop=True)
+    wave.set(channel, end + unit, 1 ^ invert)
+    time = end + unit + quiet
+    if form["parity"]:
+        # a low stop bit gives FRAMING over the parity error
+        end = burst(time, [0x2E], bad_parity=True, bad_stop=True)
+        wave.set(channel, end + unit, 1 ^ invert)
+        time = end + unit + quiet
+    if unit < 5000:
+        time = burst(time, [rng.randrange(256) for _ in range(3)]) + quiet
+    return time
+
+
+def can_sequence(wave, channel, time, unit, invert, pod, rng):
+    quiet = 23 * unit
+    frames = {
+        0: [dict(ident=0x123, data=[0x11, 0x22, 0x33]),
+            dict(ident=0x555, data=[0xA5, 0x5A], back_to_back=True),
+            dict(ident=0x0F0, data=[], rtr=True, dlc=2, back_to_back=True),
+            dict(ident=0x0ABCDEF1, data=[0x00, 0x11, 0x22, 0x33, 0x44, 0x55, 0x66, 0x77],
+                 extended=True),
+            dict(ident=0x1A5, data=[0x0F, 0x00], shape="stuffed"),
+            dict(ident=0x321, data=[0xFF] * 8, dlc=12, back_to_back=True)],
+        1: [dict(ident=0x1FFFFFFF, data=[], extended=True, rtr=True, dlc=4),
+            dict(ident=0x123, data=[0x11, 0x99], crc_error=True),
+            dict(ident=0x246, data=[0x42], ack=False, shape="recessive"),
+            dict(ident=0x00F, data=[0x0F], back_to_back=True),
+            dict(ident=0x13572468, data=[0x20, 0x21], extended=True, ack=False,
+                 shape="recessive"),
+            dict(ident=0x7F0, data=[0x00, 0x00, 0x00])],
+        2: [dict(ident=0x100, data=[0x00, 0x00], stuff_error=2),
+            dict(ident=0x123, data=[0x11, 0x22], form_error=1, crc_error=True),
+            dict(ident=0x1C7, data=[0x55], form_error=3),
+            dict(ident=0x0AA, data=[0x33], form_error=6),
+            dict(ident=0x2B4, data=[0x0F], shape="stuffed", stuff_error=-1),
+            dict(ident=0x3C3, data=[0x12, 0x34, 0x56]),
+            dict(ident=0x055, data=[0x0C, 1, 2, 3, 4, 5, 6, 7], dlc=9, back_to_back=True)],
+        3: [dict(ident=0x123, data=[0x11, 0x22]),
+            dict(ident=0x155, data=[0x99], ack=False, shape="recessive"),
+            dict(ident=0x2AA, data=[0x01, 0x02], cut=8),
+            dict(ident=0x2AA, data=[0x01, 0x02, 0x03], cut=30)],
+    }[pod]
+    previous_end = None
+    for spec in frames:
+        spec = dict(spec)
+        back_to_back = spec.pop("back_to_back", False)
+        if back_to_back and previous_end is not None:
+            time = previous_end + 3 * unit
+        elif previous_end is not None:
+            time = previous_end + quiet
+        raw = can_raw(**spec)
+        previous_end = can(wave, channel, time, unit, raw, invert)
+    return previous_end + quiet
+
+
+def spi_sequence(wave, start, half, mode, data_invert, rng):
+    clock, select = 4, 5
+    inverts = {3: data_invert}
+    quiet = 30 * half
+    wave.set(clock, start - 2 * half, (mode >> 1) & 1)
+    frames = [
+        {2: byte_bits([0xA5, 0x3C]), 3: byte_bits([0x5A, 0xC3])},
+        {2: byte_bits([0x81], [1, 0, 1, 1, 0]), 3: byte_bits([0x7E], [0, 1, 0, 0, 1])},
+        {2: byte_bits([rng.randrange(256) for _ in range(15)] + [0x33, rng.randrange(256)]),
+         3: byte_bits([0xA5] + [rng.randrange(256) for _ in range(16)])},
+        {2: byte_bits([0x00, 0xFF]), 3: byte_bits([0xFF, 0x00])},
+    ]
+    if mode in (1, 3):
+        # exactly sixteen bytes, which pod 2 sends over I2C
+        frames.insert(2, {2: byte_bits([rng.randrange(256) for _ in range(15)] + [0x33]),
+                          3: byte_bits([rng.randrange(256) for _ in range(16)])})
+    time = start
+    for lanes in frames:
+        end = spi(wave, clock, select, lanes, mode, half, time, inverts)
+        time = end + quiet
+    # the clock pauses between the bytes until exactly the idle deadline; bits 7 and 8
+    # are equal on both lanes, so the clock edge is the first one after the pause
+    lanes = {2: byte_bits([0x5A, 0x33]), 3: byte_bits([0x3C, 0x0F])}
+    time = spi(wave, clock, select, lanes, mode, half, time, inverts, pause=(8, 19 * half))
+    time += quiet
+    if mode in (0, 2):
+        # the clock stops after ten bits and select stays low past the idle time
+        lanes = {2: byte_bits([0x96], [1, 1]), 3: byte_bits([0x69], [0, 0])}
+        cpol = (mode >> 1) & 1
+        wave.set(select, time, 0)
+        for index in range(10):
+            leading = time + half + 2 * half * index
+            change = leading - half if index else time
+            for channel, bits in lanes.items():
+                wave.set(channel, change, bits[index] ^ inverts.get(channel, 0))
+            wave.set(clock, leading, 1 - cpol)
+            wave.set(clock, leading + half, cpol)
+        wave.set(select, time + 21 * half + 100 * half, 1)
+        time += 121 * half + quiet
+    return time
+
+
+def i2c_sequence(wave, start, quarter, pod, rng):
+    bus = I2cBus(wave, 6, 7, quarter)
+    quiet = 30 * quarter
+
+    def send(time, pairs):
+        for value, ack in pairs:
+            time = bus.byte(time, value, ack)
+        return time
+
+    time = bus.start(start)
+    time = bus.stop(send(time, [(0xA0, 0), (0x5A, 0), (0x33, 0)])) + quiet
+    # address not acknowledged, then a repeated START
+    time = bus.restart(send(bus.start(time), [(0xA2, 1)]))
+    time = bus.stop(send(time, [(0xA0, 0)])) + quiet
+    time = bus.restart(send(bus.start(time), [(0xA0, 0), (0x01, 1)]))
+    time = bus.stop(send(time, [(0xA1, 0), (0x99, 0), (0x77, 0)])) + quiet
+    time = bus.stop(bus.start(time)) + quiet
+    # SCL high before the STOP for a long time, up to exactly the idle deadline on pod 1
+    hold = 20 if pod == 1 else 12
+    time = bus.stop(send(bus.start(time), [(0xA8, 0), (0x5A, 0)]), hold=hold) + quiet
+    if pod == 0:
+        data = ([(0xA6, 0)] + [(rng.randrange(256), 0) for _ in range(14)]
+                + [(0x33, 0), (rng.randrange(256), 0)])
+        time = bus.stop(send(bus.start(time), data)) + quiet
+    if pod == 2:
+        data = [(0xA4, 0)] + [(rng.randrange(256), 0) for _ in range(14)] + [(0x33, 0)]
+        time = bus.stop(send(bus.start(time), data)) + quiet
+    if pod == 1:
+        # STOP inside the second byte
+        time = send(bus.start(time), [(0xA0, 0)])
+        for value in (1, 0, 0):
+            time = bus.bit(time, value)
+        time = bus.stop(time) + quiet
+    if pod == 3:
+        # STOP straight after the ninth SCL rise, which drops the last group
+        time = send(bus.start(time), [(0xAA, 0), (0x3C, 0)])
+        wave.set(6, time + quarter, 1)
+        time += quarter + quiet
+        # the clock stops inside a byte and the idle deadline ends the frame
+        time = send(bus.start(time), [(0xA0, 0)])
+        for value in (1, 0, 0):
+            time = bus.bit(time, value)
+        time += 100 * quarter
+        wave.set(6, time, 1)
+        time += quiet
+    return time
+
+
+# WORKLOAD
+
+def workload():
+    case = Case("workload", "back_to_back", seed=22)
+    rng = case.random
+    target = 12400
+
+    # pod 0: CAN on channel 0 gaining about three bits a record, slow channels 1 to 7
+    unit0 = 16
+    # an idle time of 9.25 unit intervals arms the tracker two samples before the run
+    # of eleven recessive bits would, so no record carries more than 16 bits
+    case.channel(0, 0, can_control(), unit0, 9 * unit0 + unit0 // 4)
+    slow = 14 * unit0
+    for channel in range(1, 5):
+        case.channel(0, channel, can_control(), slow + 2 * channel, 20 * (slow + 2 * channel))
+    for channel in range(5, 8):
+        case.channel(0, channel, uart_control(), slow + 3 * channel, 16 * (slow + 3 * channel))
+    # pod 1: six SPI lanes on one clock and select
+    case_spi_lanes(case, 1, rng)
+    # pod 2: eight CAN channels at different rates
+    can_units = [48, 52, 56, 60, 64, 72, 80]
+    for channel, unit in enumerate(can_units):
+        case.channel(2, channel, can_control(), unit, 9 * unit + unit // 4)
+    case.channel(2, 7, uart_control(), 96, 16 * 96)
+    # pod 3: SPI pair, I2C, two CAN channels
+    case.channel(3, 0, spi_control(2, 3, 3), 0, 2000)
+    case.channel(3, 1, spi_control(2, 3, 3), 0, 2000)
+    case.channel(3, 4, i2c_control(5), 0, 2000)
+    case.channel(3, 6, can_control(), 40, 800)
+    case.channel(3, 7, can_control(), 44, 880)
+
+    span = 1400000
+    busy = {channel: [] for channel in range(8)}
+    workload_pod0(case.waves[0], unit0, slow, span, rng, busy)
+    workload_spi(case.waves[1], 30, span, rng)
+    for channel, unit in enumerate(can_units):
+        can_stream(case.waves[2], channel, 1000 + 7 * channel, unit, span, rng)
+    busy2 = {7: []}
+    uart_traffic(case.waves[2], 7, 1100, 96, span, rng, list(range(256)), (10, 40), busy2[7])
+    workload_pod3(case.waves[3], span, rng)
+    for pod in range(PODS):
+        trim(case.waves[pod], target)
+    units = {channel: slow + 3 * channel for channel in range(5, 8)}
+    split_heavy(case, 0, [5, 6, 7], busy, units)
+    split_heavy(case, 2, [7], busy2, {7: 96})
+    case.predicate(0, 0x00, 0x00, 0, 0, protocol_mask(CAN), pod_channels(0))
+    case.predicate(1, 0x00, 0xFF, 0, 1, protocol_mask(SPI), 0xFFFFFFFF)
+    case.predicate(2, 0x08, 0x0F, 0, 2, protocol_mask(CAN), pod_channels(2))
+    case.predicate(3, 0xA0, 0xFF, 0, 3, protocol_mask(I2C), 0xFFFFFFFF)
+    return case
+
+
+def case_spi_lanes(case, pod, rng):
+    for channel in range(6):
+        case.channel(pod, channel, spi_control(6, 7, 0), 0, 4000)
+
+
+SPARSE_IDENTS = [0x000, 0x7FF, 0x0F0, 0x70F, 0x3E0, 0x41F, 0x1E1, 0x61E, 0x0F8, 0x787]
+SPARSE_POOL = []
+
+
+def bits_per_edge(raw):
+    edges = sum(1 for a, b in zip(raw, raw[1:]) if a != b)
+    return len(raw) / max(1, edges)
+
+
+def byte_changes(value):
+    return sum(1 for k in range(7) if ((value >> k) ^ (value >> (k + 1))) & 1)
+
+
+def sparse_frame(rng, width=12):
+    """Standard eight-byte frame whose stuffed bits change as seldom as a beam search
+    over bytes with at most two level changes can make them."""
+    ident = rng.choice(SPARSE_IDENTS)
+    values = [v for v in range(256) if byte_changes(v) <= 2]
+    beams = [[]]
+    for _ in range(8):
+        scored = []
+        for data in beams:
+            for value in values:
+                raw, _ = can_protected(ident, data + [value], dlc=8)
+                scored.append((bits_per_edge(raw), rng.random(), data + [value]))
+        scored.sort(reverse=True)
+        beams = [entry[2] for entry in scored[:width]]
+    frames = [can_raw(ident, data) for data in beams]
+    return max(frames, key=bits_per_edge)
+
+
+def sparse_pool():
+    if not SPARSE_POOL:
+        rng = random.Random(99)
+        SPARSE_POOL.extend(sparse_frame(rng) for _ in range(24))
+    return SPARSE_POOL
+
+
+def can_stream(wave, channel, time, unit, span, rng, sparse=False):
+    while time < span:
+        if sparse:
+            raw = rng.choice(sparse_pool())
+        else:
+            count = rng.choice([6, 7, 8, 8, 8])
+            extended = rng.random() < 0.3
+            ident = rng.randrange(1 << 29) if extended else rng.randrange(1 << 11)
+            raw = can_raw(ident, [rng.randrange(256) for _ in range(count)], extended=extended)
+        end = can(wave, channel, time, unit, raw)
+        time = end + 3 * unit + rng.randrange(3) * unit
+
+
+def uart_traffic(wave, channel, time, unit, span, rng, values, pause, busy):
+    """Characters with pauses of pause[0] to pause[1] unit intervals; records the
+    stretches in which the channel is not armed."""
+    while time < span:
+        end = uart(wave, channel, time, rng.choice(values), unit)
+        busy.append((time - unit, end + unit))
+        time = end + rng.randrange(*pause) * unit
+
+
+def split_heavy(case, pod, channels, busy, units, limit=16):
+    """Adds false starts on idle UART channels before records that would pass more than
+    limit bits, so that every record stays inside the ingest budget."""
+    for _ in range(8):
+        case.build()
+        bits = case.result.bits_per_record[pod]
+        stream = case.streams_built[pod]
+        heavy = [i for i, b in enumerate(bits) if b > limit]
+        if not heavy:
+            return
+        wave = case.waves[pod]
+        for index in heavy:
+            early = record_time(stream[index - 1][1])
+            late = record_time(stream[index][1])
+            choices = [(channel, (early * (8 - k) + late * k) // 8)
+                       for k in (4, 2, 6, 3, 5, 1, 7) for channel in channels]
+            for channel, time in choices:
+                width = units[channel] // 4
+                if time <= early or time + width >= late:
+                    continue
+                window = (time - units[channel], time + 2 * units[channel])
+                if any(a < window[1] and window[0] < b for a, b in busy[channel]):
+                    continue
+                wave.pulse(channel, time, width)
+                busy[channel].append(window)
+                break
+    raise ValueError("%s: pod %d still has records above %d bits" % (case.name, pod, limit))
+
+
+def workload_pod0(wave, unit0, slow, span, rng, busy):
+    can_stream(wave, 0, 1000, unit0, span, rng, sparse=True)
+    for channel in range(1, 5):
+        can_stream(wave, channel, 1300 + 97 * channel, slow + 2 * channel, span, rng,
+                   sparse=True)
+    for channel in range(5, 8):
+        uart_traffic(wave, channel, 1500 + 71 * channel, slow + 3 * channel, span, rng,
+                     [0x00, 0xFF, 0xF0, 0x0F, 0xE0], (1, 4), busy[channel])
+
+
+def workload_spi(wave, half, span, rng):
+    time = 1000
+    while time < span:
+        lanes = {c: byte_bits([rng.randrange(256) for _ in range(16)]) for c in range(6)}
+        time = spi(wave, 6, 7, lanes, 0, half, time) + 4 * half
+
+
+def workload_pod3(wave, span, rng):
+    time = 1000
+    while time < span:
+        count = rng.randrange(8, 17)
+        lanes = {0: byte_bits([rng.randrange(256) for _ in range(count)]),
+                 1: byte_bits([rng.randrange(256) for _ in range(count)])}
+        time = spi(wave, 2, 3, lanes, 3, 40, time) + 200
+    bus = I2cBus(wave, 4, 5, 30)
+    time = 1200
+    while time < span:
+        time = bus.start(time)
+        time = bus.byte(time, 0xA0, 0)
+        for _ in range(rng.randrange(8, 16)):
+            time = bus.byte(time, rng.randrange(256), 0)
+        time = bus.stop(time) + 300
+    can_stream(wave, 6, 1400, 40, span, rng)
+    can_stream(wave, 7, 1500, 44, span, rng)
+
+
+def trim(wave, target):
+    """Drops every transition after the time of the target-th record. Frames still open
+    there end as the decoder sees them once the closing time mark lets time pass."""
+    records = wave.records()
+    if len(records) <= target:
+        raise ValueError("waveform has only %d records" % len(records))
+    limit = record_time(records[target])
+    for channel in range(8):
+        wave.changes[channel] = [(t, v) for t, v in wave.changes[channel] if t <= limit]
+
+
+# LATENCY
+
+def latency():
+    case = Case("latency", "realtime", seed=33)
+    rng = case.random
+    for pod in range(PODS):
+        case.channel(pod, 0, uart_control(), 16, 256)
+        case.channel(pod, 1, can_control(), 16, 320)
+        case.channel(pod, 2, spi_control(4, 5, 0), 0, 400)
+        case.channel(pod, 6, i2c_control(7), 0, 600)
+    time = 2500
+    spacing = 2900
+    for step in range(16):
+        pod = step % PODS
+        wave = case.waves[pod]
+        kind = step // PODS
+        if kind == 0:
+            end = uart(wave, 0, time, rng.randrange(256), 16)
+            if step % 2:
+                uart(wave, 0, end, rng.randrange(256), 16)
+        elif kind == 1:
+            # an unacknowledged frame has no edge from its CRC tail to the ACK delimiter,
+            # so the timebase completes it
+            nack = dict(ack=False, shape="recessive") if step == 6 else {}
+            count = [3, 2, 2, 2][step % 4]
+            raw = can_raw(rng.randrange(2048), [rng.randrange(256) for _ in range(count)], **nack)
+            end = can(wave, 1, time, 16, raw)
+            if step % 2:
+                raw = can_raw(rng.randrange(2048), [0x5A], stuff_error=0)
+                can(wave, 1, end + 48, 16, raw)
+        elif kind == 2:
+            lanes = {2: byte_bits([rng.randrange(256) for _ in range(3)])}
+            end = spi(wave, 4, 5, lanes, 0, 16, time)
+            if step % 2:
+                wave.set(5, end + 200, 0)
+                for index in range(5):
+                    wave.set(4, end + 216 + 32 * index, 1)
+                    wave.set(4, end + 232 + 32 * index, 0)
+                wave.set(5, end + 1400, 1)
+        else:
+            bus = I2cBus(wave, 6, 7, 16)
+            at = bus.start(time)
+            at = bus.byte(at, 0xA0, 0)
+            at = bus.byte(at, rng.randrange(256), 0)
+            if step % 2:
+                at = bus.bit(at, 0)
+                wave.set(6, at + 1000, 1)
+            else:
+                bus.stop(at)
+        time += spacing
+    case.predicate(0, 0x00, 0x00, 0, 0, 0xF, 0xFFFFFFFF)
+    return case
+
+
+# FRAMEHEAVY
+
+def frameheavy():
+    case = Case("frameheavy", "back_to_back", seed=44)
+    rng = case.random
+    for pod in range(PODS):
+        for channel in range(8):
+            unit = 32 + channel + 2 * pod
+            case.channel(pod, channel, uart_control(), unit, 16 * unit)
+            time = 1000 + rng.randrange(200)
+            while time < 200000:
+                time = uart(case.waves[pod], channel, time, rng.randrange(256), unit)
+                time += rng.randrange(3) * unit
+        trim(case.waves[pod], 3000)
+    case.predicate(0, 0x41, 0xFF, 0, 0, protocol_mask(UART), 0xFFFFFFFF)
+    case.predicate(1, 0x00, 0x81, 0, 1, protocol_mask(UART), 0x0F0F0F0F)
+    return case
+
+
+# CONFIG LIVE
+
+def config_live():
+    case = Case("config_live", "compressed", seed=55)
+    rng = case.random
+    switch = 60000
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        unit = 32 + 8 * pod
+        case.channel(pod, 0, uart_control(), unit, 16 * unit)
+        case.channel(pod, 1, can_control(), unit, 20 * unit)
+        case.channel(pod, 3, spi_control(5, 6, pod), 0, 1000)
+        case.channel(pod, 4, spi_control(5, 6, pod), 0, 1000)
+
+        time = 3000 + 41 * pod
+        for _ in range(4):
+            time = uart(wave, 0, time, rng.randrange(256), unit) + 3 * unit
+        raw = can_raw(0x100 + pod, [0x41, pod])
+        can(wave, 1, 3500 + 13 * pod, unit, raw)
+        time = 4000
+        for count in (2, 3):
+            lanes = {3: byte_bits([rng.randrange(256) for _ in range(count)]),
+                     4: byte_bits([0x41] + [rng.randrange(256) for _ in range(count - 1)])}
+            time = spi(wave, 5, 6, lanes, pod, 24, time) + 800
+
+        # channel 7 keeps running through the rewrite of the idle channels
+        case.channel(pod, 7, uart_control(), 40, 640)
+        time = 2500 + 29 * pod
+        while time < switch + 7500:
+            time = uart(wave, 7, time, rng.randrange(256), 40) + rng.randrange(2, 9) * 40
+
+        # new settings: channel 0 UART to CAN, channel 2 off to UART, channel 1 new unit,
+        # channels 3 and 4 to another SPI mode
+        new_unit = unit + 16
+        case.later(pod, switch - 1000, pod_address(pod, 0), can_control())
+        case.later(pod, switch - 1000, pod_address(pod, 1), new_unit)
+        case.later(pod, switch - 1000, pod_address(pod, 2), 20 * new_unit)
+        case.later(pod, switch - 1000, pod_address(pod, 8), uart_control(7, 2))
+        case.later(pod, switch - 1000, pod_address(pod, 9), 48)
+        case.later(pod, switch - 1000, pod_address(pod, 10), 16 * 48)
+        case.later(pod, switch - 1000, pod_address(pod, 5), unit - 8)
+        case.later(pod, switch - 1000, pod_address(pod, 12), spi_control(5, 6, 3 - pod))
+        case.later(pod, switch - 1000, pod_address(pod, 16), spi_control(5, 6, 3 - pod))
+        rewrite = predicate(8 + pod, (pod << 8) | 0x03, 0xFFFF, 1, pod, protocol_mask(CAN),
+                            pod_channels(pod))
+        for address, value in rewrite:
+            case.later(pod, switch - 1000, address, value, wait=True)
+
+        raw = can_raw(0x300 + pod, [0x41, 0x42])
+        can(wave, 0, switch + 100, new_unit, raw)
+        raw = can_raw(0x180 + pod, [0x43])
+        can(wave, 1, switch + 200, unit - 8, raw)
+        time = switch + 300
+        for value in (0x41, 0x7F, 0x00):
+            time = uart(wave, 2, time, value, 48, data_bits=7, parity=2) + 48
+        lanes = {3: byte_bits([0x41, 0x42]), 4: byte_bits([0x43, 0x44])}
+        spi(wave, 5, 6, lanes, 3 - pod, 24, switch + 3000)
+        # old predicate sequence again after the rewrite: UART 0x41 must no longer hit
+        uart(wave, 2, switch + 6000, 0x41, 48, data_bits=7, parity=2)
+    for pod in range(PODS):
+        case.predicate(8 + pod, 0x41, 0xFF, 0, pod, protocol_mask(UART, SPI), pod_channels(pod))
+    case.predicate(0, 0x41, 0xFF, 0, 0, 0xF, 0xFFFFFFFF)
+    return case
+
+
+# RESETS
+
+def reset_phase(name, start, seed):
+    case = Case(name, "compressed", start=start, seed=seed)
+    rng = case.random
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        case.channel(pod, 0, uart_control(8, 1), 24, 24 * 16)
+        case.channel(pod, 1, can_control(), 32, 640)
+        case.channel(pod, 2, spi_control(4, 5, pod), 0, 800)
+        case.channel(pod, 6, i2c_control(7), 0, 800)
+        for round_start in range(start, start + 4 * 3000, 3000):
+            time = round_start + 500 + 17 * pod
+            for _ in range(3):
+                time = uart(wave, 0, time, rng.randrange(256), 24, parity=1) + 5 * 24
+            raw = can_raw(rng.randrange(2048), [rng.randrange(256) for _ in range(2)])
+            can(wave, 1, round_start + 1100, 32, raw)
+            lanes = {2: byte_bits([rng.randrange(256) for _ in range(2)])}
+            spi(wave, 4, 5, lanes, pod, 20, round_start + 900)
+            bus = I2cBus(wave, 6, 7, 16)
+            at = bus.start(round_start + 1100)
+            bus.stop(bus.byte(at, 0xA0 + 2 * pod, 0))
+    case.predicate(0, 0xA0, 0xF8, 0, 3, protocol_mask(I2C), 0xFFFFFFFF)
+    case.predicate(1, 0x00, 0x00, 0, 1, protocol_mask(UART), pod_channels(1))
+    return case
+
+
+# HEAVY BITS
+
+def heavy_bits():
+    case = Case("heavy_bits", "back_to_back", seed=66)
+    rng = case.random
+    unit = 16
+    for channel in range(8):
+        case.channel(0, channel, can_control(), unit, 20 * unit)
+    wave = case.waves[0]
+    time = 1000
+    heavy_end = 1000 + 45 * 140 * unit
+    while time < heavy_end:
+        data = heavy_data(rng)
+        raw = can_raw(0x7C0 | rng.randrange(16), data)
+        for channel in range(8):
+            end = can(wave, channel, time, unit, raw)
+        time = end + 3 * unit
+    time += 40 * unit
+    for channel in range(8):
+        can_stream(wave, channel, time + 37 * channel, unit + 1 + channel, time + 200000, rng)
+    trim(wave, 2300)
+    for pod in range(1, PODS):
+        case.channel(pod, 0, uart_control(), 64, 1024)
+        t = 2000
+        for _ in range(12):
+            t = uart(case.waves[pod], 0, t, rng.randrange(256), 64) + 640
+    case.predicate(0, 0x08, 0x0F, 0, 0, protocol_mask(CAN), 0xFFFFFFFF)
+    return case
+
+
+def heavy_data(rng):
+    """Eight data bytes whose stuffed bits run in groups of four and five."""
+    return [rng.choice([0x0F, 0xF0, 0x07, 0xF8, 0x1F, 0xE0]) for _ in range(8)]
+
+
+# largest records per pod and estimated cycles, which keep the bench run short
+BUDGETS = {
+    "protocols": (1927, 3000),
+    "workload": (12405, 12404),
+    "latency": (218, 3000),
+    "frameheavy": (3003, 3002),
+    "config_live": (1505, 3010),
+    "reset_a": (477, 582),
+    "reset_b": (477, 582),
+    "heavy_bits": (2303, 2442),
+}
+
+CASES = [protocols, workload, latency, frameheavy, config_live,
+         lambda: reset_phase("reset_a", 1000, 77),
+         lambda: reset_phase("reset_b", 400000, 88), heavy_bits]
+
+
+def main(argv):
+    os.makedirs(OUTPUT, exist_ok=True)
+    print("generated by python3 -m model.make_cases into tests/cases; do not edit")
+    for make in CASES:
+        case = make()
+        streams, writes, result = case.build()
+        line = summary(case)
+        check_budget(case)
+        write_case(OUTPUT, case.name, writes, streams, result)
+        print(line)
+        if case.name == "workload":
+            print(channel_summary(case, 0))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

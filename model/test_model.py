@@ -1,0 +1,600 @@
+import os
+import tempfile
+import unittest
+
+from model.dolly import (UART, SPI, I2C, CAN, OK, FRAMING, CHECK, TRUNCATED, OVERLONG,
+                         NACK, STUFF, Frame, Predicates, Write, run, can_crc, frame_beats)
+from model.dolly.frontend import PodWave, make_record, realtime_stream, back_to_back_stream
+from model.dolly.encoders import (uart, uart_control, can, can_control, can_frame_bits,
+                                  spi, spi_control, byte_bits, i2c_control, I2cBus)
+from model.dolly import formats
+
+INITIAL = 0xF
+
+
+def pod_write(channel, field, value, pod=0):
+    return Write(0, INITIAL, 0, 0x800 + 0x200 * pod + 4 * (4 * channel + field), value)
+
+
+def setup(channel, control, unit=0, idle=0, pod=0):
+    return [pod_write(channel, 0, control, pod), pod_write(channel, 1, unit, pod),
+            pod_write(channel, 2, idle, pod)]
+
+
+def decode(writes, records, trace=()):
+    """Records of pod 0 with the other pods idle; a time mark closes the stream."""
+    last = records[-1] & 0xFFFFFFFFFF
+    level = (records[-1] >> 40) & 0xFF
+    stream = [(0, r) for r in records] + [(0, make_record(last, level, 0))]
+    idle = [(0, make_record(0, 0xFF, 0))]
+    return run(writes, [stream, idle, idle, idle], trace=trace)
+
+
+def summary(frames):
+    return [(f.channel, f.protocol, f.timestamp, f.code, list(f.data)) for f in frames]
+
+
+class UartTest(unittest.TestCase):
+    def test_0x55_sample_by_sample(self):
+        # 8N1, U = 16: bit k starts at 1000 + 16k; 0x55 sends 1,0,1,0,... after the start bit
+        records = [make_record(960, 0xFF, 0)]
+        level = 0
+        for time in range(1000, 1160, 16):
+            records.append(make_record(time, 0xFE | level, 0x01))
+            level ^= 1
+        writes = setup(0, uart_control(), 16, 400)
+        frames = decode(writes, records).frames
+        self.assertEqual(summary(frames), [(0, UART, 1000, OK, [0x55])])
+        self.assertEqual(frames[0].end_time, 1152)
+        self.assertEqual(frame_beats(frames[0]), [
+            (1000 | (1 << 45) | (1 << 48), 0x10, 0),
+            (0x55, 0x10, 1)])
+
+    def test_sample_points(self):
+        from model.dolly.decode import PodDecoder
+        decoder = PodDecoder(0)
+        decoder.trace_channels.add(0)
+        decoder.write(0, uart_control())
+        decoder.write(1, 16)
+        decoder.write(2, 400)
+        decoder.process(0, make_record(960, 0xFF, 0))
+        level = 0
+        for index, time in enumerate(range(1000, 1160, 16)):
+            decoder.process(index + 1, make_record(time, 0xFE | level, 0x01))
+            level ^= 1
+        decoder.finish()
+        expected = [(1008, 0), (1024, 1), (1040, 0), (1056, 1), (1072, 0), (1088, 1),
+                    (1104, 0), (1120, 1), (1136, 0), (1152, 1)]
+        self.assertEqual(decoder.lanes[0].trace[:10], expected)
+        # the line stays high: points go on every 16 units up to the deadline 1144 + 400
+        self.assertEqual(decoder.lanes[0].trace[-1], (1536, 1))
+        self.assertEqual(decoder.frames[0].end_record, None)
+
+    def test_false_start(self):
+        records = [make_record(900, 0xFF, 0),
+                   make_record(2000, 0xFE, 0x01),     # falls
+                   make_record(2004, 0xFF, 0x01),     # back up before the point at 2008
+                   make_record(2100, 0xFE, 0x01),     # real start, 0x0F follows
+                   make_record(2116, 0xFF, 0x01),     # data bits 0 to 3 high
+                   make_record(2180, 0xFE, 0x01),     # data bits 4 to 7 low
+                   make_record(2244, 0xFF, 0x01)]     # stop bit
+        writes = setup(0, uart_control(), 16, 400)
+        frames = decode(writes, records).frames
+        self.assertEqual(summary(frames), [(0, UART, 2100, OK, [0x0F])])
+
+    def test_glitch_longer_than_half_bit_starts(self):
+        records = [make_record(900, 0xFF, 0),
+                   make_record(2000, 0xFE, 0x01),
+                   make_record(2010, 0xFF, 0x01)]     # point 2008 saw low: a character
+        writes = setup(0, uart_control(), 16, 400)
+        frames = decode(writes, records).frames
+        self.assertEqual(summary(frames), [(0, UART, 2000, OK, [0xFF])])
+
+    def test_parity_and_framing(self):
+        wave = PodWave()
+        time = uart(wave, 0, 1000, 0x41, 32, data_bits=7, parity=1)
+        time = uart(wave, 0, time + 64, 0x41, 32, data_bits=7, parity=1, bad_parity=True)
+        time = uart(wave, 0, time + 64, 0x41, 32, data_bits=7, parity=1, bad_stop=True)
+        wave.set(0, time + 64, 1)
+        time = uart(wave, 0, time + 200, 0x41, 32, data_bits=7, parity=1, bad_stop=True,
+                    bad_parity=True)
+        wave.set(0, time + 64, 1)
+        # 0x41 has two ones, so even parity sends 0
+        self.assertEqual(wave.changes[0][:4], [(1000, 0), (1032, 1), (1064, 0), (1224, 1)])
+        writes = setup(0, uart_control(7, 1), 32, 32 * 16)
+        frames = decode(writes, wave.records()).frames
+        codes = [(f.code, f.data) for f in frames]
+        self.assertEqual(codes, [(OK, [0x41]), (CHECK, [0x41]), (FRAMING, [0x41]),
+                                 (FRAMING, [0x41])])
+
+    def test_truncated_by_idle(self):
+        records = [make_record(900, 0xFF, 0), make_record(1000, 0xFE, 0x01)]
+        writes = setup(0, uart_control(), 16, 100)
+        frames = decode(writes, records).frames
+        self.assertEqual(summary(frames), [(0, UART, 1000, TRUNCATED, [])])
+        self.assertEqual(frames[0].end_time, 1100)
+
+    def test_edge_at_deadline(self):
+        # idle 100: the rise at 1100 falls on the deadline, so it comes first and sets new
+        # points; data bits 0 to 4 are low (1024 to 1088), bits 5 to 7 and the stop bit high
+        # (1108, 1124, 1140, 1156)
+        records = [make_record(900, 0xFF, 0), make_record(1000, 0xFE, 0x01),
+                   make_record(1100, 0xFF, 0x01)]
+        writes = setup(0, uart_control(), 16, 100)
+        frames = decode(writes, records).frames
+        self.assertEqual(summary(frames), [(0, UART, 1000, OK, [0xE0])])
+        self.assertEqual(frames[0].end_time, 1156)
+        # one unit later the deadline is passed first
+        records[-1] = make_record(1101, 0xFF, 0x01)
+        frames = decode(writes, records).frames
+        self.assertEqual(summary(frames), [(0, UART, 1000, TRUNCATED, [])])
+        self.assertEqual(frames[0].end_time, 1100)
+
+    def test_low_stop_wins_over_parity(self):
+        # 5E1, U = 16: start and data 0 to 4 low (1008 to 1088), parity high at 1104 (a
+        # single one, so even parity fails), stop low at 1120
+        records = [make_record(900, 0xFF, 0), make_record(1000, 0xFE, 0x01),
+                   make_record(1096, 0xFF, 0x01), make_record(1112, 0xFE, 0x01),
+                   make_record(1300, 0xFF, 0x01)]
+        writes = setup(0, uart_control(5, 1), 16, 400)
+        frames = decode(writes, records).frames
+        self.assertEqual(summary(frames), [(0, UART, 1000, FRAMING, [0x00])])
+        self.assertEqual(frames[0].end_time, 1120)
+        # the same character with a high stop bit is a parity error
+        frames = decode(writes, records[:3]).frames
+        self.assertEqual(summary(frames), [(0, UART, 1000, CHECK, [0x00])])
+
+    def test_formats(self):
+        for bits, parity, stops in ((8, 0, 1), (7, 1, 1), (8, 2, 2), (5, 0, 1)):
+            wave = PodWave()
+            time = 1000
+            values = [0x00, 0xFF, 0x15, 0x0A]
+            for value in values:
+                time = uart(wave, 0, time, value & ((1 << bits) - 1), 20, bits, parity, stops)
+            writes = setup(0, uart_control(bits, parity, stops), 20, 20 * 16)
+            frames = decode(writes, wave.records()).frames
+            self.assertEqual([f.data[0] for f in frames],
+                             [v & ((1 << bits) - 1) for v in values])
+            self.assertTrue(all(f.code == OK for f in frames))
+
+    def test_tracking(self):
+        from model.dolly.decode import PodDecoder
+        decoder = PodDecoder(0)
+        decoder.write(0, uart_control(tracking=1))
+        decoder.write(1, 160)
+        decoder.write(2, 5000)
+        decoder.process(0, make_record(100, 0xFF, 0))
+        lane = decoder.lanes[0]
+        steps = [(1000, 160), (1150, 160), (1320, 159), (1570, 159), (1720, 159)]
+        level = 0
+        for index, (time, estimate) in enumerate(steps):
+            decoder.process(index + 1, make_record(time, 0xFE | level, 0x01))
+            level ^= 1
+            self.assertEqual(lane.step, estimate)
+        # 150 after 160: floor(-10/16) = -1; 170 after 159: floor(11/16) = 0; 250 is
+        # outside 4|I-U| <= U and leaves it; 150 after 159: floor(-9/16) = -1
+        self.assertEqual(lane.estimate, 158)
+
+
+class CanTest(unittest.TestCase):
+    # Standard frame, identifier 0x123, DLC 1, data 0x00. CRC-15 by long division of the
+    # 27 bits 0 00100100011 000 0001 00000000 times x^15 by 0xC599: remainder 0x6067.
+    RAW = [0,
+           0, 0, 1, 0, 0, 1, 0, 0, 0, 1, 1,
+           0, 0, 0,
+           0, 0, 1, 0, 1,                       # DLC with a stuff bit after DLC2
+           0, 0, 0, 0, 0, 1, 0, 0, 0,           # data with a stuff bit after five zeros
+           1, 1, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0, 0, 1, 1, 1]   # CRC 0x6067, one stuff bit
+    TRAILER = [1, 0, 1] + [1] * 7
+
+    def test_crc_by_hand(self):
+        bits = [0, 0, 0, 1, 0, 0, 1, 0, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0, 1] + [0] * 8
+        self.assertEqual(can_crc(bits), 0x6067)
+        self.assertEqual(can_frame_bits(0x123, [0x00]), self.RAW + self.TRAILER)
+
+    def test_standard_frame(self):
+        wave = PodWave()
+        end = can(wave, 1, 1000, 32, self.RAW + self.TRAILER)
+        writes = setup(1, can_control(), 32, 640)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual(summary(frames), [(1, CAN, 1000, OK, [0x01, 0x01, 0x23, 0x00])])
+        # 45 raw bits up to the CRC, so the ACK delimiter is raw bit 47
+        self.assertEqual(frames[0].end_time, 1000 + 47 * 32 + 16)
+        self.assertEqual(end, 1000 + 55 * 32)
+
+    def test_errors(self):
+        bad_crc = self.RAW[:-1] + [0]
+        header = [0x01, 0x01, 0x23, 0x00]
+        cases = [
+            (bad_crc + self.TRAILER, CHECK, header),
+            (self.RAW + [1, 1, 1] + [1] * 7, NACK, header),
+            (bad_crc + [1, 1, 1] + [1] * 7, CHECK, header),
+            (self.RAW + [0], FRAMING, header),              # recessive ACK slot follows
+            (bad_crc + [0], FRAMING, header),
+            (self.RAW + [1, 0, 0], FRAMING, header),
+            (self.RAW + [1, 0, 1, 1, 1, 0], OK, header),     # end of frame is not checked
+            (self.RAW[:17] + [0], STUFF, []),               # sixth equal bit in the DLC
+            (self.RAW[:25] + [0], STUFF, [0x01, 0x01, 0x23]),
+        ]
+        for raw, code, data in cases:
+            wave = PodWave()
+            can(wave, 1, 1000, 32, raw)
+            writes = setup(1, can_control(), 32, 640)
+            frames = decode(writes, wave.records()).frames
+            self.assertEqual([(f.code, f.data) for f in frames], [(code, data)], raw)
+            if code != STUFF:
+                self.assertEqual(frames[0].end_time, 1000 + 47 * 32 + 16)
+
+    # Identifier 0x100, DLC 1, data 0x0F: CRC 0x6CA0 ends in five zeros, so a stuff bit
+    # follows the last CRC bit.
+    STUFFED_TAIL = [0,
+                    0, 0, 1, 0, 0, 0, 0, 0, 1, 0, 0, 0,     # stuff bit after five zeros
+                    0, 0, 1, 0,                             # RTR, IDE, stuff, r0
+                    0, 0, 0, 1,
+                    0, 0, 0, 0, 1, 1, 1, 1,
+                    1, 0, 1, 0, 1, 1, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0,
+                    1]                                      # stuff bit after the CRC
+
+    def test_crc_by_division(self):
+        def divide(bits):
+            register = list(bits) + [0] * 15
+            generator = [int(c) for c in "1100010110011001"]
+            for index in range(len(bits)):
+                if register[index]:
+                    for offset, tap in enumerate(generator):
+                        register[index + offset] ^= tap
+            return int("".join(str(b) for b in register[-15:]), 2)
+        message = [0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1,
+                   0, 0, 0, 0, 1, 1, 1, 1]
+        self.assertEqual(divide(message), 0x6CA0)
+        self.assertEqual(can_crc(message), 0x6CA0)
+        self.assertEqual(divide(self.RAW[:12] + [0, 0, 0, 0, 0, 0, 1] + [0] * 8), 0x6067)
+        self.assertEqual(can_frame_bits(0x100, [0x0F]), self.STUFFED_TAIL + self.TRAILER)
+
+    def test_stuff_bit_after_crc(self):
+        header = [0x01, 0x01, 0x00, 0x0F]
+        cases = [
+            (self.STUFFED_TAIL + self.TRAILER, OK, header, 48),
+            # a sixth zero in place of the stuff bit
+            (self.STUFFED_TAIL[:-1] + [0], STUFF, header, 45),
+            # without the stuff bit the CRC delimiter is taken for it and the ACK slot
+            # becomes a dominant CRC delimiter
+            (self.STUFFED_TAIL[:-1] + self.TRAILER, FRAMING, header, 48),
+        ]
+        for raw, code, data, last in cases:
+            wave = PodWave()
+            can(wave, 1, 1000, 32, raw)
+            writes = setup(1, can_control(), 32, 640)
+            frames = decode(writes, wave.records()).frames
+            self.assertEqual([(f.code, f.data) for f in frames], [(code, data)], raw)
+            self.assertEqual(frames[0].end_time, 1000 + last * 32 + 16)
+
+    def test_nack_with_recessive_crc_tail(self):
+        # identifier 0x123, data 0x0C: CRC 0x4CAF ends in four ones; with the recessive ACK
+        # slot the run reaches eleven on the fourth end-of-frame bit (raw bit 49), which
+        # arms the tracker, so a start of frame at raw bit 50 opens the next frame
+        raw = can_frame_bits(0x123, [0x0C], ack=False)
+        self.assertEqual(raw[38:], [0, 1, 1, 1, 1] + [1, 1, 1] + [1] * 7)
+        wave = PodWave()
+        can(wave, 1, 1000, 16, raw[:50])
+        can(wave, 1, 1000 + 50 * 16, 16, can_frame_bits(0x055, [0x42]))
+        writes = setup(1, can_control(), 16, 320)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual(summary(frames), [
+            (1, CAN, 1000, NACK, [0x01, 0x01, 0x23, 0x0C]),
+            (1, CAN, 1800, OK, [0x01, 0x00, 0x55, 0x42])])
+        self.assertEqual(frames[0].end_time, 1000 + 45 * 16 + 8)
+
+    def test_edge_at_deadline(self):
+        # idle of exactly five unit intervals: every stuff bit lands on a deadline
+        wave = PodWave()
+        can(wave, 1, 1000, 32, self.RAW + self.TRAILER)
+        writes = setup(1, can_control(), 32, 160)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual(summary(frames), [(1, CAN, 1000, OK, [0x01, 0x01, 0x23, 0x00])])
+        # one unit less and the first run of five (raw bits 12 to 16) ends the frame
+        writes = setup(1, can_control(), 32, 159)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual((frames[0].code, frames[0].data), (TRUNCATED, []))
+        self.assertEqual(frames[0].end_time, 1000 + 12 * 32 + 159)
+
+    def test_back_to_back_and_extended(self):
+        wave = PodWave()
+        end = can(wave, 1, 1000, 16, can_frame_bits(0x0ABCDEF1, [0x11, 0x22], extended=True))
+        end = can(wave, 1, end + 3 * 16, 16, can_frame_bits(0x7F0, [], rtr=True, dlc=3))
+        can(wave, 1, end + 3 * 16, 16, can_frame_bits(0x055, [1, 2, 3, 4, 5, 6, 7, 8], dlc=12))
+        writes = setup(1, can_control(), 16, 320)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual([f.data for f in frames], [
+            [0x82, 0x0A, 0xBC, 0xDE, 0xF1, 0x11, 0x22],
+            [0x43, 0x07, 0xF0],
+            [0x0C, 0x00, 0x55, 1, 2, 3, 4, 5, 6, 7, 8]])
+        self.assertTrue(all(f.code == OK for f in frames))
+
+    def test_cut_by_idle(self):
+        wave = PodWave()
+        can(wave, 1, 1000, 32, self.RAW[:10])
+        writes = setup(1, can_control(), 32, 5 * 32 + 8)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual([(f.code, f.data) for f in frames], [(TRUNCATED, [])])
+
+
+class SpiTest(unittest.TestCase):
+    def test_mode_0_by_hand(self):
+        # select on channel 3, clock on 2, data on 0; 0xA5 sampled on rising clock edges
+        wave = PodWave(idle=0xFB)
+        wave.set(3, 1000, 0)
+        bits = [1, 0, 1, 0, 0, 1, 0, 1]
+        for index, bit in enumerate(bits):
+            wave.set(0, 1000 + 32 * index, bit)
+            wave.set(2, 1016 + 32 * index, 1)
+            wave.set(2, 1032 + 32 * index, 0)
+        wave.set(3, 1280, 1)
+        writes = setup(0, spi_control(2, 3, 0), 0, 500)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual(summary(frames), [(0, SPI, 1000, OK, [0xA5])])
+        self.assertTrue(frames[0].by_edge)
+
+    def test_edge_at_deadline(self):
+        # the clock pauses after four bits; with a delay of 484 its next rise (bit 4 sends
+        # the same 0 as bit 3) is at 1628, exactly IDLE after the last fall at 1128
+        for delay, code, data in ((484, OK, [0xA5]), (485, TRUNCATED, [])):
+            wave = PodWave(idle=0xFB)
+            wave.set(3, 1000, 0)
+            for index, bit in enumerate([1, 0, 1, 0, 0, 1, 0, 1]):
+                shift = delay if index >= 4 else 0
+                wave.set(0, 1000 + 32 * index + shift, bit)
+                wave.set(2, 1016 + 32 * index + shift, 1)
+                wave.set(2, 1032 + 32 * index + shift, 0)
+            wave.set(3, 1280 + delay, 1)
+            writes = setup(0, spi_control(2, 3, 0), 0, 500)
+            frames = decode(writes, wave.records()).frames
+            self.assertEqual([(f.code, f.data) for f in frames], [(code, data)], delay)
+        self.assertEqual(frames[0].end_time, 1628)
+
+    def test_modes_and_lengths(self):
+        for mode in range(4):
+            wave = PodWave(idle=0xFF if mode >= 2 else 0xFB)
+            lanes = {0: byte_bits([0xA5, 0x3C]), 1: byte_bits([0x0F, 0xF0])}
+            end = spi(wave, 2, 3, lanes, mode, 20, 1000)
+            lanes = {0: byte_bits([0x81], [1, 0, 1]), 1: byte_bits([0x7E], [0, 1, 0])}
+            end = spi(wave, 2, 3, lanes, mode, 20, end + 200)
+            lanes = {0: byte_bits(list(range(17))), 1: byte_bits(list(range(16)) + [0xAA])}
+            spi(wave, 2, 3, lanes, mode, 20, end + 200)
+            writes = (setup(0, spi_control(2, 3, mode), 0, 500)
+                      + setup(1, spi_control(2, 3, mode, invert=1), 0, 500))
+            frames = decode(writes, wave.records()).frames
+            inverted = lambda values: [v ^ 0xFF for v in values]
+            self.assertEqual([(f.channel, f.code, f.data) for f in frames], [
+                (0, OK, [0xA5, 0x3C]), (1, OK, inverted([0x0F, 0xF0])),
+                (0, TRUNCATED, [0x81]), (1, TRUNCATED, inverted([0x7E])),
+                (0, OVERLONG, list(range(16))), (1, OVERLONG, inverted(list(range(16))))],
+                "mode %d" % mode)
+
+    def test_mode_mismatch_shifts(self):
+        # mode 1 traffic read as mode 0 takes each bit on the edge that changes it, so it
+        # sees the previous bit: the idle-high data line, then 0xA5 without its last bit
+        wave = PodWave(idle=0xFB)
+        spi(wave, 2, 3, {0: byte_bits([0xA5])}, 1, 20, 1000)
+        writes = setup(0, spi_control(2, 3, 0), 0, 500)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual(frames[0].data, [0xD2])
+
+
+def i2c_record(time, sda, scl, change):
+    return make_record(time, 0x3F | (sda << 6) | (scl << 7), change)
+
+
+class I2cTest(unittest.TestCase):
+    def test_pending_bit_by_hand(self):
+        from model.dolly.decode import PodDecoder
+        decoder = PodDecoder(0)
+        decoder.write(24, i2c_control(7))
+        decoder.write(26, 400)
+        lane = decoder.lanes[6]
+        steps = [
+            (i2c_record(900, 1, 1, 0x00), None, []),
+            (i2c_record(1000, 0, 1, 0x40), None, []),     # START
+            (i2c_record(1010, 0, 0, 0x80), None, []),     # SCL falls with nothing pending
+            (i2c_record(1020, 1, 0, 0x40), None, []),
+            (i2c_record(1030, 1, 1, 0x80), 1, []),        # rise samples a pending 1
+            (i2c_record(1040, 1, 0, 0x80), None, [1]),    # fall takes it
+            (i2c_record(1050, 0, 0, 0x40), None, [1]),
+            (i2c_record(1060, 0, 1, 0x80), 0, [1]),
+            (i2c_record(1070, 1, 1, 0x40), None, []),     # STOP drops the pending 0
+        ]
+        for index, (record, pending, bits) in enumerate(steps):
+            decoder.process(index, record)
+            self.assertEqual((lane.pending, lane.bits), (pending, bits), index)
+        frames = decoder.finish()
+        self.assertEqual(summary(frames), [(6, I2C, 1000, TRUNCATED, [])])
+        self.assertEqual(frames[0].end_time, 1070)
+
+    def test_standard_byte(self):
+        wave = PodWave()
+        bus = I2cBus(wave, 6, 7, 10)
+        bus.stop(bus.byte(bus.start(1000), 0xA5, 0))
+        # SDA moves a quarter after SCL falls; the STOP is led by one more SCL pulse
+        self.assertEqual(wave.changes[7][:2], [(1020, 0), (1040, 1)])
+        self.assertEqual(wave.changes[6][:2], [(1010, 0), (1030, 1)])
+        self.assertEqual(wave.changes[7][-2:], [(1290, 0), (1310, 1)])
+        self.assertEqual(wave.changes[6][-2:], [(1270, 0), (1320, 1)])
+        writes = setup(6, i2c_control(7), 0, 400)
+        result = decode(writes, wave.records())
+        self.assertEqual(summary(result.frames), [(6, I2C, 1010, OK, [0xA5])])
+        self.assertEqual(result.frames[0].end_time, 1320)
+        self.assertEqual(result.channel_bits[0][6], 9)
+
+    def test_scl_held_high(self):
+        wave = PodWave()
+        bus = I2cBus(wave, 6, 7, 10)
+        # after the acknowledge pulse SCL rises and stays high exactly up to the deadline
+        time = bus.stop(bus.byte(bus.start(1000), 0xA0, 0), hold=40)
+        self.assertEqual(wave.changes[6][-1], (time, 1))
+        self.assertEqual(wave.changes[7][-1], (time - 400, 1))
+        writes = setup(6, i2c_control(7), 0, 400)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual([(f.code, f.data, f.end_time) for f in frames], [(OK, [0xA0], time)])
+        # a quarter later the deadline is passed first
+        wave = PodWave()
+        bus = I2cBus(wave, 6, 7, 10)
+        time = bus.stop(bus.byte(bus.start(1000), 0xA0, 0), hold=41)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual([(f.code, f.data, f.end_time) for f in frames],
+                         [(TRUNCATED, [0xA0], time - 10)])
+
+    def test_stop_on_the_ninth_rise(self):
+        # SCL never falls after the acknowledge bit, so that bit is only pending and the
+        # STOP drops it with the whole group
+        wave = PodWave()
+        bus = I2cBus(wave, 6, 7, 10)
+        time = bus.byte(bus.start(1000), 0xA0, 0)
+        wave.set(6, time + 10, 1)
+        writes = setup(6, i2c_control(7), 0, 400)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual([(f.code, f.data) for f in frames], [(TRUNCATED, [])])
+
+    def test_nack_repeated_start_and_empty(self):
+        wave = PodWave()
+        bus = I2cBus(wave, 6, 7, 10)
+        time = bus.start(1000)
+        time = bus.byte(time, 0xA0, 1)        # address not acknowledged
+        time = bus.restart(time)
+        time = bus.byte(time, 0xA0, 0)
+        time = bus.byte(time, 0x5A, 0)
+        time = bus.stop(time)
+        time = bus.stop(bus.start(time + 100))
+        writes = setup(6, i2c_control(7), 0, 400)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual([(f.protocol, f.code, f.data) for f in frames], [
+            (I2C, NACK, [0xA0]), (I2C, OK, [0xA0, 0x5A]), (I2C, OK, [])])
+        self.assertEqual(frames[1].timestamp, frames[0].end_time)
+
+    def test_stop_inside_a_byte(self):
+        wave = PodWave()
+        bus = I2cBus(wave, 6, 7, 10)
+        time = bus.byte(bus.start(1000), 0xA0, 0)
+        for value in (1, 1, 0):
+            time = bus.bit(time, value)
+        bus.stop(time)
+        writes = setup(6, i2c_control(7), 0, 400)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual([(f.code, f.data) for f in frames], [(TRUNCATED, [0xA0])])
+
+    def test_truncated_wins_over_nack(self):
+        wave = PodWave()
+        bus = I2cBus(wave, 6, 7, 10)
+        time = bus.byte(bus.start(1000), 0xA0, 1)
+        bus.bit(bus.bit(time, 1), 0)
+        writes = setup(6, i2c_control(7), 0, 400)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual([(f.code, f.data) for f in frames], [(TRUNCATED, [0xA0])])
+
+    def test_overlong(self):
+        wave = PodWave()
+        bus = I2cBus(wave, 6, 7, 10)
+        time = bus.start(1000)
+        for value in range(17):
+            time = bus.byte(time, value, 0)
+        bus.stop(time)
+        writes = setup(6, i2c_control(7), 0, 400)
+        frames = decode(writes, wave.records()).frames
+        self.assertEqual([(f.code, f.data) for f in frames], [(OVERLONG, list(range(16)))])
+
+
+class MatchTest(unittest.TestCase):
+    def frame(self, data, protocol=CAN, channel=9):
+        frame = Frame(channel // 8, channel % 8, protocol, 0)
+        frame.data = list(data)
+        return frame
+
+    def predicates(self, value, mask, offset, line=0, protocols=0xF, channels=0xFFFFFFFF):
+        state = Predicates()
+        state.write(0x004, 1)
+        state.write(0x100, value)
+        state.write(0x104, mask)
+        state.write(0x108, 1 | (offset << 2) | (line << 8) | (protocols << 16))
+        state.write(0x10C, channels)
+        return state
+
+    def test_offset_and_count(self):
+        frame = self.frame([0x10, 0x20, 0x30])
+        self.assertEqual(self.predicates(0x30, 0xFF, 2, line=2).hits(frame), 4)
+        self.assertEqual(self.predicates(0x00, 0xFF, 3).hits(frame), 0)      # at the count
+        self.assertEqual(self.predicates(0x00, 0xFF, 15).hits(frame), 0)     # past it
+        self.assertEqual(self.predicates(0x30, 0xFF, 2, line=3).hits(frame), 8)
+        # mask bytes that are zero do not look at their byte, even past the count
+        self.assertEqual(self.predicates(0x0030, 0x00FF, 2).hits(frame), 1)
+        self.assertEqual(self.predicates(0x4030, 0xFFFF, 2).hits(frame), 0)
+        self.assertEqual(self.predicates(0, 0, 15).hits(self.frame([])), 1)
+        self.assertEqual(self.predicates(0x3020, 0xF0FF, 1).hits(frame), 1)
+        self.assertEqual(self.predicates(0x3120, 0x0FFF, 1).hits(frame), 0)
+
+    def test_masks_and_enable(self):
+        frame = self.frame([0x55], protocol=UART, channel=9)
+        self.assertEqual(self.predicates(0x55, 0xFF, 0, protocols=0x1).hits(frame), 1)
+        self.assertEqual(self.predicates(0x55, 0xFF, 0, protocols=0xE).hits(frame), 0)
+        self.assertEqual(self.predicates(0x55, 0xFF, 0, channels=1 << 9).hits(frame), 1)
+        self.assertEqual(self.predicates(0x55, 0xFF, 0, channels=1 << 8).hits(frame), 0)
+        state = self.predicates(0x55, 0xFF, 0)
+        state.write(0x004, 0)
+        self.assertEqual(state.hits(frame), 0)
+        state = self.predicates(0x55, 0xFF, 0)
+        state.write(0x108, 0)
+        self.assertEqual(state.hits(frame), 0)
+
+
+class StreamTest(unittest.TestCase):
+    def test_time_marks_and_kinds(self):
+        wave = PodWave()
+        time = uart(wave, 0, 1000, 0x55, 32)
+        uart(wave, 0, time + 5000, 0xAA, 32)
+        stream = realtime_stream(wave.records(), 960, 0xFF)
+        marks = [i for i, (_, r) in enumerate(stream) if (r >> 48) & 0xFF == 0]
+        self.assertEqual(marks[0], 0)
+        self.assertEqual(marks[-1], len(stream) - 1)
+        writes = setup(0, uart_control(), 32, 800) + [Write(0, INITIAL, 0, 0x880, 128)]
+        idle = [(0, make_record(0, 0xFF, 0))]
+        result = run(writes, [stream, idle, idle, idle])
+        first, second = result.frames
+        self.assertEqual(first.kind, 1)        # the gap of 5000 units lets the timebase run
+        self.assertEqual(second.kind, 1)
+        self.assertEqual(second.mark, len(stream) - 1)
+        self.assertTrue((stream[first.mark][1] >> 48) & 0xFF == 0)
+
+    def test_channel_rewrite(self):
+        wave = PodWave()
+        uart(wave, 0, 1000, 0x41, 16)
+        wave.set(7, 3000, 0)
+        uart(wave, 0, 4000, 0xC1, 32)
+        records = wave.records()
+        stream = back_to_back_stream(records, 960, 0xFF)
+        index = next(i for i, (_, r) in enumerate(stream) if r & 0xFFFFFFFFFF >= 4000)
+        writes = setup(0, uart_control(), 16, 400) + [
+            Write(0, 0, index, 0x804, 32), Write(0, 0, index, 0x800, uart_control(7, 1))]
+        idle = [(0, make_record(0, 0xFF, 0))]
+        frames = run(writes, [stream, idle, idle, idle]).frames
+        self.assertEqual([(f.data, f.code) for f in frames], [([0x41], OK), ([0x41], CHECK)])
+
+    def test_files(self):
+        wave = PodWave()
+        uart(wave, 0, 1000, 0x55, 16)
+        stream = back_to_back_stream(wave.records(), 960, 0xFF)
+        idle = [(0, make_record(0, 0xFF, 0))]
+        writes = setup(0, uart_control(), 16, 400)
+        result = run(writes, [stream, idle, idle, idle])
+        with tempfile.TemporaryDirectory() as directory:
+            formats.write_case(directory, "t", writes, [stream, idle, idle, idle], result)
+            beats = formats.read_lines(os.path.join(directory, "t.exp.hex"), 19)
+            self.assertEqual(beats, [(0x10 << 64) | 1000 | (1 << 45) | (1 << 48),
+                                     (1 << 72) | (0x10 << 64) | 0x55])
+            config = formats.read_lines(os.path.join(directory, "t.cfg.hex"), 18)
+            self.assertEqual(config[0], (0xF << 64) | (0x800 << 32) | uart_control())
+            with open(os.path.join(directory, "t.rec0.hex")) as handle:
+                lines = handle.read().split()
+            self.assertEqual(lines[-1], "f" * 20)
+            self.assertEqual(len(lines), len(stream) + 1)
+
+
+if __name__ == "__main__":
+    unittest.main()
