@@ -1,0 +1,205 @@
+// Record intake, local timebase and time step of each record.
+module bit_intake (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         core_edge,
+  input  logic         launch_edge,
+  // records, clk_core handshake
+  input  logic         rec_valid,
+  input  logic [63:0]  rec_data,
+  output logic         rec_ready,
+  input  logic         front_end_held,
+  input  logic [15:0]  timebase_guard,
+  // record with its time step to the interval stage
+  output logic         step_valid,
+  input  logic         step_taken,
+  output logic [39:0]  step_time,
+  output logic [7:0]   step_level,
+  output logic [7:0]   step_change,
+  output logic [24:0]  step_delta
+);
+
+  localparam int WIDTH = 57;
+
+  // BUFFER
+  logic [WIDTH-1:0] entry [0:1];
+  logic             write_q;
+  logic             read_q;
+  logic [1:0]       fill_q;
+  logic             push;
+  logic             pop;
+  logic [1:0]       fill_next;
+
+  assign push = core_edge & rec_valid & rec_ready;
+  assign fill_next = fill_q + {1'b0, push} - {1'b0, pop};
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & (write_q == 1'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [WIDTH-1:0] entry_q;
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= rec_data[WIDTH-1:0];
+      end
+    end
+
+    assign entry[k] = entry_q;
+  end
+
+  // records are taken on the edges shared with clk_core, rec_ready changes between them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+      read_q <= 1'b0;
+      fill_q <= 2'd0;
+      rec_ready <= 1'b0;
+    end else begin
+      write_q <= write_q ^ push;
+      read_q <= read_q ^ pop;
+      fill_q <= fill_next;
+      if (launch_edge) begin
+        rec_ready <= fill_next != 2'd2;
+      end
+    end
+  end
+
+  logic [WIDTH-1:0] head;
+  logic             head_valid;
+  logic             head_clean;
+
+  assign head = entry[read_q];
+  assign head_valid = fill_q != 2'd0;
+  assign head_clean = head[56] & (head[55:48] == 8'd0);
+
+  // TIMEBASE
+  logic        running_q;
+  logic        held_q;
+  logic [39:0] limit_q;
+  logic [15:0] guard_q;
+  logic [39:0] last_time_q;
+  logic [7:0]  last_level_q;
+  logic        inject;
+  logic        start;
+  logic        load;
+
+  // the step register refills only once empty, which keeps the lanes out of this path
+  assign load = (head_valid | inject) & !step_valid;
+  assign pop = load & head_valid;
+  assign inject = running_q & !head_valid & (limit_q != last_time_q);
+  assign start = pop & head_clean & (fill_q == 2'd1) & !rec_valid & !front_end_held & !held_q;
+
+  // held_q remembers a held front end since the last clean mark came in
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      held_q <= 1'b0;
+    end else begin
+      if (start) begin
+        running_q <= 1'b1;
+      end else if (rec_valid || front_end_held || head_valid) begin
+        running_q <= 1'b0;
+      end
+      if (front_end_held) begin
+        held_q <= 1'b1;
+      end else if (push && rec_data[56]) begin
+        held_q <= 1'b0;
+      end
+    end
+  end
+
+  logic limit_clock;
+
+  clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (start | running_q),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clock)
+  );
+
+  always_ff @(posedge limit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_q <= 40'd0;
+      guard_q <= 16'd0;
+    end else if (start) begin
+      limit_q <= head[39:0];
+      guard_q <= timebase_guard;
+    end else if (guard_q >= 16'd8) begin
+      guard_q <= guard_q - 16'd8;
+    end else begin
+      limit_q <= limit_q + {36'd0, 4'd8 - guard_q[3:0]};
+      guard_q <= 16'd0;
+    end
+  end
+
+  // TIME STEP
+  logic [39:0] source_time;
+  logic [7:0]  source_level;
+  logic [7:0]  source_change;
+  logic [40:0] difference;
+  logic [24:0] delta;
+
+  assign source_time = head_valid ? head[39:0] : limit_q;
+  assign source_level = head_valid ? head[47:40] : last_level_q;
+  assign source_change = head_valid ? head[55:48] : 8'd0;
+  assign difference = {1'b0, source_time} - {1'b0, last_time_q};
+
+  // a record that comes before the timebase limit counts as no time step
+  always_comb begin
+    if (difference[40]) begin
+      delta = 25'd0;
+    end else if (difference[39:25] != 15'd0) begin
+      delta = '1;
+    end else begin
+      delta = difference[24:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else if (load) begin
+      step_valid <= 1'b1;
+    end else if (step_taken) begin
+      step_valid <= 1'b0;
+    end
+  end
+
+  logic step_clock;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step_time <= 40'd0;
+      step_level <= 8'd0;
+      step_change <= 8'd0;
+      step_delta <= 25'd0;
+      last_time_q <= 40'd0;
+      last_level_q <= 8'd0;
+    end else begin
+      step_time <= source_time;
+      step_level <= source_level;
+      step_change <= source_change;
+      step_delta <= delta;
+      last_time_q <= difference[40] ? last_time_q : source_time;
+      last_level_q <= source_level;
+    end
+  end
+
+endmodule

@@ -1,0 +1,577 @@
+// Sample points and frame tracker of one channel, one slot record at a time.
+module bit_lane #(
+  parameter int CHANNEL = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         restart,
+  // channel settings
+  input  logic [2:0]   protocol,
+  input  logic         invert,
+  input  logic [2:0]   clock_channel,
+  input  logic [2:0]   select_channel,
+  input  logic         spi_rising,
+  input  logic [3:0]   uart_length,
+  input  logic [19:0]  unit_setting,
+  input  logic         tracking,
+  // record slot
+  input  logic         slot_valid,
+  input  logic         slot_load,
+  input  logic [39:0]  slot_time,
+  input  logic [7:0]   slot_level,
+  input  logic [7:0]   slot_change,
+  input  logic [24:0]  slot_advance,
+  input  logic         slot_deadline,
+  input  logic [21:0]  slot_interval,
+  output logic         done,
+  // item to the chunk builder
+  input  logic         item_taken,
+  output logic         item_valid,
+  output logic [3:0]   item_count,
+  output logic         item_value,
+  output logic [1:0]   item_markers,
+  output logic [3:0]   item_kind,
+  output logic [7:0]   item_position,
+  output logic [39:0]  start_time
+);
+
+  localparam logic [1:0] MARK_START = 2'd1;
+  localparam logic [1:0] MARK_STOP  = 2'd2;
+  localparam logic [1:0] MARK_IDLE  = 2'd3;
+
+  // STATE
+  logic               finished_q;
+  logic               entered_q;
+  logic               level_q;
+  logic               active_q;
+  logic               open_q;
+  logic               candidate_q;
+  logic [3:0]         remaining_q;     // UART bits left, CAN recessive samples left
+  logic [25:0]        distance_sum_q;  // bound minus next sample point, carry-save
+  logic [25:0]        distance_carry_q;
+  logic [19:0]        unit_q;
+  logic [21:0]        unit3_q;
+  logic [22:0]        unit5_q;
+  logic [22:0]        unit7_q;
+  logic [19:0]        estimate_q;      // estimate for the next edge
+  logic               tracked_q;       // estimate_q holds the estimate
+  logic               seen_q;          // an edge has been seen
+  logic [21:0]        interval_q;      // interval at the last edge
+  logic               pending_q;       // estimate update due from interval_q
+  logic               held_q;          // I2C bit sampled at the SCL rise, taken at the fall
+  logic               held_bit_q;
+
+  logic is_uart;
+  logic is_spi;
+  logic is_i2c;
+  logic is_can;
+  logic counting;
+  logic item_free;
+  logic go;
+
+  assign is_uart = protocol == 3'd1;
+  assign is_spi = protocol == 3'd2;
+  assign is_i2c = protocol == 3'd3;
+  assign is_can = protocol == 3'd4;
+  assign counting = (is_uart | is_can) & active_q;
+  assign item_free = !item_valid | item_taken;
+  assign go = slot_valid & !finished_q & item_free & !restart;
+
+  // MULTIPLES OF THE UNIT INTERVAL
+  logic [23:0] multiple [0:8];
+
+  assign multiple[0] = 24'd0;
+  assign multiple[1] = {4'd0, unit_q};
+  assign multiple[2] = {3'd0, unit_q, 1'b0};
+  assign multiple[3] = {2'd0, unit3_q};
+  assign multiple[4] = {2'd0, unit_q, 2'b0};
+  assign multiple[5] = {1'd0, unit5_q};
+  assign multiple[6] = {1'd0, unit3_q, 1'b0};
+  assign multiple[7] = {1'd0, unit7_q};
+  assign multiple[8] = {1'd0, unit_q, 3'b0};
+
+  // SAMPLE COUNT
+  // The distance stays in carry-save form so that the step loop holds no carry chain
+  // apart from the sign of each comparison.
+  logic [25:0] addend;
+  logic [25:0] partial_sum;
+  logic [25:0] partial_carry;
+  logic [8:0]  above;
+  logic [3:0]  points;
+  logic [23:0] consumed;
+  logic [25:0] taken;
+  logic [25:0] distance_sum_next;
+  logic [25:0] distance_carry_next;
+
+  assign addend = entered_q ? 26'd0 : {1'b0, slot_advance};
+  assign partial_sum = distance_sum_q ^ distance_carry_q ^ addend;
+  assign partial_carry = {(distance_sum_q[24:0] & distance_carry_q[24:0]) | (distance_sum_q[24:0] & addend[24:0])
+                          | (distance_carry_q[24:0] & addend[24:0]), 1'b0};
+
+  // the distance exceeds j U exactly when the distance plus ~(j U) is not negative
+  always_comb begin
+    for (int j = 0; j <= 8; j++) begin
+      logic [25:0] negated;
+      logic [25:0] check_sum;
+      logic [25:0] check_carry;
+      logic [25:0] check;
+      negated = ~{2'b00, multiple[j]};
+      check_sum = partial_sum ^ partial_carry ^ negated;
+      check_carry = {(partial_sum[24:0] & partial_carry[24:0]) | (partial_sum[24:0] & negated[24:0])
+                     | (partial_carry[24:0] & negated[24:0]), 1'b0};
+      check = check_sum + check_carry;
+      above[j] = !check[25];
+    end
+  end
+
+  // above is a thermometer code, so the first zero gives the count
+  always_comb begin
+    points = 4'd0;
+    consumed = multiple[0];
+    for (int j = 1; j <= 8; j++) begin
+      if (above[j - 1]) begin
+        points = 4'(j);
+        consumed = multiple[j];
+      end
+    end
+  end
+
+  // subtract as the sum plus the inverse plus one, the one entering at the free carry bit
+  assign taken = ~{2'b00, consumed};
+  assign distance_sum_next = partial_sum ^ partial_carry ^ taken;
+  assign distance_carry_next = {(partial_sum[24:0] & partial_carry[24:0]) | (partial_sum[24:0] & taken[24:0])
+                                | (partial_carry[24:0] & taken[24:0]), 1'b1};
+
+  // TRACKER ON THE SAMPLES
+  logic       value;
+  logic [3:0] limit;
+  logic       limited;
+  logic       uart_starting;
+  logic       taking;
+  logic [3:0] bits;
+  logic [3:0] left;
+  logic       dormant;
+  logic       open_s;
+  logic       active_s;
+  logic       candidate_s;
+  logic [3:0] remaining_s;
+  logic       samples_done;
+
+  assign value = level_q ^ invert;
+  assign uart_starting = is_uart & counting & !open_q & candidate_q & (points != 4'd0) & !value;
+  assign limit = (is_uart & !open_q) ? uart_length : remaining_q;
+  assign limited = is_uart | value;
+  assign taking = counting & (open_q | uart_starting);
+  assign left = limit - bits;
+
+  always_comb begin
+    bits = 4'd0;
+    if (taking) begin
+      if (limited && points > limit) begin
+        bits = limit;
+      end else begin
+        bits = points;
+      end
+    end
+  end
+
+  always_comb begin
+    open_s = open_q;
+    active_s = active_q;
+    candidate_s = candidate_q;
+    remaining_s = remaining_q;
+    dormant = 1'b0;
+    if (counting && points != 4'd0) begin
+      if (is_uart) begin
+        candidate_s = 1'b0;
+        if (taking) begin
+          open_s = left != 4'd0;
+          remaining_s = left;
+          dormant = left == 4'd0;
+        end else begin
+          dormant = 1'b1;
+        end
+      end else if (open_q) begin
+        if (value) begin
+          open_s = left != 4'd0;
+          remaining_s = left;
+          dormant = left == 4'd0;
+        end else begin
+          remaining_s = 4'd11;
+        end
+      end else begin
+        dormant = 1'b1;
+      end
+    end
+    if (dormant) begin
+      active_s = 1'b0;
+    end
+  end
+
+  // Whether the tracker goes dormant after a full step of eight samples follows from the
+  // state alone, which keeps the tracker out of the step decision.
+  logic dormant_after_eight;
+
+  always_comb begin
+    if (is_uart) begin
+      if (open_q) begin
+        dormant_after_eight = remaining_q <= 4'd8;
+      end else begin
+        dormant_after_eight = !(candidate_q & !value) | (uart_length <= 4'd8);
+      end
+    end else begin
+      dormant_after_eight = !open_q | (value & (remaining_q <= 4'd8));
+    end
+  end
+
+  assign samples_done = !counting | !above[8] | dormant_after_eight;
+
+  // EVENTS OF THE RECORD
+  logic finishing;
+  logic own_change;
+  logic new_level;
+  logic data_before;
+  logic clock_level;
+  logic clock_change;
+  logic select_level;
+  logic select_change;
+  logic idle_mark;
+  logic open_d;
+  logic edge_start;
+  logic stop_mark;
+  logic take_bit;
+  logic open_e;
+  logic active_e;
+  logic candidate_e;
+  logic [3:0] remaining_e;
+  logic load_time;
+  logic unit_load;
+
+  assign finishing = go & samples_done;
+  assign own_change = slot_change[CHANNEL];
+  assign new_level = slot_level[CHANNEL] ^ invert;
+  assign data_before = level_q ^ invert;
+  assign clock_level = slot_level[clock_channel];
+  assign clock_change = slot_change[clock_channel];
+  assign select_level = slot_level[select_channel];
+  assign select_change = slot_change[select_channel];
+  assign idle_mark = slot_deadline & open_s;
+  assign open_d = open_s & !slot_deadline;
+
+  always_comb begin
+    edge_start = 1'b0;
+    stop_mark = 1'b0;
+    take_bit = 1'b0;
+    open_e = open_d;
+    active_e = active_s & !slot_deadline;
+    candidate_e = candidate_s & !slot_deadline;
+    remaining_e = remaining_s;
+    load_time = 1'b0;
+    unit_load = 1'b0;
+    if (is_uart && own_change) begin
+      unit_load = 1'b1;
+      if (!open_d && !new_level) begin
+        candidate_e = 1'b1;
+        load_time = 1'b1;
+      end
+      active_e = open_d | candidate_e;
+    end
+    if (is_can && own_change) begin
+      unit_load = 1'b1;
+      if (!open_d && !new_level) begin
+        edge_start = 1'b1;
+        load_time = 1'b1;
+        open_e = 1'b1;
+        remaining_e = 4'd11;
+      end
+      active_e = open_e;
+    end
+    if (is_spi) begin
+      edge_start = select_change & !select_level;
+      take_bit = (open_d | edge_start) & clock_change & (clock_level == spi_rising) & !select_level;
+      stop_mark = select_change & select_level & open_d;
+      open_e = (open_d | edge_start) & !stop_mark;
+      load_time = edge_start;
+    end
+    if (is_i2c) begin
+      edge_start = own_change & !new_level & clock_level & !clock_change;
+      take_bit = (open_d | edge_start) & clock_change & !clock_level & held_q;
+      stop_mark = own_change & new_level & clock_level & !clock_change & (open_d | edge_start);
+      open_e = (open_d | edge_start) & !stop_mark;
+      load_time = edge_start;
+    end
+  end
+
+  // ITEM
+  logic [3:0] item_count_d;
+  logic       item_value_d;
+  logic [3:0] idle_position;
+  logic [1:0] marker_count;
+  logic [3:0] kind_d;
+  logic [7:0] position_d;
+  logic       item_load;
+
+  assign item_count_d = (is_spi | is_i2c) ? {3'd0, finishing & take_bit} : bits;
+  assign item_value_d = is_i2c ? held_bit_q : (is_spi ? data_before : value);
+  assign idle_position = (is_spi | is_i2c) ? 4'd0 : item_count_d;
+
+  // markers in time order: character start, idle, start at the edge, stop
+  always_comb begin
+    logic [1:0] kinds [0:3];
+    logic [3:0] places [0:3];
+    logic [3:0] present;
+    kinds[0] = MARK_START;
+    places[0] = 4'd0;
+    present[0] = go & uart_starting;
+    kinds[1] = MARK_IDLE;
+    places[1] = idle_position;
+    present[1] = finishing & idle_mark;
+    kinds[2] = MARK_START;
+    places[2] = idle_position;
+    present[2] = finishing & edge_start;
+    kinds[3] = MARK_STOP;
+    places[3] = item_count_d;
+    present[3] = finishing & stop_mark;
+    marker_count = 2'd0;
+    kind_d = 4'd0;
+    position_d = 8'd0;
+    for (int m = 0; m < 4; m++) begin
+      if (present[m]) begin
+        if (marker_count == 2'd0) begin
+          kind_d[1:0] = kinds[m];
+          position_d[3:0] = places[m];
+        end else begin
+          kind_d[3:2] = kinds[m];
+          position_d[7:4] = places[m];
+        end
+        marker_count = marker_count + 2'd1;
+      end
+    end
+  end
+
+  assign item_load = go;
+
+  // FLOPS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished_q <= 1'b0;
+      entered_q <= 1'b0;
+      level_q <= 1'b0;
+      active_q <= 1'b0;
+      open_q <= 1'b0;
+      candidate_q <= 1'b0;
+      remaining_q <= 4'd0;
+      item_valid <= 1'b0;
+      tracked_q <= 1'b0;
+      seen_q <= 1'b0;
+      pending_q <= 1'b0;
+      held_q <= 1'b0;
+      held_bit_q <= 1'b0;
+    end else begin
+      if (slot_load) begin
+        finished_q <= 1'b0;
+        entered_q <= 1'b0;
+      end else if (go) begin
+        finished_q <= finishing;
+        entered_q <= 1'b1;
+      end
+      if (finishing) begin
+        level_q <= slot_level[CHANNEL];
+      end
+      // a START, a STOP or the end of the frame drops a held bit, which an SCL rise then replaces
+      if (restart) begin
+        held_q <= 1'b0;
+      end else if (finishing && is_i2c) begin
+        if (!open_e || edge_start || take_bit) begin
+          held_q <= 1'b0;
+        end
+        if (open_e && clock_change && clock_level) begin
+          held_q <= 1'b1;
+          held_bit_q <= data_before;
+        end
+      end
+      if (restart) begin
+        tracked_q <= 1'b0;
+        seen_q <= 1'b0;
+        pending_q <= 1'b0;
+      end else if (finishing && unit_load) begin
+        tracked_q <= 1'b1;
+        seen_q <= 1'b1;
+        pending_q <= seen_q;
+      end else begin
+        pending_q <= 1'b0;
+      end
+      if (restart) begin
+        active_q <= 1'b0;
+        open_q <= 1'b0;
+        candidate_q <= 1'b0;
+        item_valid <= 1'b0;
+      end else if (go) begin
+        if (finishing) begin
+          active_q <= active_e;
+          open_q <= open_e;
+          candidate_q <= candidate_e;
+          remaining_q <= remaining_e;
+        end else begin
+          active_q <= active_s;
+          open_q <= open_s;
+          candidate_q <= candidate_s;
+          remaining_q <= remaining_s;
+        end
+        item_valid <= (item_count_d != 4'd0) | (marker_count != 2'd0);
+      end else if (item_taken) begin
+        item_valid <= 1'b0;
+      end
+    end
+  end
+
+  // UNIT INTERVAL TRACKING
+  logic [19:0] unit_base;
+  logic [21:0] unit_three;
+  logic [22:0] unit_five;
+  logic [23:0] unit_fifteen;
+  logic [23:0] interval_four;
+  logic [24:0] interval_sum;
+  logic        near;
+  logic [19:0] unit_update;
+
+  assign unit_base = tracked_q ? estimate_q : unit_setting;
+  assign unit_three = {2'd0, unit_base} + {1'd0, unit_base, 1'b0};
+  assign unit_five = {3'd0, unit_base} + {1'd0, unit_base, 2'b0};
+  assign unit_fifteen = {unit_base, 4'd0} - {4'd0, unit_base};
+  assign interval_four = {interval_q, 2'b00};
+  assign interval_sum = {3'd0, interval_q} + {1'd0, unit_fifteen};
+
+  // 4|I - U| <= U, and U + floor((I - U) / 16) = floor((I + 15 U) / 16)
+  // the update runs in the cycle after the edge, and the next edge comes two cycles later at the earliest
+  assign near = pending_q & tracking & (interval_four >= {2'd0, unit_three}) & (interval_four <= {1'd0, unit_five});
+
+  always_comb begin
+    unit_update = unit_base;
+    if (near) begin
+      if (interval_sum[24]) begin
+        unit_update = '1;
+      end else begin
+        unit_update = interval_sum[23:4];
+      end
+    end
+  end
+
+  // distance, loaded at every counting step and at every edge
+  logic distance_load;
+  logic distance_clock;
+
+  assign distance_load = go & (counting | (finishing & unit_load));
+
+  clock_gate u_distance_gate (
+    .clk         (clk),
+    .enable      (distance_load),
+    .test_enable (scan_en),
+    .gated_clk   (distance_clock)
+  );
+
+  always_ff @(posedge distance_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      distance_sum_q <= 26'd0;
+      distance_carry_q <= 26'd0;
+    end else if (finishing && unit_load) begin
+      distance_sum_q <= -{7'd0, unit_base[19:1]};
+      distance_carry_q <= 26'd0;
+    end else begin
+      distance_sum_q <= distance_sum_next;
+      distance_carry_q <= distance_carry_next;
+    end
+  end
+
+  // unit interval in force after the edge, with its odd multiples
+  logic unit_clock;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (finishing & unit_load),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
+  always_ff @(posedge unit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_q <= 20'd0;
+      unit3_q <= 22'd0;
+      unit5_q <= 23'd0;
+      unit7_q <= 23'd0;
+      interval_q <= 22'd0;
+    end else begin
+      unit_q <= unit_base;
+      unit3_q <= {2'd0, unit_base} + {1'd0, unit_base, 1'b0};
+      unit5_q <= {3'd0, unit_base} + {1'd0, unit_base, 2'b0};
+      unit7_q <= {unit_base, 3'b0} - {3'd0, unit_base};
+      interval_q <= slot_interval;
+    end
+  end
+
+  logic estimate_clock;
+
+  clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (pending_q | (finishing & unit_load & !seen_q)),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clock)
+  );
+
+  // the first edge only takes over the setting
+  always_ff @(posedge estimate_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_q <= 20'd0;
+    end else begin
+      estimate_q <= unit_update;
+    end
+  end
+
+  // frame start time
+  logic time_clock;
+
+  clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (finishing & load_time),
+    .test_enable (scan_en),
+    .gated_clk   (time_clock)
+  );
+
+  always_ff @(posedge time_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      start_time <= 40'd0;
+    end else begin
+      start_time <= slot_time;
+    end
+  end
+
+  // item register
+  logic item_clock;
+
+  clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (item_load),
+    .test_enable (scan_en),
+    .gated_clk   (item_clock)
+  );
+
+  always_ff @(posedge item_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      item_count <= 4'd0;
+      item_value <= 1'b0;
+      item_markers <= 2'd0;
+      item_kind <= 4'd0;
+      item_position <= 8'd0;
+    end else begin
+      item_count <= item_count_d;
+      item_value <= item_value_d;
+      item_markers <= marker_count;
+      item_kind <= kind_d;
+      item_position <= position_d;
+    end
+  end
+
+  assign done = finished_q | finishing;
+
+endmodule

@@ -1,0 +1,290 @@
+// Bit recovery of the eight pod channels: records in, chunks of bits and markers out.
+module bit_recovery (
+  input  logic              clk_bit,
+  input  logic              clk_core,
+  input  logic              bit_rst_n,
+  input  logic              core_rst_n,
+  input  logic              scan_en,
+  // records
+  input  logic              rec_valid,
+  input  logic [63:0]       rec_data,
+  output logic              rec_ready,
+  input  logic              front_end_held,
+  // channel settings
+  input  logic [7:0][17:0]  ch_control,
+  input  logic [7:0][19:0]  ch_unit,
+  input  logic [7:0][23:0]  ch_idle,
+  input  logic [15:0]       timebase_guard,
+  input  logic [7:0]        ch_restart,
+  // chunks
+  output logic              chunk_valid,
+  input  logic              chunk_ready,
+  output logic [2:0]        chunk_channel,
+  output logic [4:0]        chunk_count,
+  output logic [15:0]       chunk_bits,
+  output logic [5:0]        chunk_marker_kind,
+  output logic [14:0]       chunk_marker_pos,
+  output logic [119:0]      chunk_marker_time
+);
+
+  // CLOCK PHASE
+  logic core_toggle_q;
+  logic toggle_seen_q;
+  logic toggle_last_q;
+  logic primed_q;
+  logic core_edge;
+  logic launch_edge;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_toggle_q <= 1'b0;
+    end else begin
+      core_toggle_q <= !core_toggle_q;
+    end
+  end
+
+  always_ff @(posedge clk_bit or negedge bit_rst_n) begin
+    if (!bit_rst_n) begin
+      toggle_seen_q <= 1'b0;
+      toggle_last_q <= 1'b0;
+      primed_q <= 1'b0;
+    end else begin
+      toggle_seen_q <= core_toggle_q;
+      toggle_last_q <= toggle_seen_q;
+      primed_q <= 1'b1;
+    end
+  end
+
+  // The toggle was seen to change one cycle ago, so this cycle ends on a clk_core edge.
+  // The first cycle after reset compares against the reset value and is skipped.
+  assign core_edge = (toggle_seen_q ^ toggle_last_q) & primed_q;
+
+  // Registers read by clk_core logic change on the clk_bit edge after a clk_core edge.
+  // clk_core comes from a divider flop, so in a zero-delay simulation the clk_core flops
+  // would see an update made on the shared edge one cycle early. Following a seen edge
+  // also keeps the handshakes still while clk_core is stopped.
+  logic launch_q;
+
+  always_ff @(posedge clk_bit or negedge bit_rst_n) begin
+    if (!bit_rst_n) begin
+      launch_q <= 1'b0;
+    end else begin
+      launch_q <= core_edge;
+    end
+  end
+
+  assign launch_edge = launch_q;
+
+  // SETTINGS
+  // Settings and restart pulses are copied into clk_bit before any use.
+  logic [7:0][17:0] control_q;
+  logic [7:0][19:0] unit_q;
+  logic [7:0][23:0] idle_q;
+  logic [15:0]      guard_q;
+  logic [7:0]       restart_q;
+
+  always_ff @(posedge clk_bit or negedge bit_rst_n) begin
+    if (!bit_rst_n) begin
+      control_q <= '0;
+      unit_q <= '0;
+      idle_q <= '0;
+      guard_q <= '0;
+      restart_q <= '0;
+    end else begin
+      control_q <= ch_control;
+      unit_q <= ch_unit;
+      idle_q <= ch_idle;
+      guard_q <= timebase_guard;
+      restart_q <= ch_restart;
+    end
+  end
+
+  logic [7:0][2:0] protocol;
+  logic [7:0][2:0] clock_channel;
+  logic [7:0][2:0] select_channel;
+  logic [7:0][3:0] uart_length;
+
+  for (genvar c = 0; c < 8; c++) begin : g_setting
+    logic parity;
+
+    assign protocol[c] = control_q[c][2:0];
+    assign clock_channel[c] = control_q[c][6:4];
+    assign select_channel[c] = control_q[c][9:7];
+    assign parity = control_q[c][15:14] == 2'd1 || control_q[c][15:14] == 2'd2;
+    assign uart_length[c] = 4'd7 + {2'd0, control_q[c][13:12]} + {3'd0, parity} + {3'd0, control_q[c][16]};
+  end
+
+  // INTAKE AND TIMEBASE
+  logic        step_valid;
+  logic        step_taken;
+  logic [39:0] step_time;
+  logic [7:0]  step_level;
+  logic [7:0]  step_change;
+  logic [24:0] step_delta;
+
+  bit_intake u_intake (
+    .clk            (clk_bit),
+    .rst_n          (bit_rst_n),
+    .scan_en        (scan_en),
+    .core_edge      (core_edge),
+    .launch_edge    (launch_edge),
+    .rec_valid      (rec_valid),
+    .rec_data       (rec_data),
+    .rec_ready      (rec_ready),
+    .front_end_held (front_end_held),
+    .timebase_guard (guard_q),
+    .step_valid     (step_valid),
+    .step_taken     (step_taken),
+    .step_time      (step_time),
+    .step_level     (step_level),
+    .step_change    (step_change),
+    .step_delta     (step_delta)
+  );
+
+  // INTERVALS AND DEADLINES
+  logic              lanes_done;
+  logic              slot_valid;
+  logic              slot_load;
+  logic [39:0]       slot_time;
+  logic [7:0]        slot_level;
+  logic [7:0]        slot_change;
+  logic [7:0][24:0]  slot_advance;
+  logic [7:0]        slot_deadline;
+  logic [7:0][21:0]  slot_interval;
+
+  bit_timing u_timing (
+    .clk            (clk_bit),
+    .rst_n          (bit_rst_n),
+    .scan_en        (scan_en),
+    .restart        (restart_q),
+    .protocol       (protocol),
+    .clock_channel  (clock_channel),
+    .select_channel (select_channel),
+    .idle           (idle_q),
+    .step_valid     (step_valid),
+    .step_taken     (step_taken),
+    .step_time      (step_time),
+    .step_level     (step_level),
+    .step_change    (step_change),
+    .step_delta     (step_delta),
+    .lanes_done     (lanes_done),
+    .slot_valid     (slot_valid),
+    .slot_load      (slot_load),
+    .slot_time      (slot_time),
+    .slot_level     (slot_level),
+    .slot_change    (slot_change),
+    .slot_advance   (slot_advance),
+    .slot_deadline  (slot_deadline),
+    .slot_interval  (slot_interval)
+  );
+
+  // LANES AND CHUNKS
+  logic [7:0]          lane_done;
+  logic [7:0]          queue_valid;
+  logic [7:0][4:0]     queue_count;
+  logic [7:0][15:0]    queue_bits;
+  logic [7:0][5:0]     queue_kind;
+  logic [7:0][14:0]    queue_position;
+  logic [7:0][119:0]   queue_time;
+  logic [7:0]          queue_pop;
+  logic [7:0]          open_used;
+  logic [7:0]          flush_grant;
+
+  assign lanes_done = &lane_done;
+
+  for (genvar c = 0; c < 8; c++) begin : g_lane
+    logic        item_taken;
+    logic        item_valid;
+    logic [3:0]  item_count;
+    logic        item_value;
+    logic [1:0]  item_markers;
+    logic [3:0]  item_kind;
+    logic [7:0]  item_position;
+    logic [39:0] start_time;
+
+    bit_lane #(
+      .CHANNEL (c)
+    ) u_lane (
+      .clk            (clk_bit),
+      .rst_n          (bit_rst_n),
+      .scan_en        (scan_en),
+      .restart        (restart_q[c]),
+      .protocol       (protocol[c]),
+      .invert         (control_q[c][3]),
+      .clock_channel  (clock_channel[c]),
+      .select_channel (select_channel[c]),
+      .spi_rising     (control_q[c][10] == control_q[c][11]),
+      .uart_length    (uart_length[c]),
+      .unit_setting   (unit_q[c]),
+      .tracking       (control_q[c][17]),
+      .slot_valid     (slot_valid),
+      .slot_load      (slot_load),
+      .slot_time      (slot_time),
+      .slot_level     (slot_level),
+      .slot_change    (slot_change),
+      .slot_advance   (slot_advance[c]),
+      .slot_deadline  (slot_deadline[c]),
+      .slot_interval  (slot_interval[c]),
+      .done           (lane_done[c]),
+      .item_taken     (item_taken),
+      .item_valid     (item_valid),
+      .item_count     (item_count),
+      .item_value     (item_value),
+      .item_markers   (item_markers),
+      .item_kind      (item_kind),
+      .item_position  (item_position),
+      .start_time     (start_time)
+    );
+
+    chunk_builder u_builder (
+      .clk            (clk_bit),
+      .rst_n          (bit_rst_n),
+      .scan_en        (scan_en),
+      .restart        (restart_q[c]),
+      .item_valid     (item_valid),
+      .item_count     (item_count),
+      .item_value     (item_value),
+      .item_markers   (item_markers),
+      .item_kind      (item_kind),
+      .item_position  (item_position),
+      .start_time     (start_time),
+      .item_taken     (item_taken),
+      .flush_grant    (flush_grant[c]),
+      .queue_pop      (queue_pop[c]),
+      .open_used      (open_used[c]),
+      .queue_valid    (queue_valid[c]),
+      .queue_count    (queue_count[c]),
+      .queue_bits     (queue_bits[c]),
+      .queue_kind     (queue_kind[c]),
+      .queue_position (queue_position[c]),
+      .queue_time     (queue_time[c])
+    );
+  end
+
+  // CHUNK OUTPUT
+  chunk_server u_server (
+    .clk               (clk_bit),
+    .rst_n             (bit_rst_n),
+    .scan_en           (scan_en),
+    .core_edge         (core_edge),
+    .launch_edge       (launch_edge),
+    .open_used         (open_used),
+    .flush_grant       (flush_grant),
+    .queue_valid       (queue_valid),
+    .queue_count       (queue_count),
+    .queue_bits        (queue_bits),
+    .queue_kind        (queue_kind),
+    .queue_position    (queue_position),
+    .queue_time        (queue_time),
+    .queue_pop         (queue_pop),
+    .chunk_valid       (chunk_valid),
+    .chunk_ready       (chunk_ready),
+    .chunk_channel     (chunk_channel),
+    .chunk_count       (chunk_count),
+    .chunk_bits        (chunk_bits),
+    .chunk_marker_kind (chunk_marker_kind),
+    .chunk_marker_pos  (chunk_marker_pos),
+    .chunk_marker_time (chunk_marker_time)
+  );
+
+endmodule

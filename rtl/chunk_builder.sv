@@ -1,0 +1,247 @@
+// Open chunk and closed-chunk queue of one channel.
+module chunk_builder (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          restart,
+  // item from the lane
+  input  logic          item_valid,
+  input  logic [3:0]    item_count,
+  input  logic          item_value,
+  input  logic [1:0]    item_markers,
+  input  logic [3:0]    item_kind,
+  input  logic [7:0]    item_position,
+  input  logic [39:0]   start_time,
+  output logic          item_taken,
+  // serving
+  input  logic          flush_grant,
+  input  logic          queue_pop,
+  output logic          open_used,
+  output logic          queue_valid,
+  output logic [4:0]    queue_count,
+  output logic [15:0]   queue_bits,
+  output logic [5:0]    queue_kind,
+  output logic [14:0]   queue_position,
+  output logic [119:0]  queue_time
+);
+
+  localparam logic [1:0] MARK_START = 2'd1;
+  localparam int WAIT_LIMIT = 32;      // bit cycles, 16 core cycles
+
+  // OPEN CHUNK
+  logic [15:0]  open_bits;
+  logic [4:0]   open_count;
+  logic [1:0]   open_markers;
+  logic [5:0]   open_kind;
+  logic [14:0]  open_position;
+  logic [119:0] open_time;
+  logic [5:0]   wait_q;
+
+  assign open_used = (open_count != 5'd0) | (open_markers != 2'd0);
+
+  // SPLIT POINT
+  logic [4:0] room_bits;
+  logic [1:0] room_markers;
+  logic       over_bits;
+  logic       over_markers;
+  logic [3:0] over_position;
+  logic       close;
+  logic       flush;
+  logic [3:0] split_bits;
+  logic [1:0] split_markers;
+  logic [3:0] position [0:1];
+  logic [1:0] kind [0:1];
+
+  logic [3:0] count_in;
+  logic [1:0] markers_in;
+
+  assign count_in = item_valid ? item_count : 4'd0;
+  assign markers_in = item_valid ? item_markers : 2'd0;
+  assign position[0] = item_position[3:0];
+  assign position[1] = item_position[7:4];
+  assign kind[0] = item_kind[1:0];
+  assign kind[1] = item_kind[3:2];
+  assign room_bits = 5'd16 - open_count;
+  assign room_markers = 2'd3 - open_markers;
+  assign over_bits = {1'b0, count_in} > room_bits;
+  assign over_markers = markers_in > room_markers;
+  assign over_position = room_markers[0] ? position[1] : position[0];
+
+  always_comb begin
+    split_bits = count_in;
+    split_markers = markers_in;
+    if (over_markers && (!over_bits || {1'b0, over_position} <= room_bits)) begin
+      split_bits = over_position;
+      split_markers = room_markers;
+    end else if (over_bits) begin
+      split_bits = room_bits[3:0];
+      split_markers = 2'd0;
+      if (markers_in != 2'd0 && {1'b0, position[0]} <= room_bits) begin
+        split_markers = 2'd1;
+      end
+      if (markers_in == 2'd2 && {1'b0, position[1]} <= room_bits) begin
+        split_markers = 2'd2;
+      end
+    end
+  end
+
+  assign close = item_valid & (over_bits | over_markers);
+  assign item_taken = item_valid & (!close | !queue_valid) & !restart;
+
+  // a partial chunk is closed when it is granted or when it has waited long enough
+  assign flush = open_used & !queue_valid & !close & !restart & (flush_grant | wait_q >= 6'(WAIT_LIMIT));
+
+  // APPEND TO THE OPEN CHUNK
+  logic [3:0]   append_bits;
+  logic [1:0]   append_markers;
+  logic [15:0]  joined_bits;
+  logic [4:0]   joined_count;
+  logic [1:0]   joined_markers;
+  logic [5:0]   joined_kind;
+  logic [14:0]  joined_position;
+  logic [119:0] joined_time;
+
+  assign append_bits = flush ? 4'd0 : (close ? split_bits : count_in);
+  assign append_markers = flush ? 2'd0 : (close ? split_markers : markers_in);
+
+  always_comb begin
+    logic [1:0] slot;
+    for (int i = 0; i < 16; i++) begin
+      joined_bits[i] = open_bits[i];
+      if (5'(i) >= open_count && 5'(i) < open_count + {1'b0, append_bits}) begin
+        joined_bits[i] = item_value;
+      end
+    end
+    joined_count = open_count + {1'b0, append_bits};
+    joined_markers = open_markers + append_markers;
+    joined_kind = open_kind;
+    joined_position = open_position;
+    joined_time = open_time;
+    for (int m = 0; m < 2; m++) begin
+      slot = open_markers + 2'(m);
+      if (2'(m) < append_markers) begin
+        joined_kind[2 * slot +: 2] = kind[m];
+        joined_position[5 * slot +: 5] = open_count + {1'b0, position[m]};
+        joined_time[40 * slot +: 40] = (kind[m] == MARK_START) ? start_time : 40'd0;
+      end
+    end
+  end
+
+  // REMAINDER STARTS A NEW CHUNK
+  logic [4:0]   rest_count;
+  logic [1:0]   rest_markers;
+  logic [3:0]   rest_kind;
+  logic [9:0]   rest_position;
+  logic [79:0]  rest_time;
+
+  assign rest_count = {1'b0, count_in - append_bits};
+  assign rest_markers = markers_in - append_markers;
+
+  always_comb begin
+    logic source;
+    rest_kind = 4'd0;
+    rest_position = 10'd0;
+    rest_time = 80'd0;
+    for (int m = 0; m < 2; m++) begin
+      source = append_markers[0] ^ 1'(m);
+      if (2'(m) < rest_markers) begin
+        rest_kind[2 * m +: 2] = kind[source];
+        rest_position[5 * m +: 5] = {1'b0, position[source] - append_bits};
+        rest_time[40 * m +: 40] = (kind[source] == MARK_START) ? start_time : 40'd0;
+      end
+    end
+  end
+
+  // FLOPS
+  logic renew;
+  logic open_load;
+  logic open_clock;
+  logic queue_load;
+  logic queue_clock;
+
+  assign renew = close | flush;
+  assign queue_load = (renew & (item_taken | flush));
+  assign open_load = item_taken | flush | restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= 1'b0;
+      wait_q <= 6'd0;
+    end else begin
+      if (restart || queue_pop) begin
+        queue_valid <= 1'b0;
+      end else if (queue_load) begin
+        queue_valid <= 1'b1;
+      end
+      if (restart || (queue_load && rest_count == 5'd0 && rest_markers == 2'd0)) begin
+        wait_q <= 6'd0;
+      end else if (queue_load) begin
+        wait_q <= 6'd1;
+      end else if ((open_used || item_taken) && wait_q != 6'(WAIT_LIMIT)) begin
+        wait_q <= wait_q + 6'd1;
+      end
+    end
+  end
+
+  clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (open_load),
+    .test_enable (scan_en),
+    .gated_clk   (open_clock)
+  );
+
+  always_ff @(posedge open_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      open_bits <= 16'd0;
+      open_count <= 5'd0;
+      open_markers <= 2'd0;
+      open_kind <= 6'd0;
+      open_position <= 15'd0;
+      open_time <= 120'd0;
+    end else if (restart) begin
+      open_count <= 5'd0;
+      open_markers <= 2'd0;
+      open_kind <= 6'd0;
+      open_position <= 15'd0;
+      open_time <= 120'd0;
+    end else if (renew) begin
+      open_bits <= {16{item_value}};
+      open_count <= rest_count;
+      open_markers <= rest_markers;
+      open_kind <= {2'd0, rest_kind};
+      open_position <= {5'd0, rest_position};
+      open_time <= {40'd0, rest_time};
+    end else begin
+      open_bits <= joined_bits;
+      open_count <= joined_count;
+      open_markers <= joined_markers;
+      open_kind <= joined_kind;
+      open_position <= joined_position;
+      open_time <= joined_time;
+    end
+  end
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 5'd0;
+      queue_bits <= 16'd0;
+      queue_kind <= 6'd0;
+      queue_position <= 15'd0;
+      queue_time <= 120'd0;
+    end else begin
+      queue_count <= joined_count;
+      queue_bits <= joined_bits;
+      queue_kind <= joined_kind;
+      queue_position <= joined_position;
+      queue_time <= joined_time;
+    end
+  end
+
+endmodule

@@ -1,0 +1,138 @@
+// Round-robin choice among closed chunks and the chunk output register.
+module chunk_server (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                core_edge,     // this cycle ends on a clk_core rising edge
+  input  logic                launch_edge,   // this cycle ends between two clk_core edges
+  input  logic [7:0]          open_used,
+  output logic [7:0]          flush_grant,
+  input  logic [7:0]          queue_valid,
+  input  logic [7:0][4:0]     queue_count,
+  input  logic [7:0][15:0]    queue_bits,
+  input  logic [7:0][5:0]     queue_kind,
+  input  logic [7:0][14:0]    queue_position,
+  input  logic [7:0][119:0]   queue_time,
+  output logic [7:0]          queue_pop,
+  output logic                chunk_valid,
+  input  logic                chunk_ready,
+  output logic [2:0]          chunk_channel,
+  output logic [4:0]          chunk_count,
+  output logic [15:0]         chunk_bits,
+  output logic [5:0]          chunk_marker_kind,
+  output logic [14:0]         chunk_marker_pos,
+  output logic [119:0]        chunk_marker_time
+);
+
+  logic [2:0] pointer_q;
+  logic [2:0] chosen;
+  logic       found;
+  logic       free;
+  logic       load;
+
+  // first waiting queue at or after the pointer
+  always_comb begin
+    logic [2:0] candidate;
+    chosen = 3'd0;
+    found = 1'b0;
+    for (int k = 7; k >= 0; k--) begin
+      candidate = pointer_q + 3'(k);
+      if (queue_valid[candidate]) begin
+        chosen = candidate;
+        found = 1'b1;
+      end
+    end
+  end
+
+  // OPEN CHUNKS
+  // While no closed chunk waits, one open chunk at a time is closed for serving.
+  logic [2:0] flush_pointer_q;
+  logic [2:0] flush_chosen;
+  logic       flush_found;
+
+  always_comb begin
+    logic [2:0] candidate;
+    flush_chosen = 3'd0;
+    flush_found = 1'b0;
+    for (int k = 7; k >= 0; k--) begin
+      candidate = flush_pointer_q + 3'(k);
+      if (open_used[candidate]) begin
+        flush_chosen = candidate;
+        flush_found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    flush_grant = 8'd0;
+    flush_grant[flush_chosen] = flush_found & (queue_valid == 8'd0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_pointer_q <= 3'd0;
+    end else if (flush_found && queue_valid == 8'd0) begin
+      flush_pointer_q <= flush_chosen + 3'd1;
+    end
+  end
+
+  // CLOSED CHUNKS
+  // chunk_ready is taken on the edges shared with clk_core and acted on at the next edge
+  logic ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else if (core_edge) begin
+      ready_q <= chunk_ready;
+    end
+  end
+
+  assign free = !chunk_valid | ready_q;
+  assign load = launch_edge & free & found;
+
+  always_comb begin
+    queue_pop = 8'd0;
+    queue_pop[chosen] = load;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_valid <= 1'b0;
+      pointer_q <= 3'd0;
+    end else if (launch_edge && free) begin
+      chunk_valid <= found;
+      if (found) begin
+        pointer_q <= chosen + 3'd1;
+      end
+    end
+  end
+
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_channel <= 3'd0;
+      chunk_count <= 5'd0;
+      chunk_bits <= 16'd0;
+      chunk_marker_kind <= 6'd0;
+      chunk_marker_pos <= 15'd0;
+      chunk_marker_time <= 120'd0;
+    end else begin
+      chunk_channel <= chosen;
+      chunk_count <= queue_count[chosen];
+      chunk_bits <= queue_bits[chosen];
+      chunk_marker_kind <= queue_kind[chosen];
+      chunk_marker_pos <= queue_position[chosen];
+      chunk_marker_time <= queue_time[chosen];
+    end
+  end
+
+endmodule

@@ -1,0 +1,12 @@
+// Clock buffer cell that carries a generated clock definition.
+module clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sg13g2_buf_4 u_cell (
+    .A (clk_in),
+    .X (clk_out)
+  );
+
+endmodule

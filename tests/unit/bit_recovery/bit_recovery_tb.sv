@@ -1,0 +1,485 @@
+// Self-checking testbench of bit_recovery: hand-computed bit and marker streams, then record rate under load.
+`timescale 1ns / 1ps
+
+module bit_recovery_tb;
+
+  // CLOCKS AND RESETS
+  logic clk_bit = 1'b0;
+  logic clk_core = 1'b0;
+  logic bit_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+
+  always #2.5 clk_bit = !clk_bit;
+  // clk_core rises with every other clk_bit rising edge
+  initial begin
+    #2.5;
+    forever begin
+      clk_core = !clk_core;
+      #5;
+    end
+  end
+
+  // DUT
+  logic              rec_valid = 1'b0;
+  logic [63:0]       rec_data = '0;
+  logic              rec_ready;
+  logic              front_end_held = 1'b0;
+  logic [7:0][17:0]  ch_control = '0;
+  logic [7:0][19:0]  ch_unit = '0;
+  logic [7:0][23:0]  ch_idle = '0;
+  logic [15:0]       timebase_guard = 16'd16;
+  logic [7:0]        ch_restart = '0;
+  logic              chunk_valid;
+  logic              chunk_ready = 1'b1;
+  logic [2:0]        chunk_channel;
+  logic [4:0]        chunk_count;
+  logic [15:0]       chunk_bits;
+  logic [5:0]        chunk_marker_kind;
+  logic [14:0]       chunk_marker_pos;
+  logic [119:0]      chunk_marker_time;
+
+  bit_recovery dut (
+    .clk_bit           (clk_bit),
+    .clk_core          (clk_core),
+    .bit_rst_n         (bit_rst_n),
+    .core_rst_n        (core_rst_n),
+    .scan_en           (1'b0),
+    .rec_valid         (rec_valid),
+    .rec_data          (rec_data),
+    .rec_ready         (rec_ready),
+    .front_end_held    (front_end_held),
+    .ch_control        (ch_control),
+    .ch_unit           (ch_unit),
+    .ch_idle           (ch_idle),
+    .timebase_guard    (timebase_guard),
+    .ch_restart        (ch_restart),
+    .chunk_valid       (chunk_valid),
+    .chunk_ready       (chunk_ready),
+    .chunk_channel     (chunk_channel),
+    .chunk_count       (chunk_count),
+    .chunk_bits        (chunk_bits),
+    .chunk_marker_kind (chunk_marker_kind),
+    .chunk_marker_pos  (chunk_marker_pos),
+    .chunk_marker_time (chunk_marker_time)
+  );
+
+  int errors = 0;
+
+  // CHUNK STREAMS
+  // Each channel's chunks are flattened into text: a bit is 0 or 1, markers are [S<time>], [P], [I].
+  string stream [0:7];
+  int    chunks_seen = 0;
+  int    chunks_full = 0;
+  logic  random_ready = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (chunk_valid && chunk_ready) begin
+      check_chunk();
+    end
+    #1;
+    chunk_ready <= random_ready ? 1'($urandom_range(0, 1)) : 1'b1;
+  end
+
+  task automatic check_chunk();
+    int last_position;
+    bit ended;
+    logic [1:0] kind;
+    logic [4:0] position;
+    logic [39:0] stamp;
+    chunks_seen++;
+    if (chunk_count == 5'd16) begin
+      chunks_full++;
+    end
+    if (chunk_count > 5'd16) begin
+      $display("ERROR: chunk of channel %0d holds %0d bits", chunk_channel, chunk_count);
+      errors++;
+    end
+    last_position = 0;
+    ended = 1'b0;
+    for (int m = 0; m < 3; m++) begin
+      kind = chunk_marker_kind[2 * m +: 2];
+      position = chunk_marker_pos[5 * m +: 5];
+      stamp = chunk_marker_time[40 * m +: 40];
+      if (kind == 2'd0) begin
+        ended = 1'b1;
+        if (stamp != 40'd0) begin
+          $display("ERROR: empty marker slot %0d of channel %0d has a time", m, chunk_channel);
+          errors++;
+        end
+      end else begin
+        if (ended || int'(position) < last_position || position > chunk_count) begin
+          $display("ERROR: marker slot %0d of channel %0d out of order (position %0d)", m, chunk_channel, position);
+          errors++;
+        end
+        if (kind != 2'd1 && stamp != 40'd0) begin
+          $display("ERROR: marker of kind %0d of channel %0d has a time", kind, chunk_channel);
+          errors++;
+        end
+        last_position = int'(position);
+      end
+    end
+    for (int i = 0; i <= int'(chunk_count); i++) begin
+      for (int m = 0; m < 3; m++) begin
+        kind = chunk_marker_kind[2 * m +: 2];
+        position = chunk_marker_pos[5 * m +: 5];
+        if (kind != 2'd0 && int'(position) == i) begin
+          case (kind)
+            2'd1: stream[chunk_channel] = {stream[chunk_channel], $sformatf("[S%0d]", chunk_marker_time[40 * m +: 40])};
+            2'd2: stream[chunk_channel] = {stream[chunk_channel], "[P]"};
+            default: stream[chunk_channel] = {stream[chunk_channel], "[I]"};
+          endcase
+        end
+      end
+      if (i < int'(chunk_count)) begin
+        stream[chunk_channel] = {stream[chunk_channel], chunk_bits[i] ? "1" : "0"};
+      end
+    end
+  endtask
+
+  task automatic expect_stream(input int channel, input string expected, input string name);
+    if (stream[channel] != expected) begin
+      $display("ERROR: %s on channel %0d", name, channel);
+      $display("  expected %s", expected);
+      $display("  got      %s", stream[channel]);
+      errors++;
+    end else begin
+      $display("pass: %s", name);
+    end
+    stream[channel] = "";
+  endtask
+
+  // RECORDS
+  logic [7:0]  level = 8'hff;
+  logic [39:0] now = 40'd0;
+  int          offered = 0;
+  int          stalled = 0;
+
+  task automatic send(input logic [39:0] stamp, input logic [7:0] change, input logic clean = 1'b0);
+    level = level ^ change;
+    now = stamp;
+    rec_data <= {7'd0, clean, change, level, stamp};
+    rec_valid <= 1'b1;
+    offered++;
+    @(posedge clk_core);
+    while (!rec_ready) begin
+      stalled++;
+      @(posedge clk_core);
+    end
+    #1;
+    rec_valid <= 1'b0;
+  endtask
+
+  // drive a channel to a level at a time
+  task automatic set_level(input logic [39:0] stamp, input logic [7:0] target);
+    send(stamp, level ^ target);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+    #1;
+  endtask
+
+  task automatic restart(input logic [7:0] channels);
+    @(posedge clk_core);
+    #1;
+    ch_restart <= channels;
+    @(posedge clk_core);
+    #1;
+    ch_restart <= '0;
+    wait_core(4);
+  endtask
+
+  // control word: protocol, invert, clock channel, select channel, CPHA, CPOL, data bits - 5, parity, two stops, tracking
+  function automatic logic [17:0] control(input int protocol, input int clock = 0, input int select = 0,
+                                          input int cpha = 0, input int cpol = 0);
+    logic [17:0] word;
+    word = '0;
+    word[2:0] = 3'(protocol);
+    word[6:4] = 3'(clock);
+    word[9:7] = 3'(select);
+    word[10] = 1'(cpha);
+    word[11] = 1'(cpol);
+    word[13:12] = 2'd3;
+    return word;
+  endfunction
+
+  // UART character, 8N1, U = 64, from a start time; returns after the last edge
+  task automatic uart_char(input logic [39:0] start, input logic [7:0] data);
+    logic [9:0] frame;
+    logic       line;
+    frame = {1'b1, data, 1'b0};
+    line = level[0];
+    for (int k = 0; k < 10; k++) begin
+      if (frame[k] != line) begin
+        send(start + 40'(64 * k), 8'h01);
+        line = frame[k];
+      end
+    end
+  endtask
+
+  // CAN bits, U = 32, on channel 1
+  task automatic can_bits(input logic [39:0] start, input string bits);
+    logic line;
+    line = level[1];
+    for (int k = 0; k < bits.len(); k++) begin
+      logic value;
+      value = bits[k] == "1";
+      if (value != line) begin
+        send(start + 40'(32 * k), 8'h02);
+        line = value;
+      end
+    end
+  endtask
+
+  function automatic string repeat_text(input string text, input int count);
+    string result;
+    result = "";
+    for (int k = 0; k < count; k++) begin
+      result = {result, text};
+    end
+    return result;
+  endfunction
+
+  initial begin
+    string can_a;
+    string can_b;
+    string can_d;
+    logic [39:0] t;
+    int cycles;
+    int first_cycle;
+
+    ch_control[0] = control(1);
+    ch_unit[0] = 20'd64;
+    ch_idle[0] = 24'd1280;
+    ch_control[1] = control(4);
+    ch_unit[1] = 20'd32;
+    ch_idle[1] = 24'd1280;
+    ch_control[2] = control(2, 3, 4);
+    ch_idle[2] = 24'd5000;
+    ch_control[5] = control(3, 6);
+    ch_idle[5] = 24'd5000;
+    random_ready = 1'b1;
+
+    #12;
+    core_rst_n = 1'b1;
+    bit_rst_n = 1'b1;
+    wait_core(4);
+
+    // idle levels: UART and CAN recessive high, SPI clock low and select high, I2C high
+    set_level(40'd100, 8'b1111_0011);
+
+    // UART 0x00 and 0xFF back to back, then 0xA5 finished by the timebase
+    uart_char(40'd1000, 8'h00);
+    uart_char(40'd1640, 8'hff);
+    uart_char(40'd2280, 8'ha5);
+    send(40'd2800, 8'h00, 1'b1);
+    wait_core(40);
+    expect_stream(0, "[S1000]0000000001[S1640]0111111111[S2280]0101001011", "UART 0x00 0xFF 0xA5, timebase");
+
+    // false start, then 0x3C; a second glitch whose second fall becomes the start of 0xFF
+    send(40'd4000, 8'h01);
+    send(40'd4010, 8'h01);
+    uart_char(40'd4200, 8'h3c);
+    send(40'd5000, 8'h01);
+    send(40'd5010, 8'h01);
+    send(40'd5020, 8'h01);
+    send(40'd5084, 8'h01);
+    send(40'd5700, 8'h00);
+    wait_core(20);
+    expect_stream(0, "[S4200]0001111001[S5020]0111111111", "UART false start and glitch");
+
+    // CAN: start while armed, no start inside a frame, re-arm after 11 recessive samples, back to back
+    can_a = {"0110100011110", repeat_text("1", 11)};
+    can_b = {"00100", repeat_text("1", 11)};
+    can_bits(40'd10000, {can_a, can_b, "1111"});
+    // frame cut by the idle deadline, then a start armed by the deadline
+    t = 40'd10000 + 40'(32 * (can_a.len() + can_b.len() + 4));
+    can_bits(t, "010");
+    send(t + 40'd2000, 8'h02);
+    can_d = {"0", repeat_text("1", 11)};
+    can_bits(t + 40'd3000, {can_d, "11"});
+    send(t + 40'd4000, 8'h00);
+    wait_core(40);
+    expect_stream(1, {$sformatf("[S%0d]", 10000), can_a, $sformatf("[S%0d]", 10000 + 32 * can_a.len()), can_b,
+                      $sformatf("[S%0d]", t), "01", repeat_text("0", 40), "[I]",
+                      $sformatf("[S%0d]", t + 40'd3000), can_d}, "CAN frames, re-arm, idle deadline");
+
+    // SPI mode 0: select falls, data shifted on the falling clock, sampled on the rising clock
+    t = 40'd20000;
+    set_level(t, 8'b1110_0011);
+    set_level(t + 10, 8'b1110_0111);
+    begin
+      logic [7:0] data;
+      data = 8'ha5;
+      for (int i = 0; i < 8; i++) begin
+        logic [7:0] next;
+        next = level | 8'b0000_1000;
+        // the last rising edge moves the data in the same record, which must not matter
+        if (i == 7) begin
+          next[2] = 1'b0;
+        end
+        set_level(t + 20 + 40 * i, next);
+        next = level & 8'b1111_0111;
+        if (i < 7) begin
+          next[2] = data[6 - i];
+        end
+        set_level(t + 40 + 40 * i, next);
+      end
+    end
+    set_level(t + 400, level | 8'b0001_0000);
+    send(t + 500, 8'h00);
+    wait_core(30);
+    expect_stream(2, "[S20000]10100101[P]", "SPI mode 0");
+
+    // I2C: START, eight data bits and the acknowledge, STOP
+    t = 40'd30000;
+    set_level(t, level & 8'b1101_1111);
+    set_level(t + 10, level & 8'b1011_1111);
+    begin
+      logic [8:0] data;
+      data = {8'h5a, 1'b0};
+      for (int k = 0; k < 9; k++) begin
+        logic [7:0] next;
+        next = level;
+        next[5] = data[8 - k];
+        set_level(t + 20 + 40 * k, next);
+        set_level(t + 30 + 40 * k, level | 8'b0100_0000);
+        set_level(t + 45 + 40 * k, level & 8'b1011_1111);
+      end
+    end
+    set_level(t + 400, level & 8'b1101_1111);
+    set_level(t + 410, level | 8'b0100_0000);
+    set_level(t + 420, level | 8'b0010_0000);
+    send(t + 500, 8'h00);
+    wait_core(30);
+    // the SCL rise ahead of the STOP holds a bit that the STOP drops
+    expect_stream(5, "[S30000]010110100[P]", "I2C START, byte and ACK, STOP");
+
+    // I2C repeated START, which drops the bit held at the SCL rise ahead of it, then the idle deadline
+    t = 40'd32000;
+    set_level(t, level & 8'b1101_1111);
+    set_level(t + 10, level & 8'b1011_1111);
+    set_level(t + 20, level | 8'b0010_0000);
+    set_level(t + 30, level | 8'b0100_0000);
+    set_level(t + 45, level & 8'b1011_1111);
+    set_level(t + 60, level & 8'b1101_1111);
+    set_level(t + 70, level | 8'b0100_0000);
+    set_level(t + 85, level & 8'b1011_1111);
+    set_level(t + 100, level | 8'b0010_0000);
+    set_level(t + 110, level | 8'b0100_0000);
+    set_level(t + 120, level & 8'b1101_1111);
+    set_level(t + 130, level & 8'b1011_1111);
+    set_level(t + 140, level | 8'b0010_0000);
+    set_level(t + 150, level | 8'b0100_0000);
+    set_level(t + 165, level & 8'b1011_1111);
+
+    // SPI mode 3 after a settings write on the data channel
+    ch_control[2] = control(2, 3, 4, 1, 1);
+    restart(8'h04);
+    t = 40'd40000;
+    set_level(t, level | 8'b0000_1000);
+    set_level(t + 10, level & 8'b1110_1111);
+    begin
+      logic [7:0] data;
+      data = 8'h3c;
+      for (int i = 0; i < 8; i++) begin
+        logic [7:0] next;
+        next = level & 8'b1111_0111;
+        next[2] = data[7 - i];
+        set_level(t + 20 + 40 * i, next);
+        set_level(t + 40 + 40 * i, level | 8'b0000_1000);
+      end
+    end
+    set_level(t + 400, level | 8'b0001_0000);
+    send(t + 500, 8'h00);
+    wait_core(30);
+    expect_stream(2, "[S40010]00111100[P]", "SPI mode 3 after restart");
+    expect_stream(5, "[S32000]10[S32120]1[I]", "I2C repeated START and idle deadline");
+
+    for (int c = 0; c < 8; c++) begin
+      if (stream[c] != "") begin
+        $display("ERROR: unexpected output on channel %0d: %s", c, stream[c]);
+        errors++;
+        stream[c] = "";
+      end
+    end
+
+    // RECORD RATE: eight CAN channels, two samples each per record
+    random_ready = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      ch_control[c] = control(4);
+      ch_unit[c] = 20'd16;
+      ch_idle[c] = 24'd100000;
+    end
+    restart(8'hff);
+    set_level(40'd100000, 8'hff);
+    wait_core(10);
+    chunks_seen = 0;
+    chunks_full = 0;
+    stalled = 0;
+    t = 40'd200000;
+    first_cycle = $time / 10;
+    for (int r = 0; r < 400; r++) begin
+      send(t + 40'(32 * r), 8'hff);
+    end
+    cycles = $time / 10 - first_cycle;
+    wait_core(40);
+    $display("rate: 400 records of 16 bits in %0d core cycles, %0d stall cycles, %0d of %0d chunks full",
+             cycles, stalled, chunks_full, chunks_seen);
+    if (stalled != 0) begin
+      $display("ERROR: records stalled at 16 bits per record");
+      errors++;
+    end
+    for (int c = 0; c < 8; c++) begin
+      expect_stream(c, {$sformatf("[S%0d]", 200000), repeat_text("0011", 199), "00"}, $sformatf("rate stream %0d", c));
+    end
+
+    // UNEVEN LOAD: channel 0 gains three bits per record, the others one bit every fourth record
+    for (int c = 1; c < 8; c++) begin
+      ch_unit[c] = 20'd192;
+    end
+    restart(8'hff);
+    wait_core(10);
+    chunks_seen = 0;
+    chunks_full = 0;
+    stalled = 0;
+    t = 40'd300000;
+    first_cycle = $time / 10;
+    for (int r = 0; r < 400; r++) begin
+      logic [7:0] change;
+      change = 8'h01;
+      for (int c = 1; c < 8; c++) begin
+        if (r % 4 == c % 4) begin
+          change[c] = 1'b1;
+        end
+      end
+      send(t + 40'(48 * r), change);
+    end
+    cycles = $time / 10 - first_cycle;
+    wait_core(40);
+    $display("uneven: 400 records in %0d core cycles, %0d stall cycles, %0d of %0d chunks full",
+             cycles, stalled, chunks_full, chunks_seen);
+    if (stalled != 0) begin
+      $display("ERROR: records stalled under uneven load");
+      errors++;
+    end
+    expect_stream(0, {$sformatf("[S%0d]", 300000), repeat_text("000111", 199), "000"}, "uneven stream 0");
+    for (int c = 1; c < 8; c++) begin
+      stream[c] = "";
+    end
+
+    if (errors == 0) begin
+      $display("PASSED");
+    end else begin
+      $display("FAILED with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAILED: timeout");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,14 @@
+#!/bin/sh
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+build=${BUILD_DIR:-$root/build/bitrec/unit}
+mkdir -p "$build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  --top-module bit_recovery_tb -Mdir "$build" -o bit_recovery_tb \
+  "$here/bit_recovery_tb.sv" \
+  "$root/rtl/bit_recovery.sv" "$root/rtl/bit_intake.sv" "$root/rtl/bit_timing.sv" \
+  "$root/rtl/bit_lane.sv" "$root/rtl/chunk_builder.sv" "$root/rtl/chunk_server.sv" \
+  "$root/rtl/clock_gate.sv" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+"$build/bit_recovery_tb"
