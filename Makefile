@@ -1,0 +1,62 @@
+SHELL := /bin/bash
+FLOW_CORES ?= 4
+export FLOW_CORES
+
+include flow/flow.mk
+
+# LEVELS
+decode_pod_TOP = decode_pod
+decode_pod_CONFIG = flow/pod/config.mk
+decode_pod_SDC = constraints/decode_pod.func.sdc
+decode_pod_MODES = constraints/decode_pod.func.sdc constraints/decode_pod.shift.sdc
+$(eval $(call flow_level,decode_pod))
+
+decode_engine_TOP = decode_engine
+decode_engine_CONFIG = flow/engine/config.mk
+decode_engine_SDC = constraints/decode_engine.func.sdc
+decode_engine_MODES = constraints/decode_engine.func.sdc constraints/decode_engine.shift.sdc
+$(eval $(call flow_level,decode_engine))
+
+.PHONY: all test ci cases model-test unit bench function early signoff views clean
+
+all: test
+
+# VERIFICATION
+cases:
+	python3 -m model.make_cases
+
+model-test:
+	python3 -m model.test_model
+
+unit:
+	tests/unit/pod/run.sh
+	tests/unit/bit_recovery/run.sh
+	tests/unit/frame_decoder/run.sh
+	tests/unit/top/run.sh
+
+bench:
+	tests/bench/run.sh
+
+function:
+	signoff run signoff/decode_engine.toml --only lock,design,bench,mutants --out build/signoff/function_engine
+
+early:
+	signoff run signoff/decode_engine.toml --early build/decode_engine/results/3_3_place_gp.odb --out build/signoff/early_engine
+	signoff run signoff/decode_pod.toml --early build/decode_pod/results/3_3_place_gp.odb --out build/signoff/early_pod
+
+floorplan-check-fails:
+	! python3 scripts/check_floorplan.py decode_pod tests/cases/floorplan_bad/floorplan.json
+
+# CI: the README's test command
+test: model-test unit function decode_pod-ci floorplan-check-fails early
+
+# SIGN-OFF
+signoff:
+	$(MAKE) decode_pod-final
+	$(MAKE) decode_pod-views
+	$(MAKE) decode_engine-final
+	signoff run signoff/decode_pod.toml
+	signoff run signoff/decode_engine.toml
+
+clean:
+	rm -rf build/decode_pod build/decode_engine build/signoff

@@ -1,0 +1,87 @@
+ENGINE_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(or $(FLOW_ROOT),$(abspath $(ENGINE_DIR)/../..))
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = decode_engine
+export DESIGN_NICKNAME = decode_engine
+
+# SOURCES
+# The pods are hardened: synthesis sees decode_pod through its Liberty view alone,
+# so none of the pod's own files may be read here.
+ENGINE_UNITS ?= decode_engine clock_reset_unit packet_arbiter predicate_matcher \
+                result_fifo axil_registers clock_buffer clock_mux clock_gate \
+                reset_synchronizer synchronizer sram_2p_512x32
+ifneq ($(wildcard $(PROJECT_ROOT)/rtl/decode_engine.sv),)
+  export VERILOG_FILES = $(foreach unit,$(ENGINE_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv)
+else
+  export VERILOG_FILES = $(wildcard $(PROJECT_ROOT)/build/engineflow/standin/*.sv) \
+                         $(foreach unit,clock_mux reset_synchronizer sram_2p_512x32,$(PROJECT_ROOT)/rtl/$(unit).sv)
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/decode_engine.func.sdc
+
+# MACRO VIEWS
+ifneq ($(wildcard $(PROJECT_ROOT)/build/decode_pod/views/decode_pod.lef),)
+  POD_VIEWS ?= $(PROJECT_ROOT)/build/decode_pod/views
+else
+  POD_VIEWS ?= $(PROJECT_ROOT)/build/engineflow/pod_views
+endif
+export POD_LEF = $(POD_VIEWS)/decode_pod.lef
+
+SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS      = $(POD_LEF) $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_TYP_LIBS  = $(POD_VIEWS)/decode_pod_typ.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(POD_VIEWS)/decode_pod_slow.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(POD_VIEWS)/decode_pod_fast.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# Both corners are loaded so that repair sees setup at the slow one and hold at the
+# fast one; synthesis maps at the slow one.
+export CORNERS = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# SYNTHESIS
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(ENGINE_DIR)/synth_keep.tcl
+
+# FLOORPLAN
+# Pods in a row on the south edge over a band of port-buffer rows, the top's strip
+# above them. Sizes are whole rows (3.78 um) and sites (0.48 um); the derivation is
+# in the flow notes.
+export POD_CHANNEL   ?= 20.16
+export PORT_BAND     ?= 22.68
+export STRIP_HEIGHT  ?= 328.86
+export CORE_MARGIN_X ?= 17.76
+export CORE_MARGIN_Y ?= 18.90
+
+POD_WIDTH  := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(POD_LEF))
+POD_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(POD_LEF))
+CORE_WIDTH  := $(shell awk 'BEGIN { printf "%.2f", 4 * $(POD_WIDTH) + 3 * $(POD_CHANNEL) }')
+CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(PORT_BAND) + $(POD_HEIGHT) + $(STRIP_HEIGHT) }')
+
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
+  $(shell awk 'BEGIN { printf "%.2f %.2f", $(CORE_MARGIN_X) + $(CORE_WIDTH), $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
+export DIE_AREA  = 0 0 \
+  $(shell awk 'BEGIN { printf "%.2f %.2f", 2 * $(CORE_MARGIN_X) + $(CORE_WIDTH), 2 * $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
+
+export MAKE_TRACKS = $(ENGINE_DIR)/tracks.tcl
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+export MACRO_PLACEMENT_TCL  = $(ENGINE_DIR)/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(ENGINE_DIR)/pins.tcl
+export TAPCELL_TCL          = $(ENGINE_DIR)/rows.tcl
+export PRE_PDN_TCL          = $(ENGINE_DIR)/scan.tcl
+export PDN_TCL              = $(ENGINE_DIR)/pdn.tcl
+export MACRO_PLACE_HALO     = 10 10
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,94 @@
+FLOW_CORES ?= 4
+FLOW_TIME_LIMIT ?= 2h
+FLOW_CHECK_STAGE ?= 3_3_place_gp
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+define flow_level
+$(1)_TOP ?= $(1)
+$(1)_WORK ?= build/$(1)
+$(1)_MODES ?= $$($(1)_SDC)
+
+$(1)_RESULTS = $$(abspath $$($(1)_WORK))/results
+$(1)_REPORTS = $$(abspath $$($(1)_WORK))/reports
+
+$(1)_ORFS = timeout $$(FLOW_TIME_LIMIT) $$(MAKE) --no-print-directory \
+	-f $$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) \
+	DESIGN_NAME=$$($(1)_TOP) \
+	DESIGN_NICKNAME=$(1) \
+	SDC_FILE=$$(abspath $$($(1)_SDC)) \
+	LEVEL_SDC=$$(abspath $$($(1)_SDC)) \
+	FLOW_ROOT=$$(FLOW_ROOT) \
+	WORK_HOME=$$(abspath $$($(1)_WORK)) \
+	RESULTS_DIR=$$($(1)_RESULTS) \
+	LOG_DIR=$$(abspath $$($(1)_WORK))/logs \
+	REPORTS_DIR=$$($(1)_REPORTS) \
+	OBJECTS_DIR=$$(abspath $$($(1)_WORK))/objects \
+	NUM_CORES=$$(FLOW_CORES) \
+	$$($(1)_VARS)
+
+# STAGES
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-synth:
+	$$($(1)_ORFS) synth
+
+$(1)-floorplan:
+	$$($(1)_ORFS) floorplan
+
+$(1)-place-gp:
+	$$($(1)_ORFS) 3_3_place_gp
+
+$(1)-place:
+	$$($(1)_ORFS) place
+
+$(1)-cts:
+	$$($(1)_ORFS) cts
+
+$(1)-grt:
+	$$($(1)_ORFS) grt
+
+$(1)-route:
+	$$($(1)_ORFS) route
+
+$(1)-final:
+	$$($(1)_ORFS) finish
+
+# CHECKS
+.PHONY: $(1)-check $(1)-ci $(1)-clean
+$(1)-check:
+	$$($(1)_ORFS) vars > /dev/null
+	mkdir -p $$($(1)_REPORTS)
+	rm -f $$($(1)_REPORTS)/floorplan.json
+	layout=1; status=0; \
+	for sdc in $$(abspath $$($(1)_MODES)); do \
+	  LEVEL=$(1) LEVEL_MODE_SDC=$$$$sdc LEVEL_LAYOUT=$$$$layout LEVEL_STAGE=$$(FLOW_CHECK_STAGE) \
+	  LEVEL_REPORTS=$$($(1)_REPORTS) \
+	  bash -c '. $$(abspath $$($(1)_WORK))/objects/vars.sh 2> /dev/null; \
+	    SCRIPTS_DIR=$$(FLOW_HOME)/scripts timeout 15m openroad -exit -no_splash -threads $$(FLOW_CORES) $$(FLOW_ROOT)/flow/check_level.tcl' \
+	    > $$($(1)_REPORTS)/check_$$$$(basename $$$$sdc .sdc).log 2>&1 || status=1; \
+	  grep -E "^(CHECK FAIL|check_level|setup )" $$($(1)_REPORTS)/check_$$$$(basename $$$$sdc .sdc).log; \
+	  layout=0; \
+	done; \
+	python3 $$(FLOW_ROOT)/scripts/check_floorplan.py $(1) $$($(1)_REPORTS)/floorplan.json || status=1; \
+	exit $$$$status
+
+$(1)-ci:
+	$$($(1)_ORFS) $$(FLOW_CHECK_STAGE)
+	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-check
+
+$(1)-clean:
+	rm -rf $$($(1)_WORK)/results $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects
+endef
+
+# SELF TEST
+# The floorplan check must report misses on every bad case, for the level the case names
+FLOW_BAD_CASES ?= $(wildcard $(FLOW_ROOT)/tests/cases/floorplan_bad*/floorplan.json)
+
+.PHONY: flow-selftest
+flow-selftest:
+	for report in $(FLOW_BAD_CASES); do \
+	  level=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["level"])' $$report); \
+	  python3 $(FLOW_ROOT)/scripts/check_floorplan.py $$level $$report; \
+	  test $$? -eq 1 || exit 1; \
+	done

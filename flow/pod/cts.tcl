@@ -1,0 +1,7 @@
+# Port budgets count from the mean clock arrival, which exists only now, so the SDC is read again
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

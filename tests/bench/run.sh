@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+build=${BENCH_BUILD:-build/bench}
+mkdir -p "$build"
+sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+
+# Zero-delay models of the kit cells behind the clock wrappers
+cat > "$build/kit_cells.v" <<'CELLS'
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE, CLK, SCE;
+  reg enable_latched;
+  always @(CLK or GATE or SCE)
+    if (!CLK) enable_latched = GATE | SCE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+module sg13g2_buf_4 (X, A);
+  output X;
+  input A;
+  assign X = A;
+endmodule
+
+module sg13g2_mux2_2 (X, A0, A1, S);
+  output X;
+  input A0, A1, S;
+  assign X = S ? A1 : A0;
+endmodule
+CELLS
+
+# BENCH_RTL replaces the design sources, for example by a stand-in model
+rtl=${BENCH_RTL:-$(ls rtl/*.sv)}
+macros=$(ls "$sram"/*_core_*.v "$sram"/RM_IHPSG13_*.v | sort -u)
+
+if [ -z "${BENCH_NO_BUILD:-}" ]; then
+verilator --binary --timing -j 4 ${BENCH_VERILATOR_FLAGS:-} -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module decode_engine_tb -Mdir "$build/obj" -o decode_engine_tb \
+  tb/decode_engine_tb.sv $rtl $macros "$build/kit_cells.v" > "$build/build.log" 2>&1 || {
+  tail -n 40 "$build/build.log"
+  exit 1
+}
+fi
+
+# Tests named on the command line, or all of them
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(protocols workload latency frameheavy heavy_bits backpressure config_live
+         reset_single reset_length)
+fi
+
+total=0
+for test in "${tests[@]}"; do
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/decode_engine_tb" +test="$test" ${BENCH_ARGS:-} +period_ns=5 > "$build/$test.log" 2>&1 || true
+  end=$(date +%s.%N)
+  seconds=$(echo "$end - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  # Verilator closes with its own report lines, which start with a dash
+  last=$(grep -v '^- ' "$build/$test.log" | tail -n 1)
+  printf '%-14s %6.2f s  %s\n' "$test" "$seconds" "$last"
+done
+printf '%-14s %6.2f s\n' total "$total"
