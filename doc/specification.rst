@@ -77,7 +77,9 @@ Local timebase
 Bit recovery may take a sample point, or pass an idle deadline, only once it is sure that
 no record with an earlier time is still to come. Records give that assurance up to their
 own timestamp. The local timebase gives it beyond the last record, as follows. When bit
-recovery processes a time mark with timestamp ``M``, the timebase starts at ``M`` and
+recovery processes a time mark with timestamp ``M`` that is the last record the ingest
+holds, and ``s_rec_tready`` has been high in every cycle since the mark was accepted,
+the timebase starts at ``M`` and
 advances 8 units in every ``clk_bit`` cycle; the *limit* is then
 ``max(M, M + 8n - G)`` after ``n`` cycles, with ``G`` the timebase guard
 (``POD_CONTROL``). The timebase stops as soon as another record arrives at bit recovery

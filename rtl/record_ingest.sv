@@ -25,7 +25,7 @@ module record_ingest (
   logic        fetched_valid_q;  // read data register holds a record
   logic        skid_valid_q;
   logic        out_valid_q;
-  logic        out_clean_q;
+  logic        mark_safe_q;      // the last accepted record found tready high ever since
 
   logic [31:0] read_low;
   logic [31:0] read_high;
@@ -48,14 +48,12 @@ module record_ingest (
   logic       bypass;
   logic       sram_write;
   logic       sram_read;
-  logic       clean;
   logic [2:0] downstream;
 
   assign out_free        = ~out_valid_q | pop;
   assign sram_side_empty = (stored_q == 11'd0) & ~written_q & ~pending_q & ~fetched_valid_q & ~skid_valid_q;
   assign bypass          = push & ~flush & out_free & sram_side_empty;
   assign sram_write      = push & ~flush & ~bypass;
-  assign clean           = sram_side_empty;
 
   // A read may start only if every record behind the macro finds a register even when
   // the consumer stops, so the output, skid and read data registers together take it.
@@ -63,8 +61,7 @@ module record_ingest (
   assign sram_read  = ~flush & ((stored_q != 11'd0) | written_q) & (downstream < 3'd3);
 
   // BUFFER MEMORY
-  // Only bits 55:0 are stored. Bits 63:56 are reserved on the stream, and a record
-  // that goes through the SRAM never found the ingest empty, so its clean bit is 0.
+  // Only bits 55:0 are stored, because bits 63:56 are reserved on the stream.
   sram_2p_1024x32 u_sram_low (
     .clk          (clk),
     .write_enable (sram_write),
@@ -213,15 +210,15 @@ module record_ingest (
   always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_q       <= '0;
-      out_clean_q <= 1'b0;
     end else begin
       out_q       <= out_source;
-      out_clean_q <= bypass & clean;
     end
   end
 
   assign rec_valid = out_valid_q;
-  assign rec_data  = {7'd0, out_clean_q, out_q};
+  // A time mark lets the timebase run only as the last record held here, with the port
+  // ready in every cycle since it was accepted, so no record can wait in the front end.
+  assign rec_data  = {7'd0, sram_side_empty & mark_safe_q, out_q};
 
   // STREAM READY
   // Cleared at once by the core reset. It promises room for one record in the next
@@ -232,11 +229,13 @@ module record_ingest (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tready_q <= 1'b0;
-      held_q   <= 1'b1;
+      tready_q    <= 1'b0;
+      held_q      <= 1'b1;
+      mark_safe_q <= 1'b0;
     end else begin
-      tready_q <= ~close & ~flush & ~full_next;
-      held_q   <= ~tready_q;
+      tready_q    <= ~close & ~flush & ~full_next;
+      held_q      <= ~tready_q;
+      mark_safe_q <= push | (mark_safe_q & tready_q);
     end
   end
 

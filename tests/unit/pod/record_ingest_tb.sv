@@ -64,6 +64,8 @@ module record_ingest_tb;
     end
   endtask
 
+  bit mark_safe = 1'b0;
+
   // Inputs change one time unit after the edge and are sampled at the edge.
   always @(posedge clk) begin
     int occupancy_before;
@@ -77,7 +79,7 @@ module record_ingest_tb;
       previous_tready = s_rec_tready;
       if (bypass_due) begin
         checks++;
-        if (!rec_valid || !rec_data[56]) begin
+        if (!rec_valid) begin
           fail("record into an empty ingest not offered in the next cycle");
         end
         bypass_due = 1'b0;
@@ -89,6 +91,8 @@ module record_ingest_tb;
           fail("record out of an empty ingest");
         end else begin
           want = expected.pop_front();
+          // Clean only as the last record held, with tready high since it was accepted
+          want[56] = (occupancy_before == 1) && mark_safe;
           void'(accepted_at.pop_front());
           if (rec_data !== want) begin
             fail($sformatf("record %0d is %h, expected %h", received, rec_data, want));
@@ -106,16 +110,17 @@ module record_ingest_tb;
         logic [63:0] record;
         record        = s_rec_tdata;
         record[63:57] = 7'd0;
-        record[56]    = (occupancy_before == 0);
+        record[56]    = 1'b0;
         if (!flush) begin
-          bypass_due = record[56];
-          bypass_records += record[56];
+          bypass_due = (occupancy_before == 0);
+          bypass_records += (occupancy_before == 0);
           expected.push_back(record);
           accepted_at.push_back(cycle);
           occupancy++;
         end
         sent++;
       end
+      mark_safe = (s_rec_tvalid && s_rec_tready) ? 1'b1 : (mark_safe && s_rec_tready);
       if (occupancy > peak) begin
         peak = occupancy;
       end
