@@ -113,7 +113,10 @@ class Case:
         writes = list(self.writes)
         for pod, time, address, data, flags in self.timed:
             times = [record_time(r) for _, r in streams[pod]]
-            index = next(i for i, t in enumerate(times) if t >= time)
+            # The bench holds the stream while a write completes, so the write goes after
+            # an edge record: after a time mark the pod's timebase would run meanwhile.
+            index = next(i for i, t in enumerate(times)
+                         if t >= time and (i == 0 or (streams[pod][i - 1][1] >> 48) & 0xFF))
             writes.append(Write(flags, pod, index, address, data))
         return writes
 
