@@ -237,6 +237,27 @@ accepted on ``s_rec``, with ``m_res_tready`` high. For a frame that no record co
 the count starts in the cycle in which the local timebase passes its last sample point.
 The trigger pulse comes before the header beat.
 
+.. list-table:: Uncontended path, in ``clk_core`` cycles
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - ingest bypass register
+     - 1
+   * - crossing into bit recovery, lane, frame tracker
+     - 2
+   * - chunk builder and chunk server, crossing back to ``clk_core``
+     - 2
+   * - frame decoder (input, scan, decode, frame register) to the first packet word
+     - 5 to 6
+   * - arbiter, matcher, result FIFO bypass to the last result beat
+     - 7 to 14
+   * - total, two-word frame / six-word frame
+     - 17 / 25
+
+The six-word figure leaves a margin of 3 cycles on the limit. The bench's latency run
+measures the worst case over every protocol.
+
 Resets
 ------
 
@@ -283,6 +304,15 @@ cycles). That covers the two-flop synchronizers, the close and clear steps, the 
 restart and the configuration handshake in the slowest clock. A port accepts no transfer
 while the logic behind it is in reset, and the first transfer after a reset ends may come
 in the first cycle in which ready is high.
+
+Sizing
+------
+
+``PREDICATES`` is 10. The first synthesis of the top's own logic gave 18,300 cells at
+12 predicates and 23,100 at 16 (without ABC's buffers), about 1,200 cells a predicate,
+so 10 comes nearest the planned 16,000 cells. A pod came out at about 74,000 cells
+against the planned 17,000, mostly in bit recovery (about 43,600) and the frame decoder
+(about 17,300); ``runs/`` gives the figures.
 
 Clocks
 ------

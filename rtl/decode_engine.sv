@@ -1,6 +1,6 @@
 // Top level of the decode engine with the four pods and the shared frame path.
 module decode_engine #(
-  parameter int PREDICATES = 16
+  parameter int PREDICATES = 10
 ) (
   input  logic        clk_bit,
   input  logic        scan_clk,

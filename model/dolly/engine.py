@@ -1,7 +1,7 @@
 from .decode import PodDecoder
 
 PODS = 4
-PREDICATES = 16
+PREDICATES = 10
 INITIAL = 0xF
 WAIT_FLAG = 1
 
