@@ -796,6 +796,8 @@ module decode_engine_tb;
   int          block_index        [4];
   longint      accepted_total     [4];
   longint      refused            [4];
+  bit  [3:0]   closed_after_mark  = 4'b0000;
+  logic [39:0] pod_timestamp      [4];
   longint      accept_core        [4][RecordDepth];
   logic [39:0] last_timestamp     = '0;
   bit  [3:0]   mark_pending       = 4'b0000;
@@ -817,8 +819,13 @@ module decode_engine_tb;
     if (rec_valid[pod] && !rec_ready_s[pod]) begin
       refused[pod]++;
     end
+    if (!rec_ready_s[pod]) begin
+      closed_after_mark[pod] = 1'b1;
+    end
     if (rec_valid[pod] && rec_ready_s[pod]) begin
       accepted_total[pod]++;
+      closed_after_mark[pod] = 1'b0;
+      pod_timestamp[pod]     = rec_data[pod][39:0];
       if (core_count > window_start && core_count <= window_end) begin
         window_accepted[pod]++;
       end
@@ -838,6 +845,13 @@ module decode_engine_tb;
       end
     end
 
+    // A closed port after the last time mark stops the timebase for good, so a front end with an
+    // empty queue sends a new mark; it changes no result.
+    if (stream_on[pod] && !rec_valid[pod] && !mark_pending[pod] && closed_after_mark[pod]
+        && (next_index[pod] >= record_count[phase_slot][pod] || next_index[pod] >= block_index[pod])) begin
+      rec_data[pod]     = {24'h0, pod_timestamp[pod]};
+      mark_pending[pod] = 1'b1;
+    end
     if (mark_pending[pod]) begin
       rec_valid[pod] = 1'b1;
       return;
