@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/decode_engine/results/1_synth.v"
+synth = "build/decode_engine/results/1_2_yosys.v"
 odb = "build/decode_engine/results/6_final.odb"
 gds = "build/decode_engine/results/6_final.gds"
 
@@ -29,6 +29,35 @@ name = "decode_pod"
 lef = "build/decode_pod/views/decode_pod.lef"
 gds = "build/decode_pod/results/6_final.gds"
 lib = { slow = "build/decode_pod/views/decode_pod_slow.lib", typical = "build/decode_pod/views/decode_pod_typ.lib", fast = "build/decode_pod/views/decode_pod_fast.lib" }
+
+[[timing.port]]
+name = "*_phase"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,7 +2,7 @@ include = "signoff/decode_pod.limits.toml"
 design = "designs/decode_pod.json"
 
 [files]
-synth = "build/decode_pod/results/1_synth.v"
+synth = "build/decode_pod/results/1_2_yosys.v"
 odb = "build/decode_pod/results/6_final.odb"
 gds = "build/decode_pod/results/6_final.gds"
 

@@ -11,16 +11,13 @@ export DESIGN_NICKNAME = decode_engine
 ENGINE_UNITS ?= decode_engine clock_reset_unit packet_arbiter predicate_matcher \
                 result_fifo axil_registers clock_buffer clock_mux clock_gate \
                 reset_synchronizer synchronizer sram_2p_512x32
-ifneq ($(wildcard $(PROJECT_ROOT)/rtl/decode_engine.sv),)
-  export VERILOG_FILES = $(foreach unit,$(ENGINE_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv)
-else
-  export VERILOG_FILES = $(wildcard $(PROJECT_ROOT)/build/engineflow/standin/*.sv) \
-                         $(foreach unit,clock_mux reset_synchronizer sram_2p_512x32,$(PROJECT_ROOT)/rtl/$(unit).sv)
-endif
+export VERILOG_FILES = $(foreach unit,$(ENGINE_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/decode_engine.func.sdc
 
 # MACRO VIEWS
+# Until the pod's flow writes its views, a stand-in abstract with the same outline,
+# pins and supply straps is read in their place.
 ifneq ($(wildcard $(PROJECT_ROOT)/build/decode_pod/views/decode_pod.lef),)
   POD_VIEWS ?= $(PROJECT_ROOT)/build/decode_pod/views
 else
@@ -54,13 +51,15 @@ export SYNTH_CANONICALIZE_TCL = $(ENGINE_DIR)/synth_keep.tcl
 # in the flow notes.
 export POD_CHANNEL   ?= 20.16
 export PORT_BAND     ?= 22.68
-export STRIP_HEIGHT  ?= 328.86
 export CORE_MARGIN_X ?= 17.76
 export CORE_MARGIN_Y ?= 18.90
 
 POD_WIDTH  := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(POD_LEF))
 POD_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(POD_LEF))
 CORE_WIDTH  := $(shell awk 'BEGIN { printf "%.2f", 4 * $(POD_WIDTH) + 3 * $(POD_CHANNEL) }')
+
+# The strip takes whatever height, in whole rows, brings the die to 2.5:1
+export STRIP_HEIGHT ?= $(shell awk 'BEGIN { h = (2 * $(CORE_MARGIN_X) + $(CORE_WIDTH)) / 2.5 - 2 * $(CORE_MARGIN_Y) - $(PORT_BAND) - $(POD_HEIGHT); printf "%.2f", int(h / 3.78 + 0.5) * 3.78 }')
 CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(PORT_BAND) + $(POD_HEIGHT) + $(STRIP_HEIGHT) }')
 
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
