@@ -99,8 +99,7 @@
   "flow": {
     "config": "flow/engine/config.mk",
     "sdc": [
-      "constraints/decode_engine.func.sdc",
-      "constraints/decode_engine.shift.sdc"
+      "constraints/decode_engine.func.sdc"
     ]
   },
   "goal": {

@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/pod/config.mk",
     "sdc": [
-      "constraints/decode_pod.func.sdc",
-      "constraints/decode_pod.shift.sdc"
+      "constraints/decode_pod.func.sdc"
     ]
   },
   "goal": {

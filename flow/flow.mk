@@ -54,6 +54,19 @@ $(1)-route:
 $(1)-final:
 	$$($(1)_ORFS) finish
 
+# VIEWS
+# One session for each corner, because with several corners loaded every timing view
+# gets the slow corner's clock to output
+.PHONY: $(1)-views
+$(1)-views:
+	$$($(1)_ORFS) generate_abstract
+	mkdir -p $$(abspath $$($(1)_WORK))/views
+	for corner in slow typ fast; do \
+	  $$($(1)_ORFS) do-generate_abstract CORNERS=$$$$corner || exit 1; \
+	  cp $$($(1)_RESULTS)/$$($(1)_TOP)_$$$$corner.lib $$(abspath $$($(1)_WORK))/views/$(1)_$$$$corner.lib || exit 1; \
+	done
+	cp $$($(1)_RESULTS)/$$($(1)_TOP).lef $$(abspath $$($(1)_WORK))/views/$(1).lef
+
 # CHECKS
 .PHONY: $(1)-check $(1)-ci $(1)-clean
 $(1)-check:

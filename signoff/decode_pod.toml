@@ -32,6 +32,38 @@ driver = "sg13g2_buf_4"
 load_ff = 15
 
 [[timing.port]]
+name = "pkt_t*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15

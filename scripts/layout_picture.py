@@ -1,0 +1,26 @@
+"""Render a placed or routed DEF to a PNG with KLayout, for the run records."""
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+if len(sys.argv) < 4:
+    sys.exit("usage: layout_picture.py DEF PNG LEF [LEF ...]")
+
+def_path, png_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = lef_paths
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.read_lef_with_def = False
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(def_path, options, True)
+view.max_hier()
+view.add_missing_layers()
+view.zoom_fit()
+view.save_image(png_path, 1600, 900)
+print(f"wrote {png_path}")
