@@ -411,7 +411,11 @@ module frame_segment (
       next_byte = k == 0 ? new_byte0 : new_byte1;
       if (k < new_bytes) begin
         if (count < 5'd16) begin
-          gathered[8*count[2:0] +: 8] = next_byte;
+          for (int lane = 0; lane < 8; lane++) begin
+            if (count[2:0] == lane[2:0]) begin
+              gathered[8*lane +: 8] = next_byte;
+            end
+          end
           if (count == 5'd7) begin
             filled    = 1'b1;
             fill_word = gathered;
