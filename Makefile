@@ -17,7 +17,7 @@ decode_engine_SDC = constraints/decode_engine.func.sdc
 decode_engine_MODES = constraints/decode_engine.func.sdc constraints/decode_engine.shift.sdc
 $(eval $(call flow_level,decode_engine))
 
-.PHONY: all test ci cases model-test unit bench function early signoff views clean
+.PHONY: all test cases model-test unit bench function early floorplan-check-fails signoff clean
 
 all: test
 
@@ -44,8 +44,10 @@ early:
 	signoff run signoff/decode_engine.toml --early build/decode_engine/results/3_3_place_gp.odb --out build/signoff/early_engine
 	signoff run signoff/decode_pod.toml --early build/decode_pod/results/3_3_place_gp.odb --out build/signoff/early_pod
 
+# The floorplan check must find the misses planted in each bad case
 floorplan-check-fails:
 	! python3 scripts/check_floorplan.py decode_pod tests/cases/floorplan_bad/floorplan.json
+	! python3 scripts/check_floorplan.py decode_engine tests/cases/floorplan_bad_engine/floorplan.json
 
 # CI: the README's test command
 test: model-test unit function decode_pod-ci floorplan-check-fails early
@@ -60,3 +62,13 @@ signoff:
 
 clean:
 	rm -rf build/decode_pod build/decode_engine build/signoff
+
+# Abstract of the placed pod, for the top's placement before the pod is routed
+.PHONY: decode_pod-placed-views
+decode_pod-placed-views:
+	mkdir -p build/decode_pod/views
+	for corner in slow typ fast; do \
+	  $(decode_pod_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=$$corner || exit 1; \
+	  cp $(decode_pod_RESULTS)/decode_pod_$$corner.lib build/decode_pod/views/decode_pod_$$corner.lib || exit 1; \
+	done
+	cp $(decode_pod_RESULTS)/decode_pod.lef build/decode_pod/views/decode_pod.lef

@@ -314,6 +314,52 @@ so 10 comes nearest the planned 16,000 cells. A pod came out at about 74,000 cel
 against the planned 17,000, mostly in bit recovery (about 43,600) and the frame decoder
 (about 17,300); ``runs/`` gives the figures.
 
+Floorplan
+---------
+
+The block is a 2.5:1 rectangle with data flowing from south to north. The four pods
+stand in a row along the south edge, ``u_pod0`` at the west, with plain channels of
+20.16 um between them, over a band of six rows that holds the record ports' buffers. A
+strip along the north edge holds the top's logic and its two SRAMs, pins facing the
+logic. Record ports sit on the south edge under their pod; ``clk_bit`` and ``scan_clk``
+sit at the middle of the north edge with ``m_res_*`` and ``trigger[3:0]`` beside them,
+``s_axil_*`` to the east, and the resets, ``test_mode``, ``scan_en``, ``scan_in`` and
+``scan_out`` to the west.
+
+- The pod outline follows from its first synthesis at 52% utilization of cells and
+  macros over the core. The pod came out at twice its planned size, so the outline is
+  1652.64 x 2199.96 um against the 1.25 x 1.67 mm first planned.
+- The top's width is four pods and three channels plus the ring margins; the strip takes
+  whole rows up to the height that gives 2.5:1, 6460.80 x 2585.52 um with the present
+  pod.
+- Inside a pod, the two ingest SRAMs are stacked in the west column with their pin edges
+  facing a 100 um channel that holds the ingest logic, the context SRAM sits above them
+  with its pins facing the framer, and the packet buffer takes the north-west corner.
+  Bit recovery and the framer fill the area to the east. Macros are never turned by 90
+  degrees, because their pins are on Metal2 along one long edge. Halos of 10 um and soft
+  blockages keep the placer out of the channels between SRAMs.
+
+The flow notes (sections *Outline*, *Floorplan* and *Port budgets*) give the
+derivations.
+
+Clock structure and power
+-------------------------
+
+- The top runs matched trunks of ``clk_bit`` and ``clk_core`` from ``clock_reset_unit``
+  at the centre of the north strip to the four pods' clock pins at the centre of each
+  pod's north edge. Each pod builds its own trees from its two clock pins, balanced to
+  each other. ``clk_cfg`` stays in the top.
+- Insertion budget at the slow corner: 2.4 ns from the ``clk_bit`` port to the pod pins
+  and 2.2 ns inside a pod, 4.6 ns against the 5.1 ns limit at every flop and SRAM clock
+  pin. The two trunks may differ by at most 0.15 ns at the pod pins. The pod's SDC
+  carries 0.39 ns of inter-clock uncertainty between ``clk_bit`` and ``clk_core``: that
+  0.15 ns plus 5% of the 2.4 ns of uncommon trunk, early and late.
+- Pod grid: Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, TopMetal1
+  straps, which are the pod's supply pins. Top grid: its own TopMetal1 straps and
+  TopMetal2 straps over the whole block joining the pods' TopMetal1. Signals use Metal1
+  to Metal5 at both levels.
+- The 3% static IR-drop limit is shared as 2.0% inside a pod and 1.0% at the top.
+
 Clocks
 ------
 

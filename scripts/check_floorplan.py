@@ -27,6 +27,8 @@ TARGETS = {
         ],
         "centre_pins": (["clk_bit", "clk_core"], 0.05),
         "pins_over_macros": (["s_rec_*"], "RM_IHPSG13_2P_1024x32_c2_bm_bist"),
+        "soft_blockage": True,
+        "aspect": None,
     },
     "decode_engine": {
         "utilization": None,
@@ -34,9 +36,16 @@ TARGETS = {
         "halo": 10.0,
         "narrow_channel": 60.0,
         "supply_layer": "TopMetal2",
-        "pin_sides": [],
-        "centre_pins": None,
-        "pins_over_macros": None,
+        "pin_sides": [
+            ("south", ["s_rec*"]),
+            ("north", ["clk_bit", "scan_clk", "m_res_*", "trigger*", "core_phase", "cfg_phase"]),
+            ("east", ["s_axil_*"]),
+            ("west", ["rst_*", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
+        ],
+        "centre_pins": (["clk_bit", "scan_clk"], 0.05),
+        "pins_over_macros": (["s_rec*"], "decode_pod"),
+        "soft_blockage": False,
+        "aspect": (2.5, 0.01),
     },
 }
 
@@ -72,6 +81,11 @@ class Checker:
             self.miss(f"utilization as the floorplan starts is {value:.3f}, target {goal:.2f} +- {tolerance:.2f}")
 
     def check_outline(self):
+        x1, y1, x2, y2 = self.report["die"]
+        if self.target["aspect"] is not None:
+            ratio, tolerance = self.target["aspect"]
+            if abs((x2 - x1) / (y2 - y1) - ratio) > tolerance * ratio:
+                self.miss(f"die aspect is {(x2 - x1) / (y2 - y1):.3f}, target {ratio} +- {tolerance:.0%}")
         if self.target["outline"] is None:
             return
         width_goal, height_goal, tolerance = self.target["outline"]
@@ -127,7 +141,8 @@ class Checker:
 
     def check_keepouts(self):
         blockages = [b["box"] for b in self.report["blockages"]]
-        if not any(b["soft"] for b in self.report["blockages"]):
+        # The top's channels between pods hold no rows, so only the pod needs soft blockages
+        if self.target["soft_blockage"] and not any(b["soft"] for b in self.report["blockages"]):
             self.miss("no soft blockage keeps the placer out of a channel")
         limit = self.target["narrow_channel"]
         macros = self.report["macros"]

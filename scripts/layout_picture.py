@@ -4,10 +4,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) < 4:
-    sys.exit("usage: layout_picture.py DEF PNG LEF [LEF ...]")
+if len(sys.argv) < 6:
+    sys.exit("usage: layout_picture.py DEF PNG WIDTH HEIGHT LEF [LEF ...]")
 
-def_path, png_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+def_path, png_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[5:]
+width, height = int(sys.argv[3]), int(sys.argv[4])
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_paths
@@ -22,5 +23,5 @@ view.load_layout(def_path, options, True)
 view.max_hier()
 view.add_missing_layers()
 view.zoom_fit()
-view.save_image(png_path, 1600, 900)
+view.save_image(png_path, width, height)
 print(f"wrote {png_path}")

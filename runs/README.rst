@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is the worst setup slack at the slow
+corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise; hold,
+overflow and DRC need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - stand-in pod
+     - pod
+     - global placement
+     - see record
+     -
+     - not run
+     - not run
+     - not run
+     - stand-in logic
+     - pod_standin.rst
+   * - first RTL
+     - pod
+     - global placement
+     - clk_bit -6.32, clk_core -4.52
+     -
+     - not run
+     - not run
+     - not run
+     - 64.6% of 1591.20 x 2116.80 um
+     - pod_first.rst
+   * - CI target, RTL of 21:00
+     - pod
+     - global placement
+     - clk_bit -1.78, clk_core +0.22
+     -
+     - not run
+     - not run
+     - not run
+     - 74,423 cells without ABC buffers
+     - pod_ci.rst
+   * - CI target, second outline
+     - pod
+     - global placement
+     - clk_bit -1.93, clk_core +1.29
+     -
+     - not run
+     - not run
+     - not run
+     - 63.5% of 1652.64 x 2199.96 um
+     - pod_ci2.rst
+   * - level checks on seeded faults
+     - pod
+     - checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - pod_checks.rst
+   * - top, stand-in pod abstract
+     - top
+     - global placement
+     - clk_core -0.20 (run 4)
+     -
+     - not run
+     - not run
+     - not run
+     - 29,196 cells in the strip
+     - engine_first_pass.rst
