@@ -127,6 +127,24 @@ module bit_intake (
     .gated_clk   (limit_clock)
   );
 
+  // The limit advances by at most 8 a cycle, so its upper 24 bits change at most once in
+  // 8192 cycles. Their increment is therefore prepared a cycle ahead, which keeps the
+  // carry chain out of the advance.
+  logic [23:0] upper_next_q;
+  logic [16:0] lower_sum;
+
+  assign lower_sum = {1'b0, limit_q[15:0]} + {13'd0, 4'd8 - guard_q[3:0]};
+
+  always_ff @(posedge limit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_next_q <= 24'd0;
+    end else if (start) begin
+      upper_next_q <= head[39:16] + 24'd1;
+    end else begin
+      upper_next_q <= limit_q[39:16] + 24'd1;
+    end
+  end
+
   always_ff @(posedge limit_clock or negedge rst_n) begin
     if (!rst_n) begin
       limit_q <= 40'd0;
@@ -134,36 +152,56 @@ module bit_intake (
     end else if (start) begin
       limit_q <= head[39:0];
       guard_q <= timebase_guard;
-    end else if (guard_q >= 16'd8) begin
+    end else if (guard_q[15:3] != 13'd0) begin
       guard_q <= guard_q - 16'd8;
     end else begin
-      limit_q <= limit_q + {36'd0, 4'd8 - guard_q[3:0]};
+      limit_q <= {lower_sum[16] ? upper_next_q : limit_q[39:16], lower_sum[15:0]};
       guard_q <= 16'd0;
     end
   end
 
   // TIME STEP
+  // The step is the difference of the low 25 bits, checked against the high 15 bits, which
+  // keeps the subtraction narrow. It is formed for the head record and for the limit side
+  // by side, so that the choice between them comes after the subtraction.
+  function automatic logic [25:0] time_step(input logic [39:0] source, input logic [39:0] last);
+    logic [25:0] low_difference;
+    logic        high_equal;
+    logic        high_next;
+    logic        high_less;
+    logic        negative;
+    logic        saturated;
+    low_difference = {1'b0, source[24:0]} - {1'b0, last[24:0]};
+    high_equal = source[39:25] == last[39:25];
+    high_next = source[39:25] == last[39:25] + 15'd1;
+    high_less = source[39:25] < last[39:25];
+    // a record that comes before the timebase limit counts as no time step
+    negative = high_less | (high_equal & low_difference[25]);
+    saturated = !high_less & !high_equal & !(high_next & low_difference[25]);
+    if (negative) begin
+      return {1'b1, 25'd0};
+    end else if (saturated) begin
+      return {1'b0, 25'h1ffffff};
+    end else begin
+      return {1'b0, low_difference[24:0]};
+    end
+  endfunction
+
   logic [39:0] source_time;
   logic [7:0]  source_level;
   logic [7:0]  source_change;
-  logic [40:0] difference;
+  logic [25:0] head_step;
+  logic [25:0] limit_step;
+  logic        negative;
   logic [24:0] delta;
 
   assign source_time = head_valid ? head[39:0] : limit_q;
   assign source_level = head_valid ? head[47:40] : last_level_q;
   assign source_change = head_valid ? head[55:48] : 8'd0;
-  assign difference = {1'b0, source_time} - {1'b0, last_time_q};
-
-  // a record that comes before the timebase limit counts as no time step
-  always_comb begin
-    if (difference[40]) begin
-      delta = 25'd0;
-    end else if (difference[39:25] != 15'd0) begin
-      delta = '1;
-    end else begin
-      delta = difference[24:0];
-    end
-  end
+  assign head_step = time_step(head[39:0], last_time_q);
+  assign limit_step = time_step(limit_q, last_time_q);
+  assign negative = head_valid ? head_step[25] : limit_step[25];
+  assign delta = head_valid ? head_step[24:0] : limit_step[24:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,7 +235,7 @@ module bit_intake (
       step_level <= source_level;
       step_change <= source_change;
       step_delta <= delta;
-      last_time_q <= difference[40] ? last_time_q : source_time;
+      last_time_q <= negative ? last_time_q : source_time;
       last_level_q <= source_level;
     end
   end

@@ -109,31 +109,52 @@ module bit_lane #(
   assign partial_carry = {(distance_sum_q[24:0] & distance_carry_q[24:0]) | (distance_sum_q[24:0] & addend[24:0])
                           | (distance_carry_q[24:0] & addend[24:0]), 1'b0};
 
+  // Carry into the top bit of a sum, reduced as a balanced tree. Only the sign of each
+  // comparison is needed, so no full adder is built.
+  function automatic logic top_carry(input logic [24:0] a, input logic [24:0] b);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    generate_bits = {7'd0, a & b};
+    propagate_bits = {7'h7f, a | b};
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        generate_bits[i] = generate_bits[2 * i + 1] | (propagate_bits[2 * i + 1] & generate_bits[2 * i]);
+        propagate_bits[i] = propagate_bits[2 * i + 1] & propagate_bits[2 * i];
+      end
+    end
+    return generate_bits[0];
+  endfunction
+
   // the distance exceeds j U exactly when the distance plus ~(j U) is not negative
   always_comb begin
     for (int j = 0; j <= 8; j++) begin
       logic [25:0] negated;
       logic [25:0] check_sum;
       logic [25:0] check_carry;
-      logic [25:0] check;
       negated = ~{2'b00, multiple[j]};
       check_sum = partial_sum ^ partial_carry ^ negated;
       check_carry = {(partial_sum[24:0] & partial_carry[24:0]) | (partial_sum[24:0] & negated[24:0])
                      | (partial_carry[24:0] & negated[24:0]), 1'b0};
-      check = check_sum + check_carry;
-      above[j] = !check[25];
+      above[j] = !(check_sum[25] ^ check_carry[25] ^ top_carry(check_sum[24:0], check_carry[24:0]));
     end
   end
 
-  // above is a thermometer code, so the first zero gives the count
+  // above is a thermometer code, so its last one marks the count
+  logic [8:0] last_one;
+
+  assign last_one[0] = !above[0];
+  assign last_one[8] = above[7];
+
+  for (genvar j = 1; j < 8; j++) begin : g_last
+    assign last_one[j] = above[j - 1] & !above[j];
+  end
+
   always_comb begin
     points = 4'd0;
-    consumed = multiple[0];
+    consumed = 24'd0;
     for (int j = 1; j <= 8; j++) begin
-      if (above[j - 1]) begin
-        points = 4'(j);
-        consumed = multiple[j];
-      end
+      points = points | ({4{last_one[j]}} & 4'(j));
+      consumed = consumed | ({24{last_one[j]}} & multiple[j]);
     end
   end
 
@@ -157,18 +178,49 @@ module bit_lane #(
   logic       candidate_s;
   logic [3:0] remaining_s;
   logic       samples_done;
+  logic       beyond;
+  logic       reach;
+  logic       bits_any;
 
   assign value = level_q ^ invert;
-  assign uart_starting = is_uart & counting & !open_q & candidate_q & (points != 4'd0) & !value;
+  assign uart_starting = is_uart & counting & !open_q & candidate_q & above[0] & !value;
   assign limit = (is_uart & !open_q) ? uart_length : remaining_q;
   assign limited = is_uart | value;
   assign taking = counting & (open_q | uart_starting);
-  assign left = limit - bits;
+
+  // The limit is compared with the count through the thermometer code, so the tracker
+  // does not wait for the count to be encoded: beyond is points > limit, reach is
+  // points >= limit.
+  always_comb begin
+    beyond = 1'b0;
+    reach = limit == 4'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (limit == 4'(j)) begin
+        beyond = above[j];
+      end
+      if (limit == 4'(j + 1)) begin
+        reach = above[j];
+      end
+    end
+  end
+
+  assign bits_any = taking & above[0] & !(limited & (limit == 4'd0));
+
+  // samples left under a limit, from the count one-hot rather than its encoding
+  always_comb begin
+    left = 4'd0;
+    for (int j = 0; j <= 8; j++) begin
+      left = left | ({4{last_one[j]}} & (limit - 4'(j)));
+    end
+    if (reach) begin
+      left = 4'd0;
+    end
+  end
 
   always_comb begin
     bits = 4'd0;
     if (taking) begin
-      if (limited && points > limit) begin
+      if (limited && beyond) begin
         bits = limit;
       end else begin
         bits = points;
@@ -182,21 +234,21 @@ module bit_lane #(
     candidate_s = candidate_q;
     remaining_s = remaining_q;
     dormant = 1'b0;
-    if (counting && points != 4'd0) begin
+    if (counting && above[0]) begin
       if (is_uart) begin
         candidate_s = 1'b0;
         if (taking) begin
-          open_s = left != 4'd0;
+          open_s = !reach;
           remaining_s = left;
-          dormant = left == 4'd0;
+          dormant = reach;
         end else begin
           dormant = 1'b1;
         end
       end else if (open_q) begin
         if (value) begin
-          open_s = left != 4'd0;
+          open_s = !reach;
           remaining_s = left;
-          dormant = left == 4'd0;
+          dormant = reach;
         end else begin
           remaining_s = 4'd11;
         end
@@ -238,6 +290,7 @@ module bit_lane #(
   logic select_change;
   logic idle_mark;
   logic open_d;
+  logic open_framed;               // open_d of SPI and I2C, which take no samples
   logic edge_start;
   logic stop_mark;
   logic take_bit;
@@ -258,6 +311,18 @@ module bit_lane #(
   assign select_change = slot_change[select_channel];
   assign idle_mark = slot_deadline & open_s;
   assign open_d = open_s & !slot_deadline;
+  assign open_framed = open_q & !slot_deadline;
+
+  // I2C events, kept apart so that the held bit does not wait for the sample count
+  logic i2c_start;
+  logic i2c_take;
+  logic i2c_stop;
+  logic i2c_open;
+
+  assign i2c_start = own_change & !new_level & clock_level & !clock_change;
+  assign i2c_take = (open_framed | i2c_start) & clock_change & !clock_level & held_q;
+  assign i2c_stop = own_change & new_level & clock_level & !clock_change & (open_framed | i2c_start);
+  assign i2c_open = (open_framed | i2c_start) & !i2c_stop;
 
   always_comb begin
     edge_start = 1'b0;
@@ -289,17 +354,17 @@ module bit_lane #(
     end
     if (is_spi) begin
       edge_start = select_change & !select_level;
-      take_bit = (open_d | edge_start) & clock_change & (clock_level == spi_rising) & !select_level;
-      stop_mark = select_change & select_level & open_d;
-      open_e = (open_d | edge_start) & !stop_mark;
+      take_bit = (open_framed | edge_start) & clock_change & (clock_level == spi_rising) & !select_level;
+      stop_mark = select_change & select_level & open_framed;
+      open_e = (open_framed | edge_start) & !stop_mark;
       load_time = edge_start;
     end
     if (is_i2c) begin
-      edge_start = own_change & !new_level & clock_level & !clock_change;
-      take_bit = (open_d | edge_start) & clock_change & !clock_level & held_q;
-      stop_mark = own_change & new_level & clock_level & !clock_change & (open_d | edge_start);
-      open_e = (open_d | edge_start) & !stop_mark;
-      load_time = edge_start;
+      edge_start = i2c_start;
+      take_bit = i2c_take;
+      stop_mark = i2c_stop;
+      open_e = i2c_open;
+      load_time = i2c_start;
     end
   end
 
@@ -312,7 +377,9 @@ module bit_lane #(
   logic [7:0] position_d;
   logic       item_load;
 
-  assign item_count_d = (is_spi | is_i2c) ? {3'd0, finishing & take_bit} : bits;
+  // SPI and I2C never count samples, so for them every step is the final one and go
+  // stands for finishing without waiting for the comparisons
+  assign item_count_d = (is_spi | is_i2c) ? {3'd0, go & take_bit} : bits;
   assign item_value_d = is_i2c ? held_bit_q : (is_spi ? data_before : value);
   assign idle_position = (is_spi | is_i2c) ? 4'd0 : item_count_d;
 
@@ -332,7 +399,7 @@ module bit_lane #(
     present[2] = finishing & edge_start;
     kinds[3] = MARK_STOP;
     places[3] = item_count_d;
-    present[3] = finishing & stop_mark;
+    present[3] = go & stop_mark;
     marker_count = 2'd0;
     kind_d = 4'd0;
     position_d = 8'd0;
@@ -382,11 +449,11 @@ module bit_lane #(
       // a START, a STOP or the end of the frame drops a held bit, which an SCL rise then replaces
       if (restart) begin
         held_q <= 1'b0;
-      end else if (finishing && is_i2c) begin
-        if (!open_e || edge_start || take_bit) begin
+      end else if (go && is_i2c) begin
+        if (!i2c_open || i2c_start || i2c_take) begin
           held_q <= 1'b0;
         end
-        if (open_e && clock_change && clock_level) begin
+        if (i2c_open && clock_change && clock_level) begin
           held_q <= 1'b1;
           held_bit_q <= data_before;
         end
@@ -419,7 +486,7 @@ module bit_lane #(
           candidate_q <= candidate_s;
           remaining_q <= remaining_s;
         end
-        item_valid <= (item_count_d != 4'd0) | (marker_count != 2'd0);
+        item_valid <= ((is_spi | is_i2c) ? (go & take_bit) : bits_any) | (marker_count != 2'd0);
       end else if (item_taken) begin
         item_valid <= 1'b0;
       end
@@ -427,11 +494,14 @@ module bit_lane #(
   end
 
   // UNIT INTERVAL TRACKING
+  // In the cycle after an edge the estimate equals unit_q, so the update reads the
+  // multiples registered at the edge instead of forming them again.
   logic [19:0] unit_base;
   logic [21:0] unit_three;
   logic [22:0] unit_five;
-  logic [23:0] unit_fifteen;
   logic [23:0] interval_four;
+  logic [24:0] fifteen_sum;
+  logic [24:0] fifteen_carry;
   logic [24:0] interval_sum;
   logic        near;
   logic [19:0] unit_update;
@@ -439,13 +509,25 @@ module bit_lane #(
   assign unit_base = tracked_q ? estimate_q : unit_setting;
   assign unit_three = {2'd0, unit_base} + {1'd0, unit_base, 1'b0};
   assign unit_five = {3'd0, unit_base} + {1'd0, unit_base, 2'b0};
-  assign unit_fifteen = {unit_base, 4'd0} - {4'd0, unit_base};
   assign interval_four = {interval_q, 2'b00};
-  assign interval_sum = {3'd0, interval_q} + {1'd0, unit_fifteen};
+
+  // I + 15 U as I + 8 U + 7 U, through one carry-save step
+  always_comb begin
+    logic [24:0] first;
+    logic [24:0] second;
+    logic [24:0] third;
+    first = {3'd0, interval_q};
+    second = {2'd0, unit_q, 3'd0};
+    third = {2'd0, unit7_q};
+    fifteen_sum = first ^ second ^ third;
+    fifteen_carry = {(first[23:0] & second[23:0]) | (first[23:0] & third[23:0]) | (second[23:0] & third[23:0]), 1'b0};
+  end
+
+  assign interval_sum = fifteen_sum + fifteen_carry;
 
   // 4|I - U| <= U, and U + floor((I - U) / 16) = floor((I + 15 U) / 16)
   // the update runs in the cycle after the edge, and the next edge comes two cycles later at the earliest
-  assign near = pending_q & tracking & (interval_four >= {2'd0, unit_three}) & (interval_four <= {1'd0, unit_five});
+  assign near = pending_q & tracking & (interval_four >= {2'd0, unit3_q}) & (interval_four <= {1'd0, unit5_q});
 
   always_comb begin
     unit_update = unit_base;
@@ -503,8 +585,8 @@ module bit_lane #(
       interval_q <= 22'd0;
     end else begin
       unit_q <= unit_base;
-      unit3_q <= {2'd0, unit_base} + {1'd0, unit_base, 1'b0};
-      unit5_q <= {3'd0, unit_base} + {1'd0, unit_base, 2'b0};
+      unit3_q <= unit_three;
+      unit5_q <= unit_five;
       unit7_q <= {unit_base, 3'b0} - {3'd0, unit_base};
       interval_q <= slot_interval;
     end

@@ -70,6 +70,7 @@ module bit_timing (
     logic [24:0] advance;
     logic [22:0] elapsed_sum;
     logic [21:0] interval;
+    logic [25:0] left;
     logic        state_load;
     logic        state_clock;
 
@@ -82,7 +83,9 @@ module bit_timing (
       end
     end
 
-    assign passed = step_delta > {1'b0, remaining_q};
+    // the borrow of the remaining time tells a passed deadline
+    assign left = {2'b0, remaining_q} - {1'b0, step_delta};
+    assign passed = left[25];
     assign advance = passed ? {1'b0, remaining_q} : step_delta;
     assign elapsed_sum = {1'b0, elapsed_q} + (step_delta[24:22] != 3'd0 ? 23'h3fffff : {1'b0, step_delta[21:0]});
     assign interval = elapsed_sum[22] ? '1 : elapsed_sum[21:0];
@@ -108,7 +111,7 @@ module bit_timing (
         end else if (passed) begin
           remaining_q <= 24'd0;
         end else begin
-          remaining_q <= remaining_q - step_delta[23:0];
+          remaining_q <= left[23:0];
         end
         if (step_change[c]) begin
           elapsed_q <= 22'd0;

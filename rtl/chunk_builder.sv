@@ -34,7 +34,6 @@ module chunk_builder (
   logic [1:0]   open_markers;
   logic [5:0]   open_kind;
   logic [14:0]  open_position;
-  logic [119:0] open_time;
   logic [5:0]   wait_q;
 
   assign open_used = (open_count != 5'd0) | (open_markers != 2'd0);
@@ -99,7 +98,6 @@ module chunk_builder (
   logic [1:0]   joined_markers;
   logic [5:0]   joined_kind;
   logic [14:0]  joined_position;
-  logic [119:0] joined_time;
 
   assign append_bits = flush ? 4'd0 : (close ? split_bits : count_in);
   assign append_markers = flush ? 2'd0 : (close ? split_markers : markers_in);
@@ -116,13 +114,15 @@ module chunk_builder (
     joined_markers = open_markers + append_markers;
     joined_kind = open_kind;
     joined_position = open_position;
-    joined_time = open_time;
+    // Slots are written by constant selects, because Yosys does not read an indexed
+    // part-select on a loop-computed index as the simulators do
     for (int m = 0; m < 2; m++) begin
       slot = open_markers + 2'(m);
-      if (2'(m) < append_markers) begin
-        joined_kind[2 * slot +: 2] = kind[m];
-        joined_position[5 * slot +: 5] = open_count + {1'b0, position[m]};
-        joined_time[40 * slot +: 40] = (kind[m] == MARK_START) ? start_time : 40'd0;
+      for (int s = 0; s < 3; s++) begin
+        if (2'(m) < append_markers && slot == 2'(s)) begin
+          joined_kind[2 * s +: 2] = kind[m];
+          joined_position[5 * s +: 5] = open_count + {1'b0, position[m]};
+        end
       end
     end
   end
@@ -132,7 +132,6 @@ module chunk_builder (
   logic [1:0]   rest_markers;
   logic [3:0]   rest_kind;
   logic [9:0]   rest_position;
-  logic [79:0]  rest_time;
 
   assign rest_count = {1'b0, count_in - append_bits};
   assign rest_markers = markers_in - append_markers;
@@ -141,13 +140,11 @@ module chunk_builder (
     logic source;
     rest_kind = 4'd0;
     rest_position = 10'd0;
-    rest_time = 80'd0;
     for (int m = 0; m < 2; m++) begin
       source = append_markers[0] ^ 1'(m);
       if (2'(m) < rest_markers) begin
         rest_kind[2 * m +: 2] = kind[source];
         rest_position[5 * m +: 5] = {1'b0, position[source] - append_bits};
-        rest_time[40 * m +: 40] = (kind[source] == MARK_START) ? start_time : 40'd0;
       end
     end
   end
@@ -197,29 +194,91 @@ module chunk_builder (
       open_markers <= 2'd0;
       open_kind <= 6'd0;
       open_position <= 15'd0;
-      open_time <= 120'd0;
     end else if (restart) begin
       open_count <= 5'd0;
       open_markers <= 2'd0;
       open_kind <= 6'd0;
       open_position <= 15'd0;
-      open_time <= 120'd0;
     end else if (renew) begin
       open_bits <= {16{item_value}};
       open_count <= rest_count;
       open_markers <= rest_markers;
       open_kind <= {2'd0, rest_kind};
       open_position <= {5'd0, rest_position};
-      open_time <= {40'd0, rest_time};
     end else begin
       open_bits <= joined_bits;
       open_count <= joined_count;
       open_markers <= joined_markers;
       open_kind <= joined_kind;
       open_position <= joined_position;
-      open_time <= joined_time;
     end
   end
+
+  // MARKER TIMES
+  // Each of the two buffers holds the times of one chunk. The open chunk writes its START
+  // times in place and closing only swaps the buffers, so no time is ever copied. Slots
+  // of other kinds keep stale times, which the chunk server clears on output.
+  logic       open_buffer_q;
+  logic [2:0] append_start;
+  logic [2:0] rest_start;
+
+  always_comb begin
+    logic [1:0] slot;
+    logic       source;
+    append_start = 3'd0;
+    rest_start = 3'd0;
+    for (int m = 0; m < 2; m++) begin
+      slot = open_markers + 2'(m);
+      for (int s = 0; s < 3; s++) begin
+        if (2'(m) < append_markers && kind[m] == MARK_START && slot == 2'(s)) begin
+          append_start[s] = 1'b1;
+        end
+      end
+      source = append_markers[0] ^ 1'(m);
+      if (2'(m) < rest_markers && kind[source] == MARK_START) begin
+        rest_start[m] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_buffer_q <= 1'b0;
+    end else if (queue_load) begin
+      open_buffer_q <= !open_buffer_q;
+    end
+  end
+
+  logic [1:0][2:0][39:0] buffer_time;
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar m = 0; m < 3; m++) begin : g_slot
+      logic write;
+      logic time_clock;
+      logic [39:0] time_q;
+
+      assign write = item_taken & ((open_buffer_q == 1'(b)) ? append_start[m] : (renew & rest_start[m]));
+
+      clock_gate u_time_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (time_clock)
+      );
+
+      always_ff @(posedge time_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          time_q <= 40'd0;
+        end else begin
+          time_q <= start_time;
+        end
+      end
+
+      assign buffer_time[b][m] = time_q;
+    end
+  end
+
+  assign queue_time = open_buffer_q ? buffer_time[0] : buffer_time[1];
 
   clock_gate u_queue_gate (
     .clk         (clk),
@@ -234,13 +293,11 @@ module chunk_builder (
       queue_bits <= 16'd0;
       queue_kind <= 6'd0;
       queue_position <= 15'd0;
-      queue_time <= 120'd0;
     end else begin
       queue_count <= joined_count;
       queue_bits <= joined_bits;
       queue_kind <= joined_kind;
       queue_position <= joined_position;
-      queue_time <= joined_time;
     end
   end
 

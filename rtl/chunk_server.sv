@@ -108,6 +108,13 @@ module chunk_server (
     end
   end
 
+  // only START markers carry a time
+  logic [119:0] start_times;
+
+  for (genvar m = 0; m < 3; m++) begin : g_marker
+    assign start_times[40 * m +: 40] = (queue_kind[chosen][2 * m +: 2] == 2'd1) ? queue_time[chosen][40 * m +: 40] : 40'd0;
+  end
+
   logic output_clock;
 
   clock_gate u_output_gate (
@@ -131,7 +138,7 @@ module chunk_server (
       chunk_bits <= queue_bits[chosen];
       chunk_marker_kind <= queue_kind[chosen];
       chunk_marker_pos <= queue_position[chosen];
-      chunk_marker_time <= queue_time[chosen];
+      chunk_marker_time <= start_times;
     end
   end
 

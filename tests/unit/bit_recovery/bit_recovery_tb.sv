@@ -1,4 +1,4 @@
-// Self-checking testbench of bit_recovery: hand-computed bit and marker streams, then record rate under load.
+// Self-checking testbench of bit_recovery: hand-computed bit and marker streams, record rate under load, long times and tracking.
 `timescale 1ns / 1ps
 
 module bit_recovery_tb;
@@ -466,6 +466,80 @@ module bit_recovery_tb;
     expect_stream(0, {$sformatf("[S%0d]", 300000), repeat_text("000111", 199), "000"}, "uneven stream 0");
     for (int c = 1; c < 8; c++) begin
       stream[c] = "";
+    end
+
+    // LARGE TIMES: a character across a multiple of 2^25, then one after a gap beyond 2^25
+    random_ready = 1'b1;
+    ch_control[0] = control(1);
+    ch_unit[0] = 20'd64;
+    ch_idle[0] = 24'd1280;
+    for (int c = 1; c < 8; c++) begin
+      ch_control[c] = '0;
+    end
+    restart(8'hff);
+    set_level(40'd33554000, 8'hff);
+    wait_core(10);
+    for (int c = 0; c < 8; c++) begin
+      stream[c] = "";
+    end
+    uart_char(40'd33554232, 8'h5a);
+    uart_char(40'd549755826233, 8'hc3);
+    send(40'd549755827033, 8'h00, 1'b1);
+    wait_core(40);
+    expect_stream(0, "[S33554232]0010110101[S549755826233]0110000111", "UART across 2^25 and after a long gap");
+
+    // the timebase alone carries the stop bit sample across a multiple of 2^16
+    uart_char(40'd549755878824, 8'h00);
+    send(40'd549755879414, 8'h00, 1'b1);
+    wait_core(40);
+    expect_stream(0, "[S549755878824]0000000001", "UART stop bit taken by the timebase across 2^16");
+
+    // TRACKING: bits of 200 units against a setting of 160. The alternating character
+    // trains the estimate to 175, which then fits eight low bits in nine samples.
+    ch_control[0] = control(1) | 18'h20000;
+    ch_unit[0] = 20'd160;
+    ch_idle[0] = 24'd100000;
+    restart(8'h01);
+    begin
+      logic [9:0] frame;
+      logic       line;
+      t = 40'd549755885000;
+      for (int c = 0; c < 2; c++) begin
+        frame = {1'b1, (c == 0) ? 8'h55 : 8'h80, 1'b0};
+        line = level[0];
+        for (int k = 0; k < 10; k++) begin
+          if (frame[k] != line) begin
+            send(t + 40'(2400 * c + 200 * k), 8'h01);
+            line = frame[k];
+          end
+        end
+      end
+    end
+    send(t + 40'd4400, 8'h00, 1'b1);
+    wait_core(40);
+    expect_stream(0, "[S549755885000]0101010101[S549755887400]0000000001", "UART unit-interval tracking");
+
+    // MARKERS ONLY: I2C START and STOP pairs without bits fill every marker slot, so
+    // chunks close on markers and the START that does not fit opens the next chunk
+    ch_control[0] = '0;
+    ch_control[5] = control(3, 6);
+    ch_idle[5] = 24'd5000;
+    restart(8'hff);
+    t = 40'd549755900000;
+    set_level(t, 8'hff);
+    wait_core(10);
+    stream[5] = "";
+    begin
+      string expected;
+      expected = "";
+      for (int k = 0; k < 10; k++) begin
+        set_level(t + 40'(100 * k + 100), level & 8'b1101_1111);
+        set_level(t + 40'(100 * k + 150), level | 8'b0010_0000);
+        expected = {expected, $sformatf("[S%0d][P]", t + 40'(100 * k + 100))};
+      end
+      send(t + 40'd2000, 8'h00, 1'b1);
+      wait_core(40);
+      expect_stream(5, expected, "I2C START and STOP pairs without bits");
     end
 
     if (errors == 0) begin
