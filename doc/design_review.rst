@@ -144,6 +144,79 @@ Second round
        (0.15 + 0.24), set before the pod is closed.
      - pod SDC; flat timing script (open)
 
+Third round
+-----------
+
+The changed parts of the plan (the items under *Architecture changes* and the rules
+settled since) were reviewed by a reviewer who had no part in them, from the
+requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A record accepted just after a clean time mark sits in the bypass register while
+       the timebase starts; with a guard of 0 the limit passes a sample point before that
+       record's edge, so a glitch becomes a start.
+     - high
+     - The bypass register counts as held; the guard must be at least 64 units, derived
+       in the specification; points are passed strictly below the limit.
+     - bench cases use a guard of 128; no run sets a guard below 64 (open: a run with
+       the smallest legal guard)
+   * - T2
+     - After an overload the final time mark takes the last buffer slot and tready falls
+       with nothing waiting, so the timebase never restarts and the last character
+       waits for the next edge.
+     - medium
+     - Only a refused record (valid high, ready low) stops the timebase.
+     - ingest unit test; bench ``heavy_bits`` and ``backpressure``
+   * - T3
+     - "From the next record" for a settings write reads two ways (next accepted, next
+       processed), and a start marker in the bit-to-core crossing can open a frame under
+       the new protocol.
+     - medium
+     - Defined at the ports with a free window, and software writes a quiet channel.
+       An in-band restart marker is not built.
+     - bench ``config_live``; the in-band marker is open
+   * - T4
+     - An unacknowledged CAN frame from an error-active node has a dominant ACK
+       delimiter (the error flag), so it is reported as ``FRAMING``, not ``NACK``.
+     - medium
+     - End the frame at a recessive ACK slot with ``NACK``. Not built yet.
+     - open
+   * - T5
+     - End-of-frame bits are not checked, and the interface note still listed a dominant
+       end of frame as ``FRAMING``.
+     - medium
+     - Interface note corrected; checking the end of frame of acknowledged frames is
+       not built.
+     - open
+   * - T6
+     - What a single-domain reset delivers is not defined at the ports, and a
+       configuration access in flight could be applied twice.
+     - medium
+     - Which frames in flight are lost is free, every delivered frame is exact and
+       unique; an access in flight takes effect at most once.
+     - bench ``reset_single`` and ``reset_length``
+   * - T7
+     - The close and clear registers of the reset sequence are not placed with respect
+       to scan, so a shift through them could clear a domain.
+     - medium
+     - They stay out of the chains and ``test_mode`` forces them inactive.
+     - scan shift simulation (open)
+   * - T8
+     - A CAN channel is armed straight after a restart, so a falling edge inside a
+       running frame starts a frame that never existed.
+     - low
+     - None yet: bus integration after restart is not built.
+     - open
+
 Architecture changes
 --------------------
 
@@ -152,4 +225,4 @@ Architecture changes
   than in the framer. The plan had a command loop of one core cycle from the framer back
   to the lane; in the lane the decision is made in the same cycle as the sample that
   drives it, which is shorter than the plan's loop and removes the crossing. The framer
-  still frames the bytes. This change has had no review of its own.
+  still frames the bytes. The third round above reviewed this change.

@@ -220,7 +220,7 @@ bits 6:4 the protocol, and bit 7 is set when the error code is not zero.
      -
    * - 1
      - ``FRAMING``
-     - UART stop bit low, CAN form error (CRC delimiter, ACK delimiter or end of frame dominant)
+     - UART stop bit low, CAN form error (CRC delimiter or ACK delimiter dominant)
    * - 2
      - ``CHECK``
      - UART parity or CAN CRC mismatch
@@ -375,7 +375,7 @@ words ``4c`` to ``4c+3``.
      - ``POD_CONTROL``
      - RW
      - 0
-     - bits 15:0 timebase guard in 625 ps units
+     - bits 15:0 timebase guard in 625 ps units, at least 64 (the reset value is not safe)
    * - 33
      - ``POD_STATUS``
      - RO
@@ -384,7 +384,8 @@ words ``4c`` to ``4c+3``.
 
 A write to ``CH_CONTROL``, ``CH_UNIT`` or ``CH_IDLE`` of channel ``c`` restarts that
 channel: its open frame is dropped without a result, and its decoder starts as after
-reset with the new setting from the next record. Other channels are not disturbed. The
+reset with the new setting. The specification's section *Settings writes* says which
+records see the new setting. Other channels are not disturbed. The
 pod registers are cleared by ``rst_n`` alone; ``rst_core_n`` and ``rst_bit_n`` keep
 them.
 

@@ -78,14 +78,20 @@ Bit recovery may take a sample point, or pass an idle deadline, only once it is 
 no record with an earlier time is still to come. Records give that assurance up to their
 own timestamp. The local timebase gives it beyond the last record, as follows. When bit
 recovery processes a time mark with timestamp ``M`` that is the last record the ingest
-holds, and ``s_rec_tready`` has been high in every cycle since the mark was accepted,
-the timebase starts at ``M`` and
-advances 8 units in every ``clk_bit`` cycle; the *limit* is then
-``max(M, M + 8n - G)`` after ``n`` cycles, with ``G`` the timebase guard
-(``POD_CONTROL``). The timebase stops as soon as another record arrives at bit recovery
-or the ingest buffer holds a record, and it never starts again before the next time mark.
-It also stops for good, until the next time mark, if ``s_rec_tready`` is low in any
-cycle after the mark was accepted, because records may then wait in the front end.
+holds (the buffer and its bypass register included), and no record has been refused on
+``s_rec`` since the mark was accepted (no cycle with ``s_rec_tvalid`` high and
+``s_rec_tready`` low), the timebase starts at ``M`` and advances 8 units in every
+``clk_bit`` cycle. The *limit* is then ``max(M, M + 8n - G)`` after ``n`` cycles, with
+``G`` the timebase guard (``POD_CONTROL``), and the timebase passes a point ``s`` when
+``s`` is below the limit. It stops as soon as another record is offered to bit
+recovery, and it never starts again before the next time mark. It also stops for good,
+until the next time mark, if a record is refused on ``s_rec``, because records may then
+wait in the front end.
+
+A record accepted just after the mark needs up to six ``clk_bit`` cycles to stop the
+timebase, and timestamps are quantized to a core cycle (16 units), so ``G`` must be at
+least 64 units plus the front end's latency jitter. Software sets it before traffic;
+its reset value of 0 is not safe.
 
 Passing a point by the timebase has the same outcome as passing it by a record, so the
 frames and results do not depend on the timebase. Only their latency does.
@@ -258,6 +264,18 @@ The trigger pulse comes before the header beat.
 The six-word figure leaves a margin of 3 cycles on the limit. The bench's latency run
 measures the worst case over every protocol.
 
+Settings writes
+---------------
+
+A settings write takes effect in the pod between the write's acceptance on AXI4-Lite
+and its response. Records accepted on ``s_rec`` before the write was issued are decoded
+with the old settings, and records accepted after its response with the new ones;
+records accepted in between, and records still inside the pod, may be decoded with
+either, so the order is free there. Software therefore changes a channel's settings
+while that channel, and the clock and select channels it names, are quiet and no frame
+of it is open. Frames of other channels are not disturbed. A frame of the written
+channel that is still open is dropped without a result.
+
 Resets
 ------
 
@@ -272,7 +290,16 @@ request passes a two-flop synchronizer; in the next cycle the domain closes its 
 and its outgoing crossings with registered disables; in the cycle after that its flops
 are cleared by a registered reset. Release runs the other way round: the flops are
 released first and the ports open last. Every change that another domain sees therefore
-comes from a register and is timed.
+comes from a register and is timed. The close and clear registers, like the
+synchronizers, stay out of the scan chains, and ``test_mode`` forces their outputs
+inactive.
+
+At the ports, which of the frames in flight a single-domain reset loses is free,
+because records and chunks inside the pod are dropped wherever they stand. Every frame
+that is delivered is exactly the model's frame, none is delivered twice, and frames of
+one channel keep their order. A configuration access in flight when
+``rst_cfg_n`` or ``rst_core_n`` falls takes effect at most once, and whether it does is
+free.
 
 .. list-table::
    :header-rows: 1

@@ -234,8 +234,8 @@ module record_ingest (
       mark_safe_q <= 1'b0;
     end else begin
       tready_q    <= ~close & ~flush & ~full_next;
-      held_q      <= ~tready_q;
-      mark_safe_q <= push | (mark_safe_q & tready_q);
+      held_q      <= s_rec_tvalid & ~tready_q;
+      mark_safe_q <= push | (mark_safe_q & (tready_q | ~s_rec_tvalid));
     end
   end
 

@@ -38,7 +38,7 @@ module record_ingest_tb;
   longint      received = 0;
   int          occupancy = 0;
   int          peak = 0;
-  logic        previous_tready = 1'b0;
+  logic        previous_held = 1'b1;
   int          producer_percent = 100;
   int          consumer_percent = 100;
   int          cycle = 0;
@@ -73,10 +73,10 @@ module record_ingest_tb;
       occupancy_before = occupancy;
       cycle++;
       checks++;
-      if (front_end_held !== ~previous_tready) begin
-        fail("front_end_held is not the previous cycle's tready inverted");
+      if (front_end_held !== previous_held) begin
+        fail("front_end_held is not the previous cycle's valid record refused");
       end
-      previous_tready = s_rec_tready;
+      previous_held = s_rec_tvalid && !s_rec_tready;
       if (bypass_due) begin
         checks++;
         if (!rec_valid) begin
@@ -120,7 +120,7 @@ module record_ingest_tb;
         end
         sent++;
       end
-      mark_safe = (s_rec_tvalid && s_rec_tready) ? 1'b1 : (mark_safe && s_rec_tready);
+      mark_safe = (s_rec_tvalid && s_rec_tready) ? 1'b1 : (mark_safe && !(s_rec_tvalid && !s_rec_tready));
       if (occupancy > peak) begin
         peak = occupancy;
       end
