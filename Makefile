@@ -38,11 +38,13 @@ bench:
 	tests/bench/run.sh
 
 function:
-	signoff run signoff/decode_engine.toml --only lock,design,bench,mutants --out build/signoff/function_engine
+	signoff run signoff/decode_pod.toml --only lock,design --out build/signoff/function_pod
+	signoff run signoff/decode_engine.toml --only lock,design,bench,mutants -j $(FLOW_CORES) --out build/signoff/function_engine
 
+# The top is judged on its synthesized netlist, which needs the placed pod's views
 early:
-	signoff run signoff/decode_engine.toml --early build/decode_engine/results/3_3_place_gp.odb --out build/signoff/early_engine
 	signoff run signoff/decode_pod.toml --early build/decode_pod/results/3_3_place_gp.odb --out build/signoff/early_pod
+	signoff run signoff/decode_engine.toml --early build/decode_engine/results/1_2_yosys.v --out build/signoff/early_engine
 
 # The floorplan check must find the misses planted in each bad case
 floorplan-check-fails:
@@ -50,7 +52,10 @@ floorplan-check-fails:
 	! python3 scripts/check_floorplan.py decode_engine tests/cases/floorplan_bad_engine/floorplan.json
 
 # CI: the README's test command
-test: model-test unit function decode_pod-ci floorplan-check-fails early
+test: model-test unit function floorplan-check-fails decode_pod-ci
+	$(MAKE) decode_pod-placed-views
+	$(MAKE) decode_engine-synth
+	$(MAKE) early
 
 # SIGN-OFF
 signoff:

@@ -78,3 +78,23 @@ overflow and DRC need a clock tree and routing, which no run has reached yet.
      - not run
      - 29,196 cells in the strip
      - engine_first_pass.rst
+   * - top on the placed pod's abstract, 10 predicates
+     - top
+     - global placement
+     - clk_bit +1.80, clk_core +0.45, clk_cfg +2.00
+     -
+     - not run
+     - not run
+     - not run
+     - 16,370 cells of its own, die 6460.80 x 2585.52 um
+     - engine_pod_views.rst
+   * - CI target after the bit recovery rework
+     - pod
+     - global placement
+     - clk_bit -4.12, clk_core -0.52
+     - -5,582
+     - not run
+     - not run
+     - not run
+     - 60.3% of 1652.64 x 2199.96 um, 68,100 cells
+     - pod_ci3.rst
