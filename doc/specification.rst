@@ -114,6 +114,73 @@ frame tracker is *armed* after reset and after each character.
   the data bits and the parity bit hold an even number of ones.
 - A character cut short by the idle deadline ends with ``TRUNCATED`` and no byte.
 
+Frame tracker timing
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane's frame tracker makes its start decisions in bit recovery, in the cycle in
+which the lane processes the record or timebase step that brings the deciding sample, so
+the decision applies to the very next record of the channel whatever its timing. The
+tables follow one UART channel at ``U`` = 32 units, 8N1 (``N`` = 10), and one CAN channel;
+records of other channels may come between.
+
+.. list-table:: Back-to-back UART characters
+   :header-rows: 1
+
+   * - record (time)
+     - samples passed
+     - tracker
+   * - falling edge at 1000
+     - none (armed, line high)
+     - start candidate at 1000
+   * - rising edge at 1032
+     - 1016 low
+     - start bit low: START marker with time 1000, character bit 1 of 10
+   * - edges inside the character
+     - the data samples up to each edge
+     - bits 2 to 9
+   * - falling edge at 1320 (next start, no idle)
+     - 1304 (stop bit, high)
+     - bit 10 ends the character and arms the tracker, so the edge at 1320 is the next
+       start candidate in the same step
+   * - rising edge at 1352
+     - 1336 low
+     - START marker with time 1320
+
+.. list-table:: False start, then a real start
+   :header-rows: 1
+
+   * - record (time)
+     - samples passed
+     - tracker
+   * - falling edge at 2000
+     - none
+     - start candidate at 2000
+   * - rising edge at 2005 (a 5-unit glitch)
+     - none (2016 not yet reached; the edge sets new points from 2005)
+     - candidate kept
+   * - falling edge at 2100
+     - 2021 high
+     - first sample high: false start, tracker armed; the edge at 2100 is a new candidate
+   * - rising edge at 2140
+     - 2116 low
+     - START marker with time 2100
+
+.. list-table:: Back-to-back CAN frames
+   :header-rows: 1
+
+   * - bits
+     - tracker
+   * - dominant edge while armed
+     - START marker with the edge's time; bits passed from the start-of-frame bit on
+   * - frame up to the ACK slot (dominant)
+     - recessive run never reaches 11, because stuffing caps it at 5 and the ACK slot is
+       dominant
+   * - ACK delimiter, seven end-of-frame bits, three intermission bits
+     - eleven recessive samples: armed after the last intermission sample
+   * - next dominant edge
+     - START marker; the frame decoder has already ended the previous frame on its ACK
+       delimiter
+
 CAN
 ~~~
 
