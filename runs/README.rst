@@ -98,3 +98,13 @@ overflow and DRC need a clock tree and routing, which no run has reached yet.
      - not run
      - 60.3% of 1652.64 x 2199.96 um, 68,100 cells
      - pod_ci3.rst
+   * - resize and detailed placement
+     - pod
+     - detailed placement
+     - clk_bit -4.92, clk_core -0.41
+     - -5,865
+     - not run
+     - not run
+     - not run
+     - 90,610 instances
+     - pod_ci3.rst

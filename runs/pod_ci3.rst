@@ -42,3 +42,20 @@ period in the frame decoder's byte state.
 and exceptions passing.
 
 Not run: the clock tree and routing. Fast corner and shift mode pass at placement.
+
+Resizing and detailed placement
+-------------------------------
+
+``make decode_pod-place`` on the RTL of commit 1b90330 (the same bit recovery; the
+ingest's timebase rule changed), which reran synthesis and global placement, then
+resized and legalized: 90,610 instances after repair. Placement parasitics, slow
+corner::
+
+   clk_bit   -4.92 ns   u_bit_recovery.g_lane[7].u_lane.entered_q, u_intake.step_valid
+   clk_core  -0.41 ns   u_frame_decoder.finish_first[*]
+   TNS       -5,865 ns
+
+Repair did not help ``clk_bit``: the worst endpoints are now the loop from every lane's
+state back to the intake's step (the all-lanes condition) and the lane's own entry
+flag. Both need the pipeline stage named above; the pod is not taken further until it
+has one.

@@ -31,8 +31,8 @@ shared logic between them. The pod alone is in `runs/pod_place_gp.png`.
 | mutants caught | 26 of 30, 14 of 20 | see `runs/README.rst` | `signoff run --only mutants` |
 | pod cells, synthesis without ABC buffers | 34,000 planned, 51,000 at most | about 68,100 | `runs/pod_ci3.rst`, commit a76553d |
 | top cells of its own | 16,000 planned | about 16,370 (10 predicates) | `runs/engine_pod_views.rst`, commit a3a1afa |
-| pod `clk_bit` setup, slow, global placement | within 5% of 5 ns | -4.12 ns | `runs/pod_ci3.rst` |
-| pod `clk_core` setup, slow, global placement | within 5% of 10 ns | -0.52 ns | `runs/pod_ci3.rst` |
+| pod `clk_bit` setup, slow, placement | within 5% of 5 ns | -4.12 ns global, -4.92 ns detailed | `runs/pod_ci3.rst` |
+| pod `clk_core` setup, slow, placement | within 5% of 10 ns | -0.52 ns global, -0.41 ns detailed | `runs/pod_ci3.rst` |
 | top setup, slow, global placement | within 5% | +1.80 / +0.45 / +2.00 ns (`clk_bit` / `clk_core` / `clk_cfg`) | `runs/engine_pod_views.rst` |
 | setup and hold, both modes, slow and fast, routed | >= 0 | not measured (no clock tree, no routing) | |
 | insertion delay from `clk_bit` | 5.1 ns | not measured (no clock tree) | |
@@ -59,6 +59,7 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make bench` | builds the block bench with Verilator and runs every case |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make decode_pod-place-gp`, `make decode_engine-place-gp` | a level through global placement; other stages as in `flow/README.rst` |
+| `make decode_pod-placed-views` | the placed pod's LEF and Liberty views (one session a corner), which the top's flow reads |
 | `make signoff` | every level to GDS and the full sign-off runs (hours; outside CI) |
 
 `.ci/run` calls `make test`. It takes longer than the 20 minutes aimed at, mostly in
