@@ -111,7 +111,8 @@ class Case:
 
     def all_writes(self, streams):
         writes = list(self.writes)
-        for pod, time, address, data, flags in self.timed:
+        # in time order, so that no pod waits for the writes of another
+        for pod, time, address, data, flags in sorted(self.timed, key=lambda item: item[1]):
             times = [record_time(r) for _, r in streams[pod]]
             # The bench holds the stream while a write completes, so the write goes after
             # an edge record: after a time mark the pod's timebase would run meanwhile.
@@ -249,6 +250,44 @@ def channel_summary(case, pod):
 
 # PROTOCOLS
 
+# Each pod rotates the lane roles by its own amount, so that the SPI clock and select
+# and the I2C clock take lane numbers with every index bit set in some pod.
+ROTATIONS = [0, 1, 2, 3]
+
+
+def lane(pod, role):
+    return (role + ROTATIONS[pod]) % 8
+
+
+def mirror(wave, source, start, end, routes):
+    """Copies the levels that source channels take in [start, end) onto lanes of wave;
+    routes maps a source channel to (lane, flip) pairs."""
+    for channel, targets in routes.items():
+        for time, level in source.changes[channel]:
+            if start <= time < end:
+                for target, flip in targets:
+                    wave.set(target, time, level ^ flip)
+
+
+def handover(case, pod, wave, time, spare, settings):
+    """Pulses the spare lane, which no channel watches, and rewrites the channels after
+    its last edge; settings maps a lane to (control, unit, idle). The writes wait for the
+    frames so far, because records still inside the pod may see either setting."""
+    level = wave.level(spare)
+    wave.set(spare, time, 1 - level)
+    wave.set(spare, time + 8, level)
+    wait = True
+    for target, values in settings.items():
+        # a channel turned off needs no unit or idle time
+        for field, value in enumerate(values if values[0] else values[:1]):
+            case.later(pod, time + 9, pod_address(pod, 4 * target + field), value, wait=wait)
+            wait = False
+    return time + 200
+
+
+SHORT_CHARACTERS = [0x00, 0x1F, 0x15, 0x00, 0x0A, 0x1F, 0x13]
+
+
 def protocols():
     case = Case("protocols", "compressed", seed=11)
     rng = case.random
@@ -263,31 +302,86 @@ def protocols():
     i2c_quarters = [8, 8, 8, 12]
     for pod in range(PODS):
         wave = case.waves[pod]
-        form = uart_formats[pod]
+        source = PodWave()
+        form = dict(uart_formats[pod])
+        polarity = form.pop("invert")
         unit = form["unit"]
-        idle = 16 * unit
-        case.channel(pod, 0, uart_control(form["data_bits"], form["parity"], form["stop_bits"],
-                                          form["invert"], form["tracking"]), unit, idle)
-        wave.idle(0, 1 ^ form["invert"])
         can_unit = can_units[pod]
-        invert = 1 if pod == 2 else 0
         can_idle = 5 * can_unit + can_unit // 4 if pod == 3 else 20 * can_unit
-        case.channel(pod, 1, can_control(invert), can_unit, can_idle)
-        wave.idle(1, 1 ^ invert)
         half = spi_halves[pod]
         data_invert = 1 if pod == 1 else 0
-        case.channel(pod, 2, spi_control(4, 5, pod), 0, 20 * half)
-        case.channel(pod, 3, spi_control(4, 5, pod, data_invert), 0, 20 * half)
-        wave.idle(4, (pod >> 1) & 1)
         quarter = i2c_quarters[pod]
-        case.channel(pod, 6, i2c_control(7), 0, 20 * quarter)
 
-        # one protocol after the other, so that each burst ends in silence
+        # roles by phase: UART, CAN, SPI, then I2C in two halves with the clock moved
+        clock, select, scl_first = lane(pod, 2), lane(pod, 3), lane(pod, 4)
+        spare_i2c, scl_second = lane(pod, 5), lane(pod, 6)
+        spare_uart, spare_can = lane(pod, 7), lane(pod, 1)
+        # inverted lanes idle low from the UART phase up to the SPI phase
+        flips = {target: polarity if (target - ROTATIONS[pod]) % 8 in (0, 1, 5, 6) else 0
+                 for target in range(8)}
+        uart_lanes = [target for target in range(8) if target != spare_uart]
+        can_lanes = [target for target in range(8) if target != spare_can]
+        data_lanes = [target for target in range(8) if target not in (clock, select, scl_first)]
+        sda_first = [target for target in range(8) if target not in (scl_first, spare_i2c)]
+        sda_second = [target for target in range(8) if target != scl_second]
+
+        for target in range(8):
+            wave.idle(target, 1 ^ flips[target] if target in uart_lanes else 1)
+
+        def uart_setting(target):
+            control = uart_control(form["data_bits"], form["parity"], form["stop_bits"],
+                                   flips[target], form["tracking"])
+            return control, unit, 16 * unit
+
+        for target in uart_lanes:
+            case.channel(pod, target, uart_control(5, 0, 1, flips[target]), 16, 256)
+
+        # back-to-back 5N1 characters on every lane, so that chunks collect three STARTs
         time = 2000 + 37 * pod
-        time = uart_sequence(wave, 0, time, form, rng) + 3000
-        time = can_sequence(wave, 1, time, can_unit, invert, pod, rng) + 3000
-        time = spi_sequence(wave, time, half, pod, data_invert, rng) + 3000
-        i2c_sequence(wave, time, quarter, pod, rng)
+        for value in SHORT_CHARACTERS:
+            for target in uart_lanes:
+                end = uart(wave, target, time, value, 16, data_bits=5, invert=flips[target])
+            time = end
+        time = handover(case, pod, wave, end + 600, spare_uart,
+                        {t: uart_setting(t) for t in uart_lanes})
+        end = uart_sequence(source, 0, time, dict(form, invert=0), rng)
+        mirror(wave, source, time, end, {0: [(t, flips[t]) for t in uart_lanes]})
+
+        time = handover(case, pod, wave, end + 1500, spare_uart,
+                        {t: (can_control(flips[t]), can_unit, can_idle) if t in can_lanes
+                         else (0, 0, 0) for t in range(8)})
+        end = can_sequence(source, 1, time, can_unit, 0, pod, rng)
+        mirror(wave, source, time, end, {1: [(t, flips[t]) for t in can_lanes]})
+
+        settings = {t: (0, 0, 0) for t in range(8)}
+        for index, target in enumerate(data_lanes):
+            settings[target] = (spi_control(clock, select, pod, data_invert if index % 2 else 0),
+                                0, 20 * half)
+        time = handover(case, pod, wave, end + 1500, spare_can, settings)
+        for target in data_lanes:
+            wave.set(target, time, 1)
+        time += 4 * half
+        end = spi_sequence(source, time, half, pod, data_invert, rng)
+        routes = {2: [(t, 0) for t in data_lanes[0::2]],
+                  3: [(t, 0) for t in data_lanes[1::2]], 4: [(clock, 0)], 5: [(select, 0)]}
+        mirror(wave, source, time - 3 * half, end, routes)
+
+        for target in range(8):
+            wave.set(target, end + 500, 1)
+        time = handover(case, pod, wave, end + 1500, scl_first,
+                        {t: (i2c_control(scl_first), 0, 20 * quarter) if t in sda_first
+                         else (0, 0, 0) for t in range(8)})
+        splits = []
+        end = i2c_sequence(source, time, quarter, pod, rng, splits)
+        split = splits[0]
+        mirror(wave, source, time, split, {6: [(t, 0) for t in sda_first], 7: [(scl_first, 0)]})
+        middle = handover(case, pod, wave, split + 500, spare_i2c,
+                          {t: (i2c_control(scl_second), 0, 20 * quarter) if t in sda_second
+                           else (0, 0, 0) for t in range(8)})
+        if middle > split + 1500:
+            raise ValueError("no room to move the I2C clock")
+        mirror(wave, source, split + 1500, end, {6: [(t, 0) for t in sda_second],
+                                                 7: [(scl_second, 0)]})
     set_protocol_predicates(case)
     return case
 
@@ -361,6 +455,7 @@ def can_sequence(wave, channel, time, unit, invert, pod, rng):
             dict(ident=0x321, data=[0xFF] * 8, dlc=12, back_to_back=True)],
         1: [dict(ident=0x1FFFFFFF, data=[], extended=True, rtr=True, dlc=4),
             dict(ident=0x123, data=[0x11, 0x99], crc_error=True),
+            dict(ident=0x2AA, data=[0x01, 0x02], crc_field=0),
             dict(ident=0x246, data=[0x42], ack=False, shape="recessive"),
             dict(ident=0x00F, data=[0x0F], back_to_back=True),
             dict(ident=0x13572468, data=[0x20, 0x21], extended=True, ack=False,
@@ -433,7 +528,7 @@ def spi_sequence(wave, start, half, mode, data_invert, rng):
     return time
 
 
-def i2c_sequence(wave, start, quarter, pod, rng):
+def i2c_sequence(wave, start, quarter, pod, rng, splits):
     bus = I2cBus(wave, 6, 7, quarter)
     quiet = 30 * quarter
 
@@ -449,6 +544,9 @@ def i2c_sequence(wave, start, quarter, pod, rng):
     time = bus.stop(send(time, [(0xA0, 0)])) + quiet
     time = bus.restart(send(bus.start(time), [(0xA0, 0), (0x01, 1)]))
     time = bus.stop(send(time, [(0xA1, 0), (0x99, 0), (0x77, 0)])) + quiet
+    # room for the clock to move to another lane
+    splits.append(time)
+    time += 1500
     time = bus.stop(bus.start(time)) + quiet
     # SCL high before the STOP for a long time, up to exactly the idle deadline on pod 1
     hold = 20 if pod == 1 else 12
@@ -676,15 +774,20 @@ def trim(wave, target):
 
 # LATENCY
 
+# Pod 2's timebase completes its unacknowledged CAN frame across 2^25 units, which
+# carries into the upper timestamp bits.
+LATENCY_OFFSET = (1 << 25) - 20736
+
+
 def latency():
-    case = Case("latency", "realtime", seed=33)
+    case = Case("latency", "realtime", start=1000 + LATENCY_OFFSET, seed=33)
     rng = case.random
     for pod in range(PODS):
         case.channel(pod, 0, uart_control(), 16, 256)
         case.channel(pod, 1, can_control(), 16, 320)
         case.channel(pod, 2, spi_control(4, 5, 0), 0, 400)
         case.channel(pod, 6, i2c_control(7), 0, 600)
-    time = 2500
+    time = 2500 + LATENCY_OFFSET
     spacing = 2900
     for step in range(16):
         pod = step % PODS
@@ -755,57 +858,68 @@ def config_live():
     switch = 60000
     for pod in range(PODS):
         wave = case.waves[pod]
+        lanes = [lane(pod, role) for role in range(8)]
+        clock, select = lanes[5], lanes[6]
+
+        def address(role, field):
+            return pod_address(pod, 4 * lanes[role] + field)
+
         unit = 32 + 8 * pod
-        case.channel(pod, 0, uart_control(), unit, 16 * unit)
-        case.channel(pod, 1, can_control(), unit, 20 * unit)
-        case.channel(pod, 3, spi_control(5, 6, pod), 0, 1000)
-        case.channel(pod, 4, spi_control(5, 6, pod), 0, 1000)
+        case.channel(pod, lanes[0], uart_control(), unit, 16 * unit)
+        case.channel(pod, lanes[1], can_control(), unit, 20 * unit)
+        for role in (2, 3, 4):
+            case.channel(pod, lanes[role], spi_control(clock, select, pod), 0, 1000)
 
         time = 3000 + 41 * pod
         for _ in range(4):
-            time = uart(wave, 0, time, rng.randrange(256), unit) + 3 * unit
+            time = uart(wave, lanes[0], time, rng.randrange(256), unit) + 3 * unit
         raw = can_raw(0x100 + pod, [0x41, pod])
-        can(wave, 1, 3500 + 13 * pod, unit, raw)
+        can(wave, lanes[1], 3500 + 13 * pod, unit, raw)
         time = 4000
         for count in (2, 3):
-            lanes = {3: byte_bits([rng.randrange(256) for _ in range(count)]),
-                     4: byte_bits([0x41] + [rng.randrange(256) for _ in range(count - 1)])}
-            time = spi(wave, 5, 6, lanes, pod, 24, time) + 800
+            values = [rng.randrange(256) for _ in range(count)]
+            # lane 2 carries the complement of lane 3, so it adds no records
+            data = {lanes[3]: byte_bits(values),
+                    lanes[4]: byte_bits([0x41] + [rng.randrange(256) for _ in range(count - 1)]),
+                    lanes[2]: byte_bits([value ^ 0xFF for value in values])}
+            time = spi(wave, clock, select, data, pod, 24, time) + 800
+        # lane 2 idles high before it turns to UART
+        wave.set(lanes[2], time, 1)
 
         # channel 7 keeps running through the rewrite of the idle channels
-        case.channel(pod, 7, uart_control(), 40, 640)
+        case.channel(pod, lanes[7], uart_control(), 40, 640)
         time = 2500 + 29 * pod
         while time < switch + 7500:
-            time = uart(wave, 7, time, rng.randrange(256), 40) + rng.randrange(2, 9) * 40
+            time = uart(wave, lanes[7], time, rng.randrange(256), 40) + rng.randrange(2, 9) * 40
 
-        # new settings: channel 0 UART to CAN, channel 2 off to UART, channel 1 new unit,
+        # new settings: channel 0 UART to CAN, channel 2 SPI to UART, channel 1 new unit,
         # channels 3 and 4 to another SPI mode
         new_unit = unit + 16
-        case.later(pod, switch - 1000, pod_address(pod, 0), can_control())
-        case.later(pod, switch - 1000, pod_address(pod, 1), new_unit)
-        case.later(pod, switch - 1000, pod_address(pod, 2), 20 * new_unit)
-        case.later(pod, switch - 1000, pod_address(pod, 8), uart_control(7, 2))
-        case.later(pod, switch - 1000, pod_address(pod, 9), 48)
-        case.later(pod, switch - 1000, pod_address(pod, 10), 16 * 48)
-        case.later(pod, switch - 1000, pod_address(pod, 5), unit - 8)
-        case.later(pod, switch - 1000, pod_address(pod, 12), spi_control(5, 6, 3 - pod))
-        case.later(pod, switch - 1000, pod_address(pod, 16), spi_control(5, 6, 3 - pod))
+        case.later(pod, switch - 1000, address(0, 0), can_control())
+        case.later(pod, switch - 1000, address(0, 1), new_unit)
+        case.later(pod, switch - 1000, address(0, 2), 20 * new_unit)
+        case.later(pod, switch - 1000, address(2, 0), uart_control(7, 2))
+        case.later(pod, switch - 1000, address(2, 1), 48)
+        case.later(pod, switch - 1000, address(2, 2), 16 * 48)
+        case.later(pod, switch - 1000, address(1, 1), unit - 8)
+        case.later(pod, switch - 1000, address(3, 0), spi_control(clock, select, 3 - pod))
+        case.later(pod, switch - 1000, address(4, 0), spi_control(clock, select, 3 - pod))
         rewrite = predicate(8 + pod, (pod << 8) | 0x03, 0xFFFF, 1, pod, protocol_mask(CAN),
                             pod_channels(pod))
-        for address, value in rewrite:
-            case.later(pod, switch - 1000, address, value, wait=True)
+        for place, value in rewrite:
+            case.later(pod, switch - 1000, place, value, wait=True)
 
         raw = can_raw(0x300 + pod, [0x41, 0x42])
-        can(wave, 0, switch + 100, new_unit, raw)
+        can(wave, lanes[0], switch + 100, new_unit, raw)
         raw = can_raw(0x180 + pod, [0x43])
-        can(wave, 1, switch + 200, unit - 8, raw)
+        can(wave, lanes[1], switch + 200, unit - 8, raw)
         time = switch + 300
         for value in (0x41, 0x7F, 0x00):
-            time = uart(wave, 2, time, value, 48, data_bits=7, parity=2) + 48
-        lanes = {3: byte_bits([0x41, 0x42]), 4: byte_bits([0x43, 0x44])}
-        spi(wave, 5, 6, lanes, 3 - pod, 24, switch + 3000)
+            time = uart(wave, lanes[2], time, value, 48, data_bits=7, parity=2) + 48
+        data = {lanes[3]: byte_bits([0x41, 0x42]), lanes[4]: byte_bits([0x43, 0x44])}
+        spi(wave, clock, select, data, 3 - pod, 24, switch + 3000)
         # old predicate sequence again after the rewrite: UART 0x41 must no longer hit
-        uart(wave, 2, switch + 6000, 0x41, 48, data_bits=7, parity=2)
+        uart(wave, lanes[2], switch + 6000, 0x41, 48, data_bits=7, parity=2)
     for pod in range(PODS):
         case.predicate(8 + pod, 0x41, 0xFF, 0, pod, protocol_mask(UART, SPI), pod_channels(pod))
     case.predicate(0, 0x41, 0xFF, 0, 0, 0xF, 0xFFFFFFFF)

@@ -80,24 +80,30 @@ def can_stuff(bits):
     return out, stuff_positions
 
 
-def can_protected(ident, data, extended=False, rtr=False, dlc=None, crc_error=False):
-    """Stuffed bits from start of frame to the last CRC bit, and the stuff positions."""
+def can_protected(ident, data, extended=False, rtr=False, dlc=None, crc_error=False,
+                  crc_field=None):
+    """Stuffed bits from start of frame to the last CRC bit, and the stuff positions.
+    crc_field replaces the CRC that is sent."""
     fields = can_fields(ident, data, extended, rtr, dlc)
     crc = can_crc(fields)
     if crc_error:
         crc ^= 1
+    if crc_field is not None:
+        crc = crc_field
     return can_stuff(fields + [(crc >> k) & 1 for k in range(14, -1, -1)])
 
 
 def can_frame_bits(ident, data, extended=False, rtr=False, dlc=None, ack=True,
-                   crc_error=False, stuff_error=None, form_error=None, cut=None):
+                   crc_error=False, stuff_error=None, form_error=None, cut=None,
+                   crc_field=None):
     """Raw bits of one CAN frame from start of frame to the last end-of-frame bit.
 
     stuff_error: index into the list of stuff bits whose value is flipped.
     form_error: raw trailer position made dominant (1 CRC delimiter, 3 ACK delimiter,
     4 to 10 end of frame). cut: number of raw bits sent before the line goes recessive.
     """
-    raw, stuff_positions = can_protected(ident, data, extended, rtr, dlc, crc_error)
+    raw, stuff_positions = can_protected(ident, data, extended, rtr, dlc, crc_error,
+                                         crc_field)
     if stuff_error is not None:
         position = stuff_positions[stuff_error]
         raw = raw[:position] + [raw[position - 1]]
