@@ -86,7 +86,7 @@ overflow and DRC need a clock tree and routing, which no run has reached yet.
      - not run
      - not run
      - not run
-     - 16,370 cells of its own, die 6460.80 x 2585.52 um
+     - 16,370 cells of its own, die 6706.56 x 2683.80 um
      - engine_pod_views.rst
    * - CI target after the bit recovery rework
      - pod

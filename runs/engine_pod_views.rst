@@ -4,7 +4,7 @@ Top level on the placed pod's abstract
 The top was taken from synthesis to global placement on views written from the pod's
 placed database (``make decode_pod-placed-views``: LEF and one Liberty view for each of
 the slow, typical and fast corners, one session each), with ``PREDICATES`` = 10 and the
-strip sized to bring the die to 2.5:1 (6460.80 x 2585.52 um, 108 rows of strip).
+strip sized to bring the die to 2.5:1 (6706.56 x 2683.80 um, 112 rows of strip).
 
 Synthesis gave 17,977 cells with the two SRAMs and four pods, of which 1,604 are ABC's
 ``buf_1`` cells that the floorplan removes, so the top holds about 16,370 cells of its own

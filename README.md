@@ -39,7 +39,7 @@ shared logic between them. The pod alone is in `runs/pod_place_gp.png`.
 | skew within and between domains | 0.8 ns | not measured (no clock tree) | |
 | static IR drop | 3% (2% pod, 1% top) | not measured | |
 | pod utilization at floorplan | 52% | 50.5% (55.2% with scan flops) | `runs/pod_ci3.rst` |
-| top outline | 2.5:1 | 2.499:1 (6460.80 x 2585.52 um) | `runs/engine_pod_views.rst` |
+| top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/engine_pod_views.rst` |
 
 ## Sign-off
 
