@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something, in order. Slack is the worst setup slack at the slow
+Every run that decided something, in order. The function runs (``signoff run --only
+lock,design,bench,mutants`` on the top) are listed after the layout runs. Slack is the worst setup slack at the slow
 corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise; hold,
 overflow and DRC need a clock tree and routing, which no run has reached yet.
 
@@ -108,3 +109,23 @@ overflow and DRC need a clock tree and routing, which no run has reached yet.
      - not run
      - 90,610 instances
      - pod_ci3.rst
+
+.. list-table:: Function runs
+   :header-rows: 1
+
+   * - commit
+     - bench
+     - mutants, all
+     - mutants, control logic
+     - note
+   * - a76553d
+     - 9 of 9 runs pass
+     - 23 of 30
+     - 9 of 20
+     - survivors in lanes of particular pods that no case used for their protocol
+   * - ab9bed6
+     - 9 of 9 runs pass
+     - 23 of 30
+     - 14 of 20
+     - cases rotate every protocol over every lane of every pod; survivors listed in
+       ``signoff/pending``

@@ -28,7 +28,7 @@ shared logic between them. The pod alone is in `runs/pod_place_gp.png`.
 | record rate, lowest pod | 100% | 100% | bench `workload`, commit 1b90330 |
 | frame latency, uncontended | 28 cycles (locked goal 32) | 22 cycles | bench `latency`, commit 1b90330 |
 | bench runs passing | 9 of 9 | 9 of 9 | `signoff run --only bench`, commit a76553d |
-| mutants caught | 26 of 30, 14 of 20 | see `runs/README.rst` | `signoff run --only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 | `signoff run --only mutants`, commit ab9bed6 |
 | pod cells, synthesis without ABC buffers | 34,000 planned, 51,000 at most | about 68,100 | `runs/pod_ci3.rst`, commit a76553d |
 | top cells of its own | 16,000 planned | about 16,370 (10 predicates) | `runs/engine_pod_views.rst`, commit a3a1afa |
 | pod `clk_bit` setup, slow, placement | within 5% of 5 ns | -4.12 ns global, -4.92 ns detailed | `runs/pod_ci3.rst` |
@@ -62,8 +62,9 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make decode_pod-placed-views` | the placed pod's LEF and Liberty views (one session a corner), which the top's flow reads |
 | `make signoff` | every level to GDS and the full sign-off runs (hours; outside CI) |
 
-`.ci/run` calls `make test`. It takes longer than the 20 minutes aimed at, mostly in
-the pod's global placement and the mutant runs.
+`.ci/run` calls `make test`. In a clean clone at commit 8701b72 it passed in 56 minutes
+on this machine, longer than the 20 minutes aimed at: the mutant runs take about 24
+minutes and the pod's synthesis and global placement about 17.
 
 ## Layout of the repository
 
