@@ -404,9 +404,10 @@ Sizing
 
 ``PREDICATES`` is 10. The first synthesis of the top's own logic gave 18,300 cells at
 12 predicates and 23,100 at 16 (without ABC's buffers), about 1,200 cells a predicate,
-so 10 comes nearest the planned 16,000 cells. A pod came out at about 74,000 cells
-against the planned 17,000, mostly in bit recovery (about 43,600) and the frame decoder
-(about 17,300); ``runs/`` gives the figures.
+so 10 comes nearest the planned 16,000 cells. A pod came out at about 68,000 cells
+against the planned 17,000 (34,000 in the locked limits), mostly in bit recovery (about
+37,600 in its own synthesis) and the frame decoder (about 17,300); the run records give
+the figures.
 
 Floorplan
 ---------
