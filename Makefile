@@ -9,6 +9,7 @@ decode_pod_TOP = decode_pod
 decode_pod_CONFIG = flow/pod/config.mk
 decode_pod_SDC = constraints/decode_pod.func.sdc
 decode_pod_MODES = constraints/decode_pod.func.sdc constraints/decode_pod.shift.sdc
+decode_pod_FLOW_SDC = flow/pod/flow.sdc
 $(eval $(call flow_level,decode_pod))
 
 decode_engine_TOP = decode_engine

@@ -8,6 +8,7 @@ define flow_level
 $(1)_TOP ?= $(1)
 $(1)_WORK ?= build/$(1)
 $(1)_MODES ?= $$($(1)_SDC)
+$(1)_FLOW_SDC ?= $$($(1)_SDC)
 
 $(1)_RESULTS = $$(abspath $$($(1)_WORK))/results
 $(1)_REPORTS = $$(abspath $$($(1)_WORK))/reports
@@ -18,7 +19,7 @@ $(1)_ORFS = timeout $$(FLOW_TIME_LIMIT) $$(MAKE) --no-print-directory \
 	DESIGN_NAME=$$($(1)_TOP) \
 	DESIGN_NICKNAME=$(1) \
 	SDC_FILE=$$(abspath $$($(1)_SDC)) \
-	LEVEL_SDC=$$(abspath $$($(1)_SDC)) \
+	LEVEL_SDC=$$(abspath $$($(1)_FLOW_SDC)) \
 	FLOW_ROOT=$$(FLOW_ROOT) \
 	WORK_HOME=$$(abspath $$($(1)_WORK)) \
 	RESULTS_DIR=$$($(1)_RESULTS) \
@@ -53,6 +54,10 @@ $(1)-route:
 
 $(1)-final:
 	$$($(1)_ORFS) finish
+
+# One step from the saved database before it, with no rerun of the steps upstream
+$(1)-do-%:
+	$$($(1)_ORFS) do-$$*
 
 # VIEWS
 # One session for each corner, because with several corners loaded every timing view

@@ -56,8 +56,23 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 
+# SCAN
+# Chains are stitched by location once the cells are placed
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST = 0
+export SCAN_EXCLUDE = u_reset.*
+
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(POD_DIR)/cts.tcl
+
+# Setup repair can be left out of a run on RTL known to miss by far (REPAIR_SETUP=0 with
+# SKIP_INCREMENTAL_REPAIR=1), which then repairs hold alone
+export REPAIR_SETUP ?= 1
+
+# FINISHING
+# No decap cells in the fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -2,6 +2,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
-repair_timing_helper
+if {$::env(REPAIR_SETUP)} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
