@@ -16,6 +16,7 @@ decode_engine_TOP = decode_engine
 decode_engine_CONFIG = flow/engine/config.mk
 decode_engine_SDC = constraints/decode_engine.func.sdc
 decode_engine_MODES = constraints/decode_engine.func.sdc constraints/decode_engine.shift.sdc
+decode_engine_FLOW_SDC = flow/engine/flow.sdc
 $(eval $(call flow_level,decode_engine))
 
 .PHONY: all test cases model-test unit bench function early floorplan-check-fails signoff clean

@@ -22,7 +22,14 @@ proc clock_root {net} {
       return ""
     }
     set inst [$driver getInst]
+    # A divider flop starts a domain of its own, and a clock mux passes its functional input
+    if {[$inst findITerm D] ne "NULL"} {
+      return [$net getName]
+    }
     set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A0]
+    }
     if {$input eq "NULL"} {
       set input [$inst findITerm A]
     }

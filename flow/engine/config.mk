@@ -80,7 +80,30 @@ export MACRO_PLACE_HALO     = 10 10
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# SCAN
+# The top's own four chains follow the pods' sixteen; the clock and reset unit stays out
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST = 16
+export SCAN_EXCLUDE = u_clock_reset.*
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl
+export REPAIR_SETUP ?= 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(ENGINE_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/pre_global_route.tcl
+export ENGINE_DIR
+
+# FINISHING
+# No decap cells in the fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

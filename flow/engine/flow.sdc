@@ -1,0 +1,8 @@
+source $::env(FLOW_ROOT)/constraints/decode_engine.func.sdc
+
+# SCAN
+# The flow leaves scan_en free, so that repair sees the shift paths through the
+# functional clocks
+unset_case_analysis [get_ports scan_en]
+# scan_en is static in both modes, so its tree is built for slew and fanout alone
+set_false_path -from [get_ports scan_en]

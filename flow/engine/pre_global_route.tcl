@@ -1,0 +1,2 @@
+source $::env(ENGINE_DIR)/pod_antennas.tcl
+source $::env(FASTROUTE_TCL)
