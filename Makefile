@@ -40,8 +40,8 @@ bench:
 	tests/bench/run.sh
 
 function:
-	signoff run signoff/decode_pod.toml --only lock,design --out build/signoff/function_pod
-	signoff run signoff/decode_engine.toml --only lock,design,bench,mutants -j $(FLOW_CORES) --out build/signoff/function_engine
+	signoff run signoff/decode_pod.toml --only lock,design,coverage --out build/signoff/function_pod
+	signoff run signoff/decode_engine.toml --only lock,design,bench,mutants,coverage -j $(FLOW_CORES) --out build/signoff/function_engine
 
 # The top is judged on its synthesized netlist, which needs the placed pod's views
 early:
