@@ -13,7 +13,7 @@ ENGINE_UNITS ?= decode_engine clock_reset_unit packet_arbiter predicate_matcher 
                 reset_synchronizer synchronizer sram_2p_512x32
 export VERILOG_FILES = $(foreach unit,$(ENGINE_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(PROJECT_ROOT)/constraints/decode_engine.func.sdc
+export SDC_FILE           = $(ENGINE_DIR)/flow.sdc
 
 # MACRO VIEWS
 # Until the pod's flow writes its views, a stand-in abstract with the same outline,
@@ -43,6 +43,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 # SYNTHESIS
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
+# The flow's SDC sources the level's own, so ORFS cannot read the period from it
+export ABC_CLOCK_PERIOD_IN_PS = 5000
 export SYNTH_CANONICALIZE_TCL = $(ENGINE_DIR)/synth_keep.tcl
 
 # FLOORPLAN

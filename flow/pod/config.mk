@@ -19,6 +19,8 @@ export ABC_AREA = 1
 export SYNTH_MEMORY_MAX_BITS = 4096
 # ABC's buffers are counted out and the floorplan stage skips its timing repair
 export REMOVE_ABC_BUFFERS = 1
+# The flow's SDC sources the level's own, so ORFS cannot read the period from it
+export ABC_CLOCK_PERIOD_IN_PS = 5000
 
 # MACRO VIEWS
 export ADDITIONAL_LEFS = $(foreach m,$(POD_MACROS),$(SRAM_DIR)/lef/$(m).lef)

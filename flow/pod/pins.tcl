@@ -21,8 +21,10 @@ set ingest_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_2P_1024x32_c2_bm_b
 set centre [expr {round($die_width / 2 / 0.48) * 0.48}]
 
 # RECORD STREAM
-# South edge under the ingest channel
-set_io_pin_constraint -region bottom:$core_left-[expr {$core_left + $ingest_width}] \
+# South edge just east of the lower ingest SRAM, which sits on the core's edge and leaves
+# no tracks beneath it, so that the record wires rise past its east side to the channel
+set record_left [expr {$core_left + $ingest_width + 20}]
+set_io_pin_constraint -region bottom:$record_left-[expr {$record_left + 200}] \
   -pin_names [port_names s_rec_*]
 
 # CLOCKS
