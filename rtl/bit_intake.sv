@@ -196,7 +196,9 @@ module bit_intake (
   logic [24:0] delta;
 
   assign source_time = head_valid ? head[39:0] : limit_q;
-  assign source_level = head_valid ? head[47:40] : last_level_q;
+  // A time mark tells time only. Its level field is not used, because a front end that
+  // sends a mark out of its own queue state may not fill it in.
+  assign source_level = (head_valid && head[55:48] != 8'd0) ? head[47:40] : last_level_q;
   assign source_change = head_valid ? head[55:48] : 8'd0;
   assign head_step = time_step(head[39:0], last_time_q);
   assign limit_step = time_step(limit_q, last_time_q);

@@ -21,7 +21,7 @@ module bit_lane #(
   input  logic [39:0]  slot_time,
   input  logic [7:0]   slot_level,
   input  logic [7:0]   slot_change,
-  input  logic [24:0]  slot_advance,
+  input  logic [24:0]  advance,         // time to the slot's record, taken at slot_load
   input  logic         slot_deadline,
   input  logic [21:0]  slot_interval,
   output logic         done,
@@ -42,7 +42,7 @@ module bit_lane #(
 
   // STATE
   logic               finished_q;
-  logic               entered_q;
+  logic [24:0]        advance_q;       // cleared by the first step of the record
   logic               level_q;
   logic               active_q;
   logic               open_q;
@@ -67,7 +67,8 @@ module bit_lane #(
   logic is_i2c;
   logic is_can;
   logic counting;
-  logic item_free;
+  logic pending_free;
+  logic time_busy;
   logic go;
 
   assign is_uart = protocol == 3'd1;
@@ -75,8 +76,7 @@ module bit_lane #(
   assign is_i2c = protocol == 3'd3;
   assign is_can = protocol == 3'd4;
   assign counting = (is_uart | is_can) & active_q;
-  assign item_free = !item_valid | item_taken;
-  assign go = slot_valid & !finished_q & item_free & !restart;
+  assign go = slot_valid & !finished_q & pending_free & !time_busy & !restart;
 
   // MULTIPLES OF THE UNIT INTERVAL
   logic [23:0] multiple [0:8];
@@ -104,7 +104,7 @@ module bit_lane #(
   logic [25:0] distance_sum_next;
   logic [25:0] distance_carry_next;
 
-  assign addend = entered_q ? 26'd0 : {1'b0, slot_advance};
+  assign addend = {1'b0, advance_q};
   assign partial_sum = distance_sum_q ^ distance_carry_q ^ addend;
   assign partial_carry = {(distance_sum_q[24:0] & distance_carry_q[24:0]) | (distance_sum_q[24:0] & addend[24:0])
                           | (distance_carry_q[24:0] & addend[24:0]), 1'b0};
@@ -368,43 +368,64 @@ module bit_lane #(
     end
   end
 
-  // ITEM
-  logic [3:0] item_count_d;
-  logic       item_value_d;
+  // ITEM TERMS
+  // The step registers only the terms of its item. The markers are put in order from
+  // those registers a cycle later, which keeps the ordering out of the step.
+  logic [3:0] count_d;
+  logic       value_d;
+  logic [3:0] present_d;
+  logic       staged_d;
+
+  // SPI and I2C never count samples, so every step of theirs is the final one
+  assign count_d = (is_spi | is_i2c) ? {3'd0, take_bit} : bits;
+  assign value_d = is_i2c ? held_bit_q : (is_spi ? data_before : value);
+
+  // markers in time order: character start, idle, start at the edge, stop
+  assign present_d = {stop_mark, samples_done & edge_start, samples_done & idle_mark, uart_starting};
+  assign staged_d = ((is_spi | is_i2c) ? take_bit : bits_any) | (present_d != 4'd0);
+
+  // STAGED ITEM
+  logic       staged_q;
+  logic [3:0] staged_count_q;
+  logic       staged_value_q;
+  logic [3:0] staged_present_q;
+  logic       staged_framed_q;     // SPI or I2C, whose markers sit at position 0
+  logic       item_start_q;        // the item holds a START marker
+  logic       staged_move;
+  logic       may_load_time;
+
+  assign staged_move = staged_q & (!item_valid | item_taken);
+  assign pending_free = !staged_q | !item_valid | item_taken;
+
+  // The chunk builder reads start_time when it takes a START marker. A record that may
+  // load a new start time therefore waits while a START marker is still on its way.
+  assign may_load_time = is_spi ? (select_change & !select_level) : (own_change & !new_level);
+  assign time_busy = may_load_time & ((staged_q & (staged_present_q[0] | staged_present_q[2]))
+                                      | (item_valid & item_start_q));
+
   logic [3:0] idle_position;
   logic [1:0] marker_count;
   logic [3:0] kind_d;
   logic [7:0] position_d;
-  logic       item_load;
 
-  // SPI and I2C never count samples, so for them every step is the final one and go
-  // stands for finishing without waiting for the comparisons
-  assign item_count_d = (is_spi | is_i2c) ? {3'd0, go & take_bit} : bits;
-  assign item_value_d = is_i2c ? held_bit_q : (is_spi ? data_before : value);
-  assign idle_position = (is_spi | is_i2c) ? 4'd0 : item_count_d;
+  assign idle_position = staged_framed_q ? 4'd0 : staged_count_q;
 
-  // markers in time order: character start, idle, start at the edge, stop
   always_comb begin
     logic [1:0] kinds [0:3];
     logic [3:0] places [0:3];
-    logic [3:0] present;
     kinds[0] = MARK_START;
     places[0] = 4'd0;
-    present[0] = go & uart_starting;
     kinds[1] = MARK_IDLE;
     places[1] = idle_position;
-    present[1] = finishing & idle_mark;
     kinds[2] = MARK_START;
     places[2] = idle_position;
-    present[2] = finishing & edge_start;
     kinds[3] = MARK_STOP;
-    places[3] = item_count_d;
-    present[3] = go & stop_mark;
+    places[3] = staged_count_q;
     marker_count = 2'd0;
     kind_d = 4'd0;
     position_d = 8'd0;
     for (int m = 0; m < 4; m++) begin
-      if (present[m]) begin
+      if (staged_present_q[m]) begin
         if (marker_count == 2'd0) begin
           kind_d[1:0] = kinds[m];
           position_d[3:0] = places[m];
@@ -417,18 +438,17 @@ module bit_lane #(
     end
   end
 
-  assign item_load = go;
 
   // FLOPS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finished_q <= 1'b0;
-      entered_q <= 1'b0;
       level_q <= 1'b0;
       active_q <= 1'b0;
       open_q <= 1'b0;
       candidate_q <= 1'b0;
       remaining_q <= 4'd0;
+      staged_q <= 1'b0;
       item_valid <= 1'b0;
       tracked_q <= 1'b0;
       seen_q <= 1'b0;
@@ -438,10 +458,8 @@ module bit_lane #(
     end else begin
       if (slot_load) begin
         finished_q <= 1'b0;
-        entered_q <= 1'b0;
       end else if (go) begin
-        finished_q <= finishing;
-        entered_q <= 1'b1;
+        finished_q <= samples_done;
       end
       if (finishing) begin
         level_q <= slot_level[CHANNEL];
@@ -473,9 +491,8 @@ module bit_lane #(
         active_q <= 1'b0;
         open_q <= 1'b0;
         candidate_q <= 1'b0;
-        item_valid <= 1'b0;
       end else if (go) begin
-        if (finishing) begin
+        if (samples_done) begin
           active_q <= active_e;
           open_q <= open_e;
           candidate_q <= candidate_e;
@@ -486,12 +503,45 @@ module bit_lane #(
           candidate_q <= candidate_s;
           remaining_q <= remaining_s;
         end
-        item_valid <= ((is_spi | is_i2c) ? (go & take_bit) : bits_any) | (marker_count != 2'd0);
-      end else if (item_taken) begin
+      end
+      if (restart) begin
+        staged_q <= 1'b0;
         item_valid <= 1'b0;
+      end else begin
+        if (go) begin
+          staged_q <= staged_d;
+        end else if (staged_move) begin
+          staged_q <= 1'b0;
+        end
+        if (staged_move) begin
+          item_valid <= 1'b1;
+        end else if (item_taken) begin
+          item_valid <= 1'b0;
+        end
       end
     end
   end
+
+  // advance to the slot's record, added by the first step only
+  logic advance_clock;
+
+  clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (slot_load | go),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clock)
+  );
+
+  always_ff @(posedge advance_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_q <= 25'd0;
+    end else if (slot_load) begin
+      advance_q <= advance;
+    end else begin
+      advance_q <= 25'd0;
+    end
+  end
+
 
   // UNIT INTERVAL TRACKING
   // In the cycle after an edge the estimate equals unit_q, so the update reads the
@@ -628,12 +678,36 @@ module bit_lane #(
     end
   end
 
+  // staged item
+  logic staged_clock;
+
+  clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (go),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clock)
+  );
+
+  always_ff @(posedge staged_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_count_q <= 4'd0;
+      staged_value_q <= 1'b0;
+      staged_present_q <= 4'd0;
+      staged_framed_q <= 1'b0;
+    end else begin
+      staged_count_q <= count_d;
+      staged_value_q <= value_d;
+      staged_present_q <= present_d;
+      staged_framed_q <= is_spi | is_i2c;
+    end
+  end
+
   // item register
   logic item_clock;
 
   clock_gate u_item_gate (
     .clk         (clk),
-    .enable      (item_load),
+    .enable      (staged_move),
     .test_enable (scan_en),
     .gated_clk   (item_clock)
   );
@@ -645,15 +719,17 @@ module bit_lane #(
       item_markers <= 2'd0;
       item_kind <= 4'd0;
       item_position <= 8'd0;
+      item_start_q <= 1'b0;
     end else begin
-      item_count <= item_count_d;
-      item_value <= item_value_d;
+      item_count <= staged_count_q;
+      item_value <= staged_value_q;
       item_markers <= marker_count;
       item_kind <= kind_d;
       item_position <= position_d;
+      item_start_q <= staged_present_q[0] | staged_present_q[2];
     end
   end
 
-  assign done = finished_q | finishing;
+  assign done = finished_q;
 
 endmodule

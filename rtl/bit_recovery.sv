@@ -148,7 +148,7 @@ module bit_recovery (
   logic [39:0]       slot_time;
   logic [7:0]        slot_level;
   logic [7:0]        slot_change;
-  logic [7:0][24:0]  slot_advance;
+  logic [7:0][24:0]  advance;
   logic [7:0]        slot_deadline;
   logic [7:0][21:0]  slot_interval;
 
@@ -173,7 +173,7 @@ module bit_recovery (
     .slot_time      (slot_time),
     .slot_level     (slot_level),
     .slot_change    (slot_change),
-    .slot_advance   (slot_advance),
+    .advance        (advance),
     .slot_deadline  (slot_deadline),
     .slot_interval  (slot_interval)
   );
@@ -222,7 +222,7 @@ module bit_recovery (
       .slot_time      (slot_time),
       .slot_level     (slot_level),
       .slot_change    (slot_change),
-      .slot_advance   (slot_advance[c]),
+      .advance        (advance[c]),
       .slot_deadline  (slot_deadline[c]),
       .slot_interval  (slot_interval[c]),
       .done           (lane_done[c]),

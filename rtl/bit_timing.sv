@@ -22,7 +22,7 @@ module bit_timing (
   output logic [39:0]        slot_time,
   output logic [7:0]         slot_level,
   output logic [7:0]         slot_change,
-  output logic [7:0][24:0]   slot_advance,
+  output logic [7:0][24:0]   advance,
   output logic [7:0]         slot_deadline,
   output logic [7:0][21:0]   slot_interval
 );
@@ -67,7 +67,6 @@ module bit_timing (
     logic [21:0] elapsed_q;
     logic        related;
     logic        passed;
-    logic [24:0] advance;
     logic [22:0] elapsed_sum;
     logic [21:0] interval;
     logic [25:0] left;
@@ -86,7 +85,7 @@ module bit_timing (
     // the borrow of the remaining time tells a passed deadline
     assign left = {2'b0, remaining_q} - {1'b0, step_delta};
     assign passed = left[25];
-    assign advance = passed ? {1'b0, remaining_q} : step_delta;
+    assign advance[c] = passed ? {1'b0, remaining_q} : step_delta;
     assign elapsed_sum = {1'b0, elapsed_q} + (step_delta[24:22] != 3'd0 ? 23'h3fffff : {1'b0, step_delta[21:0]});
     assign interval = elapsed_sum[22] ? '1 : elapsed_sum[21:0];
     assign state_load = slot_load | restart[c];
@@ -132,11 +131,9 @@ module bit_timing (
 
     always_ff @(posedge lane_clock or negedge rst_n) begin
       if (!rst_n) begin
-        slot_advance[c] <= 25'd0;
         slot_deadline[c] <= 1'b0;
         slot_interval[c] <= 22'd0;
       end else begin
-        slot_advance[c] <= advance;
         slot_deadline[c] <= passed;
         slot_interval[c] <= interval;
       end

@@ -63,16 +63,23 @@ module chunk_server (
     end
   end
 
-  always_comb begin
-    flush_grant = 8'd0;
-    flush_grant[flush_chosen] = flush_found & (queue_valid == 8'd0);
-  end
+  // The grant is registered, so that no lane's chunk state reaches another lane in one
+  // cycle. A cycle without a grant follows each grant, in which the flushed chunk shows up
+  // as waiting.
+  logic flush_issue;
+
+  assign flush_issue = flush_found & (queue_valid == 8'd0) & (flush_grant == 8'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_pointer_q <= 3'd0;
-    end else if (flush_found && queue_valid == 8'd0) begin
-      flush_pointer_q <= flush_chosen + 3'd1;
+      flush_grant <= 8'd0;
+    end else begin
+      flush_grant <= 8'd0;
+      if (flush_issue) begin
+        flush_pointer_q <= flush_chosen + 3'd1;
+        flush_grant[flush_chosen] <= 1'b1;
+      end
     end
   end
 
