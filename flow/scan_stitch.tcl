@@ -2,7 +2,6 @@
 # SCAN_EXCLUDE (synchronizers, reset close and clear registers) stay out of the chains:
 # their scan input takes the functional input, so scan_en changes nothing there.
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
 set excluded_patterns $::env(SCAN_EXCLUDE)
 set chain_count $::env(SCAN_CHAINS)
 set band_height [expr {30 * [$block getDbUnitsPerMicron]}]
@@ -137,8 +136,6 @@ foreach domain $domains {
       set data_pin [$inst findITerm SCD]
       $data_pin disconnect
       $data_pin connect $previous_net
-      [$inst findITerm SCE] disconnect
-      [$inst findITerm SCE] connect $scan_enable
       set previous_net [output_net $block $inst]
       lappend names [$inst getName]
     }
