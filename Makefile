@@ -79,3 +79,57 @@ decode_pod-placed-views:
 	  cp $(decode_pod_RESULTS)/decode_pod_$$corner.lib build/decode_pod/views/decode_pod_$$corner.lib || exit 1; \
 	done
 	cp $(decode_pod_RESULTS)/decode_pod.lef build/decode_pod/views/decode_pod.lef
+
+# TIMING THROUGH THE HIERARCHY
+# HIER_DATA=estimate times placement-estimated inputs from hier-estimate, and marks every report so
+HIER_DATA ?= final
+HIER_CASES = tests/cases/hier_timing
+HIER_POD_ODB ?= build/decode_pod/results/4_cts.odb
+HIER_TOP_ODB ?= build/decode_engine/results/3_3_place_gp.odb
+HIER_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: flat-timing clock-report port-timing hier-estimate flat-timing-fails clock-report-fails port-timing-fails
+flat-timing:
+	python3 scripts/hier_timing.py flat --data $(HIER_DATA)
+
+clock-report:
+	python3 scripts/hier_timing.py clocks --data $(HIER_DATA)
+
+port-timing:
+	python3 scripts/hier_timing.py ports --data $(HIER_DATA)
+
+hier-estimate:
+	mkdir -p build/h_sta/estimate
+	ESTIMATE_LIBS="$(HIER_SLOW_LIBS)" ESTIMATE_ODB=$(HIER_POD_ODB) \
+	  ESTIMATE_VERILOG=build/h_sta/estimate/decode_pod.v ESTIMATE_SPEF=build/h_sta/estimate/decode_pod.spef \
+	  openroad -no_splash -exit -threads 2 scripts/estimate_level.tcl > build/h_sta/estimate/decode_pod.log 2>&1
+	ESTIMATE_LIBS="$(HIER_SLOW_LIBS) build/decode_pod/views/decode_pod_slow.lib" ESTIMATE_ODB=$(HIER_TOP_ODB) \
+	  ESTIMATE_VERILOG=build/h_sta/estimate/decode_engine.v ESTIMATE_SPEF=build/h_sta/estimate/decode_engine.spef \
+	  openroad -no_splash -exit -threads 2 scripts/estimate_level.tcl > build/h_sta/estimate/decode_engine.log 2>&1
+
+# Each bad case must fail with its own message, and the pass case beside them must pass
+hier_expect_fail = python3 scripts/hier_timing.py $(1) --data $(HIER_CASES)/$(2).json \
+  > build/h_sta/cases/$(2).$(1).log 2>&1; test $$? -eq 1 && grep -q -E '$(3)' build/h_sta/cases/$(2).$(1).log
+
+flat-timing-fails:
+	mkdir -p build/h_sta/cases
+	python3 scripts/hier_timing.py flat --data $(HIER_CASES)/pass.json > build/h_sta/cases/pass.flat.log
+	$(call hier_expect_fail,flat,slow_clocks,FAIL func slow: setup WNS -)
+	$(call hier_expect_fail,flat,slow_clocks,FAIL func fast: u_pod0 clk_core to clk_bit hold slack -)
+	$(call hier_expect_fail,flat,missing_spef,missing input FLAT_POD_SPEF)
+	$(call hier_expect_fail,flat,partial_spef,drivers have no parasitics)
+	$(call hier_expect_fail,flat,unknown_cell,instances have no Liberty cell)
+
+clock-report-fails:
+	mkdir -p build/h_sta/cases
+	python3 scripts/hier_timing.py clocks --data $(HIER_CASES)/pass.json > build/h_sta/cases/pass.clocks.log
+	$(call hier_expect_fail,clocks,slow_clocks,FAIL slow: u_pod0 clk_bit insertion 5\.)
+	$(call hier_expect_fail,clocks,slow_clocks,FAIL fast: block clk_bit skew)
+	$(call hier_expect_fail,clocks,slow_clocks,FAIL slow: u_pod1 trunk mismatch \+0\.)
+
+port-timing-fails:
+	mkdir -p build/h_sta/cases
+	python3 scripts/hier_timing.py ports --data $(HIER_CASES)/pass.json > build/h_sta/cases/pass.ports.log
+	$(call hier_expect_fail,ports,outside_late,FAIL slow: output port hold slack -)

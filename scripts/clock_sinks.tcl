@@ -1,0 +1,79 @@
+# The transition that clocks the register: rising unless its clock-to-output arc starts on a fall
+proc active_transition {vertex} {
+  set transition rise
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $transition
+}
+
+# {clock {early late}}: arrival of the transition less the time of the clock edge that caused it.
+# Generated clocks carry their source latency, so every figure counts from the clk_bit port.
+proc clock_arrivals {pin transition} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} continue
+      set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+      if {![dict exists $found $clock $side]} {
+        dict set found $clock $side $time
+      } else {
+        dict set found $clock $side [tcl::mathfunc::$side $time [dict get $found $clock $side]]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc group_of {name} {
+  foreach pod $::pods {
+    if {[string match $pod/* $name]} { return $pod }
+  }
+  return top
+}
+
+# SINKS
+set sinks [open $out/sinks.txt w]
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set transition [active_transition [lindex [$pin vertices] 0]]
+  dict for {clock times} [clock_arrivals $pin $transition] {
+    if {![dict exists $times min] || ![dict exists $times max]} continue
+    puts $sinks [format "%s %s %.4f %.4f %s %s" [group_of $name] $clock \
+      [dict get $times min] [dict get $times max] [get_property [get_cells -of_objects $pin] ref_name] $name]
+    incr count
+  }
+}
+close $sinks
+record sinks $count
+
+# POD CLOCK INPUTS
+# The first cells behind each pod clock pin stand for the pin, which has no timing node of its own
+foreach pod $pods {
+  foreach port {clk_bit clk_core} {
+    set loads 0
+    foreach pin [get_pins -of_objects [get_nets $pod/$port]] {
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+      dict for {clock times} [clock_arrivals $pin rise] {
+        record trunk $pod $port $clock [format %.4f [dict get $times min]] [format %.4f [dict get $times max]] \
+          [get_full_name $pin]
+        incr loads
+      }
+    }
+    if {!$loads} {
+      record trunk $pod $port none
+    }
+  }
+}
