@@ -23,50 +23,63 @@ module bit_intake (
   localparam int WIDTH = 57;
 
   // BUFFER
-  logic [WIDTH-1:0] entry [0:1];
-  logic             write_q;
-  logic             read_q;
+  // The oldest record always sits in head, so that the time step reads a register and
+  // not a choice between two entries.
+  logic [WIDTH-1:0] head;
+  logic [WIDTH-1:0] behind_q;        // the record after the head
   logic [1:0]       fill_q;
   logic             push;
   logic             pop;
   logic [1:0]       fill_next;
+  logic             head_load;
+  logic             behind_load;
 
   assign push = core_edge & rec_valid & rec_ready;
   assign fill_next = fill_q + {1'b0, push} - {1'b0, pop};
+  assign head_load = pop | (push & (fill_q == 2'd0));
+  assign behind_load = push & (pop ? (fill_q == 2'd2) : (fill_q == 2'd1));
 
-  for (genvar k = 0; k < 2; k++) begin : g_entry
-    logic entry_clock;
+  logic head_clock;
+  logic behind_clock;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (push & (write_q == 1'(k))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock)
-    );
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
 
-    logic [WIDTH-1:0] entry_q;
+  clock_gate u_behind_gate (
+    .clk         (clk),
+    .enable      (behind_load),
+    .test_enable (scan_en),
+    .gated_clk   (behind_clock)
+  );
 
-    always_ff @(posedge entry_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= rec_data[WIDTH-1:0];
-      end
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (fill_q == 2'd2) begin
+      head <= behind_q;
+    end else begin
+      head <= rec_data[WIDTH-1:0];
     end
+  end
 
-    assign entry[k] = entry_q;
+  always_ff @(posedge behind_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      behind_q <= '0;
+    end else begin
+      behind_q <= rec_data[WIDTH-1:0];
+    end
   end
 
   // records are taken on the edges shared with clk_core, rec_ready changes between them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q <= 1'b0;
-      read_q <= 1'b0;
       fill_q <= 2'd0;
       rec_ready <= 1'b0;
     end else begin
-      write_q <= write_q ^ push;
-      read_q <= read_q ^ pop;
       fill_q <= fill_next;
       if (launch_edge) begin
         rec_ready <= fill_next != 2'd2;
@@ -74,11 +87,9 @@ module bit_intake (
     end
   end
 
-  logic [WIDTH-1:0] head;
-  logic             head_valid;
-  logic             head_clean;
+  logic head_valid;
+  logic head_clean;
 
-  assign head = entry[read_q];
   assign head_valid = fill_q != 2'd0;
   assign head_clean = head[56] & (head[55:48] == 8'd0);
 
@@ -194,6 +205,7 @@ module bit_intake (
   logic [25:0] limit_step;
   logic        negative;
   logic [24:0] delta;
+  logic        step_negative_q;
 
   assign source_time = head_valid ? head[39:0] : limit_q;
   // A time mark tells time only. Its level field is not used, because a front end that
@@ -230,15 +242,45 @@ module bit_intake (
       step_level <= 8'd0;
       step_change <= 8'd0;
       step_delta <= 25'd0;
-      last_time_q <= 40'd0;
-      last_level_q <= 8'd0;
+      step_negative_q <= 1'b0;
     end else begin
       step_time <= source_time;
       step_level <= source_level;
       step_change <= source_change;
       step_delta <= delta;
-      last_time_q <= negative ? last_time_q : source_time;
-      last_level_q <= source_level;
+      step_negative_q <= negative;
+    end
+  end
+
+  // The last time and level follow from the step register a cycle after the load. No load
+  // can come in that cycle, because the step is still held.
+  logic refresh_q;
+  logic refresh_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_q <= 1'b0;
+    end else begin
+      refresh_q <= load;
+    end
+  end
+
+  clock_gate u_refresh_gate (
+    .clk         (clk),
+    .enable      (refresh_q),
+    .test_enable (scan_en),
+    .gated_clk   (refresh_clock)
+  );
+
+  always_ff @(posedge refresh_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      last_time_q <= 40'd0;
+      last_level_q <= 8'd0;
+    end else begin
+      if (!step_negative_q) begin
+        last_time_q <= step_time;
+      end
+      last_level_q <= step_level;
     end
   end
 

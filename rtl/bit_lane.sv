@@ -57,8 +57,7 @@ module bit_lane #(
   logic [19:0]        estimate_q;      // estimate for the next edge
   logic               tracked_q;       // estimate_q holds the estimate
   logic               seen_q;          // an edge has been seen
-  logic [21:0]        interval_q;      // interval at the last edge
-  logic               pending_q;       // estimate update due from interval_q
+  logic               pending_q;       // estimate update due from the slot interval
   logic               held_q;          // I2C bit sampled at the SCL rise, taken at the fall
   logic               held_bit_q;
 
@@ -545,7 +544,8 @@ module bit_lane #(
 
   // UNIT INTERVAL TRACKING
   // In the cycle after an edge the estimate equals unit_q, so the update reads the
-  // multiples registered at the edge instead of forming them again.
+  // multiples registered at the edge instead of forming them again. The slot still holds
+  // the edge's interval in that cycle.
   logic [19:0] unit_base;
   logic [21:0] unit_three;
   logic [22:0] unit_five;
@@ -559,14 +559,14 @@ module bit_lane #(
   assign unit_base = tracked_q ? estimate_q : unit_setting;
   assign unit_three = {2'd0, unit_base} + {1'd0, unit_base, 1'b0};
   assign unit_five = {3'd0, unit_base} + {1'd0, unit_base, 2'b0};
-  assign interval_four = {interval_q, 2'b00};
+  assign interval_four = {slot_interval, 2'b00};
 
   // I + 15 U as I + 8 U + 7 U, through one carry-save step
   always_comb begin
     logic [24:0] first;
     logic [24:0] second;
     logic [24:0] third;
-    first = {3'd0, interval_q};
+    first = {3'd0, slot_interval};
     second = {2'd0, unit_q, 3'd0};
     third = {2'd0, unit7_q};
     fifteen_sum = first ^ second ^ third;
@@ -632,13 +632,11 @@ module bit_lane #(
       unit3_q <= 22'd0;
       unit5_q <= 23'd0;
       unit7_q <= 23'd0;
-      interval_q <= 22'd0;
     end else begin
       unit_q <= unit_base;
       unit3_q <= unit_three;
       unit5_q <= unit_five;
       unit7_q <= {unit_base, 3'b0} - {3'd0, unit_base};
-      interval_q <= slot_interval;
     end
   end
 

@@ -62,13 +62,13 @@ module bit_timing (
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_channel
-    // remaining_q is the time left to the idle deadline, elapsed_q the time since the last own edge
+    // remaining_q is the time left to the idle deadline. elapsed_q is the time since the
+    // last own edge, or the interval at it while edge_q is set.
     logic [23:0] remaining_q;
     logic [21:0] elapsed_q;
+    logic        edge_q;
     logic        related;
     logic        passed;
-    logic [22:0] elapsed_sum;
-    logic [21:0] interval;
     logic [25:0] left;
     logic        state_load;
     logic        state_clock;
@@ -86,8 +86,6 @@ module bit_timing (
     assign left = {2'b0, remaining_q} - {1'b0, step_delta};
     assign passed = left[25];
     assign advance[c] = passed ? {1'b0, remaining_q} : step_delta;
-    assign elapsed_sum = {1'b0, elapsed_q} + (step_delta[24:22] != 3'd0 ? 23'h3fffff : {1'b0, step_delta[21:0]});
-    assign interval = elapsed_sum[22] ? '1 : elapsed_sum[21:0];
     assign state_load = slot_load | restart[c];
 
     clock_gate u_state_gate (
@@ -100,25 +98,84 @@ module bit_timing (
     always_ff @(posedge state_clock or negedge rst_n) begin
       if (!rst_n) begin
         remaining_q <= 24'd0;
-        elapsed_q <= '1;
       end else if (restart[c]) begin
         remaining_q <= 24'd0;
-        elapsed_q <= '1;
+      end else if (related) begin
+        remaining_q <= idle[c];
+      end else if (passed) begin
+        remaining_q <= 24'd0;
       end else begin
-        if (related) begin
-          remaining_q <= idle[c];
-        end else if (passed) begin
-          remaining_q <= 24'd0;
-        end else begin
-          remaining_q <= left[23:0];
-        end
-        if (step_change[c]) begin
-          elapsed_q <= 22'd0;
-        end else begin
-          elapsed_q <= interval;
-        end
+        remaining_q <= left[23:0];
       end
     end
+
+    // INTERVAL
+    // The interval is added in two halves, the low one in the slot load cycle and the high
+    // one in the next, because no reader needs it earlier. The step register and the slot
+    // still hold the record in that cycle.
+    logic [21:0] elapsed_base;
+    logic [21:0] delta_short;
+    logic [11:0] low_sum;
+    logic [11:0] high_sum;
+    logic [10:0] low_q;
+    logic        carry_q;
+    logic        settle_q;
+    logic        low_clock;
+    logic        elapsed_clock;
+
+    assign elapsed_base = edge_q ? 22'd0 : elapsed_q;
+    assign delta_short = (step_delta[24:22] != 3'd0) ? '1 : step_delta[21:0];
+    assign low_sum = {1'b0, elapsed_base[10:0]} + {1'b0, delta_short[10:0]};
+    assign high_sum = {1'b0, elapsed_base[21:11]} + {1'b0, delta_short[21:11]} + {11'd0, carry_q};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        settle_q <= 1'b0;
+      end else begin
+        settle_q <= slot_load & !restart[c];
+      end
+    end
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .gated_clk   (low_clock)
+    );
+
+    always_ff @(posedge low_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        low_q <= 11'd0;
+        carry_q <= 1'b0;
+      end else begin
+        low_q <= low_sum[10:0];
+        carry_q <= low_sum[11];
+      end
+    end
+
+    clock_gate u_elapsed_gate (
+      .clk         (clk),
+      .enable      (settle_q | restart[c]),
+      .test_enable (scan_en),
+      .gated_clk   (elapsed_clock)
+    );
+
+    always_ff @(posedge elapsed_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        elapsed_q <= '1;
+        edge_q <= 1'b0;
+      end else if (restart[c]) begin
+        elapsed_q <= '1;
+        edge_q <= 1'b0;
+      end else begin
+        elapsed_q <= high_sum[11] ? '1 : {high_sum[10:0], low_q};
+        edge_q <= slot_change[c];
+      end
+    end
+
+    // The lane reads the interval of an edge in the cycle after its step. That is at least
+    // two cycles after the slot load, and no later record settles before it.
+    assign slot_interval[c] = elapsed_q;
 
     logic lane_clock;
 
@@ -132,10 +189,8 @@ module bit_timing (
     always_ff @(posedge lane_clock or negedge rst_n) begin
       if (!rst_n) begin
         slot_deadline[c] <= 1'b0;
-        slot_interval[c] <= 22'd0;
       end else begin
         slot_deadline[c] <= passed;
-        slot_interval[c] <= interval;
       end
     end
   end

@@ -27,6 +27,9 @@ module chunk_server (
   logic [2:0] pointer_q;
   logic [2:0] chosen;
   logic       found;
+  logic [2:0] chosen_q;
+  logic       found_q;
+  logic       taking;
   logic       free;
   logic       load;
 
@@ -95,12 +98,25 @@ module chunk_server (
     end
   end
 
+  // The queue is chosen on the clk_core edge, a cycle ahead of the launch, which keeps the
+  // round-robin out of the output mux. A queue cleared by a restart in between is skipped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen_q <= 3'd0;
+      found_q <= 1'b0;
+    end else if (core_edge) begin
+      chosen_q <= chosen;
+      found_q <= found;
+    end
+  end
+
   assign free = !chunk_valid | ready_q;
-  assign load = launch_edge & free & found;
+  assign taking = found_q & queue_valid[chosen_q];
+  assign load = launch_edge & free & taking;
 
   always_comb begin
     queue_pop = 8'd0;
-    queue_pop[chosen] = load;
+    queue_pop[chosen_q] = load;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,9 +124,9 @@ module chunk_server (
       chunk_valid <= 1'b0;
       pointer_q <= 3'd0;
     end else if (launch_edge && free) begin
-      chunk_valid <= found;
-      if (found) begin
-        pointer_q <= chosen + 3'd1;
+      chunk_valid <= taking;
+      if (taking) begin
+        pointer_q <= chosen_q + 3'd1;
       end
     end
   end
@@ -119,7 +135,7 @@ module chunk_server (
   logic [119:0] start_times;
 
   for (genvar m = 0; m < 3; m++) begin : g_marker
-    assign start_times[40 * m +: 40] = (queue_kind[chosen][2 * m +: 2] == 2'd1) ? queue_time[chosen][40 * m +: 40] : 40'd0;
+    assign start_times[40 * m +: 40] = (queue_kind[chosen_q][2 * m +: 2] == 2'd1) ? queue_time[chosen_q][40 * m +: 40] : 40'd0;
   end
 
   logic output_clock;
@@ -140,11 +156,11 @@ module chunk_server (
       chunk_marker_pos <= 15'd0;
       chunk_marker_time <= 120'd0;
     end else begin
-      chunk_channel <= chosen;
-      chunk_count <= queue_count[chosen];
-      chunk_bits <= queue_bits[chosen];
-      chunk_marker_kind <= queue_kind[chosen];
-      chunk_marker_pos <= queue_position[chosen];
+      chunk_channel <= chosen_q;
+      chunk_count <= queue_count[chosen_q];
+      chunk_bits <= queue_bits[chosen_q];
+      chunk_marker_kind <= queue_kind[chosen_q];
+      chunk_marker_pos <= queue_position[chosen_q];
       chunk_marker_time <= start_times;
     end
   end
