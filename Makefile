@@ -53,6 +53,49 @@ floorplan-check-fails:
 	! python3 scripts/check_floorplan.py decode_pod tests/cases/floorplan_bad/floorplan.json
 	! python3 scripts/check_floorplan.py decode_engine tests/cases/floorplan_bad_engine/floorplan.json
 
+# Four-state power-up through rst_n, on the synthesized netlists
+XCHECK_WORK ?= build/h_checks
+XCHECK_POD_NETLIST ?= build/decode_pod/results/1_2_yosys.v
+XCHECK_ENGINE_NETLIST ?= build/decode_engine/results/1_2_yosys.v
+
+.PHONY: reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails
+reset-xcheck:
+	python3 scripts/reset_xcheck.py decode_pod --netlist $(XCHECK_POD_NETLIST) \
+	  --out $(XCHECK_WORK)/reset_decode_pod
+	python3 scripts/reset_xcheck.py decode_engine --netlist $(XCHECK_ENGINE_NETLIST) \
+	  --pod-netlist $(XCHECK_POD_NETLIST) --out $(XCHECK_WORK)/reset_decode_engine
+
+# Each bad case cuts the reset of the flop behind one control output, and exactly that
+# output must be reported
+reset-xcheck-fails:
+	! python3 scripts/reset_xcheck.py decode_pod --netlist $(XCHECK_POD_NETLIST) \
+	  --cut-resets tests/cases/reset_xcheck_bad/decode_pod.txt \
+	  --out $(XCHECK_WORK)/reset_bad_decode_pod > /dev/null
+	grep -qx "RESET XCHECK FAIL: pkt_tvalid" $(XCHECK_WORK)/reset_bad_decode_pod/report.txt
+	! python3 scripts/reset_xcheck.py decode_engine --netlist $(XCHECK_ENGINE_NETLIST) \
+	  --pod-netlist $(XCHECK_POD_NETLIST) --cut-resets tests/cases/reset_xcheck_bad/decode_engine.txt \
+	  --out $(XCHECK_WORK)/reset_bad_decode_engine > /dev/null
+	grep -qx "RESET XCHECK FAIL: m_res_tlast" $(XCHECK_WORK)/reset_bad_decode_engine/report.txt
+
+# Shift through every chain of one level's final netlist
+SHIFT_LEVEL ?= decode_pod
+SHIFT_NETLIST ?= build/$(SHIFT_LEVEL)/results/6_final.v
+SHIFT_CHAINS ?= build/$(SHIFT_LEVEL)/reports/scan_chains.json
+SHIFT_POD_NETLIST ?= build/decode_pod/results/6_final.v
+SHIFT_POD_CHAINS ?= build/decode_pod/reports/scan_chains.json
+SHIFT_ARGS = $(SHIFT_LEVEL) --netlist $(SHIFT_NETLIST) --chains $(SHIFT_CHAINS) \
+  --pod-netlist $(SHIFT_POD_NETLIST) --pod-chains $(SHIFT_POD_CHAINS)
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SHIFT_ARGS) --out $(XCHECK_WORK)/scan_$(SHIFT_LEVEL)
+
+# The bad case leaves one flop out of a chain, and that chain alone must fail
+scan-shift-fails:
+	! python3 scripts/scan_shift.py $(SHIFT_ARGS) --bypass tests/cases/scan_shift_bad/$(SHIFT_LEVEL).txt \
+	  --out $(XCHECK_WORK)/scan_bad_$(SHIFT_LEVEL) > /dev/null
+	grep -qx "SCAN SHIFT FAIL: chains $$(awk '{ print $$2 }' tests/cases/scan_shift_bad/$(SHIFT_LEVEL).txt)" \
+	  $(XCHECK_WORK)/scan_bad_$(SHIFT_LEVEL)/report.txt
+
 # CI: the README's test command
 test: model-test unit function floorplan-check-fails decode_pod-ci
 	$(MAKE) decode_pod-placed-views
