@@ -44,6 +44,9 @@ proc group_of {name} {
 }
 
 # SINKS
+# Path iterators see only arrivals that a search has found
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
 set sinks [open $out/sinks.txt w]
 set count 0
 foreach pin [all_registers -clock_pins] {
