@@ -81,6 +81,9 @@ export MACRO_PLACE_HALO     = 10 10
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Timing-driven placement stops in its repair with RSZ-2008 (no wire step options on an
+# input buffer) once scan_en is free; the strip meets timing with margin without it
+export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
@@ -93,8 +96,11 @@ export SCAN_FIRST = 16
 export SCAN_EXCLUDE = u_clock_reset.*
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The pods' views carry their own insertion delay; balanced against it, the tree put
+# over a hundred delay buffers ahead of each root mux and reached 27 ns. The tree is
+# built without it, and buffers stand 250 um apart along the 6.7 mm strip.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 250 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl
 export REPAIR_SETUP ?= 1
