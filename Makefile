@@ -96,19 +96,36 @@ scan-shift-fails:
 	grep -qx "SCAN SHIFT FAIL: chains $$(awk '{ print $$2 }' tests/cases/scan_shift_bad/$(SHIFT_LEVEL).txt)" \
 	  $(XCHECK_WORK)/scan_bad_$(SHIFT_LEVEL)/report.txt
 
-# CI: the README's test command
-test: model-test unit function floorplan-check-fails decode_pod-ci
+# CI: the README's test command. The mutant runs and the pod's flow go side by side.
+test: model-test unit floorplan-check-fails
+	$(MAKE) -j2 function test-flow
+
+.PHONY: test-flow
+test-flow: decode_pod-ci
 	$(MAKE) decode_pod-placed-views
 	$(MAKE) decode_engine-synth
 	$(MAKE) early
+	$(MAKE) reset-xcheck reset-xcheck-fails
 
 # SIGN-OFF
+# Every level to GDS, then the command and the project's own checks; -k lets every
+# check report before the target fails
 signoff:
 	$(MAKE) decode_pod-final
 	$(MAKE) decode_pod-views
 	$(MAKE) decode_engine-final
-	signoff run signoff/decode_pod.toml
-	signoff run signoff/decode_engine.toml
+	$(MAKE) -k signoff-runs own-checks
+
+.PHONY: signoff-runs own-checks scan-shift-levels
+signoff-runs:
+	signoff run signoff/decode_pod.toml --out build/signoff/decode_pod
+	signoff run signoff/decode_engine.toml --out build/signoff/decode_engine
+
+own-checks: reset-xcheck scan-shift-levels flat-timing clock-report port-timing
+
+scan-shift-levels:
+	$(MAKE) scan-shift SHIFT_LEVEL=decode_pod
+	$(MAKE) scan-shift SHIFT_LEVEL=decode_engine
 
 clean:
 	rm -rf build/decode_pod build/decode_engine build/signoff

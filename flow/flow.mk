@@ -61,10 +61,10 @@ $(1)-do-%:
 
 # VIEWS
 # One session for each corner, because with several corners loaded every timing view
-# gets the slow corner's clock to output
+# gets the slow corner's clock to output. The views come from the saved final database
+# as it stands, so that no upstream step reruns.
 .PHONY: $(1)-views
 $(1)-views:
-	$$($(1)_ORFS) generate_abstract
 	mkdir -p $$(abspath $$($(1)_WORK))/views
 	for corner in slow typ fast; do \
 	  $$($(1)_ORFS) do-generate_abstract CORNERS=$$$$corner || exit 1; \
