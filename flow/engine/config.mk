@@ -29,7 +29,7 @@ SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export ADDITIONAL_LEFS      = $(POD_LEF) $(SRAM_DIR)/lef/$(SRAM_NAME).lef
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(PROJECT_ROOT)/build/decode_pod/results/6_final.gds
 export ADDITIONAL_TYP_LIBS  = $(POD_VIEWS)/decode_pod_typ.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export ADDITIONAL_SLOW_LIBS = $(POD_VIEWS)/decode_pod_slow.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(POD_VIEWS)/decode_pod_fast.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
