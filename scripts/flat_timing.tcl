@@ -14,11 +14,15 @@ proc ns {seconds} {
 }
 
 # INPUTS
+set missing 0
 foreach name {FLAT_TOP_NETLIST FLAT_POD_NETLIST FLAT_TOP_SPEF FLAT_POD_SPEF FLAT_SDC} {
   if {![file readable $::env($name)]} {
     record missing $name $::env($name)
-    error "$name: no readable file $::env($name)"
+    incr missing
   }
+}
+if {$missing} {
+  error "$missing inputs missing"
 }
 record data $::env(FLAT_DATA)
 record task $task
