@@ -49,10 +49,15 @@ sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 set sinks [open $out/sinks.txt w]
 set count 0
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set transition [active_transition [lindex [$pin vertices] 0]]
-  dict for {clock times} [clock_arrivals $pin $transition] {
+  set arrivals [clock_arrivals $pin $transition]
+  if {![dict size $arrivals]} {
+    incr unclocked
+  }
+  dict for {clock times} $arrivals {
     if {![dict exists $times min] || ![dict exists $times max]} continue
     puts $sinks [format "%s %s %.4f %.4f %s %s" [group_of $name] $clock \
       [dict get $times min] [dict get $times max] [get_property [get_cells -of_objects $pin] ref_name] $name]
@@ -61,6 +66,7 @@ foreach pin [all_registers -clock_pins] {
 }
 close $sinks
 record sinks $count
+record unclocked_sinks $unclocked
 
 # POD CLOCK INPUTS
 # The first cells behind each pod clock pin stand for the pin, which has no timing node of its own

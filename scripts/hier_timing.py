@@ -277,6 +277,8 @@ def clocks(data, out, args):
                                           if domain in ("clk_bit", "clk_core") for member in members])
         lines += [f"Insertion and skew at the {corner} corner (ns):", ""]
         lines += table(["instance", "domain", "sinks", "min", "mean", "max", "skew", "late max"], rows)
+        unclocked = records.get("unclocked_sinks", [["not counted"]])[0][0]
+        lines += ["", f"Register clock pins that no clock reaches in func mode: {unclocked}."]
 
         arrivals = {}
         for pod, port, clock, *times in records.get("trunk", []):
