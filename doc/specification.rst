@@ -317,19 +317,21 @@ The trigger pulse comes before the header beat.
      - cycles
    * - ingest bypass register
      - 1
-   * - crossing into bit recovery, lane, frame tracker
-     - 2
-   * - chunk builder and chunk server, crossing back to ``clk_core``
-     - 2
+   * - crossing into bit recovery, lane, frame tracker, item register
+     - 3
+   * - chunk builder, flush grant and chunk server, crossing back to ``clk_core``
+     - 3
    * - frame decoder (input, scan, decode, frame register) to the first packet word
      - 5 to 6
    * - arbiter, matcher, result FIFO bypass to the last result beat
      - 7 to 14
    * - total, two-word frame / six-word frame
-     - 17 / 25
+     - 19 / 27
 
-The six-word figure leaves a margin of 3 cycles on the limit. The bench's latency run
-measures the worst case over every protocol.
+The six-word figure leaves a margin of 1 cycle on the limit. Bit recovery holds each
+lane's item for one ``clk_bit`` cycle after the step and registers the flush grant, which
+costs a cycle in each of its two rows. The bench's latency run measures the worst case
+over every protocol.
 
 Settings writes
 ---------------

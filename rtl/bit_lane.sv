@@ -97,8 +97,9 @@ module bit_lane #(
   logic [25:0] partial_sum;
   logic [25:0] partial_carry;
   logic [8:0]  above;
-  logic [25:0] check_sum [0:8];
-  logic [25:0] check_carry [0:8];
+  logic [3:0]  points;
+  logic [23:0] consumed;
+  logic [25:0] taken;
   logic [25:0] distance_sum_next;
   logic [25:0] distance_carry_next;
 
@@ -123,17 +124,17 @@ module bit_lane #(
     return generate_bits[0];
   endfunction
 
-  // The distance exceeds j U exactly when the distance plus ~(j U) is not negative. The
-  // same sum plus one is the distance left after j samples, so the next distance is
-  // chosen among these sums instead of being formed again.
+  // the distance exceeds j U exactly when the distance plus ~(j U) is not negative
   always_comb begin
     for (int j = 0; j <= 8; j++) begin
       logic [25:0] negated;
+      logic [25:0] check_sum;
+      logic [25:0] check_carry;
       negated = ~{2'b00, multiple[j]};
-      check_sum[j] = partial_sum ^ partial_carry ^ negated;
-      check_carry[j] = {(partial_sum[24:0] & partial_carry[24:0]) | (partial_sum[24:0] & negated[24:0])
-                        | (partial_carry[24:0] & negated[24:0]), 1'b0};
-      above[j] = !(check_sum[j][25] ^ check_carry[j][25] ^ top_carry(check_sum[j][24:0], check_carry[j][24:0]));
+      check_sum = partial_sum ^ partial_carry ^ negated;
+      check_carry = {(partial_sum[24:0] & partial_carry[24:0]) | (partial_sum[24:0] & negated[24:0])
+                     | (partial_carry[24:0] & negated[24:0]), 1'b0};
+      above[j] = !(check_sum[25] ^ check_carry[25] ^ top_carry(check_sum[24:0], check_carry[24:0]));
     end
   end
 
@@ -147,15 +148,20 @@ module bit_lane #(
     assign last_one[j] = above[j - 1] & !above[j];
   end
 
-  // the one of the subtraction enters at the free carry bit
   always_comb begin
-    distance_sum_next = 26'd0;
-    distance_carry_next = 26'd1;
-    for (int j = 0; j <= 8; j++) begin
-      distance_sum_next = distance_sum_next | ({26{last_one[j]}} & check_sum[j]);
-      distance_carry_next = distance_carry_next | ({26{last_one[j]}} & check_carry[j]);
+    points = 4'd0;
+    consumed = 24'd0;
+    for (int j = 1; j <= 8; j++) begin
+      points = points | ({4{last_one[j]}} & 4'(j));
+      consumed = consumed | ({24{last_one[j]}} & multiple[j]);
     end
   end
+
+  // subtract as the sum plus the inverse plus one, the one entering at the free carry bit
+  assign taken = ~{2'b00, consumed};
+  assign distance_sum_next = partial_sum ^ partial_carry ^ taken;
+  assign distance_carry_next = {(partial_sum[24:0] & partial_carry[24:0]) | (partial_sum[24:0] & taken[24:0])
+                                | (partial_carry[24:0] & taken[24:0]), 1'b1};
 
   // TRACKER ON THE SAMPLES
   logic       value;
@@ -165,7 +171,13 @@ module bit_lane #(
   logic       taking;
   logic [3:0] bits;
   logic [3:0] left;
+  logic       dormant;
+  logic       open_s;
+  logic       active_s;
+  logic       candidate_s;
+  logic [3:0] remaining_s;
   logic       samples_done;
+  logic       beyond;
   logic       reach;
   logic       bits_any;
 
@@ -176,11 +188,15 @@ module bit_lane #(
   assign taking = counting & (open_q | uart_starting);
 
   // The limit is compared with the count through the thermometer code, so the tracker
-  // does not wait for the count to be encoded: reach tells that the count is at the limit
-  // or beyond.
+  // does not wait for the count to be encoded: beyond is points > limit, reach is
+  // points >= limit.
   always_comb begin
+    beyond = 1'b0;
     reach = limit == 4'd0;
     for (int j = 0; j < 8; j++) begin
+      if (limit == 4'(j)) begin
+        beyond = above[j];
+      end
       if (limit == 4'(j + 1)) begin
         reach = above[j];
       end
@@ -189,24 +205,58 @@ module bit_lane #(
 
   assign bits_any = taking & above[0] & !(limited & (limit == 4'd0));
 
-  // The samples left under the limit and the bits taken are formed for every count from
-  // the state alone, and the count's one-hot code picks them.
-  logic sample_taking;
-
-  assign sample_taking = counting & (open_q | (is_uart & !open_q & candidate_q & !value));
-
+  // samples left under a limit, from the count one-hot rather than its encoding
   always_comb begin
     left = 4'd0;
-    bits = 4'd0;
     for (int j = 0; j <= 8; j++) begin
-      logic [3:0] left_after;
-      logic [3:0] bits_after;
-      left_after = (4'(j) >= limit) ? 4'd0 : limit - 4'(j);
-      bits_after = (limited && 4'(j) > limit) ? limit : 4'(j);
-      left = left | ({4{last_one[j]}} & left_after);
-      if (j > 0) begin
-        bits = bits | ({4{last_one[j] & sample_taking}} & bits_after);
+      left = left | ({4{last_one[j]}} & (limit - 4'(j)));
+    end
+    if (reach) begin
+      left = 4'd0;
+    end
+  end
+
+  always_comb begin
+    bits = 4'd0;
+    if (taking) begin
+      if (limited && beyond) begin
+        bits = limit;
+      end else begin
+        bits = points;
       end
+    end
+  end
+
+  always_comb begin
+    open_s = open_q;
+    active_s = active_q;
+    candidate_s = candidate_q;
+    remaining_s = remaining_q;
+    dormant = 1'b0;
+    if (counting && above[0]) begin
+      if (is_uart) begin
+        candidate_s = 1'b0;
+        if (taking) begin
+          open_s = !reach;
+          remaining_s = left;
+          dormant = reach;
+        end else begin
+          dormant = 1'b1;
+        end
+      end else if (open_q) begin
+        if (value) begin
+          open_s = !reach;
+          remaining_s = left;
+          dormant = reach;
+        end else begin
+          remaining_s = 4'd11;
+        end
+      end else begin
+        dormant = 1'b1;
+      end
+    end
+    if (dormant) begin
+      active_s = 1'b0;
     end
   end
 
@@ -238,6 +288,7 @@ module bit_lane #(
   logic select_level;
   logic select_change;
   logic idle_mark;
+  logic open_d;
   logic open_framed;               // open_d of SPI and I2C, which take no samples
   logic edge_start;
   logic stop_mark;
@@ -257,6 +308,8 @@ module bit_lane #(
   assign clock_change = slot_change[clock_channel];
   assign select_level = slot_level[select_channel];
   assign select_change = slot_change[select_channel];
+  assign idle_mark = slot_deadline & open_s;
+  assign open_d = open_s & !slot_deadline;
   assign open_framed = open_q & !slot_deadline;
 
   // I2C events, kept apart so that the held bit does not wait for the sample count
@@ -270,163 +323,49 @@ module bit_lane #(
   assign i2c_stop = own_change & new_level & clock_level & !clock_change & (open_framed | i2c_start);
   assign i2c_open = (open_framed | i2c_start) & !i2c_stop;
 
-  // SPI and I2C events, which take no samples
-  logic framed;
-  logic framed_start;
-  logic framed_open;
-
-  assign framed = is_spi | is_i2c;
-  assign unit_load = (is_uart | is_can) & own_change;
-
   always_comb begin
-    framed_start = 1'b0;
+    edge_start = 1'b0;
     stop_mark = 1'b0;
     take_bit = 1'b0;
-    framed_open = 1'b0;
+    open_e = open_d;
+    active_e = active_s & !slot_deadline;
+    candidate_e = candidate_s & !slot_deadline;
+    remaining_e = remaining_s;
+    load_time = 1'b0;
+    unit_load = 1'b0;
+    if (is_uart && own_change) begin
+      unit_load = 1'b1;
+      if (!open_d && !new_level) begin
+        candidate_e = 1'b1;
+        load_time = 1'b1;
+      end
+      active_e = open_d | candidate_e;
+    end
+    if (is_can && own_change) begin
+      unit_load = 1'b1;
+      if (!open_d && !new_level) begin
+        edge_start = 1'b1;
+        load_time = 1'b1;
+        open_e = 1'b1;
+        remaining_e = 4'd11;
+      end
+      active_e = open_e;
+    end
     if (is_spi) begin
-      framed_start = select_change & !select_level;
-      take_bit = (open_framed | framed_start) & clock_change & (clock_level == spi_rising) & !select_level;
+      edge_start = select_change & !select_level;
+      take_bit = (open_framed | edge_start) & clock_change & (clock_level == spi_rising) & !select_level;
       stop_mark = select_change & select_level & open_framed;
-      framed_open = (open_framed | framed_start) & !stop_mark;
+      open_e = (open_framed | edge_start) & !stop_mark;
+      load_time = edge_start;
     end
     if (is_i2c) begin
-      framed_start = i2c_start;
+      edge_start = i2c_start;
       take_bit = i2c_take;
       stop_mark = i2c_stop;
-      framed_open = i2c_open;
+      open_e = i2c_open;
+      load_time = i2c_start;
     end
   end
-
-  // OUTCOMES OF THE COMPARISONS
-  // The tracker's next state is formed for each outcome of the two comparisons it depends
-  // on (a sample passed, the limit reached) and chosen once they are known, which keeps
-  // the tracker logic off the end of the comparisons.
-  logic [3:0] open_s_by;
-  logic [3:0] active_s_by;
-  logic [3:0] candidate_s_by;
-  logic [3:0] left_s_by;           // remaining_s takes the samples left under the limit
-  logic [3:0] eleven_s_by;         // remaining_s restarts the CAN recessive count
-  logic [3:0] open_e_by;
-  logic [3:0] active_e_by;
-  logic [3:0] candidate_e_by;
-  logic [3:0] eleven_e_by;
-  logic [3:0] start_e_by;
-  logic [3:0] load_e_by;           // a CAN frame start or a UART start candidate loads its time
-
-  for (genvar o = 0; o < 4; o++) begin : g_outcome
-    localparam bit ANY = (o % 2) == 1;
-    localparam bit REACHED = o >= 2;
-
-    logic sample_start;
-    logic sample_taking;
-    logic open_s;
-    logic active_s;
-    logic candidate_s;
-    logic from_left;
-    logic eleven_s;
-    logic dormant;
-    logic open_d;
-    logic open_e;
-    logic active_e;
-    logic candidate_e;
-    logic eleven_e;
-    logic start_e;
-    logic load_e;
-
-    assign sample_start = is_uart & counting & !open_q & candidate_q & ANY & !value;
-    assign sample_taking = counting & (open_q | sample_start);
-
-    always_comb begin
-      open_s = open_q;
-      active_s = active_q;
-      candidate_s = candidate_q;
-      from_left = 1'b0;
-      eleven_s = 1'b0;
-      dormant = 1'b0;
-      if (counting && ANY) begin
-        if (is_uart) begin
-          candidate_s = 1'b0;
-          if (sample_taking) begin
-            open_s = !REACHED;
-            from_left = 1'b1;
-            dormant = REACHED;
-          end else begin
-            dormant = 1'b1;
-          end
-        end else if (open_q) begin
-          if (value) begin
-            open_s = !REACHED;
-            from_left = 1'b1;
-            dormant = REACHED;
-          end else begin
-            eleven_s = 1'b1;
-          end
-        end else begin
-          dormant = 1'b1;
-        end
-      end
-      if (dormant) begin
-        active_s = 1'b0;
-      end
-    end
-
-    assign open_d = open_s & !slot_deadline;
-    assign load_e = (is_uart | is_can) & own_change & !open_d & !new_level;
-
-    always_comb begin
-      start_e = 1'b0;
-      open_e = open_d;
-      active_e = active_s & !slot_deadline;
-      candidate_e = candidate_s & !slot_deadline;
-      eleven_e = 1'b0;
-      if (is_uart && own_change) begin
-        if (!open_d && !new_level) begin
-          candidate_e = 1'b1;
-        end
-        active_e = open_d | candidate_e;
-      end
-      if (is_can && own_change) begin
-        if (!open_d && !new_level) begin
-          start_e = 1'b1;
-          open_e = 1'b1;
-          eleven_e = 1'b1;
-        end
-        active_e = open_e;
-      end
-    end
-
-    assign open_s_by[o] = open_s;
-    assign active_s_by[o] = active_s;
-    assign candidate_s_by[o] = candidate_s;
-    assign left_s_by[o] = from_left;
-    assign eleven_s_by[o] = eleven_s;
-    assign open_e_by[o] = open_e;
-    assign active_e_by[o] = active_e;
-    assign candidate_e_by[o] = candidate_e;
-    assign eleven_e_by[o] = eleven_e;
-    assign start_e_by[o] = start_e;
-    assign load_e_by[o] = load_e;
-  end
-
-  logic [1:0] outcome;
-  logic       open_s;
-  logic       active_s;
-  logic       candidate_s;
-  logic [3:0] remaining_s;
-
-  assign outcome = {reach, above[0]};
-  assign open_s = open_s_by[outcome];
-  assign active_s = active_s_by[outcome];
-  assign candidate_s = candidate_s_by[outcome];
-  assign remaining_s = left_s_by[outcome] ? left : (eleven_s_by[outcome] ? 4'd11 : remaining_q);
-  assign idle_mark = slot_deadline & open_s;
-
-  assign open_e = framed ? framed_open : open_e_by[outcome];
-  assign active_e = active_e_by[outcome];
-  assign candidate_e = candidate_e_by[outcome];
-  assign remaining_e = eleven_e_by[outcome] ? 4'd11 : remaining_s;
-  assign edge_start = framed ? framed_start : start_e_by[outcome];
-  assign load_time = framed ? framed_start : load_e_by[outcome];
 
   // ITEM TERMS
   // The step registers only the terms of its item. The markers are put in order from
