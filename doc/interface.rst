@@ -220,7 +220,8 @@ bits 6:4 the protocol, and bit 7 is set when the error code is not zero.
      -
    * - 1
      - ``FRAMING``
-     - UART stop bit low, CAN form error (CRC delimiter or ACK delimiter dominant)
+     - UART stop bit low, CAN form error (CRC delimiter dominant, or ACK delimiter or an
+       end-of-frame bit of an acknowledged frame dominant)
    * - 2
      - ``CHECK``
      - UART parity or CAN CRC mismatch
@@ -235,7 +236,7 @@ bits 6:4 the protocol, and bit 7 is set when the error code is not zero.
      - more than 16 bytes; the rest were dropped
    * - 6
      - ``NACK``
-     - I2C address byte not acknowledged, or CAN ACK slot recessive
+     - I2C address byte not acknowledged, or CAN ACK slot recessive (the frame ends there)
    * - 7
      - reserved
      -

@@ -178,8 +178,8 @@ records of other channels may come between.
    * - ACK delimiter, seven end-of-frame bits, three intermission bits
      - eleven recessive samples: armed after the last intermission sample
    * - next dominant edge
-     - START marker; the frame decoder has already ended the previous frame on its ACK
-       delimiter
+     - START marker; the frame decoder has already ended the previous frame on its last
+       end-of-frame bit
 
 CAN
 ~~~
@@ -202,12 +202,21 @@ of frame bits, none stuffed.
 - The CRC is CRC-15 with generator x^15 + x^14 + x^10 + x^8 + x^7 + x^4 + x^3 + 1
   (0x4599), initial value 0, over the destuffed bits from the start of frame to the end
   of the data field. A mismatch with the received CRC gives ``CHECK``.
-- A dominant CRC delimiter or ACK delimiter gives ``FRAMING``. A recessive ACK slot
-  gives ``NACK``.
-- The frame ends on its ACK delimiter. The end-of-frame bits are not checked, because
-  an unacknowledged frame whose CRC ends in recessive bits re-arms the tracker inside
-  them. At the end the code is ``FRAMING`` if a delimiter was dominant, else ``CHECK``
-  if the CRC mismatched, else ``NACK`` if the slot was recessive, else ``OK``.
+- The frame ends on the first of these bits, with the code given:
+
+  - a dominant CRC delimiter, ACK delimiter or end-of-frame bit (``FRAMING``)
+  - a recessive ACK slot (``NACK``)
+  - the seventh end-of-frame bit when it is recessive (``OK``)
+
+  A CRC mismatch turns ``NACK`` or ``OK`` into ``CHECK``.
+- An unacknowledged frame ends at its ACK slot because the bits after it are not the
+  frame's own. An error-active transmitter starts its error flag on the ACK delimiter,
+  and after a CRC that ends in recessive bits the tracker can re-arm inside the end of
+  frame. In an acknowledged frame the dominant slot keeps the recessive run below
+  eleven up to the last end-of-frame bit, so all eight bits after the slot are checked.
+- The end of frame has no edge, so a CAN channel needs an idle time of more than 7.5
+  unit intervals. With less, an acknowledged frame ends ``TRUNCATED`` inside its end of
+  frame, with all its bytes.
 - The bytes are: byte 0 = ``{IDE, RTR, 0, 0, DLC}``; for a standard frame bytes 1 and 2
   = ``{00000, ID[10:8]}`` and ``ID[7:0]``; for an extended frame bytes 1 to 4 =
   ``{000, ID[28:24]}``, ``ID[23:16]``, ``ID[15:8]``, ``ID[7:0]`` with
@@ -221,7 +230,9 @@ of frame bits, none stuffed.
 After any frame end the framer ignores bits until the tracker's next start of frame.
 The CAN tracker is a plain recessive-run counter, so the end-of-frame bits and the
 intermission of an acknowledged frame (eleven recessive bits after the ACK slot) re-arm
-it exactly in time for a start of frame that follows with no idle.
+it exactly in time for a start of frame that follows with no idle. After a frame that
+ends early, the tracker re-arms on the eleventh recessive sample that follows, for
+example at the end of the intermission after an error flag and its delimiter.
 
 SPI
 ~~~
@@ -276,6 +287,11 @@ Error precedence
 Where this section gives two codes for one frame, the first that the frame meets in time
 is kept, except as stated for a UART character (a low stop bit wins over parity), for
 CAN at the end of frame and for I2C.
+
+A CAN frame meets its CRC mismatch at the last CRC bit, but ``CHECK`` is given only to
+a frame that ends on its ACK slot or its last end-of-frame bit. A frame that ends later
+by ``STUFF`` (the stuff bit after the CRC), ``FRAMING`` or ``TRUNCATED`` keeps that code,
+and ``CHECK`` wins over ``NACK``.
 
 Matching
 --------
