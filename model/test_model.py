@@ -198,32 +198,55 @@ class CanTest(unittest.TestCase):
         writes = setup(1, can_control(), 32, 640)
         frames = decode(writes, wave.records()).frames
         self.assertEqual(summary(frames), [(1, CAN, 1000, OK, [0x01, 0x01, 0x23, 0x00])])
-        # 45 raw bits up to the CRC, so the ACK delimiter is raw bit 47
-        self.assertEqual(frames[0].end_time, 1000 + 47 * 32 + 16)
+        # 45 raw bits up to the CRC, so the ACK delimiter is raw bit 47 and the last
+        # end-of-frame bit raw bit 54
+        self.assertEqual(frames[0].end_time, 1000 + 54 * 32 + 16)
         self.assertEqual(end, 1000 + 55 * 32)
 
     def test_errors(self):
         bad_crc = self.RAW[:-1] + [0]
         header = [0x01, 0x01, 0x23, 0x00]
+        # raw bits 45 CRC delimiter, 46 ACK slot, 47 ACK delimiter, 48 to 54 end of frame
         cases = [
-            (bad_crc + self.TRAILER, CHECK, header),
-            (self.RAW + [1, 1, 1] + [1] * 7, NACK, header),
-            (bad_crc + [1, 1, 1] + [1] * 7, CHECK, header),
-            (self.RAW + [0], FRAMING, header),              # recessive ACK slot follows
-            (bad_crc + [0], FRAMING, header),
-            (self.RAW + [1, 0, 0], FRAMING, header),
-            (self.RAW + [1, 0, 1, 1, 1, 0], OK, header),     # end of frame is not checked
-            (self.RAW[:17] + [0], STUFF, []),               # sixth equal bit in the DLC
-            (self.RAW[:25] + [0], STUFF, [0x01, 0x01, 0x23]),
+            (bad_crc + self.TRAILER, CHECK, header, 54),
+            (self.RAW + [1, 1, 1] + [1] * 7, NACK, header, 46),
+            (bad_crc + [1, 1, 1] + [1] * 7, CHECK, header, 46),
+            (self.RAW + [1, 1] + [0] * 6 + [1] * 8, NACK, header, 46),    # error flag
+            (self.RAW + [0], FRAMING, header, 45),
+            (bad_crc + [0], FRAMING, header, 45),
+            (self.RAW + [0, 1], FRAMING, header, 45),       # recessive ACK slot after it
+            (self.RAW + [1, 0, 0], FRAMING, header, 47),
+            (self.RAW + [1, 0, 1, 1, 1, 0], FRAMING, header, 50),
+            (self.RAW + [1, 0, 1] + [1] * 6 + [0], FRAMING, header, 54),
+            (bad_crc + [1, 0, 1, 0], FRAMING, header, 48),  # form error wins over CHECK
+            (self.RAW[:17] + [0], STUFF, [], 17),           # sixth equal bit in the DLC
+            (self.RAW[:25] + [0], STUFF, [0x01, 0x01, 0x23], 25),
         ]
-        for raw, code, data in cases:
+        for raw, code, data, last in cases:
             wave = PodWave()
             can(wave, 1, 1000, 32, raw)
             writes = setup(1, can_control(), 32, 640)
             frames = decode(writes, wave.records()).frames
             self.assertEqual([(f.code, f.data) for f in frames], [(code, data)], raw)
-            if code != STUFF:
-                self.assertEqual(frames[0].end_time, 1000 + 47 * 32 + 16)
+            self.assertEqual(frames[0].end_time, 1000 + last * 32 + 16, raw)
+
+    def test_error_flags_then_next_frame(self):
+        # after the ACK slot of an unacknowledged frame, or after a dominant end-of-frame
+        # bit, an error flag, its delimiter and the intermission give eleven recessive
+        # samples, which arm the tracker for a frame that follows with no idle
+        header = [0x01, 0x01, 0x23, 0x00]
+        second = [0x01, 0x00, 0x55, 0x42]
+        for first, code, last in [
+                (can_frame_bits(0x123, [0x00], ack=False, error_flag=3), NACK, 46),
+                (can_frame_bits(0x123, [0x00], error_flag=6), FRAMING, 50)]:
+            wave = PodWave()
+            end = can(wave, 1, 1000, 32, first)
+            can(wave, 1, end + 3 * 32, 32, can_frame_bits(0x055, [0x42]))
+            writes = setup(1, can_control(), 32, 640)
+            frames = decode(writes, wave.records()).frames
+            self.assertEqual(summary(frames), [(1, CAN, 1000, code, header),
+                                               (1, CAN, end + 3 * 32, OK, second)])
+            self.assertEqual(frames[0].end_time, 1000 + last * 32 + 16)
 
     # Identifier 0x100, DLC 1, data 0x0F: CRC 0x6CA0 ends in five zeros, so a stuff bit
     # follows the last CRC bit.
@@ -254,12 +277,12 @@ class CanTest(unittest.TestCase):
     def test_stuff_bit_after_crc(self):
         header = [0x01, 0x01, 0x00, 0x0F]
         cases = [
-            (self.STUFFED_TAIL + self.TRAILER, OK, header, 48),
+            (self.STUFFED_TAIL + self.TRAILER, OK, header, 55),
             # a sixth zero in place of the stuff bit
             (self.STUFFED_TAIL[:-1] + [0], STUFF, header, 45),
             # without the stuff bit the CRC delimiter is taken for it and the ACK slot
             # becomes a dominant CRC delimiter
-            (self.STUFFED_TAIL[:-1] + self.TRAILER, FRAMING, header, 48),
+            (self.STUFFED_TAIL[:-1] + self.TRAILER, FRAMING, header, 46),
         ]
         for raw, code, data, last in cases:
             wave = PodWave()
@@ -270,9 +293,10 @@ class CanTest(unittest.TestCase):
             self.assertEqual(frames[0].end_time, 1000 + last * 32 + 16)
 
     def test_nack_with_recessive_crc_tail(self):
-        # identifier 0x123, data 0x0C: CRC 0x4CAF ends in four ones; with the recessive ACK
-        # slot the run reaches eleven on the fourth end-of-frame bit (raw bit 49), which
-        # arms the tracker, so a start of frame at raw bit 50 opens the next frame
+        # identifier 0x123, data 0x0C: CRC 0x4CAF ends in four ones; the frame ends on its
+        # recessive ACK slot (raw bit 44), and the run reaches eleven on the fourth
+        # end-of-frame bit (raw bit 49), which arms the tracker, so a start of frame at raw
+        # bit 50 opens the next frame
         raw = can_frame_bits(0x123, [0x0C], ack=False)
         self.assertEqual(raw[38:], [0, 1, 1, 1, 1] + [1, 1, 1] + [1] * 7)
         wave = PodWave()
@@ -283,15 +307,28 @@ class CanTest(unittest.TestCase):
         self.assertEqual(summary(frames), [
             (1, CAN, 1000, NACK, [0x01, 0x01, 0x23, 0x0C]),
             (1, CAN, 1800, OK, [0x01, 0x00, 0x55, 0x42])])
-        self.assertEqual(frames[0].end_time, 1000 + 45 * 16 + 8)
+        self.assertEqual(frames[0].end_time, 1000 + 44 * 16 + 8)
 
     def test_edge_at_deadline(self):
-        # idle of exactly five unit intervals: every stuff bit lands on a deadline
+        # idle of exactly five unit intervals: every stuff bit lands on a deadline, and
+        # the deadline after the ACK delimiter's edge (raw bit 47) cuts the end of frame
         wave = PodWave()
         can(wave, 1, 1000, 32, self.RAW + self.TRAILER)
         writes = setup(1, can_control(), 32, 160)
         frames = decode(writes, wave.records()).frames
-        self.assertEqual(summary(frames), [(1, CAN, 1000, OK, [0x01, 0x01, 0x23, 0x00])])
+        self.assertEqual(summary(frames),
+                         [(1, CAN, 1000, TRUNCATED, [0x01, 0x01, 0x23, 0x00])])
+        self.assertEqual(frames[0].end_time, 1000 + 47 * 32 + 160)
+        # the last end-of-frame sample is 7.5 unit intervals after that edge
+        for idle, code in [(240, TRUNCATED), (241, OK)]:
+            writes = setup(1, can_control(), 32, idle)
+            frames = decode(writes, wave.records()).frames
+            self.assertEqual(frames[0].code, code, idle)
+        # a cut inside the end of frame wins over a CRC mismatch
+        wave = PodWave()
+        can(wave, 1, 1000, 32, self.RAW[:-1] + [0] + self.TRAILER)
+        frames = decode(setup(1, can_control(), 32, 160), wave.records()).frames
+        self.assertEqual((frames[0].code, frames[0].end_time), (TRUNCATED, 1000 + 47 * 32 + 160))
         # one unit less and the first run of five (raw bits 12 to 16) ends the frame
         writes = setup(1, can_control(), 32, 159)
         frames = decode(writes, wave.records()).frames

@@ -215,8 +215,6 @@ class CanFramer:
         self.stuffed = True
         self.trailer = 0
         self.crc_mismatch = False
-        self.ack_missing = False
-        self.delimiter_dominant = False
 
     def field(self, first, width):
         value = 0
@@ -300,21 +298,23 @@ class CanFramer:
         self.crc_mismatch = expected != received
 
     def push_trailer(self, bit):
+        """Trailer bits: 1 CRC delimiter, 2 ACK slot, 3 ACK delimiter, 4 to 10 end of
+        frame. The frame ends on a form error, a recessive slot or the last bit."""
         self.trailer += 1
         if self.trailer == 2:
-            self.ack_missing = bit == 1
-            return False
-        if bit == 0:
-            self.delimiter_dominant = True
-        if self.trailer < 3:
+            if bit == 0:
+                return False
+            code = NACK
+        elif bit == 0:
+            code = FRAMING
+        elif self.trailer == 10:
+            code = OK
+        else:
             return False
         self.fill_bytes()
-        if self.delimiter_dominant:
-            self.frame.error(FRAMING)
-        elif self.crc_mismatch:
-            self.frame.error(CHECK)
-        elif self.ack_missing:
-            self.frame.error(NACK)
+        if code != FRAMING and self.crc_mismatch:
+            code = CHECK
+        self.frame.error(code)
         return True
 
     def truncate(self):

@@ -95,12 +95,14 @@ def can_protected(ident, data, extended=False, rtr=False, dlc=None, crc_error=Fa
 
 def can_frame_bits(ident, data, extended=False, rtr=False, dlc=None, ack=True,
                    crc_error=False, stuff_error=None, form_error=None, cut=None,
-                   crc_field=None):
+                   crc_field=None, error_flag=None):
     """Raw bits of one CAN frame from start of frame to the last end-of-frame bit.
 
     stuff_error: index into the list of stuff bits whose value is flipped.
     form_error: raw trailer position made dominant (1 CRC delimiter, 3 ACK delimiter,
-    4 to 10 end of frame). cut: number of raw bits sent before the line goes recessive.
+    4 to 10 end of frame). error_flag: trailer position from which an error flag of six
+    dominant bits and its eight recessive delimiter bits replace the trailer. cut: number
+    of raw bits sent before the line goes recessive.
     """
     raw, stuff_positions = can_protected(ident, data, extended, rtr, dlc, crc_error,
                                          crc_field)
@@ -112,6 +114,8 @@ def can_frame_bits(ident, data, extended=False, rtr=False, dlc=None, ack=True,
     if form_error is not None:
         trailer[form_error - 1] = 0
         trailer = trailer[:form_error]
+    if error_flag is not None:
+        trailer = trailer[:error_flag - 1] + [0] * 6 + [1] * 8
     raw = raw + trailer
     if cut is not None:
         raw = raw[:cut]
