@@ -452,7 +452,9 @@ def can_sequence(wave, channel, time, unit, invert, pod, rng):
             dict(ident=0x0ABCDEF1, data=[0x00, 0x11, 0x22, 0x33, 0x44, 0x55, 0x66, 0x77],
                  extended=True),
             dict(ident=0x1A5, data=[0x0F, 0x00], shape="stuffed"),
-            dict(ident=0x321, data=[0xFF] * 8, dlc=12, back_to_back=True)],
+            dict(ident=0x321, data=[0xFF] * 8, dlc=12, back_to_back=True),
+            dict(ident=0x2C1, data=[0x77], ack=False, error_flag=3),
+            dict(ident=0x0F5, data=[0x12], back_to_back=True)],
         1: [dict(ident=0x1FFFFFFF, data=[], extended=True, rtr=True, dlc=4),
             dict(ident=0x123, data=[0x11, 0x99], crc_error=True),
             dict(ident=0x2AA, data=[0x01, 0x02], crc_field=0),
@@ -460,11 +462,15 @@ def can_sequence(wave, channel, time, unit, invert, pod, rng):
             dict(ident=0x00F, data=[0x0F], back_to_back=True),
             dict(ident=0x13572468, data=[0x20, 0x21], extended=True, ack=False,
                  shape="recessive"),
-            dict(ident=0x7F0, data=[0x00, 0x00, 0x00])],
+            dict(ident=0x7F0, data=[0x00, 0x00, 0x00]),
+            dict(ident=0x3C5, data=[0x81, 0x42], ack=False, error_flag=3, crc_error=True)],
         2: [dict(ident=0x100, data=[0x00, 0x00], stuff_error=2),
             dict(ident=0x123, data=[0x11, 0x22], form_error=1, crc_error=True),
             dict(ident=0x1C7, data=[0x55], form_error=3),
             dict(ident=0x0AA, data=[0x33], form_error=6),
+            dict(ident=0x1E1, data=[0x44], form_error=10),
+            dict(ident=0x0C3, data=[0x21, 0x43], crc_error=True, error_flag=4),
+            dict(ident=0x2F0, data=[0x65], back_to_back=True),
             dict(ident=0x2B4, data=[0x0F], shape="stuffed", stuff_error=-1),
             dict(ident=0x3C3, data=[0x12, 0x34, 0x56]),
             dict(ident=0x055, data=[0x0C, 1, 2, 3, 4, 5, 6, 7], dlc=9, back_to_back=True)],
@@ -798,8 +804,8 @@ def latency():
             if step % 2:
                 uart(wave, 0, end, rng.randrange(256), 16)
         elif kind == 1:
-            # an unacknowledged frame has no edge from its CRC tail to the ACK delimiter,
-            # so the timebase completes it
+            # an unacknowledged frame has no edge from its CRC tail to the ACK slot, and an
+            # acknowledged one none in its end of frame, so the timebase completes them
             nack = dict(ack=False, shape="recessive") if step == 6 else {}
             count = [3, 2, 2, 2][step % 4]
             raw = can_raw(rng.randrange(2048), [rng.randrange(256) for _ in range(count)], **nack)
