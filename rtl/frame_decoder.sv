@@ -430,7 +430,7 @@ module frame_decoder (
   // same chunk filled them.
   assign context_write = decode_go && unit_filled[0] && !(end_valid[0] && end_long);
   assign context_read  = end_valid[0] && end_long && !unit_filled[0];
-  // Only a frame that reached its ACK delimiter with no form error can turn into CHECK.
+  // Only a frame that ended on its ACK slot or its last end-of-frame bit can turn into CHECK.
   assign check_wait    = end_valid[0] && protocol == 3'd4 && (unit_error[0] == OK || unit_error[0] == NACK);
 
   // NEXT CHANNEL STATE

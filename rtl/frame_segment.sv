@@ -323,8 +323,9 @@ module frame_segment (
   logic [23:0] recent;
   logic [15:0] byte_end;
   logic [15:0] form_error;
-  logic [15:0] end_of_frame;
+  logic [15:0] delimiter_error;
   logic [15:0] ack_recessive;
+  logic [15:0] last_bit;
   logic [8:0]  byte_offset;
   logic [7:0]  can_byte0;
   logic [7:0]  can_byte1;
@@ -343,9 +344,10 @@ module frame_segment (
       relative = 6'(k) - {1'b0, zone_start} + {1'b0, zone_behind};
       byte_end[k]      = k < scan_kept && header_known && !position[8] && position[7:3] != 5'd0
                        && position[2:0] == 3'd0 && position[7:3] <= {1'b0, data_count};
-      form_error[k]    = past_zone[k] && !bits[k] && (relative == 6'd0 || relative == 6'd2);
-      end_of_frame[k]  = past_zone[k] && relative == 6'd2;
-      ack_recessive[k] = past_zone[k] && bits[k] && relative == 6'd1;
+      form_error[k]      = past_zone[k] && !bits[k] && relative != 6'd1 && relative <= 6'd9;
+      delimiter_error[k] = past_zone[k] && !bits[k] && relative == 6'd0;
+      ack_recessive[k]   = past_zone[k] && bits[k] && relative == 6'd1;
+      last_bit[k]        = past_zone[k] && relative == 6'd9;
     end
     can_byte0 = '0;
     can_byte1 = '0;
@@ -362,11 +364,12 @@ module frame_segment (
     end
   end
 
-  // The frame ends on its ACK delimiter. A dominant CRC delimiter seen in an earlier
-  // chunk is carried in bit 0 of the phase, which CAN does not otherwise use.
-  assign can_form = phase_in[0] || form_error != 16'd0;
-  assign can_eof  = open_in && !stuff_failed && end_of_frame != 16'd0;
-  assign can_nack = nack_in || ack_recessive != 16'd0;
+  // The trailer ends the frame on its first dominant bit other than the ACK slot, on a
+  // recessive slot, or on the last end-of-frame bit (relative 9). A slot in an earlier
+  // chunk was dominant, or the frame would have ended there.
+  assign can_form = delimiter_error != 16'd0 || (form_error != 16'd0 && ack_recessive == 16'd0);
+  assign can_eof  = open_in && !stuff_failed && (form_error | ack_recessive | last_bit) != 16'd0;
+  assign can_nack = !can_form && ack_recessive != 16'd0;
 
   assign crc_bits   = destuffed;
   assign crc_length = kept;
@@ -494,9 +497,8 @@ module frame_segment (
       shift_out = {3'b000, group_rest[8:0]};
       nack_out  = nack_in || group_nack;
     end else if (is_can) begin
-      phase_out = {3'b000, can_form};
+      phase_out = 4'd0;
       shift_out = {4'b0000, recent[kept +: 8]};
-      nack_out  = can_nack;
     end
   end
 

@@ -294,10 +294,14 @@ module frame_decoder_tb;
   localparam int CAN_RESTART   = 6;   // cut short by the next start of frame
   localparam int CAN_FORM_CRC  = 7;   // CRC delimiter dominant
   localparam int CAN_CRC_NACK  = 8;
-  localparam int CAN_NACK_FORM = 9;
-  localparam int CAN_EOF_LOW   = 10;  // end-of-frame bits are not checked
+  localparam int CAN_NACK_FORM = 9;   // the frame ends on its ACK slot
+  localparam int CAN_EOF_LOW   = 10;  // third end-of-frame bit dominant
   localparam int CAN_CRC_FORM  = 11;  // a form error wins over the CRC error
   localparam int CAN_CRC_CUT   = 12;  // cut short in the ACK slot after a CRC error
+  localparam int CAN_EOF_LAST  = 13;  // seventh end-of-frame bit dominant
+  localparam int CAN_NACK_FLAG = 14;  // error flag from the ACK delimiter on
+  localparam int CAN_CRC_EOF   = 15;  // error flag from the first end-of-frame bit
+  localparam int CAN_EOF_CUT   = 16;  // cut short after the fifth end-of-frame bit
 
   function automatic bit [14:0] can_crc(bit stream [$]);
     bit [14:0] crc;
@@ -361,7 +365,7 @@ module frame_decoder_tb;
     return (ext ? 5 : 3) + ((seen - base) / 8 > data_count ? data_count : (seen - base) / 8);
   endfunction
 
-  int can_tail = 11;   // recessive bits sent after the ACK slot
+  int can_tail = 11;   // bits sent after the ACK slot
 
   task automatic can_frame(int ch, bit ext, bit [28:0] id, bit rtr, bit [3:0] dlc,
                            bit [63:0] data, int fault, int fault_at, bit [14:0] known_crc,
@@ -383,6 +387,8 @@ module frame_decoder_tb;
     bit        bit_flip;
     bit        no_ack;
     bit        form_ack;
+    bit        flag;
+    int        flag_from;
 
     can_fields(ext, id, rtr, dlc, data, stream);
     crc = can_crc(stream);
@@ -390,9 +396,12 @@ module frame_decoder_tb;
       $display("FAIL: CAN CRC of the reference frame is %h, expected %h", crc, known_crc);
       errors++;
     end
-    bit_flip   = fault == CAN_CRC || fault == CAN_CRC_NACK || fault == CAN_CRC_FORM || fault == CAN_CRC_CUT;
-    no_ack     = fault == CAN_NACK || fault == CAN_CRC_NACK || fault == CAN_NACK_FORM;
+    bit_flip   = fault == CAN_CRC || fault == CAN_CRC_NACK || fault == CAN_CRC_FORM || fault == CAN_CRC_CUT
+              || fault == CAN_CRC_EOF;
+    no_ack     = fault == CAN_NACK || fault == CAN_CRC_NACK || fault == CAN_NACK_FORM || fault == CAN_NACK_FLAG;
     form_ack   = fault == CAN_FORM || fault == CAN_NACK_FORM || fault == CAN_CRC_FORM;
+    flag       = fault == CAN_NACK_FLAG || fault == CAN_CRC_EOF;
+    flag_from  = fault == CAN_CRC_EOF ? 1 : 0;
     if (bit_flip) begin
       stream[fault_at] = !stream[fault_at];
       data[8*((fault_at - (ext ? 39 : 19)) / 8) + 7 - (fault_at - (ext ? 39 : 19)) % 8] =
@@ -426,7 +435,9 @@ module frame_decoder_tb;
     raw.push_back(no_ack);
     seen_at.push_back(stream.size() + 1);
     for (int i = 0; i < can_tail; i++) begin
-      raw.push_back(!((form_ack && i == 0) || (fault == CAN_EOF_LOW && i == 3)));
+      raw.push_back(!((form_ack && i == 0) || (fault == CAN_EOF_LOW && i == 3)
+                      || (fault == CAN_EOF_LAST && i == 7)
+                      || (flag && i >= flag_from && i < flag_from + 6)));
       seen_at.push_back(stream.size() + 2 + i);
     end
 
@@ -450,9 +461,12 @@ module frame_decoder_tb;
     error = OK;
     cut   = raw.size();
 
-    if (fault == CAN_TRUNCATE || fault == CAN_RESTART || fault == CAN_CRC_CUT) begin
+    if (fault == CAN_TRUNCATE || fault == CAN_RESTART || fault == CAN_CRC_CUT || fault == CAN_EOF_CUT) begin
       if (fault_at < 0 || fault == CAN_CRC_CUT) begin
         fault_at = stream.size() + 1;
+      end
+      if (fault == CAN_EOF_CUT) begin
+        fault_at = stream.size() + 8;
       end
       foreach (raw[i]) begin
         if (seen_at[i] == fault_at) begin
@@ -476,7 +490,8 @@ module frame_decoder_tb;
         end
       end
       error = STUFF;
-    end else if (form_ack || fault == CAN_FORM_CRC) begin
+    end else if (fault == CAN_FORM_CRC || (!no_ack && (form_ack || fault == CAN_EOF_LOW
+                                                        || fault == CAN_EOF_LAST || flag))) begin
       error = FRAMING;
     end else if (bit_flip) begin
       error = CHECK;
@@ -492,7 +507,7 @@ module frame_decoder_tb;
     for (int i = 0; i < cut; i++) begin
       put_bit(ch, raw[i]);
     end
-    if (fault == CAN_TRUNCATE || fault == CAN_CRC_CUT) begin
+    if (fault == CAN_TRUNCATE || fault == CAN_CRC_CUT || fault == CAN_EOF_CUT) begin
       put_marker(ch, IDLE, 40'd0);
     end
     expect_frame(ch, 3'd4, count, error, stamp, bytes);
@@ -717,6 +732,10 @@ module frame_decoder_tb;
     can_frame(4, 0, 29'h6F1, 0, 4'd2, 64'h5555, CAN_CRC_FORM, 20, 0, 0);
     can_frame(4, 1, 29'h06F1_0000, 0, 4'd1, 64'h01, CAN_CRC_CUT, 40, 0, 0);
     can_frame(4, 1, 29'h0000_0000, 0, 4'd8, 64'h0, CAN_CLEAN, 0, 0, 0);
+    can_frame(4, 0, 29'h1E1, 0, 4'd1, 64'h44, CAN_EOF_LAST, 0, 0, 0);
+    can_frame(4, 0, 29'h2C1, 0, 4'd1, 64'h77, CAN_NACK_FLAG, 0, 0, 0);
+    can_frame(4, 1, 29'h0C3_0C3C, 0, 4'd2, 64'h4321, CAN_CRC_EOF, 40, 0, 0);
+    can_frame(4, 0, 29'h2F0, 0, 4'd5, 64'h55_4433_2211, CAN_EOF_CUT, 0, 0, 0);
     can_frame(4, 0, 29'h7FF, 0, 4'd8, 64'hFFFF_FFFF_FFFF_FFFF, CAN_CLEAN, 0, 0, 0);
     for (int i = 0; i < 60; i++) begin
       data = {$urandom, $urandom};
@@ -822,8 +841,8 @@ module frame_decoder_tb;
     make_chunks(5, 16);
     measure_latency("SPI 12 bytes", 5);
 
-    // the last chunk ends on the ACK delimiter
-    can_tail = 1;
+    // the last chunk ends on the last end-of-frame bit
+    can_tail = 8;
     can_frame(4, 0, 29'h123, 0, 4'd2, 64'h2211, CAN_CLEAN, 0, 15'h04B7, 1);
     can_tail = 11;
     make_chunks(4, 16);
