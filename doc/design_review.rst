@@ -188,15 +188,19 @@ requirements and the plan alone.
      - An unacknowledged CAN frame from an error-active node has a dominant ACK
        delimiter (the error flag), so it is reported as ``FRAMING``, not ``NACK``.
      - medium
-     - End the frame at a recessive ACK slot with ``NACK``. Not built yet.
-     - open
+     - A recessive ACK slot ends the frame with ``NACK`` (``CHECK`` after a CRC
+       mismatch), and the bits after it are not read.
+     - bench ``protocols`` (NACK frames followed by an error flag, one of them with a CRC
+       error); frame decoder unit test
    * - T5
      - End-of-frame bits are not checked, and the interface note still listed a dominant
        end of frame as ``FRAMING``.
      - medium
-     - Interface note corrected; checking the end of frame of acknowledged frames is
-       not built.
-     - open
+     - The ACK delimiter and the seven end-of-frame bits of an acknowledged frame are
+       checked; a dominant one ends the frame with ``FRAMING``, which wins over
+       ``CHECK``. The interface note lists it under ``FRAMING``.
+     - bench ``protocols`` (dominant third and seventh end-of-frame bits, an error flag
+       after a CRC error); frame decoder unit test
    * - T6
      - What a single-domain reset delivers is not defined at the ports, and a
        configuration access in flight could be applied twice.
