@@ -49,16 +49,39 @@ module can_stuff_scan (
 
   // Compaction as if every candidate were a stuff bit, which holds up to the end of the
   // CRC field. The decode stage corrects the chunk in which that field ends.
+  // Each kept bit moves down by the candidates before it, one power of two per stage
+  // from the lowest. Two kept bits never meet in a stage, because those distances grow
+  // by at most one from one kept bit to the next.
   always_comb begin
-    logic [15:0] errors;
-    destuffed = '0;
+    logic [15:0]      errors;
+    logic [15:0]      present;
+    logic [15:0]      value;
+    logic [15:0][3:0] distance;
+    logic [15:0]      next_present;
+    logic [15:0]      next_value;
+    logic [15:0][3:0] next_distance;
     for (int i = 0; i < 16; i++) begin
-      for (int k = 0; k < 16; k++) begin
-        if (in_segment[i] && !candidate[i] && plain[i] == 5'(k) && bits[i]) begin
-          destuffed[k] = 1'b1;
+      present[i]  = in_segment[i] && !candidate[i];
+      value[i]    = bits[i];
+      distance[i] = 4'(5'(i) - plain[i]);
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 16; p++) begin
+        if (p + (1 << b) < 16 && present[p + (1 << b)] && distance[p + (1 << b)][b]) begin
+          next_present[p]  = 1'b1;
+          next_value[p]    = value[p + (1 << b)];
+          next_distance[p] = distance[p + (1 << b)];
+        end else begin
+          next_present[p]  = present[p] && !distance[p][b];
+          next_value[p]    = value[p];
+          next_distance[p] = distance[p];
         end
       end
+      present  = next_present;
+      value    = next_value;
+      distance = next_distance;
     end
+    destuffed = present & value;
     errors = candidate & repeats;
     failed = errors != 16'd0;
     kept   = ones16(~candidate & in_segment);

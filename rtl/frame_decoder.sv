@@ -34,20 +34,69 @@ module frame_decoder (
   localparam logic [2:0] NACK       = 3'd6;
   localparam int         SLOTS      = 4;
 
+  // SEGMENT BOUNDS
+  // They are formed ahead of the input register, on the path from the chunk server's
+  // output register, to shorten the scan stage.
+  logic [2:0]      chunk_markers;
+  logic [3:0]      chunk_present;
+  logic [3:0]      chunk_fresh;
+  logic [3:0][4:0] chunk_length;
+  logic [3:0][1:0] chunk_closing;
+
+  // Both differences are formed at once and the marker picks one, which keeps the
+  // subtraction off the path through the marker kinds.
+  always_comb begin
+    logic [3:0]      used;
+    logic [4:0]      start;
+    logic [5:0]      to_marker;
+    logic [5:0]      to_count;
+    logic [5:0]      difference;
+    chunk_markers = 3'd0;
+    used          = 4'd0;
+    for (int j = 0; j < 3; j++) begin
+      used[j] = chunk_marker_kind[2*j +: 2] != 2'd0;
+      if (used[j]) begin
+        chunk_markers = 3'(j + 1);
+      end
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      chunk_present[j] = j <= chunk_markers;
+      if (j == 0) begin
+        start          = 5'd0;
+        chunk_fresh[j] = 1'b0;
+      end else begin
+        start          = chunk_marker_pos[5*(j-1) +: 5];
+        chunk_fresh[j] = chunk_present[j] && chunk_marker_kind[2*(j-1) +: 2] == MARK_START;
+      end
+      to_count         = {1'b0, chunk_count} - {1'b0, start};
+      to_marker        = j < 3 ? {1'b0, chunk_marker_pos[5*(j%3) +: 5]} - {1'b0, start} : to_count;
+      chunk_closing[j] = j < 3 && used[j] ? chunk_marker_kind[2*(j%3) +: 2] : 2'd0;
+      if (j < 3 && used[j] && chunk_marker_pos[5*(j%3) +: 5] <= chunk_count) begin
+        difference = to_marker;
+      end else begin
+        difference = to_count;
+      end
+      chunk_length[j] = difference[5] ? 5'd0 : difference[4:0];
+    end
+  end
+
   // CHUNK INPUT REGISTER
-  logic           held_valid;
-  logic [2:0]     held_channel;
-  logic [4:0]     held_count;
-  logic [15:0]    held_bits;
-  logic [5:0]     held_kind;
-  logic [14:0]    held_pos;
-  logic [119:0]   held_time;
-  logic           take_chunk;
-  logic           input_clk;
-  logic           discard;
-  logic           advance;
-  logic [2:0]     occupied;        // frame queue entries in use
-  logic [2:0]     finish_pushes;   // frames about to enter the queue
+  logic            held_valid;
+  logic [2:0]      held_channel;
+  logic [15:0]     held_bits;
+  logic [14:0]     held_pos;
+  logic [119:0]    held_time;
+  logic [2:0]      held_markers;
+  logic [3:0]      held_present;
+  logic [3:0]      held_fresh;
+  logic [3:0][4:0] held_length;
+  logic [3:0][1:0] held_closing;
+  logic            take_chunk;
+  logic            input_clk;
+  logic            discard;
+  logic            advance;
+  logic [2:0]      occupied;        // frame queue entries in use
+  logic [2:0]      finish_pushes;   // frames about to enter the queue
 
   assign take_chunk = chunk_valid && chunk_ready;
 
@@ -61,18 +110,24 @@ module frame_decoder (
   always_ff @(posedge input_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       held_channel <= '0;
-      held_count   <= '0;
       held_bits    <= '0;
-      held_kind    <= '0;
       held_pos     <= '0;
       held_time    <= '0;
+      held_markers <= '0;
+      held_present <= '0;
+      held_fresh   <= '0;
+      held_length  <= '0;
+      held_closing <= '0;
     end else begin
       held_channel <= chunk_channel;
-      held_count   <= chunk_count;
       held_bits    <= chunk_bits;
-      held_kind    <= chunk_marker_kind;
       held_pos     <= chunk_marker_pos;
       held_time    <= chunk_marker_time;
+      held_markers <= chunk_markers;
+      held_present <= chunk_present;
+      held_fresh   <= chunk_fresh;
+      held_length  <= chunk_length;
+      held_closing <= chunk_closing;
     end
   end
 
@@ -97,8 +152,10 @@ module frame_decoder (
   logic [7:0][4:0]   state_count;
   logic [7:0]        state_nack;
   logic [7:0][63:0]  state_bytes;
+  logic              back_valid;       // bytes of the last decoded chunk, on their way back
+  logic [2:0]        back_channel;
+  logic [63:0]       back_bytes;
   logic [7:0][6:0]   state_index;
-  logic [7:0][28:0]  state_ident;
   logic [7:0]        state_ide;
   logic [7:0]        state_rtr;
   logic [7:0][3:0]   state_dlc;
@@ -108,45 +165,42 @@ module frame_decoder (
   logic [7:0][2:0]   state_raw_count;
 
   // SEGMENTS
-  logic [3:0]       slot_used;
-  logic [2:0]       markers;
   logic [3:0][4:0]  seg_start;
-  logic [3:0][4:0]  seg_end;
-  logic [3:0][4:0]  seg_length;
   logic [3:0][15:0] seg_bits;
-  logic [3:0][1:0]  seg_closing;
-  logic [3:0]       seg_fresh;
-  logic [3:0]       seg_present;
 
   always_comb begin
-    markers = 3'd0;
-    for (int j = 0; j < 3; j++) begin
-      slot_used[j] = held_kind[2*j +: 2] != 2'd0;
-      if (slot_used[j]) begin
-        markers = 3'(j + 1);
-      end
-    end
-    slot_used[3] = 1'b0;
     for (int j = 0; j < SLOTS; j++) begin
-      seg_present[j] = j <= markers;
-      if (j == 0) begin
-        seg_start[j] = 5'd0;
-        seg_fresh[j] = 1'b0;
-      end else begin
-        seg_start[j] = held_pos[5*(j-1) +: 5];
-        seg_fresh[j] = seg_present[j] && held_kind[2*(j-1) +: 2] == MARK_START;
-      end
-      seg_end[j]     = held_count;
-      seg_closing[j] = 2'd0;
-      if (j < 3 && slot_used[j]) begin
-        seg_end[j]     = held_pos[5*j +: 5];
-        seg_closing[j] = held_kind[2*j +: 2];
-      end
-      if (seg_end[j] > held_count) begin
-        seg_end[j] = held_count;
-      end
-      seg_length[j] = seg_end[j] > seg_start[j] ? seg_end[j] - seg_start[j] : 5'd0;
-      seg_bits[j]   = 16'(({1'b0, held_bits} >> seg_start[j]) & ((17'd1 << seg_length[j]) - 17'd1));
+      seg_start[j] = j == 0 ? 5'd0 : held_pos[5*(j-1) +: 5];
+      seg_bits[j]  = 16'(({1'b0, held_bits} >> seg_start[j]) & ((17'd1 << held_length[j]) - 17'd1));
+    end
+  end
+
+  // RAW HISTORY OF THE HELD CHUNK
+  // It is picked as the chunk enters the input register, from the chunk scanned in that
+  // cycle when that one is of the same channel.
+  logic [4:0] held_raw;
+  logic [2:0] held_raw_count;
+  logic       raw_clear;
+  logic       raw_follow;
+  logic [3:0][4:0] scan_raw;
+  logic [3:0][2:0] scan_raw_count;
+
+  assign raw_clear  = drop_open_frames || ch_restart[chunk_channel];
+  assign raw_follow = advance && held_channel == chunk_channel;
+
+  always_ff @(posedge input_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_raw       <= '0;
+      held_raw_count <= '0;
+    end else if (raw_clear) begin
+      held_raw       <= '0;
+      held_raw_count <= '0;
+    end else if (raw_follow) begin
+      held_raw       <= scan_raw[held_markers[1:0]];
+      held_raw_count <= scan_raw_count[held_markers[1:0]];
+    end else begin
+      held_raw       <= state_raw[chunk_channel];
+      held_raw_count <= state_raw_count[chunk_channel];
     end
   end
 
@@ -157,8 +211,6 @@ module frame_decoder (
   logic [3:0][15:0]      scan_destuffed;
   logic [3:0][4:0]       scan_kept;
   logic [3:0]            scan_failed;
-  logic [3:0][4:0]       scan_raw;
-  logic [3:0][2:0]       scan_raw_count;
 
   for (genvar j = 0; j < SLOTS; j++) begin : g_scan
     logic first;
@@ -166,9 +218,9 @@ module frame_decoder (
 
     can_stuff_scan u_scan (
       .bits          (seg_bits[j]),
-      .length        (seg_length[j]),
-      .raw_in        (first ? state_raw[held_channel]       : 5'd0),
-      .raw_count_in  (first ? state_raw_count[held_channel] : 3'd0),
+      .length        (held_length[j]),
+      .raw_in        (first ? held_raw       : 5'd0),
+      .raw_count_in  (first ? held_raw_count : 3'd0),
       .candidate     (scan_candidate[j]),
       .repeats       (scan_repeats[j]),
       .plain         (scan_plain[j]),
@@ -207,7 +259,6 @@ module frame_decoder (
   logic             decode_nack;
   logic [63:0]      decode_bytes;
   logic [6:0]       decode_index;
-  logic [28:0]      decode_ident;
   logic             decode_ide;
   logic             decode_rtr;
   logic [3:0]       decode_dlc;
@@ -215,6 +266,7 @@ module frame_decoder (
   logic [39:0]      decode_time;
   logic             decode_clk;
   logic             forward;
+  logic [17:0]      decode_control;    // settings as the chunk left the input register
 
   logic [3:0]       unit_open;
   logic [3:0][3:0]  unit_phase;
@@ -223,7 +275,6 @@ module frame_decoder (
   logic [3:0]       unit_nack;
   logic [3:0][63:0] unit_bytes;
   logic [3:0][6:0]  unit_index;
-  logic [3:0][28:0] unit_ident;
   logic [3:0]       unit_ide;
   logic [3:0]       unit_rtr;
   logic [3:0][3:0]  unit_dlc;
@@ -264,6 +315,7 @@ module frame_decoder (
       decode_bits        <= '0;
       decode_length      <= '0;
       decode_closing     <= '0;
+      decode_control     <= '0;
       decode_marker_time <= '0;
       decode_candidate   <= '0;
       decode_repeats     <= '0;
@@ -278,7 +330,6 @@ module frame_decoder (
       decode_nack        <= 1'b0;
       decode_bytes       <= '0;
       decode_index       <= '0;
-      decode_ident       <= '0;
       decode_ide         <= 1'b0;
       decode_rtr         <= 1'b0;
       decode_dlc         <= '0;
@@ -286,12 +337,13 @@ module frame_decoder (
       decode_time        <= '0;
     end else begin
       decode_channel     <= held_channel;
-      decode_markers     <= markers;
-      decode_present     <= seg_present;
-      decode_fresh       <= seg_fresh;
+      decode_markers     <= held_markers;
+      decode_present     <= held_present;
+      decode_fresh       <= held_fresh;
       decode_bits        <= seg_bits;
-      decode_length      <= seg_length;
-      decode_closing     <= seg_closing;
+      decode_length      <= held_length;
+      decode_closing     <= held_closing;
+      decode_control     <= ch_control[held_channel];
       decode_marker_time <= held_time;
       decode_candidate   <= scan_candidate[0];
       decode_repeats     <= scan_repeats[0];
@@ -307,7 +359,6 @@ module frame_decoder (
         decode_nack  <= unit_nack[last];
         decode_bytes <= unit_bytes[last];
         decode_index <= unit_index[last];
-        decode_ident <= unit_ident[last];
         decode_ide   <= unit_ide[last];
         decode_rtr   <= unit_rtr[last];
         decode_dlc   <= unit_dlc[last];
@@ -319,9 +370,9 @@ module frame_decoder (
         decode_shift <= state_shift[held_channel];
         decode_count <= state_count[held_channel];
         decode_nack  <= state_nack[held_channel];
-        decode_bytes <= state_bytes[held_channel];
+        decode_bytes <= back_valid && back_channel == held_channel ? back_bytes
+                                                                   : state_bytes[held_channel];
         decode_index <= state_index[held_channel];
-        decode_ident <= state_ident[held_channel];
         decode_ide   <= state_ide[held_channel];
         decode_rtr   <= state_rtr[held_channel];
         decode_dlc   <= state_dlc[held_channel];
@@ -344,7 +395,7 @@ module frame_decoder (
   logic [17:0] control;
   logic [2:0]  protocol;
 
-  assign control  = ch_control[decode_channel];
+  assign control  = decode_control;
   assign protocol = control[2:0];
 
   // SEGMENT DECODERS
@@ -366,7 +417,6 @@ module frame_decoder (
       .nack_in       (first ? decode_nack  : 1'b0),
       .bytes_in      (first ? decode_bytes : 64'd0),
       .index_in      (first ? decode_index : 7'd0),
-      .ident_in      (first ? decode_ident : 29'd0),
       .ide_in        (first ? decode_ide   : 1'b0),
       .rtr_in        (first ? decode_rtr   : 1'b0),
       .dlc_in        (first ? decode_dlc   : 4'd0),
@@ -385,7 +435,6 @@ module frame_decoder (
       .nack_out      (unit_nack[j]),
       .bytes_out     (unit_bytes[j]),
       .index_out     (unit_index[j]),
-      .ident_out     (unit_ident[j]),
       .ide_out       (unit_ide[j]),
       .rtr_out       (unit_rtr[j]),
       .dlc_out       (unit_dlc[j]),
@@ -403,7 +452,6 @@ module frame_decoder (
   // FRAME ENDS
   logic [3:0]        end_valid;
   logic [3:0][4:0]   end_count;
-  logic [3:0][127:0] end_bytes;
   logic              end_long;
   logic              context_read;
   logic              context_write;
@@ -418,12 +466,8 @@ module frame_decoder (
       end else begin
         end_time[j] = decode_marker_time[40*(j-1) +: 40];
       end
-      end_bytes[j] = {64'd0, unit_bytes[j]};
     end
     end_long = unit_count[0] >= 5'd8;
-    if (end_long) begin
-      end_bytes[0] = {unit_bytes[0], unit_fill_word[0]};
-    end
   end
 
   // The first eight bytes of a long frame come back from the context memory unless the
@@ -459,9 +503,7 @@ module frame_decoder (
         state_shift[c] <= '0;
         state_count[c] <= '0;
         state_nack[c]  <= 1'b0;
-        state_bytes[c] <= '0;
         state_index[c] <= '0;
-        state_ident[c] <= '0;
         state_ide[c]   <= 1'b0;
         state_rtr[c]   <= 1'b0;
         state_dlc[c]   <= '0;
@@ -473,9 +515,7 @@ module frame_decoder (
         state_shift[c] <= '0;
         state_count[c] <= '0;
         state_nack[c]  <= 1'b0;
-        state_bytes[c] <= '0;
         state_index[c] <= '0;
-        state_ident[c] <= '0;
         state_ide[c]   <= 1'b0;
         state_rtr[c]   <= 1'b0;
         state_dlc[c]   <= '0;
@@ -487,14 +527,36 @@ module frame_decoder (
         state_shift[c] <= unit_shift[last];
         state_count[c] <= unit_count[last];
         state_nack[c]  <= unit_nack[last];
-        state_bytes[c] <= unit_bytes[last];
         state_index[c] <= unit_index[last];
-        state_ident[c] <= unit_ident[last];
         state_ide[c]   <= unit_ide[last];
         state_rtr[c]   <= unit_rtr[last];
         state_dlc[c]   <= unit_dlc[last];
         state_zone[c]  <= unit_zone[last];
         state_time[c]  <= end_time[last];
+      end
+    end
+
+    // The bytes are written a cycle late from the write-back register, which keeps the
+    // eight registers off the decode stage's output. The decode register forwards them.
+    logic bytes_clk;
+    logic bytes_update;
+
+    assign bytes_update = back_valid && back_channel == 3'(c);
+
+    clock_gate u_bytes_gate (
+      .clk         (clk_core),
+      .enable      (bytes_update || clear),
+      .test_enable (scan_en),
+      .gated_clk   (bytes_clk)
+    );
+
+    always_ff @(posedge bytes_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        state_bytes[c] <= '0;
+      end else if (clear) begin
+        state_bytes[c] <= '0;
+      end else begin
+        state_bytes[c] <= back_bytes;
       end
     end
 
@@ -507,8 +569,8 @@ module frame_decoder (
         state_raw[c]       <= '0;
         state_raw_count[c] <= '0;
       end else if (scanned) begin
-        state_raw[c]       <= scan_raw[markers[1:0]];
-        state_raw_count[c] <= scan_raw_count[markers[1:0]];
+        state_raw[c]       <= scan_raw[held_markers[1:0]];
+        state_raw_count[c] <= scan_raw_count[held_markers[1:0]];
       end
     end
   end
@@ -520,7 +582,9 @@ module frame_decoder (
   logic [3:0][4:0]   finish_count;
   logic [3:0][2:0]   finish_error;
   logic [3:0][39:0]  finish_time;
-  logic [127:0]      finish_first;
+  logic [63:0]       finish_bytes;
+  logic [63:0]       finish_fill;
+  logic              finish_long;
   logic [3:1][15:0]  finish_short;
   logic              finish_bytes_wait;
   logic              finish_check_wait;
@@ -540,7 +604,11 @@ module frame_decoder (
       finish_count      <= '0;
       finish_error      <= '0;
       finish_time       <= '0;
-      finish_first      <= '0;
+      finish_bytes      <= '0;
+      finish_fill       <= '0;
+      finish_long       <= 1'b0;
+      back_channel      <= '0;
+      back_bytes        <= '0;
       finish_short      <= '0;
       finish_bytes_wait <= 1'b0;
       finish_check_wait <= 1'b0;
@@ -550,10 +618,14 @@ module frame_decoder (
       finish_count      <= end_count;
       finish_error      <= unit_error;
       finish_time       <= end_time;
-      finish_first      <= end_bytes[0];
-      finish_short[1]   <= end_bytes[1][15:0];
-      finish_short[2]   <= end_bytes[2][15:0];
-      finish_short[3]   <= end_bytes[3][15:0];
+      finish_bytes      <= unit_bytes[0];
+      finish_fill       <= unit_fill_word[0];
+      finish_long       <= end_long;
+      back_channel      <= decode_channel;
+      back_bytes        <= unit_bytes[last];
+      finish_short[1]   <= unit_bytes[1][15:0];
+      finish_short[2]   <= unit_bytes[2][15:0];
+      finish_short[3]   <= unit_bytes[3][15:0];
       finish_bytes_wait <= context_read;
       finish_check_wait <= check_wait;
     end
@@ -562,8 +634,10 @@ module frame_decoder (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       finish_valid <= '0;
+      back_valid   <= 1'b0;
     end else begin
       finish_valid <= end_valid;
+      back_valid   <= decode_go;
     end
   end
 
@@ -651,7 +725,7 @@ module frame_decoder (
         entry_protocol[e] <= finish_protocol;
         entry_count[e]    <= finish_count[entry_source[e]];
         entry_time[e]     <= finish_time[entry_source[e]];
-        entry_high[e]     <= entry_source[e] == 2'd0 ? finish_first[127:64] : 64'd0;
+        entry_high[e]     <= entry_source[e] == 2'd0 && finish_long ? finish_bytes : 64'd0;
       end
     end
 
@@ -659,7 +733,14 @@ module frame_decoder (
       if (!core_rst_n) begin
         entry_low[e] <= '0;
       end else if (entry_push[e]) begin
-        entry_low[e] <= entry_source[e] == 2'd0 ? finish_first[63:0] : {48'd0, finish_short[entry_source[e]]};
+        // A CAN frame that ends before its header holds identifier bits, not bytes.
+        if (finish_count[entry_source[e]] == 5'd0) begin
+          entry_low[e] <= '0;
+        end else if (entry_source[e] != 2'd0) begin
+          entry_low[e] <= {48'd0, finish_short[entry_source[e]]};
+        end else begin
+          entry_low[e] <= finish_long ? finish_fill : finish_bytes;
+        end
       end else begin
         entry_low[e] <= context_data;
       end
@@ -745,7 +826,7 @@ module frame_decoder (
 
   // CAN CRC STAGE
   // The CRC is linear: after n bits it is A^n times the old value plus the CRC of the n
-  // bits from zero. The decode stage forms the second term, this stage the first.
+  // bits from zero. This stage forms both terms.
   function automatic logic [14:0] crc_step(input logic [14:0] crc, input logic bit_in);
     logic feedback;
     feedback = bit_in ^ crc[14];
@@ -777,45 +858,53 @@ module frame_decoder (
   localparam logic [14:0][14:0] POWER_8  = crc_power(8);
   localparam logic [14:0][14:0] POWER_16 = crc_power(16);
 
-  logic [14:0] crc_first_term;
-  logic [14:0] crc_fresh_term;
+  // A CRC from zero does not change over leading zeros, so the n bits are moved to the
+  // end of a 16-bit window, whose CRC is a fixed XOR of its bits. The bits past n leave
+  // the window in that shift.
+  function automatic logic [14:0][15:0] crc_window();
+    logic [14:0] column;
+    for (int p = 0; p < 16; p++) begin
+      column = '0;
+      for (int k = 0; k < 16; k++) begin
+        column = crc_step(column, k == p);
+      end
+      for (int b = 0; b < 15; b++) begin
+        crc_window[b][p] = column[b];
+      end
+    end
+  endfunction
 
-  always_comb begin
-    logic [14:0] first_prefix;
-    logic [14:0] fresh_prefix;
-    first_prefix   = '0;
-    fresh_prefix   = '0;
-    crc_first_term = '0;
-    crc_fresh_term = '0;
-    for (int k = 0; k < 16; k++) begin
-      if (unit_crc_length[0] == 5'(k)) begin
-        crc_first_term = first_prefix;
-      end
-      if (unit_crc_length[last] == 5'(k)) begin
-        crc_fresh_term = fresh_prefix;
-      end
-      first_prefix = crc_step(first_prefix, unit_crc_bits[0][k]);
-      fresh_prefix = crc_step(fresh_prefix, unit_crc_bits[last][k]);
+  localparam logic [14:0][15:0] WINDOW = crc_window();
+
+  function automatic logic [14:0] crc_of_bits(input logic [15:0] bits, input logic [4:0] length);
+    logic [15:0] aligned;
+    aligned = bits << (5'd16 - length);
+    for (int b = 0; b < 15; b++) begin
+      crc_of_bits[b] = ^(WINDOW[b] & aligned);
     end
-    if (unit_crc_length[0] == 5'd16) begin
-      crc_first_term = first_prefix;
-    end
-    if (unit_crc_length[last] == 5'd16) begin
-      crc_fresh_term = fresh_prefix;
-    end
-  end
+  endfunction
 
   logic        crc_valid;
   logic [2:0]  crc_channel;
   logic        crc_continue;
-  logic [14:0] crc_first_part;
+  logic [15:0] crc_first_bits;
   logic [4:0]  crc_first_length;
   logic        crc_first_closed;
   logic        crc_fresh;
+  logic [15:0] crc_fresh_bits;
+  logic [4:0]  crc_fresh_length;
+  logic [14:0] crc_first_part;
   logic [14:0] crc_fresh_part;
   logic        crc_patch;
   logic        crc_stage_clk;
   logic        crc_load;
+  logic [14:0] crc_current;          // the channel's CRC state before this chunk
+  logic        crc_current_bad;
+  logic        crc_follow;
+  logic [14:0] crc_next;
+  logic        crc_next_bad;
+  logic [7:0][14:0] crc_state;
+  logic [7:0]       crc_bad;
 
   assign crc_load = decode_go && protocol == 3'd4;
 
@@ -830,21 +919,27 @@ module frame_decoder (
     if (!core_rst_n) begin
       crc_channel      <= '0;
       crc_continue     <= 1'b0;
-      crc_first_part   <= '0;
+      crc_first_bits   <= '0;
       crc_first_length <= '0;
       crc_first_closed <= 1'b0;
       crc_fresh        <= 1'b0;
-      crc_fresh_part   <= '0;
+      crc_fresh_bits   <= '0;
+      crc_fresh_length <= '0;
       crc_patch        <= 1'b0;
+      crc_current      <= '0;
+      crc_current_bad  <= 1'b0;
     end else begin
       crc_channel      <= decode_channel;
       crc_continue     <= decode_open;
-      crc_first_part   <= crc_first_term;
+      crc_first_bits   <= unit_crc_bits[0];
       crc_first_length <= unit_crc_length[0];
       crc_first_closed <= unit_crc_closed[0];
       crc_fresh        <= last != 2'd0 && decode_fresh[last];
-      crc_fresh_part   <= crc_fresh_term;
+      crc_fresh_bits   <= unit_crc_bits[last];
+      crc_fresh_length <= unit_crc_length[last];
       crc_patch        <= check_wait;
+      crc_current      <= crc_follow ? crc_next : crc_state[decode_channel];
+      crc_current_bad  <= crc_follow ? crc_next_bad : crc_bad[decode_channel];
     end
   end
 
@@ -856,14 +951,15 @@ module frame_decoder (
     end
   end
 
-  logic [7:0][14:0] crc_state;
-  logic [7:0]       crc_bad;
   logic [14:0]      crc_first;
   logic             crc_mismatch;
 
+  assign crc_first_part = crc_of_bits(crc_first_bits, crc_first_length);
+  assign crc_fresh_part = crc_of_bits(crc_fresh_bits, crc_fresh_length);
+
   always_comb begin
     logic [14:0] shifted;
-    shifted = crc_state[crc_channel];
+    shifted = crc_current;
     if (crc_first_length[0]) begin
       shifted = crc_apply(POWER_1, shifted);
     end
@@ -884,6 +980,12 @@ module frame_decoder (
 
   assign crc_mismatch = crc_first_closed && crc_first != 15'd0;
 
+  // The state is picked while the chunk is in the decode stage. A chunk of the same
+  // channel in this stage in that cycle is followed through its result.
+  assign crc_follow   = crc_valid && crc_channel == decode_channel && (crc_fresh || crc_continue);
+  assign crc_next     = crc_fresh ? crc_fresh_part : crc_first;
+  assign crc_next_bad = !crc_fresh && (crc_current_bad || crc_mismatch);
+
   // The verdict reaches the queue one cycle after the frame entered it.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -893,7 +995,7 @@ module frame_decoder (
     end else begin
       check_patch       <= crc_valid && crc_patch;
       check_patch_entry <= first_slot;
-      check_bad         <= crc_mismatch || crc_bad[crc_channel];
+      check_bad         <= crc_mismatch || crc_current_bad;
     end
   end
 
@@ -914,12 +1016,9 @@ module frame_decoder (
       if (!core_rst_n) begin
         crc_state[c] <= '0;
         crc_bad[c]   <= 1'b0;
-      end else if (crc_fresh) begin
-        crc_state[c] <= crc_fresh_part;
-        crc_bad[c]   <= 1'b0;
       end else begin
-        crc_state[c] <= crc_first;
-        crc_bad[c]   <= crc_bad[c] || crc_mismatch;
+        crc_state[c] <= crc_next;
+        crc_bad[c]   <= crc_next_bad;
       end
     end
   end

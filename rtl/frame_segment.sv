@@ -11,7 +11,7 @@ module frame_segment (
   input  logic [11:0] shift_in,
   input  logic [4:0]  count_in,
   input  logic        nack_in,
-  input  logic [63:0] bytes_in,
+  input  logic [63:0] bytes_in,       // CAN: the identifier so far, until the header is known
   input  logic [6:0]  index_in,
   input  logic             continued,   // the frame began in an earlier chunk
   input  logic [15:0]      candidate,   // from the stuff scan, continued frames only
@@ -20,7 +20,6 @@ module frame_segment (
   input  logic [15:0]      scan_destuffed,
   input  logic [4:0]       scan_kept,
   input  logic             scan_failed,
-  input  logic [28:0] ident_in,
   input  logic        ide_in,
   input  logic        rtr_in,
   input  logic [3:0]  dlc_in,
@@ -33,7 +32,6 @@ module frame_segment (
   output logic        nack_out,
   output logic [63:0] bytes_out,
   output logic [6:0]  index_out,
-  output logic [28:0] ident_out,
   output logic        ide_out,
   output logic        rtr_out,
   output logic [3:0]  dlc_out,
@@ -241,7 +239,7 @@ module frame_segment (
   logic [1:0]  field;
 
   always_comb begin
-    ident_merged = ident_in;
+    ident_merged = bytes_in[28:0];
     ide_merged   = ide_in;
     rtr_merged   = rtr_in;
     dlc_merged   = dlc_in;
@@ -326,24 +324,31 @@ module frame_segment (
   logic [15:0] delimiter_error;
   logic [15:0] ack_recessive;
   logic [15:0] last_bit;
-  logic [8:0]  byte_offset;
   logic [7:0]  can_byte0;
   logic [7:0]  can_byte1;
   logic        can_form;
   logic        can_eof;
   logic        can_nack;
 
-  assign recent      = {destuffed, shift_in[7:0]};
-  assign byte_offset = {2'b00, index_in} + 9'd1 - {2'b00, data_base};
+  assign recent = {destuffed, shift_in[7:0]};
 
+  // Byte ends are found for both data field starts (19 and 39) before the IDE bit picks
+  // one, because that bit can lie in this very chunk.
   always_comb begin
-    logic [8:0] position;
+    logic [8:0] standard;
+    logic [8:0] extended;
+    logic       standard_end;
+    logic       extended_end;
     logic [5:0] relative;
     for (int k = 0; k < 16; k++) begin
-      position = byte_offset + 9'(k);
-      relative = 6'(k) - {1'b0, zone_start} + {1'b0, zone_behind};
-      byte_end[k]      = k < scan_kept && header_known && !position[8] && position[7:3] != 5'd0
-                       && position[2:0] == 3'd0 && position[7:3] <= {1'b0, data_count};
+      standard     = {2'b00, index_in} + 9'(k) - 9'd18;
+      extended     = {2'b00, index_in} + 9'(k) - 9'd38;
+      standard_end = !standard[8] && standard[7:3] != 5'd0 && standard[2:0] == 3'd0
+                  && standard[7:3] <= {1'b0, data_count};
+      extended_end = !extended[8] && extended[7:3] != 5'd0 && extended[2:0] == 3'd0
+                  && extended[7:3] <= {1'b0, data_count};
+      relative     = 6'(k) - {1'b0, zone_start} + {1'b0, zone_behind};
+      byte_end[k]      = k < scan_kept && header_known && (ide_merged ? extended_end : standard_end);
       form_error[k]      = past_zone[k] && !bits[k] && relative != 6'd1 && relative <= 6'd9;
       delimiter_error[k] = past_zone[k] && !bits[k] && relative == 6'd0;
       ack_recessive[k]   = past_zone[k] && bits[k] && relative == 6'd1;
@@ -432,6 +437,9 @@ module frame_segment (
     end
     count_out = count;
     bytes_out = gathered;
+    if (is_can && !header_known) begin
+      bytes_out = {35'd0, ident_merged};
+    end
   end
 
   // FRAME END
@@ -484,7 +492,6 @@ module frame_segment (
     shift_out     = shift_in;
     nack_out      = nack_in;
     index_out     = index_in + consumed;
-    ident_out     = ident_merged;
     ide_out       = ide_merged;
     rtr_out       = rtr_merged;
     dlc_out       = dlc_merged;
