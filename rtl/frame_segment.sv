@@ -11,7 +11,7 @@ module frame_segment (
   input  logic [11:0] shift_in,
   input  logic [4:0]  count_in,
   input  logic        nack_in,
-  input  logic [63:0] bytes_in,
+  input  logic [63:0] bytes_in,       // CAN: the identifier so far, until the header is known
   input  logic [6:0]  index_in,
   input  logic             continued,   // the frame began in an earlier chunk
   input  logic [15:0]      candidate,   // from the stuff scan, continued frames only
@@ -20,7 +20,6 @@ module frame_segment (
   input  logic [15:0]      scan_destuffed,
   input  logic [4:0]       scan_kept,
   input  logic             scan_failed,
-  input  logic [28:0] ident_in,
   input  logic        ide_in,
   input  logic        rtr_in,
   input  logic [3:0]  dlc_in,
@@ -33,7 +32,6 @@ module frame_segment (
   output logic        nack_out,
   output logic [63:0] bytes_out,
   output logic [6:0]  index_out,
-  output logic [28:0] ident_out,
   output logic        ide_out,
   output logic        rtr_out,
   output logic [3:0]  dlc_out,
@@ -241,7 +239,7 @@ module frame_segment (
   logic [1:0]  field;
 
   always_comb begin
-    ident_merged = ident_in;
+    ident_merged = bytes_in[28:0];
     ide_merged   = ide_in;
     rtr_merged   = rtr_in;
     dlc_merged   = dlc_in;
@@ -323,29 +321,38 @@ module frame_segment (
   logic [23:0] recent;
   logic [15:0] byte_end;
   logic [15:0] form_error;
-  logic [15:0] end_of_frame;
+  logic [15:0] delimiter_error;
   logic [15:0] ack_recessive;
-  logic [8:0]  byte_offset;
+  logic [15:0] last_bit;
   logic [7:0]  can_byte0;
   logic [7:0]  can_byte1;
   logic        can_form;
   logic        can_eof;
   logic        can_nack;
 
-  assign recent      = {destuffed, shift_in[7:0]};
-  assign byte_offset = {2'b00, index_in} + 9'd1 - {2'b00, data_base};
+  assign recent = {destuffed, shift_in[7:0]};
 
+  // Byte ends are found for both data field starts (19 and 39) before the IDE bit picks
+  // one, because that bit can lie in this very chunk.
   always_comb begin
-    logic [8:0] position;
+    logic [8:0] standard;
+    logic [8:0] extended;
+    logic       standard_end;
+    logic       extended_end;
     logic [5:0] relative;
     for (int k = 0; k < 16; k++) begin
-      position = byte_offset + 9'(k);
-      relative = 6'(k) - {1'b0, zone_start} + {1'b0, zone_behind};
-      byte_end[k]      = k < scan_kept && header_known && !position[8] && position[7:3] != 5'd0
-                       && position[2:0] == 3'd0 && position[7:3] <= {1'b0, data_count};
-      form_error[k]    = past_zone[k] && !bits[k] && (relative == 6'd0 || relative == 6'd2);
-      end_of_frame[k]  = past_zone[k] && relative == 6'd2;
-      ack_recessive[k] = past_zone[k] && bits[k] && relative == 6'd1;
+      standard     = {2'b00, index_in} + 9'(k) - 9'd18;
+      extended     = {2'b00, index_in} + 9'(k) - 9'd38;
+      standard_end = !standard[8] && standard[7:3] != 5'd0 && standard[2:0] == 3'd0
+                  && standard[7:3] <= {1'b0, data_count};
+      extended_end = !extended[8] && extended[7:3] != 5'd0 && extended[2:0] == 3'd0
+                  && extended[7:3] <= {1'b0, data_count};
+      relative     = 6'(k) - {1'b0, zone_start} + {1'b0, zone_behind};
+      byte_end[k]      = k < scan_kept && header_known && (ide_merged ? extended_end : standard_end);
+      form_error[k]      = past_zone[k] && !bits[k] && relative != 6'd1 && relative <= 6'd9;
+      delimiter_error[k] = past_zone[k] && !bits[k] && relative == 6'd0;
+      ack_recessive[k]   = past_zone[k] && bits[k] && relative == 6'd1;
+      last_bit[k]        = past_zone[k] && relative == 6'd9;
     end
     can_byte0 = '0;
     can_byte1 = '0;
@@ -362,11 +369,12 @@ module frame_segment (
     end
   end
 
-  // The frame ends on its ACK delimiter. A dominant CRC delimiter seen in an earlier
-  // chunk is carried in bit 0 of the phase, which CAN does not otherwise use.
-  assign can_form = phase_in[0] || form_error != 16'd0;
-  assign can_eof  = open_in && !stuff_failed && end_of_frame != 16'd0;
-  assign can_nack = nack_in || ack_recessive != 16'd0;
+  // The trailer ends the frame on its first dominant bit other than the ACK slot, on a
+  // recessive slot, or on the last end-of-frame bit (relative 9). A slot in an earlier
+  // chunk was dominant, or the frame would have ended there.
+  assign can_form = delimiter_error != 16'd0 || (form_error != 16'd0 && ack_recessive == 16'd0);
+  assign can_eof  = open_in && !stuff_failed && (form_error | ack_recessive | last_bit) != 16'd0;
+  assign can_nack = !can_form && ack_recessive != 16'd0;
 
   assign crc_bits   = destuffed;
   assign crc_length = kept;
@@ -429,6 +437,9 @@ module frame_segment (
     end
     count_out = count;
     bytes_out = gathered;
+    if (is_can && !header_known) begin
+      bytes_out = {35'd0, ident_merged};
+    end
   end
 
   // FRAME END
@@ -481,7 +492,6 @@ module frame_segment (
     shift_out     = shift_in;
     nack_out      = nack_in;
     index_out     = index_in + consumed;
-    ident_out     = ident_merged;
     ide_out       = ide_merged;
     rtr_out       = rtr_merged;
     dlc_out       = dlc_merged;
@@ -494,9 +504,8 @@ module frame_segment (
       shift_out = {3'b000, group_rest[8:0]};
       nack_out  = nack_in || group_nack;
     end else if (is_can) begin
-      phase_out = {3'b000, can_form};
+      phase_out = 4'd0;
       shift_out = {4'b0000, recent[kept +: 8]};
-      nack_out  = can_nack;
     end
   end
 
