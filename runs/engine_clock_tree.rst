@@ -73,3 +73,22 @@ stands, the trial's clock tree step ended at ``-4.55 ns`` setup (the reset bound
 ``u_pod3/rst_n``, whose input delay counts from the mean ``clk_core`` arrival) and
 ``-3.52 ns`` hold at ``u_pod3/cfg_addr[5]``, where the pod's flops are clocked about
 2.5 ns after the top's.
+
+First full run
+--------------
+
+The top of commit 4e285d8 (on the pod's views from its global route) went from synthesis
+through placement in 17 minutes. Its clock tree step repaired setup to ``-4.09 ns``
+(``u_pod3/scan_in[0]``, across the die into the pod's late clock) and then stopped in
+hold repair::
+
+   final |       0 |    4507 |            0 |    +0.5% |  -1.440 | -240.106 | s_axil_arready
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 4507 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The hold misses come from the skew of the tree above (1.2 ns within ``clk_cfg``, 2 ns
+within ``clk_core``), which no number of buffers on the data side answers. The run went
+on from the clock tree with setup repair alone (``REPAIR_HOLD=0
+SKIP_INCREMENTAL_REPAIR=1``), so that the top reaches its routed layout and the sign-off
+run measures the hold misses; they stay open until the tree is rebuilt.

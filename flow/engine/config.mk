@@ -103,7 +103,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -distance_between_buffers 250 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl
+# Setup or hold repair can be left out of a run on a design known to miss by far
+# (REPAIR_SETUP=0 or REPAIR_HOLD=0, with SKIP_INCREMENTAL_REPAIR=1)
 export REPAIR_SETUP ?= 1
+export REPAIR_HOLD ?= 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -71,9 +71,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(POD_DIR)/cts.tcl
 
-# Setup repair can be left out of a run on RTL known to miss by far (REPAIR_SETUP=0 with
-# SKIP_INCREMENTAL_REPAIR=1), which then repairs hold alone
+# Setup or hold repair can be left out of a run on a design known to miss by far
+# (REPAIR_SETUP=0 or REPAIR_HOLD=0, with SKIP_INCREMENTAL_REPAIR=1)
 export REPAIR_SETUP ?= 1
+export REPAIR_HOLD ?= 1
 
 # FINISHING
 # No decap cells in the fill
