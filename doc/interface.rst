@@ -166,7 +166,7 @@ Edge record
      - sent as zero, ignored
 
 Timestamps never decrease from one record to the next, and a channel changes at most
-once in a record. A record with ``change`` = 0 is a *time mark*. The front end sends a
+once in a record. A record with ``change`` = 0 is a *time mark*, whose ``level`` field is not read. The front end sends a
 time mark whenever its record queue becomes empty, with the time at which it became
 empty. A time mark tells the pod that no record with an earlier timestamp is still to
 come and that later records follow with the front end's fixed latency. The pod then lets

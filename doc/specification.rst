@@ -46,7 +46,8 @@ Levels
 ~~~~~~
 
 Each channel has a level, taken from the records' ``level`` field and inverted when the
-channel's ``invert`` bit is set. A record with ``change[c]`` set is an *edge* of channel
+channel's ``invert`` bit is set. The ``level`` field of a time mark (a record with
+``change`` = 0) is not read, so the levels stay as the record before it left them. A record with ``change[c]`` set is an *edge* of channel
 ``c`` at the record's timestamp. After reset, and after a write to the channel's
 settings, a channel has seen no edge.
 

@@ -588,6 +588,9 @@ class PodDecoder:
         self.index = index
         self.bits = 0
         self.advance(timestamp)
+        # A time mark's level field is not read
+        if change == 0:
+            level = self.levels
         before = self.levels
         self.levels = level
         for channel, lane in enumerate(self.lanes):
