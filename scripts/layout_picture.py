@@ -1,4 +1,5 @@
 """Render a placed or routed DEF to a PNG with KLayout, for the run records."""
+import os
 import sys
 
 import klayout.db as db
@@ -22,6 +23,16 @@ view.set_config("text-visible", "false")
 view.load_layout(def_path, options, True)
 view.max_hier()
 view.add_missing_layers()
+
+# PICTURE_LAYERS names the layers to show, for example the routing layers only
+shown = [name for name in os.environ.get("PICTURE_LAYERS", "").split() if name]
+if shown:
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        name = properties.source_name or properties.name or properties.source
+        properties.visible = any(name.startswith(entry) for entry in shown)
+        layer.next()
 view.zoom_fit()
 view.save_image(png_path, width, height)
 print(f"wrote {png_path}")

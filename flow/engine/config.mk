@@ -80,7 +80,9 @@ export PDN_TCL              = $(ENGINE_DIR)/pdn.tcl
 export MACRO_PLACE_HALO     = 10 10
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# At 0.55 the placer packed the strip's logic around its middle, where global routing
+# overflowed (13,000 congested tiles between x = 3.5 and 4.5 mm); the strip is mostly empty
+export PLACE_DENSITY = 0.35
 # Timing-driven placement stops in its repair with RSZ-2008 (no wire step options on an
 # input buffer) once scan_en is free; the strip meets timing with margin without it
 export GPL_TIMING_DRIVEN = 0

@@ -52,9 +52,11 @@ foreach pod $pods {
 }
 
 # SRAMs flush with the north edge, pins down towards the strip's logic, on either
-# side of a gap at the middle that keeps the clock and result ports reachable
+# side of a gap at the middle that keeps the clock and result ports reachable. With a
+# gap of 400 um the strip's logic crowded between them and global routing overflowed
+# over the SRAMs, so the gap leaves 2 mm to the logic.
 set srams [instances_of RM_IHPSG13_2P_512x32*]
-set sram_gap 400.0
+set sram_gap 2000.0
 set middle [expr {($core_lx + $core_ux) / 2}]
 set side -1
 foreach sram $srams {
