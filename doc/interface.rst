@@ -131,7 +131,7 @@ Block ports
      - out
      - 20
      - ``scan_clk``
-     - chain outputs; low in the RTL until the chains are stitched
+     - chain outputs; low while ``scan_en`` is low
 
 The AXI4-Lite ports are ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, ``s_axil_awready``,
 ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_wready``,

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set excluded_patterns $::env(SCAN_EXCLUDE)
 set chain_count $::env(SCAN_CHAINS)
 set band_height [expr {30 * [$block getDbUnitsPerMicron]}]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 
 proc clock_root {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -140,10 +141,19 @@ foreach domain $domains {
       lappend names [$inst getName]
     }
 
-    # The scan output leaves its tie cell for the last flop of the chain
+    # The scan output leaves its tie cell for the last flop of the chain, through an AND
+    # with scan_en, so that it stays low in functional operation as the RTL's tie does
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous_net
+    set last [lindex $ordered end 0]
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set out_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $out_net
+    $scan_out connect $out_net
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       set loads 0
       set drivers {}
