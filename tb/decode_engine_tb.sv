@@ -21,7 +21,7 @@ module decode_engine_tb;
   // PORTS
   logic        clk_bit    = 1'b0;
   logic        scan_clk   = 1'b0;
-  logic        rst_n      = 1'b0;
+  logic        rst_n      = 1'b1;
   logic        rst_bit_n  = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        rst_cfg_n  = 1'b0;
@@ -1370,6 +1370,13 @@ module decode_engine_tb;
       cfg_edge();
     end
   endfunction
+
+  // rst_n falls just after time zero, so that flops with an asynchronous reset see its
+  // edge whatever value they start from
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+  end
 
   initial begin
     real half;
