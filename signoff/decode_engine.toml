@@ -1,4 +1,6 @@
 include = "signoff/decode_engine.limits.toml"
+# The functional clocks come from one source in a fixed phase (specification, Clocks)
+related_clocks = [["clk_bit", "clk_core", "clk_cfg"]]
 design = "design.json"
 patience = 4
 
@@ -74,3 +76,8 @@ reason = "block reset, asserted asynchronously and released through a reset sync
 scheme = "synchroniser"
 from = ["rst_bit_n", "rst_core_n", "rst_cfg_n"]
 reason = "single-domain resets, synchronized for assertion and release in the domain they reset"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is held for a whole test session and changes only while the clocks are stopped"
