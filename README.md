@@ -10,43 +10,62 @@ top level (`decode_engine`) with the shared logic and two more SRAMs, 18 in all.
 `clk_bit` runs at 200 MHz; `clk_core` (100 MHz) and `clk_cfg` (50 MHz) are divided from
 it inside the block.
 
-**The design is not signed off.** Both levels are placed at full size on their designed
-floorplans and the bench passes, but the pod is twice its planned size and misses
-`clk_bit` timing by far at placement, and no level has a clock tree, routing or GDS yet.
-The table and `signoff/pending` say what stands.
+**The design is not signed off.** Both levels have been taken through a first pass to
+GDS (scan chains stitched, clock trees, routing, fill) and through a full `signoff run`
+each, on the RTL of commit 1b90330. That pass misses setup by 7 ns in the pod's bit
+recovery, the top's clock trees are far over the 5.1 ns insertion limit, and the pod is
+twice its planned size. The RTL has moved on since (bit recovery pipelining, CAN
+end-of-frame rules), so RTL freeze is not declared. The table, `runs/first_pass.rst` and
+`signoff/pending` say what stands.
 
-![Block at global placement](runs/engine_place_gp.png)
+![Routed pod](runs/pod_routed.png)
 
-The block at global placement (run of commit a3a1afa): four pods in a row along the
-south edge, the top's strip along the north edge with the two result SRAMs and the
-shared logic between them. The pod alone is in `runs/pod_place_gp.png`.
+The routed pod (Metal2 to TopMetal1), run of commit 3866541 on the RTL of commit
+1b90330: the ingest SRAMs and the context SRAM in the west column, the packet buffer at
+the north-west corner, bit recovery and the frame decoder to the east. The block is in
+`runs/engine_routed.png`.
 
 ## Targets
 
+Figures from the first pass are from `signoff run` on the routed databases (slow corner
+1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source says otherwise.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| record rate, lowest pod | 100% | 100% | bench `workload`, commit 1b90330 |
-| frame latency, uncontended | 28 cycles (locked goal 32) | 22 cycles | bench `latency`, commit 1b90330 |
-| bench runs passing | 9 of 9 | 9 of 9 | `signoff run --only bench`, commit a76553d |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 | `signoff run --only mutants`, commit ab9bed6 |
-| pod cells, synthesis without ABC buffers | 34,000 planned, 51,000 at most | about 68,100 | `runs/pod_ci3.rst`, commit a76553d |
-| top cells of its own | 16,000 planned | about 16,370 (10 predicates) | `runs/engine_pod_views.rst`, commit a3a1afa |
-| pod `clk_bit` setup, slow, placement | within 5% of 5 ns | -4.12 ns global, -4.92 ns detailed | `runs/pod_ci3.rst` |
-| pod `clk_core` setup, slow, placement | within 5% of 10 ns | -0.52 ns global, -0.41 ns detailed | `runs/pod_ci3.rst` |
-| top setup, slow, global placement | within 5% | +1.80 / +0.45 / +2.00 ns (`clk_bit` / `clk_core` / `clk_cfg`) | `runs/engine_pod_views.rst` |
-| setup and hold, both modes, slow and fast, routed | >= 0 | not measured (no clock tree, no routing) | |
-| insertion delay from `clk_bit` | 5.1 ns | not measured (no clock tree) | |
-| skew within and between domains | 0.8 ns | not measured (no clock tree) | |
-| static IR drop | 3% (2% pod, 1% top) | not measured | |
-| pod utilization at floorplan | 52% | 50.5% (55.2% with scan flops) | `runs/pod_ci3.rst` |
+| record rate, lowest pod | 100% | 100% | bench `workload`, commit 579ed19 |
+| frame latency, uncontended | 28 cycles (locked goal 32) | 25 cycles | bench `latency`, commit 579ed19 |
+| bench runs passing | 9 of 9 | 9 of 9 | `tests/bench/run.sh`, commit 579ed19; `signoff run` bench at both levels, RTL of 1b90330 |
+| coverage, lines and branches | 90% | 99.4% and 98.9% | `signoff run --only coverage`, commit 914d9a5 |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 | `signoff run --only mutants`, commit ab9bed6 |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 20 of 30 | pod sign-off, first pass |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,498 | pod sign-off, first pass |
+| pod `clk_bit` setup, slow | >= 0 | -7.05 ns routed (first pass, hold-only repair); -3.00 ns at global placement on commit e2aad25 | `runs/first_pass.rst` |
+| pod hold, fast | >= 0 | -0.22 ns (71 endpoints) | pod sign-off, first pass |
+| pod utilization | 52% at floorplan | 50.5% at floorplan, 66% routed (cells and macros over the core) | `runs/pod_ci3.rst`, `runs/first_pass.rst` |
+| pod static IR drop | 2% | 0.52% VDD, 0.31% VSS (the flow's own analysis) | pod final report, first pass |
+| insertion delay from `clk_bit` | 5.1 ns | pod alone 2.7 to 3.4 ns (estimate); top: see `runs/first_pass.rst` | `runs/engine_clock_tree.rst` |
+| skew within and between domains | 0.8 ns | pod 0.95 ns between `clk_bit` and `clk_core` (estimate) | `runs/first_pass.rst` |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/engine_pod_views.rst` |
+| CI time | 20 minutes | 56 minutes at commit 8701b72 | `.ci/run` in a clean clone |
 
 ## Sign-off
 
 The project's sign-off is the installed `signoff` command, configured in
 `signoff/decode_pod.toml` and `signoff/decode_engine.toml` with the locked limits beside
 them. Only SIGNOFF PASS at both levels signs the design off. What is not met yet stands
-in `signoff/pending`.
+in `signoff/pending`, under `LEVEL:check` for the command's checks and under plain keys
+for the project's own checks.
+
+The project's own scripts cover what the command does not measure, and each is seen to
+fail on a bad case kept in `tests/cases`:
+
+| check | command | state |
+|---|---|---|
+| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on the pod after its clock tree; see `signoff/pending` |
+| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists |
+| flat timing across the hierarchy | `make flat-timing` | see `runs/first_pass.rst` |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | see `runs/first_pass.rst` |
+| port timing with the outside at 5.1 ns | `make port-timing` | see `runs/first_pass.rst` |
 
 ## Building and testing
 
@@ -55,16 +74,17 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test command: model tests, unit tests, `signoff run --only lock,design,bench,mutants`, the pod through global placement with its level checks, the floorplan check's bad case, and `signoff run --early` on both levels |
+| `make test` | the CI test command: model and unit tests, `signoff run --only lock,design,bench,mutants,coverage` beside the pod's flow through global placement with its level checks, the floorplan check's bad case, `signoff run --early` on both levels, and the reset X-check with its bad case |
 | `make bench` | builds the block bench with Verilator and runs every case |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make decode_pod-place-gp`, `make decode_engine-place-gp` | a level through global placement; other stages as in `flow/README.rst` |
-| `make decode_pod-placed-views` | the placed pod's LEF and Liberty views (one session a corner), which the top's flow reads |
-| `make signoff` | every level to GDS and the full sign-off runs (hours; outside CI) |
+| `make decode_pod-place-gp`, `make decode_engine-route` | a level through a stage; `make LEVEL-do-STEP` runs one ORFS step from the saved database before it |
+| `make decode_pod-views` | the routed pod's LEF and Liberty views, one session a corner, which the top's flow reads |
+| `make signoff` | every level to GDS, the full sign-off runs and the project's own checks (hours; outside CI) |
 
 `.ci/run` calls `make test`. In a clean clone at commit 8701b72 it passed in 56 minutes
-on this machine, longer than the 20 minutes aimed at: the mutant runs take about 24
-minutes and the pod's synthesis and global placement about 17.
+on this machine, longer than the 20 minutes aimed at. Since then the mutant runs (about
+24 minutes) go beside the pod's flow (about 20), and coverage and the reset X-check were
+added; the new arrangement has not been timed in a clean clone yet.
 
 ## Layout of the repository
 
