@@ -345,10 +345,11 @@ The trigger pulse comes before the header beat.
    * - total, two-word frame / six-word frame
      - 19 / 27
 
-The six-word figure leaves a margin of 1 cycle on the limit. Bit recovery holds each
-lane's item for one ``clk_bit`` cycle after the step and registers the flush grant, which
-costs a cycle in each of its two rows. The bench's latency run measures the worst case
-over every protocol.
+The six-word figure leaves a margin of 1 cycle on the limit. A lane's step takes two
+``clk_bit`` cycles, because the comparisons of the sample count are registered between
+them. Bit recovery then holds each lane's item for one ``clk_bit`` cycle and registers
+the flush grant. These registers cost a cycle in each of its two rows. The bench's latency
+run measures the worst case over every protocol.
 
 Settings writes
 ---------------

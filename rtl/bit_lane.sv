@@ -42,6 +42,8 @@ module bit_lane #(
 
   // STATE
   logic               finished_q;
+  logic               step_q;          // second cycle of a step
+  logic [8:0]         above_q;         // comparisons of the step's first cycle
   logic [24:0]        advance_q;       // cleared by the first step of the record
   logic               level_q;
   logic               active_q;
@@ -69,13 +71,15 @@ module bit_lane #(
   logic pending_free;
   logic time_busy;
   logic go;
+  logic update;
 
   assign is_uart = protocol == 3'd1;
   assign is_spi = protocol == 3'd2;
   assign is_i2c = protocol == 3'd3;
   assign is_can = protocol == 3'd4;
   assign counting = (is_uart | is_can) & active_q;
-  assign go = slot_valid & !finished_q & pending_free & !time_busy & !restart;
+  assign go = slot_valid & !finished_q & !step_q & pending_free & !time_busy & !restart;
+  assign update = step_q;
 
   // MULTIPLES OF THE UNIT INTERVAL
   logic [23:0] multiple [0:8];
@@ -91,8 +95,10 @@ module bit_lane #(
   assign multiple[8] = {1'd0, unit_q, 3'b0};
 
   // SAMPLE COUNT
-  // The distance stays in carry-save form so that the step loop holds no carry chain
-  // apart from the sign of each comparison.
+  // A step takes two cycles. The first compares the distance with the multiples and
+  // registers the outcome, the second forms the count, the next distance and the tracker
+  // from that register. The distance and advance_q hold still until the second cycle ends,
+  // so both cycles form the same partial sum. The distance stays in carry-save form.
   logic [25:0] addend;
   logic [25:0] partial_sum;
   logic [25:0] partial_carry;
@@ -138,14 +144,22 @@ module bit_lane #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_q <= 9'd0;
+    end else begin
+      above_q <= above;
+    end
+  end
+
   // above is a thermometer code, so its last one marks the count
   logic [8:0] last_one;
 
-  assign last_one[0] = !above[0];
-  assign last_one[8] = above[7];
+  assign last_one[0] = !above_q[0];
+  assign last_one[8] = above_q[7];
 
   for (genvar j = 1; j < 8; j++) begin : g_last
-    assign last_one[j] = above[j - 1] & !above[j];
+    assign last_one[j] = above_q[j - 1] & !above_q[j];
   end
 
   always_comb begin
@@ -182,7 +196,7 @@ module bit_lane #(
   logic       bits_any;
 
   assign value = level_q ^ invert;
-  assign uart_starting = is_uart & counting & !open_q & candidate_q & above[0] & !value;
+  assign uart_starting = is_uart & counting & !open_q & candidate_q & above_q[0] & !value;
   assign limit = (is_uart & !open_q) ? uart_length : remaining_q;
   assign limited = is_uart | value;
   assign taking = counting & (open_q | uart_starting);
@@ -195,15 +209,15 @@ module bit_lane #(
     reach = limit == 4'd0;
     for (int j = 0; j < 8; j++) begin
       if (limit == 4'(j)) begin
-        beyond = above[j];
+        beyond = above_q[j];
       end
       if (limit == 4'(j + 1)) begin
-        reach = above[j];
+        reach = above_q[j];
       end
     end
   end
 
-  assign bits_any = taking & above[0] & !(limited & (limit == 4'd0));
+  assign bits_any = taking & above_q[0] & !(limited & (limit == 4'd0));
 
   // samples left under a limit, from the count one-hot rather than its encoding
   always_comb begin
@@ -233,7 +247,7 @@ module bit_lane #(
     candidate_s = candidate_q;
     remaining_s = remaining_q;
     dormant = 1'b0;
-    if (counting && above[0]) begin
+    if (counting && above_q[0]) begin
       if (is_uart) begin
         candidate_s = 1'b0;
         if (taking) begin
@@ -276,6 +290,7 @@ module bit_lane #(
     end
   end
 
+  // decided in the first cycle, and held in finished_q through the second
   assign samples_done = !counting | !above[8] | dormant_after_eight;
 
   // EVENTS OF THE RECORD
@@ -300,7 +315,7 @@ module bit_lane #(
   logic load_time;
   logic unit_load;
 
-  assign finishing = go & samples_done;
+  assign finishing = update & finished_q;
   assign own_change = slot_change[CHANNEL];
   assign new_level = slot_level[CHANNEL] ^ invert;
   assign data_before = level_q ^ invert;
@@ -380,7 +395,7 @@ module bit_lane #(
   assign value_d = is_i2c ? held_bit_q : (is_spi ? data_before : value);
 
   // markers in time order: character start, idle, start at the edge, stop
-  assign present_d = {stop_mark, samples_done & edge_start, samples_done & idle_mark, uart_starting};
+  assign present_d = {stop_mark, finished_q & edge_start, finished_q & idle_mark, uart_starting};
   assign staged_d = ((is_spi | is_i2c) ? take_bit : bits_any) | (present_d != 4'd0);
 
   // STAGED ITEM
@@ -442,6 +457,7 @@ module bit_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finished_q <= 1'b0;
+      step_q <= 1'b0;
       level_q <= 1'b0;
       active_q <= 1'b0;
       open_q <= 1'b0;
@@ -460,13 +476,14 @@ module bit_lane #(
       end else if (go) begin
         finished_q <= samples_done;
       end
+      step_q <= go;
       if (finishing) begin
         level_q <= slot_level[CHANNEL];
       end
       // a START, a STOP or the end of the frame drops a held bit, which an SCL rise then replaces
       if (restart) begin
         held_q <= 1'b0;
-      end else if (go && is_i2c) begin
+      end else if (update && is_i2c) begin
         if (!i2c_open || i2c_start || i2c_take) begin
           held_q <= 1'b0;
         end
@@ -490,8 +507,8 @@ module bit_lane #(
         active_q <= 1'b0;
         open_q <= 1'b0;
         candidate_q <= 1'b0;
-      end else if (go) begin
-        if (samples_done) begin
+      end else if (update) begin
+        if (finished_q) begin
           active_q <= active_e;
           open_q <= open_e;
           candidate_q <= candidate_e;
@@ -507,7 +524,7 @@ module bit_lane #(
         staged_q <= 1'b0;
         item_valid <= 1'b0;
       end else begin
-        if (go) begin
+        if (update) begin
           staged_q <= staged_d;
         end else if (staged_move) begin
           staged_q <= 1'b0;
@@ -526,7 +543,7 @@ module bit_lane #(
 
   clock_gate u_advance_gate (
     .clk         (clk),
-    .enable      (slot_load | go),
+    .enable      (slot_load | update),
     .test_enable (scan_en),
     .gated_clk   (advance_clock)
   );
@@ -594,7 +611,7 @@ module bit_lane #(
   logic distance_load;
   logic distance_clock;
 
-  assign distance_load = go & (counting | (finishing & unit_load));
+  assign distance_load = update & (counting | (finishing & unit_load));
 
   clock_gate u_distance_gate (
     .clk         (clk),
@@ -608,8 +625,8 @@ module bit_lane #(
       distance_sum_q <= 26'd0;
       distance_carry_q <= 26'd0;
     end else if (finishing && unit_load) begin
-      distance_sum_q <= -{7'd0, unit_base[19:1]};
-      distance_carry_q <= 26'd0;
+      distance_sum_q <= ~{7'd0, unit_base[19:1]};
+      distance_carry_q <= 26'd1;
     end else begin
       distance_sum_q <= distance_sum_next;
       distance_carry_q <= distance_carry_next;
@@ -681,7 +698,7 @@ module bit_lane #(
 
   clock_gate u_staged_gate (
     .clk         (clk),
-    .enable      (go),
+    .enable      (update),
     .test_enable (scan_en),
     .gated_clk   (staged_clock)
   );

@@ -69,24 +69,35 @@ module bit_timing (
     logic        edge_q;
     logic        related;
     logic        passed;
-    logic [25:0] left;
-    logic        state_load;
-    logic        state_clock;
+    logic        settle_q;
 
+    // the slot holds the record in the cycle after the load, when the remaining time is set
     always_comb begin
-      related = step_change[c];
+      related = slot_change[c];
       if (protocol[c] == 3'd2) begin
-        related = step_change[c] | step_change[clock_channel[c]] | step_change[select_channel[c]];
+        related = slot_change[c] | slot_change[clock_channel[c]] | slot_change[select_channel[c]];
       end else if (protocol[c] == 3'd3) begin
-        related = step_change[c] | step_change[clock_channel[c]];
+        related = slot_change[c] | slot_change[clock_channel[c]];
       end
     end
 
-    // the borrow of the remaining time tells a passed deadline
-    assign left = {2'b0, remaining_q} - {1'b0, step_delta};
-    assign passed = left[25];
+    // DEADLINE
+    // Only the comparison is needed in the load cycle. The remaining time is subtracted in
+    // two halves, the low one in the load cycle and the high one in the next, and it is
+    // read again at the next load, two cycles later at the earliest.
+    logic [11:0] left_low;
+    logic [12:0] left_high;
+    logic [10:0] left_low_q;
+    logic        borrow_q;
+    logic        state_load;
+    logic        state_clock;
+
+    assign passed = {1'b0, remaining_q} < step_delta;
     assign advance[c] = passed ? {1'b0, remaining_q} : step_delta;
-    assign state_load = slot_load | restart[c];
+    assign left_low = {1'b0, remaining_q[10:0]} - {1'b0, step_delta[10:0]};
+    assign left_high = remaining_q[23:11] - step_delta[23:11] - {12'd0, borrow_q};
+
+    assign state_load = settle_q | restart[c];
 
     clock_gate u_state_gate (
       .clk         (clk),
@@ -95,6 +106,7 @@ module bit_timing (
       .gated_clk   (state_clock)
     );
 
+    // slot_deadline holds the comparison of the load cycle
     always_ff @(posedge state_clock or negedge rst_n) begin
       if (!rst_n) begin
         remaining_q <= 24'd0;
@@ -102,10 +114,10 @@ module bit_timing (
         remaining_q <= 24'd0;
       end else if (related) begin
         remaining_q <= idle[c];
-      end else if (passed) begin
+      end else if (slot_deadline[c]) begin
         remaining_q <= 24'd0;
       end else begin
-        remaining_q <= left[23:0];
+        remaining_q <= {left_high, left_low_q};
       end
     end
 
@@ -119,7 +131,6 @@ module bit_timing (
     logic [11:0] high_sum;
     logic [10:0] low_q;
     logic        carry_q;
-    logic        settle_q;
     logic        low_clock;
     logic        elapsed_clock;
 
@@ -147,9 +158,13 @@ module bit_timing (
       if (!rst_n) begin
         low_q <= 11'd0;
         carry_q <= 1'b0;
+        left_low_q <= 11'd0;
+        borrow_q <= 1'b0;
       end else begin
         low_q <= low_sum[10:0];
         carry_q <= low_sum[11];
+        left_low_q <= left_low[10:0];
+        borrow_q <= left_low[11];
       end
     end
 
