@@ -348,8 +348,10 @@ The trigger pulse comes before the header beat.
 The six-word figure leaves a margin of 1 cycle on the limit. A lane's step takes two
 ``clk_bit`` cycles, because the comparisons of the sample count are registered between
 them. Bit recovery then holds each lane's item for one ``clk_bit`` cycle and registers
-the flush grant. These registers cost a cycle in each of its two rows. The bench's latency
-run measures the worst case over every protocol.
+the flush grant. These registers cost a cycle in each of its two rows. A record that passes
+an idle deadline still ahead of it takes one more ``clk_bit`` cycle in the lane, and the
+local timebase starts one ``clk_bit`` cycle after its time mark, both within the same rows.
+The bench's latency run measures the worst case over every protocol.
 
 Settings writes
 ---------------

@@ -140,19 +140,21 @@ module bit_intake (
 
   // The limit advances by at most 8 a cycle, so its upper 24 bits change at most once in
   // 8192 cycles. Their increment is therefore prepared a cycle ahead, which keeps the
-  // carry chain out of the advance.
+  // carry chain out of the advance. The limit holds still in the cycle after a start,
+  // while the increment of the new limit is formed.
   logic [23:0] upper_next_q;
   logic [16:0] lower_sum;
+  logic        fresh_q;
 
   assign lower_sum = {1'b0, limit_q[15:0]} + {13'd0, 4'd8 - guard_q[3:0]};
 
   always_ff @(posedge limit_clock or negedge rst_n) begin
     if (!rst_n) begin
       upper_next_q <= 24'd0;
-    end else if (start) begin
-      upper_next_q <= head[39:16] + 24'd1;
+      fresh_q <= 1'b0;
     end else begin
       upper_next_q <= limit_q[39:16] + 24'd1;
+      fresh_q <= start;
     end
   end
 
@@ -163,11 +165,13 @@ module bit_intake (
     end else if (start) begin
       limit_q <= head[39:0];
       guard_q <= timebase_guard;
-    end else if (guard_q[15:3] != 13'd0) begin
-      guard_q <= guard_q - 16'd8;
-    end else begin
-      limit_q <= {lower_sum[16] ? upper_next_q : limit_q[39:16], lower_sum[15:0]};
-      guard_q <= 16'd0;
+    end else if (!fresh_q) begin
+      if (guard_q[15:3] != 13'd0) begin
+        guard_q <= guard_q - 16'd8;
+      end else begin
+        limit_q <= {lower_sum[16] ? upper_next_q : limit_q[39:16], lower_sum[15:0]};
+        guard_q <= 16'd0;
+      end
     end
   end
 

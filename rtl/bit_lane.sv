@@ -22,7 +22,9 @@ module bit_lane #(
   input  logic [7:0]   slot_level,
   input  logic [7:0]   slot_change,
   input  logic [24:0]  advance,         // time to the slot's record, taken at slot_load
+  input  logic [24:0]  time_left,       // time to the idle deadline, taken after a trimmed load
   input  logic         slot_deadline,
+  input  logic         slot_trim,
   input  logic [21:0]  slot_interval,
   output logic         done,
   // item to the chunk builder
@@ -43,6 +45,7 @@ module bit_lane #(
   // STATE
   logic               finished_q;
   logic               step_q;          // second cycle of a step
+  logic               loaded_q;        // first cycle after slot_load
   logic [8:0]         above_q;         // comparisons of the step's first cycle
   logic [24:0]        advance_q;       // cleared by the first step of the record
   logic               level_q;
@@ -72,13 +75,15 @@ module bit_lane #(
   logic time_busy;
   logic go;
   logic update;
+  logic trimming;
 
   assign is_uart = protocol == 3'd1;
   assign is_spi = protocol == 3'd2;
   assign is_i2c = protocol == 3'd3;
   assign is_can = protocol == 3'd4;
   assign counting = (is_uart | is_can) & active_q;
-  assign go = slot_valid & !finished_q & !step_q & pending_free & !time_busy & !restart;
+  assign trimming = loaded_q & slot_trim;
+  assign go = slot_valid & !finished_q & !step_q & !trimming & pending_free & !time_busy & !restart;
   assign update = step_q;
 
   // MULTIPLES OF THE UNIT INTERVAL
@@ -458,6 +463,7 @@ module bit_lane #(
     if (!rst_n) begin
       finished_q <= 1'b0;
       step_q <= 1'b0;
+      loaded_q <= 1'b0;
       level_q <= 1'b0;
       active_q <= 1'b0;
       open_q <= 1'b0;
@@ -477,6 +483,7 @@ module bit_lane #(
         finished_q <= samples_done;
       end
       step_q <= go;
+      loaded_q <= slot_load;
       if (finishing) begin
         level_q <= slot_level[CHANNEL];
       end
@@ -543,7 +550,7 @@ module bit_lane #(
 
   clock_gate u_advance_gate (
     .clk         (clk),
-    .enable      (slot_load | update),
+    .enable      (slot_load | trimming | update),
     .test_enable (scan_en),
     .gated_clk   (advance_clock)
   );
@@ -553,6 +560,8 @@ module bit_lane #(
       advance_q <= 25'd0;
     end else if (slot_load) begin
       advance_q <= advance;
+    end else if (trimming) begin
+      advance_q <= time_left;
     end else begin
       advance_q <= 25'd0;
     end
@@ -561,14 +570,20 @@ module bit_lane #(
 
   // UNIT INTERVAL TRACKING
   // In the cycle after an edge the estimate equals unit_q, so the update reads the
-  // multiples registered at the edge instead of forming them again. The slot still holds
-  // the edge's interval in that cycle.
+  // multiples registered at the edge instead of forming them again. The slot holds the
+  // edge's interval from the edge's step until that cycle.
   logic [19:0] unit_base;
   logic [21:0] unit_three;
   logic [22:0] unit_five;
   logic [23:0] interval_four;
+  logic [24:0] edge_sum;
+  logic [24:0] edge_carry;
   logic [24:0] fifteen_sum;
   logic [24:0] fifteen_carry;
+  logic [12:0] fifteen_low;
+  logic [11:0] fifteen_low_q;
+  logic        fifteen_carry_q;
+  logic [12:0] fifteen_high;
   logic [24:0] interval_sum;
   logic        near;
   logic [19:0] unit_update;
@@ -578,19 +593,25 @@ module bit_lane #(
   assign unit_five = {3'd0, unit_base} + {1'd0, unit_base, 2'b0};
   assign interval_four = {slot_interval, 2'b00};
 
-  // I + 15 U as I + 8 U + 7 U, through one carry-save step
-  always_comb begin
+  // I + 15 U as I + 16 U - U, through one carry-save step
+  function automatic logic [49:0] fifteen(input logic [21:0] interval, input logic [19:0] unit);
     logic [24:0] first;
     logic [24:0] second;
     logic [24:0] third;
-    first = {3'd0, slot_interval};
-    second = {2'd0, unit_q, 3'd0};
-    third = {2'd0, unit7_q};
-    fifteen_sum = first ^ second ^ third;
-    fifteen_carry = {(first[23:0] & second[23:0]) | (first[23:0] & third[23:0]) | (second[23:0] & third[23:0]), 1'b0};
-  end
+    first = {3'd0, interval};
+    second = {1'd0, unit, 4'd0};
+    third = ~{5'd0, unit};
+    return {first ^ second ^ third,
+            (first[23:0] & second[23:0]) | (first[23:0] & third[23:0]) | (second[23:0] & third[23:0]), 1'b1};
+  endfunction
 
-  assign interval_sum = fifteen_sum + fifteen_carry;
+  // The low half of the sum is added at the edge and the high half in the cycle after,
+  // both from the same interval and unit interval.
+  assign {edge_sum, edge_carry} = fifteen(slot_interval, unit_base);
+  assign {fifteen_sum, fifteen_carry} = fifteen(slot_interval, unit_q);
+  assign fifteen_low = {1'b0, edge_sum[11:0]} + {1'b0, edge_carry[11:0]};
+  assign fifteen_high = fifteen_sum[24:12] + fifteen_carry[24:12] + {12'd0, fifteen_carry_q};
+  assign interval_sum = {fifteen_high, fifteen_low_q};
 
   // 4|I - U| <= U, and U + floor((I - U) / 16) = floor((I + 15 U) / 16)
   // the update runs in the cycle after the edge, and the next edge comes two cycles later at the earliest
@@ -649,11 +670,15 @@ module bit_lane #(
       unit3_q <= 22'd0;
       unit5_q <= 23'd0;
       unit7_q <= 23'd0;
+      fifteen_low_q <= 12'd0;
+      fifteen_carry_q <= 1'b0;
     end else begin
       unit_q <= unit_base;
       unit3_q <= unit_three;
       unit5_q <= unit_five;
       unit7_q <= {unit_base, 3'b0} - {3'd0, unit_base};
+      fifteen_low_q <= fifteen_low[11:0];
+      fifteen_carry_q <= fifteen_low[12];
     end
   end
 

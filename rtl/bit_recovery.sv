@@ -149,7 +149,9 @@ module bit_recovery (
   logic [7:0]        slot_level;
   logic [7:0]        slot_change;
   logic [7:0][24:0]  advance;
+  logic [7:0][24:0]  remaining;
   logic [7:0]        slot_deadline;
+  logic [7:0]        slot_trim;
   logic [7:0][21:0]  slot_interval;
 
   bit_timing u_timing (
@@ -174,7 +176,9 @@ module bit_recovery (
     .slot_level     (slot_level),
     .slot_change    (slot_change),
     .advance        (advance),
+    .remaining      (remaining),
     .slot_deadline  (slot_deadline),
+    .slot_trim      (slot_trim),
     .slot_interval  (slot_interval)
   );
 
@@ -223,7 +227,9 @@ module bit_recovery (
       .slot_level     (slot_level),
       .slot_change    (slot_change),
       .advance        (advance[c]),
+      .time_left      (remaining[c]),
       .slot_deadline  (slot_deadline[c]),
+      .slot_trim      (slot_trim[c]),
       .slot_interval  (slot_interval[c]),
       .done           (lane_done[c]),
       .item_taken     (item_taken),

@@ -23,7 +23,9 @@ module bit_timing (
   output logic [7:0]         slot_level,
   output logic [7:0]         slot_change,
   output logic [7:0][24:0]   advance,
+  output logic [7:0][24:0]   remaining,
   output logic [7:0]         slot_deadline,
+  output logic [7:0]         slot_trim,
   output logic [7:0][21:0]   slot_interval
 );
 
@@ -85,6 +87,10 @@ module bit_timing (
     // Only the comparison is needed in the load cycle. The remaining time is subtracted in
     // two halves, the low one in the load cycle and the high one in the next, and it is
     // read again at the next load, two cycles later at the earliest.
+    // The advance is the step unless the deadline has run out. A step that passes a
+    // deadline still ahead sets slot_trim, and the lane then takes the remaining time as
+    // its advance in the cycle after the load, so that the comparison stays out of the
+    // advance path.
     logic [11:0] left_low;
     logic [12:0] left_high;
     logic [10:0] left_low_q;
@@ -93,7 +99,8 @@ module bit_timing (
     logic        state_clock;
 
     assign passed = {1'b0, remaining_q} < step_delta;
-    assign advance[c] = passed ? {1'b0, remaining_q} : step_delta;
+    assign advance[c] = (remaining_q == 24'd0) ? 25'd0 : step_delta;
+    assign remaining[c] = {1'b0, remaining_q};
     assign left_low = {1'b0, remaining_q[10:0]} - {1'b0, step_delta[10:0]};
     assign left_high = remaining_q[23:11] - step_delta[23:11] - {12'd0, borrow_q};
 
@@ -204,8 +211,10 @@ module bit_timing (
     always_ff @(posedge lane_clock or negedge rst_n) begin
       if (!rst_n) begin
         slot_deadline[c] <= 1'b0;
+        slot_trim[c] <= 1'b0;
       end else begin
         slot_deadline[c] <= passed;
+        slot_trim[c] <= passed & (remaining_q != 24'd0);
       end
     end
   end

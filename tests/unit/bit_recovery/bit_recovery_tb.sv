@@ -65,6 +65,41 @@ module bit_recovery_tb;
 
   int errors = 0;
 
+  // STEP TIMING
+  // The remaining time is set in the cycle after a slot load, and the second cycle of a
+  // lane's step forms the same partial sum as the first, so these must hold.
+  logic load_before = 1'b0;
+  int   second_cycles = 0;
+
+  always @(posedge clk_bit) begin
+    if (dut.u_timing.slot_load && load_before) begin
+      $display("ERROR: slot loads in two cycles in a row");
+      errors++;
+    end
+    load_before <= dut.u_timing.slot_load;
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_step_check
+    logic [25:0] sum_before;
+    logic [25:0] carry_before;
+    logic [24:0] advance_before;
+
+    always @(posedge clk_bit) begin
+      if (dut.g_lane[c].u_lane.step_q) begin
+        second_cycles++;
+        if (dut.g_lane[c].u_lane.distance_sum_q != sum_before
+            || dut.g_lane[c].u_lane.distance_carry_q != carry_before
+            || dut.g_lane[c].u_lane.advance_q != advance_before) begin
+          $display("ERROR: lane %0d distance or advance changed within a step", c);
+          errors++;
+        end
+      end
+      sum_before <= dut.g_lane[c].u_lane.distance_sum_q;
+      carry_before <= dut.g_lane[c].u_lane.distance_carry_q;
+      advance_before <= dut.g_lane[c].u_lane.advance_q;
+    end
+  end
+
   // CHUNK STREAMS
   // Each channel's chunks are flattened into text: a bit is 0 or 1, markers are [S<time>], [P], [I].
   string stream [0:7];
@@ -542,6 +577,11 @@ module bit_recovery_tb;
       expect_stream(5, expected, "I2C START and STOP pairs without bits");
     end
 
+    $display("step timing: %0d second step cycles checked", second_cycles);
+    if (second_cycles == 0) begin
+      $display("ERROR: no lane step was checked");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASSED");
     end else begin
