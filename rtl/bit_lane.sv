@@ -60,7 +60,7 @@ module bit_lane #(
   logic [22:0]        unit5_q;
   logic [22:0]        unit7_q;
   logic [19:0]        estimate_q;      // estimate for the next edge
-  logic               tracked_q;       // estimate_q holds the estimate
+  logic               tracked_q;       // estimate_q no longer follows the setting
   logic               seen_q;          // an edge has been seen
   logic               pending_q;       // estimate update due from the slot interval
   logic               held_q;          // I2C bit sampled at the SCL rise, taken at the fall
@@ -588,7 +588,7 @@ module bit_lane #(
   logic        near;
   logic [19:0] unit_update;
 
-  assign unit_base = tracked_q ? estimate_q : unit_setting;
+  assign unit_base = estimate_q;
   assign unit_three = {2'd0, unit_base} + {1'd0, unit_base, 1'b0};
   assign unit_five = {3'd0, unit_base} + {1'd0, unit_base, 2'b0};
   assign interval_four = {slot_interval, 2'b00};
@@ -686,17 +686,20 @@ module bit_lane #(
 
   clock_gate u_estimate_gate (
     .clk         (clk),
-    .enable      (pending_q | (finishing & unit_load & !seen_q)),
+    .enable      (pending_q | !tracked_q),
     .test_enable (scan_en),
     .gated_clk   (estimate_clock)
   );
 
-  // the first edge only takes over the setting
+  // Until the first edge the estimate follows the setting, a cycle behind it, so that an
+  // edge reads the unit interval from a register and not through a choice.
   always_ff @(posedge estimate_clock or negedge rst_n) begin
     if (!rst_n) begin
       estimate_q <= 20'd0;
-    end else begin
+    end else if (tracked_q) begin
       estimate_q <= unit_update;
+    end else begin
+      estimate_q <= unit_setting;
     end
   end
 

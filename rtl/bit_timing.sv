@@ -131,9 +131,10 @@ module bit_timing (
     // INTERVAL
     // The interval is added in two halves, the low one in the slot load cycle and the high
     // one in the next, because no reader needs it earlier. The step register and the slot
-    // still hold the record in that cycle.
+    // still hold the record in that cycle. A step beyond the 22 bits saturates the
+    // interval, which is noted at the load so that the high half does not wait for it.
     logic [21:0] elapsed_base;
-    logic [21:0] delta_short;
+    logic        wide_q;
     logic [11:0] low_sum;
     logic [11:0] high_sum;
     logic [10:0] low_q;
@@ -142,9 +143,8 @@ module bit_timing (
     logic        elapsed_clock;
 
     assign elapsed_base = edge_q ? 22'd0 : elapsed_q;
-    assign delta_short = (step_delta[24:22] != 3'd0) ? '1 : step_delta[21:0];
-    assign low_sum = {1'b0, elapsed_base[10:0]} + {1'b0, delta_short[10:0]};
-    assign high_sum = {1'b0, elapsed_base[21:11]} + {1'b0, delta_short[21:11]} + {11'd0, carry_q};
+    assign low_sum = {1'b0, elapsed_base[10:0]} + {1'b0, step_delta[10:0]};
+    assign high_sum = {1'b0, elapsed_base[21:11]} + {1'b0, step_delta[21:11]} + {11'd0, carry_q};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -165,11 +165,13 @@ module bit_timing (
       if (!rst_n) begin
         low_q <= 11'd0;
         carry_q <= 1'b0;
+        wide_q <= 1'b0;
         left_low_q <= 11'd0;
         borrow_q <= 1'b0;
       end else begin
         low_q <= low_sum[10:0];
         carry_q <= low_sum[11];
+        wide_q <= step_delta[24:22] != 3'd0;
         left_low_q <= left_low[10:0];
         borrow_q <= left_low[11];
       end
@@ -190,7 +192,7 @@ module bit_timing (
         elapsed_q <= '1;
         edge_q <= 1'b0;
       end else begin
-        elapsed_q <= high_sum[11] ? '1 : {high_sum[10:0], low_q};
+        elapsed_q <= (wide_q || high_sum[11]) ? '1 : {high_sum[10:0], low_q};
         edge_q <= slot_change[c];
       end
     end
