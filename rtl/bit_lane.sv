@@ -22,7 +22,9 @@ module bit_lane #(
   input  logic [7:0]   slot_level,
   input  logic [7:0]   slot_change,
   input  logic [24:0]  advance,         // time to the slot's record, taken at slot_load
+  input  logic [24:0]  time_left,       // time to the idle deadline, taken after a trimmed load
   input  logic         slot_deadline,
+  input  logic         slot_trim,
   input  logic [21:0]  slot_interval,
   output logic         done,
   // item to the chunk builder
@@ -42,6 +44,9 @@ module bit_lane #(
 
   // STATE
   logic               finished_q;
+  logic               step_q;          // second cycle of a step
+  logic               loaded_q;        // first cycle after slot_load
+  logic [8:0]         above_q;         // comparisons of the step's first cycle
   logic [24:0]        advance_q;       // cleared by the first step of the record
   logic               level_q;
   logic               active_q;
@@ -55,7 +60,7 @@ module bit_lane #(
   logic [22:0]        unit5_q;
   logic [22:0]        unit7_q;
   logic [19:0]        estimate_q;      // estimate for the next edge
-  logic               tracked_q;       // estimate_q holds the estimate
+  logic               tracked_q;       // estimate_q no longer follows the setting
   logic               seen_q;          // an edge has been seen
   logic               pending_q;       // estimate update due from the slot interval
   logic               held_q;          // I2C bit sampled at the SCL rise, taken at the fall
@@ -69,13 +74,17 @@ module bit_lane #(
   logic pending_free;
   logic time_busy;
   logic go;
+  logic update;
+  logic trimming;
 
   assign is_uart = protocol == 3'd1;
   assign is_spi = protocol == 3'd2;
   assign is_i2c = protocol == 3'd3;
   assign is_can = protocol == 3'd4;
   assign counting = (is_uart | is_can) & active_q;
-  assign go = slot_valid & !finished_q & pending_free & !time_busy & !restart;
+  assign trimming = loaded_q & slot_trim;
+  assign go = slot_valid & !finished_q & !step_q & !trimming & pending_free & !time_busy & !restart;
+  assign update = step_q;
 
   // MULTIPLES OF THE UNIT INTERVAL
   logic [23:0] multiple [0:8];
@@ -91,8 +100,10 @@ module bit_lane #(
   assign multiple[8] = {1'd0, unit_q, 3'b0};
 
   // SAMPLE COUNT
-  // The distance stays in carry-save form so that the step loop holds no carry chain
-  // apart from the sign of each comparison.
+  // A step takes two cycles. The first compares the distance with the multiples and
+  // registers the outcome, the second forms the count, the next distance and the tracker
+  // from that register. The distance and advance_q hold still until the second cycle ends,
+  // so both cycles form the same partial sum. The distance stays in carry-save form.
   logic [25:0] addend;
   logic [25:0] partial_sum;
   logic [25:0] partial_carry;
@@ -138,14 +149,22 @@ module bit_lane #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_q <= 9'd0;
+    end else begin
+      above_q <= above;
+    end
+  end
+
   // above is a thermometer code, so its last one marks the count
   logic [8:0] last_one;
 
-  assign last_one[0] = !above[0];
-  assign last_one[8] = above[7];
+  assign last_one[0] = !above_q[0];
+  assign last_one[8] = above_q[7];
 
   for (genvar j = 1; j < 8; j++) begin : g_last
-    assign last_one[j] = above[j - 1] & !above[j];
+    assign last_one[j] = above_q[j - 1] & !above_q[j];
   end
 
   always_comb begin
@@ -182,7 +201,7 @@ module bit_lane #(
   logic       bits_any;
 
   assign value = level_q ^ invert;
-  assign uart_starting = is_uart & counting & !open_q & candidate_q & above[0] & !value;
+  assign uart_starting = is_uart & counting & !open_q & candidate_q & above_q[0] & !value;
   assign limit = (is_uart & !open_q) ? uart_length : remaining_q;
   assign limited = is_uart | value;
   assign taking = counting & (open_q | uart_starting);
@@ -195,15 +214,15 @@ module bit_lane #(
     reach = limit == 4'd0;
     for (int j = 0; j < 8; j++) begin
       if (limit == 4'(j)) begin
-        beyond = above[j];
+        beyond = above_q[j];
       end
       if (limit == 4'(j + 1)) begin
-        reach = above[j];
+        reach = above_q[j];
       end
     end
   end
 
-  assign bits_any = taking & above[0] & !(limited & (limit == 4'd0));
+  assign bits_any = taking & above_q[0] & !(limited & (limit == 4'd0));
 
   // samples left under a limit, from the count one-hot rather than its encoding
   always_comb begin
@@ -233,7 +252,7 @@ module bit_lane #(
     candidate_s = candidate_q;
     remaining_s = remaining_q;
     dormant = 1'b0;
-    if (counting && above[0]) begin
+    if (counting && above_q[0]) begin
       if (is_uart) begin
         candidate_s = 1'b0;
         if (taking) begin
@@ -276,6 +295,7 @@ module bit_lane #(
     end
   end
 
+  // decided in the first cycle, and held in finished_q through the second
   assign samples_done = !counting | !above[8] | dormant_after_eight;
 
   // EVENTS OF THE RECORD
@@ -300,7 +320,7 @@ module bit_lane #(
   logic load_time;
   logic unit_load;
 
-  assign finishing = go & samples_done;
+  assign finishing = update & finished_q;
   assign own_change = slot_change[CHANNEL];
   assign new_level = slot_level[CHANNEL] ^ invert;
   assign data_before = level_q ^ invert;
@@ -380,7 +400,7 @@ module bit_lane #(
   assign value_d = is_i2c ? held_bit_q : (is_spi ? data_before : value);
 
   // markers in time order: character start, idle, start at the edge, stop
-  assign present_d = {stop_mark, samples_done & edge_start, samples_done & idle_mark, uart_starting};
+  assign present_d = {stop_mark, finished_q & edge_start, finished_q & idle_mark, uart_starting};
   assign staged_d = ((is_spi | is_i2c) ? take_bit : bits_any) | (present_d != 4'd0);
 
   // STAGED ITEM
@@ -442,6 +462,8 @@ module bit_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finished_q <= 1'b0;
+      step_q <= 1'b0;
+      loaded_q <= 1'b0;
       level_q <= 1'b0;
       active_q <= 1'b0;
       open_q <= 1'b0;
@@ -460,13 +482,15 @@ module bit_lane #(
       end else if (go) begin
         finished_q <= samples_done;
       end
+      step_q <= go;
+      loaded_q <= slot_load;
       if (finishing) begin
         level_q <= slot_level[CHANNEL];
       end
       // a START, a STOP or the end of the frame drops a held bit, which an SCL rise then replaces
       if (restart) begin
         held_q <= 1'b0;
-      end else if (go && is_i2c) begin
+      end else if (update && is_i2c) begin
         if (!i2c_open || i2c_start || i2c_take) begin
           held_q <= 1'b0;
         end
@@ -490,8 +514,8 @@ module bit_lane #(
         active_q <= 1'b0;
         open_q <= 1'b0;
         candidate_q <= 1'b0;
-      end else if (go) begin
-        if (samples_done) begin
+      end else if (update) begin
+        if (finished_q) begin
           active_q <= active_e;
           open_q <= open_e;
           candidate_q <= candidate_e;
@@ -507,7 +531,7 @@ module bit_lane #(
         staged_q <= 1'b0;
         item_valid <= 1'b0;
       end else begin
-        if (go) begin
+        if (update) begin
           staged_q <= staged_d;
         end else if (staged_move) begin
           staged_q <= 1'b0;
@@ -526,7 +550,7 @@ module bit_lane #(
 
   clock_gate u_advance_gate (
     .clk         (clk),
-    .enable      (slot_load | go),
+    .enable      (slot_load | trimming | update),
     .test_enable (scan_en),
     .gated_clk   (advance_clock)
   );
@@ -536,6 +560,8 @@ module bit_lane #(
       advance_q <= 25'd0;
     end else if (slot_load) begin
       advance_q <= advance;
+    end else if (trimming) begin
+      advance_q <= time_left;
     end else begin
       advance_q <= 25'd0;
     end
@@ -544,36 +570,48 @@ module bit_lane #(
 
   // UNIT INTERVAL TRACKING
   // In the cycle after an edge the estimate equals unit_q, so the update reads the
-  // multiples registered at the edge instead of forming them again. The slot still holds
-  // the edge's interval in that cycle.
+  // multiples registered at the edge instead of forming them again. The slot holds the
+  // edge's interval from the edge's step until that cycle.
   logic [19:0] unit_base;
   logic [21:0] unit_three;
   logic [22:0] unit_five;
   logic [23:0] interval_four;
+  logic [24:0] edge_sum;
+  logic [24:0] edge_carry;
   logic [24:0] fifteen_sum;
   logic [24:0] fifteen_carry;
+  logic [12:0] fifteen_low;
+  logic [11:0] fifteen_low_q;
+  logic        fifteen_carry_q;
+  logic [12:0] fifteen_high;
   logic [24:0] interval_sum;
   logic        near;
   logic [19:0] unit_update;
 
-  assign unit_base = tracked_q ? estimate_q : unit_setting;
+  assign unit_base = estimate_q;
   assign unit_three = {2'd0, unit_base} + {1'd0, unit_base, 1'b0};
   assign unit_five = {3'd0, unit_base} + {1'd0, unit_base, 2'b0};
   assign interval_four = {slot_interval, 2'b00};
 
-  // I + 15 U as I + 8 U + 7 U, through one carry-save step
-  always_comb begin
+  // I + 15 U as I + 16 U - U, through one carry-save step
+  function automatic logic [49:0] fifteen(input logic [21:0] interval, input logic [19:0] unit);
     logic [24:0] first;
     logic [24:0] second;
     logic [24:0] third;
-    first = {3'd0, slot_interval};
-    second = {2'd0, unit_q, 3'd0};
-    third = {2'd0, unit7_q};
-    fifteen_sum = first ^ second ^ third;
-    fifteen_carry = {(first[23:0] & second[23:0]) | (first[23:0] & third[23:0]) | (second[23:0] & third[23:0]), 1'b0};
-  end
+    first = {3'd0, interval};
+    second = {1'd0, unit, 4'd0};
+    third = ~{5'd0, unit};
+    return {first ^ second ^ third,
+            (first[23:0] & second[23:0]) | (first[23:0] & third[23:0]) | (second[23:0] & third[23:0]), 1'b1};
+  endfunction
 
-  assign interval_sum = fifteen_sum + fifteen_carry;
+  // The low half of the sum is added at the edge and the high half in the cycle after,
+  // both from the same interval and unit interval.
+  assign {edge_sum, edge_carry} = fifteen(slot_interval, unit_base);
+  assign {fifteen_sum, fifteen_carry} = fifteen(slot_interval, unit_q);
+  assign fifteen_low = {1'b0, edge_sum[11:0]} + {1'b0, edge_carry[11:0]};
+  assign fifteen_high = fifteen_sum[24:12] + fifteen_carry[24:12] + {12'd0, fifteen_carry_q};
+  assign interval_sum = {fifteen_high, fifteen_low_q};
 
   // 4|I - U| <= U, and U + floor((I - U) / 16) = floor((I + 15 U) / 16)
   // the update runs in the cycle after the edge, and the next edge comes two cycles later at the earliest
@@ -594,7 +632,7 @@ module bit_lane #(
   logic distance_load;
   logic distance_clock;
 
-  assign distance_load = go & (counting | (finishing & unit_load));
+  assign distance_load = update & (counting | (finishing & unit_load));
 
   clock_gate u_distance_gate (
     .clk         (clk),
@@ -608,8 +646,8 @@ module bit_lane #(
       distance_sum_q <= 26'd0;
       distance_carry_q <= 26'd0;
     end else if (finishing && unit_load) begin
-      distance_sum_q <= -{7'd0, unit_base[19:1]};
-      distance_carry_q <= 26'd0;
+      distance_sum_q <= ~{7'd0, unit_base[19:1]};
+      distance_carry_q <= 26'd1;
     end else begin
       distance_sum_q <= distance_sum_next;
       distance_carry_q <= distance_carry_next;
@@ -632,11 +670,15 @@ module bit_lane #(
       unit3_q <= 22'd0;
       unit5_q <= 23'd0;
       unit7_q <= 23'd0;
+      fifteen_low_q <= 12'd0;
+      fifteen_carry_q <= 1'b0;
     end else begin
       unit_q <= unit_base;
       unit3_q <= unit_three;
       unit5_q <= unit_five;
       unit7_q <= {unit_base, 3'b0} - {3'd0, unit_base};
+      fifteen_low_q <= fifteen_low[11:0];
+      fifteen_carry_q <= fifteen_low[12];
     end
   end
 
@@ -644,17 +686,20 @@ module bit_lane #(
 
   clock_gate u_estimate_gate (
     .clk         (clk),
-    .enable      (pending_q | (finishing & unit_load & !seen_q)),
+    .enable      (pending_q | !tracked_q),
     .test_enable (scan_en),
     .gated_clk   (estimate_clock)
   );
 
-  // the first edge only takes over the setting
+  // Until the first edge the estimate follows the setting, a cycle behind it, so that an
+  // edge reads the unit interval from a register and not through a choice.
   always_ff @(posedge estimate_clock or negedge rst_n) begin
     if (!rst_n) begin
       estimate_q <= 20'd0;
-    end else begin
+    end else if (tracked_q) begin
       estimate_q <= unit_update;
+    end else begin
+      estimate_q <= unit_setting;
     end
   end
 
@@ -681,7 +726,7 @@ module bit_lane #(
 
   clock_gate u_staged_gate (
     .clk         (clk),
-    .enable      (go),
+    .enable      (update),
     .test_enable (scan_en),
     .gated_clk   (staged_clock)
   );

@@ -23,7 +23,9 @@ module bit_timing (
   output logic [7:0]         slot_level,
   output logic [7:0]         slot_change,
   output logic [7:0][24:0]   advance,
+  output logic [7:0][24:0]   remaining,
   output logic [7:0]         slot_deadline,
+  output logic [7:0]         slot_trim,
   output logic [7:0][21:0]   slot_interval
 );
 
@@ -69,24 +71,40 @@ module bit_timing (
     logic        edge_q;
     logic        related;
     logic        passed;
-    logic [25:0] left;
-    logic        state_load;
-    logic        state_clock;
+    logic        settle_q;
 
+    // the slot holds the record in the cycle after the load, when the remaining time is set
     always_comb begin
-      related = step_change[c];
+      related = slot_change[c];
       if (protocol[c] == 3'd2) begin
-        related = step_change[c] | step_change[clock_channel[c]] | step_change[select_channel[c]];
+        related = slot_change[c] | slot_change[clock_channel[c]] | slot_change[select_channel[c]];
       end else if (protocol[c] == 3'd3) begin
-        related = step_change[c] | step_change[clock_channel[c]];
+        related = slot_change[c] | slot_change[clock_channel[c]];
       end
     end
 
-    // the borrow of the remaining time tells a passed deadline
-    assign left = {2'b0, remaining_q} - {1'b0, step_delta};
-    assign passed = left[25];
-    assign advance[c] = passed ? {1'b0, remaining_q} : step_delta;
-    assign state_load = slot_load | restart[c];
+    // DEADLINE
+    // Only the comparison is needed in the load cycle. The remaining time is subtracted in
+    // two halves, the low one in the load cycle and the high one in the next, and it is
+    // read again at the next load, two cycles later at the earliest.
+    // The advance is the step unless the deadline has run out. A step that passes a
+    // deadline still ahead sets slot_trim, and the lane then takes the remaining time as
+    // its advance in the cycle after the load, so that the comparison stays out of the
+    // advance path.
+    logic [11:0] left_low;
+    logic [12:0] left_high;
+    logic [10:0] left_low_q;
+    logic        borrow_q;
+    logic        state_load;
+    logic        state_clock;
+
+    assign passed = {1'b0, remaining_q} < step_delta;
+    assign advance[c] = (remaining_q == 24'd0) ? 25'd0 : step_delta;
+    assign remaining[c] = {1'b0, remaining_q};
+    assign left_low = {1'b0, remaining_q[10:0]} - {1'b0, step_delta[10:0]};
+    assign left_high = remaining_q[23:11] - step_delta[23:11] - {12'd0, borrow_q};
+
+    assign state_load = settle_q | restart[c];
 
     clock_gate u_state_gate (
       .clk         (clk),
@@ -95,6 +113,7 @@ module bit_timing (
       .gated_clk   (state_clock)
     );
 
+    // slot_deadline holds the comparison of the load cycle
     always_ff @(posedge state_clock or negedge rst_n) begin
       if (!rst_n) begin
         remaining_q <= 24'd0;
@@ -102,31 +121,30 @@ module bit_timing (
         remaining_q <= 24'd0;
       end else if (related) begin
         remaining_q <= idle[c];
-      end else if (passed) begin
+      end else if (slot_deadline[c]) begin
         remaining_q <= 24'd0;
       end else begin
-        remaining_q <= left[23:0];
+        remaining_q <= {left_high, left_low_q};
       end
     end
 
     // INTERVAL
     // The interval is added in two halves, the low one in the slot load cycle and the high
     // one in the next, because no reader needs it earlier. The step register and the slot
-    // still hold the record in that cycle.
+    // still hold the record in that cycle. A step beyond the 22 bits saturates the
+    // interval, which is noted at the load so that the high half does not wait for it.
     logic [21:0] elapsed_base;
-    logic [21:0] delta_short;
+    logic        wide_q;
     logic [11:0] low_sum;
     logic [11:0] high_sum;
     logic [10:0] low_q;
     logic        carry_q;
-    logic        settle_q;
     logic        low_clock;
     logic        elapsed_clock;
 
     assign elapsed_base = edge_q ? 22'd0 : elapsed_q;
-    assign delta_short = (step_delta[24:22] != 3'd0) ? '1 : step_delta[21:0];
-    assign low_sum = {1'b0, elapsed_base[10:0]} + {1'b0, delta_short[10:0]};
-    assign high_sum = {1'b0, elapsed_base[21:11]} + {1'b0, delta_short[21:11]} + {11'd0, carry_q};
+    assign low_sum = {1'b0, elapsed_base[10:0]} + {1'b0, step_delta[10:0]};
+    assign high_sum = {1'b0, elapsed_base[21:11]} + {1'b0, step_delta[21:11]} + {11'd0, carry_q};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -147,9 +165,15 @@ module bit_timing (
       if (!rst_n) begin
         low_q <= 11'd0;
         carry_q <= 1'b0;
+        wide_q <= 1'b0;
+        left_low_q <= 11'd0;
+        borrow_q <= 1'b0;
       end else begin
         low_q <= low_sum[10:0];
         carry_q <= low_sum[11];
+        wide_q <= step_delta[24:22] != 3'd0;
+        left_low_q <= left_low[10:0];
+        borrow_q <= left_low[11];
       end
     end
 
@@ -168,7 +192,7 @@ module bit_timing (
         elapsed_q <= '1;
         edge_q <= 1'b0;
       end else begin
-        elapsed_q <= high_sum[11] ? '1 : {high_sum[10:0], low_q};
+        elapsed_q <= (wide_q || high_sum[11]) ? '1 : {high_sum[10:0], low_q};
         edge_q <= slot_change[c];
       end
     end
@@ -189,8 +213,10 @@ module bit_timing (
     always_ff @(posedge lane_clock or negedge rst_n) begin
       if (!rst_n) begin
         slot_deadline[c] <= 1'b0;
+        slot_trim[c] <= 1'b0;
       end else begin
         slot_deadline[c] <= passed;
+        slot_trim[c] <= passed & (remaining_q != 24'd0);
       end
     end
   end
