@@ -3,8 +3,7 @@ Runs
 
 Every run that decided something, in order. The function runs (``signoff run --only
 lock,design,bench,mutants`` on the top) are listed after the layout runs. Slack is the worst setup slack at the slow
-corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise; hold,
-overflow and DRC need a clock tree and routing, which no run has reached yet.
+corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +108,36 @@ overflow and DRC need a clock tree and routing, which no run has reached yet.
      - not run
      - 90,610 instances
      - pod_ci3.rst
+   * - first pass, hold-only repair
+     - pod
+     - GDS, full sign-off
+     - -7.05 (signoff, func slow)
+     - see record
+     - -0.22 (fast)
+     - 0
+     - 0 routing violations; DRC see record
+     - 68,498 cells, 66% of the core
+     - first_pass.rst, pod_route_first.rst
+   * - first pass, setup-only repair
+     - top
+     - GDS, full sign-off started
+     - -3.06 (signoff, func slow)
+     - see record
+     - -2.18 (slow)
+     - 0
+     - 0 routing violations; DRC not finished
+     - 2,961 flops, 6706.56 x 2683.80 um
+     - first_pass.rst, engine_clock_tree.rst
+   * - two-cycle lane step
+     - pod
+     - global placement
+     - clk_bit -1.19, clk_core -0.35
+     - -262
+     - not run
+     - not run
+     - not run
+     - bit recovery 43,426 cells (own synthesis)
+     - commit 3f20c6f
 
 .. list-table:: Function runs
    :header-rows: 1

@@ -100,3 +100,122 @@ passed. The misses:
 
 The scan shift simulation passed on the routed netlist (``make scan-shift``, all four
 chains, 3,311 shift cycles).
+
+Top
+---
+
+The top's RTL has not changed since commit 1b90330. It was synthesized on the views of
+the pod's global route (commit 4e285d8), then placed and routed after three fixes found
+on the way (``runs/engine_clock_tree.rst``): the tree without the views' insertion
+delay, setup repair alone after hold repair ran out of buffers, and, after two global
+routes overflowed in the middle of the strip (14,000 and 5,300 congested tiles, routes
+crossing the result SRAMs), the SRAMs moved 2 mm apart, a placement density of 0.35 and
+lighter layer adjustments (Metal2 0.3, Metal3 0.25, above 0.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - floorplan, placement
+     - 6 min
+     - 754 diodes at the pod edges before global routing
+   * - clock tree, stitching, setup repair
+     - 2.5 min
+     - chains 16 to 19 (578, 579, 892 and 893 flops), setup -4.13 ns left (``scan_out[13]``)
+   * - global route
+     - 3.5 min
+     - no overflow
+   * - detailed route, antenna repair
+     - 45 min
+     - 0 violations
+   * - final report, GDS with the four pods merged
+     - 5 min
+     - 0.17% drop on VDD and 0.26% on VSS in the flow's own analysis
+
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/decode_engine.toml -j 6 --record``, started at 06:13 beside the
+pod's. Checks that passed but for their pending row: antenna, equiv, placement, grid,
+parasitics, corners, constrained, exceptions, sdc. size, design and bench passed. The
+misses are in ``signoff/pending`` under ``decode_engine:``; the largest are hold
+-2.18 ns at the pods' record inputs, setup -3.06 ns on the AXI4-Lite read data, 251
+slew misses and a port-register skew of 0.69 ns in ``clk_core``.
+
+Through the hierarchy
+---------------------
+
+The project's own scripts on both routed netlists and SPEFs:
+
+.. list-table:: Flat timing (``make flat-timing``)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+   * - func, slow
+     - -6.439
+     - -29,781
+     - -1.984
+     - -1,132
+   * - func, fast
+     - +0.115
+     - 0
+     - -1.139
+     - -719
+   * - shift, slow
+     - -1.093
+     - -13.9
+     - -2.150
+     - -441
+   * - shift, fast
+     - +1.956
+     - 0
+     - -1.139
+     - -423
+
+.. list-table:: Clock report, slow corner (``make clock-report``)
+   :header-rows: 1
+
+   * - sinks
+     - insertion (ns)
+     - skew (ns)
+   * - each pod, ``clk_bit``
+     - 3.69 to 4.42
+     - 0.47
+   * - each pod, ``clk_core``
+     - 5.81 to 6.82
+     - 0.57
+   * - each pod, both domains
+     - 3.69 to 6.82
+     - 2.45 to 3.13
+   * - top, ``clk_core``
+     - 3.82 to 5.27
+     - 1.45
+   * - top, ``clk_cfg``
+     - 3.73 to 4.55
+     - 0.82
+
+``clk_core`` reaches the pods' clock pins 2.19 to 2.90 ns after ``clk_bit`` at the slow
+corner and 0.96 to 1.42 ns at the fast one, against the 0.15 ns allowed. That mismatch
+is what breaks the pods' inner crossings in the flat view (setup -5.92 ns from
+``clk_core`` to ``clk_bit``, hold -1.98 ns the other way), although each pod passes
+them alone. The pods' own trees take 2.4 to 2.7 ns from the pin, against 2.2 ns planned.
+
+The scan shift simulation passed on the routed pod.
+
+What this pass decides
+----------------------
+
+- The top's clock structure must be built as planned: root muxes and dividers beside the
+  ``clk_bit`` port, matched ``clk_bit`` and ``clk_core`` trunks to the pod pins, and
+  the top's own sinks delayed to the pods' latency. Stock trees miss every clock limit.
+- Bit recovery's lane needs the two-cycle step (merged at commit c4b66cf: -1.19 ns at
+  global placement) and the intake's time step split before the pod can close.
+- Hold and setup repair must both run at every stage once the trees are right.
+- DRC and LVS at the top could not finish in this session: the block's GDS holds the
+  four routed pods.

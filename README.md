@@ -29,12 +29,14 @@ the north-west corner, bit recovery and the frame decoder to the east. The block
 
 Figures from the first pass are from `signoff run` on the routed databases (slow corner
 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source says otherwise.
+The first pass is the RTL of commit 1b90330 laid out with the flow up to commit 4e285d8
+(top) and 3866541 (pod); `runs/first_pass.rst` gives the details.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| record rate, lowest pod | 100% | 100% | bench `workload`, commit 579ed19 |
-| frame latency, uncontended | 28 cycles (locked goal 32) | 25 cycles | bench `latency`, commit 579ed19 |
-| bench runs passing | 9 of 9 | 9 of 9 | `tests/bench/run.sh`, commit 579ed19; `signoff run` bench at both levels, RTL of 1b90330 |
+| record rate, lowest pod | 100% | 100% | bench `workload`, commit c4b66cf |
+| frame latency, uncontended | 28 cycles (locked goal 32) | 26 cycles | bench `latency`, commit c4b66cf |
+| bench runs passing | 9 of 9 | 9 of 9 | `tests/bench/run.sh`, commit c4b66cf; `signoff run` bench at both levels, RTL of 1b90330 |
 | coverage, lines and branches | 90% | 99.4% and 98.9% | `signoff run --only coverage`, commit 914d9a5 |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 | `signoff run --only mutants`, commit ab9bed6 |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 20 of 30 | pod sign-off, first pass |
@@ -43,8 +45,13 @@ Figures from the first pass are from `signoff run` on the routed databases (slow
 | pod hold, fast | >= 0 | -0.22 ns (71 endpoints) | pod sign-off, first pass |
 | pod utilization | 52% at floorplan | 50.5% at floorplan, 66% routed (cells and macros over the core) | `runs/pod_ci3.rst`, `runs/first_pass.rst` |
 | pod static IR drop | 2% | 0.52% VDD, 0.31% VSS (the flow's own analysis) | pod final report, first pass |
-| insertion delay from `clk_bit` | 5.1 ns | pod alone 2.7 to 3.4 ns (estimate); top: see `runs/first_pass.rst` | `runs/engine_clock_tree.rst` |
-| skew within and between domains | 0.8 ns | pod 0.95 ns between `clk_bit` and `clk_core` (estimate) | `runs/first_pass.rst` |
+| pod `clk_bit` setup after the two-cycle lane step | >= 0 | -1.19 ns at global placement | commit 3f20c6f (merged at c4b66cf) |
+| top setup and hold, slow | >= 0 | setup -3.06 ns, hold -2.18 ns (setup-only repair) | top sign-off, first pass |
+| flat timing through the hierarchy, func slow | >= 0 | setup -6.44 ns, hold -1.98 ns | `make flat-timing`, first pass |
+| insertion delay from `clk_bit` | 5.1 ns | up to 6.82 ns (pods' `clk_core` sinks, slow) | `make clock-report`, first pass |
+| skew within and between domains | 0.8 ns | within a pod's domain 0.47 to 0.57 ns; between `clk_bit` and `clk_core` 2.4 to 3.1 ns | `make clock-report`, first pass |
+| trunk mismatch at the pod pins | 0.15 ns | 2.19 to 2.90 ns (slow) | `make clock-report`, first pass |
+| static IR drop, top | 1% | 0.17% VDD, 0.26% VSS (the flow's own analysis) | top final report, first pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/engine_pod_views.rst` |
 | CI time | 20 minutes | 56 minutes at commit 8701b72 | `.ci/run` in a clean clone |
 
