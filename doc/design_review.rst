@@ -58,14 +58,15 @@ First round
      - high
      - Reset synchronizers in every pod, outside the chains and forced inactive by
        ``test_mode``; ``s_rec_tready`` from a flop that the core reset clears at once.
-     - bench reset runs; scan shift simulation (open)
+     - bench reset runs; scan shift simulation (``make scan-shift``), passing on the routed pod
    * - R6
      - In shift mode the ``clk_bit`` trunk keeps its matching delay and hold fails on the
        record crossings; separate trunks cost OCV on every 5 ns crossing.
      - medium
      - Matching delay ahead of the ``clk_bit`` root mux; inter-clock uncertainty in the
        pod SDC (now 0.39 ns, see S5); flat timing through the hierarchy.
-     - flat timing script (open)
+     - flat timing script (``make flat-timing``); the first pass fails it, because the top's
+       trunks are not built as planned (2.2 to 2.9 ns of mismatch at the pod pins)
    * - R7
      - Writing each byte to the single-port context SRAM keeps it busy every cycle;
        chunks that cannot cross a frame start hold back-to-back UART at 62%.
@@ -135,14 +136,15 @@ Second round
      - medium
      - A second port timing run with the outside clocks at 5.1 ns, setup and hold, beside
        the locked check.
-     - port timing script (open)
+     - port timing script (``make port-timing``)
    * - S5
      - The pod's 0.25 ns inter-clock uncertainty is used up by trunk OCV (0.24 ns),
        leaving nothing for trunk mismatch.
      - medium
      - Trunk mismatch limit of 0.15 ns at the top; pod inter-clock uncertainty 0.39 ns
        (0.15 + 0.24), set before the pod is closed.
-     - pod SDC; flat timing script (open)
+     - pod SDC; flat timing and clock report (``make clock-report``), which measure the
+       mismatch; the first pass misses the 0.15 ns
 
 Third round
 -----------
@@ -213,7 +215,7 @@ requirements and the plan alone.
        to scan, so a shift through them could clear a domain.
      - medium
      - They stay out of the chains and ``test_mode`` forces them inactive.
-     - scan shift simulation (open)
+     - scan shift simulation (``make scan-shift``), passing on the routed pod of the first pass; the stitch script keeps the reset control out of the chains
    * - T8
      - A CAN channel is armed straight after a restart, so a falling edge inside a
        running frame starts a frame that never existed.
