@@ -12,11 +12,13 @@ it inside the block.
 
 **The design is not signed off.** Both levels have been taken through a first pass to
 GDS (scan chains stitched, clock trees, routing, fill) and through a full `signoff run`
-each, on the RTL of commit 1b90330. That pass misses setup by 7 ns in the pod's bit
-recovery, the top's clock trees are far over the 5.1 ns insertion limit, and the pod is
-twice its planned size. The RTL has moved on since (bit recovery pipelining, CAN
-end-of-frame rules), so RTL freeze is not declared. The table, `runs/first_pass.rst` and
-`signoff/pending` say what stands.
+each, on the RTL of commit 1b90330. In that pass the pod misses setup by 7 ns in bit
+recovery, and the top's stock clock trees miss the insertion, skew and trunk-mismatch
+limits by 2 ns or more. The pod is also twice its planned size. The RTL has changed
+since (the bit lane's step now takes two cycles, and the CAN end-of-frame rules are
+built), and bit recovery still misses 5 ns by 1.19 ns at placement. RTL freeze is
+therefore not declared. The table, `runs/first_pass.rst` and `signoff/pending` say what
+stands.
 
 ![Routed pod](runs/pod_routed.png)
 
