@@ -53,6 +53,7 @@ The first pass is the RTL of commit 1b90330 laid out with the flow up to commit 
 | insertion delay from `clk_bit` | 5.1 ns | up to 6.82 ns (pods' `clk_core` sinks, slow) | `make clock-report`, first pass |
 | skew within and between domains | 0.8 ns | within a pod's domain 0.47 to 0.57 ns; between `clk_bit` and `clk_core` 2.4 to 3.1 ns | `make clock-report`, first pass |
 | trunk mismatch at the pod pins | 0.15 ns | 2.19 to 2.90 ns (slow) | `make clock-report`, first pass |
+| port timing, outside clocks at 5.1 ns | >= 0 | input hold -1.60 ns, output hold -3.12 ns (slow) | `make port-timing`, first pass |
 | static IR drop, top | 1% | 0.17% VDD, 0.26% VSS (the flow's own analysis) | top final report, first pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/engine_pod_views.rst` |
 | CI time | 20 minutes | 56 minutes at commit 8701b72 | `.ci/run` in a clean clone |
