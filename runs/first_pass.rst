@@ -209,8 +209,9 @@ them alone. The pods' own trees take 2.4 to 2.7 ns from the pin, against 2.2 ns 
 With the outside registers clocked at 5.1 ns (``make port-timing``), the record inputs
 miss hold by 1.60 ns at the slow corner, ``cfg_phase`` misses output hold by 3.12 ns
 (4.22 ns fast) and ``scan_in[13]`` misses setup into pod 3 by 0.21 ns (1.06 ns fast).
-Each script also reports that 181 of the pod's drivers have parasitics on part of
-their net only: the pod's SPEF names antenna nets that its netlist does not have.
+Each script also reports 181 drivers of the top (``scan_clk`` and leaf clock nets of
+the matcher among them) whose nets have parasitics on part of their pins only, so those
+figures stand on partly estimated wires; the cause is not found yet.
 
 The scan shift simulation passed on the routed pod.
 
