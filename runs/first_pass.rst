@@ -213,7 +213,9 @@ Each script also reports 181 drivers of the top (``scan_clk`` and leaf clock net
 the matcher among them) whose nets have parasitics on part of their pins only, so those
 figures stand on partly estimated wires; the cause is not found yet.
 
-The scan shift simulation passed on the routed pod.
+The scan shift simulation (``make scan-shift``) passed on both routed netlists: all 20
+chains, the sixteen through the pods and the top's four (578, 579, 892 and 893 flops),
+in 3,311 shift cycles.
 
 What this pass decides
 ----------------------

@@ -71,11 +71,11 @@ fail on a bad case kept in `tests/cases`:
 
 | check | command | state |
 |---|---|---|
-| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on the pod after its clock tree; see `signoff/pending` |
+| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the first pass (20 chains) |
 | four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists |
-| flat timing across the hierarchy | `make flat-timing` | see `runs/first_pass.rst` |
-| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | see `runs/first_pass.rst` |
-| port timing with the outside at 5.1 ns | `make port-timing` | see `runs/first_pass.rst` |
+| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -6.44 ns, hold -1.98 ns |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails: insertion 6.82 ns, trunk mismatch 2.90 ns |
+| port timing with the outside at 5.1 ns | `make port-timing` | fails: output hold -3.12 ns, input hold -1.60 ns |
 
 ## Building and testing
 
