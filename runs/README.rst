@@ -158,3 +158,9 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - 14 of 20
      - cases rotate every protocol over every lane of every pod; survivors listed in
        ``signoff/pending``
+   * - c4b66cf
+     - 9 of 9 runs pass (``tests/bench/run.sh``), latency 26, record rate 100
+     - not rerun
+     - not rerun
+     - two-cycle lane step and CAN end-of-frame rules merged; the mutant draw of this
+       RTL is not measured yet
