@@ -39,7 +39,7 @@ The first pass is the RTL of commit 1b90330 laid out with the flow up to commit 
 | record rate, lowest pod | 100% | 100% | bench `workload`, commit c4b66cf |
 | frame latency, uncontended | 28 cycles (locked goal 32) | 26 cycles | bench `latency`, commit c4b66cf |
 | bench runs passing | 9 of 9 | 9 of 9 | `tests/bench/run.sh`, commit c4b66cf; `signoff run` bench at both levels, RTL of 1b90330 |
-| coverage, lines and branches | 90% | 99.4% and 98.9% | `signoff run --only coverage`, commit 914d9a5 |
+| coverage, lines and branches | 90% | 99.5% and 99.0% | `signoff run --only coverage`, RTL of commit c4b66cf |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 | `signoff run --only mutants`, commit ab9bed6 |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 20 of 30 | pod sign-off, first pass |
 | pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,498 | pod sign-off, first pass |
