@@ -3,7 +3,9 @@ First full pass to GDS
 
 Both levels on the RTL of commit 1b90330, taken from synthesis to GDS with the chains
 stitched, and each given a full ``signoff run`` from a checkout of commit 5c1bca5 (the
-same RTL, cases and configuration as the layout). Bit recovery was known to miss
+same RTL, cases and configuration as the layout). Both runs ended in DRC without a
+verdict when the machine ran out of memory; every other check of the pod, and the top's
+up to coverage, reported first. Bit recovery was known to miss
 ``clk_bit`` by about 5 ns, so the pod repaired hold alone; the top repaired setup alone,
 because its hold repair ran out of buffers (``runs/engine_clock_tree.rst``). The pass
 exists to measure every check; its misses are the next work.
@@ -50,10 +52,14 @@ Cells and macros cover 66% of the core (1633.44 x 2184.84 um).
 Pod sign-off
 ~~~~~~~~~~~~
 
-``signoff run signoff/decode_pod.toml -j 8 --record``. Checks that passed but for their
-pending row (nothing failed under it): antenna, equiv, placement, grid, parasitics,
-corners, exceptions, sdc, constrained, macros, routing. design, bench and coverage
-passed. The misses:
+``signoff run signoff/decode_pod.toml -j 8 --record``, from 05:00. Every check reported
+except drc: its decks ran for 100 minutes, and when the top's run started its own DRC
+beside them the machine ran out of memory (the top's deck reached 42 GB resident). The
+kernel ended processes of both runs, and neither run wrote a verdict, a report or its
+record. lvs and the RTL-netlist comparison passed. Checks that passed but for their
+pending row (nothing failed under it): antenna, equiv, rtl, lvs, placement, grid,
+parasitics, corners, exceptions, sdc, constrained, macros, routing. design, bench and
+coverage passed. The misses:
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +144,11 @@ Top sign-off
 ~~~~~~~~~~~~
 
 ``signoff run signoff/decode_engine.toml -j 6 --record``, started at 06:13 beside the
-pod's. Checks that passed but for their pending row: antenna, equiv, placement, grid,
-parasitics, corners, constrained, exceptions, sdc. size, design and bench passed. The
+pod's. It reported every check up to coverage; its DRC decks, which read the block with
+the four routed pods merged, were ended by the out-of-memory killer, and the run ended
+without lvs, mutants, levels or a verdict. Checks that passed but for their pending row:
+antenna, equiv, rtl, routing, placement, grid, parasitics, corners, constrained,
+exceptions, sdc. size, design, bench and coverage passed. The
 misses are in ``signoff/pending`` under ``decode_engine:``; the largest are hold
 -2.18 ns at the pods' record inputs, setup -3.06 ns on the AXI4-Lite read data, 251
 slew misses and a port-register skew of 0.69 ns in ``clk_core``.
@@ -226,5 +235,6 @@ What this pass decides
 - Bit recovery's lane needs the two-cycle step (merged at commit c4b66cf: -1.19 ns at
   global placement) and the intake's time step split before the pod can close.
 - Hold and setup repair must both run at every stage once the trees are right.
-- DRC and LVS at the top could not finish in this session: the block's GDS holds the
-  four routed pods.
+- DRC must run alone: the top's deck on the merged block needs more than 42 GB, and with
+  the pod's decks beside it the machine ran out of memory. Both sign-off runs ended
+  without a verdict.

@@ -11,8 +11,10 @@ top level (`decode_engine`) with the shared logic and two more SRAMs, 18 in all.
 it inside the block.
 
 **The design is not signed off.** Both levels have been taken through a first pass to
-GDS (scan chains stitched, clock trees, routing, fill) and through a full `signoff run`
-each, on the RTL of commit 1b90330. In that pass the pod misses setup by 7 ns in bit
+GDS (scan chains stitched, clock trees, routing, fill) on the RTL of commit 1b90330, and
+a full `signoff run` was started on each. Both runs ended in DRC without a verdict when
+the machine ran out of memory, after every other check of the pod and most of the top's
+had reported. In that pass the pod misses setup by 7 ns in bit
 recovery, and the top's stock clock trees miss the insertion, skew and trunk-mismatch
 limits by 2 ns or more. The pod is also twice its planned size. The RTL has changed
 since (the bit lane's step now takes two cycles, and the CAN end-of-frame rules are
