@@ -110,22 +110,22 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod_ci3.rst
    * - first pass, hold-only repair
      - pod
-     - GDS, full sign-off
+     - GDS, sign-off ended in DRC (out of memory)
      - -7.05 (signoff, func slow)
      - see record
      - -0.22 (fast)
      - 0
-     - 0 routing violations; DRC see record
+     - 0 routing violations; DRC no verdict
      - 68,498 cells, 66% of the core
      - first_pass.rst, pod_route_first.rst
    * - first pass, setup-only repair
      - top
-     - GDS, full sign-off started
+     - GDS, sign-off ended in DRC (out of memory)
      - -3.06 (signoff, func slow)
      - see record
      - -2.18 (slow)
      - 0
-     - 0 routing violations; DRC not finished
+     - 0 routing violations; DRC no verdict
      - 2,961 flops, 6706.56 x 2683.80 um
      - first_pass.rst, engine_clock_tree.rst
    * - two-cycle lane step
