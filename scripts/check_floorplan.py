@@ -26,7 +26,10 @@ TARGETS = {
             ("north", ["clk_bit", "clk_core", "rst_*", "pkt_*", "cfg_*", "scan_*", "test_mode"]),
         ],
         "centre_pins": (["clk_bit", "clk_core"], 0.05),
-        "pins_over_macros": (["s_rec_*"], "RM_IHPSG13_2P_1024x32_c2_bm_bist"),
+        "pins_over_macros": None,
+        # The record pins stand just east of the ingest column, whose lower SRAM sits on
+        # the core's edge and leaves no tracks beneath it
+        "pins_beside_macros": (["s_rec_*"], "RM_IHPSG13_2P_1024x32_c2_bm_bist", 250.0),
         "soft_blockage": True,
         "aspect": None,
     },
@@ -44,6 +47,7 @@ TARGETS = {
         ],
         "centre_pins": (["clk_bit", "scan_clk"], 0.05),
         "pins_over_macros": (["s_rec*"], "decode_pod"),
+        "pins_beside_macros": None,
         "soft_blockage": False,
         "aspect": (2.5, 0.01),
     },
@@ -188,6 +192,21 @@ class Checker:
                     middle = (pin["box"][0] + pin["box"][2]) / 2
                     if matches(pin["name"], patterns) and not left <= middle <= right:
                         self.miss(f"pin {pin['name']} is not under the {master} column")
+        self.check_pins_beside(pins)
+
+    def check_pins_beside(self, pins):
+        if not self.target["pins_beside_macros"]:
+            return
+        patterns, master, reach = self.target["pins_beside_macros"]
+        spans = [m["box"] for m in self.report["macros"] if m["master"] == master]
+        if not spans:
+            self.miss(f"no {master} found for the pins beside it")
+            return
+        right = max(b[2] for b in spans)
+        for pin in pins:
+            middle = (pin["box"][0] + pin["box"][2]) / 2
+            if matches(pin["name"], patterns) and not right < middle <= right + reach:
+                self.miss(f"pin {pin['name']} is not within {reach:g} um east of the {master} column")
 
     def check_scan(self):
         plain = self.report["plain_flops"]
