@@ -13,7 +13,8 @@ $(1)_FLOW_SDC ?= $$($(1)_SDC)
 $(1)_RESULTS = $$(abspath $$($(1)_WORK))/results
 $(1)_REPORTS = $$(abspath $$($(1)_WORK))/reports
 
-$(1)_ORFS = timeout $$(FLOW_TIME_LIMIT) $$(MAKE) --no-print-directory \
+# -j1: the flow's rules for a stage's SDC and database race under a parallel make
+$(1)_ORFS = timeout $$(FLOW_TIME_LIMIT) $$(MAKE) -j1 --no-print-directory \
 	-f $$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) \
 	DESIGN_NAME=$$($(1)_TOP) \
