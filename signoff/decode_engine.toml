@@ -67,6 +67,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched in the layout"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite access is answered OKAY, unmapped addresses included (interface note, Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
+reason = "registers are whole words at multiples of 4 and wstrb is ignored (interface note, Register map)"
+
+# The pods synchronize these resets in their own domains and are signed off with them
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_bit_n", "rst_core_n"]
+to = ["u_pod*.rst_n", "u_pod*.rst_bit_n", "u_pod*.rst_core_n"]
+reason = "each pod releases these resets through its own reset synchronizers, judged at the pod's level"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -74,8 +91,8 @@ reason = "block reset, asserted asynchronously and released through a reset sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_bit_n", "rst_core_n", "rst_cfg_n"]
-reason = "single-domain resets, synchronized for assertion and release in the domain they reset"
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "single-domain resets of the top's clk_core and clk_cfg logic, synchronized in the domain they reset"
 
 [[crossing]]
 scheme = "static"

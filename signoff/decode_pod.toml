@@ -76,6 +76,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched in the layout"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register of the pod is wider than 24 bits (interface note, Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_rec_tdata[56]", "s_rec_tdata[57]", "s_rec_tdata[58]", "s_rec_tdata[59]",
+         "s_rec_tdata[60]", "s_rec_tdata[61]", "s_rec_tdata[62]", "s_rec_tdata[63]"]
+reason = "the record's top byte is reserved, sent as zero and ignored (interface note, Edge record)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
