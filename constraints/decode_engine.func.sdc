@@ -83,7 +83,8 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # RESETS
 set reset_ports [get_ports {rst_n rst_bit_n rst_core_n rst_cfg_n}]
-set_input_delay {*}$core_outside 0.0 $reset_ports
+# Taken at the port, because the bound below ignores clock latency
+set_input_delay -clock clk_core 0.0 $reset_ports
 # Asynchronous inputs: assertion must reach every synchronizer and every pod within
 # one clk_bit period, whatever the clock latency.
 set_max_delay 5.0 -ignore_clock_latency -from $reset_ports

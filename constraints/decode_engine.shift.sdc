@@ -48,7 +48,8 @@ set_output_delay {*}$scan_outside -min 0.0 $data_outputs
 
 # RESETS
 set reset_ports [get_ports {rst_n rst_bit_n rst_core_n rst_cfg_n}]
-set_input_delay {*}$scan_outside 0.0 $reset_ports
+# Taken at the port, because the bound below ignores clock latency
+set_input_delay -clock scan_clk 0.0 $reset_ports
 # Asynchronous inputs: the same bound as in functional mode, whatever the clock latency.
 set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
 # No hold check on the resets, for the same reason.

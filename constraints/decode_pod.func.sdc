@@ -19,6 +19,7 @@ set_clock_uncertainty -hold 0.39 -from [get_clocks clk_core] -to [get_clocks clk
 # CASE ANALYSIS
 # Scan shift is off in functional operation; the shift mode times the chains
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -57,10 +58,12 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 3.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
-# RESETS AND TEST MODE
-set_input_delay {*}$core_outside 0.0 [get_ports {rst_n rst_bit_n rst_core_n test_mode}]
-# Resets assert asynchronously and are released through the reset synchronizers, and
-# test_mode is static, so their wires are bounded to one clk_bit period without a hold check
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n rst_bit_n rst_core_n test_mode}]
+# RESETS
+# The resets' input delay is taken at the port, not at the mean clock arrival, because
+# the bound below ignores clock latency
+set_input_delay -clock clk_core 0.0 [get_ports {rst_n rst_bit_n rst_core_n}]
+# Resets assert asynchronously and are released through the reset synchronizers, so
+# their wires are bounded to one clk_bit period without a hold check
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n rst_bit_n rst_core_n}]
 # Hold is not checked for the same reason
-set_false_path -hold -from [get_ports {rst_n rst_bit_n rst_core_n test_mode}]
+set_false_path -hold -from [get_ports {rst_n rst_bit_n rst_core_n}]

@@ -39,7 +39,8 @@ set_output_delay {*}$scan_outside -max 10.0 [get_ports {s_rec_tready pkt_tdata[*
 set_output_delay {*}$scan_outside -min 0.0 [get_ports {s_rec_tready pkt_tdata[*] pkt_tlast pkt_tvalid cfg_ack cfg_rdata[*]}]
 
 # RESETS
-set_input_delay {*}$scan_outside 0.0 [get_ports {rst_n rst_bit_n rst_core_n}]
+# Taken at the port, because the bound below ignores clock latency
+set_input_delay -clock scan_clk 0.0 [get_ports {rst_n rst_bit_n rst_core_n}]
 # Resets assert asynchronously and are released through the reset synchronizers, so
 # their wires are bounded to one clk_bit period without a hold check
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n rst_bit_n rst_core_n}]
