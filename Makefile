@@ -139,6 +139,7 @@ decode_pod-placed-views:
 	  cp $(decode_pod_RESULTS)/decode_pod_$$corner.lib build/decode_pod/views/decode_pod_$$corner.lib || exit 1; \
 	done
 	cp $(decode_pod_RESULTS)/decode_pod.lef build/decode_pod/views/decode_pod.lef
+	python3 scripts/abstract_obs.py build/decode_pod/views/decode_pod.lef --layers $(VIEW_OBS_LAYERS)
 
 # TIMING THROUGH THE HIERARCHY
 # HIER_DATA=estimate times placement-estimated inputs from hier-estimate, and marks every report so

@@ -1,6 +1,8 @@
 FLOW_CORES ?= 4
 FLOW_TIME_LIMIT ?= 2h
 FLOW_CHECK_STAGE ?= 3_3_place_gp
+# Routing and supply layers that a block's abstract obstructs over its whole outline
+VIEW_OBS_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
@@ -63,15 +65,17 @@ $(1)-do-%:
 # VIEWS
 # One session for each corner, because with several corners loaded every timing view
 # gets the slow corner's clock to output. The views come from the saved final database
-# as it stands, so that no upstream step reruns.
+# as it stands, so that no upstream step reruns, or from an earlier stage's database
+# (VIEW_SOURCE=4_cts) so that the top can be laid out while the block is routed.
 .PHONY: $(1)-views
 $(1)-views:
 	mkdir -p $$(abspath $$($(1)_WORK))/views
 	for corner in slow typ fast; do \
-	  $$($(1)_ORFS) do-generate_abstract CORNERS=$$$$corner || exit 1; \
+	  $$($(1)_ORFS) do-generate_abstract CORNERS=$$$$corner $$(if $$(VIEW_SOURCE),ABSTRACT_SOURCE=$$(VIEW_SOURCE)) || exit 1; \
 	  cp $$($(1)_RESULTS)/$$($(1)_TOP)_$$$$corner.lib $$(abspath $$($(1)_WORK))/views/$(1)_$$$$corner.lib || exit 1; \
 	done
 	cp $$($(1)_RESULTS)/$$($(1)_TOP).lef $$(abspath $$($(1)_WORK))/views/$(1).lef
+	python3 $$(FLOW_ROOT)/scripts/abstract_obs.py $$(abspath $$($(1)_WORK))/views/$(1).lef --layers $$(VIEW_OBS_LAYERS)
 
 # CHECKS
 .PHONY: $(1)-check $(1)-ci $(1)-clean
