@@ -58,7 +58,7 @@ The first pass is the RTL of commit 1b90330 laid out with the flow up to commit 
 | port timing, outside clocks at 5.1 ns | >= 0 | input hold -1.60 ns, output hold -3.12 ns (slow) | `make port-timing`, first pass |
 | static IR drop, top | 1% | 0.17% VDD, 0.26% VSS (the flow's own analysis) | top final report, first pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/engine_pod_views.rst` |
-| CI time | 20 minutes | 56 minutes at commit 8701b72 | `.ci/run` in a clean clone |
+| CI time | 20 minutes | 31 minutes at commit b450ffd | `.ci/run` in a clean clone |
 
 ## Sign-off
 
@@ -93,10 +93,10 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make decode_pod-views` | the routed pod's LEF and Liberty views, one session a corner, which the top's flow reads |
 | `make signoff` | every level to GDS, the full sign-off runs and the project's own checks (hours; outside CI) |
 
-`.ci/run` calls `make test`. In a clean clone at commit 8701b72 it passed in 56 minutes
-on this machine, longer than the 20 minutes aimed at. Since then the mutant runs (about
-24 minutes) go beside the pod's flow (about 20), and coverage and the reset X-check were
-added; the new arrangement has not been timed in a clean clone yet.
+`.ci/run` calls `make test`. In a clean clone at commit b450ffd it passed in 31 minutes
+(1,833 s) on this machine while a pod layout run and two mutant runs shared it, against
+the 20 minutes aimed at. Most of it is the top's mutant runs (23 minutes), which go
+beside the pod's flow through global placement.
 
 ## Layout of the repository
 
