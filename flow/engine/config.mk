@@ -92,17 +92,27 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # SCAN
 # The top's own four chains follow the pods' sixteen; the clock and reset unit stays out
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST = 16
 export SCAN_EXCLUDE = u_clock_reset.*
 
 # CLOCK TREE
-# The pods' views carry their own insertion delay; balanced against it, the tree put
-# over a hundred delay buffers ahead of each root mux and reached 27 ns. The tree is
-# built without it, and buffers stand 250 um apart along the 6.7 mm strip.
+# The pods' clock pins hang on two matched H-trees of our own, built after scan
+# stitching (clock_trunks.tcl). It adds -clk_nets to CTS_ARGS with the leaf roots and
+# the gated nets behind them, so that the tree builder sees the top's own sinks alone.
+# Those carry no view of their own, so the tree is balanced with the insertion delay of
+# the clock gates' subtrees.
+export PRE_CTS_TCL = $(ENGINE_DIR)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                  -distance_between_buffers 250 -no_insertion_delay
+                  -distance_between_buffers 250
+# Buffers 900 um apart on Metal5 cost about 0.15 ns a stage at the slow corner
+export CLOCK_TRUNK_BUFFER ?= sg13g2_buf_16
+export CLOCK_TRUNK_SPACING ?= 900
+export CLOCK_TRUNK_LAYER ?= Metal5
+export CLOCK_LEAF_BUFFER ?= sg13g2_buf_8
+export CLOCK_MATCH_CELLS ?= sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+                            sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export CLOCK_MATCH_TOLERANCE ?= 0.02
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl
 # Setup or hold repair can be left out of a run on a design known to miss by far
