@@ -113,6 +113,11 @@ export CLOCK_LEAF_BUFFER ?= sg13g2_buf_8
 export CLOCK_MATCH_CELLS ?= sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
                             sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export CLOCK_MATCH_TOLERANCE ?= 0.02
+export CLOCK_SKEW_TOLERANCE ?= 0.05
+# The top's leaf trees are delayed after the tree (leaf_delay.tcl, from cts.tcl) to the
+# pods' clk_core pins plus the latency of the pods' own trees
+export POD_CLOCK_LATENCY ?= 2.6
+export CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl
 # Setup or hold repair can be left out of a run on a design known to miss by far

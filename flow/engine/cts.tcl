@@ -1,3 +1,5 @@
+source $::env(ENGINE_DIR)/leaf_delay.tcl
+
 # Port budgets count from the mean clock arrival, which exists only now, so the SDC is read again
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
