@@ -7,3 +7,7 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The clock trunks are timed on Metal5, where a 900 um stage costs about 0.02 ns of wire,
+# so clock nets are kept to Metal4 and Metal5
+set_routing_layers -clock Metal4-Metal5
