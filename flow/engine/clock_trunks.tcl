@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_spacing [expr {round($::env(CLOCK_TRUNK_SPACING) * $dbu)}]
 
@@ -63,6 +62,19 @@ proc trunk_run {name input x0 y0 x1 y1} {
     set net [clock_cell $::trunk_master ${name}_$step $x $y $net]
   }
   return $net
+}
+
+proc inst_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Mean lead of the clk_bit pins over the clk_core pins
+proc trunk_gap {bit_pins core_pins} {
+  set gap 0.0
+  foreach bit $bit_pins core $core_pins {
+    set gap [expr {$gap + [get_property $core arrival_max_rise] - [get_property $bit arrival_max_rise]}]
+  }
+  return [expr {$gap / [llength $bit_pins]}]
 }
 
 proc pin_x {iterm} {
@@ -146,10 +158,11 @@ if {[llength $row_ys] < 2} {
 lassign $row_ys bit_row core_row
 
 # LEAF ROOTS
-# The top's own sinks move behind a buffer at their root mux, where the leaf trees start.
-# The clk_core and clk_cfg leaves are delayed into the pods' window after the tree. On
-# clk_bit only the divider flops stay on the root itself; the rest of its sinks feed the
-# dividers and stay early with them.
+# The top's own sinks move behind buffers at their root mux, where the leaf trees start:
+# the flops on one, the clock gates and SRAMs on another, so that each tree can be
+# delayed on its own into the pods' window after the tree. On clk_bit only the divider
+# flops stay on the root itself; the rest of its sinks feed the dividers and stay early
+# with them.
 set dividers {}
 foreach buffer {u_core_clock_buffer u_cfg_clock_buffer} {
   set divided [pin_net [find_inst u_clock_reset.$buffer.u_cell] A]
@@ -165,24 +178,32 @@ if {[llength $dividers] != 2} {
 
 set leaf_nets {}
 foreach root [list $bit_root $core_root $cfg_root] mux [list $bit_mux $core_mux $cfg_mux] \
-        name {bit_leaf core_leaf cfg_leaf} {
-  set loads {}
+        name {bit core cfg} {
+  set flops {}
+  set gated {}
   foreach iterm [$root getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || $inst in $dividers} continue
     if {[[$inst getMaster] getName] eq "decode_pod"} continue
-    lappend loads $iterm
+    if {$name ne "bit" && ([$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock])} {
+      lappend gated $iterm
+    } else {
+      lappend flops $iterm
+    }
   }
-  if {[llength $loads] == 0} {
+  if {[llength $flops] + [llength $gated] == 0} {
     trunk_error "[$root getName] drives none of the top's sinks"
   }
   set box [$mux getBBox]
-  set leaf [clock_cell $leaf_master $name [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $root]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $leaf
+  foreach loads [list $flops $gated] leaf [list ${name}_leaf ${name}_gated] {
+    if {[llength $loads] == 0} continue
+    set net [clock_cell $leaf_master $leaf [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $root]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend leaf_nets $net
   }
-  lappend leaf_nets $leaf
 }
 
 # DELAY MATCH ON CLK_BIT
@@ -242,13 +263,13 @@ build_trunk trunk_bit $bit_start $clk_bit_pins $head_x $head_y $bit_row
 build_trunk trunk_core $core_root $clk_core_pins $head_x [expr {$head_y + $core_row - $bit_row}] $core_row
 
 # MATCH THE DELAY CELLS
-# One cell or a pair from the list, whichever brings the placed arrivals at the two trunk
-# heads closest. Clock wires are estimated on the trunks' layer from here on, the tree
+# One cell or a pair from the list, whichever brings the placed arrivals at the pods' two
+# clock pins closest. The pins differ in load, so the heads alone are not enough. Clock wires are estimated on the trunks' layer from here on, the tree
 # builder's estimates included.
 set_wire_rc -clock -layer $::env(CLOCK_TRUNK_LAYER)
 set_propagated_clock [all_clocks]
-set bit_head  [get_pins trunk_bit_head/A]
-set core_head [get_pins trunk_core_head/A]
+set bit_ends  [lmap pin $clk_bit_pins {inst_pin $pin}]
+set core_ends [lmap pin $clk_core_pins {inst_pin $pin}]
 set cells $::env(CLOCK_MATCH_CELLS)
 set choices [lmap cell $cells {list $cell}]
 foreach first $cells {
@@ -260,7 +281,7 @@ set best ""
 foreach choice $choices {
   match_chain $bit_root $choice
   estimate_parasitics -placement
-  set gap [expr {[get_property $core_head arrival_max_rise] - [get_property $bit_head arrival_max_rise]}]
+  set gap [trunk_gap $bit_ends $core_ends]
   if {$best eq "" || abs($gap) < abs($best_gap)} {
     set best $choice
     set best_gap $gap
@@ -273,16 +294,17 @@ global_connect
 # Legalized here and held, so that the tree builder and repair leave them where they are
 detailed_placement
 set held {}
+set leaf_names [lmap net $leaf_nets {$net getName}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match trunk_* $name] || [string match clock_match* $name] || [string match *_leaf $name]} {
+  if {[string match trunk_* $name] || [string match clock_match* $name] || $name in $leaf_names} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
 }
 estimate_parasitics -placement
-set gap [expr {[get_property $core_head arrival_max_rise] - [get_property $bit_head arrival_max_rise]}]
-puts [format "clock_trunks: match cells %s, trunk heads %.3f ns apart (%d cells held)" $best $gap [llength $held]]
+set gap [trunk_gap $bit_ends $core_ends]
+puts [format "clock_trunks: match cells %s, pods' clock pins %.3f ns apart (%d cells held)" $best $gap [llength $held]]
 unset_propagated_clock [all_clocks]
 
 # NON-DEFAULT RULE

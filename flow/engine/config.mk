@@ -100,8 +100,8 @@ export SCAN_EXCLUDE = u_clock_reset.*
 # The pods' clock pins hang on two matched H-trees of our own, built after scan
 # stitching (clock_trunks.tcl). It adds -clk_nets to CTS_ARGS with the leaf roots and
 # the gated nets behind them, so that the tree builder sees the top's own sinks alone.
-# Those carry no view of their own, so the tree is balanced with the insertion delay of
-# the clock gates' subtrees.
+# With the pods' views off the tree, it is balanced with the insertion delay of the
+# gated subtrees again.
 export PRE_CTS_TCL = $(ENGINE_DIR)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                   -distance_between_buffers 250
@@ -113,11 +113,11 @@ export CLOCK_LEAF_BUFFER ?= sg13g2_buf_8
 export CLOCK_MATCH_CELLS ?= sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
                             sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export CLOCK_MATCH_TOLERANCE ?= 0.02
-export CLOCK_SKEW_TOLERANCE ?= 0.05
 # The top's leaf trees are delayed after the tree (leaf_delay.tcl, from cts.tcl) to the
 # pods' clk_core pins plus the latency of the pods' own trees
 export POD_CLOCK_LATENCY ?= 2.6
 export CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+export CLOCK_SKEW_TOLERANCE ?= 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl
 # Setup or hold repair can be left out of a run on a design known to miss by far

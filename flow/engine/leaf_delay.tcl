@@ -100,21 +100,40 @@ puts [format "leaf_delay: pods' flops at %.3f ns" $target]
 
 # DELAY AT THE LEAF ROOTS
 # Delay cells go in one at a time right behind each leaf buffer, the longest that does not
-# take the flops on the tree itself past the window. A buffer goes in first, so that the
-# tree is still driven by a buffer.
+# take the tree past the window. The flops' trees are aligned on their mean, the trees of
+# gates and SRAMs on their latest branch. A buffer goes in first, so that the tree is
+# still driven by a buffer.
 set tolerance $::env(CLOCK_SKEW_TOLERANCE)
 set delay_cells $::env(CLOCK_DELAY_CELLS)
 set all_groups {}
-foreach leaf {core_leaf cfg_leaf} {
+set leaves {}
+foreach leaf {core_leaf core_gated cfg_leaf cfg_gated} {
   set root [$block findInst $leaf]
-  if {$root eq "NULL"} {
-    leaf_error "no leaf buffer $leaf"
+  if {$root ne "NULL"} {
+    lappend leaves $root
   }
+}
+if {[llength $leaves] == 0} {
+  leaf_error "no leaf buffers of clk_core or clk_cfg"
+}
+foreach root $leaves {
+  set leaf [$root getName]
   set groups [leaf_groups [[$root findITerm X] getNet]]
   if {[dict size $groups] == 0} {
     leaf_error "$leaf drives no sinks"
   }
-  set reference [expr {[dict exists $groups ""] ? [dict get $groups ""] : [concat {*}[dict values $groups]]}]
+  if {[dict exists $groups ""]} {
+    set reference [dict get $groups ""]
+  } else {
+    set latest ""
+    dict for {head pins} $groups {
+      set mean [mean_arrival $pins]
+      if {$latest eq "" || $mean > $latest} {
+        set latest $mean
+        set reference $pins
+      }
+    }
+  }
   lassign [$root getLocation] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set before [mean_arrival $reference]
@@ -147,7 +166,7 @@ foreach leaf {core_leaf cfg_leaf} {
     }
     lappend added [[$inst getMaster] getName]
   }
-  puts [format "leaf_delay: %s flops on the tree from %.3f to %.3f ns mean, by %s" \
+  puts [format "leaf_delay: %s from %.3f to %.3f ns, by %s" \
     $leaf $before [mean_arrival $reference] [join $added ", "]]
   dict for {head pins} $groups {
     if {$head ne ""} {
@@ -158,8 +177,7 @@ foreach leaf {core_leaf cfg_leaf} {
 
 # DELAY AHEAD OF GATES AND MACROS
 # The tree builder clocks some gated branches and the SRAMs early; each of those gets
-# delay cells ahead of its gate or clock pin up to the flops on the tree. Branches that
-# came out late are left as they are.
+# delay cells ahead of its gate or clock pin up to the latest branch of its tree.
 if {[llength $all_groups] > 0} {
   lassign [lindex $all_groups 0] head
   set inst [delay_ahead [find_iterm $head] [lindex $delay_cells 0] [head_location $head] clock_skew_probe]
@@ -203,5 +221,5 @@ foreach group $all_groups {
   lappend spread [expr {[mean_arrival $pins] - $reference}]
 }
 set spread [lsort -real $spread]
-puts [format "leaf_delay: %d cells ahead of %d gates and macros, now %.3f to %.3f ns off the flops on the tree" \
+puts [format "leaf_delay: %d cells ahead of %d gates and macros, now %.3f to %.3f ns off the latest" \
   $inserted [llength $all_groups] [lindex $spread 0] [lindex $spread end]]
