@@ -128,6 +128,16 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - 0 routing violations; DRC no verdict
      - 2,961 flops, 6706.56 x 2683.80 um
      - first_pass.rst, engine_clock_tree.rst
+   * - clock trunks, trial on the first pass's placement
+     - top
+     - clock tree
+     - -4.02 (ports and resets; -0.50 between flops)
+     - -35.95
+     - +0.03 (slow), +0.02 (fast)
+     - not run
+     - not run
+     - pod pins 1.96 ns, top sinks 4.29 to 4.66 ns
+     - engine_clock_trunks.rst
    * - two-cycle lane step
      - pod
      - global placement
