@@ -264,8 +264,8 @@ build_trunk trunk_core $core_root $clk_core_pins $head_x [expr {$head_y + $core_
 
 # MATCH THE DELAY CELLS
 # One cell or a pair from the list, whichever brings the placed arrivals at the pods' two
-# clock pins closest. The pins differ in load, so the heads alone are not enough. Clock wires are estimated on the trunks' layer from here on, the tree
-# builder's estimates included.
+# clock pins closest. The pins differ in load, so the heads alone are not enough. Clock
+# wires are estimated on the trunks' layer from here on, the tree builder's included.
 set_wire_rc -clock -layer $::env(CLOCK_TRUNK_LAYER)
 set_propagated_clock [all_clocks]
 set bit_ends  [lmap pin $clk_bit_pins {inst_pin $pin}]
@@ -332,4 +332,4 @@ while {[llength $pending] > 0} {
 }
 # Names are passed as the tree builder splits them, on spaces, with their escapes intact
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
-puts "clock_trunks: [llength $::trunk_nets] trunk nets, [llength $tree_nets] nets for the tree builder"
+puts "clock_trunks: [llength $::trunk_nets] nets on the trunk rule, [llength $tree_nets] nets for the tree builder"
