@@ -134,7 +134,7 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - -4.02 (ports and resets; -0.50 between flops)
      - -35.95
      - +0.03 (slow), +0.02 (fast)
-     - not run
+     - 0, with ``SKIP_INCREMENTAL_REPAIR=1`` (see record)
      - not run
      - pod pins 1.96 ns, top sinks 4.29 to 4.66 ns
      - engine_clock_trunks.rst

@@ -204,16 +204,57 @@ The setup misses left at the slow corner:
   steps above), the same path met setup by 1.02 ns without hold buffers. The misses
   appeared once the early gated branches were delayed as well.
 
+Global routing
+--------------
+
+We ran the global route step (``make decode_engine-do-4_cts decode_engine-do-5_1_grt``)
+from the trial's tree in copies of the folder, and read the arrivals again with
+global-route parasitics at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock layers
+     - step
+     - pod pins ``clk_bit`` / ``clk_core`` (ns)
+     - top sinks (ns)
+     - hold (ns)
+   * - Metal4 and Metal5
+     - stopped in the incremental route after repair (GRT-0116)
+     - not read
+     - not read
+     - not read
+   * - Metal4 and Metal5, ``SKIP_INCREMENTAL_REPAIR=1``
+     - passed, no overflow
+     - 2.04 to 2.05 / 1.99 to 2.00
+     - 4.44 to 4.75
+     - -0.31 (SRAM ``A_DIN``, not repaired)
+   * - Metal3 to Metal5
+     - passed
+     - 2.40 / 2.32 to 2.34
+     - 4.62 to 5.40
+     - -0.11
+   * - not restricted
+     - passed
+     - 2.41 to 2.43 / 2.34 to 2.36
+     - 4.64 to 5.52
+     - -0.23
+
+The first global route had no overflow with the clock nets on Metal4 and Metal5 (Metal4
+at 2.1% and Metal5 at 16.8% of their resources). The congestion that stopped the step
+came only in the incremental route after its timing repair. The step did not write its
+report there, and we did not find the cause. With Metal3 allowed, the trunks take it and
+arrive about 0.35 ns later, with ``clk_bit`` 0.07 ns after ``clk_core``. The restriction stays,
+and the real run needs ``SKIP_INCREMENTAL_REPAIR=1`` (as in the first pass) until the
+incremental route is understood. Hold at the SRAMs' data inputs must then be repaired
+after routing. On an earlier step of this trial (delay at the leaf roots and ahead of
+early gates), the whole step passed with the restriction.
+
 Not checked
 -----------
 
-- Global routing was run on an earlier step of this trial (delay at the leaf roots and
-  ahead of early gates). It had no overflow with clock nets on Metal4 and Metal5. With
-  global-route parasitics the pod pins read 1.96 to 1.97 ns (``clk_bit``) and 1.94 ns
-  (``clk_core``), 0.08 ns later than the placement estimate. With the platform's clock
-  RC, as if the clock nets were routed on the lower layers, the final trial's pods'
-  pins would read 2.29 to 2.33 ns and the top's sinks up to 5.60 ns.
-- Detailed routing and sign-off were not run, and neither was the shift mode SDC.
+- Detailed routing and sign-off were not run, and neither was the shift mode SDC. Hold
+  after global routing was read at the slow corner only.
 - ``POD_CLOCK_LATENCY`` stays at 2.6 ns. The pods' slow views put their ``clk_core``
   tree at 2.07 to 2.65 ns, so the top's sinks are about 0.2 ns late of the pods' mean
   ``clk_core`` flop.
