@@ -3,11 +3,11 @@ import os
 import random
 import sys
 
-from .dolly.decode import UART, SPI, I2C, CAN
+from .dolly.decode import UART, SPI, I2C, CAN, can_crc
 from .dolly.engine import Write, run, TIMEBASE_ALLOWANCE, PODS
 from .dolly.frontend import (PodWave, SLOT, realtime_stream, back_to_back_stream,
                              record_time)
-from .dolly.encoders import (uart, uart_control, can, can_control, can_frame_bits,
+from .dolly.encoders import (uart, uart_control, can, can_control, can_fields, can_frame_bits,
                              can_protected, spi, spi_control, byte_bits, i2c_control,
                              I2cBus)
 from .dolly.formats import write_case
@@ -780,9 +780,11 @@ def trim(wave, target):
 
 # LATENCY
 
-# Pod 2's timebase completes its unacknowledged CAN frame across 2^25 units, which
-# carries into the upper timestamp bits.
-LATENCY_OFFSET = (1 << 25) - 20736
+# The timebases cross 2^39 units, which carries through every upper bit of the limit
+# and of the time step. Pod 2's timebase completes its unacknowledged CAN frame there,
+# and a slow character on channel 3 of every pod is still open across it.
+LATENCY_OFFSET = (1 << 39) - 20736
+CROSSING = 20736
 
 
 def latency():
@@ -793,6 +795,9 @@ def latency():
         case.channel(pod, 1, can_control(), 16, 320)
         case.channel(pod, 2, spi_control(4, 5, 0), 0, 400)
         case.channel(pod, 6, i2c_control(7), 0, 600)
+        case.channel(pod, 3, uart_control(), 400, 6400)
+        # line low from 1500 units before the crossing to 2100 after, the stop bit last
+        uart(case.waves[pod], 3, CROSSING - 1500 + 37 * pod + LATENCY_OFFSET, 0x00, 400)
     time = 2500 + LATENCY_OFFSET
     spacing = 2900
     for step in range(16):
@@ -932,6 +937,107 @@ def config_live():
     return case
 
 
+# CORNERS
+
+def zero_crc_frame():
+    """A standard frame of one data byte whose CRC field is all zeros."""
+    for ident in range(2048):
+        for value in range(256):
+            if can_crc(can_fields(ident, [value])) == 0 and ident != 0:
+                return ident, [value]
+    raise ValueError("no frame with a zero CRC")
+
+
+def i2c_cut(bus, time, idle):
+    """A frame of one acknowledged byte that the idle deadline ends, with SCL high and a
+    bit pending. SDA falls just past the deadline, so the record that ends the old frame
+    also starts the next one. Returns the time of SCL's last rise and the end."""
+    time = bus.byte(bus.start(time), 0xA0, 0)
+    time = bus.bit(time, 1)
+    quiet = time
+    time += idle + 40
+    bus.wave.set(bus.sda, time, 0)
+    bus.clocked = False
+    time = bus.byte(time, 0x5A, 0)
+    return quiet, bus.stop(time)
+
+
+# slow characters on three lanes, the wire 2% slow where tracking is on
+CORNER_UNITS = {1: 0x80001, 5: 0xFFFFF, 7: 0x5A5A5}
+CORNER_TRACKING = 7
+
+
+def corners():
+    case = Case("corners", "compressed", seed=99)
+    can_unit = 32
+    quarter = 16
+    i2c_idle = 6000
+    sda_lanes = (2, 4, 6)
+    scl = 3
+    zero_ident, zero_data = zero_crc_frame()
+    longest = max(CORNER_UNITS.values())
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        start = 2000 + 29 * pod
+
+        # units near the top of CH_UNIT, with the longest idle time
+        for channel, unit in CORNER_UNITS.items():
+            tracking = 1 if channel == CORNER_TRACKING else 0
+            case.channel(pod, channel, uart_control(tracking=tracking), unit, 0xFFFFFF)
+        time = start
+        for value in (0x00, 0xF0, 0x55):
+            ends = []
+            for channel, unit in CORNER_UNITS.items():
+                bit = unit * 1.02 if channel == CORNER_TRACKING else unit
+                ends.append(uart(wave, channel, time, value, bit))
+            time = max(ends) + 3 * longest
+        uart_end = time
+
+        # CRC errors on every pod, with and without the acknowledgement, and CRCs of zero
+        case.channel(pod, 0, can_control(), can_unit, 20 * can_unit)
+        frames = [
+            dict(ident=0x123, data=[0x11, 0x22]),
+            dict(ident=0x321, data=[0x42], crc_error=True),
+            dict(ident=0x0A5 + pod, data=[0x5A, 0x00, 0xFF], crc_error=True),
+            dict(ident=0x246, data=[0x42], ack=False, shape="recessive", crc_error=True),
+            dict(ident=0x2AA, data=[0x01, 0x02], crc_field=0),
+            dict(ident=zero_ident, data=zero_data),
+            dict(ident=0x1ABCDE0 + pod, data=[pod, 0x80, 0, 0, 0x7F, 0xFF, 0x01, 0xFE],
+                 extended=True, crc_error=True),
+            dict(ident=0x155, data=[0x99, 0x66], ack=False, shape="recessive"),
+        ]
+        time = start + 500
+        for spec in frames:
+            time = can(wave, 0, time, can_unit, can_raw(**spec)) + 25 * can_unit
+        can_edges = [t for t, _ in wave.changes[0]]
+
+        # I2C frames that the idle deadline ends while CAN records come, placed so that no
+        # CAN edge falls between the deadline and the SDA edge that passes it
+        for channel in sda_lanes:
+            case.channel(pod, channel, i2c_control(scl), 0, i2c_idle)
+        begin = start + 600
+        while True:
+            source = PodWave()
+            bus = I2cBus(source, 6, 7, quarter)
+            quiet, end = i2c_cut(bus, begin, i2c_idle)
+            deadline = quiet + i2c_idle
+            waiting = [t for t in can_edges if quiet < t <= deadline]
+            late = [t for t in can_edges if deadline - 100 <= t <= deadline + 140]
+            if len(waiting) >= 2 and not late:
+                break
+            begin += 16
+        end = bus.stop(bus.byte(bus.start(end + 600), 0xA2, 0))
+        mirror(wave, source, begin, end + 1, {6: [(channel, 0) for channel in sda_lanes],
+                                              7: [(scl, 0)]})
+
+        # a last CAN frame after the slow characters, so that a record completes them
+        raw = can_raw(0x7A0 + pod, [0xC3])
+        can(wave, 0, max(time, end, uart_end) + 1000, can_unit, raw)
+    case.predicate(0, 0x00, 0x00, 0, 0, 0xF, 0xFFFFFFFF)
+    case.predicate(1, 0xA0, 0xFF, 0, 1, protocol_mask(I2C), 0xFFFFFFFF)
+    return case
+
+
 # RESETS
 
 def reset_phase(name, start, seed):
@@ -1004,11 +1110,12 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
+    "corners": (700, 1000),
 }
 
 CASES = [protocols, workload, latency, frameheavy, config_live,
          lambda: reset_phase("reset_a", 1000, 77),
-         lambda: reset_phase("reset_b", 400000, 88), heavy_bits]
+         lambda: reset_phase("reset_b", 400000, 88), heavy_bits, corners]
 
 
 def main(argv):
