@@ -84,7 +84,8 @@
       "+test=backpressure",
       "+test=config_live",
       "+test=reset_single",
-      "+test=reset_length"
+      "+test=reset_length",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,7 +79,8 @@
       "+test=backpressure",
       "+test=config_live",
       "+test=reset_single",
-      "+test=reset_length"
+      "+test=reset_length",
+      "+test=corners"
     ],
     "instance": "dut.u_pod0"
   },

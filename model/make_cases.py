@@ -974,24 +974,13 @@ def corners():
     i2c_idle = 6000
     sda_lanes = (2, 4, 6)
     scl = 3
+    spare = 7
+    wide = (0, 1, 2, 4, 5, 6)
     zero_ident, zero_data = zero_crc_frame()
     longest = max(CORNER_UNITS.values())
     for pod in range(PODS):
         wave = case.waves[pod]
         start = 2000 + 29 * pod
-
-        # units near the top of CH_UNIT, with the longest idle time
-        for channel, unit in CORNER_UNITS.items():
-            tracking = 1 if channel == CORNER_TRACKING else 0
-            case.channel(pod, channel, uart_control(tracking=tracking), unit, 0xFFFFFF)
-        time = start
-        for value in (0x00, 0xF0, 0x55):
-            ends = []
-            for channel, unit in CORNER_UNITS.items():
-                bit = unit * 1.02 if channel == CORNER_TRACKING else unit
-                ends.append(uart(wave, channel, time, value, bit))
-            time = max(ends) + 3 * longest
-        uart_end = time
 
         # CRC errors on every pod, with and without the acknowledgement, and CRCs of zero
         case.channel(pod, 0, can_control(), can_unit, 20 * can_unit)
@@ -1029,10 +1018,59 @@ def corners():
         end = bus.stop(bus.byte(bus.start(end + 600), 0xA2, 0))
         mirror(wave, source, begin, end + 1, {6: [(channel, 0) for channel in sda_lanes],
                                               7: [(scl, 0)]})
+        time = max(time, end + i2c_idle) + 500
+
+        # Six I2C lanes start frames in the same record, so that their open chunks wait
+        # for the flush in turn and collect the markers of the records that follow. The
+        # frames hold one pending bit and end at the deadline, in the record of the next
+        # START.
+        time = handover(case, pod, wave, time, spare,
+                        {channel: (i2c_control(scl), 0, i2c_idle) for channel in wide})
+        source = PodWave()
+        bus = I2cBus(source, 6, 7, quarter)
+        at = time
+        for _ in range(3):
+            at = bus.start(at)
+            at = bus.bit(at, 1)
+            at += i2c_idle + 40
+            source.set(6, at, 0)
+            bus.clocked = False
+            at = bus.stop(bus.byte(at, 0x5A, 0)) + 400
+        mirror(wave, source, time, at + 1, {6: [(channel, 0) for channel in wide],
+                                            7: [(scl, 0)]})
+        time = at + i2c_idle + 500
+
+        # Seven CAN lanes with one or two frames that stop after their start bit. The idle
+        # deadline ends each after five recessive samples, in the record of the next start
+        # bit, so an open chunk can hold three markers when the next two arrive.
+        can_idle = 5 * can_unit + can_unit // 4
+        time = handover(case, pod, wave, time, spare,
+                        {channel: (can_control(), can_unit, can_idle) for channel in wide + (scl,)})
+        source = PodWave()
+        at = time
+        for ident, cuts in ((0x5A5, 1), (0x25A, 2), (0x0F3, 1), (0x70C, 2), (0x3C3, 2)):
+            for _ in range(cuts):
+                at = can(source, 0, at, can_unit, can_raw(0x100, [0x11], cut=1))
+                at += can_idle + 8
+            at = can(source, 0, at, can_unit, can_raw(ident, [0xA5, pod])) + 20 * can_unit
+        mirror(wave, source, time, at + 1, {0: [(channel, 0) for channel in wide + (scl,)]})
+        time = at + 1500
+
+        # units near the top of CH_UNIT, with the longest idle time
+        time = handover(case, pod, wave, time, spare,
+                        {channel: (uart_control(tracking=1 if channel == CORNER_TRACKING else 0),
+                                   CORNER_UNITS[channel], 0xFFFFFF)
+                         if channel in CORNER_UNITS else (0, 0, 0)
+                         for channel in range(1, 8)})
+        for value in (0x00, 0xF0, 0x55):
+            ends = []
+            for channel, unit in CORNER_UNITS.items():
+                bit = unit * 1.02 if channel == CORNER_TRACKING else unit
+                ends.append(uart(wave, channel, time, value, bit))
+            time = max(ends) + 3 * longest
 
         # a last CAN frame after the slow characters, so that a record completes them
-        raw = can_raw(0x7A0 + pod, [0xC3])
-        can(wave, 0, max(time, end, uart_end) + 1000, can_unit, raw)
+        can(wave, 0, time, can_unit, can_raw(0x7A0 + pod, [0xC3]))
     case.predicate(0, 0x00, 0x00, 0, 0, 0xF, 0xFFFFFFFF)
     case.predicate(1, 0xA0, 0xFF, 0, 1, protocol_mask(I2C), 0xFFFFFFFF)
     return case
@@ -1110,7 +1148,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (700, 1000),
+    "corners": (1200, 1600),
 }
 
 CASES = [protocols, workload, latency, frameheavy, config_live,

@@ -1371,6 +1371,11 @@ module decode_engine_tb;
     end
   endfunction
 
+  // CLOCK HOLD
+  // clk_bit stays low while test_mode changes, because the clock muxes switch cleanly only
+  // while both of their inputs are low
+  bit clock_held = 1'b0;
+
   // rst_n falls just after time zero, so that flops with an asynchronous reset see its
   // edge whatever value they start from
   initial begin
@@ -1387,6 +1392,7 @@ module decode_engine_tb;
     half = period_ns / 2.0;
     skew = period_ns / 10.0;
     forever begin
+      wait (!clock_held);
       #(half - skew);
       sample_outputs();
       #(skew);
@@ -1927,6 +1933,57 @@ module decode_engine_tb;
     check_trigger_totals(1'b0);
   endtask
 
+  // TEST MODE
+  function automatic logic [144:0] output_snapshot();
+    return {rec_ready, res_data, res_user, res_last, res_valid, trigger, awready, wready, bresp,
+            bvalid, arready, rdata, rresp, rvalid, core_phase, cfg_phase, scan_out};
+  endfunction
+
+  // With test_mode high the reset synchronizers hold their outputs inactive, so rst_n must
+  // move no output. The clocks stop with clk_core and clk_cfg just risen and the ports idle
+  // and open, where a reset would lower core_phase, cfg_phase and s_rec_tready.
+  task automatic check_test_mode();
+    logic [144:0] frozen;
+    logic [5:0]   phases_ready;
+    wait_axil_idle();
+    do begin
+      @(cycle_done);
+    end while (!(core_phase && cfg_phase && rec_ready == 4'hf));
+    clock_held = 1'b1;
+    #(period_ns * 2);
+    frozen       = output_snapshot();
+    phases_ready = {core_phase, cfg_phase, rec_ready};
+
+    test_mode = 1'b1;
+    #(period_ns * 4);
+    if (output_snapshot() != frozen) begin
+      fail("an output moved when test_mode rose with the clocks stopped");
+    end
+    rst_n = 1'b0;
+    #(period_ns * 20);
+    if (output_snapshot() != frozen) begin
+      fail($sformatf("rst_n acted in test mode: core_phase %0b cfg_phase %0b s_rec_tready %b, before %0b %0b %b",
+                     core_phase, cfg_phase, rec_ready, phases_ready[5], phases_ready[4], phases_ready[3:0]));
+    end
+    if (scan_out != 0) begin
+      fail($sformatf("scan_out %05h in test mode with scan_en low", scan_out));
+    end
+    rst_n = 1'b1;
+    #(period_ns * 4);
+    if (output_snapshot() != frozen) begin
+      fail("an output moved when rst_n rose in test mode");
+    end
+
+    // leave test mode under a block reset, then restart
+    drive_resets(4'hf);
+    #(period_ns * 2);
+    test_mode  = 1'b0;
+    clock_held = 1'b0;
+    power_on_reset();
+    read_parameters();
+    note("test mode left under reset, ID read back");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("case_dir=%s", case_dir));
@@ -1977,6 +2034,10 @@ module decode_engine_tb;
         axil_random   = 1'b1;
         readback_live = 1'b1;
         run_case("config_live", 1'b1);
+      end
+      "corners": begin
+        run_case("corners", 1'b0);
+        check_test_mode();
       end
       "reset_single", "reset_length": begin
         ready_mode = 1;
