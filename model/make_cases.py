@@ -962,9 +962,12 @@ def i2c_cut(bus, time, idle):
     return quiet, bus.stop(time)
 
 
-# slow characters on three lanes, the wire 2% slow where tracking is on
+# Slow characters on three lanes. Where tracking is on the wire is 10% slow, so the nine
+# low bits of 0x00 end after 9.9 set unit intervals: only the estimate that the 0x55
+# characters before have raised keeps the stop bit's sample past that edge.
 CORNER_UNITS = {1: 0x80001, 5: 0xFFFFF, 7: 0x5A5A5}
 CORNER_TRACKING = 7
+CORNER_CHARACTERS = (0x55, 0x55, 0x00, 0xF0, 0x0F, 0x33, 0xCC, 0x81)
 
 
 def corners():
@@ -1029,15 +1032,22 @@ def corners():
         source = PodWave()
         bus = I2cBus(source, 6, 7, quarter)
         at = time
+        rises = []
         for _ in range(3):
             at = bus.start(at)
             at = bus.bit(at, 1)
             at += i2c_idle + 40
             source.set(6, at, 0)
             bus.clocked = False
-            at = bus.stop(bus.byte(at, 0x5A, 0)) + 400
+            for value in (0x5A, 0xA5):
+                at = bus.byte(at, value, 0)
+                rises.append(at)
+            at = bus.stop(at) + 400
         mirror(wave, source, time, at + 1, {6: [(channel, 0) for channel in wide],
                                             7: [(scl, 0)]})
+        # records of the unwatched lane while SCL is high, between a bit's sample and its take
+        for rise in rises:
+            wave.pulse(spare, rise + 8, 8)
         time = at + i2c_idle + 500
 
         # Seven CAN lanes with one or two frames that stop after their start bit. The idle
@@ -1062,10 +1072,10 @@ def corners():
                                    CORNER_UNITS[channel], 0xFFFFFF)
                          if channel in CORNER_UNITS else (0, 0, 0)
                          for channel in range(1, 8)})
-        for value in (0x00, 0xF0, 0x55):
+        for value in CORNER_CHARACTERS:
             ends = []
             for channel, unit in CORNER_UNITS.items():
-                bit = unit * 1.02 if channel == CORNER_TRACKING else unit
+                bit = unit * 1.1 if channel == CORNER_TRACKING else unit
                 ends.append(uart(wave, channel, time, value, bit))
             time = max(ends) + 3 * longest
 
@@ -1148,7 +1158,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (1200, 1600),
+    "corners": (1400, 1800),
 }
 
 CASES = [protocols, workload, latency, frameheavy, config_live,
