@@ -107,6 +107,13 @@ test-flow: decode_pod-ci
 	$(MAKE) early
 	$(MAKE) reset-xcheck reset-xcheck-fails
 
+# ECO: cells that share a net's name take a suffix in the final database and netlist
+.PHONY: decode_engine-rename-cells
+decode_engine-rename-cells:
+	$(decode_engine_ORFS) vars > /dev/null
+	bash -c '. $(abspath $(decode_engine_WORK))/objects/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts \
+	  openroad -exit -no_splash $(FLOW_ROOT)/flow/engine/rename_cells.tcl'
+
 # SIGN-OFF
 # Every level to GDS, then the command and the project's own checks; -k lets every
 # check report before the target fails
@@ -114,6 +121,7 @@ signoff:
 	$(MAKE) decode_pod-final
 	$(MAKE) decode_pod-views
 	$(MAKE) decode_engine-final
+	$(MAKE) decode_engine-rename-cells
 	$(MAKE) -k signoff-runs own-checks
 
 .PHONY: signoff-runs own-checks scan-shift-levels

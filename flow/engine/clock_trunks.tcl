@@ -40,9 +40,10 @@ proc clock_net {name} {
   return $net
 }
 
-# One cell at (x, y), its input on net and its output on a new net of the same name
+# One cell at (x, y), its input on net and its output on a new net named after it.
+# The cell takes a suffix, because a netlist may not give a cell and a net one name.
 proc clock_cell {master name x y input} {
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master ${name}_cell]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -218,7 +219,7 @@ set ::match_y [$box yMin]
 set ::match_cells {}
 set ::match_end [clock_net clock_match_delay]
 set buffered [clock_cell [$core_buffer getMaster] clock_match_buffer $::match_x $::match_y $::match_end]
-set mux [odb::dbInst_create $block [$core_mux getMaster] clock_match_mux]
+set mux [odb::dbInst_create $block [$core_mux getMaster] clock_match_mux_cell]
 $mux setLocation $::match_x $::match_y
 $mux setPlacementStatus PLACED
 [$mux findITerm A0] connect $buffered
@@ -241,7 +242,7 @@ proc match_chain {root masters} {
   set net $root
   foreach master $masters {
     set index [llength $::match_cells]
-    set inst [odb::dbInst_create [ord::get_db_block] [find_master $master] clock_match_delay_$index]
+    set inst [odb::dbInst_create [ord::get_db_block] [find_master $master] clock_match_delay_${index}_cell]
     $inst setLocation $::match_x $::match_y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
