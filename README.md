@@ -10,24 +10,22 @@ top level (`decode_engine`) with the shared logic and two more SRAMs, 18 in all.
 `clk_bit` runs at 200 MHz; `clk_core` (100 MHz) and `clk_cfg` (50 MHz) are divided from
 it inside the block.
 
-**The design is not signed off.** Both levels have been taken through a first pass to
-GDS (scan chains stitched, clock trees, routing, fill) on the RTL of commit 1b90330, and
-a full `signoff run` was started on each. Both runs ended in DRC without a verdict when
-the machine ran out of memory, after every other check of the pod and most of the top's
-had reported. In that pass the pod misses setup by 7 ns in bit
-recovery, and the top's stock clock trees miss the insertion, skew and trunk-mismatch
-limits by 2 ns or more. The pod is also twice its planned size. The RTL has changed
-since (the bit lane's step now takes two cycles, and the CAN end-of-frame rules are
-built), and bit recovery still misses 5 ns by 1.19 ns at placement. RTL freeze is
-therefore not declared. The table, `runs/first_pass.rst` and `signoff/pending` say what
-stands.
+**The design is not signed off.** The RTL is frozen at commit c4b66cf
+(`runs/rtl_freeze.rst`). A second full pass took that RTL to GDS at both levels with
+setup and hold repair, the top's own matched clock trunks and the pod's abstract written
+one corner a session, and `signoff run` was started on each level
+(`runs/second_pass.rst`). The pod misses `clk_bit` setup by 2.5 ns in bit recovery, at
+the chunk builder's start-time clock gates, and is a third over its cell limit; the top
+misses the insertion limit because the pod's own trees take up to 3.6 ns. The table,
+`runs/second_pass.rst` and `signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
-The routed pod (Metal2 to TopMetal1), run of commit 3866541 on the RTL of commit
-1b90330: the ingest SRAMs and the context SRAM in the west column, the packet buffer at
-the north-west corner, bit recovery and the frame decoder to the east. The block is in
-`runs/engine_routed.png`.
+The routed pod (Metal2 to TopMetal1) of the second pass, on the frozen RTL with the flow
+of commit fa85828: the ingest SRAMs and the context SRAM in the west column, the packet
+buffer at the north-west corner, bit recovery and the frame decoder to the east. The
+block is in `runs/engine_routed.png` (flow of commit d154221), with the pods drawn as
+their abstracts.
 
 ## Targets
 
