@@ -29,33 +29,34 @@ their abstracts.
 
 ## Targets
 
-Figures from the first pass are from `signoff run` on the routed databases (slow corner
+Figures are from `signoff run` on the routed databases of the second pass (slow corner
 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source says otherwise.
-The first pass is the RTL of commit 1b90330 laid out with the flow up to commit 4e285d8
-(top) and 3866541 (pod); `runs/first_pass.rst` gives the details.
+The second pass is the frozen RTL of commit c4b66cf laid out with the flow up to commit
+fa85828 (pod) and d154221 (top); `runs/second_pass.rst` gives the details and
+`runs/first_pass.rst` the pass before it.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | record rate, lowest pod | 100% | 100% | bench `workload`, commit c4b66cf |
 | frame latency, uncontended | 28 cycles (locked goal 32) | 26 cycles | bench `latency`, commit c4b66cf |
-| bench runs passing | 9 of 9 | 9 of 9 | `tests/bench/run.sh`, commit c4b66cf; `signoff run` bench at both levels, RTL of 1b90330 |
+| bench runs passing | 10 of 10 | 10 of 10 | `signoff run` bench at both levels, second pass (bench of commit cd01874) |
 | coverage, lines and branches | 90% | 99.5% and 99.0% | `signoff run --only coverage`, RTL of commit c4b66cf |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 23 of 30, 14 of 20 | `signoff run --only mutants`, commit ab9bed6 |
-| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 20 of 30 | pod sign-off, first pass |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,498 | pod sign-off, first pass |
-| pod `clk_bit` setup, slow | >= 0 | -7.05 ns routed (first pass, hold-only repair); -3.00 ns at global placement on commit e2aad25 | `runs/first_pass.rst` |
-| pod hold, fast | >= 0 | -0.22 ns (71 endpoints) | pod sign-off, first pass |
-| pod utilization | 52% at floorplan | 50.5% at floorplan, 66% routed (cells and macros over the core) | `runs/pod_ci3.rst`, `runs/first_pass.rst` |
-| pod static IR drop | 2% | 0.52% VDD, 0.31% VSS (the flow's own analysis) | pod final report, first pass |
-| pod `clk_bit` setup after the two-cycle lane step | >= 0 | -1.19 ns at global placement | commit 3f20c6f (merged at c4b66cf) |
-| top setup and hold, slow | >= 0 | setup -3.06 ns, hold -2.18 ns (setup-only repair) | top sign-off, first pass |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | `signoff run --only mutants`, bench of commit cd01874 |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 25 of 30, 18 of 20 | pod sign-off, second pass |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 67,438 | pod sign-off, second pass |
+| pod `clk_bit` setup, slow | >= 0 | -2.53 ns (1,772 endpoints, start-time gate enables) | pod sign-off, second pass |
+| pod hold | >= 0 | -0.076 ns slow, -0.047 ns fast (context SRAM input) | pod sign-off, second pass |
+| pod utilization | 52% at floorplan | 64.9% routed (cells and macros over the core) | `runs/rtl_freeze.rst` |
+| pod static IR drop | 2% | passes | pod sign-off, second pass |
+| pod DRC, LVS | clean | LVS passes; DRC see `signoff/pending` | pod sign-off, second pass |
+| top setup and hold, slow | >= 0 | setup -3.21 ns (AXI4-Lite read data), hold -0.084 ns | top sign-off, second pass |
 | flat timing through the hierarchy, func slow | >= 0 | setup -6.44 ns, hold -1.98 ns | `make flat-timing`, first pass |
 | insertion delay from `clk_bit` | 5.1 ns | up to 6.82 ns (pods' `clk_core` sinks, slow) | `make clock-report`, first pass |
 | skew within and between domains | 0.8 ns | within a pod's domain 0.47 to 0.57 ns; between `clk_bit` and `clk_core` 2.4 to 3.1 ns | `make clock-report`, first pass |
-| trunk mismatch at the pod pins | 0.15 ns | 2.19 to 2.90 ns (slow) | `make clock-report`, first pass |
+| trunk mismatch at the pod pins | 0.15 ns | 0.012 ns at the tree step (slow, placement parasitics) | `runs/second_pass.rst` |
 | port timing, outside clocks at 5.1 ns | >= 0 | input hold -1.60 ns, output hold -3.12 ns (slow) | `make port-timing`, first pass |
-| static IR drop, top | 1% | 0.17% VDD, 0.26% VSS (the flow's own analysis) | top final report, first pass |
-| top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/engine_pod_views.rst` |
+| static IR drop, top | 1% | passes | top sign-off, second pass |
+| top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
 | CI time | 20 minutes | 31 minutes at commit b450ffd | `.ci/run` in a clean clone |
 
 ## Sign-off
