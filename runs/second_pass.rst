@@ -86,3 +86,63 @@ and ``-do-finish`` at 6 threads, with the clock trunks of ``runs/engine_clock_tr
    * - detailed route, antenna repair
      - 53 min
      - 0 violations after 24 antenna nets were repaired and routed again
+
+The top's clock cells first shared their names with their nets (``bit_leaf`` and 26
+more), which sign-off's netlist reader refused. An ECO step renamed them in the routed
+database (``make decode_engine-rename-cells``) and the GDS was streamed again; the trunk
+script now names its cells apart.
+
+Sign-off
+--------
+
+The pod's run is ``signoff run signoff/decode_pod.toml -j 8 --record``. The top's run,
+beside it, is the same with ``-j 6`` and every check but ``drc``, ``macros`` and
+``levels``, because the first pass's top DRC passed 42 GB and the machine has 47 GB,
+and the other two read the pod's finished run.
+
+.. list-table:: Misses, second pass
+   :header-rows: 1
+
+   * - level
+     - check
+     - figure
+   * - pod
+     - slack
+     - setup -2.53 ns func slow (1,772 endpoints), at the start-time gate enables;
+       hold -0.076 ns slow, -0.047 ns fast at the context SRAM's ``A_DIN[49]``
+   * - pod
+     - size
+     - 67,438 cells (51,000 at most)
+   * - pod
+     - electrical
+     - slew 2.80 ns at frame decoder gate enables, 85.6 fF on an ingest SRAM output,
+       six scan ports without a buffer
+   * - pod
+     - clocks
+     - clock pin slew 210 ps at typical on 10 pins
+   * - pod
+     - mutants
+     - 25 of 30 (26 needed), 18 of 20 in control logic
+   * - pod, top
+     - gatesim
+     - every run from random starts fails at the first edge: a reset synchronizer that
+       starts at 0 gives the flops behind it no edge. The top's final netlist also fails
+       a register read at ``0xa84``
+   * - top
+     - slack
+     - setup -3.21 ns func slow (28 endpoints, AXI4-Lite read data); hold -0.084 ns slow
+       at a result FIFO SRAM input; shift output hold -2.47 ns at ``core_phase``
+   * - top
+     - electrical
+     - 304 slew misses at slow, worst 4.53 ns at pod-edge diodes; 474 fF at a hold buffer;
+       fanout 16 at four clock-gate roots
+   * - top
+     - clocks
+     - clock pin slew 238 ps at typical on 20 pins; ``scan_clk`` port skew 3.08 ns at the
+       phase outputs
+
+Passed at both levels: design, bench (10 runs), coverage, structure, crossings, equiv,
+rtl, placement, routing, grid, power, ir, parasitics, corners, sdc, constrained,
+exceptions. The pod's LVS and its abstract against the top (macros) passed. Against the
+first pass, the top's hold went from -2.18 ns to -0.084 ns and its setup miss moved from
+the pods' inputs to the register read mux.
