@@ -143,6 +143,6 @@ and the other two read the pod's finished run.
 
 Passed at both levels: design, bench (10 runs), coverage, structure, crossings, equiv,
 rtl, placement, routing, grid, power, ir, parasitics, corners, sdc, constrained,
-exceptions. The pod's LVS and its abstract against the top (macros) passed. Against the
+exceptions. The pod's LVS, antenna and SRAM (macros) checks passed. Against the
 first pass, the top's hold went from -2.18 ns to -0.084 ns and its setup miss moved from
 the pods' inputs to the register read mux.
