@@ -50,10 +50,10 @@ fa85828 (pod) and d154221 (top); `runs/second_pass.rst` gives the details and
 | pod static IR drop | 2% | passes | pod sign-off, second pass |
 | pod DRC, LVS | clean | LVS passes; DRC see `signoff/pending` | pod sign-off, second pass |
 | top setup and hold, slow | >= 0 | setup -3.21 ns (AXI4-Lite read data), hold -0.084 ns | top sign-off, second pass |
-| flat timing through the hierarchy, func slow | >= 0 | setup -6.44 ns, hold -1.98 ns | `make flat-timing`, first pass |
-| insertion delay from `clk_bit` | 5.1 ns | up to 6.82 ns (pods' `clk_core` sinks, slow) | `make clock-report`, first pass |
-| skew within and between domains | 0.8 ns | within a pod's domain 0.47 to 0.57 ns; between `clk_bit` and `clk_core` 2.4 to 3.1 ns | `make clock-report`, first pass |
-| trunk mismatch at the pod pins | 0.15 ns | 0.012 ns at the tree step (slow, placement parasitics) | `runs/second_pass.rst` |
+| flat timing through the hierarchy, func slow | >= 0 | setup -2.17 ns, hold -2.79 ns | `make flat-timing`, second pass |
+| insertion delay from `clk_bit` | 5.1 ns | at most 4.78 ns (slow) | `make clock-report`, second pass |
+| skew within and between domains | 0.8 ns | within a pod's domain 0.45 to 0.56 ns; between a pod's `clk_bit` and `clk_core` 0.845 ns; the divider flops 3.2 ns ahead of the pods' `clk_bit` sinks | `make clock-report`, second pass |
+| trunk mismatch at the pod pins | 0.15 ns | 0.004 ns slow, 0.000 ns fast (pins at 1.53 ns, budget 2.4) | `make clock-report`, second pass |
 | port timing, outside clocks at 5.1 ns | >= 0 | input hold -1.60 ns, output hold -3.12 ns (slow) | `make port-timing`, first pass |
 | static IR drop, top | 1% | passes | top sign-off, second pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
@@ -72,10 +72,10 @@ fail on a bad case kept in `tests/cases`:
 
 | check | command | state |
 |---|---|---|
-| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the first pass (20 chains) |
-| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists |
-| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -6.44 ns, hold -1.98 ns |
-| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails: insertion 6.82 ns, trunk mismatch 2.90 ns |
+| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the second pass (20 chains) |
+| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists of the second pass |
+| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -2.17 ns, hold -2.79 ns (second pass) |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails on skew: 0.845 ns between a pod's two domains; insertion 4.78 ns and trunk mismatch 0.004 ns pass (second pass) |
 | port timing with the outside at 5.1 ns | `make port-timing` | fails: output hold -3.12 ns, input hold -1.60 ns |
 
 ## Building and testing
