@@ -54,7 +54,7 @@ fa85828 (pod) and d154221 (top); `runs/second_pass.rst` gives the details and
 | insertion delay from `clk_bit` | 5.1 ns | at most 4.78 ns (slow) | `make clock-report`, second pass |
 | skew within and between domains | 0.8 ns | within a pod's domain 0.45 to 0.56 ns; between a pod's `clk_bit` and `clk_core` 0.845 ns; the divider flops 3.2 ns ahead of the pods' `clk_bit` sinks | `make clock-report`, second pass |
 | trunk mismatch at the pod pins | 0.15 ns | 0.004 ns slow, 0.000 ns fast (pins at 1.53 ns, budget 2.4) | `make clock-report`, second pass |
-| port timing, outside clocks at 5.1 ns | >= 0 | input hold -1.60 ns, output hold -3.12 ns (slow) | `make port-timing`, first pass |
+| port timing, outside clocks at 5.1 ns | >= 0 | output hold -4.09 ns slow at `core_phase`, input setup -1.54 ns at `scan_in[13]`; input hold passes | `make port-timing`, second pass |
 | static IR drop, top | 1% | passes | top sign-off, second pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
 | CI time | 20 minutes | 31 minutes at commit b450ffd | `.ci/run` in a clean clone |
@@ -76,7 +76,7 @@ fail on a bad case kept in `tests/cases`:
 | four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists of the second pass |
 | flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -2.17 ns, hold -2.79 ns (second pass) |
 | per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails on skew: 0.845 ns between a pod's two domains; insertion 4.78 ns and trunk mismatch 0.004 ns pass (second pass) |
-| port timing with the outside at 5.1 ns | `make port-timing` | fails: output hold -3.12 ns, input hold -1.60 ns |
+| port timing with the outside at 5.1 ns | `make port-timing` | fails: output hold -4.09 ns at `core_phase`, input setup -1.54 ns (second pass) |
 
 ## Building and testing
 
