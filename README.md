@@ -14,10 +14,14 @@ it inside the block.
 (`runs/rtl_freeze.rst`). A second full pass took that RTL to GDS at both levels with
 setup and hold repair, the top's own matched clock trunks and the pod's abstract written
 one corner a session, and `signoff run` was started on each level
-(`runs/second_pass.rst`). The pod misses `clk_bit` setup by 2.5 ns in bit recovery, at
-the chunk builder's start-time clock gates, and is a third over its cell limit; the top
-misses the insertion limit because the pod's own trees take up to 3.6 ns. The table,
-`runs/second_pass.rst` and `signoff/pending` say what stands.
+(`runs/second_pass.rst`). The top's run left out DRC, whose deck outgrew the machine's
+memory in the first pass, and the two checks that read the pod's finished run. The pod
+misses `clk_bit` setup by 2.5 ns in bit recovery, at the chunk builder's start-time clock
+gates, and is a third over its cell limit. With its own matched clock trunks, the top
+meets the insertion limit (4.78 ns of 5.1) and the trunk match (0.004 ns), and misses
+setup by 3.2 ns on its AXI4-Lite read data. RTL changes that register the gate enables
+are on the branch `timing`, not yet laid out. The table, `runs/second_pass.rst` and
+`signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
