@@ -148,6 +148,26 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - not run
      - bit recovery 43,426 cells (own synthesis)
      - commit 3f20c6f
+   * - second pass, frozen RTL
+     - pod
+     - GDS, full sign-off run
+     - -2.53 (signoff, func slow)
+     - -853
+     - -0.076 (slow), -0.047 (fast)
+     - 0
+     - 0 routing violations
+     - 67,438 cells, 64.9% of the core
+     - second_pass.rst, rtl_freeze.rst
+   * - second pass, frozen RTL, clock trunks
+     - top
+     - GDS, sign-off without drc, macros, levels
+     - -3.21 (signoff, func slow)
+     - see record
+     - -0.084 (slow)
+     - 0
+     - 0 routing violations
+     - 25,625 cells, 86.6% of the core
+     - second_pass.rst
 
 .. list-table:: Function runs
    :header-rows: 1
