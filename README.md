@@ -52,7 +52,7 @@ fa85828 (pod) and d154221 (top); `runs/second_pass.rst` gives the details and
 | pod hold | >= 0 | -0.076 ns slow, -0.047 ns fast (context SRAM input) | pod sign-off, second pass |
 | pod utilization | 52% at floorplan | 64.9% routed (cells and macros over the core) | `runs/rtl_freeze.rst` |
 | pod static IR drop | 2% | passes | pod sign-off, second pass |
-| pod DRC, LVS | clean | LVS passes; DRC see `signoff/pending` | pod sign-off, second pass |
+| pod DRC, LVS | clean | LVS passes; DRC no verdict (extra rule decks past 2 h) | pod sign-off, second pass |
 | top setup and hold, slow | >= 0 | setup -3.21 ns (AXI4-Lite read data), hold -0.084 ns | top sign-off, second pass |
 | flat timing through the hierarchy, func slow | >= 0 | setup -2.17 ns, hold -2.79 ns | `make flat-timing`, second pass |
 | insertion delay from `clk_bit` | 5.1 ns | at most 4.78 ns (slow) | `make clock-report`, second pass |
@@ -61,7 +61,7 @@ fa85828 (pod) and d154221 (top); `runs/second_pass.rst` gives the details and
 | port timing, outside clocks at 5.1 ns | >= 0 | output hold -4.09 ns slow at `core_phase`, input setup -1.54 ns at `scan_in[13]`; input hold passes | `make port-timing`, second pass |
 | static IR drop, top | 1% | passes | top sign-off, second pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 31 minutes at commit b450ffd | `.ci/run` in a clean clone |
+| CI time | 20 minutes | 31 minutes at commit c2b3801 | `.ci/run` in a clean clone |
 
 ## Sign-off
 
@@ -96,9 +96,9 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make decode_pod-views` | the routed pod's LEF and Liberty views, one session a corner, which the top's flow reads |
 | `make signoff` | every level to GDS, the full sign-off runs and the project's own checks (hours; outside CI) |
 
-`.ci/run` calls `make test`. In a clean clone at commit b450ffd it passed in 31 minutes
-(1,833 s) on this machine while a pod layout run and two mutant runs shared it, against
-the 20 minutes aimed at. Most of it is the top's mutant runs (23 minutes), which go
+`.ci/run` calls `make test`. In a clean clone at commit c2b3801 it passed in 31 minutes
+(1,882 s) on this machine while the pod's sign-off DRC shared it, against the 20 minutes
+aimed at. Most of it is the top's mutant runs (23 minutes), which go
 beside the pod's flow through global placement.
 
 ## Layout of the repository
