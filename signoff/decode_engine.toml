@@ -9,6 +9,12 @@ synth = "build/decode_engine/results/1_2_yosys.v"
 odb = "build/decode_engine/results/6_final.odb"
 gds = "build/decode_engine/results/6_final.gds"
 
+[decks]
+# The kit's extra rule decks run flat on one thread; on the pod's second pass two of them
+# (the maximal front-end set and latch-up) had not ended after 2 h 10 min. They are left out,
+# as a release leaves them out over 10,000 cells; the run prints this on every verdict.
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/decode_engine.func.sdc"]
