@@ -450,6 +450,19 @@ module decode_engine_tb;
     return bit_count == reset_rise_bit[r] + 1;
   endfunction
 
+  // POWER-ON RESET
+  // A reset synchronizer that starts at 0 passes no edge on when rst_n falls, so the flops
+  // behind it keep their start value until their clock runs under reset. The divider is cleared
+  // by the first clk_bit edge. clk_core and clk_cfg stay stopped until after rst_n has risen,
+  // so their ports are not judged in the power-on reset.
+  bit power_on = 1'b1;
+
+  function automatic void update_power_on();
+    if (power_on && !reset_low[ResetBlock] && bit_count > reset_rise_bit[ResetBlock] + 1) begin
+      power_on = 1'b0;
+    end
+  endfunction
+
   function automatic bit reset_recent();
     for (int r = 0; r < 4; r++) begin
       if (reset_low[r] || bit_count <= reset_rise_bit[r] + 64) begin
@@ -471,7 +484,7 @@ module decode_engine_tb;
 
   function automatic void check_clocks();
     if (reset_low[ResetBlock] || closed_by(ResetBlock)) begin
-      if (core_phase_s || cfg_phase_s) begin
+      if ((core_phase_s || cfg_phase_s) && !(power_on && bit_count < 2)) begin
         fail($sformatf("core_phase %0b cfg_phase %0b while rst_n holds the divider",
                        core_phase_s, cfg_phase_s));
       end
@@ -541,6 +554,9 @@ module decode_engine_tb;
     bit ingest;
     bit core;
     bit config_side;
+    if (power_on) begin
+      return;
+    end
     block       = closed_by(ResetBlock);
     ingest      = block || closed_by(ResetBit) || closed_by(ResetCore);
     core        = block || closed_by(ResetCore);
@@ -1353,6 +1369,7 @@ module decode_engine_tb;
     if (scan_out_s != 0) begin
       fail($sformatf("scan_out %05h in functional mode", scan_out_s));
     end
+    update_power_on();
     check_clocks();
     check_closed_ports();
     check_output_timing();
