@@ -453,15 +453,11 @@ module decode_engine_tb;
   // POWER-ON RESET
   // A reset synchronizer that starts at 0 passes no edge on when rst_n falls, so the flops
   // behind it keep their start value until their clock runs under reset. The divider is cleared
-  // by the first clk_bit edge. clk_core and clk_cfg stay stopped until after rst_n has risen,
-  // so their ports are not judged in the power-on reset.
-  bit power_on = 1'b1;
-
-  function automatic void update_power_on();
-    if (power_on && !reset_low[ResetBlock] && bit_count > reset_rise_bit[ResetBlock] + 1) begin
-      power_on = 1'b0;
-    end
-  endfunction
+  // by the first clk_bit edge, so core_phase and cfg_phase are judged from the second. clk_core
+  // and clk_cfg stay stopped until a few cycles after rst_n has risen, so their ports are judged
+  // only from the samples taken after their first edge.
+  bit core_cleared = 1'b0;
+  bit cfg_cleared  = 1'b0;
 
   function automatic bit reset_recent();
     for (int r = 0; r < 4; r++) begin
@@ -484,7 +480,7 @@ module decode_engine_tb;
 
   function automatic void check_clocks();
     if (reset_low[ResetBlock] || closed_by(ResetBlock)) begin
-      if ((core_phase_s || cfg_phase_s) && !(power_on && bit_count < 2)) begin
+      if ((core_phase_s || cfg_phase_s) && bit_count > 1) begin
         fail($sformatf("core_phase %0b cfg_phase %0b while rst_n holds the divider",
                        core_phase_s, cfg_phase_s));
       end
@@ -554,7 +550,7 @@ module decode_engine_tb;
     bit ingest;
     bit core;
     bit config_side;
-    if (power_on) begin
+    if (!core_cleared || !cfg_cleared) begin
       return;
     end
     block       = closed_by(ResetBlock);
@@ -1369,7 +1365,6 @@ module decode_engine_tb;
     if (scan_out_s != 0) begin
       fail($sformatf("scan_out %05h in functional mode", scan_out_s));
     end
-    update_power_on();
     check_clocks();
     check_closed_ports();
     check_output_timing();
@@ -1381,10 +1376,18 @@ module decode_engine_tb;
     end
 
     if (core_phase_s) begin
-      core_edge();
+      if (core_cleared) begin
+        core_edge();
+      end else if (!reset_low[ResetBlock]) begin
+        core_cleared = 1'b1;
+      end
     end
     if (cfg_phase_s) begin
-      cfg_edge();
+      if (cfg_cleared) begin
+        cfg_edge();
+      end else if (!reset_low[ResetBlock]) begin
+        cfg_cleared = 1'b1;
+      end
     end
   endfunction
 
