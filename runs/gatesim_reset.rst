@@ -87,10 +87,11 @@ unchanged::
 Channel 5's ``CH_CONTROL`` is stuck in the same way behind ``cfg_rst_n``, so channels
 come up switched on. Runs that apply a block reset while the clocks run
 (``reset_single``, ``reset_length``) pass from the first two seeds. A scratch bench that
-applies the power-on reset twice passed all 40 runs on the synthesized netlist. The pod's
-own gate-level runs pass with the same RTL as a netlist. There, sign-off's cell models
-evaluate every flop once at time zero, while its reset is still low, and the RTL pods in
-the top's runs get no such evaluation.
+applies the power-on reset twice passed all 40 runs on the synthesized netlist. In the pod's
+own gate-level runs the pods are netlists, and every run passes. There, sign-off's cell
+models evaluate each flop once at time zero, which clears it if its reset starts low.
+The RTL pods in the top's runs get no such evaluation (``or posedge so_power_on`` in
+the netlist's flops).
 
 The cause lies in how the flow simulates the pods inside the top. It is not in the RTL
 as built in silicon, and not in the bench's expectations, so neither the RTL nor the
