@@ -95,10 +95,40 @@ script now names its cells apart.
 Sign-off
 --------
 
-The pod's run is ``signoff run signoff/decode_pod.toml -j 8 --record``. The top's run,
-beside it, is the same with ``-j 6`` and every check but ``drc``, ``macros`` and
-``levels``, because the first pass's top DRC passed 42 GB and the machine has 47 GB,
-and the other two read the pod's finished run.
+The pod's first run, ``signoff run signoff/decode_pod.toml -j 8 --record``, had no DRC
+verdict: two of the kit's extra rule decks, which run flat on one thread, had not ended
+after 2 h 10 min. The top's first run, beside it, left out ``drc``, ``macros`` and
+``levels``.
+
+Both levels were then run in full again on the same databases, with the extra rule decks
+left out as a release leaves them out over 10,000 cells (``decks.extra_rules = false``,
+which each verdict notes). Each run wrote its figures to ``runs/signoff.csv``.
+
+.. list-table:: Full runs, second pass
+   :header-rows: 1
+
+   * - level
+     - command
+     - verdict
+     - time
+   * - pod
+     - ``signoff run signoff/decode_pod.toml -j 8 --record``
+     - FAIL: 21 passed; drc and record failed only on pending rows that nothing failed
+       under any more; open: mutants, gatesim, size, slack, clocks, electrical
+     - 1 h 15 min
+   * - top
+     - ``signoff run signoff/decode_engine.toml -j 4 --record``
+     - FAIL: 22 passed; macros and record failed only on such rows; open: gatesim, drc,
+       lvs, slack, clocks, electrical, levels
+     - 2 h 50 min
+
+The pod's DRC found no marker in the front-end, back-end and well decks. At the top the
+pods are read flat: the back-end and well decks found no marker, and the front-end deck
+was killed for memory (exit -9 at 15 GB, with the back-end deck holding 14.6 GB beside
+it), so the top has no DRC verdict. The top's LVS passes but for the pod inside, which
+needs a pod run whose drc and lvs checks both pass on the same GDS; ``levels`` reads the
+pod's FAIL. The top's gate-level runs here still used the bench before the power-on
+change of ``runs/gatesim_reset.rst``.
 
 .. list-table:: Misses, second pass
    :header-rows: 1
@@ -127,7 +157,11 @@ and the other two read the pod's finished run.
      - gatesim
      - every run from random starts fails at the first edge: a reset synchronizer that
        starts at 0 gives the flops behind it no edge. The top's final netlist also fails
-       a register read at ``0xa84``
+       a register read at ``0xa84``. With the bench change of ``runs/gatesim_reset.rst``
+       the pod passes 40 of 40 runs on each netlist and the top 14 of 40
+   * - top
+     - drc
+     - no verdict: the front-end deck was killed for memory; back-end and wells clean
    * - top
      - slack
      - setup -3.21 ns func slow (28 endpoints, AXI4-Lite read data); hold -0.084 ns slow
