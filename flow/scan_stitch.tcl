@@ -181,6 +181,27 @@ foreach domain $domains {
 }
 puts "scan_stitch: $excluded_count flops kept out of the chains"
 
+# PORT BUFFERS
+# The RTL leaves scan_in unread and scan_out tied, so the floorplan's port buffering passed
+# them by. Each chain port gets a buffer beside its pin.
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set port_buffers 0
+foreach record $chain_records {
+  set index [lindex $record 0]
+  foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    set bterm [$block findBTerm $port]
+    insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) -net [[$bterm getNet] getName] \
+      -location [port_location $bterm] -buffer_name scan_port_buffer
+    incr port_buffers
+  }
+}
+puts "scan_stitch: $port_buffers port buffers"
+
 # CHAIN FILE
 set json [open $::env(REPORTS_DIR)/scan_chains.json w]
 puts $json "{\"level\": \"$::env(DESIGN_NICKNAME)\","

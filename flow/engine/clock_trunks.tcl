@@ -163,7 +163,9 @@ lassign $row_ys bit_row core_row
 # the flops on one, the clock gates and SRAMs on another, so that each tree can be
 # delayed on its own into the pods' window after the tree. On clk_bit only the divider
 # flops stay on the root itself; the rest of its sinks feed the dividers and stay early
-# with them.
+# with them, except the flops that drive the phase ports (CLOCK_PORT_FLOPS). Those get a
+# leaf of their own, delayed into the window like the others, since on the early root
+# they missed output hold and the shift-mode port skew by 3 ns.
 set dividers {}
 foreach buffer {u_core_clock_buffer u_cfg_clock_buffer} {
   set divided [pin_net [find_inst u_clock_reset.$buffer.u_cell] A]
@@ -182,11 +184,20 @@ foreach root [list $bit_root $core_root $cfg_root] mux [list $bit_mux $core_mux 
         name {bit core cfg} {
   set flops {}
   set gated {}
+  set phase {}
   foreach iterm [$root getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || $inst in $dividers} continue
     if {[[$inst getMaster] getName] eq "decode_pod"} continue
-    if {$name ne "bit" && ([$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock])} {
+    set port_flop 0
+    foreach pattern $::env(CLOCK_PORT_FLOPS) {
+      if {[string match $pattern [$inst getName]]} {
+        set port_flop 1
+      }
+    }
+    if {$name eq "bit" && $port_flop} {
+      lappend phase $iterm
+    } elseif {$name ne "bit" && ([$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock])} {
       lappend gated $iterm
     } else {
       lappend flops $iterm
@@ -195,8 +206,11 @@ foreach root [list $bit_root $core_root $cfg_root] mux [list $bit_mux $core_mux 
   if {[llength $flops] + [llength $gated] == 0} {
     trunk_error "[$root getName] drives none of the top's sinks"
   }
+  if {$name eq "bit" && [llength $phase] != [llength $::env(CLOCK_PORT_FLOPS)]} {
+    trunk_error "found [llength $phase] of the [llength $::env(CLOCK_PORT_FLOPS)] phase port flops on the clk_bit root"
+  }
   set box [$mux getBBox]
-  foreach loads [list $flops $gated] leaf [list ${name}_leaf ${name}_gated] {
+  foreach loads [list $flops $gated $phase] leaf [list ${name}_leaf ${name}_gated ${name}_phase] {
     if {[llength $loads] == 0} continue
     set net [clock_cell $leaf_master $leaf [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $root]
     foreach iterm $loads {

@@ -88,6 +88,10 @@ export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 0.05
+# Repair aims well under the limits: extracted slews and loads came out far above the
+# estimates in the second pass (304 pins over the slew limit, 51 over capacitance)
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
 export SETUP_SLACK_MARGIN = 0.0
 
 # SCAN
@@ -95,6 +99,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export SCAN_CHAINS = 4
 export SCAN_FIRST = 16
 export SCAN_EXCLUDE = u_clock_reset.*
+export SCAN_PORT_BUFFER = sg13g2_buf_2
 
 # CLOCK TREE
 # The pods' clock pins hang on two matched H-trees of our own, built after scan
@@ -114,10 +119,16 @@ export CLOCK_MATCH_CELLS ?= sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dly
                             sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export CLOCK_MATCH_TOLERANCE ?= 0.02
 # The top's leaf trees are delayed after the tree (leaf_delay.tcl, from cts.tcl) to the
-# pods' clk_core pins plus the latency of the pods' own trees
-export POD_CLOCK_LATENCY ?= 2.6
+# pods' clk_core pins plus the latency of the pods' own trees. The second pass put the
+# top's clk_core sinks at 4.49 ns mean against 4.04 ns for the pods' clk_bit sinks, to
+# which the pods' clk_core sinks are now balanced.
+export POD_CLOCK_LATENCY ?= 2.2
 export CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 export CLOCK_SKEW_TOLERANCE ?= 0.05
+# The phase port flops leave the early clk_bit root for a delayed leaf (clock_trunks.tcl)
+export CLOCK_PORT_FLOPS ?= u_clock_reset.core_phase* u_clock_reset.cfg_phase*
+# cts.tcl splits clock nets over the cells' fanout limit
+export CLOCK_MAX_FANOUT ?= 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_DIR)/cts.tcl
 # Setup or hold repair can be left out of a run on a design known to miss by far

@@ -1,3 +1,41 @@
+# CLOCK FANOUT
+# The tree builder left the result FIFO's gate roots with 16 sinks each, twice the cells'
+# fanout limit. Such a buffer now drives its loads through copies of itself, each taking a
+# group of neighbours up to the limit.
+set block [ord::get_db_block]
+set limit $::env(CLOCK_MAX_FANOUT)
+set splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] $x $y]
+  }
+  if {[llength $loads] <= $limit} continue
+  set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+  set loads [lsort -integer -index 1 $loads]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $group]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $group]}]]]
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
+      -load_pins [lmap load $group {lindex $load 0}] -location $location \
+      -buffer_name [$inst getName]_split
+    incr splits
+  }
+}
+puts "cts: $splits buffers split clock nets over a fanout of $limit"
+
 source $::env(ENGINE_DIR)/leaf_delay.tcl
 
 # Port budgets count from the mean clock arrival, which exists only now, so the SDC is read again

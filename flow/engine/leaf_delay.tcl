@@ -107,8 +107,8 @@ set tolerance $::env(CLOCK_SKEW_TOLERANCE)
 set delay_cells $::env(CLOCK_DELAY_CELLS)
 set all_groups {}
 set leaves {}
-foreach leaf {core_leaf core_gated cfg_leaf cfg_gated} {
-  set root [$block findInst $leaf]
+foreach leaf {core_leaf core_gated cfg_leaf cfg_gated bit_phase} {
+  set root [$block findInst ${leaf}_cell]
   if {$root ne "NULL"} {
     lappend leaves $root
   }

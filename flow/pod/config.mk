@@ -54,7 +54,12 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 0.05
+# The second pass missed hold by 0.076 ns at the context SRAM's inputs with 0.05 here
+export HOLD_SLACK_MARGIN = 0.1
+# Repair aims under the limits, since extracted slews and loads came out above the
+# estimates (2.80 ns at gate enables and 85.6 fF at an SRAM output in the second pass)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 
@@ -64,12 +69,17 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST = 0
 export SCAN_EXCLUDE = u_reset.*
+export SCAN_PORT_BUFFER = sg13g2_buf_2
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(POD_DIR)/cts.tcl
+# clk_core is delayed at its pin to clk_bit's mean register arrival (cts.tcl)
+export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+export CLOCK_SKEW_TOLERANCE = 0.05
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_16
 
 # Setup or hold repair can be left out of a run on a design known to miss by far
 # (REPAIR_SETUP=0 or REPAIR_HOLD=0, with SKIP_INCREMENTAL_REPAIR=1)

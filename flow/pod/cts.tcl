@@ -1,3 +1,91 @@
+# CLOCK BALANCE
+# The tree builder builds clk_bit and clk_core apart, and the second pass clocked the
+# clk_core registers 0.41 ns before the clk_bit ones on average (0.85 ns of skew between
+# the two). Delay cells go in at the earlier clock's pin until the two means agree within
+# CLOCK_SKEW_TOLERANCE, so that the crossings and the top see one latency.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc cell_delay {inst} {
+  set name [$inst getName]
+  return [expr {[get_property [get_pins $name/X] arrival_max_rise] \
+    - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
+set block [ord::get_db_block]
+set bit_pins [get_pins [all_registers -clock clk_bit -clock_pins]]
+set core_pins [get_pins [all_registers -clock clk_core -clock_pins]]
+if {[llength $bit_pins] == 0 || [llength $core_pins] == 0} {
+  error "cts: no register clock pins on clk_bit or clk_core"
+}
+set gap [expr {[mean_arrival $bit_pins] - [mean_arrival $core_pins]}]
+set tolerance $::env(CLOCK_SKEW_TOLERANCE)
+puts [format "cts: clk_bit registers %.3f ns, clk_core registers %.3f ns" \
+  [mean_arrival $bit_pins] [mean_arrival $core_pins]]
+
+if {abs($gap) > $tolerance} {
+  if {$gap > 0} {
+    set port clk_core
+    set early_pins $core_pins
+    set late_pins $bit_pins
+  } else {
+    set port clk_bit
+    set early_pins $bit_pins
+    set late_pins $core_pins
+  }
+  # The pin feeds the tree's root and a balancing branch. A strong buffer at the pin takes
+  # over both, so that the delay cells ahead of it drive one short wire.
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$bterm getNet] getName] \
+    -location $location -buffer_name ${port}_balance_drive
+  estimate_parasitics -placement
+  set added {}
+  while {1} {
+    set target [mean_arrival $late_pins]
+    if {$target - [mean_arrival $early_pins] < $tolerance} break
+    set inst [$block findInst [get_full_name [insert_buffer \
+      -buffer_cell [lindex $::env(CLOCK_DELAY_CELLS) 0] -net [[$bterm getNet] getName] \
+      -location $location -buffer_name ${port}_balance]]]
+    set fitted 0
+    foreach cell $::env(CLOCK_DELAY_CELLS) {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      if {[mean_arrival $early_pins] - [mean_arrival $late_pins] < $tolerance} {
+        set fitted 1
+        break
+      }
+    }
+    if {!$fitted} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    lappend added [[$inst getMaster] getName]
+  }
+  puts [format "cts: %s delayed by %s, registers now %.3f ns (clk_bit) and %.3f ns (clk_core)" \
+    $port [join $added ", "] [mean_arrival $bit_pins] [mean_arrival $core_pins]]
+}
+
+# REPAIR
 # Port budgets count from the mean clock arrival, which exists only now, so the SDC is read again
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
