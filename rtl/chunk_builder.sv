@@ -218,6 +218,10 @@ module chunk_builder (
   // Each of the two buffers holds the times of one chunk. The open chunk writes its START
   // times in place and closing only swaps the buffers, so no time is ever copied. Slots
   // of other kinds keep stale times, which the chunk server clears on output.
+  // A time is written in the cycle after its item is taken, so that each time gate is
+  // enabled straight from a register. The lane holds start_time for two cycles after a
+  // START item is taken, and the chunk server reads a closed chunk two cycles after it
+  // closes at the earliest, so the late write is never seen.
   logic       open_buffer_q;
   logic [2:0] append_start;
   logic [2:0] rest_start;
@@ -254,14 +258,23 @@ module chunk_builder (
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar m = 0; m < 3; m++) begin : g_slot
       logic write;
+      logic write_q;
       logic time_clock;
       logic [39:0] time_q;
 
       assign write = item_taken & ((open_buffer_q == 1'(b)) ? append_start[m] : (renew & rest_start[m]));
 
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          write_q <= 1'b0;
+        end else begin
+          write_q <= write;
+        end
+      end
+
       clock_gate u_time_gate (
         .clk         (clk),
-        .enable      (write),
+        .enable      (write_q),
         .test_enable (scan_en),
         .gated_clk   (time_clock)
       );
