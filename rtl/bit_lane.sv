@@ -18,7 +18,7 @@ module bit_lane #(
   // record slot
   input  logic         slot_valid,
   input  logic         slot_load,
-  input  logic [39:0]  slot_time,
+  input  logic [39:0]  slot_time_late,  // slot time of the cycle before
   input  logic [7:0]   slot_level,
   input  logic [7:0]   slot_change,
   input  logic [24:0]  advance,         // time to the slot's record, taken at slot_load
@@ -704,11 +704,23 @@ module bit_lane #(
   end
 
   // frame start time
+  // The time is loaded in the cycle after the step, so that its gate is enabled from a
+  // register. The builder reads it no earlier than two cycles after that step, when the
+  // START marker reaches it as an item.
+  logic time_load_q;
   logic time_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_load_q <= 1'b0;
+    end else begin
+      time_load_q <= finishing & load_time;
+    end
+  end
 
   clock_gate u_time_gate (
     .clk         (clk),
-    .enable      (finishing & load_time),
+    .enable      (time_load_q),
     .test_enable (scan_en),
     .gated_clk   (time_clock)
   );
@@ -717,7 +729,7 @@ module bit_lane #(
     if (!rst_n) begin
       start_time <= 40'd0;
     end else begin
-      start_time <= slot_time;
+      start_time <= slot_time_late;
     end
   end
 

@@ -146,6 +146,7 @@ module bit_recovery (
   logic              slot_valid;
   logic              slot_load;
   logic [39:0]       slot_time;
+  logic [39:0]       slot_time_late;
   logic [7:0]        slot_level;
   logic [7:0]        slot_change;
   logic [7:0][24:0]  advance;
@@ -173,6 +174,7 @@ module bit_recovery (
     .slot_valid     (slot_valid),
     .slot_load      (slot_load),
     .slot_time      (slot_time),
+    .slot_time_late (slot_time_late),
     .slot_level     (slot_level),
     .slot_change    (slot_change),
     .advance        (advance),
@@ -223,7 +225,7 @@ module bit_recovery (
       .tracking       (control_q[c][17]),
       .slot_valid     (slot_valid),
       .slot_load      (slot_load),
-      .slot_time      (slot_time),
+      .slot_time_late (slot_time_late),
       .slot_level     (slot_level),
       .slot_change    (slot_change),
       .advance        (advance[c]),

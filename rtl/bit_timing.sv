@@ -20,6 +20,7 @@ module bit_timing (
   output logic               slot_valid,
   output logic               slot_load,
   output logic [39:0]        slot_time,
+  output logic [39:0]        slot_time_late,   // slot_time of the cycle before
   output logic [7:0]         slot_level,
   output logic [7:0]         slot_change,
   output logic [7:0][24:0]   advance,
@@ -60,6 +61,34 @@ module bit_timing (
       slot_time <= step_time;
       slot_level <= step_level;
       slot_change <= step_change;
+    end
+  end
+
+  // The slot changes only at a load, so a copy loaded in the cycle after each load
+  // always holds the slot time of the cycle before.
+  logic slot_loaded_q;
+  logic late_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_loaded_q <= 1'b0;
+    end else begin
+      slot_loaded_q <= slot_load;
+    end
+  end
+
+  clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (slot_loaded_q),
+    .test_enable (scan_en),
+    .gated_clk   (late_clock)
+  );
+
+  always_ff @(posedge late_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_time_late <= 40'd0;
+    end else begin
+      slot_time_late <= slot_time;
     end
   end
 

@@ -318,6 +318,10 @@ module frame_segment (
   end
 
   // CAN DATA BYTES AND TAIL
+  // Data bytes are found from the header as it stood before the chunk. A chunk that
+  // completes the header holds at most the first data byte, which is found on its own
+  // below, so the byte ends do not wait for the fields picked in this chunk.
+  logic [3:0]  data_count_in;
   logic [23:0] recent;
   logic [15:0] byte_end;
   logic [15:0] form_error;
@@ -331,6 +335,7 @@ module frame_segment (
   logic        can_nack;
 
   assign recent = {destuffed, shift_in[7:0]};
+  assign data_count_in = rtr_in ? 4'd0 : (dlc_in > 4'd8 ? 4'd8 : dlc_in);
 
   // Byte ends are found for both data field starts (19 and 39) before the IDE bit picks
   // one, because that bit can lie in this very chunk.
@@ -344,11 +349,11 @@ module frame_segment (
       standard     = {2'b00, index_in} + 9'(k) - 9'd18;
       extended     = {2'b00, index_in} + 9'(k) - 9'd38;
       standard_end = !standard[8] && standard[7:3] != 5'd0 && standard[2:0] == 3'd0
-                  && standard[7:3] <= {1'b0, data_count};
+                  && standard[7:3] <= {1'b0, data_count_in};
       extended_end = !extended[8] && extended[7:3] != 5'd0 && extended[2:0] == 3'd0
-                  && extended[7:3] <= {1'b0, data_count};
+                  && extended[7:3] <= {1'b0, data_count_in};
       relative     = 6'(k) - {1'b0, zone_start} + {1'b0, zone_behind};
-      byte_end[k]      = k < scan_kept && header_known && (ide_merged ? extended_end : standard_end);
+      byte_end[k]      = k < scan_kept && header_known_in && (ide_in ? extended_end : standard_end);
       form_error[k]      = past_zone[k] && !bits[k] && relative != 6'd1 && relative <= 6'd9;
       delimiter_error[k] = past_zone[k] && !bits[k] && relative == 6'd0;
       ack_recessive[k]   = past_zone[k] && bits[k] && relative == 6'd1;
@@ -381,14 +386,42 @@ module frame_segment (
   assign crc_closed = open_in && header_known_in && !zone_in[8] && zone_in != 9'd0
                     && zone_in[4:0] == kept && !stuff_failed && zone_in <= 9'd16;
 
+  // HEADER CHUNK
+  // The header ends at index 18 (standard) or 38 (extended), so the first data byte ends
+  // 8 bits later in the same chunk or not at all.
+  logic        header_chunk;
+  logic [15:0] first_end;
+  logic [7:0]  first_byte;
+  logic        first_taken;
+  logic [63:0] header_gathered;
+
+  assign header_chunk = is_can && open_in && !header_known_in;
+
+  always_comb begin
+    first_byte = '0;
+    for (int k = 0; k < 16; k++) begin
+      first_end[k] = k < scan_kept && {2'b00, index_in} + 9'(k) == (ide_merged ? 9'd46 : 9'd26);
+      if (first_end[k]) begin
+        first_byte = reverse8(recent[k+1 +: 8]);
+      end
+    end
+    first_taken = first_end != 16'd0 && data_count != 4'd0;
+    header_gathered = {24'b0, header_bytes};
+    if (first_taken) begin
+      if (ide_merged) begin
+        header_gathered[47:40] = first_byte;
+      end else begin
+        header_gathered[31:24] = first_byte;
+      end
+    end
+  end
+
   // BYTE GATHERING
-  logic        load_header;
   logic [1:0]  new_bytes;
   logic [7:0]  new_byte0;
   logic [7:0]  new_byte1;
 
   always_comb begin
-    load_header = 1'b0;
     new_bytes   = 2'd0;
     new_byte0   = '0;
     new_byte1   = '0;
@@ -400,7 +433,6 @@ module frame_segment (
       new_byte0 = group_byte0;
       new_byte1 = group_byte1;
     end else if (is_can && open_in) begin
-      load_header = header_event;
       new_bytes   = {1'b0, byte_end[7:0] != 8'd0} + {1'b0, byte_end[15:8] != 8'd0};
       new_byte0   = can_byte0;
       new_byte1   = can_byte1;
@@ -411,8 +443,8 @@ module frame_segment (
     logic [4:0]  count;
     logic [63:0] gathered;
     logic [7:0]  next_byte;
-    count     = load_header ? {2'b00, header_count} : count_in;
-    gathered  = load_header ? {24'b0, header_bytes} : bytes_in;
+    count     = count_in;
+    gathered  = bytes_in;
     filled    = 1'b0;
     fill_word = gathered;
     for (int k = 0; k < 2; k++) begin
@@ -439,6 +471,11 @@ module frame_segment (
     bytes_out = gathered;
     if (is_can && !header_known) begin
       bytes_out = {35'd0, ident_merged};
+    end
+    if (header_chunk && header_event) begin
+      count_out = {2'b00, header_count} + {4'd0, first_taken};
+      bytes_out = header_gathered;
+      fill_word = {24'b0, header_bytes};
     end
   end
 
