@@ -334,8 +334,8 @@ The trigger pulse comes before the header beat.
      - cycles
    * - ingest bypass register
      - 1
-   * - crossing into bit recovery, lane, frame tracker, item register
-     - 3
+   * - crossing into bit recovery, intake step, lane, frame tracker, item register
+     - 3 to 4
    * - chunk builder, flush grant and chunk server, crossing back to ``clk_core``
      - 3
    * - frame decoder (input, scan, decode, frame register) to the first packet word
@@ -343,12 +343,14 @@ The trigger pulse comes before the header beat.
    * - arbiter, matcher, result FIFO bypass to the last result beat
      - 7 to 14
    * - total, two-word frame / six-word frame
-     - 19 / 27
+     - 19 to 20 / 27 to 28
 
-The six-word figure leaves a margin of 1 cycle on the limit. A lane's step takes two
-``clk_bit`` cycles, because the comparisons of the sample count are registered between
-them. Bit recovery then holds each lane's item for one ``clk_bit`` cycle and registers
-the flush grant. These registers cost a cycle in each of its two rows. A record that passes
+The intake's time step takes two ``clk_bit`` cycles, because its subtraction is
+registered between the low and the high bits. The six-word figure reaches the limit only
+when that second cycle lands in the worst phase of the crossing back to ``clk_core``. A
+lane's step takes two ``clk_bit`` cycles, because the comparisons of the sample count are
+registered between them. Bit recovery then holds each lane's item for one ``clk_bit``
+cycle and registers the flush grant. These registers cost a cycle in each of its two rows. A record that passes
 an idle deadline still ahead of it takes one more ``clk_bit`` cycle in the lane, and the
 local timebase starts one ``clk_bit`` cycle after its time mark, both within the same rows.
 The bench's latency run measures the worst case over every protocol.

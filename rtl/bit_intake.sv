@@ -103,9 +103,10 @@ module bit_intake (
   logic        inject;
   logic        start;
   logic        load;
+  logic        stage_valid;
 
-  // the step register refills only once empty, which keeps the lanes out of this path
-  assign load = (head_valid | inject) & !step_valid;
+  // the stage register refills only once empty, which keeps the lanes out of this path
+  assign load = (head_valid | inject) & !stage_valid;
   assign pop = load & head_valid;
   assign inject = running_q & !head_valid & (limit_q != last_time_q);
   assign start = pop & head_clean & (fill_q == 2'd1) & !rec_valid & !front_end_held & !held_q;
@@ -176,55 +177,109 @@ module bit_intake (
   end
 
   // TIME STEP
-  // The step is the difference of the low 25 bits, checked against the high 15 bits, which
-  // keeps the subtraction narrow. It is formed for the head record and for the limit side
-  // by side, so that the choice between them comes after the subtraction.
-  function automatic logic [25:0] time_step(input logic [39:0] source, input logic [39:0] last);
-    logic [25:0] low_difference;
+  // The step is formed over two cycles, because a 25-bit subtraction with its checks does
+  // not fit one clk_bit period. The stage register holds the low 13-bit difference, the
+  // middle 12-bit difference with and without a borrow in, and the comparisons of the
+  // high 15 bits. The step register follows a cycle later, once the low borrow has picked
+  // the middle part. The parts are formed for the head record and for the limit side by
+  // side, so that the choice between them comes after the subtraction.
+  function automatic logic [42:0] time_parts(input logic [39:0] source, input logic [39:0] last,
+                                             input logic [14:0] last_high_next);
+    logic [13:0] low;
+    logic [12:0] middle;
+    logic [12:0] middle_borrowed;
     logic        high_equal;
     logic        high_next;
     logic        high_less;
-    logic        negative;
-    logic        saturated;
-    low_difference = {1'b0, source[24:0]} - {1'b0, last[24:0]};
+    low = {1'b0, source[12:0]} - {1'b0, last[12:0]};
+    middle = {1'b0, source[24:13]} - {1'b0, last[24:13]};
+    middle_borrowed = {1'b0, source[24:13]} - {1'b0, last[24:13]} - 13'd1;
     high_equal = source[39:25] == last[39:25];
-    high_next = source[39:25] == last[39:25] + 15'd1;
+    high_next = source[39:25] == last_high_next;
     high_less = source[39:25] < last[39:25];
-    // a record that comes before the timebase limit counts as no time step
-    negative = high_less | (high_equal & low_difference[25]);
-    saturated = !high_less & !high_equal & !(high_next & low_difference[25]);
-    if (negative) begin
-      return {1'b1, 25'd0};
-    end else if (saturated) begin
-      return {1'b0, 25'h1ffffff};
-    end else begin
-      return {1'b0, low_difference[24:0]};
-    end
+    return {high_equal, high_next, high_less, middle_borrowed, middle, low};
   endfunction
 
   logic [39:0] source_time;
   logic [7:0]  source_level;
   logic [7:0]  source_change;
-  logic [25:0] head_step;
-  logic [25:0] limit_step;
-  logic        negative;
-  logic [24:0] delta;
-  logic        step_negative_q;
+  logic [14:0] last_high_next_q;   // high 15 bits of the last time, plus one
+  logic [42:0] head_parts;
+  logic [42:0] limit_parts;
 
   assign source_time = head_valid ? head[39:0] : limit_q;
   // A time mark tells time only. Its level field is not used, because a front end that
   // sends a mark out of its own queue state may not fill it in.
   assign source_level = (head_valid && head[55:48] != 8'd0) ? head[47:40] : last_level_q;
   assign source_change = head_valid ? head[55:48] : 8'd0;
-  assign head_step = time_step(head[39:0], last_time_q);
-  assign limit_step = time_step(limit_q, last_time_q);
-  assign negative = head_valid ? head_step[25] : limit_step[25];
-  assign delta = head_valid ? head_step[24:0] : limit_step[24:0];
+  assign head_parts = time_parts(head[39:0], last_time_q, last_high_next_q);
+  assign limit_parts = time_parts(limit_q, last_time_q, last_high_next_q);
+
+  // STAGE REGISTER
+  logic [39:0] stage_time;
+  logic [7:0]  stage_level;
+  logic [7:0]  stage_change;
+  logic [42:0] stage_parts;
+  logic        stage_move;
+  logic        stage_clock;
+
+  assign stage_move = stage_valid & !step_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_valid <= 1'b0;
+      stage_valid <= 1'b0;
     end else if (load) begin
+      stage_valid <= 1'b1;
+    end else if (stage_move) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_time <= 40'd0;
+      stage_level <= 8'd0;
+      stage_change <= 8'd0;
+      stage_parts <= 43'd0;
+    end else begin
+      stage_time <= source_time;
+      stage_level <= source_level;
+      stage_change <= source_change;
+      stage_parts <= head_valid ? head_parts : limit_parts;
+    end
+  end
+
+  // STEP FROM THE PARTS
+  logic [13:0] stage_low;
+  logic [25:0] difference;
+  logic        high_equal;
+  logic        high_next;
+  logic        high_less;
+  logic        negative;
+  logic        saturated;
+  logic [24:0] delta;
+
+  assign {high_equal, high_next, high_less} = stage_parts[42:40];
+  assign stage_low = stage_parts[13:0];
+  assign difference = {stage_low[13] ? stage_parts[39:27] : stage_parts[26:14], stage_low[12:0]};
+
+  // a record that comes before the timebase limit counts as no time step
+  assign negative = high_less | (high_equal & difference[25]);
+  assign saturated = !high_less & !high_equal & !(high_next & difference[25]);
+  assign delta = negative ? 25'd0 : (saturated ? 25'h1ffffff : difference[24:0]);
+
+  // STEP REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else if (stage_move) begin
       step_valid <= 1'b1;
     end else if (step_taken) begin
       step_valid <= 1'b0;
@@ -235,7 +290,7 @@ module bit_intake (
 
   clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (stage_move),
     .test_enable (scan_en),
     .gated_clk   (step_clock)
   );
@@ -246,18 +301,16 @@ module bit_intake (
       step_level <= 8'd0;
       step_change <= 8'd0;
       step_delta <= 25'd0;
-      step_negative_q <= 1'b0;
     end else begin
-      step_time <= source_time;
-      step_level <= source_level;
-      step_change <= source_change;
+      step_time <= stage_time;
+      step_level <= stage_level;
+      step_change <= stage_change;
       step_delta <= delta;
-      step_negative_q <= negative;
     end
   end
 
-  // The last time and level follow from the step register a cycle after the load. No load
-  // can come in that cycle, because the step is still held.
+  // The last time and level follow from the stage register a cycle after the load. No load
+  // can come in that cycle, because the stage is still full.
   logic refresh_q;
   logic refresh_clock;
 
@@ -279,12 +332,14 @@ module bit_intake (
   always_ff @(posedge refresh_clock or negedge rst_n) begin
     if (!rst_n) begin
       last_time_q <= 40'd0;
+      last_high_next_q <= 15'd1;
       last_level_q <= 8'd0;
     end else begin
-      if (!step_negative_q) begin
-        last_time_q <= step_time;
+      if (!negative) begin
+        last_time_q <= stage_time;
+        last_high_next_q <= stage_time[39:25] + 15'd1;
       end
-      last_level_q <= step_level;
+      last_level_q <= stage_level;
     end
   end
 
