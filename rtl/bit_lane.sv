@@ -47,7 +47,6 @@ module bit_lane #(
   logic               step_q;          // second cycle of a step
   logic               loaded_q;        // first cycle after slot_load
   logic [8:0]         above_q;         // comparisons of the step's first cycle
-  logic [24:0]        advance_q;       // cleared by the first step of the record
   logic               level_q;
   logic               active_q;
   logic               open_q;
@@ -55,6 +54,8 @@ module bit_lane #(
   logic [3:0]         remaining_q;     // UART bits left, CAN recessive samples left
   logic [25:0]        distance_sum_q;  // bound minus next sample point, carry-save
   logic [25:0]        distance_carry_q;
+  logic [25:0]        partial_sum_q;   // distance plus the advance still to add, carry-save
+  logic [25:0]        partial_carry_q;
   logic [19:0]        unit_q;
   logic [21:0]        unit3_q;
   logic [22:0]        unit5_q;
@@ -102,9 +103,10 @@ module bit_lane #(
   // SAMPLE COUNT
   // A step takes two cycles. The first compares the distance with the multiples and
   // registers the outcome, the second forms the count, the next distance and the tracker
-  // from that register. The distance and advance_q hold still until the second cycle ends,
-  // so both cycles form the same partial sum. The distance stays in carry-save form.
-  logic [25:0] addend;
+  // from that register. The distance stays in carry-save form.
+  // The distance plus the advance is kept in its own register, loaded with the sum as the
+  // distance and the advance are loaded, so that the comparisons start from a register
+  // and not from a first carry-save step. It holds still until the second cycle ends.
   logic [25:0] partial_sum;
   logic [25:0] partial_carry;
   logic [8:0]  above;
@@ -114,10 +116,8 @@ module bit_lane #(
   logic [25:0] distance_sum_next;
   logic [25:0] distance_carry_next;
 
-  assign addend = {1'b0, advance_q};
-  assign partial_sum = distance_sum_q ^ distance_carry_q ^ addend;
-  assign partial_carry = {(distance_sum_q[24:0] & distance_carry_q[24:0]) | (distance_sum_q[24:0] & addend[24:0])
-                          | (distance_carry_q[24:0] & addend[24:0]), 1'b0};
+  assign partial_sum = partial_sum_q;
+  assign partial_carry = partial_carry_q;
 
   // Carry into the top bit of a sum, reduced as a balanced tree. Only the sign of each
   // comparison is needed, so no full adder is built.
@@ -545,29 +545,6 @@ module bit_lane #(
     end
   end
 
-  // advance to the slot's record, added by the first step only
-  logic advance_clock;
-
-  clock_gate u_advance_gate (
-    .clk         (clk),
-    .enable      (slot_load | trimming | update),
-    .test_enable (scan_en),
-    .gated_clk   (advance_clock)
-  );
-
-  always_ff @(posedge advance_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      advance_q <= 25'd0;
-    end else if (slot_load) begin
-      advance_q <= advance;
-    end else if (trimming) begin
-      advance_q <= time_left;
-    end else begin
-      advance_q <= 25'd0;
-    end
-  end
-
-
   // UNIT INTERVAL TRACKING
   // In the cycle after an edge the estimate equals unit_q, so the update reads the
   // multiples registered at the edge instead of forming them again. The slot holds the
@@ -641,16 +618,61 @@ module bit_lane #(
     .gated_clk   (distance_clock)
   );
 
+  logic [25:0] distance_sum_d;
+  logic [25:0] distance_carry_d;
+
+  always_comb begin
+    distance_sum_d = distance_sum_q;
+    distance_carry_d = distance_carry_q;
+    if (distance_load) begin
+      if (finishing && unit_load) begin
+        distance_sum_d = ~{7'd0, unit_base[19:1]};
+        distance_carry_d = 26'd1;
+      end else begin
+        distance_sum_d = distance_sum_next;
+        distance_carry_d = distance_carry_next;
+      end
+    end
+  end
+
   always_ff @(posedge distance_clock or negedge rst_n) begin
     if (!rst_n) begin
       distance_sum_q <= 26'd0;
       distance_carry_q <= 26'd0;
-    end else if (finishing && unit_load) begin
-      distance_sum_q <= ~{7'd0, unit_base[19:1]};
-      distance_carry_q <= 26'd1;
     end else begin
-      distance_sum_q <= distance_sum_next;
-      distance_carry_q <= distance_carry_next;
+      distance_sum_q <= distance_sum_d;
+      distance_carry_q <= distance_carry_d;
+    end
+  end
+
+  // distance plus the advance to the slot's record, which only the first step adds
+  logic [25:0] addend;
+  logic        partial_clock;
+
+  always_comb begin
+    addend = 26'd0;
+    if (slot_load) begin
+      addend = {1'b0, advance};
+    end else if (trimming) begin
+      addend = {1'b0, time_left};
+    end
+  end
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (slot_load | trimming | update),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_sum_q <= 26'd0;
+      partial_carry_q <= 26'd0;
+    end else begin
+      partial_sum_q <= distance_sum_d ^ distance_carry_d ^ addend;
+      partial_carry_q <= {(distance_sum_d[24:0] & distance_carry_d[24:0]) | (distance_sum_d[24:0] & addend[24:0])
+                          | (distance_carry_d[24:0] & addend[24:0]), 1'b0};
     end
   end
 

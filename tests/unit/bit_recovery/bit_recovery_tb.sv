@@ -67,7 +67,7 @@ module bit_recovery_tb;
 
   // STEP TIMING
   // The remaining time is set in the cycle after a slot load, and the second cycle of a
-  // lane's step forms the same partial sum as the first, so these must hold.
+  // lane's step reads the same distance and partial sum as the first, so these must hold.
   logic load_before = 1'b0;
   int   second_cycles = 0;
 
@@ -82,21 +82,24 @@ module bit_recovery_tb;
   for (genvar c = 0; c < 8; c++) begin : g_step_check
     logic [25:0] sum_before;
     logic [25:0] carry_before;
-    logic [24:0] advance_before;
+    logic [25:0] partial_sum_before;
+    logic [25:0] partial_carry_before;
 
     always @(posedge clk_bit) begin
       if (dut.g_lane[c].u_lane.step_q) begin
         second_cycles++;
         if (dut.g_lane[c].u_lane.distance_sum_q != sum_before
             || dut.g_lane[c].u_lane.distance_carry_q != carry_before
-            || dut.g_lane[c].u_lane.advance_q != advance_before) begin
-          $display("ERROR: lane %0d distance or advance changed within a step", c);
+            || dut.g_lane[c].u_lane.partial_sum_q != partial_sum_before
+            || dut.g_lane[c].u_lane.partial_carry_q != partial_carry_before) begin
+          $display("ERROR: lane %0d distance or partial sum changed within a step", c);
           errors++;
         end
       end
       sum_before <= dut.g_lane[c].u_lane.distance_sum_q;
       carry_before <= dut.g_lane[c].u_lane.distance_carry_q;
-      advance_before <= dut.g_lane[c].u_lane.advance_q;
+      partial_sum_before <= dut.g_lane[c].u_lane.partial_sum_q;
+      partial_carry_before <= dut.g_lane[c].u_lane.partial_carry_q;
     end
   end
 
