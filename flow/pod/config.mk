@@ -86,6 +86,13 @@ export CLOCK_BALANCE_BUFFER = sg13g2_buf_16
 export REPAIR_SETUP ?= 1
 export REPAIR_HOLD ?= 1
 
+# GLOBAL ROUTE
+# No repair at global route. On the second pass it took 37 minutes and setup came out
+# worse than after the tree (-1.91 against -1.54 ns); on the third it took 52 minutes,
+# left setup at -1.58 ns, and the route after it stopped on congestion (GRT-0116). The
+# remaining misses are logic depth in the lanes, and hold is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # FINISHING
 # No decap cells in the fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
