@@ -168,6 +168,16 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - 0 routing violations
      - 25,625 cells, 86.6% of the core
      - second_pass.rst
+   * - third-pass RTL (intake stage, lane partial sum)
+     - pod
+     - global placement
+     - clk_bit -0.86, clk_core -0.52
+     - -297.6
+     - not run
+     - not run
+     - not run
+     - 56% after repair
+     - rtl_third_pass.rst
 
 .. list-table:: Function runs
    :header-rows: 1
@@ -194,3 +204,9 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - not rerun
      - two-cycle lane step and CAN end-of-frame rules merged; the mutant draw of this
        RTL is not measured yet
+   * - 2d90ddd
+     - 10 of 10 runs pass at both levels, latency 25, record rate 100
+     - pod 25 of 30, top 27 of 30
+     - pod 18 of 20, top 12 of 20 (15 needed)
+     - timing branch merged, two-cycle intake step, lane partial-sum register, registered
+       AXI4-Lite read selection
