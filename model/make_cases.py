@@ -798,10 +798,14 @@ def latency():
         case.channel(pod, 3, uart_control(), 400, 6400)
         # line low from 1500 units before the crossing to 2100 after, the stop bit last
         uart(case.waves[pod], 3, CROSSING - 1500 + 37 * pod + LATENCY_OFFSET, 0x00, 400)
-    time = 2500 + LATENCY_OFFSET
+    begin = 2500 + LATENCY_OFFSET
     spacing = 2900
-    for step in range(16):
-        pod = step % PODS
+    # Pod 0 repeats the I2C frame that ends in a NACK, in step with pod 3's. Its latency
+    # then sits near the limit, and its last chunk must leave on the flush grant, since
+    # waiting for the chunk timeout takes another 16 cycles.
+    steps = [(step, step % PODS, step) for step in range(16)] + [(13, 0, 15)]
+    for step, pod, place in steps:
+        time = begin + place * spacing
         wave = case.waves[pod]
         kind = step // PODS
         if kind == 0:
@@ -837,7 +841,6 @@ def latency():
                 wave.set(6, at + 1000, 1)
             else:
                 bus.stop(at)
-        time += spacing
     case.predicate(0, 0x00, 0x00, 0, 0, 0xF, 0xFFFFFFFF)
     return case
 
@@ -1152,7 +1155,7 @@ def heavy_data(rng):
 BUDGETS = {
     "protocols": (1927, 3000),
     "workload": (12405, 12404),
-    "latency": (218, 3000),
+    "latency": (250, 3000),
     "frameheavy": (3003, 3002),
     "config_live": (1505, 3010),
     "reset_a": (477, 582),
