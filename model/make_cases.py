@@ -800,9 +800,8 @@ def latency():
         uart(case.waves[pod], 3, CROSSING - 1500 + 37 * pod + LATENCY_OFFSET, 0x00, 400)
     begin = 2500 + LATENCY_OFFSET
     spacing = 2900
-    # Pod 0 repeats the I2C frame that ends in a NACK, in step with pod 3's. Its latency
-    # then sits near the limit, and its last chunk must leave on the flush grant, since
-    # waiting for the chunk timeout takes another 16 cycles.
+    # Pod 0 also gets the I2C frame that ends in a NACK and that its timebase completes,
+    # beside the last step. Its last bits then wait in an open chunk for the flush grant.
     steps = [(step, step % PODS, step) for step in range(16)] + [(13, 0, 15)]
     for step, pod, place in steps:
         time = begin + place * spacing
@@ -1069,6 +1068,17 @@ def corners():
         mirror(wave, source, time, at + 1, {0: [(channel, 0) for channel in wide + (scl,)]})
         time = at + 1500
 
+        # Back-to-back 5N1 characters on seven lanes at once. The flush grant comes round
+        # to each lane slowly enough that an open chunk takes a START, its STOP and the
+        # next START from three records, the last as the first marker of its item.
+        time = handover(case, pod, wave, time, spare,
+                        {channel: (uart_control(5), 16, 16 * 16) for channel in wide + (scl,)})
+        for value in SHORT_CHARACTERS:
+            for channel in wide + (scl,):
+                end = uart(wave, channel, time, value, 16, data_bits=5)
+            time = end
+        time += 1500
+
         # units near the top of CH_UNIT, with the longest idle time
         time = handover(case, pod, wave, time, spare,
                         {channel: (uart_control(tracking=1 if channel == CORNER_TRACKING else 0),
@@ -1161,7 +1171,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (1400, 1800),
+    "corners": (1450, 1850),
 }
 
 CASES = [protocols, workload, latency, frameheavy, config_live,
