@@ -210,3 +210,9 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 18 of 20, top 12 of 20 (15 needed)
      - timing branch merged, two-cycle intake step, lane partial-sum register, registered
        AXI4-Lite read selection
+   * - e5b9cae
+     - 10 of 10 runs pass at the top, latency 27, record rate 100
+     - pod 25 of 30, top 27 of 30
+     - pod 18 of 20, top 14 of 20
+     - ``latency`` and ``corners`` reach the flush grant of pod 0 and the third marker
+       of pod 2, lane 3; ``mutants_third_pass.rst``
