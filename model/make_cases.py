@@ -798,10 +798,13 @@ def latency():
         case.channel(pod, 3, uart_control(), 400, 6400)
         # line low from 1500 units before the crossing to 2100 after, the stop bit last
         uart(case.waves[pod], 3, CROSSING - 1500 + 37 * pod + LATENCY_OFFSET, 0x00, 400)
-    time = 2500 + LATENCY_OFFSET
+    begin = 2500 + LATENCY_OFFSET
     spacing = 2900
-    for step in range(16):
-        pod = step % PODS
+    # Pod 0 also gets the I2C frame that ends in a NACK and that its timebase completes,
+    # beside the last step. Its last bits then wait in an open chunk for the flush grant.
+    steps = [(step, step % PODS, step) for step in range(16)] + [(13, 0, 15)]
+    for step, pod, place in steps:
+        time = begin + place * spacing
         wave = case.waves[pod]
         kind = step // PODS
         if kind == 0:
@@ -837,7 +840,6 @@ def latency():
                 wave.set(6, at + 1000, 1)
             else:
                 bus.stop(at)
-        time += spacing
     case.predicate(0, 0x00, 0x00, 0, 0, 0xF, 0xFFFFFFFF)
     return case
 
@@ -1066,6 +1068,17 @@ def corners():
         mirror(wave, source, time, at + 1, {0: [(channel, 0) for channel in wide + (scl,)]})
         time = at + 1500
 
+        # Back-to-back 5N1 characters on seven lanes at once. The flush grant comes round
+        # to each lane slowly enough that an open chunk takes a START, its STOP and the
+        # next START from three records, the last as the first marker of its item.
+        time = handover(case, pod, wave, time, spare,
+                        {channel: (uart_control(5), 16, 16 * 16) for channel in wide + (scl,)})
+        for value in SHORT_CHARACTERS:
+            for channel in wide + (scl,):
+                end = uart(wave, channel, time, value, 16, data_bits=5)
+            time = end
+        time += 1500
+
         # units near the top of CH_UNIT, with the longest idle time
         time = handover(case, pod, wave, time, spare,
                         {channel: (uart_control(tracking=1 if channel == CORNER_TRACKING else 0),
@@ -1152,13 +1165,13 @@ def heavy_data(rng):
 BUDGETS = {
     "protocols": (1927, 3000),
     "workload": (12405, 12404),
-    "latency": (218, 3000),
+    "latency": (250, 3000),
     "frameheavy": (3003, 3002),
     "config_live": (1505, 3010),
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (1400, 1800),
+    "corners": (1450, 1850),
 }
 
 CASES = [protocols, workload, latency, frameheavy, config_live,
