@@ -54,7 +54,6 @@ module axil_registers #(
     LOCAL,
     POD_WAIT,
     POD_REQUEST,
-    READ,
     RESPOND
   } state_t;
 
@@ -207,59 +206,34 @@ module axil_registers #(
 
   assign match_enable = control_q & port_open;
 
-  // READ SELECTION
-  // A local read decodes its address into one-hot selects in the cycle after acceptance
-  // and picks its data in the next, so that addr_q does not drive the word multiplexer
-  // across the predicate registers.
-  localparam int LOCALS = 6;  // ID to PARAMETERS
-
-  logic [PREDICATES-1:0][3:0] word_select_q;
-  logic [LOCALS-1:0]          local_select_q;
-  logic                       select_load;
-  logic                       select_clk;
-
-  assign select_load = (state_q == LOCAL) & ~write_q;
-
-  clock_gate u_select_gate (
-    .clk         (clk),
-    .enable      (select_load),
-    .test_enable (scan_en),
-    .gated_clk   (select_clk)
-  );
-
-  always_ff @(posedge select_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_select_q  <= '0;
-      local_select_q <= '0;
-    end else begin
-      for (int p = 0; p < PREDICATES; p++) begin
-        for (int f = 0; f < 4; f++) begin
-          word_select_q[p][f] <= predicate_access & (predicate == 4'(p)) & (field == 2'(f));
-        end
-      end
-      for (int k = 0; k < LOCALS; k++) begin
-        local_select_q[k] <= addr_q == 10'(k);
-      end
-    end
-  end
-
   // READ DATA
+
   logic [31:0] local_data;
+  logic [31:0] predicate_data;
 
   always_comb begin
-    local_data = ({32{local_select_q[0]}} & IDENTITY)
-               | ({32{local_select_q[1]}} & {31'd0, control_q})
-               | ({32{local_select_q[2]}} & {15'd0, full, 6'd0, occupancy})
-               | ({32{local_select_q[3]}} & frame_count)
-               | ({32{local_select_q[4]}} & hit_count)
-               | ({32{local_select_q[5]}} & 32'(PREDICATES));
-    for (int p = 0; p < PREDICATES; p++) begin
-      local_data = local_data
-                 | ({32{word_select_q[p][0]}} & values[p])
-                 | ({32{word_select_q[p][1]}} & masks[p])
-                 | ({32{word_select_q[p][2]}} & {12'd0, settings[p][10:7], 6'd0, settings[p][6:5], 2'd0,
-                                                  settings[p][4:1], 1'b0, settings[p][0]})
-                 | ({32{word_select_q[p][3]}} & channels[p]);
+    case (field)
+      2'd0:    predicate_data = values[predicate];
+      2'd1:    predicate_data = masks[predicate];
+      2'd2:    predicate_data = {12'd0, settings[predicate][10:7], 6'd0, settings[predicate][6:5], 2'd0, settings[predicate][4:1], 1'b0, settings[predicate][0]};
+      default: predicate_data = channels[predicate];
+    endcase
+  end
+
+  always_comb begin
+    local_data = 32'd0;
+    if (predicate_access) begin
+      local_data = predicate_data;
+    end else begin
+      case (addr_q)
+        10'h000: local_data = IDENTITY;
+        10'h001: local_data = {31'd0, control_q};
+        10'h002: local_data = {15'd0, full, 6'd0, occupancy};
+        10'h003: local_data = frame_count;
+        10'h004: local_data = hit_count;
+        10'h005: local_data = 32'(PREDICATES);
+        default: local_data = 32'd0;
+      endcase
     end
   end
 
@@ -294,17 +268,9 @@ module axil_registers #(
           end
         end
         LOCAL: begin
-          if (write_q) begin
-            rdata_q  <= 32'd0;
-            bvalid_q <= 1'b1;
-            state_q  <= RESPOND;
-          end else begin
-            state_q  <= READ;
-          end
-        end
-        READ: begin
-          rdata_q  <= local_data;
-          rvalid_q <= 1'b1;
+          rdata_q  <= write_q ? 32'd0 : local_data;
+          bvalid_q <= write_q;
+          rvalid_q <= ~write_q;
           state_q  <= RESPOND;
         end
         POD_WAIT: begin
