@@ -88,10 +88,11 @@ export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 0.05
-# Repair aims well under the limits: extracted slews and loads came out far above the
-# estimates in the second pass (304 pins over the slew limit, 51 over capacitance)
-export SLEW_MARGIN = 40
-export CAP_MARGIN = 40
+# Repair aims under the limits: extracted slews and loads came out above the estimates
+# in the second pass (304 pins over the slew limit, 51 over capacitance). A margin of 40
+# added 1,300 buffers to the strip against the second pass.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 
 # SCAN
