@@ -178,6 +178,57 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - not run
      - 56% after repair
      - rtl_third_pass.rst
+   * - second pass, full sign-off runs (extra rule decks left out)
+     - pod, top
+     - GDS, full sign-off run
+     - -2.53 (pod), -3.21 (top)
+     - -853 (pod)
+     - -0.076 (pod), -2.47 (top, shift output)
+     - 0
+     - pod clean; top front-end deck out of memory
+     - as above
+     - second_pass.rst, signoff.csv
+   * - third pass, first pod try (RTL a7eefd3)
+     - pod
+     - global route, stopped on congestion after repair
+     - -1.13 after the tree, -1.58 in repair at global route
+     - -361 after the tree
+     - not read
+     - GRT-0116 after repair
+     - not run
+     - not read
+     - third_pass.rst
+   * - third pass (RTL 2d90ddd, flow 2adf6ef)
+     - pod
+     - detailed route
+     - -0.846 at global route
+     - -309
+     - +0.104
+     - 0
+     - 0 violations after the first detailed route
+     - not read
+     - third_pass.rst
+   * - third pass, top with the registered AXI4-Lite read
+     - top
+     - global route, stopped
+     - not read
+     -
+     - not read
+     - about 13,900 congested tiles after 45 extra iterations
+     - not run
+     - 4,655 floorplan buffers
+     - third_pass.rst
+   * - third pass, top without it
+     - top
+     - global route
+     - -2.93 (pod 3 chain ends), -1.91 (phase outputs); read data +0.67
+     - see record
+     - -0.143
+     - 0
+     - not run
+     - 4,435 floorplan buffers
+     - third_pass.rst
+
 
 .. list-table:: Function runs
    :header-rows: 1

@@ -40,6 +40,8 @@ AXI4-Lite read data
   one-hot word selects in ``LOCAL`` and takes its data in a new ``READ`` state, one
   ``clk_cfg`` cycle later. Writes and the pod windows are unchanged. The interface note
   states no read latency, and the bench and the top unit tests wait for ``rvalid``.
+  This change was reverted after the top's global route did not converge with it
+  (``runs/third_pass.rst``).
 
 At the intake stage (a7eefd3) the worst intake endpoint was no longer the step, and
 the lane's ``done`` led the lane endpoints::
