@@ -50,7 +50,7 @@ fa85828 (pod) and d154221 (top); `runs/second_pass.rst` gives the details and
 | frame latency, uncontended | 28 cycles (locked goal 32) | 26 cycles | bench `latency`, commit c4b66cf |
 | bench runs passing | 10 of 10 | 10 of 10 | `signoff run` bench at both levels, second pass (bench of commit cd01874) |
 | coverage, lines and branches | 90% | 99.5% and 99.0% | `signoff run --only coverage`, RTL of commit c4b66cf |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 | `signoff run --only mutants`, bench of commit e5b9cae on the third pass RTL with the registered read |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 | `signoff run --only mutants`, CI at commit 2a8d32b (bench of commit e5b9cae, third-pass RTL) |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 25 of 30, 18 of 20 | pod sign-off, second pass, and bench of commit e5b9cae |
 | pod cells without buffers and ties | 34,000 planned, 51,000 at most | 67,438 | pod sign-off, second pass |
 | pod `clk_bit` setup, slow | >= 0 | -2.53 ns (1,772 endpoints, start-time gate enables) | pod sign-off, second pass |
@@ -68,7 +68,7 @@ fa85828 (pod) and d154221 (top); `runs/second_pass.rst` gives the details and
 | port timing, outside clocks at 5.1 ns | >= 0 | output hold -4.09 ns slow at `core_phase`, input setup -1.54 ns at `scan_in[13]`; input hold passes | `make port-timing`, second pass |
 | static IR drop, top | 1% | passes | top sign-off, second pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 31 minutes at commit c2b3801 | `.ci/run` in a clean clone |
+| CI time | 20 minutes | 28 minutes at commit 2a8d32b | `.ci/run` in a clean clone |
 
 ## Sign-off
 
@@ -114,10 +114,10 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make decode_pod-views` | the routed pod's LEF and Liberty views, one session a corner, which the top's flow reads |
 | `make signoff` | every level to GDS, the full sign-off runs and the project's own checks (hours; outside CI) |
 
-`.ci/run` calls `make test`. In a clean clone at commit c2b3801 it passed in 31 minutes
-(1,882 s) on this machine while the pod's sign-off DRC shared it, against the 20 minutes
-aimed at. Most of it is the top's mutant runs (23 minutes), which go
-beside the pod's flow through global placement.
+`.ci/run` calls `make test`. In a clean clone at commit 2a8d32b it passed in 28 minutes
+(1,684 s) on this machine while a pod's detailed route shared it, against the 20
+minutes aimed at. Most of it is the top's mutant runs (19 minutes), which go beside the
+pod's flow through global placement.
 
 ## Layout of the repository
 
