@@ -1,5 +1,6 @@
 FLOW_CORES ?= 4
-FLOW_TIME_LIMIT ?= 2h
+# A pod's detailed route with its antenna rounds ran past 2 h on the third pass
+FLOW_TIME_LIMIT ?= 4h
 FLOW_CHECK_STAGE ?= 3_3_place_gp
 # Routing and supply layers that a block's abstract obstructs over its whole outline
 VIEW_OBS_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1

@@ -200,12 +200,12 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - third_pass.rst
    * - third pass (RTL 2d90ddd, flow 2adf6ef)
      - pod
-     - detailed route
+     - detailed route, stopped by the flow's 2 h limit in antenna repair
      - -0.846 at global route
      - -309
      - +0.104
      - 0
-     - 0 violations after the first detailed route
+     - 0 violations after the first detailed route, then 1 antenna violation a round
      - not read
      - third_pass.rst
    * - third pass, top with the registered AXI4-Lite read

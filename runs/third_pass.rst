@@ -67,8 +67,9 @@ clocks (an ``openroad`` session on ``5_1_grt.odb``)::
      - 21 minutes, no overflow
    * - detailed route
      - 93 minutes, no violation
-     - no violation after the first pass of detailed routing; antenna rounds running
-       when this record was written
+     - 75 minutes to no violation, then antenna rounds (36, then 1, then 1 violation,
+       about 20 minutes each); the flow's 2 h limit stopped it before the database was
+       written
 
 Top
 ---
@@ -100,6 +101,11 @@ strip to the top's scan ports. Hold was -0.143 ns at ``s_axil_wready`` after rep
 
 What was not done
 -----------------
+
+- The pod's routed database was not written: ``make decode_pod-route`` ran into the
+  flow's time limit (``FLOW_TIME_LIMIT``, then 2 h for one ORFS call) in its third
+  antenna round, on one violation that each round left. The limit is now 4 h, and the
+  repeated single violation needs a look before the next route.
 
 - No sign-off run, flat timing, clock report or port timing on the third pass.
 - The top was not taken past global route; the phase output budget and the chain ends

@@ -24,7 +24,8 @@ Since the freeze, RTL changes with a reason from those reports went in: register
 clock-gate enables in the chunk builder and lane, a two-cycle intake step and the lane's
 partial-sum register (`runs/rtl_third_pass.rst`). A third pass with them and with
 balanced pod clock trees (`runs/third_pass.rst`) reached -0.85 ns at the pod's global
-route (from -1.91 ns) and routed it without violation; it has no sign-off run yet, and
+route (from -1.91 ns), and detailed routing reached no violation before the flow's
+time limit stopped its antenna rounds; it has no routed database or sign-off run yet, and
 the databases in `build/` that the sign-off runs read are still the second pass's. The
 table, the records and `signoff/pending` say what stands.
 
