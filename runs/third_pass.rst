@@ -104,8 +104,10 @@ What was not done
 
 - The pod's routed database was not written: ``make decode_pod-route`` ran into the
   flow's time limit (``FLOW_TIME_LIMIT``, then 2 h for one ORFS call) in its third
-  antenna round, on one violation that each round left. The limit is now 4 h, and the
-  repeated single violation needs a look before the next route.
+  antenna round, on one violation that each round left. Each round inserts a diode, then
+  redoes pin access (about 10 minutes) and an incremental route (about 10 minutes), up
+  to the flow's default of five rounds, so the step can take 3 h. The limit is now 4 h,
+  and the repeated single violation needs a look before the next route.
 
 - No sign-off run, flat timing, clock report or port timing on the third pass.
 - The top was not taken past global route; the phase output budget and the chain ends
