@@ -74,8 +74,7 @@ set_output_delay {*}$bit_outside -min 0.0 [get_ports {core_phase cfg_phase}]
 
 # SCAN PORTS
 # Nothing outside uses the chains' ends in functional mode, so the outside keeps only
-# 1 ns of the clk_core period: scan_out of the eastern pods crosses the whole die to
-# the west edge.
+# 1 ns of the clk_core period.
 set_input_delay {*}$core_outside -max 1.0 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 1.0 [get_ports scan_out*]

@@ -442,8 +442,9 @@ stand in a row along the south edge, ``u_pod0`` at the west, with plain channels
 strip along the north edge holds the top's logic and its two SRAMs, pins facing the
 logic. Record ports sit on the south edge under their pod; ``clk_bit`` and ``scan_clk``
 sit at the middle of the north edge with ``m_res_*`` and ``trigger[3:0]`` beside them,
-``s_axil_*`` to the east, and the resets, ``test_mode``, ``scan_en``, ``scan_in`` and
-``scan_out`` to the west.
+``s_axil_*`` to the east, and the resets, ``test_mode``, ``scan_en`` and the top's own
+chain ends (``scan_in[19:16]``, ``scan_out[19:16]``) to the west. Each pod's chain ends
+sit on the north edge straight above the pod's own scan pins.
 
 - The pod outline follows from its first synthesis at 52% utilization of cells and
   macros over the core. The pod came out at twice its planned size, so the outline is

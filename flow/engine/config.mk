@@ -142,6 +142,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(ENGINE_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/pre_global_route.tcl
+# Antennas repaired with a margin after global route; the second pass's detailed route
+# found 24 antenna nets and routed them again
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_grt.tcl
 export ENGINE_DIR
 
 # FINISHING

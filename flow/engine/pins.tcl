@@ -92,6 +92,30 @@ set strip_top [expr {$die_uy - 30.0}]
 set step 2.52
 place_row [ports_matching s_axil_*] east [expr {$strip_top - $step * [llength [ports_matching s_axil_*]]}] $step
 
-# West edge: resets, test and scan, inside the strip
-set test [concat {rst_n rst_bit_n rst_core_n rst_cfg_n test_mode scan_en} [ports_matching scan_in*] [ports_matching scan_out*]]
+# Pod scan chains: each port on the north edge straight above the pod pin that it
+# meets. On the west edge, pod 3's chain ends crossed the whole strip and missed their
+# 1 ns budgets by up to 2.9 ns at global route.
+set pod_scan {}
+foreach entry [lsort -dictionary -index 0 $pods] {
+  set pod [lindex $entry 1]
+  foreach iterm [$pod getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match scan_in* $pin] && ![string match scan_out* $pin]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      place_pin -pin_name [$bterm getName] -layer Metal4 -location [list [on_track $x 0.48] $die_uy] \
+        -pin_size {0.3 1.0} -force_to_die_boundary
+      lappend pod_scan [$bterm getName]
+    }
+  }
+}
+
+# West edge: resets, test and the top's own chains, inside the strip
+set test {rst_n rst_bit_n rst_core_n rst_cfg_n test_mode scan_en}
+foreach name [concat [ports_matching scan_in*] [ports_matching scan_out*]] {
+  if {$name ni $pod_scan} { lappend test $name }
+}
 place_row $test west [expr {$strip_top - $step * [llength $test]}] $step

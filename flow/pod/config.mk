@@ -92,6 +92,11 @@ export REPAIR_HOLD ?= 1
 # left setup at -1.58 ns, and the route after it stopped on congestion (GRT-0116). The
 # remaining misses are logic depth in the lanes, and hold is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired with a margin once routed globally (post_grt.tcl), and the rounds
+# after detailed routing are bounded: on the third pass each round took about 20 minutes
+# and the second and third each left one violation
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/post_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISHING
 # No decap cells in the fill

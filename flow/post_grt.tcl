@@ -1,0 +1,7 @@
+# Antenna repair with a margin once routed globally. The flow's own repair here has no
+# margin, and the pod's detailed route of the third pass still found 36 antenna
+# violations; each antenna round after detailed routing redoes pin access and an
+# incremental route (about 20 minutes in the pod), where a diode placed now costs none.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
