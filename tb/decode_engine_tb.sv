@@ -1405,22 +1405,24 @@ module decode_engine_tb;
 
   initial begin
     real half;
-    real skew;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 5.0;
     end
     half = period_ns / 2.0;
-    skew = period_ns / 10.0;
+    // Two time steps a cycle: outputs are sampled in the step of the rising edge, just
+    // before it, and the inputs change with the falling edge. The models have no delays,
+    // so nothing moves in between, and each extra step costs a full pass of the scheduler.
     forever begin
-      wait (!clock_held);
-      #(half - skew);
+      #(half);
+      if (clock_held) begin
+        wait (!clock_held);
+        #(half);
+      end
       sample_outputs();
-      #(skew);
       clk_bit = 1'b1;
-      #(skew);
+      #(half);
       bit_edge();
       ->cycle_done;
-      #(half - skew);
       clk_bit = 1'b0;
     end
   end
