@@ -4,9 +4,9 @@ module decode_engine_tb;
 
   // SIZES
   localparam int Slots       = 2;
-  localparam int RecordDepth = 65536;
-  localparam int BeatDepth   = 262144;
-  localparam int FrameDepth  = 131072;
+  localparam int RecordDepth = 16384;
+  localparam int BeatDepth   = 16384;
+  localparam int FrameDepth  = 8192;
   localparam int ConfigDepth = 4096;
   localparam int Unbounded   = 32'h7fff_ffff;
 
@@ -896,6 +896,7 @@ module decode_engine_tb;
   bit  config_waiting   = 1'b0;
   bit  config_issued    = 1'b0;
   int  config_ticket    = 0;
+  int  config_group     = 0;   // writes issued together before one record
   int  config_wait_list [$];
   longint config_wait_start = 0;
 
@@ -1137,6 +1138,26 @@ module decode_engine_tb;
     wait_ticket(push_access(write_access(address, data)));
   endtask
 
+  // Queued accesses run back to back. A read expectation is taken from the shadow when it
+  // is queued, so reads that depend on queued writes go after wait_queued().
+  int queued_ticket = 0;
+
+  function automatic void queue_write(logic [11:0] address, logic [31:0] data);
+    queued_ticket = push_access(write_access(address, data));
+  endfunction
+
+  function automatic void queue_check(logic [11:0] address);
+    queued_ticket = push_access(readback_access(address));
+  endfunction
+
+  function automatic void queue_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask);
+    queued_ticket = push_access(read_access(address, expected, mask));
+  endfunction
+
+  task automatic wait_queued();
+    wait_ticket(queued_ticket);
+  endtask
+
   task automatic axil_check(logic [11:0] address);
     wait_ticket(push_access(readback_access(address)));
   endtask
@@ -1273,6 +1294,7 @@ module decode_engine_tb;
   // CORE EDGE
   function automatic void config_edge();
     logic [71:0] line;
+    logic [71:0] next_line;
     int          pod;
     if (!config_live_on || config_cursor >= config_count[phase_slot]) begin
       return;
@@ -1283,10 +1305,14 @@ module decode_engine_tb;
     if (config_issued) begin
       if (access_finished >= config_ticket) begin
         config_issued = 1'b0;
-        if (pod < 4 && line[43:32] == 12'(12'h880 + 12'h200 * pod)) begin
-          guard[pod] = int'(line[15:0]);
+        repeat (config_group) begin
+          line = config_memory[phase_slot * ConfigDepth + config_cursor];
+          pod  = int'(line[67:64]);
+          if (pod < 4 && line[43:32] == 12'(12'h880 + 12'h200 * pod)) begin
+            guard[pod] = int'(line[15:0]);
+          end
+          config_cursor++;
         end
-        config_cursor++;
         update_blocks();
       end
       return;
@@ -1314,10 +1340,25 @@ module decode_engine_tb;
       end
       config_waiting = 1'b0;
     end
-    config_ticket = push_access(write_access(line[43:32], line[31:0]));
-    if (readback_live) begin
-      shadow_write(line[43:32], line[31:0]);
-      config_ticket = push_access(readback_access(line[43:32]));
+
+    // Writes that go before the same record are queued back to back. A later one with
+    // the wait flag starts a group of its own, because its frames must come out first.
+    config_group = 0;
+    forever begin
+      config_ticket = push_access(write_access(line[43:32], line[31:0]));
+      if (readback_live) begin
+        shadow_write(line[43:32], line[31:0]);
+        config_ticket = push_access(readback_access(line[43:32]));
+      end
+      config_group++;
+      if (config_cursor + config_group >= config_count[phase_slot]) begin
+        break;
+      end
+      next_line = config_memory[phase_slot * ConfigDepth + config_cursor + config_group];
+      if (next_line[68] || next_line[67:44] != line[67:44]) begin
+        break;
+      end
+      line = next_line;
     end
     config_issued = 1'b1;
   endfunction
@@ -1488,25 +1529,27 @@ module decode_engine_tb;
     end
     for (int w = 0; w < 1024; w++) begin
       if (!written[w] && shadow[w] != 0) begin
-        axil_write(12'(w * 4), 32'h0);
+        queue_write(12'(w * 4), 32'h0);
       end
     end
     for (int i = 0; i < config_count[slot]; i++) begin
       logic [71:0] line;
       line = config_memory[slot * ConfigDepth + i];
       if (line[67:64] == 4'hf) begin
-        axil_write(line[43:32], line[31:0]);
+        queue_write(line[43:32], line[31:0]);
       end
     end
+    wait_queued();
     for (int p = 0; p < 4; p++) begin
       guard[p] = int'(shadow[(12'h880 + 12'h200 * p) >> 2][15:0]);
     end
     if (check) begin
       for (int w = 0; w < 1024; w++) begin
         if (written[w]) begin
-          axil_check(12'(w * 4));
+          queue_check(12'(w * 4));
         end
       end
+      wait_queued();
     end
   endtask
 
@@ -1585,6 +1628,18 @@ module decode_engine_tb;
     expect_quiet = 1'b0;
   endtask
 
+  // The counter reads take longer than the quiet stretch, so they run inside it
+  task automatic check_counters_quiet(int cycles);
+    longint start;
+    start        = core_count;
+    expect_quiet = 1'b1;
+    check_counters();
+    while (core_count - start < cycles) begin
+      @(cycle_done);
+    end
+    expect_quiet = 1'b0;
+  endtask
+
   // wait until nothing has come out for a while
   task automatic wait_settled(int cycles);
     longint quiet_since;
@@ -1605,16 +1660,17 @@ module decode_engine_tb;
 
   task automatic check_counters();
     longint errors;
-    axil_expect(12'h008, 32'h0, 32'h0001_03ff);
-    axil_expect(12'h00c, 32'(frames_total), 32'hffff_ffff);
-    axil_expect(12'h010, 32'(frames_hit), 32'hffff_ffff);
+    queue_expect(12'h008, 32'h0, 32'h0001_03ff);
+    queue_expect(12'h00c, 32'(frames_total), 32'hffff_ffff);
+    queue_expect(12'h010, 32'(frames_hit), 32'hffff_ffff);
     for (int p = 0; p < 4; p++) begin
-      axil_expect(12'(12'h884 + 12'h200 * p), 32'(accepted_total[p]), 32'hffff_ffff);
+      queue_expect(12'(12'h884 + 12'h200 * p), 32'(accepted_total[p]), 32'hffff_ffff);
       for (int c = 0; c < 8; c++) begin
-        axil_expect(12'(12'h80c + 12'h200 * p + 16 * c),
-                    {16'(channel_errors[8 * p + c]), 16'(channel_frames[8 * p + c])}, 32'hffff_ffff);
+        queue_expect(12'(12'h80c + 12'h200 * p + 16 * c),
+                     {16'(channel_errors[8 * p + c]), 16'(channel_frames[8 * p + c])}, 32'hffff_ffff);
       end
     end
+    wait_queued();
   endtask
 
   function automatic void check_trigger_totals(bit exact);
@@ -1654,28 +1710,32 @@ module decode_engine_tb;
       holes.push_back(12'(12'h9fc + 12'h200 * p));
     end
     foreach (holes[i]) begin
-      axil_expect(holes[i], 32'h0, 32'hffff_ffff);
+      queue_expect(holes[i], 32'h0, 32'hffff_ffff);
     end
+    wait_queued();
     if (!full) begin
       return;
     end
 
     foreach (holes[i]) begin
-      axil_write(holes[i], 32'hffff_ffff);
-      axil_expect(holes[i], 32'h0, 32'hffff_ffff);
+      queue_write(holes[i], 32'hffff_ffff);
+      queue_expect(holes[i], 32'h0, 32'hffff_ffff);
     end
+    wait_queued();
 
     // every writable bit reads back, every other bit reads zero
     for (int w = 0; w < 1024; w++) begin
       if (writable_bits(12'(w * 4)) != 0) begin
-        axil_write(12'(w * 4), w % 2 == 0 ? 32'hffff_ffff : 32'(w * 32'h0101_0101) ^ 32'h5a3c_96e1);
+        queue_write(12'(w * 4), w % 2 == 0 ? 32'hffff_ffff : 32'(w * 32'h0101_0101) ^ 32'h5a3c_96e1);
       end
     end
+    wait_queued();
     for (int w = 0; w < 1024; w++) begin
       if (writable_bits(12'(w * 4)) != 0) begin
-        axil_check(12'(w * 4));
+        queue_check(12'(w * 4));
       end
     end
+    wait_queued();
     axil_write_read(12'h100, 32'h1234_5678);
     axil_write_read(12'h800, 32'h0002_a5a5);
   endtask
@@ -1717,9 +1777,8 @@ module decode_engine_tb;
     wait_streams(60000);
     wait_frames(12000);
     stop_streams();
-    check_quiet(300);
+    check_counters_quiet(300);
     check_trigger_totals(1'b1);
-    check_counters();
     if (measure_rate && core_count < window_end) begin
       fail("workload ended before the rate window closed");
     end
@@ -1785,9 +1844,8 @@ module decode_engine_tb;
     wait_streams(60000);
     wait_frames(12000);
     stop_streams();
-    check_quiet(300);
+    check_counters_quiet(300);
     check_trigger_totals(1'b1);
-    check_counters();
   endtask
 
   // RESET SEQUENCES
@@ -1925,9 +1983,10 @@ module decode_engine_tb;
     wait_streams(60000);
     wait_frames(12000);
     stop_streams();
-    check_quiet(300);
     if (mask[ResetBlock]) begin
-      check_counters();
+      check_counters_quiet(300);
+    end else begin
+      check_quiet(300);
     end
   endtask
 
