@@ -85,7 +85,8 @@
       "+test=config_live",
       "+test=reset_single",
       "+test=reset_length",
-      "+test=corners"
+      "+test=corners",
+      "+test=timebase_guard"
     ]
   },
   "spec": "doc/specification.rst",

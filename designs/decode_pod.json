@@ -80,7 +80,8 @@
       "+test=config_live",
       "+test=reset_single",
       "+test=reset_length",
-      "+test=corners"
+      "+test=corners",
+      "+test=timebase_guard"
     ],
     "instance": "dut.u_pod0"
   },

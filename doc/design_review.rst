@@ -169,8 +169,9 @@ requirements and the plan alone.
      - high
      - The bypass register counts as held; the guard must be at least 64 units, derived
        in the specification; points are passed strictly below the limit.
-     - bench cases use a guard of 128; no run sets a guard below 64 (open: a run with
-       the smallest legal guard)
+     - bench ``timebase_guard`` (a guard of 64 in every pod, with glitches whose rising
+       edge is the record accepted 1 to 3 cycles after a clean time mark); the other
+       cases use 128
    * - T2
      - After an overload the final time mark takes the last buffer slot and tready falls
        with nothing waiting, so the timebase never restarts and the last character

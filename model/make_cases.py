@@ -6,7 +6,7 @@ import sys
 from .dolly.decode import UART, SPI, I2C, CAN, can_crc
 from .dolly.engine import Write, run, TIMEBASE_ALLOWANCE, PODS
 from .dolly.frontend import (PodWave, SLOT, realtime_stream, back_to_back_stream,
-                             record_time)
+                             record_time, ceil_slot)
 from .dolly.encoders import (uart, uart_control, can, can_control, can_fields, can_frame_bits,
                              can_protected, spi, spi_control, byte_bits, i2c_control,
                              I2cBus)
@@ -72,7 +72,7 @@ def can_raw(ident, data, extended=False, rtr=False, dlc=None, shape=None, **opti
 # CASE
 
 class Case:
-    def __init__(self, name, mode, start=1000, seed=1):
+    def __init__(self, name, mode, start=1000, seed=1, guard=GUARD):
         self.name = name
         self.mode = mode
         self.start = start
@@ -80,7 +80,7 @@ class Case:
         self.waves = [PodWave() for _ in range(PODS)]
         self.writes = [Write(0, INITIAL, 0, 0x004, 1)]
         for pod in range(PODS):
-            self.writes.append(Write(0, INITIAL, 0, pod_address(pod, 32), GUARD))
+            self.writes.append(Write(0, INITIAL, 0, pod_address(pod, 32), guard))
         self.timed = []
 
     def channel(self, pod, channel, control, unit=0, idle=0):
@@ -1161,6 +1161,50 @@ def heavy_data(rng):
     return [rng.choice([0x0F, 0xF0, 0x07, 0xF8, 0x1F, 0xE0]) for _ in range(8)]
 
 
+# TIMEBASE GUARD
+
+SMALLEST_GUARD = 64
+
+
+def timebase_guard():
+    """Glitches on UART lines whose falling edge is followed by a time mark and whose
+    rising edge is the next record, so that it reaches bit recovery while the timebase
+    starts. The first sample point of the falling edge lies past the rising edge; a limit
+    that runs ahead of that record samples the line low there and turns the glitch into
+    a start."""
+    case = Case("timebase_guard", "realtime", seed=99, guard=SMALLEST_GUARD)
+    rng = case.random
+    # The rising edge of lane n falls in the n-th slot after the mark's time, so lanes 0
+    # and 1 come in the cycle after the mark, lanes 2 and 3 one and two cycles later. The
+    # first sample point of lane n is 16 n + reach after the falling edge, which puts
+    # those of lane 0 within 2 to 7 units of the mark's time.
+    reaches = [16, 24, 24, 24]
+    units = [2 * (SLOT * lane_number + reach) for lane_number, reach in enumerate(reaches)]
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        for channel, unit in enumerate(units):
+            case.channel(pod, channel, uart_control(), unit, 16 * unit)
+        time = 2000
+        for round_number in range(6):
+            for channel, unit in enumerate(units):
+                reach = reaches[channel]
+                slot = ceil_slot(time + SLOT)
+                if channel == 0:
+                    early = 9 + (round_number + pod) % 6
+                else:
+                    early = (3 * round_number + 5 * pod + channel) % 16
+                late = 1 + (7 * round_number + 3 * pod + channel) % min(16, reach - 1 - early)
+                fall = slot - early
+                rise = slot + SLOT * channel + late
+                wave.set(channel, fall, 0)
+                wave.set(channel, rise, 1)
+                end = uart(wave, channel, rise + unit, rng.randrange(256), unit)
+                time = end + unit
+    case.predicate(0, 0x00, 0x00, 0, 0, protocol_mask(UART), 0xFFFFFFFF)
+    case.predicate(1, 0x80, 0x80, 0, 1, protocol_mask(UART), 0x0F0F0F0F)
+    return case
+
+
 # largest records per pod and estimated cycles, which keep the bench run short
 BUDGETS = {
     "protocols": (1927, 3000),
@@ -1172,11 +1216,12 @@ BUDGETS = {
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
     "corners": (1450, 1850),
+    "timebase_guard": (390, 2460),
 }
 
 CASES = [protocols, workload, latency, frameheavy, config_live,
          lambda: reset_phase("reset_a", 1000, 77),
-         lambda: reset_phase("reset_b", 400000, 88), heavy_bits, corners]
+         lambda: reset_phase("reset_b", 400000, 88), heavy_bits, corners, timebase_guard]
 
 
 def main(argv):

@@ -1758,6 +1758,17 @@ module decode_engine_tb;
   endfunction
 
   // TESTS
+  // POD_CONTROL of every pod must hold the given timebase guard
+  task automatic check_guard(int value);
+    for (int p = 0; p < 4; p++) begin
+      if (guard[p] != value) begin
+        fail($sformatf("pod %0d ran with a timebase guard of %0d, not %0d", p, guard[p], value));
+      end
+      queue_expect(12'(12'h880 + 12'h200 * p), 32'(value), 32'h0000_ffff);
+    end
+    wait_queued();
+  endtask
+
   task automatic run_case(string name, bit full_map);
     power_on_reset();
     load_case(0, name);
@@ -2119,6 +2130,10 @@ module decode_engine_tb;
       "corners": begin
         run_case("corners", 1'b0);
         check_test_mode();
+      end
+      "timebase_guard": begin
+        run_case("timebase_guard", 1'b0);
+        check_guard(64);
       end
       "reset_single", "reset_length": begin
         ready_mode = 1;

@@ -47,7 +47,7 @@ fi
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(protocols workload latency frameheavy heavy_bits backpressure config_live
-         reset_single reset_length corners)
+         reset_single reset_length corners timebase_guard)
 fi
 
 total=0
