@@ -267,3 +267,9 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 18 of 20, top 14 of 20
      - ``latency`` and ``corners`` reach the flush grant of pod 0 and the third marker
        of pod 2, lane 3; ``mutants_third_pass.rst``
+   * - 0ff1bd4
+     - 11 of 11 runs pass at the top, latency 27, record rate 100, 36.4 s
+     - top 27 of 30
+     - top 14 of 20
+     - bench in two time steps a cycle, queued register accesses, run
+       ``timebase_guard`` at a guard of 64; ``bench_time.rst``
