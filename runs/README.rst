@@ -228,6 +228,26 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - not run
      - 4,435 floorplan buffers
      - third_pass.rst
+   * - fourth pass (RTL of the third pass, flow 6968103), sign-off
+     - pod
+     - GDS, full sign-off run
+     - -1.159 (extracted)
+     - -630
+     - -0.107
+     - 0
+     - clean (main decks); one antenna net at 214.6 against 200
+     - 68,858 cells, buffers and ties aside
+     - fourth_pass.rst, signoff.csv
+   * - fourth pass, sign-off
+     - top
+     - GDS, sign-off run without drc, lvs and levels, then those alone
+     - -1.889 (phase outputs), -0.444 (read data)
+     - see record
+     - -0.378
+     - 0
+     - see record
+     - 17,971 synthesized cells
+     - fourth_pass.rst, signoff.csv
 
 
 .. list-table:: Function runs
@@ -273,3 +293,8 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - top 14 of 20
      - bench in two time steps a cycle, queued register accesses, run
        ``timebase_guard`` at a guard of 64; ``bench_time.rst``
+   * - 876301e
+     - 11 of 11 runs pass at both levels, latency 27, record rate 100
+     - pod 25 of 30, top 27 of 30
+     - pod 18 of 20, top 14 of 20
+     - full sign-off runs of the fourth pass; ``fourth_pass.rst``

@@ -11,65 +11,58 @@ top level (`decode_engine`) with the shared logic and two more SRAMs, 18 in all.
 it inside the block.
 
 **The design is not signed off.** The RTL was frozen at commit c4b66cf
-(`runs/rtl_freeze.rst`), and that RTL was taken to GDS at both levels in the second
-pass and signed off in full runs at each level (`runs/second_pass.rst`, figures in
-`runs/signoff.csv`), with the kit's extra rule decks left out as a release leaves them
-out. The pod's DRC and LVS are clean; it misses `clk_bit` setup by 2.5 ns at the chunk
-builder's start-time clock gates and is a third over its cell limit. The top's LVS is
-clean with the pod taken from its clean run, its DRC has no verdict (the front-end
-deck ran out of memory with the pods read flat), and it misses setup by 3.2 ns on its
-AXI4-Lite read data.
-
-Since the freeze, RTL changes with a reason from those reports went in: registered
-clock-gate enables in the chunk builder and lane, a two-cycle intake step and the lane's
-partial-sum register (`runs/rtl_third_pass.rst`). A third pass with them and with
-balanced pod clock trees (`runs/third_pass.rst`) reached -0.85 ns at the pod's global
-route (from -1.91 ns), and detailed routing reached no violation before the flow's
-time limit stopped its antenna rounds; it has no routed database or sign-off run yet, and
-the databases in `build/` that the sign-off runs read are still the second pass's. The
+(`runs/rtl_freeze.rst`); since then RTL changes with a reason from the reports went in
+(registered clock-gate enables, a two-cycle intake step and the lane's partial-sum
+register, `runs/rtl_third_pass.rst`). The fourth pass (`runs/fourth_pass.rst`) took that
+RTL to GDS at both levels from a clean build and ran `signoff` on both, with the kit's
+extra rule decks left out as a release leaves them out. The pod misses `clk_bit` setup
+by 1.16 ns (against 2.53 ns in the second pass) and hold by 0.11 ns, has one net over
+the antenna ratio, and is a third over its cell limit. The top misses setup by 0.44 ns
+on its AXI4-Lite read data and 1.89 ns at the phase outputs, and hold by 0.38 ns behind
+the write-data clock gate. No ECO has been run on either routed database yet. The
 table, the records and `signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
-The routed pod (Metal2 to TopMetal1) of the second pass, on the frozen RTL with the flow
-of commit fa85828: the ingest SRAMs and the context SRAM in the west column, the packet
-buffer at the north-west corner, bit recovery and the frame decoder to the east. The
-block is in `runs/engine_routed.png` (flow of commit d154221), with the pods drawn as
-their abstracts.
+The routed pod (Metal2 to TopMetal1) of the fourth pass: the ingest SRAMs and the
+context SRAM in the west column, the packet buffer at the north-west corner, bit
+recovery and the frame decoder to the east. The block is in `runs/engine_routed.png`,
+with the pods drawn as their abstracts.
 
 ## Targets
 
-Figures are from `signoff run` on the routed databases of the second pass (slow corner
-1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source says otherwise.
-The second pass is the frozen RTL of commit c4b66cf laid out with the flow up to commit
-fa85828 (pod) and d154221 (top); `runs/second_pass.rst` gives the details and
-`runs/first_pass.rst` the pass before it.
+Figures are from `signoff run` on the routed databases of the fourth pass (slow corner
+1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source says otherwise:
+the RTL of commit 2d90ddd with the AXI4-Lite read change reverted, laid out with the
+flow of commit 6968103, and the bench of commit 876301e. `runs/fourth_pass.rst` gives
+the details; `runs/second_pass.rst` the last pass on the frozen RTL.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| record rate, lowest pod | 100% | 100% | bench `workload`, commit c4b66cf |
-| frame latency, uncontended | 28 cycles (locked goal 32) | 26 cycles | bench `latency`, commit c4b66cf |
-| bench runs passing | 10 of 10 | 10 of 10 | `signoff run` bench at both levels, second pass (bench of commit cd01874) |
-| coverage, lines and branches | 90% | 99.5% and 99.0% | `signoff run --only coverage`, RTL of commit c4b66cf |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 | `signoff run --only mutants`, CI at commit 2a8d32b (bench of commit e5b9cae, third-pass RTL) |
-| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 25 of 30, 18 of 20 | pod sign-off, second pass, and bench of commit e5b9cae |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 67,438 | pod sign-off, second pass |
-| pod `clk_bit` setup, slow | >= 0 | -2.53 ns (1,772 endpoints, start-time gate enables) | pod sign-off, second pass |
-| pod hold | >= 0 | -0.076 ns slow, -0.047 ns fast (context SRAM input) | pod sign-off, second pass |
-| pod utilization | 52% at floorplan | 64.9% routed (cells and macros over the core) | `runs/rtl_freeze.rst` |
-| pod static IR drop | 2% | passes | pod sign-off, second pass |
-| pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, second pass |
-| top DRC, LVS | clean | LVS clean with the pod from its clean run; DRC back-end and wells clean, front-end deck out of memory | top sign-off, second pass, and `signoff run --only lvs` |
-| pod setup, third pass | >= 0 | -0.85 ns at global route (placement parasitics) | `runs/third_pass.rst`, commit 2adf6ef |
-| top setup and hold, slow | >= 0 | setup -3.21 ns (AXI4-Lite read data), hold -0.084 ns | top sign-off, second pass |
-| flat timing through the hierarchy, func slow | >= 0 | setup -2.17 ns, hold -2.79 ns | `make flat-timing`, second pass |
-| insertion delay from `clk_bit` | 5.1 ns | at most 4.78 ns (slow) | `make clock-report`, second pass |
-| skew within and between domains | 0.8 ns | within a pod's domain 0.45 to 0.56 ns; between a pod's `clk_bit` and `clk_core` 0.845 ns; the divider flops 3.2 ns ahead of the pods' `clk_bit` sinks | `make clock-report`, second pass |
-| trunk mismatch at the pod pins | 0.15 ns | 0.004 ns slow, 0.000 ns fast (pins at 1.53 ns, budget 2.4) | `make clock-report`, second pass |
-| port timing, outside clocks at 5.1 ns | >= 0 | output hold -4.09 ns slow at `core_phase`, input setup -1.54 ns at `scan_in[13]`; input hold passes | `make port-timing`, second pass |
-| static IR drop, top | 1% | passes | top sign-off, second pass |
+| record rate, lowest pod | 100% | 100% | bench `workload`, fourth-pass sign-off at both levels |
+| frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, fourth-pass sign-off |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11, 36.4 s | fourth-pass sign-off at both levels; time from `runs/bench_time.rst` |
+| coverage, lines and branches | 90% | 99.7% and 99.0% | top sign-off, fourth pass |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 | top sign-off, fourth pass |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 25 of 30, 18 of 20 | pod sign-off, fourth pass |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,858 | pod sign-off, fourth pass |
+| pod setup, slow | >= 0 | -1.159 ns (1,848 endpoints, lane to chunk builder) | pod sign-off, fourth pass |
+| pod hold | >= 0 | -0.090 ns slow, -0.107 ns fast (SRAM data inputs, 4 to 48 endpoints) | pod sign-off, fourth pass |
+| pod antenna | no violation | one net at 214.6 against 200 | pod sign-off, fourth pass |
+| pod utilization | 52% at floorplan | 65.7% routed (the command's figure) | pod sign-off, fourth pass |
+| pod static IR drop | 2% | 0.07% | pod sign-off, fourth pass |
+| pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, fourth pass |
+| top DRC, LVS | clean | fourth pass not finished at this commit; second pass: LVS clean, DRC back-end and wells clean, front-end deck out of memory | `signoff run --only drc,lvs,levels` |
+| top setup, slow | >= 0 | -0.444 ns (AXI4-Lite read data), -1.889 ns at the phase outputs | top sign-off, fourth pass |
+| top hold | >= 0 | -0.378 ns slow, -0.280 ns fast (write data to predicate registers) | top sign-off, fourth pass |
+| flat timing through the hierarchy, func slow | >= 0 | setup -1.248 ns, hold -0.458 ns | `make flat-timing`, fourth pass |
+| insertion delay from `clk_bit` | 5.1 ns | 5.98 ns (pods' `clk_core` sinks, slow); pods' `clk_bit` 5.17 ns | `make clock-report`, fourth pass |
+| skew within and between domains | 0.8 ns | 1.29 ns between a pod's `clk_bit` and `clk_core` sinks; the divider flops 4.7 ns ahead of the pods' `clk_bit` sinks | `make clock-report`, fourth pass |
+| trunk mismatch at the pod pins | 0.15 ns | 0.29 ns (slow) | `make clock-report`, fourth pass |
+| port timing, outside clocks at 5.1 ns | >= 0 | output hold -0.424 ns slow, -3.126 ns fast at `cfg_phase`; input setup -0.299 ns at `s_rec0_tvalid` | `make port-timing`, fourth pass |
+| static IR drop, top | 1% | 0.14% | top sign-off, fourth pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 28 minutes at commit 2a8d32b | `.ci/run` in a clean clone |
+| CI time | 20 minutes | 26 minutes (1,532 s) at commit 0a32f76 | `.ci/run` in a clean clone |
 
 ## Sign-off
 
@@ -87,8 +80,10 @@ Two settings and one open item concern the command itself:
 - `decode_engine:gatesim` is a `tool:` row. At the top, the command simulates the
   hardened pods as their RTL, which gets none of the time-zero evaluation that its
   netlist flops get, so flops behind clock gates that stay shut in reset keep their
-  random start values. The pod's own gate-level runs, with its netlists, stand in for
-  it and pass 40 of 40 (`runs/gatesim_reset.rst`).
+  random start values. It was tried again with signoff 1.6d on the fourth pass, with
+  the same result. The pod's own gate-level runs, with its netlists, stand in for it
+  and pass on both netlists from every start (22 of 22 items in the fourth pass's pod
+  run; `runs/gatesim_reset.rst`).
 
 The project's own scripts cover what the command does not measure, and each is seen to
 fail on a bad case kept in `tests/cases`:
@@ -96,10 +91,10 @@ fail on a bad case kept in `tests/cases`:
 | check | command | state |
 |---|---|---|
 | scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the second pass (20 chains) |
-| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists of the second pass |
-| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -2.17 ns, hold -2.79 ns (second pass) |
-| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails on skew: 0.845 ns between a pod's two domains; insertion 4.78 ns and trunk mismatch 0.004 ns pass (second pass) |
-| port timing with the outside at 5.1 ns | `make port-timing` | fails: output hold -4.09 ns at `core_phase`, input setup -1.54 ns (second pass) |
+| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists of the fourth pass |
+| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -1.248 ns, hold -0.458 ns; the pods' `clk_core` to `clk_bit` crossings -1.25 ns (fourth pass) |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails: insertion 5.98 ns, skew 1.30 ns between a pod's two domains, trunk mismatch 0.30 ns (fourth pass) |
+| port timing with the outside at 5.1 ns | `make port-timing` | fails: output hold -3.126 ns fast at `cfg_phase`, input setup -0.299 ns (fourth pass) |
 
 ## Building and testing
 
@@ -115,10 +110,9 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make decode_pod-views` | the routed pod's LEF and Liberty views, one session a corner, which the top's flow reads |
 | `make signoff` | every level to GDS, the full sign-off runs and the project's own checks (hours; outside CI) |
 
-`.ci/run` calls `make test`. In a clean clone at commit 2a8d32b it passed in 28 minutes
-(1,684 s) on this machine while a pod's detailed route shared it, against the 20
-minutes aimed at. Most of it is the top's mutant runs (19 minutes), which go beside the
-pod's flow through global placement.
+`.ci/run` calls `make test`. Its last run, at commit 0a32f76, passed in 26 minutes
+(1,532 s), against the 20 minutes aimed at. Most of it is the top's mutant runs, which go
+beside the pod's flow through global placement.
 
 ## Layout of the repository
 
