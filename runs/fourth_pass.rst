@@ -138,8 +138,9 @@ a read of ``a84`` returns ``e01fa622`` for ``00000696``). The cause is unchanged
 Project's own checks
 --------------------
 
-``make flat-timing``, ``clock-report`` and ``port-timing`` on both levels' final
-netlists and SPEF (``build/h_sta/final``)::
+``make reset-xcheck`` passes on both synthesized netlists and ``make scan-shift`` through
+all 20 chains of both routed netlists. ``make flat-timing``, ``clock-report`` and
+``port-timing`` fail, on both levels' final netlists and SPEF (``build/h_sta/final``)::
 
   mode   corner  setup WNS  setup TNS  hold WNS  hold TNS
   func   slow    -1.248     -1396.070  -0.458    -15.964

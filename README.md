@@ -90,7 +90,7 @@ fail on a bad case kept in `tests/cases`:
 
 | check | command | state |
 |---|---|---|
-| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the second pass (20 chains) |
+| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the fourth pass (20 chains) |
 | four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists of the fourth pass |
 | flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -1.248 ns, hold -0.458 ns; the pods' `clk_core` to `clk_bit` crossings -1.25 ns (fourth pass) |
 | per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails: insertion 5.98 ns, skew 1.30 ns between a pod's two domains, trunk mismatch 0.30 ns (fourth pass) |
