@@ -167,12 +167,24 @@ crossings inside the pods lose the same 0.6 ns and lead the flat setup misses (-
 at the intake's ``guard_q``). The delay should be sized again at global route or by an
 ECO after routing, and the top's trunks matched again on the routed pod's views.
 
+Antenna ECO
+-----------
+
+``flow/pod/eco_antenna.tcl`` (``make decode_pod-eco-antenna``) reads the routed pod,
+finds each gate that ``check_antennas`` still reports, puts an ``sg13g2_buf_8`` beside it
+with only the other cells locked, and routes the two split nets again incrementally. On
+a copy of this pass's ``5_2_route.odb`` it buffered ``_137572_/A1`` off ``net38151``; the
+router ended with no violation and ``check_antennas`` found none, in 22 minutes at 8
+threads (pin access 10 minutes, detailed route 15 minutes). The signed-off database
+above does not carry it: fill, the final report, the GDS, the views and both sign-off
+runs would have to follow.
+
 What was not done
 -----------------
 
-- No ECO on either routed database. The pod's few hold misses, its fanout and slew
-  misses, the antenna net and the top's ``cfg_wdata`` hold misses are the next work,
-  as a scripted stage on ``5_route.odb``.
+- No ECO was applied to the signed-off databases. The antenna ECO above ran on a copy;
+  the pod's few hold misses, its fanout and slew misses and the top's ``cfg_wdata``
+  hold misses are the next work, as further scripted stages on the routed database.
 - The pod's views for the top's flow came from its tree step. The final views replaced
   them before sign-off, but the top's repair saw the earlier ones.
 - RTL restructuring of the pod's worst paths (lane ``done``, builder ``open_bits``,
