@@ -92,8 +92,10 @@ same GDS, and the top's DRC decks need the machine to themselves (one was killed
      - 36 min
    * - top
      - ``signoff run signoff/decode_engine.toml --only drc,lvs,levels -j 2``
-     - not finished when this record was written
-     - 
+     - FAIL only on a pending row that nothing failed under any more: DRC clean on the
+       main decks (front end, back end, wells), LVS clean with the pods as black boxes
+       from their clean run; open: levels, since the pod's run ended FAIL
+     - 50 min
 
 The pod misses, slow corner unless stated::
 

@@ -15,7 +15,8 @@ it inside the block.
 (registered clock-gate enables, a two-cycle intake step and the lane's partial-sum
 register, `runs/rtl_third_pass.rst`). The fourth pass (`runs/fourth_pass.rst`) took that
 RTL to GDS at both levels from a clean build and ran `signoff` on both, with the kit's
-extra rule decks left out as a release leaves them out. The pod misses `clk_bit` setup
+extra rule decks left out as a release leaves them out. DRC and LVS are clean at both
+levels. The pod misses `clk_bit` setup
 by 1.16 ns (against 2.53 ns in the second pass) and hold by 0.11 ns, has one net over
 the antenna ratio, and is a third over its cell limit. The top misses setup by 0.44 ns
 on its AXI4-Lite read data and 1.89 ns at the phase outputs, and hold by 0.38 ns behind
@@ -52,7 +53,7 @@ the details; `runs/second_pass.rst` the last pass on the frozen RTL.
 | pod utilization | 52% at floorplan | 65.7% routed (the command's figure) | pod sign-off, fourth pass |
 | pod static IR drop | 2% | 0.07% | pod sign-off, fourth pass |
 | pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, fourth pass |
-| top DRC, LVS | clean | fourth pass not finished at this commit; second pass: LVS clean, DRC back-end and wells clean, front-end deck out of memory | `signoff run --only drc,lvs,levels` |
+| top DRC, LVS | clean | clean (main decks; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, fourth pass (`--only drc,lvs,levels`) |
 | top setup, slow | >= 0 | -0.444 ns (AXI4-Lite read data), -1.889 ns at the phase outputs | top sign-off, fourth pass |
 | top hold | >= 0 | -0.378 ns slow, -0.280 ns fast (write data to predicate registers) | top sign-off, fourth pass |
 | flat timing through the hierarchy, func slow | >= 0 | setup -1.248 ns, hold -0.458 ns | `make flat-timing`, fourth pass |
