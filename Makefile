@@ -114,17 +114,6 @@ decode_engine-rename-cells:
 	bash -c '. $(abspath $(decode_engine_WORK))/objects/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts \
 	  openroad -exit -no_splash $(FLOW_ROOT)/flow/engine/rename_cells.tcl'
 
-# ECO: a buffer beside each gate still over the antenna ratio after routing; the
-# database goes to ECO_DIR
-ECO_DIR ?= build/decode_pod/eco
-ECO_ANTENNA_BUFFER ?= sg13g2_buf_8
-.PHONY: decode_pod-eco-antenna
-decode_pod-eco-antenna:
-	$(decode_pod_ORFS) vars > /dev/null
-	bash -c '. $(abspath $(decode_pod_WORK))/objects/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts \
-	  ECO_DIR=$(abspath $(ECO_DIR)) ECO_ANTENNA_BUFFER=$(ECO_ANTENNA_BUFFER) \
-	  openroad -exit -no_splash -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/pod/eco_antenna.tcl'
-
 # SIGN-OFF
 # Every level to GDS, then the command and the project's own checks; -k lets every
 # check report before the target fails

@@ -63,6 +63,18 @@ $(1)-final:
 $(1)-do-%:
 	$$($(1)_ORFS) do-$$*
 
+# ECO
+# The routed-database ECO (flow/eco_route.tcl), which a level's config runs as the
+# detailed route's last step, on a routed database saved by a run without it; the
+# steps after it are then run again with the do- targets
+.PHONY: $(1)-eco
+$(1)-eco:
+	$$($(1)_ORFS) vars > /dev/null
+	bash -c '. $$(abspath $$($(1)_WORK))/objects/vars.sh 2> /dev/null; \
+	  SCRIPTS_DIR=$$(FLOW_HOME)/scripts FLOW_ROOT=$$(FLOW_ROOT) timeout $$(FLOW_TIME_LIMIT) \
+	  openroad -exit -no_splash -threads $$(FLOW_CORES) $$(FLOW_ROOT)/flow/eco_saved.tcl' \
+	  2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco.log; exit $$$${PIPESTATUS[0]}
+
 # VIEWS
 # One session for each corner, because with several corners loaded every timing view
 # gets the slow corner's clock to output. The views come from the saved final database

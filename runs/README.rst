@@ -248,6 +248,27 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - see record
      - 17,971 synthesized cells
      - fourth_pass.rst, signoff.csv
+   * - routed-database ECO on the fourth pass's databases (not routed)
+     - pod
+     - timing steps on the saved routed database; route stopped (DRT-1010), and inside
+       the detailed route step the router crashed in pin access
+     - -1.015 to -0.905 (flow extraction, before routing the changes)
+     - -361 to -152
+     - 229 gates for the 229 endpoints under 0.05
+     - 0 before the ECO
+     - not routed
+     - 309 cells new or moved
+     - eco_pass.rst
+   * - routed-database ECO on the fourth pass's databases (not routed)
+     - top
+     - timing steps on the saved routed database; route stopped (DRT-1010)
+     - -1.878 (phase outputs, flow extraction)
+     - -7.1 to -6.4
+     - 216 gates, 12 endpoints left
+     - 0 before the ECO
+     - not routed
+     - 235 cells new or moved
+     - eco_pass.rst
 
 
 .. list-table:: Function runs

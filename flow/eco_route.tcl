@@ -1,0 +1,696 @@
+# ECO on the routed database, meant to run after detailed routing and its antenna rounds
+# (POST_DETAIL_ROUTE_TCL, or make <level>-eco on the saved database). It is not part of
+# the flow yet: its timing steps work, but the router could not route its changes from
+# a saved database and crashed in pin access when it ran inside the detailed route step
+# (runs/eco_pass.rst). Each step fixes one kind of miss that the sign-off runs of the
+# routed design reported, and touches only the nets that it changes; those are routed
+# again at the end, the rest keep their wires.
+#
+#   1. Delay gates that hold repair put at a driver shared by setup-critical loads: the
+#      loads that miss setup and keep the hold margin (ECO_HOLD_SPLIT_MARGIN) without
+#      the gate move to the gate's input.
+#   2. Setup repair by sizing and buffering, bounded to ECO_SETUP_PASSES passes (none
+#      when it is 0).
+#   3. Slew, capacitance and fanout (ECO_MAX_FANOUT, the limit of the block's sign-off)
+#      by buffering and sizing.
+#   4. Clock nets: a clock buffer over the fanout limit is cloned and its sinks split
+#      in two; a clock net whose register clock pins see more than ECO_CLOCK_SLEW gets
+#      a buffer (ECO_CLOCK_BUFFER).
+#   5. Endpoints under the hold margin (ECO_HOLD_MARGIN) get a delay gate from
+#      ECO_HOLD_CELLS.
+#   6. New cells are placed with the old ones locked, the changed nets are routed
+#      again, and gates that a wire still overloads past the antenna ratio get a
+#      buffer beside them (ECO_ANTENNA_BUFFER) and the split nets another route.
+#
+# Steps 1, 4 and 5 are judged on the extracted wires of the routed nets (OpenRCX). The
+# resizer of steps 2 and 3 needs global routes for its parasitics, and these came out
+# pessimistic on the fourth pass's pod (setup -1.50 ns and hold -0.21 ns against -1.01
+# and -0.16 ns extracted): its hold repair on them set out to fix 751 endpoints, so
+# hold is not left to it. The result is extracted again once routed.
+# The flow's step hooks source this file inside a procedure; its variables are global
+if {[info level] > 0} {
+  uplevel #0 [list source [info script]]
+  return
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# The database as the router left it, kept for a rerun of the ECO alone (make <level>-eco)
+if {![info exists eco_routed_input]} {
+  write_db $::env(RESULTS_DIR)/5_2_route_routed.odb
+}
+set eco_log_dir $::env(REPORTS_DIR)
+source $::env(FASTROUTE_TCL)
+# A level whose flow constraints differ from its functional mode's (the top leaves
+# test_mode free for repair, which moves its divided clocks' launch edges) reads the
+# functional constraints as well (ECO_SDC)
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+}
+set_propagated_clock [all_clocks]
+
+proc eco_say {text} {
+  puts "eco: $text"
+}
+
+# PARASITICS
+proc eco_extract {name} {
+  if {![info exists ::eco_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::eco_log_dir/eco_$name.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc eco_summary {tag} {
+  eco_say "$tag:"
+  report_worst_slack -max -digits 3
+  report_tns -digits 1
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::eco_log_dir/eco_${tag}_electrical.rpt
+  report_checks -path_delay max -group_path_count 5 -format end > $::eco_log_dir/eco_${tag}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format end > $::eco_log_dir/eco_${tag}_hold.rpt
+}
+
+# SNAPSHOT
+# Instances with their master and location, nets with their pins, so that the nets
+# that the ECO changed can be found and routed again
+proc eco_snapshot {} {
+  set insts [dict create]
+  foreach inst [$::block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    dict set nets [$net getName] [eco_net_pins $net]
+  }
+  return [list $insts $nets]
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# 1. DELAY GATES ON SETUP-CRITICAL LOADS
+proc eco_gate_delay {gate} {
+  set a [get_pins $gate/A]
+  set x [get_pins $gate/X]
+  return [expr {min([get_property $x arrival_min_rise] - [get_property $a arrival_min_rise],
+                    [get_property $x arrival_min_fall] - [get_property $a arrival_min_fall])}]
+}
+
+proc eco_split_delay_gates {margin} {
+  set ends [find_timing_paths -path_delay max -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set gates [dict create]
+  foreach path_end $ends {
+    # the points before the startpoint are the launch clock's path
+    set start [get_full_name [get_property $path_end startpoint]]
+    set data 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {!$data} {
+        set data [expr {[get_full_name $pin] eq $start}]
+        continue
+      }
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} continue
+      if {[string match sg13g2_dlygate* [get_name [$inst liberty_cell]]]
+          && [string match */X [get_full_name $pin]]} {
+        dict set gates [get_full_name $inst] 1
+      }
+    }
+  }
+  set moved 0
+  set removed 0
+  foreach gate [dict keys $gates] {
+    set delay [eco_gate_delay $gate]
+    set odb_gate [$::block findInst $gate]
+    set input [[$odb_gate findITerm A] getNet]
+    set output [[$odb_gate findITerm X] getNet]
+    set moves {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $odb_gate} continue
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {$setup < 0 && $hold - $delay >= $margin} {
+        lappend moves $iterm
+        eco_say [format "%s: %s to the gate's input (setup %.3f ns, hold %.3f ns less %.3f ns)" \
+          $gate $name $setup $hold $delay]
+      }
+    }
+    foreach iterm $moves {
+      $iterm disconnect
+      $iterm connect $input
+      incr moved
+    }
+    if {[llength $moves] && [llength [$output getITerms]] == 1} {
+      [$odb_gate findITerm A] disconnect
+      [$odb_gate findITerm X] disconnect
+      odb::dbInst_destroy $odb_gate
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  eco_say "[dict size $gates] delay gates on paths that miss setup, $moved loads moved\
+    to their inputs, $removed gates left without loads and removed"
+  return $moved
+}
+
+# 4. CLOCK NETS
+proc eco_clock_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc eco_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc eco_centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $iterms]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+proc eco_clock_fanout {limit} {
+  set index 0
+  foreach net [eco_clock_nets] {
+    set driver [eco_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set loads [eco_loads $net]
+    if {[llength $loads] <= $limit} continue
+    # split along the wider spread of the sinks, the far half to the clone
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [list $iterm $x]
+      lappend ys [list $iterm $y]
+    }
+    set xsorted [lsort -real -index 1 $xs]
+    set ysorted [lsort -real -index 1 $ys]
+    set xspan [expr {[lindex $xsorted end 1] - [lindex $xsorted 0 1]}]
+    set yspan [expr {[lindex $ysorted end 1] - [lindex $ysorted 0 1]}]
+    set sorted [expr {$xspan >= $yspan ? $xsorted : $ysorted}]
+    set half [expr {[llength $loads] / 2}]
+    set near {}
+    set far {}
+    lassign [[$inst findITerm X] getAvgXY] found dx dy
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    set moving {}
+    foreach item $second {
+      lappend moving [lindex $item 0]
+    }
+    set input [[$inst findITerm A] getNet]
+    set clone [odb::dbInst_create $::block $master ${::eco_prefix}clock_clone_$index]
+    set clone_net [odb::dbNet_create $::block ${::eco_prefix}clock_clone_net_$index]
+    $clone_net setSigType CLOCK
+    lassign [eco_centroid $moving] cx cy
+    $clone setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $input
+    [$clone findITerm X] connect $clone_net
+    foreach iterm $moving {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    eco_say "clock net [$net getName]: [llength $loads] sinks, [llength $moving] moved to\
+      a clone of [$inst getName] ([$master getName])"
+    incr index
+  }
+}
+
+# Names go through the database's objects, whose escaping the resizer's commands take
+proc eco_db_pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc eco_clock_slew_nets {limit} {
+  # the register clock pins over the limit, by net
+  set found [dict create]
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [[$iterm getNet] getName]
+    dict lappend found $net [list [eco_db_pin_name $iterm] $slew]
+  }
+  return $found
+}
+
+proc eco_clock_buffers {found buffer} {
+  # the pins are grouped by the net that they are on now, which the clones changed
+  set nets [dict create]
+  dict for {name pins} $found {
+    foreach item $pins {
+      dict lappend nets [[[$::block findITerm [lindex $item 0]] getNet] getName] $item
+    }
+  }
+  set index 0
+  dict for {name pins} $nets {
+    set net [$::block findNet $name]
+    set driver [eco_driver $net]
+    if {$driver eq ""} continue
+    set master [[$driver getInst] getMaster]
+    set worst 0.0
+    set loads {}
+    set iterms {}
+    foreach item $pins {
+      lassign $item pin slew
+      set worst [expr {max($worst, $slew)}]
+      lappend loads $pin
+      lappend iterms [$::block findITerm $pin]
+    }
+    # a root mux or divider output feeds the divided clocks' sources, whose delay the
+    # top's trunks are matched to, so only buffers and clock gates get a buffer
+    if {![string match sg13g2_buf_* [$master getName]]
+        && ![string match sg13g2_*gcp_* [$master getName]]} {
+      eco_say [format "clock net %s: clock pin slew %.3f ns at %d pins left, driven by %s (%s)" \
+        $name $worst [llength $loads] [[$driver getInst] getName] [$master getName]]
+      continue
+    }
+    set all [llength [eco_loads $net]]
+    lassign [eco_centroid $iterms] cx cy
+    insert_buffer -buffer_cell $buffer -net $name -load_pins $loads \
+      -location [list [expr {$cx / $::dbu}] [expr {$cy / $::dbu}]] \
+      -buffer_name ${::eco_prefix}clock_slew_$index
+    eco_say [format "clock net %s: clock pin slew %.3f ns, %d of %d sinks behind a new %s from %s (%s)" \
+      $name $worst [llength $loads] $all $buffer [[$driver getInst] getName] \
+      [$master getName]]
+    incr index
+  }
+}
+
+# 5. HOLD
+# Endpoints under the hold margin on the extracted wires get a delay gate in front of
+# them, the smallest whose delay in this design covers the shortfall, if the
+# endpoint's setup slack takes the gate's delay at the slow corner
+proc eco_gate_delays {} {
+  set delays [dict create]
+  foreach master $::env(ECO_HOLD_CELLS) {
+    set fast {}
+    set slow {}
+    foreach inst [get_cells -quiet -filter "ref_name==$master"] {
+      set a [get_pins [get_full_name $inst]/A]
+      set x [get_pins [get_full_name $inst]/X]
+      lappend fast [expr {[get_property $x arrival_min_rise] - [get_property $a arrival_min_rise]}]
+      lappend slow [expr {[get_property $x arrival_max_rise] - [get_property $a arrival_max_rise]}]
+      if {[llength $fast] >= 50} break
+    }
+    if {![llength $fast]} {
+      eco_say "$master: none in the design to measure, not used"
+      continue
+    }
+    # hold counts on the shortest delay at the fast corner; setup on the median at the
+    # slow corner with a quarter more, since the longest ones drive long wires
+    set slow [lsort -real $slow]
+    set median [lindex $slow [expr {[llength $slow] / 2}]]
+    dict set delays $master [list [tcl::mathfunc::min {*}$fast] [expr {1.25 * $median}]]
+    eco_say [format "%s: %.3f ns at least (fast), %.3f ns for setup (slow), from %d cells" \
+      $master {*}[dict get $delays $master] [llength $fast]]
+  }
+  return $delays
+}
+
+proc eco_hold_endpoints {margin} {
+  # the path ends are read before any other timing query, which would free them
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [list [get_full_name [get_property $path_end endpoint]] \
+      [get_property $path_end slack]]
+  }
+  set found {}
+  foreach item $ends {
+    lassign $item name slack
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      eco_say [format "%s: hold %.3f ns left at a port" $name $slack]
+      continue
+    }
+    lappend found [list [eco_db_pin_name [sta::sta_to_db_pin $pin]] $slack \
+      [get_property $pin slack_max]]
+  }
+  eco_say "[llength $found] endpoints under the hold margin"
+  return $found
+}
+
+proc eco_hold_gates {endpoints delays margin} {
+  if {![dict size $delays]} {
+    error "eco: no delay gate measured for hold"
+  }
+  set index 0
+  set skipped 0
+  foreach item $endpoints {
+    lassign $item name hold setup
+    # the smallest gate that covers the shortfall, or the largest and more after it
+    set need [expr {$margin - $hold}]
+    set chosen {}
+    set cost 0.0
+    while {$need > 0 && [llength $chosen] < 3} {
+      dict for {master delay} $delays {
+        lassign $delay fast slow
+        set pick $master
+        if {$fast >= $need} break
+      }
+      lassign [dict get $delays $pick] fast slow
+      lappend chosen $pick
+      set need [expr {$need - $fast}]
+      set cost [expr {$cost + $slow}]
+    }
+    if {$setup - $cost < 0} {
+      eco_say [format "%s: hold %.3f ns left, setup %.3f ns cannot take %s" \
+        $name $hold $setup [join $chosen ", "]]
+      incr skipped
+      continue
+    }
+    foreach master $chosen {
+      set iterm [$::block findITerm $name]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $master -net [[$iterm getNet] getName] -load_pins [list $name] \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name ${::eco_prefix}hold_$index
+      incr index
+    }
+    eco_say [format "%s: hold %.3f ns, setup %.3f ns, behind %s" $name $hold $setup [join $chosen ", "]]
+  }
+  eco_say "$index delay gates for hold, $skipped endpoints left"
+}
+
+# 6. ANTENNAS
+proc eco_antenna_gates {report} {
+  check_antennas -report_file $report
+  set found [dict create]
+  set net ""
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line]} {
+      dict set found $net $pin 1
+    }
+  }
+  close $handle
+  return $found
+}
+
+proc eco_net_box {net margin} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    return {1 1 0 0}
+  }
+  return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
+# The router stopped (DRT-1010, "unsupported non-orthogonal wire") on reading back the
+# wires of nets at macro pins inside the area of the nets that it routed again, on the
+# fourth pass's routed pod (ten SRAM pin nets) and top (twelve at pod and SRAM pins),
+# though a decode of those wires in the database finds no diagonal step. Nets at macro
+# pins inside the bounding box, widened by ECO_MACRO_REACH (um), of a changed net's pins
+# are therefore routed again in full, or every net at a macro pin or a port if it is
+# "all", or none of them if it is "none"; and so is any net whose wire has a diagonal step (none on the fourth pass's
+# databases). Where the router still stops so, the nets that it names are routed again
+# in full too (eco_detailed_route, up to ECO_ROUTE_ATTEMPTS attempts).
+proc eco_non_orthogonal {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points [dict create]
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      }
+      if {[llength $last] && [lindex $point 0] != [lindex $last 0]
+          && [lindex $point 1] != [lindex $last 1]} {
+        return 1
+      }
+      dict set points [$decoder getJunctionId] $point
+      set last $point
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+      set id [$decoder getJunctionValue]
+      set last [expr {[dict exists $points $id] ? [dict get $points $id] : {}}]
+    } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_SHORT
+              || $op == $::odb::dbWireDecoder_VWIRE} {
+      set last {}
+    }
+  }
+  return 0
+}
+
+proc eco_place_and_route {before tag} {
+  lassign $before old_insts old_nets
+  # new and resized cells are placed, the rest stay where they are
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_insts $name]
+        && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  # the wires of every net whose pins changed or moved are removed and routed again
+  set moved_insts [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_insts $name]
+        || [dict get $old_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      dict set moved_insts $name 1
+    }
+  }
+  set dirty 0
+  set boxes {}
+  set reach $::env(ECO_MACRO_REACH)
+  set margin [expr {$reach in {all none} ? 0 : round($reach * $::dbu)}]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $old_nets $name]
+      || [dict get $old_nets $name] ne [eco_net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved_insts [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend boxes [eco_net_box $net $margin]
+      incr dirty
+    }
+  }
+  # macro pins inside the changed nets' reach are routed again with them, and with "all"
+  # every net at a macro pin or a port
+  set macro_nets 0
+  if {$reach eq "all"} {
+    foreach bterm [$::block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr macro_nets
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {$reach eq "none" || ![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {$reach eq "all"} {
+        odb::dbWire_destroy [$net getWire]
+        incr macro_nets
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          odb::dbWire_destroy [$net getWire]
+          incr macro_nets
+          break
+        }
+      }
+    }
+  }
+  set diagonal 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[eco_non_orthogonal $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr diagonal
+    }
+  }
+  eco_say "$tag: [dict size $moved_insts] cells new, resized or moved, $dirty nets to route\
+    again, $macro_nets nets at macro pins or ports in their reach, and $diagonal nets with a\
+    diagonal step"
+  global_route -end_incremental
+  eco_detailed_route $tag
+}
+
+# The router's messages go to a file for each attempt. If it stops on wires that it
+# cannot read back (DRT-1010), those nets lose their wires and it runs again.
+proc eco_detailed_route {tag} {
+  for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+    set log $::eco_log_dir/eco_${tag}_route_$attempt.log
+    utl::redirectFileBegin $log
+    set failed [catch {detailed_route -output_drc $::eco_log_dir/eco_${tag}_drc.rpt -verbose 1} err]
+    utl::redirectFileEnd
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set lines [split $text \n]
+    puts [join [lrange $lines end-30 end] \n]
+    if {!$failed} {
+      eco_say "$tag: routed at attempt $attempt ($log)"
+      return
+    }
+    set nets [dict create]
+    foreach line $lines {
+      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
+        dict set nets $name 1
+      }
+    }
+    if {![dict size $nets]} {
+      error "eco: detailed route failed: $err ($log)"
+    }
+    foreach name [dict keys $nets] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    eco_say "$tag: the router stopped on [dict size $nets] wires it could not read\
+      ([join [dict keys $nets] {, }]), which lose their wires for attempt [expr {$attempt + 1}]"
+  }
+  error "eco: detailed route failed $::env(ECO_ROUTE_ATTEMPTS) times"
+}
+
+# RUN
+set eco_prefix eco_
+eco_extract before
+eco_summary before
+
+# on the extracted wires: the delay gates, then what the later steps act on
+set before [eco_snapshot]
+global_route -start_incremental
+# a path freed of one gate may show another behind it
+for {set round 0} {$round < 4} {incr round} {
+  if {![eco_split_delay_gates $::env(ECO_HOLD_SPLIT_MARGIN)]} break
+}
+eco_summary split
+set clock_nets [eco_clock_slew_nets $::env(ECO_CLOCK_SLEW)]
+set hold_endpoints [eco_hold_endpoints $::env(ECO_HOLD_MARGIN)]
+set hold_delays [eco_gate_delays]
+
+# on global routes, which the resizer needs; they are pessimistic against the wires
+estimate_parasitics -global_routing
+if {$::env(ECO_SETUP_PASSES) > 0} {
+  repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -verbose
+}
+set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+eco_clock_fanout $::env(ECO_MAX_FANOUT)
+eco_clock_buffers $clock_nets $::env(ECO_CLOCK_BUFFER)
+eco_hold_gates $hold_endpoints $hold_delays $::env(ECO_HOLD_MARGIN)
+eco_place_and_route $before timing
+
+# antennas, on the new routes
+set before [eco_snapshot]
+set gates [eco_antenna_gates $eco_log_dir/eco_antennas_before.log]
+eco_say "[dict size $gates] nets over the antenna ratio after routing"
+if {[dict size $gates]} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  set index 0
+  dict for {net pins} $gates {
+    set loads [dict keys $pins]
+    lassign [[$block findITerm [lindex $loads 0]] getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -net $net -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${eco_prefix}antenna_$index
+    eco_say "$net: [llength $loads] gates behind a buffer"
+    incr index
+  }
+  eco_place_and_route $before antenna
+  set left [eco_antenna_gates $eco_log_dir/eco_antennas_after.log]
+  eco_say "[dict size $left] nets over the antenna ratio after the buffers"
+}
+
+eco_extract after
+eco_summary after

@@ -20,8 +20,15 @@ levels. The pod misses `clk_bit` setup
 by 1.16 ns (against 2.53 ns in the second pass) and hold by 0.11 ns, has one net over
 the antenna ratio, and is a third over its cell limit. The top misses setup by 0.44 ns
 on its AXI4-Lite read data and 1.89 ns at the phase outputs, and hold by 0.38 ns behind
-the write-data clock gate. No ECO has been run on either routed database yet. The
-table, the records and `signoff/pending` say what stands.
+the write-data clock gate. A routed-database ECO stage (`flow/eco_route.tcl`,
+`runs/eco_pass.rst`) was written and its timing steps measured on both routed
+databases: in the pod, half the failing endpoints sat behind delay gates that hold
+repair had put on drivers shared with scan inputs, and moving those loads off them
+takes the flow's extracted setup from -1.015 to -0.905 ns and its TNS from -361 to
+-152 ns. Its changes did not route, from the saved databases (the router stopped on
+wires at macro pins, DRT-1010) or inside the detailed route step (the router crashed in
+pin access), so the stage is not part of the flow and both databases are the fourth
+pass's. The table, the records and `signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
@@ -63,7 +70,7 @@ the details; `runs/second_pass.rst` the last pass on the frozen RTL.
 | port timing, outside clocks at 5.1 ns | >= 0 | output hold -0.424 ns slow, -3.126 ns fast at `cfg_phase`; input setup -0.299 ns at `s_rec0_tvalid` | `make port-timing`, fourth pass |
 | static IR drop, top | 1% | 0.14% | top sign-off, fourth pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 26 minutes (1,532 s) at commit 0a32f76 | `.ci/run` in a clean clone |
+| CI time | 20 minutes | 30 minutes (1,789 s) at commit 708bec4 | `.ci/run` in a clean clone |
 
 ## Sign-off
 
