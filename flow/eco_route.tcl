@@ -1,8 +1,9 @@
 # ECO on the routed database, meant to run after detailed routing and its antenna rounds
 # (POST_DETAIL_ROUTE_TCL, or make <level>-eco on the saved database). It is not part of
 # the flow yet: its timing steps work, but the router could not route its changes from
-# a saved database and crashed in pin access when it ran inside the detailed route step
-# (runs/eco_pass.rst). Each step fixes one kind of miss that the sign-off runs of the
+# a saved database and crashed in pin access when it ran inside the detailed route step,
+# both after the extraction below had run in the same session; without it the changes
+# routed (runs/eco_pass.rst). Each step fixes one kind of miss that the sign-off runs of the
 # routed design reported, and touches only the nets that it changes; those are routed
 # again at the end, the rest keep their wires.
 #
@@ -676,7 +677,6 @@ set gates [eco_antenna_gates $eco_log_dir/eco_antennas_before.log]
 eco_say "[dict size $gates] nets over the antenna ratio after routing"
 if {[dict size $gates]} {
   global_route -start_incremental
-  estimate_parasitics -global_routing
   set index 0
   dict for {net pins} $gates {
     set loads [dict keys $pins]

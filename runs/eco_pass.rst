@@ -116,15 +116,30 @@ Both hooks were then taken out of the configurations and the antenna rounds set 
 to three, so that the flow is the fourth pass's again. The configurations keep the
 stage's settings for the next attempt.
 
-What the next attempt should try
---------------------------------
+The extraction is the cause
+---------------------------
 
-- Legalize the new cells with the old ones free to move a site or two: with every old
-  cell locked, 309 cells were placed up to 62 um from where the stage put them, and
-  pin access then works on crowded rows beside SRAM edges, where both failures were.
-- Route the changes in two smaller steps (the delay gates and clock buffers first, the
-  hold gates at the SRAM inputs after), to find which set the router cannot take.
-- Keep the fourth pass's routed databases as they are until one of these routes clean.
+Two last runs on the pod's saved routed database took the delay-gate step alone, with
+the later steps cut out:
+
+- With the stage as it is, 38 nets in logic areas, away from the SRAMs, were to be
+  routed again; the router stopped on ten of the same SRAM pin nets (``net183``,
+  ``net701``, ``net30767`` ...) as with all the stage's changes. Where the changes lie
+  does not matter.
+- With global routes in place of the extraction (``estimate_parasitics -global_routing``
+  in ``eco_extract``), the step moved fewer loads (12 nets to route again), and the
+  router routed them from the saved database without stopping, 1,124 violations to 0 in
+  three iterations, in about 10 minutes at 14 threads. Its antenna step then stopped on
+  the resizer (EST-0104, "inconsistent parasitics state") at a parasitics estimate that
+  the fourth pass's antenna script did not make; that call is taken out.
+
+Every failed route, from the saved database and inside the route step, came after
+OpenRCX had extracted the routed design in the same session; the fourth pass's antenna
+script, which routed, did not extract. The extraction changes what the router reads back
+of the routed wires. The next attempt should take the extracted parasitics from a SPEF
+written by a separate session (``read_spef`` only) and route the changes in the session
+that never extracted, then carry the database through fill, the final report, the GDS,
+the views and both sign-off runs. Until then the fourth pass's routed databases stand.
 
 Other findings
 --------------

@@ -105,8 +105,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # ROUTED-DATABASE ECO
 # Settings of flow/eco_route.tcl, which is not yet part of the flow: run as the detailed
 # route's last step (POST_DETAIL_ROUTE_TCL) it crashed the router in pin access, and on
-# the saved database (make decode_pod-eco) the router could not route its changes
-# (runs/eco_pass.rst). The fourth pass's routed pod missed
+# the saved database (make decode_pod-eco) the router could not route its changes, both
+# after the stage's extraction in the same session (runs/eco_pass.rst). The fourth pass's routed pod missed
 # setup by 1.16 ns with 914 of its 1,848 failing endpoints behind 28 delay gates that
 # hold repair put at drivers shared with the scan data inputs that needed them, each
 # costing 0.6 to 0.9 ns; and its slew, fanout and clock slew misses and the one antenna

@@ -27,8 +27,9 @@ repair had put on drivers shared with scan inputs, and moving those loads off th
 takes the flow's extracted setup from -1.015 to -0.905 ns and its TNS from -361 to
 -152 ns. Its changes did not route, from the saved databases (the router stopped on
 wires at macro pins, DRT-1010) or inside the detailed route step (the router crashed in
-pin access), so the stage is not part of the flow and both databases are the fourth
-pass's. The table, the records and `signoff/pending` say what stands.
+pin access), in every case after the stage's own OpenRCX extraction in the same session;
+with global routes in its place, the delay-gate changes routed from the saved database.
+The stage is not part of the flow yet and both databases are the fourth pass's. The table, the records and `signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
