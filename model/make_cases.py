@@ -8,6 +8,7 @@ from .dolly.engine import Write, run, TIMEBASE_ALLOWANCE, PODS
 from .dolly.frontend import (PodWave, SLOT, realtime_stream, back_to_back_stream,
                              record_time, ceil_slot)
 from .dolly.encoders import (uart, uart_control, can, can_control, can_fields, can_frame_bits,
+                             can_glitched,
                              can_protected, spi, spi_control, byte_bits, i2c_control,
                              I2cBus)
 from .dolly.formats import write_case
@@ -964,6 +965,22 @@ def i2c_cut(bus, time, idle):
     return quiet, bus.stop(time)
 
 
+def srr_stuffed_frame():
+    """An extended remote frame whose identifier A ends in 1111, so that SRR closes a run
+    of five recessive bits and the stuff bit is raw bit 13. The intermission is included,
+    so the tracker re-arms on its own before the idle time passes."""
+    ident = (0x5AF << 18) | 0x2D2D5
+    _, positions = can_protected(ident, [], extended=True, rtr=True)
+    if positions[0] != 13:
+        raise ValueError("first stuff bit at %d, not 13" % positions[0])
+    return can_frame_bits(ident, [], extended=True, rtr=True) + [1, 1, 1]
+
+
+# Cut start bits before each of the three frames. The counts differ because the chunk in
+# which the markers overflow depends on when the open chunks were last flushed.
+SHORT_IDLE_CUTS = (4, 3, 5)
+
+
 # Slow characters on three lanes. Where tracking is on the wire is 10% slow, so the nine
 # low bits of 0x00 end after 9.9 set unit intervals: only the estimate that the 0x55
 # characters before have raised keeps the stop bit's sample past that edge.
@@ -983,6 +1000,9 @@ def corners():
     wide = (0, 1, 2, 4, 5, 6)
     zero_ident, zero_data = zero_crc_frame()
     longest = max(CORNER_UNITS.values())
+    short_idle = 2 * can_unit + can_unit // 4
+    pulse = can_unit // 4
+    srr_stuffed = srr_stuffed_frame()
     for pod in range(PODS):
         wave = case.waves[pod]
         start = 2000 + 29 * pod
@@ -1078,6 +1098,30 @@ def corners():
                 end = uart(wave, channel, time, value, 16, data_bits=5)
             time = end
         time += 1500
+
+        # Seven CAN lanes with an idle time of 2.25 unit intervals. Start bits shorter than
+        # half a bit open frames that the idle time ends after two recessive samples, each
+        # with a START and an IDLE marker, until a marker overflows into a fresh chunk. The
+        # frame that follows then starts as the third marker at position 2 of a full chunk,
+        # and its stuff bit after SRR is bit 13 of the last segment. Pulses keep that frame
+        # within the idle time.
+        time = handover(case, pod, wave, time, spare,
+                        {channel: (can_control(), can_unit, short_idle) for channel in wide + (scl,)})
+        source = PodWave()
+        at = time
+        for cuts in SHORT_IDLE_CUTS:
+            for _ in range(cuts):
+                source.set(0, at, 0)
+                source.set(0, at + pulse, 1)
+                at += pulse + short_idle + 8
+            at = can_glitched(source, 0, at, can_unit, srr_stuffed, 2, pulse) + 400
+            for _ in range(8):
+                source.pulse(1, at, 4)
+                at += 20
+            at += 40
+        mirror(wave, source, time, at + 1, {0: [(channel, 0) for channel in wide + (scl,)],
+                                            1: [(spare, 0)]})
+        time = at + 1500
 
         # units near the top of CH_UNIT, with the longest idle time
         time = handover(case, pod, wave, time, spare,
@@ -1215,7 +1259,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (1450, 1850),
+    "corners": (1900, 2300),
     "timebase_guard": (390, 2460),
 }
 

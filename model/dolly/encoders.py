@@ -129,6 +129,25 @@ def can(wave, channel, start, bit_time, raw, invert=0):
     return end
 
 
+def can_glitched(wave, channel, start, bit_time, raw, run, width, invert=0):
+    """Draws raw CAN bits like can(), but no level lasts longer than run bits without an
+    edge: a pulse of width against the level ends on the bit boundary. A pulse shorter
+    than half a bit holds no sample point and only restarts the idle time."""
+    last = 0
+    for index, bit in enumerate(raw):
+        time = start + index * bit_time
+        if index == 0 or bit != raw[index - 1]:
+            wave.set(channel, time, bit ^ invert)
+            last = index
+        elif index - last >= run:
+            wave.set(channel, time - width, (1 - bit) ^ invert)
+            wave.set(channel, time, bit ^ invert)
+            last = index
+    end = start + len(raw) * bit_time
+    wave.set(channel, end, 1 ^ invert)
+    return end
+
+
 def can_control(invert=0, tracking=0):
     return 4 | (invert << 3) | (tracking << 17)
 
