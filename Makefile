@@ -118,9 +118,13 @@ decode_engine-rename-cells:
 # Every level to GDS, then the command and the project's own checks; -k lets every
 # check report before the target fails
 signoff:
-	$(MAKE) decode_pod-final
+	$(MAKE) decode_pod-route
+	$(MAKE) decode_pod-eco-from-route
+	$(MAKE) decode_pod-after-eco
 	$(MAKE) decode_pod-views
-	$(MAKE) decode_engine-final
+	$(MAKE) decode_engine-route
+	$(MAKE) decode_engine-eco-from-route
+	$(MAKE) decode_engine-after-eco
 	$(MAKE) decode_engine-rename-cells
 	$(MAKE) -k signoff-runs own-checks
 

@@ -1,19 +1,18 @@
-# ECO on the routed database, meant to run after detailed routing and its antenna rounds
-# (POST_DETAIL_ROUTE_TCL, or make <level>-eco on the saved database). It is not part of
-# the flow yet: its timing steps work, but the router could not route its changes from
-# a saved database and crashed in pin access when it ran inside the detailed route step,
-# both after the extraction below had run in the same session; without it the changes
-# routed (runs/eco_pass.rst). Each step fixes one kind of miss that the sign-off runs of the
-# routed design reported, and touches only the nets that it changes; those are routed
-# again at the end, the rest keep their wires.
+# ECO on the routed database, run on a level's saved routed database after detailed
+# routing and its antenna rounds (make <level>-eco, flow/eco_saved.tcl). Its timing
+# steps read the routed wires' extracted parasitics from a SPEF written in a session of
+# its own (flow/eco_extract.tcl): the router could not route the changes in a session
+# that had run the extraction (runs/eco_pass.rst). Each step fixes one kind of miss
+# that the sign-off runs of the routed design reported, and touches only the nets that
+# it changes; those are routed again at the end, the rest keep their wires.
 #
 #   1. Delay gates that hold repair put at a driver shared by setup-critical loads: the
 #      loads that miss setup and keep the hold margin (ECO_HOLD_SPLIT_MARGIN) without
 #      the gate move to the gate's input.
-#   2. Setup repair by sizing and buffering, bounded to ECO_SETUP_PASSES passes (none
-#      when it is 0).
-#   3. Slew, capacitance and fanout (ECO_MAX_FANOUT, the limit of the block's sign-off)
-#      by buffering and sizing.
+#   2. Fanout over ECO_MAX_FANOUT, the limit of the block's sign-off, by buffers for the
+#      loads with the most setup slack (ECO_FANOUT_BUFFER).
+#   3. A buffer at the driver of each net with a pin over its slew or capacitance limit
+#      (ECO_SLEW_BUFFER).
 #   4. Clock nets: a clock buffer over the fanout limit is cloned and its sinks split
 #      in two; a clock net whose register clock pins see more than ECO_CLOCK_SLEW gets
 #      a buffer (ECO_CLOCK_BUFFER).
@@ -23,11 +22,11 @@
 #      again, and gates that a wire still overloads past the antenna ratio get a
 #      buffer beside them (ECO_ANTENNA_BUFFER) and the split nets another route.
 #
-# Steps 1, 4 and 5 are judged on the extracted wires of the routed nets (OpenRCX). The
-# resizer of steps 2 and 3 needs global routes for its parasitics, and these came out
-# pessimistic on the fourth pass's pod (setup -1.50 ns and hold -0.21 ns against -1.01
-# and -0.16 ns extracted): its hold repair on them set out to fix 751 endpoints, so
-# hold is not left to it. The result is extracted again once routed.
+# Every step is judged on the extracted wires of the routed nets (OpenRCX, read from
+# ECO_SPEF, which flow/eco_extract.tcl writes in a session of its own). Global routes
+# came out pessimistic on the fourth pass's pod (setup -1.50 ns and hold -0.21 ns
+# against -1.01 and -0.16 ns extracted) and 4 ns optimistic on the top's read path,
+# so the resizer's repairs, which need them, are not used.
 # The flow's step hooks source this file inside a procedure; its variables are global
 if {[info level] > 0} {
   uplevel #0 [list source [info script]]
@@ -56,16 +55,13 @@ proc eco_say {text} {
 }
 
 # PARASITICS
-proc eco_extract {name} {
-  if {![info exists ::eco_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
+# The routed database's extracted wires, from flow/eco_extract.tcl in a session of its
+# own (ECO_SPEF); the router fails on the ECO's changes in a session that extracted
+proc eco_read_spef {} {
+  if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
+    error "eco: no extracted parasitics of the routed database (ECO_SPEF)"
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::eco_log_dir/eco_$name.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  read_spef $::env(ECO_SPEF)
 }
 
 proc eco_summary {tag} {
@@ -264,6 +260,119 @@ proc eco_clock_fanout {limit} {
       a clone of [$inst getName] ([$master getName])"
     incr index
   }
+}
+
+# 3. FANOUT
+# A signal net over the fanout limit keeps its most critical loads on the driver and
+# hands the rest, in groups along the wider spread, to buffers at the groups' centres.
+# The resizer's own fanout repair strung single-drive buffers across the critical
+# paths here (setup -1.0 to -2.6 ns on the pod's first routed ECO).
+proc eco_signal_fanout {limit buffer} {
+  set index 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [eco_driver $net]
+    if {$driver eq ""} continue
+    set loads [eco_loads $net]
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set clocked 0
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] in {CLK GATE}} {
+        set clocked 1
+      }
+    }
+    if {$clocked} continue
+
+    # the loads by setup slack, the least first
+    set ranked {}
+    foreach iterm $loads {
+      set pin [get_pins [eco_db_pin_name $iterm]]
+      lappend ranked [list $iterm [get_property $pin slack_max]]
+    }
+    set ranked [lsort -real -index 1 $ranked]
+    set kept [expr {$limit - 1}]
+    while {$kept + ($count - $kept + $limit - 1) / $limit > $limit} {
+      incr kept -1
+    }
+    set moving {}
+    foreach item [lrange $ranked $kept end] {
+      lassign [[lindex $item 0] getAvgXY] found x y
+      lappend moving [list [lindex $item 0] $x $y]
+    }
+    set xs [lsort -real -index 1 $moving]
+    set ys [lsort -real -index 2 $moving]
+    set axis [expr {[lindex $xs end 1] - [lindex $xs 0 1] >= [lindex $ys end 2] - [lindex $ys 0 2] ? 1 : 2}]
+    set moving [lsort -real -index $axis $moving]
+    set groups [expr {([llength $moving] + $limit - 1) / $limit}]
+    set size [expr {([llength $moving] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $moving]} {incr first $size} {
+      set iterms {}
+      set names {}
+      foreach item [lrange $moving $first [expr {$first + $size - 1}]] {
+        lappend iterms [lindex $item 0]
+        lappend names [eco_db_pin_name [lindex $item 0]]
+      }
+      lassign [eco_centroid $iterms] cx cy
+      insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $names \
+        -location [list [expr {$cx / $::dbu}] [expr {$cy / $::dbu}]] \
+        -buffer_name ${::eco_prefix}fanout_$index
+      incr index
+    }
+    eco_say [format "net %s: %d loads, %d kept on %s, the rest behind %d %s" [$net getName] \
+      $count $kept [[$driver getInst] getName] $groups $buffer]
+  }
+  eco_say "$index buffers for fanout"
+}
+
+# Nets with a pin over its slew or capacitance limit on the extracted wires get a
+# strong buffer at the driver for all their loads. On the top these are long wires from
+# the pods' outputs and from small gates (100 pins at up to 3.85 ns in the sign-off).
+# The resizer is not used: its repair needs global routes, which the estimate refused
+# once the ECO had changed nets (EST-0005, RSZ-0074), and these had shown 22 of the 100.
+proc eco_electrical_pins {} {
+  set found [dict create]
+  foreach check {max_slew max_capacitance} {
+    set report $::eco_log_dir/eco_r${::eco_round}_$check.rpt
+    report_check_types -$check -violators > $report
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      dict set found [eco_db_pin_name [sta::sta_to_db_pin $pin]] 1
+    }
+    close $handle
+  }
+  eco_say "[dict size $found] pins over the slew or capacitance limit"
+  return [dict keys $found]
+}
+
+proc eco_slew_buffers {pins buffer} {
+  set nets [dict create]
+  foreach name $pins {
+    set net [[$::block findITerm $name] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] 1
+  }
+  set index 0
+  foreach name [dict keys $nets] {
+    set net [$::block findNet $name]
+    set driver [eco_driver $net]
+    if {$driver eq ""} continue
+    set loads {}
+    foreach iterm [eco_loads $net] {
+      lappend loads [eco_db_pin_name $iterm]
+    }
+    if {![llength $loads]} continue
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer -net $name -load_pins $loads \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name ${::eco_prefix}slew_$index
+    eco_say "net $name: [llength $loads] loads behind a $buffer at [[$driver getInst] getName]"
+    incr index
+  }
+  eco_say "$index buffers for slew"
 }
 
 # Names go through the database's objects, whose escaping the resizer's commands take
@@ -600,6 +709,10 @@ proc eco_place_and_route {before tag} {
   eco_say "$tag: [dict size $moved_insts] cells new, resized or moved, $dirty nets to route\
     again, $macro_nets nets at macro pins or ports in their reach, and $diagonal nets with a\
     diagonal step"
+  if {$dirty + $macro_nets + $diagonal == 0} {
+    global_route -end_incremental
+    return
+  }
   global_route -end_incremental
   eco_detailed_route $tag
 }
@@ -643,39 +756,57 @@ proc eco_detailed_route {tag} {
 }
 
 # RUN
-set eco_prefix eco_
-eco_extract before
+# ECO_STEPS picks the steps of this round. A second round with hold and antenna alone,
+# on the first round's extracted routes, catches the hold misses that the first
+# round's slew repair uncovered (an SRAM address pin whose slow input had stood in for
+# a hold delay, -0.63 ns on the pod).
+set steps $::env(ECO_STEPS)
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_prefix eco${eco_round}_
+eco_read_spef
 eco_summary before
 
 # on the extracted wires: the delay gates, then what the later steps act on
 set before [eco_snapshot]
 global_route -start_incremental
-# a path freed of one gate may show another behind it
-for {set round 0} {$round < 4} {incr round} {
-  if {![eco_split_delay_gates $::env(ECO_HOLD_SPLIT_MARGIN)]} break
+if {"split" in $steps} {
+  # a path freed of one gate may show another behind it
+  for {set round 0} {$round < 4} {incr round} {
+    if {![eco_split_delay_gates $::env(ECO_HOLD_SPLIT_MARGIN)]} break
+  }
+  eco_summary split
 }
-eco_summary split
-set clock_nets [eco_clock_slew_nets $::env(ECO_CLOCK_SLEW)]
-set hold_endpoints [eco_hold_endpoints $::env(ECO_HOLD_MARGIN)]
-set hold_delays [eco_gate_delays]
-
-# on global routes, which the resizer needs; they are pessimistic against the wires
-estimate_parasitics -global_routing
-if {$::env(ECO_SETUP_PASSES) > 0} {
-  repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES) -verbose
+if {"fanout" in $steps} {
+  eco_signal_fanout $::env(ECO_MAX_FANOUT) $::env(ECO_FANOUT_BUFFER)
 }
-set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-eco_clock_fanout $::env(ECO_MAX_FANOUT)
-eco_clock_buffers $clock_nets $::env(ECO_CLOCK_BUFFER)
-eco_hold_gates $hold_endpoints $hold_delays $::env(ECO_HOLD_MARGIN)
-eco_place_and_route $before timing
+if {"electrical" in $steps} {
+  eco_slew_buffers [eco_electrical_pins] $::env(ECO_SLEW_BUFFER)
+}
+set clock_nets [dict create]
+if {"clock" in $steps} {
+  set clock_nets [eco_clock_slew_nets $::env(ECO_CLOCK_SLEW)]
+}
+set hold_endpoints {}
+if {"hold" in $steps} {
+  set hold_endpoints [eco_hold_endpoints $::env(ECO_HOLD_MARGIN)]
+  set hold_delays [eco_gate_delays]
+}
 
-# antennas, on the new routes
-set before [eco_snapshot]
-set gates [eco_antenna_gates $eco_log_dir/eco_antennas_before.log]
-eco_say "[dict size $gates] nets over the antenna ratio after routing"
-if {[dict size $gates]} {
+if {"clock" in $steps} {
+  eco_clock_fanout $::env(ECO_MAX_FANOUT)
+  eco_clock_buffers $clock_nets $::env(ECO_CLOCK_BUFFER)
+}
+if {[llength $hold_endpoints]} {
+  eco_hold_gates $hold_endpoints $hold_delays $::env(ECO_HOLD_MARGIN)
+}
+eco_place_and_route $before r${eco_round}_timing
+
+# antennas, on the new routes, until none is left or ECO_ANTENNA_ROUNDS have run
+for {set round 1} {"antenna" in $steps && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set before [eco_snapshot]
+  set gates [eco_antenna_gates $eco_log_dir/eco_r${eco_round}_antennas_$round.log]
+  eco_say "round $round: [dict size $gates] nets over the antenna ratio"
+  if {![dict size $gates]} break
   global_route -start_incremental
   set index 0
   dict for {net pins} $gates {
@@ -683,14 +814,12 @@ if {[dict size $gates]} {
     lassign [[$block findITerm [lindex $loads 0]] getAvgXY] found x y
     insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -net $net -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${eco_prefix}antenna_$index
+      -buffer_name ${eco_prefix}antenna_${round}_$index
     eco_say "$net: [llength $loads] gates behind a buffer"
     incr index
   }
-  eco_place_and_route $before antenna
-  set left [eco_antenna_gates $eco_log_dir/eco_antennas_after.log]
-  eco_say "[dict size $left] nets over the antenna ratio after the buffers"
+  eco_place_and_route $before r${eco_round}_antenna_$round
 }
 
-eco_extract after
-eco_summary after
+# The result is extracted again in a session of its own (make <level>-eco), then by the
+# flow's final report and by sign-off

@@ -2,6 +2,9 @@ FLOW_CORES ?= 4
 # A pod's detailed route with its antenna rounds ran past 2 h on the third pass
 FLOW_TIME_LIMIT ?= 4h
 FLOW_CHECK_STAGE ?= 3_3_place_gp
+# Steps of the routed-database ECO's two rounds (flow/eco_route.tcl)
+ECO_FIRST_STEPS ?= split fanout electrical clock hold antenna
+ECO_SECOND_STEPS ?= hold antenna
 # Routing and supply layers that a block's abstract obstructs over its whole outline
 VIEW_OBS_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
@@ -64,16 +67,52 @@ $(1)-do-%:
 	$$($(1)_ORFS) do-$$*
 
 # ECO
-# The routed-database ECO (flow/eco_route.tcl), which a level's config runs as the
-# detailed route's last step, on a routed database saved by a run without it; the
-# steps after it are then run again with the do- targets
-.PHONY: $(1)-eco
+# The routed-database ECO (flow/eco_route.tcl) on the routed database that the router
+# left (5_2_route_routed.odb, copied from 5_2_route.odb when missing, or always by
+# <level>-eco-from-route), in two rounds, each in a session of its own after an
+# extraction in another: the extraction never shares a session with the router.
+# The second round writes 5_2_route.odb, whose extraction gives the figures. The steps after it are
+# then run again with the do- targets or the stage targets.
+$(1)_ECO_SESSION = bash -c '. $$(abspath $$($(1)_WORK))/objects/vars.sh 2> /dev/null; \
+	  SCRIPTS_DIR=$$(FLOW_HOME)/scripts FLOW_ROOT=$$(FLOW_ROOT) timeout $$(FLOW_TIME_LIMIT) \
+	  openroad -exit -no_splash -threads $$(FLOW_CORES) $$(FLOW_ROOT)/flow/$$$$0' 
+.PHONY: $(1)-eco $(1)-eco-from-route $(1)-after-eco
+# The ECO's result is recognised by its checksum, so that a second make does not take
+# it for the router's database and run the ECO on it again. The copy stands on a line
+# of its own, without $$(MAKE), so that make -n does not run it.
+$(1)-eco-from-route:
+	md5sum --status -c $$($(1)_RESULTS)/5_2_route.eco.md5 2> /dev/null || \
+	  cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_routed.odb
+	md5sum --status -c $$($(1)_RESULTS)/5_2_route.eco.md5 2> /dev/null || \
+	  $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco
+
+# fill, the final report and the GDS from the ECO's 5_2_route.odb
+$(1)-after-eco:
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 $(1)-eco:
 	$$($(1)_ORFS) vars > /dev/null
-	bash -c '. $$(abspath $$($(1)_WORK))/objects/vars.sh 2> /dev/null; \
-	  SCRIPTS_DIR=$$(FLOW_HOME)/scripts FLOW_ROOT=$$(FLOW_ROOT) timeout $$(FLOW_TIME_LIMIT) \
-	  openroad -exit -no_splash -threads $$(FLOW_CORES) $$(FLOW_ROOT)/flow/eco_saved.tcl' \
-	  2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco.log; exit $$$${PIPESTATUS[0]}
+	test -f $$($(1)_RESULTS)/5_2_route_routed.odb || \
+	  cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_routed.odb
+	ECO_EXTRACT_DB=5_2_route_routed.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_routed.spef \
+	  $$($(1)_ECO_SESSION) eco_extract.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_extract.log; \
+	  exit $$$${PIPESTATUS[0]}
+	ECO_ROUND=1 ECO_STEPS="$$(or $$($(1)_ECO_FIRST_STEPS),$$(ECO_FIRST_STEPS))" ECO_INPUT=5_2_route_routed.odb \
+	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_routed.spef \
+	  $$($(1)_ECO_SESSION) eco_saved.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_1.log; \
+	  exit $$$${PIPESTATUS[0]}
+	cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_eco1.odb
+	ECO_EXTRACT_DB=5_2_route_eco1.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_eco1.spef \
+	  $$($(1)_ECO_SESSION) eco_extract.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_extract_1.log; \
+	  exit $$$${PIPESTATUS[0]}
+	ECO_ROUND=2 ECO_STEPS="$$(ECO_SECOND_STEPS)" ECO_INPUT=5_2_route_eco1.odb \
+	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_eco1.spef \
+	  $$($(1)_ECO_SESSION) eco_saved.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_2.log; \
+	  exit $$$${PIPESTATUS[0]}
+	ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_eco.spef \
+	  $$($(1)_ECO_SESSION) eco_extract.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_after.log; \
+	  exit $$$${PIPESTATUS[0]}
+	cd $$($(1)_RESULTS) && md5sum 5_2_route.odb > 5_2_route.eco.md5
 
 # VIEWS
 # One session for each corner, because with several corners loaded every timing view

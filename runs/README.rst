@@ -269,6 +269,36 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - not routed
      - 235 cells new or moved
      - eco_pass.rst
+   * - routed-database ECO in rounds, extraction in its own session, first try with the resizer's repair
+     - pod
+     - round 1 routed (611 nets), antenna rounds 31 to 1
+     - -1.015 to -2.561 (flow extraction after routing; single-drive fanout buffers)
+     - -361 to -681
+     - -0.163 to -0.631 (SRAM B_ADDR[8] after its slew repair)
+     - 0
+     - 0 violations
+     - 309 cells new or moved
+     - eco_rounds.rst
+   * - routed-database ECO in rounds, own fanout and slew steps
+     - top
+     - round 1 routed (465 nets), antenna rounds 13, 3, 0; round 2 stopped (DRT-0206)
+     - -1.879 (phase outputs), read data +0.32, matcher -0.63 (flow extraction)
+     - -7.1 to -7.6
+     - -0.452 to -0.232 (a port); 216 gates, 9 endpoints left
+     - 0
+     - 0 violations
+     - 265 cells new or moved
+     - eco_rounds.rst
+   * - routed-database ECO in rounds, own fanout and slew steps
+     - pod
+     - round 1 routed (611 nets), antenna rounds 30 and 3; not extracted yet
+     - not measured
+     - not measured
+     - 230 gates, none left (before routing)
+     - 0
+     - 0 violations at each route
+     - 292 cells new or moved
+     - eco_rounds.rst
 
 
 .. list-table:: Function runs

@@ -152,6 +152,7 @@ Other findings
   clock report measures and the pod's own run does not. The pod's balancing delay is
   left as it is.
 - The pod's sign-off names ``u_frame_decoder.bytes_patch`` for its clock pin slew (269 ps
-  at typical). On the flow's extraction no register clock pin there is over 0.2 ns at
-  the slow corner; the three nets that the stage buffers are elsewhere. That row is not
-  expected to close from this stage alone.
+  at typical). This record first said that no register clock pin there was over 0.2 ns
+  on the flow's extraction; that was wrong. The two ``bytes_patch`` registers hang on a
+  trunk net (``clknet_3_3_1_clk_core_regs``, 287 fF of wire) at 0.302 ns slow, and the
+  stage buffers them (``runs/eco_rounds.rst``).

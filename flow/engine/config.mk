@@ -152,21 +152,23 @@ export ENGINE_DIR
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ROUTED-DATABASE ECO
-# Settings of flow/eco_route.tcl, which is not yet part of the flow (see the pod's
-# configuration and runs/eco_pass.rst). On the fourth pass the AXI4-Lite read
+# Settings of flow/eco_route.tcl (make decode_engine-eco). On the fourth pass the AXI4-Lite read
 # data missed setup by 0.44 ns through four delay gates of 0.75 to 1.1 ns that hold
 # repair put on the address, the write data missed hold by 0.38 ns into the predicate
 # registers, and 100 pins missed the slew limit on long wires at the pods' edges.
 export ECO_SDC = $(PROJECT_ROOT)/constraints/decode_engine.func.sdc
 export ECO_HOLD_SPLIT_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.05
-# No setup repair by the resizer: global routes put the read path 4 ns faster than its wires
-export ECO_SETUP_PASSES = 0
 export ECO_MAX_FANOUT = 8
-export ECO_CLOCK_SLEW = 0.2
+export ECO_FANOUT_BUFFER = sg13g2_buf_4
+export ECO_SLEW_BUFFER = sg13g2_buf_8
+# Clock pin slew at the slow corner above which a clock net is buffered: the sign-off's
+# 150 ps at typical read 0.89 times the slow corner's slew on the pod's clock nets
+export ECO_CLOCK_SLEW = 0.16
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ANTENNA_BUFFER = sg13g2_buf_8
+export ECO_ANTENNA_ROUNDS = 3
 # No net at a pod or SRAM pin is routed again unless the router names it: with all of
 # them and the ports (1,816 nets) routed again, the detailed route held 392,000
 # violations after three iterations

@@ -103,10 +103,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ROUTED-DATABASE ECO
-# Settings of flow/eco_route.tcl, which is not yet part of the flow: run as the detailed
-# route's last step (POST_DETAIL_ROUTE_TCL) it crashed the router in pin access, and on
-# the saved database (make decode_pod-eco) the router could not route its changes, both
-# after the stage's extraction in the same session (runs/eco_pass.rst). The fourth pass's routed pod missed
+# Settings of flow/eco_route.tcl (make decode_pod-eco). The fourth pass's routed pod missed
 # setup by 1.16 ns with 914 of its 1,848 failing endpoints behind 28 delay gates that
 # hold repair put at drivers shared with the scan data inputs that needed them, each
 # costing 0.6 to 0.9 ns; and its slew, fanout and clock slew misses and the one antenna
@@ -117,17 +114,21 @@ export ECO_HOLD_SPLIT_MARGIN = 0.15
 # extracted wires of the fourth pass 684 endpoints were under 0.1 ns, where the sign-off
 # found 95 under 0; the extraction here is the more pessimistic by 0.07 ns at the worst
 export ECO_HOLD_MARGIN = 0.05
-# No setup repair by the resizer, whose global-route timing is 0.5 ns pessimistic here
-export ECO_SETUP_PASSES = 0
 # The block sign-off's fanout limit
 export ECO_MAX_FANOUT = 8
-# Clock pin slew at the slow corner above which a clock net is buffered, an estimate of
-# the sign-off's 150 ps at typical; the flow's extraction puts no clock pin at the
-# sign-off's worst (bytes_patch, 269 ps typical) above it
-export ECO_CLOCK_SLEW = 0.2
+export ECO_FANOUT_BUFFER = sg13g2_buf_4
+export ECO_SLEW_BUFFER = sg13g2_buf_8
+# Clock pin slew at the slow corner above which a clock net is buffered. The sign-off
+# limit is 150 ps at typical, and the five pins that the sign-off found over it and the
+# flow's extraction put over 0.2 ns read 0.89 times as much at typical as here (bytes_patch
+# 0.269 against 0.302 ns), so 0.16 ns covers the 150 ps with a little margin
+export ECO_CLOCK_SLEW = 0.16
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ANTENNA_BUFFER = sg13g2_buf_8
+# The ECO's own routes left 31 nets over the antenna ratio on the pod, and a buffer's
+# new route can break it again
+export ECO_ANTENNA_ROUNDS = 3
 # No net at an SRAM pin or a port is routed again unless the router names it: with all
 # of them (1,483 nets) routed again, the detailed route reached 616,000 violations
 # within its first iteration

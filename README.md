@@ -20,16 +20,17 @@ levels. The pod misses `clk_bit` setup
 by 1.16 ns (against 2.53 ns in the second pass) and hold by 0.11 ns, has one net over
 the antenna ratio, and is a third over its cell limit. The top misses setup by 0.44 ns
 on its AXI4-Lite read data and 1.89 ns at the phase outputs, and hold by 0.38 ns behind
-the write-data clock gate. A routed-database ECO stage (`flow/eco_route.tcl`,
-`runs/eco_pass.rst`) was written and its timing steps measured on both routed
-databases: in the pod, half the failing endpoints sat behind delay gates that hold
-repair had put on drivers shared with scan inputs, and moving those loads off them
-takes the flow's extracted setup from -1.015 to -0.905 ns and its TNS from -361 to
--152 ns. Its changes did not route, from the saved databases (the router stopped on
-wires at macro pins, DRT-1010) or inside the detailed route step (the router crashed in
-pin access), in every case after the stage's own OpenRCX extraction in the same session;
-with global routes in its place, the delay-gate changes routed from the saved database.
-The stage is not part of the flow yet and both databases are the fourth pass's. The table, the records and `signoff/pending` say what stands.
+the write-data clock gate. A routed-database ECO stage (`flow/eco_route.tcl`, `runs/eco_pass.rst`,
+`runs/eco_rounds.rst`) now routes its changes on both levels: each round reads the
+extracted wires from a SPEF written in a session of its own, since the router failed in
+every session that had run the extraction. It moves setup-critical loads off delay
+gates, splits nets over the fanout limit, buffers nets over their slew or capacitance
+limit and clock nets over a clock slew limit, gates hold misses and buffers antenna
+gates, all judged on the extracted wires. `make signoff` runs it between the route and
+the finish. Its results were measured on the flow's extraction only: fill, the GDS,
+the views and the sign-off runs have not been run on them, and the signed-off figures
+below are still the fourth pass's.
+The table, the records and `signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
@@ -53,7 +54,7 @@ the details; `runs/second_pass.rst` the last pass on the frozen RTL.
 | bench runs passing | 11 of 11, under 40 s together | 11 of 11, 36.4 s | fourth-pass sign-off at both levels; time from `runs/bench_time.rst` |
 | coverage, lines and branches | 90% | 99.7% and 99.0% | top sign-off, fourth pass |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 | top sign-off, fourth pass |
-| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 25 of 30, 18 of 20 | pod sign-off, fourth pass |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 25 of 30, 18 of 20 (a 26th, survivor 3, fails the corners case of commit 58a3df8 on that run's mutant bench; no sign-off run has counted it) | pod sign-off, fourth pass |
 | pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,858 | pod sign-off, fourth pass |
 | pod setup, slow | >= 0 | -1.159 ns (1,848 endpoints, lane to chunk builder) | pod sign-off, fourth pass |
 | pod hold | >= 0 | -0.090 ns slow, -0.107 ns fast (SRAM data inputs, 4 to 48 endpoints) | pod sign-off, fourth pass |
