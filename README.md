@@ -27,7 +27,8 @@ every session that had run the extraction. It moves setup-critical loads off del
 gates, splits nets over the fanout limit, buffers nets over their slew or capacitance
 limit and clock nets over a clock slew limit, gates hold misses and buffers antenna
 gates, all judged on the extracted wires. `make signoff` runs it between the route and
-the finish. Its results were measured on the flow's extraction only: fill, the GDS,
+the finish; on the top its second round stopped in the router (DRT-0206), so `make signoff`
+stops there until that is solved. Its results were measured on the flow's extraction only: fill, the GDS,
 the views and the sign-off runs have not been run on them, and the signed-off figures
 below are still the fourth pass's.
 The table, the records and `signoff/pending` say what stands.
