@@ -291,10 +291,10 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - eco_rounds.rst
    * - routed-database ECO in rounds, own fanout and slew steps
      - pod
-     - round 1 routed (611 nets), antenna rounds 30 and 3; not extracted yet
-     - not measured
-     - not measured
-     - 230 gates, none left (before routing)
+     - round 1 routed (611 nets), antenna rounds 30, 3, 0; round 2 not finished
+     - -1.015 to -0.912 (flow extraction)
+     - -361 to -157
+     - -0.163 to -0.223 (SRAM B_ADDR[8]); 230 gates in round 1
      - 0
      - 0 violations at each route
      - 292 cells new or moved

@@ -94,22 +94,49 @@ traced.
 Pod
 ---
 
-Round 1 at 10 threads, from the fourth pass's routed pod (extracted before: setup
--1.015 ns, TNS -361.4 ns, hold -0.163 ns): 32 loads moved off delay gates in four rounds
-and 8 gates removed, 55 fanout buffers (lane ``estimate_q`` and ``unit_q`` bits, the
-channel settings), 1 slew buffer, the intake's ``behind_clock`` root cloned, 6 clock nets
-buffered (``bytes_patch`` and the intake's limit clock among them), 230 hold gates with
-none left, then 611 nets routed again at the first attempt and antenna rounds of 30 and
-3 nets. The run was still in its antenna rounds when this record was written; its
-extraction and the second round had not run, so there is no figure yet for the pod
-after the ECO.
+Round 1 at 10 threads, from the fourth pass's routed pod: 32 loads moved off delay gates
+in four rounds and 8 gates removed, 55 fanout buffers (lane ``estimate_q`` and ``unit_q``
+bits, the channel settings), 1 slew buffer, the intake's ``behind_clock`` root cloned, 6
+clock nets buffered (``bytes_patch`` and the intake's limit clock among them), 230 hold
+gates with none left, 611 nets routed again at the first attempt, and antenna rounds of
+30, 3 and 0 nets.
+
+.. list-table:: Pod, flow extraction
+   :header-rows: 1
+
+   * -
+     - fourth pass
+     - after round 1
+   * - setup, worst
+     - -1.015 ns
+     - -0.912 ns (lane 3 ``done``, then builder ``queue_bits`` and ``open_bits``)
+   * - TNS
+     - -361.4 ns
+     - -156.9 ns
+   * - hold, worst
+     - -0.163 ns
+     - -0.223 ns at both ingest SRAMs' ``B_ADDR[8]``, -0.10 ns at ``scan_out[0]``
+   * - slew, capacitance over the limit
+     - SRAM ``B_ADDR[8]`` (1.5 ns in the sign-off)
+     - none
+   * - fanout over the limit
+     - ``behind_clock`` root (16), lane ``estimate_q`` (9)
+     - ``scan_en`` port only (19)
+   * - nets over the antenna ratio
+     - one in the sign-off
+     - none after the buffers
+
+The ``B_ADDR[8]`` hold miss is the one that the first try showed, smaller: the slew
+buffer at ``read_pointer_q[8]`` took out the slow slew that had delayed the pin. The
+second round put 14 more hold gates and was routing their 26 nets when this record was
+written; it had not finished, so its result is not measured.
 
 What was not done
 -----------------
 
 - Neither ECO result went through fill, the final report, the GDS, the views or a
   sign-off run. The signed-off figures in the README are still the fourth pass's.
-- The top's round 2 did not route (DRT-0206).
+- The top's round 2 did not route (DRT-0206), and the pod's had not finished.
 - The top's round 1 was judged against the fourth pass's pod views, not the views of the
   pod after its ECO.
 - A dry run (``make -n``) of ``<level>-eco-from-route`` ran the copy of ``5_2_route.odb``
