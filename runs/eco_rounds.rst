@@ -128,15 +128,17 @@ gates with none left, 611 nets routed again at the first attempt, and antenna ro
 
 The ``B_ADDR[8]`` hold miss is the one that the first try showed, smaller: the slew
 buffer at ``read_pointer_q[8]`` took out the slow slew that had delayed the pin. The
-second round put 14 more hold gates and was routing their 26 nets when this record was
-written; it had not finished, so its result is not measured.
+second round put 14 more hold gates and was stopped in its first optimization
+iteration (785 violations after the first pass over 26 nets) so that the session could
+end between runs; its result is not measured. The round 1 database stands as
+``build/decode_pod/results/5_2_route_eco1.odb``.
 
 What was not done
 -----------------
 
 - Neither ECO result went through fill, the final report, the GDS, the views or a
   sign-off run. The signed-off figures in the README are still the fourth pass's.
-- The top's round 2 did not route (DRT-0206), and the pod's had not finished.
+- The top's round 2 did not route (DRT-0206), and the pod's was stopped before it ended.
 - The top's round 1 was judged against the fourth pass's pod views, not the views of the
   pod after its ECO.
 - A dry run (``make -n``) of ``<level>-eco-from-route`` ran the copy of ``5_2_route.odb``
