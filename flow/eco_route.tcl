@@ -616,19 +616,22 @@ proc eco_non_orthogonal {net} {
 
 proc eco_place_and_route {before tag} {
   lassign $before old_insts old_nets
-  # new and resized cells are placed, the rest stay where they are
+  # new and resized cells are placed, the rest stay where they are and get their own
+  # status back afterwards: the top's clock trunk cells are FIRM and the macros LOCKED.
+  # (A second round on a database whose trunk cells and macros had been left PLACED
+  # ended in the router's connectivity error, DRT-0206, on seven wide-wire trunk nets.)
+  set held [dict create]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $old_insts $name]
         && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
+      dict set held $name [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  dict for {name status} $held {
+    [$::block findInst $name] setPlacementStatus $status
   }
   check_placement -verbose
   # the wires of every net whose pins changed or moved are removed and routed again

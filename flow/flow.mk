@@ -76,7 +76,7 @@ $(1)-do-%:
 $(1)_ECO_SESSION = bash -c '. $$(abspath $$($(1)_WORK))/objects/vars.sh 2> /dev/null; \
 	  SCRIPTS_DIR=$$(FLOW_HOME)/scripts FLOW_ROOT=$$(FLOW_ROOT) timeout $$(FLOW_TIME_LIMIT) \
 	  openroad -exit -no_splash -threads $$(FLOW_CORES) $$(FLOW_ROOT)/flow/$$$$0' 
-.PHONY: $(1)-eco $(1)-eco-from-route $(1)-after-eco
+.PHONY: $(1)-eco $(1)-eco-second $(1)-eco-from-route $(1)-after-eco
 # The ECO's result is recognised by its checksum, so that a second make does not take
 # it for the router's database and run the ECO on it again. The copy stands on a line
 # of its own, without $$(MAKE), so that make -n does not run it.
@@ -102,6 +102,11 @@ $(1)-eco:
 	  $$($(1)_ECO_SESSION) eco_saved.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_1.log; \
 	  exit $$$${PIPESTATUS[0]}
 	cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_eco1.odb
+	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco-second
+
+# The second round alone, from the first round's saved database (5_2_route_eco1.odb)
+$(1)-eco-second:
+	$$($(1)_ORFS) vars > /dev/null
 	ECO_EXTRACT_DB=5_2_route_eco1.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_eco1.spef \
 	  $$($(1)_ECO_SESSION) eco_extract.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_extract_1.log; \
 	  exit $$$${PIPESTATUS[0]}
