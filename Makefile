@@ -96,9 +96,10 @@ scan-shift-fails:
 	grep -qx "SCAN SHIFT FAIL: chains $$(awk '{ print $$2 }' tests/cases/scan_shift_bad/$(SHIFT_LEVEL).txt)" \
 	  $(XCHECK_WORK)/scan_bad_$(SHIFT_LEVEL)/report.txt
 
-# CI: the README's test command. The mutant runs and the pod's flow go side by side.
-test: model-test unit floorplan-check-fails
-	$(MAKE) -j2 function test-flow
+# CI: the README's test command. The unit tests, the mutant runs and the pod's flow go
+# side by side; the unit tests had run alone ahead of them for 6.5 minutes.
+test: model-test floorplan-check-fails
+	$(MAKE) -j3 unit function test-flow
 
 .PHONY: test-flow
 test-flow: decode_pod-ci
