@@ -134,7 +134,8 @@ signoff-runs:
 	signoff run signoff/decode_pod.toml --out build/signoff/decode_pod
 	signoff run signoff/decode_engine.toml --out build/signoff/decode_engine
 
-own-checks: reset-xcheck scan-shift-levels flat-timing clock-report port-timing
+own-checks: reset-xcheck scan-shift-levels flat-timing clock-report port-timing \
+  decode_pod-open-paths decode_engine-open-paths
 
 scan-shift-levels:
 	$(MAKE) scan-shift SHIFT_LEVEL=decode_pod

@@ -40,6 +40,7 @@ if {![info exists eco_routed_input]} {
   write_db $::env(RESULTS_DIR)/5_2_route_routed.odb
 }
 set eco_log_dir $::env(REPORTS_DIR)
+source $::env(FLOW_ROOT)/flow/eco_open_paths.tcl
 source $::env(FASTROUTE_TCL)
 # A level whose flow constraints differ from its functional mode's (the top leaves
 # test_mode free for repair, which moves its divided clocks' launch edges) reads the
@@ -668,6 +669,22 @@ proc eco_place_and_route {before tag} {
       incr dirty
     }
   }
+  # nets under a non-default rule named in ECO_REROUTE_RULES lose their wires and are
+  # routed again from their guides: the router reads the top's double-width trunk wires
+  # back and writes them with segments missing (eight trunk nets open after the top's
+  # first round, found by eco_open_paths)
+  set rule_nets 0
+  set rules [expr {[info exists ::env(ECO_REROUTE_RULES)] ? $::env(ECO_REROUTE_RULES) : {}}]
+  if {[llength $rules]} {
+    foreach net [$::block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule eq "NULL" || [$rule getName] ni $rules} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rule_nets
+    }
+  }
   # macro pins inside the changed nets' reach are routed again with them, and with "all"
   # every net at a macro pin or a port
   set macro_nets 0
@@ -710,8 +727,8 @@ proc eco_place_and_route {before tag} {
     }
   }
   eco_say "$tag: [dict size $moved_insts] cells new, resized or moved, $dirty nets to route\
-    again, $macro_nets nets at macro pins or ports in their reach, and $diagonal nets with a\
-    diagonal step"
+    again, $macro_nets nets at macro pins or ports in their reach, $diagonal nets with a\
+    diagonal step and $rule_nets under a rule routed again"
   if {$dirty + $macro_nets + $diagonal == 0} {
     global_route -end_incremental
     return
@@ -735,6 +752,11 @@ proc eco_detailed_route {tag} {
     puts [join [lrange $lines end-30 end] \n]
     if {!$failed} {
       eco_say "$tag: routed at attempt $attempt ($log)"
+      set open [eco_open_paths $::block]
+      if {[llength $open]} {
+        error "eco: $tag: [llength $open] nets have a wire path of one point, a segment\
+          lost between the router and the database: [lrange $open 0 19]"
+      }
       return
     }
     set nets [dict create]

@@ -153,6 +153,13 @@ $(1)-check:
 	python3 $$(FLOW_ROOT)/scripts/check_floorplan.py $(1) $$($(1)_REPORTS)/floorplan.json || status=1; \
 	exit $$$$status
 
+# Wires with a path of one point (flow/eco_open_paths.tcl) in a saved database, by
+# default the final one
+.PHONY: $(1)-open-paths
+$(1)-open-paths:
+	OPEN_PATHS_DB=$$(or $$(OPEN_PATHS_DB),$$($(1)_RESULTS)/6_final.odb) FLOW_ROOT=$$(FLOW_ROOT) \
+	  timeout 30m openroad -exit -no_splash -threads 2 $$(FLOW_ROOT)/flow/open_paths.tcl
+
 $(1)-ci:
 	$$($(1)_ORFS) $$(FLOW_CHECK_STAGE)
 	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-check

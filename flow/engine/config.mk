@@ -173,5 +173,8 @@ export ECO_ANTENNA_ROUNDS = 3
 # them and the ports (1,816 nets) routed again, the detailed route held 392,000
 # violations after three iterations
 export ECO_MACRO_REACH = none
+# The clock trunks' double-width nets are routed again in every ECO route: read back
+# from the database, the router wrote them with segments missing (flow/eco_open_paths.tcl)
+export ECO_REROUTE_RULES = clock_trunk
 # Detailed route attempts, each after removing the wires that the router could not read
 export ECO_ROUTE_ATTEMPTS = 8
