@@ -15,8 +15,21 @@ if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The rules file is nominal. The sign-off derives its slow and fast wires from it with
+# the capacitance times 1.12 and 0.88 (its corners check says so), and on nominal wires
+# this stage had read the pod's setup 0.25 ns and the top's read data 1 ns better than
+# the sign-off did. The slow SPEF (ECO_EXTRACT_SPEF) and the fast one (the same name
+# with _fast) take the same factors (ECO_CAP_SLOW, ECO_CAP_FAST), each read for its
+# corner.
+set cap_slow $::env(ECO_CAP_SLOW)
+set cap_fast $::env(ECO_CAP_FAST)
+set spef_fast [file rootname $::env(ECO_EXTRACT_SPEF)]_fast.spef
+adjust_rc -cc_factor $cap_slow -gndc_factor $cap_slow
 write_spef $::env(ECO_EXTRACT_SPEF)
-read_spef $::env(ECO_EXTRACT_SPEF)
+adjust_rc -cc_factor [expr {$cap_fast / $cap_slow}] -gndc_factor [expr {$cap_fast / $cap_slow}]
+write_spef $spef_fast
+read_spef -corner slow $::env(ECO_EXTRACT_SPEF)
+read_spef -corner fast $spef_fast
 puts "eco_extract: $::env(ECO_EXTRACT_DB)"
 report_worst_slack -max -digits 3
 report_tns -digits 1

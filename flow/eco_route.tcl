@@ -62,7 +62,13 @@ proc eco_read_spef {} {
   if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
     error "eco: no extracted parasitics of the routed database (ECO_SPEF)"
   }
-  read_spef $::env(ECO_SPEF)
+  # the slow corner's wires, and the fast corner's beside them (flow/eco_extract.tcl)
+  set fast [file rootname $::env(ECO_SPEF)]_fast.spef
+  if {![file exists $fast]} {
+    error "eco: no fast-corner parasitics beside ECO_SPEF ($fast)"
+  }
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $fast
 }
 
 proc eco_summary {tag} {

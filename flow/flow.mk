@@ -5,6 +5,9 @@ FLOW_CHECK_STAGE ?= 3_3_place_gp
 # Steps of the routed-database ECO's two rounds (flow/eco_route.tcl)
 ECO_FIRST_STEPS ?= split fanout electrical clock hold antenna
 ECO_SECOND_STEPS ?= hold antenna
+# Capacitance factors of the ECO's slow and fast extracted wires (flow/eco_extract.tcl)
+export ECO_CAP_SLOW ?= 1.12
+export ECO_CAP_FAST ?= 0.88
 # Routing and supply layers that a block's abstract obstructs over its whole outline
 VIEW_OBS_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
