@@ -312,22 +312,40 @@ proc eco_signal_fanout {limit buffer} {
     set axis [expr {[lindex $xs end 1] - [lindex $xs 0 1] >= [lindex $ys end 2] - [lindex $ys 0 2] ? 1 : 2}]
     set moving [lsort -real -index $axis $moving]
     set groups [expr {([llength $moving] + $limit - 1) / $limit}]
+    set used {}
     set size [expr {([llength $moving] + $groups - 1) / $groups}]
     for {set first 0} {$first < [llength $moving]} {incr first $size} {
       set iterms {}
       set names {}
-      foreach item [lrange $moving $first [expr {$first + $size - 1}]] {
+      set group [lrange $moving $first [expr {$first + $size - 1}]]
+      foreach item $group {
         lappend iterms [lindex $item 0]
         lappend names [eco_db_pin_name [lindex $item 0]]
       }
       lassign [eco_centroid $iterms] cx cy
-      insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $names \
+      # a group spread wider than ECO_FANOUT_LONG_SPAN (um, half-perimeter) gets the
+      # stronger ECO_FANOUT_LONG_BUFFER: on the top an sg13g2_buf_4 for reset loads
+      # 1.4 mm apart drove 532 fF in 1.85 ns and broke the reset's bound
+      set group_buffer $buffer
+      if {[info exists ::env(ECO_FANOUT_LONG_SPAN)] && $::env(ECO_FANOUT_LONG_SPAN) ne ""} {
+        set gx [lsort -real -index 1 $group]
+        set gy [lsort -real -index 2 $group]
+        set span [expr {double([lindex $gx end 1] - [lindex $gx 0 1]
+          + [lindex $gy end 2] - [lindex $gy 0 2]) / $::dbu}]
+        if {$span > $::env(ECO_FANOUT_LONG_SPAN)} {
+          set group_buffer $::env(ECO_FANOUT_LONG_BUFFER)
+          eco_say [format "net %s: a group spread over %.0f um gets %s" [$net getName] \
+            $span $group_buffer]
+        }
+      }
+      lappend used $group_buffer
+      insert_buffer -buffer_cell $group_buffer -net [$net getName] -load_pins $names \
         -location [list [expr {$cx / $::dbu}] [expr {$cy / $::dbu}]] \
         -buffer_name ${::eco_prefix}fanout_$index
       incr index
     }
-    eco_say [format "net %s: %d loads, %d kept on %s, the rest behind %d %s" [$net getName] \
-      $count $kept [[$driver getInst] getName] $groups $buffer]
+    eco_say [format "net %s: %d loads, %d kept on %s, the rest behind %d buffers (%s)" \
+      [$net getName] $count $kept [[$driver getInst] getName] $groups [join $used {, }]]
   }
   eco_say "$index buffers for fanout"
 }

@@ -299,6 +299,26 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - 0 violations at each route
      - 292 cells new or moved
      - eco_rounds.rst
+   * - ECO pass, pod (two rounds, ECO c2af65a), fill, GDS, views, full sign-off
+     - pod
+     - GDS; SIGNOFF FAIL (rows left over for antenna, clocks, mutants, which pass)
+     - -1.164 (sign-off); -0.913 on the flow's nominal wires
+     - -357.9
+     - +0.137 slow, -0.018 fast (3 endpoints)
+     - 0
+     - clean (main decks)
+     - 68,858 cells, 65.8%
+     - eco_signoff.rst
+   * - ECO pass, top (two rounds, ECO 8579193), fill, GDS, sign-off without decks
+     - top
+     - GDS; SIGNOFF PARTIAL
+     - -0.754 read data, -1.892 phase outputs, recovery -0.180 (sign-off)
+     - see record
+     - +0.155 slow, +0.006 fast
+     - 0
+     - see README
+     - 16,263 cells
+     - eco_signoff.rst
 
 
 .. list-table:: Function runs
@@ -349,3 +369,10 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 25 of 30, top 27 of 30
      - pod 18 of 20, top 14 of 20
      - full sign-off runs of the fourth pass; ``fourth_pass.rst``
+   * - 58a3df8
+     - 11 of 11 runs pass at both levels, latency 27, record rate 100; 60.2 s in the
+       pod's run and 48.2 s in the top's, each beside other runs
+     - pod 26 of 30, top 27 of 30
+     - pod 18 of 20, top 15 of 20
+     - the corners case catches pod survivor 3; ECO-pass sign-off runs,
+       ``eco_signoff.rst``

@@ -1,31 +1,31 @@
 name,figure,value
 decode_engine,bench_frame_latency_cycles,27
 decode_engine,bench_record_rate_pct,100
-decode_engine,cell_area_um2,444517
+decode_engine,cell_area_um2,449652
 decode_engine,core_area_um2,1.76516e+07
 decode_engine,die_area_um2,1.79991e+07
 decode_engine,excepted_endpoints,136
 decode_engine,exceptions,10
-decode_engine,hold_slack_ns,-0.377538
+decode_engine,hold_slack_ns,0.005729
 decode_engine,max_delays_ns,5
 decode_engine,period_ns,5
-decode_engine,power_mw,15.0959
-decode_engine,setup_slack_ns,-1.88921
+decode_engine,power_mw,15.1444
+decode_engine,setup_slack_ns,-1.89197
 decode_engine,synth_cells,17971
 decode_engine,timed_endpoints,16195
-decode_engine,wire_length_um,3.30781e+06
+decode_engine,wire_length_um,3.32003e+06
 decode_pod,bench_frame_latency_cycles,27
 decode_pod,bench_record_rate_pct,100
-decode_pod,cell_area_um2,1.61469e+06
+decode_pod,cell_area_um2,1.6199e+06
 decode_pod,core_area_um2,3.56881e+06
 decode_pod,die_area_um2,3.63574e+06
 decode_pod,excepted_endpoints,32
 decode_pod,exceptions,8
-decode_pod,hold_slack_ns,-0.107209
+decode_pod,hold_slack_ns,-0.037403
 decode_pod,max_delays_ns,5
 decode_pod,period_ns,5
-decode_pod,power_mw,94.7733
-decode_pod,setup_slack_ns,-1.15918
+decode_pod,power_mw,94.8509
+decode_pod,setup_slack_ns,-1.16447
 decode_pod,synth_cells,143947
 decode_pod,timed_endpoints,60019
-decode_pod,wire_length_um,4.9216e+06
+decode_pod,wire_length_um,4.95054e+06

@@ -117,6 +117,9 @@ export ECO_HOLD_MARGIN = 0.05
 # The block sign-off's fanout limit
 export ECO_MAX_FANOUT = 8
 export ECO_FANOUT_BUFFER = sg13g2_buf_4
+# Fanout groups spread over more than this (um, half-perimeter) get the stronger buffer
+export ECO_FANOUT_LONG_SPAN = 400
+export ECO_FANOUT_LONG_BUFFER = sg13g2_buf_16
 export ECO_SLEW_BUFFER = sg13g2_buf_8
 # Clock pin slew at the slow corner above which a clock net is buffered. The sign-off
 # limit is 150 ps at typical, and the five pins that the sign-off found over it and the

@@ -14,66 +14,66 @@ it inside the block.
 (`runs/rtl_freeze.rst`); since then RTL changes with a reason from the reports went in
 (registered clock-gate enables, a two-cycle intake step and the lane's partial-sum
 register, `runs/rtl_third_pass.rst`). The fourth pass (`runs/fourth_pass.rst`) took that
-RTL to GDS at both levels from a clean build and ran `signoff` on both, with the kit's
-extra rule decks left out as a release leaves them out. DRC and LVS are clean at both
-levels. The pod misses `clk_bit` setup
-by 1.16 ns (against 2.53 ns in the second pass) and hold by 0.11 ns, has one net over
-the antenna ratio, and is a third over its cell limit. The top misses setup by 0.44 ns
-on its AXI4-Lite read data and 1.89 ns at the phase outputs, and hold by 0.38 ns behind
-the write-data clock gate. A routed-database ECO stage (`flow/eco_route.tcl`, `runs/eco_pass.rst`,
-`runs/eco_rounds.rst`) now routes its changes on both levels: each round reads the
-extracted wires from a SPEF written in a session of its own, since the router failed in
-every session that had run the extraction. It moves setup-critical loads off delay
-gates, splits nets over the fanout limit, buffers nets over their slew or capacitance
-limit and clock nets over a clock slew limit, gates hold misses and buffers antenna
-gates, all judged on the extracted wires. `make signoff` runs it between the route and
-the finish; on the top its second round stopped in the router (DRT-0206), so `make signoff`
-stops there until that is solved. Its results were measured on the flow's extraction only: fill, the GDS,
-the views and the sign-off runs have not been run on them, and the signed-off figures
-below are still the fourth pass's.
+RTL to GDS at both levels from a clean build. The ECO pass (`runs/eco_signoff.rst`) then
+ran the routed-database ECO stage (`flow/eco_route.tcl`) on both routed databases, in two
+rounds, and took the results through fill, GDS, the pod's views and full `signoff` runs,
+with the kit's extra rule decks left out as a release leaves them out. DRC and LVS are
+clean on the pod. The pod now passes its antenna, clock and mutant checks and hold at
+the slow corner; it misses `clk_bit` setup by 1.16 ns (1,470 endpoints, from 1,848), fast
+hold by 0.02 ns, the slew limit on seven clock-gate enable pins, and is a third over its
+cell limit. The top meets hold at every corner (from -0.38 ns) and misses setup by
+0.75 ns on its AXI4-Lite read data and 1.89 ns at the phase outputs, recovery by 0.18 ns
+on `rst_n` behind a buffer that the ECO put, and its clock port skew limits.
+The ECO judged on nominal extracted wires, 0.25 ns kinder than the sign-off's; its
+extraction now takes the sign-off's capacitance factors, and agrees with its setup
+figures, but has not been used for an ECO yet.
 The table, the records and `signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
-The routed pod (Metal2 to TopMetal1) of the fourth pass: the ingest SRAMs and the
-context SRAM in the west column, the packet buffer at the north-west corner, bit
-recovery and the frame decoder to the east. The block is in `runs/engine_routed.png`,
-with the pods drawn as their abstracts.
+The routed pod (Metal2 to TopMetal1) of the ECO pass: the ingest SRAMs and the context
+SRAM in the west column, the packet buffer at the north-west corner, bit recovery and the
+frame decoder to the east. The block is in `runs/engine_routed.png`, with the pods drawn
+as their abstracts.
 
 ## Targets
 
-Figures are from `signoff run` on the routed databases of the fourth pass (slow corner
+Figures are from `signoff run` on the routed databases of the ECO pass (slow corner
 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source says otherwise:
-the RTL of commit 2d90ddd with the AXI4-Lite read change reverted, laid out with the
-flow of commit 6968103, and the bench of commit 876301e. `runs/fourth_pass.rst` gives
-the details; `runs/second_pass.rst` the last pass on the frozen RTL.
+the RTL of the third pass (commit 2d90ddd with the AXI4-Lite read change reverted), laid
+out with the flow of commit 6968103, the ECO stage of commit c2af65a on the pod and of
+commit 8579193 on the top, and the bench of commit 58a3df8. `runs/eco_signoff.rst` gives
+the details, `runs/fourth_pass.rst` the pass before the ECO.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| record rate, lowest pod | 100% | 100% | bench `workload`, fourth-pass sign-off at both levels |
-| frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, fourth-pass sign-off |
-| bench runs passing | 11 of 11, under 40 s together | 11 of 11, 36.4 s | fourth-pass sign-off at both levels; time from `runs/bench_time.rst` |
-| coverage, lines and branches | 90% | 99.7% and 99.0% | top sign-off, fourth pass |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 | top sign-off, fourth pass |
-| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 25 of 30, 18 of 20 (a 26th, survivor 3, fails the corners case of commit 58a3df8 on that run's mutant bench; no sign-off run has counted it) | pod sign-off, fourth pass |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,858 | pod sign-off, fourth pass |
-| pod setup, slow | >= 0 | -1.159 ns (1,848 endpoints, lane to chunk builder) | pod sign-off, fourth pass |
-| pod hold | >= 0 | -0.090 ns slow, -0.107 ns fast (SRAM data inputs, 4 to 48 endpoints) | pod sign-off, fourth pass |
-| pod antenna | no violation | one net at 214.6 against 200 | pod sign-off, fourth pass |
-| pod utilization | 52% at floorplan | 65.7% routed (the command's figure) | pod sign-off, fourth pass |
-| pod static IR drop | 2% | 0.07% | pod sign-off, fourth pass |
-| pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, fourth pass |
-| top DRC, LVS | clean | clean (main decks; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, fourth pass (`--only drc,lvs,levels`) |
-| top setup, slow | >= 0 | -0.444 ns (AXI4-Lite read data), -1.889 ns at the phase outputs | top sign-off, fourth pass |
-| top hold | >= 0 | -0.378 ns slow, -0.280 ns fast (write data to predicate registers) | top sign-off, fourth pass |
-| flat timing through the hierarchy, func slow | >= 0 | setup -1.248 ns, hold -0.458 ns | `make flat-timing`, fourth pass |
-| insertion delay from `clk_bit` | 5.1 ns | 5.98 ns (pods' `clk_core` sinks, slow); pods' `clk_bit` 5.17 ns | `make clock-report`, fourth pass |
-| skew within and between domains | 0.8 ns | 1.29 ns between a pod's `clk_bit` and `clk_core` sinks; the divider flops 4.7 ns ahead of the pods' `clk_bit` sinks | `make clock-report`, fourth pass |
-| trunk mismatch at the pod pins | 0.15 ns | 0.29 ns (slow) | `make clock-report`, fourth pass |
-| port timing, outside clocks at 5.1 ns | >= 0 | output hold -0.424 ns slow, -3.126 ns fast at `cfg_phase`; input setup -0.299 ns at `s_rec0_tvalid` | `make port-timing`, fourth pass |
-| static IR drop, top | 1% | 0.14% | top sign-off, fourth pass |
+| record rate, lowest pod | 100% | 100% | bench `workload`, ECO-pass sign-off at both levels |
+| frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, ECO-pass sign-off |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 60.2 s in the pod's run and 48.2 s in the top's, each beside other runs (36.4 s in the fourth pass) | ECO-pass sign-off at both levels; `runs/bench_time.rst` |
+| coverage, lines and branches | 90% | 99.7% and 99.0% | top sign-off, ECO pass |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | top sign-off, ECO pass |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | pod sign-off, ECO pass |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,858 | pod sign-off, ECO pass |
+| pod setup, slow | >= 0 | -1.164 ns (1,470 endpoints, TNS -357.9 ns; lane `done`, chunk builder) | pod sign-off, ECO pass |
+| pod hold | >= 0 | +0.137 ns slow; -0.018 ns fast (3 endpoints at an ingest SRAM's data input), -0.037 ns shift fast | pod sign-off, ECO pass |
+| pod antenna | no violation | none | pod sign-off, ECO pass |
+| pod clocks (latency, skew, clock pin slew) | sign-off limits | pass: skew 0.750 ns, clock pin slew 126 ps | pod sign-off, ECO pass |
+| pod slew and capacitance | sign-off limits | 7 pins at up to 2.724 ns (2.507 allowed), one SRAM output at 65.0 fF (64 allowed) | pod sign-off, ECO pass |
+| pod utilization | 52% at floorplan | 65.8% routed (the command's figure) | pod sign-off, ECO pass |
+| pod static IR drop | 2% | 0.07% | pod sign-off, ECO pass |
+| pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, ECO pass |
+| top DRC, LVS | clean | TOP_DECKS | TOP_DECKS_SOURCE |
+| top setup, slow | >= 0 | -0.754 ns (AXI4-Lite read data), -1.892 ns at the phase outputs; recovery -0.180 ns at `rst_n` | top sign-off, ECO pass |
+| top hold | >= 0 | +0.155 ns slow, +0.006 ns fast | top sign-off, ECO pass |
+| top slew and capacitance | sign-off limits | 31 pins at up to 2.951 ns, 4 at up to 333 fF | top sign-off, ECO pass |
+| flat timing through the hierarchy, func slow | >= 0 | setup -0.926 ns, hold -0.366 ns (nominal wires) | `make flat-timing`, ECO pass |
+| insertion delay from `clk_bit` | 5.1 ns | 6.01 ns (pods' `clk_core` sinks, slow); pods' `clk_bit` 5.35 ns | `make clock-report`, ECO pass |
+| skew within and between domains | 0.8 ns | 1.31 ns between a pod's `clk_bit` and `clk_core` sinks; the divider flops 4.9 ns ahead of the pods' `clk_bit` sinks | `make clock-report`, ECO pass |
+| trunk mismatch at the pod pins | 0.15 ns | 0.34 ns (slow) | `make clock-report`, ECO pass |
+| port timing, outside clocks at 5.1 ns | >= 0 | output hold -0.431 ns slow, -3.129 ns fast at `cfg_phase`; input setup -0.536 ns fast at `scan_in[12]`, -0.320 ns slow at `s_rec0_tvalid` | `make port-timing`, ECO pass |
+| static IR drop, top | 1% | 0.14% | top sign-off, ECO pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 30 minutes (1,789 s) at commit 708bec4 | `.ci/run` in a clean clone |
+| CI time | 20 minutes | 30 minutes (1,815 s), beside the top's rule-deck sign-off run and flow work | `.ci/run` in a clean clone of commit a9c52c6 |
 
 ## Sign-off
 
@@ -91,21 +91,23 @@ Two settings and one open item concern the command itself:
 - `decode_engine:gatesim` is a `tool:` row. At the top, the command simulates the
   hardened pods as their RTL, which gets none of the time-zero evaluation that its
   netlist flops get, so flops behind clock gates that stay shut in reset keep their
-  random start values. It was tried again with signoff 1.6d on the fourth pass, with
-  the same result. The pod's own gate-level runs, with its netlists, stand in for it
-  and pass on both netlists from every start (22 of 22 items in the fourth pass's pod
-  run; `runs/gatesim_reset.rst`).
+  random start values. It was tried again with signoff 1.6d on the fourth pass and on
+  the ECO pass, with the same result. The pod's own gate-level runs, with its netlists,
+  stand in for it and pass on both netlists from every start (22 of 22 items in the ECO
+  pass's pod run; `runs/gatesim_reset.rst`).
 
-The project's own scripts cover what the command does not measure, and each is seen to
-fail on a bad case kept in `tests/cases`:
+The project's own scripts cover what the command does not measure. Each is seen to fail
+on a bad case kept in `tests/cases`, except the open-path check, whose bad case was the
+top's first-round ECO database (a build result, not kept; `runs/eco_signoff.rst`):
 
 | check | command | state |
 |---|---|---|
-| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the fourth pass (20 chains) |
-| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists of the fourth pass |
-| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -1.248 ns, hold -0.458 ns; the pods' `clk_core` to `clk_bit` crossings -1.25 ns (fourth pass) |
-| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails: insertion 5.98 ns, skew 1.30 ns between a pod's two domains, trunk mismatch 0.30 ns (fourth pass) |
-| port timing with the outside at 5.1 ns | `make port-timing` | fails: output hold -3.126 ns fast at `cfg_phase`, input setup -0.299 ns (fourth pass) |
+| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the ECO pass (20 chains) |
+| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists |
+| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -0.926 ns, hold -0.366 ns; the pods' `clk_core` to `clk_bit` crossings -0.54 ns (ECO pass) |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails: insertion 6.01 ns, skew 1.31 ns between a pod's two domains, trunk mismatch 0.34 ns (ECO pass) |
+| port timing with the outside at 5.1 ns | `make port-timing` | fails: output hold -3.129 ns fast at `cfg_phase`, input setup -0.536 ns (ECO pass) |
+| wire paths of one point (open nets) | `make LEVEL-open-paths` | passes on both final databases of the ECO pass |
 
 ## Building and testing
 
@@ -114,16 +116,20 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test command: model and unit tests, `signoff run --only lock,design,bench,mutants,coverage` beside the pod's flow through global placement with its level checks, the floorplan check's bad case, `signoff run --early` on both levels, and the reset X-check with its bad case |
+| `make test` | the CI test command: the model tests, then the unit tests, `signoff run --only lock,design,bench,mutants,coverage` and the pod's flow through global placement with its level checks side by side, the floorplan check's bad case, `signoff run --early` on both levels, and the reset X-check with its bad case |
 | `make bench` | builds the block bench with Verilator and runs every case |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make decode_pod-place-gp`, `make decode_engine-route` | a level through a stage; `make LEVEL-do-STEP` runs one ORFS step from the saved database before it |
 | `make decode_pod-views` | the routed pod's LEF and Liberty views, one session a corner, which the top's flow reads |
+| `make LEVEL-eco`, `make LEVEL-eco-second` | the routed-database ECO's two rounds from the router's database, or its second round alone from the first round's |
+| `make own-checks` | the project's own checks on the final databases (table above) |
 | `make signoff` | every level to GDS, the full sign-off runs and the project's own checks (hours; outside CI) |
 
-`.ci/run` calls `make test`. Its last run, at commit 0a32f76, passed in 26 minutes
-(1,532 s), against the 20 minutes aimed at. Most of it is the top's mutant runs, which go
-beside the pod's flow through global placement.
+`.ci/run` calls `make test`. Its last run, in a clean clone of commit a9c52c6 with an
+empty HOME, passed in 30 minutes (1,815 s), against the 20 minutes aimed at; it shared
+the machine with a sign-off run of the top's rule decks and with flow work, so the gain
+of running the unit tests beside the mutant runs and the pod's flow was not measured
+apart. The top's mutant runs and the pod's flow through global placement take most of it.
 
 ## Layout of the repository
 
