@@ -129,8 +129,14 @@ Top (``--only`` all but ``drc,lvs,levels``, 35 minutes)::
   and 99.0% of branches; IR drop 0.14%.
 - gatesim: the ``tool:`` row, tried again: every run fails as in the fourth pass.
 
-The top's ``drc``, ``lvs`` and ``levels`` run follows in ``build/signoff/engine_decks``;
-``signoff/pending`` and the README give its result.
+Top rule decks (``--only drc,lvs,levels -j 2``, 59 minutes, after the pod's run)::
+
+  PASS  lvs          11 of 11 items passed, 3238 s
+  PASS  drc          3 of 3 items passed, 3547 s
+  OPEN  levels       0 of 1 items passed, 1 s
+  SIGNOFF PARTIAL decode_engine (not signed off): 2 passed; open: levels
+
+``levels`` needs the pod's full run to say PASS; it said FAIL.
 
 Own checks (``make own-checks``, 46 minutes)
 ---------------------------------------------
@@ -154,7 +160,10 @@ Next work
 
 - Run the ECO again on the factored wires (commit a9c52c6): the pod's 7 slew pins and its
   fast hold endpoints, and the top's slew pins, were under the limits on nominal wires.
-- Size the ECO's fanout buffer for its group's load, or leave nets under a maximum-delay
-  bound (the resets) to the flow; put hold gates at output ports.
+- The ECO's fanout step now gives a group of loads spread over more than 400 um
+  (half-perimeter) an ``sg13g2_buf_16`` (``ECO_FANOUT_LONG_SPAN``, commit 1772a4e). On the
+  top's routed database its fanout step alone, not routed, picked it for the reset net's
+  group (3,121 um) and kept ``sg13g2_buf_4`` for the other eight nets. Hold gates at
+  output ports are not built yet.
 - The pod's setup is structural (lane ``done``, builder ``open_bits``): RTL work, which
   one branch has tried (``fourth_pass.rst``).

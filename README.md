@@ -18,7 +18,7 @@ RTL to GDS at both levels from a clean build. The ECO pass (`runs/eco_signoff.rs
 ran the routed-database ECO stage (`flow/eco_route.tcl`) on both routed databases, in two
 rounds, and took the results through fill, GDS, the pod's views and full `signoff` runs,
 with the kit's extra rule decks left out as a release leaves them out. DRC and LVS are
-clean on the pod. The pod now passes its antenna, clock and mutant checks and hold at
+clean at both levels. The pod now passes its antenna, clock and mutant checks and hold at
 the slow corner; it misses `clk_bit` setup by 1.16 ns (1,470 endpoints, from 1,848), fast
 hold by 0.02 ns, the slew limit on seven clock-gate enable pins, and is a third over its
 cell limit. The top meets hold at every corner (from -0.38 ns) and misses setup by
@@ -62,7 +62,7 @@ the details, `runs/fourth_pass.rst` the pass before the ECO.
 | pod utilization | 52% at floorplan | 65.8% routed (the command's figure) | pod sign-off, ECO pass |
 | pod static IR drop | 2% | 0.07% | pod sign-off, ECO pass |
 | pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, ECO pass |
-| top DRC, LVS | clean | TOP_DECKS | TOP_DECKS_SOURCE |
+| top DRC, LVS | clean | clean (main decks; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, ECO pass (`--only drc,lvs,levels`) |
 | top setup, slow | >= 0 | -0.754 ns (AXI4-Lite read data), -1.892 ns at the phase outputs; recovery -0.180 ns at `rst_n` | top sign-off, ECO pass |
 | top hold | >= 0 | +0.155 ns slow, +0.006 ns fast | top sign-off, ECO pass |
 | top slew and capacitance | sign-off limits | 31 pins at up to 2.951 ns, 4 at up to 333 fF | top sign-off, ECO pass |
