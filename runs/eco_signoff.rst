@@ -167,3 +167,24 @@ Next work
   output ports are not built yet.
 - The pod's setup is structural (lane ``done``, builder ``open_bits``): RTL work, which
   one branch has tried (``fourth_pass.rst``).
+
+ECO again on factored wires (flow of commit ab29da2, not signed off)
+--------------------------------------------------------------------
+
+Both levels' ECO was started again from the router's databases with the factored
+extraction and the fanout buffer choice. On factored wires the router's databases read
+as the fourth pass's sign-off did: pod setup -1.159 ns, TNS -630.2 ns; top -1.889 ns.
+
+- Top, both rounds (6 threads, 72 minutes): the reset net's far group got an
+  ``sg13g2_buf_16``; 124 delay gates on setup-failing paths were examined (1 load moved),
+  52 slew buffers, 324 hold gates with 94 endpoints left for their setup in round 1 and
+  46 more with 79 left in round 2; antenna rounds of 17, 1, 0 and 5, 2, 1 nets. Flow
+  extraction after: setup -1.892 ns (phase outputs), TNS -44.7 ns (-41.3 before), hold
+  -0.324 ns at the ``s_axil_wready`` port, one pin over slew (3.56 ns at a pod-edge
+  diode), none over capacitance, no open path. No sign-off run has judged it; the
+  database stands as ``build/decode_engine/results/5_2_route.odb``, ahead of the final
+  database of the ECO pass.
+- Pod, round 1 (8 threads): 55 fanout buffers, 4 slew buffers, 236 hold gates with none
+  left, 635 nets routed at the first attempt, then 43 nets over the antenna ratio. It
+  was stopped in its first antenna round so that the session ends between runs; the
+  pod's databases are the ECO pass's.
