@@ -17,7 +17,9 @@
 #      in two; a clock net whose register clock pins see more than ECO_CLOCK_SLEW gets
 #      a buffer (ECO_CLOCK_BUFFER).
 #   5. Endpoints under the hold margin (ECO_HOLD_MARGIN) get a delay gate from
-#      ECO_HOLD_CELLS.
+#      ECO_HOLD_CELLS; an output port gets it ahead of the buffer that drives it. The
+#      endpoints and their hold slack come from sessions with the fast corner alone,
+#      one for each mode (ECO_HOLD_LIST, flow/eco_hold_list.tcl).
 #   6. New cells are placed with the old ones locked, the changed nets are routed
 #      again, and gates that a wire still overloads past the antenna ratio get a
 #      buffer beside them (ECO_ANTENNA_BUFFER) and the split nets another route.
@@ -464,7 +466,9 @@ proc eco_clock_buffers {found buffer} {
 # 5. HOLD
 # Endpoints under the hold margin on the extracted wires get a delay gate in front of
 # them, the smallest whose delay in this design covers the shortfall, if the
-# endpoint's setup slack takes the gate's delay at the slow corner
+# endpoint's setup slack takes the gate's delay at the slow corner. An output port's
+# gate goes ahead of its port buffer (the AXI4-Lite ready ports missed hold by up to
+# 0.33 ns at the fast corner on the top's factored-wire ECO run, which left ports alone).
 proc eco_gate_delays {} {
   set delays [dict create]
   foreach master $::env(ECO_HOLD_CELLS) {
@@ -492,21 +496,72 @@ proc eco_gate_delays {} {
   return $delays
 }
 
+# The input of the buffer that drives an output port, or nothing for an input port or
+# one driven by another cell
+proc eco_port_buffer {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+    return ""
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst findITerm A]
+    }
+  }
+  return ""
+}
+
+# The endpoints under the margin with their hold slack: from the list that sessions with
+# the fast corner alone wrote (ECO_HOLD_LIST, flow/eco_hold_list.tcl), the worst of its
+# modes for each, or else from this session
 proc eco_hold_endpoints {margin} {
-  # the path ends are read before any other timing query, which would free them
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
-                      -endpoint_path_count 1 -slack_max $margin] {
-    lappend ends [list [get_full_name [get_property $path_end endpoint]] \
-      [get_property $path_end slack]]
+  if {[info exists ::env(ECO_HOLD_LIST)] && $::env(ECO_HOLD_LIST) ne ""} {
+    if {![file exists $::env(ECO_HOLD_LIST)]} {
+      error "eco: no hold list ($::env(ECO_HOLD_LIST))"
+    }
+    set worst [dict create]
+    set file [open $::env(ECO_HOLD_LIST)]
+    while {[gets $file line] >= 0} {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]} {
+        error "eco: hold list line not understood: $line"
+      }
+      lassign $fields name slack mode
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+      }
+    }
+    close $file
+    dict for {name slack} $worst {
+      lappend ends [list $name $slack]
+    }
+    set ends [lsort -real -index 1 $ends]
+    eco_say "[llength $ends] endpoints from the hold list of the fast corner alone"
+  } else {
+    # the path ends are read before any other timing query, which would free them
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      lappend ends [list [get_full_name [get_property $path_end endpoint]] \
+        [get_property $path_end slack]]
+    }
   }
   set found {}
   foreach item $ends {
     lassign $item name slack
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      eco_say [format "%s: hold %.3f ns left at a port" $name $slack]
-      continue
+      # an output port: the delay gate goes ahead of the buffer that drives it, which
+      # stays the port's driver
+      set driver [eco_port_buffer $name]
+      if {$driver eq ""} {
+        eco_say [format "%s: hold %.3f ns left at a port without a buffer" $name $slack]
+        continue
+      }
+      eco_say [format "%s: hold %.3f ns at the port, taken at %s" $name $slack [eco_db_pin_name $driver]]
+      set pin [get_pins [eco_db_pin_name $driver]]
     }
     lappend found [list [eco_db_pin_name [sta::sta_to_db_pin $pin]] $slack \
       [get_property $pin slack_max]]

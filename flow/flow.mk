@@ -100,8 +100,16 @@ $(1)-eco:
 	ECO_EXTRACT_DB=5_2_route_routed.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_routed.spef \
 	  $$($(1)_ECO_SESSION) eco_extract.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_extract.log; \
 	  exit $$$${PIPESTATUS[0]}
+	rm -f $$($(1)_RESULTS)/5_2_route_routed.hold
+	for sdc in $$(abspath $$($(1)_MODES)); do \
+	  log=$$(abspath $$($(1)_WORK))/logs/5_2_eco_hold_1_$$$$(basename $$$$sdc .sdc).log; \
+	  ECO_HOLD_DB=5_2_route_routed.odb ECO_HOLD_SPEF=$$($(1)_RESULTS)/5_2_route_routed_fast.spef ECO_HOLD_SDC=$$$$sdc \
+	    ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_routed.hold $$($(1)_ECO_SESSION) eco_hold_list.tcl > $$$$log 2>&1 \
+	    || { tail -20 $$$$log; exit 1; }; \
+	  grep "^eco_hold_list:" $$$$log; \
+	done
 	ECO_ROUND=1 ECO_STEPS="$$(or $$($(1)_ECO_FIRST_STEPS),$$(ECO_FIRST_STEPS))" ECO_INPUT=5_2_route_routed.odb \
-	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_routed.spef \
+	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_routed.spef ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_routed.hold \
 	  $$($(1)_ECO_SESSION) eco_saved.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_1.log; \
 	  exit $$$${PIPESTATUS[0]}
 	cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_eco1.odb
@@ -113,8 +121,16 @@ $(1)-eco-second:
 	ECO_EXTRACT_DB=5_2_route_eco1.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_eco1.spef \
 	  $$($(1)_ECO_SESSION) eco_extract.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_extract_1.log; \
 	  exit $$$${PIPESTATUS[0]}
+	rm -f $$($(1)_RESULTS)/5_2_route_eco1.hold
+	for sdc in $$(abspath $$($(1)_MODES)); do \
+	  log=$$(abspath $$($(1)_WORK))/logs/5_2_eco_hold_2_$$$$(basename $$$$sdc .sdc).log; \
+	  ECO_HOLD_DB=5_2_route_eco1.odb ECO_HOLD_SPEF=$$($(1)_RESULTS)/5_2_route_eco1_fast.spef ECO_HOLD_SDC=$$$$sdc \
+	    ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_eco1.hold $$($(1)_ECO_SESSION) eco_hold_list.tcl > $$$$log 2>&1 \
+	    || { tail -20 $$$$log; exit 1; }; \
+	  grep "^eco_hold_list:" $$$$log; \
+	done
 	ECO_ROUND=2 ECO_STEPS="$$(ECO_SECOND_STEPS)" ECO_INPUT=5_2_route_eco1.odb \
-	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_eco1.spef \
+	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_eco1.spef ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_eco1.hold \
 	  $$($(1)_ECO_SESSION) eco_saved.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_2.log; \
 	  exit $$$${PIPESTATUS[0]}
 	ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_eco.spef \

@@ -36,6 +36,31 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $splits buffers split clock nets over a fanout of $limit"
 
+# LEAF BUFFERS BACK BESIDE THEIR MUX
+# The tree builder moves the root driver of each net that it builds to the middle of the
+# net's sinks: on the fourth pass core_leaf_cell stood 450 um and bit_leaf_cell 370 um
+# from the root muxes that clock_trunks.tcl had put them beside, so the muxes, the
+# weakest cells of the tree (sg13g2_mux2_2), drove those wires, and the divider flops on
+# the clk_bit root saw 276 ps of slew at the typical corner against 150 ps allowed. A
+# leaf buffer that a root mux drives goes back beside the mux; the detailed placement at
+# the end of this step legalizes it.
+foreach leaf {bit_leaf bit_phase core_leaf core_gated cfg_leaf cfg_gated} {
+  set inst [$block findInst ${leaf}_cell]
+  if {$inst eq "NULL"} continue
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match u_clock_reset.u_*_clock_mux.u_cell [$driver getName]]} continue
+  lassign [$inst getLocation] x0 y0
+  lassign [$driver getLocation] x y
+  $inst setLocation $x $y
+  puts [format "cts: %s back beside %s, from %.0f um away" [$inst getName] [$driver getName] \
+    [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]]
+}
+
 source $::env(ENGINE_DIR)/leaf_delay.tcl
 
 # Port budgets count from the mean clock arrival, which exists only now, so the SDC is read again

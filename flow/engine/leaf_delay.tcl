@@ -107,10 +107,21 @@ set tolerance $::env(CLOCK_SKEW_TOLERANCE)
 set delay_cells $::env(CLOCK_DELAY_CELLS)
 set all_groups {}
 set leaves {}
-foreach leaf {core_leaf core_gated cfg_leaf cfg_gated bit_phase} {
+# bit_leaf clocks the divider's run flop and its reset synchronizer: in the window with
+# the phase port flops, so that the top's clk_bit registers, whose mean arrival sets the
+# phase ports' budgets, sit together (the fourth pass left them at 0.9 ns and the phase
+# flops at 4.5 ns: port skew 2.67 ns and output setup -1.89 ns at sign-off). The tree
+# builder copies a leaf buffer whose sinks lie far apart (clone_<n>_<leaf>_cell, beside a
+# far group of them); each copy is delayed like the leaf itself.
+foreach leaf {bit_leaf core_leaf core_gated cfg_leaf cfg_gated bit_phase} {
   set root [$block findInst ${leaf}_cell]
   if {$root ne "NULL"} {
     lappend leaves $root
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clone_*_${leaf}_cell [$inst getName]]} {
+      lappend leaves $inst
+    }
   }
 }
 if {[llength $leaves] == 0} {
