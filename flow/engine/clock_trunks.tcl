@@ -162,10 +162,12 @@ lassign $row_ys bit_row core_row
 # The top's own sinks move behind buffers at their root mux, where the leaf trees start:
 # the flops on one, the clock gates and SRAMs on another, so that each tree can be
 # delayed on its own into the pods' window after the tree. On clk_bit only the divider
-# flops stay on the root itself; the rest of its sinks feed the dividers and stay early
-# with them, except the flops that drive the phase ports (CLOCK_PORT_FLOPS). Those get a
-# leaf of their own, delayed into the window like the others, since on the early root
-# they missed output hold and the shift-mode port skew by 3 ns.
+# flops stay on the root itself; the rest of its sinks (the divider's run flop and reset
+# synchronizer) go on bit_leaf, and the flops that drive the phase ports
+# (CLOCK_PORT_FLOPS) on a leaf of their own. leaf_delay.tcl delays both into the window
+# like the others: on the early root the phase flops missed output hold and the
+# shift-mode port skew by 3 ns, and with bit_leaf alone early the clk_bit registers'
+# mean, from which the phase ports' budgets count, lay 2.7 ns before the phase flops.
 set dividers {}
 foreach buffer {u_core_clock_buffer u_cfg_clock_buffer} {
   set divided [pin_net [find_inst u_clock_reset.$buffer.u_cell] A]
