@@ -1,13 +1,23 @@
 # CLOCKS
 create_clock -name clk_bit -period 5.0 [get_ports clk_bit]
 
-# The divided clocks are defined on the buffers behind the divider flops, because the
-# tree builder fails on a clock defined on a flop's own output. Their -source is the
-# clk_bit port: with the flops' clock pins as source, OpenSTA's check_setup never ends.
-create_generated_clock -name clk_core -divide_by 2 -source [get_ports clk_bit] \
-  [get_pins {u_clock_reset.u_core_clock_buffer.u_cell/X}]
-create_generated_clock -name clk_cfg -divide_by 4 -source [get_ports clk_bit] \
-  [get_pins {u_clock_reset.u_cfg_clock_buffer.u_cell/X}]
+# The divided clocks are defined on the divider flops' outputs, so that the sign-off's
+# port budgets and port skew take the two flops for dividers, not for sinks of clk_bit
+# (counted as sinks, their early clock pins drew the clk_bit registers' mean 1.1 ns
+# before the phase port flops). The tree builder fails on a clock defined on a flop's
+# own output, so the flow's constraints (flow/engine/flow.sdc, which sets
+# ::divided_clocks_at_buffers) define them on the buffers behind the flops: the same
+# clocks, named one cell later. The routed-database ECO reads them as defined here. Their -source is the clk_bit port: with the flops' clock
+# pins as source, OpenSTA's check_setup never ends.
+if {[info exists ::divided_clocks_at_buffers] && $::divided_clocks_at_buffers} {
+  set core_divided [get_pins {u_clock_reset.u_core_clock_buffer.u_cell/X}]
+  set cfg_divided [get_pins {u_clock_reset.u_cfg_clock_buffer.u_cell/X}]
+} else {
+  set core_divided [get_pins {u_clock_reset.core_divider_q$_DFF_PN0_/Q}]
+  set cfg_divided [get_pins {u_clock_reset.cfg_divider_q$_DFF_PN0_/Q}]
+}
+create_generated_clock -name clk_core -divide_by 2 -source [get_ports clk_bit] $core_divided
+create_generated_clock -name clk_cfg -divide_by 4 -source [get_ports clk_bit] $cfg_divided
 
 set_clock_uncertainty -setup 0.15 [get_clocks clk_bit]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_bit]

@@ -1,3 +1,6 @@
+# The tree builder fails on a clock defined on a flop's own output: the divided clocks
+# stand on the buffers behind the divider flops (constraints/decode_engine.func.sdc)
+set ::divided_clocks_at_buffers 1
 source $::env(FLOW_ROOT)/constraints/decode_engine.func.sdc
 
 # SCAN
