@@ -16,16 +16,16 @@ decode_engine,timed_endpoints,16195
 decode_engine,wire_length_um,3.32003e+06
 decode_pod,bench_frame_latency_cycles,27
 decode_pod,bench_record_rate_pct,100
-decode_pod,cell_area_um2,1.6199e+06
+decode_pod,cell_area_um2,1.62108e+06
 decode_pod,core_area_um2,3.56881e+06
 decode_pod,die_area_um2,3.63574e+06
 decode_pod,excepted_endpoints,32
 decode_pod,exceptions,8
-decode_pod,hold_slack_ns,-0.037403
+decode_pod,hold_slack_ns,0.02953
 decode_pod,max_delays_ns,5
 decode_pod,period_ns,5
-decode_pod,power_mw,94.8509
-decode_pod,setup_slack_ns,-1.16447
+decode_pod,power_mw,94.86
+decode_pod,setup_slack_ns,-1.17023
 decode_pod,synth_cells,143947
 decode_pod,timed_endpoints,60019
-decode_pod,wire_length_um,4.95054e+06
+decode_pod,wire_length_um,4.94875e+06
