@@ -319,6 +319,28 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - see README
      - 16,263 cells
      - eco_signoff.rst
+   * - tree and hold pass, pod (ECO again from the router's database, fast-corner hold
+       lists), fill, GDS, views, full sign-off
+     - pod
+     - GDS; SIGNOFF OPEN (size, slack, electrical)
+     - -1.170 (sign-off)
+     - -353.2
+     - +0.210 slow, +0.030 fast, +0.0295 shift fast
+     - 0
+     - clean (main decks)
+     - 68,858 cells, 65.9%
+     - tree_hold_pass.rst
+   * - tree and hold pass, top (clock tree, route and ECO again), fill, GDS, sign-off
+     - top
+     - GDS; SIGNOFF FAIL on a pending row left for clocks, which pass; open slack,
+       electrical, gatesim (tool)
+     - -0.659 (sign-off; settings into the matcher)
+     - -2.97
+     - passes at every corner
+     - 0
+     - see record
+     - 16,263 cells
+     - tree_hold_pass.rst
 
 
 .. list-table:: Function runs

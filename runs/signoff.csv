@@ -1,19 +1,19 @@
 name,figure,value
 decode_engine,bench_frame_latency_cycles,27
 decode_engine,bench_record_rate_pct,100
-decode_engine,cell_area_um2,449652
+decode_engine,cell_area_um2,440039
 decode_engine,core_area_um2,1.76516e+07
 decode_engine,die_area_um2,1.79991e+07
 decode_engine,excepted_endpoints,136
 decode_engine,exceptions,10
-decode_engine,hold_slack_ns,0.005729
+decode_engine,hold_slack_ns,0.037188
 decode_engine,max_delays_ns,5
 decode_engine,period_ns,5
-decode_engine,power_mw,15.1444
-decode_engine,setup_slack_ns,-1.89197
+decode_engine,power_mw,394.597
+decode_engine,setup_slack_ns,-0.659173
 decode_engine,synth_cells,17971
 decode_engine,timed_endpoints,16195
-decode_engine,wire_length_um,3.32003e+06
+decode_engine,wire_length_um,3.29683e+06
 decode_pod,bench_frame_latency_cycles,27
 decode_pod,bench_record_rate_pct,100
 decode_pod,cell_area_um2,1.62108e+06

@@ -108,4 +108,67 @@ first ECO round, which its second round read):
   constraints: the fast-corner lists held 18 func and 14 shift endpoints; one slew
   buffer (the pod-edge net of ``pod_diode_472``) and 18 hold gates, none left.
 
-The top's sign-off of this result is recorded below once it has run.
+
+Flow extraction of the result: setup -1.098 ns (two-corner session), TNS -12.4 ns; the
+SRAM clock pins of the result FIFO's lower RAM over their 0.6 ns slew limit, which the
+first run of round 2 (buffer-named divided clocks) had not shown.
+
+``signoff run signoff/decode_engine.toml --only`` every check but the rule decks and
+levels, ``-j 6 --record``: **SIGNOFF FAIL** on the ``decode_engine:clocks`` pending row
+alone, which has nothing left to cover and has been removed (every clocks item passes);
+23 passed; open: gatesim (tool row), slack, electrical.
+
+- Setup -0.659 ns func slow, 12 of 6,477 endpoints, -2.97 ns in all: from the predicate
+  settings registers (``clk_cfg``, clocked at 4.77 ns) into the matcher's
+  ``difference_q`` and ``qualified_q`` (``clk_core``), through a delay gate (0.83 ns)
+  and five single-drive fanout buffers, about 9 ns of logic on the 10 ns crossing.
+  The phase outputs (-1.892 ns in the ECO pass), the AXI4-Lite read data (-0.754 ns) and
+  recovery at ``rst_n`` (-0.180 ns) now pass; recovery at the divider flops from the
+  divider's reset synchronizer, now in the window, passes by +0.045 ns.
+- Hold passes at every corner and mode: +0.149 ns slow, +0.037 ns fast, +0.037 ns shift
+  fast.
+- Clocks pass: port skew 0.033 ns at ``clk_bit``, 0.553 ns at ``clk_cfg``, 0.100 ns at
+  ``clk_core``, 0.529 ns at ``scan_clk`` in shift (slow); clock pin slew 132 ps at
+  typical. A run of the timing checks on the result before round 2 was run again
+  (``build/signoff/engine_timing``, the first round 2 and these constraints) had shown
+  the same, with hold -0.001 ns at ``s_rec0_tdata[11]`` into pod 0, which the second
+  round 2 mended. With the divided clocks on the buffers, the full run of that result
+  had read port skew 1.112 ns at ``clk_bit`` (the divider flops counted as sinks).
+- Electrical: the result FIFO's lower SRAM clock pins at 0.798 ns (``A_CLK``) and
+  0.728 ns (``B_CLK``) against the SRAM's 0.595 ns, each driven by one delay cell that
+  ``leaf_delay.tcl`` put ahead of the pin; capacitance and fanout pass (the ECO pass had
+  31 pins over slew and 4 over capacitance).
+- Bench 11 of 11 in 46.6 s; coverage 99.7% and 99.0%; mutants 27 of 30 and 15 of 20;
+  equivalence, crossings, antenna, routing, IR drop (0.13%) pass; gate-level simulation
+  0 of 22, the ``tool:`` row, as in the earlier passes.
+
+Own checks (``make -k own-checks`` on both final databases)
+-----------------------------------------------------------
+
+- Reset X-check and scan shift (20 chains) pass; no wire path of one point at either
+  level (91,305 and 25,206 routed nets).
+- Flat timing (nominal wires): func slow setup -0.931 ns at lane 3's ``done`` in pod 3,
+  TNS -572 ns; hold -0.209 ns slow and -0.336 ns fast at ``m_res_tdata`` ports,
+  -0.144 ns slow at ``cfg_phase``; shift hold -0.073 ns slow, -0.190 ns fast; the pods'
+  crossings -0.18 to -0.51 ns.
+- Clock report: insertion 5.60 ns at the pods' ``clk_core`` sinks and 5.16 ns at their
+  ``clk_bit`` sinks (from 6.01 and 5.35 ns); each pod's ``clk_bit`` to ``clk_core`` skew
+  0.96 to 1.15 ns (from 1.31); trunk mismatch +0.18 ns (from +0.34).
+- Port timing with the outside clocks at 5.1 ns: output hold -0.734 ns slow and
+  -3.253 ns fast at ``cfg_phase``; input setup -0.128 ns slow at ``s_rec0_tvalid`` and
+  -0.200 ns fast at ``scan_in[9]``.
+
+Pictures: ``pod_routed.png`` and ``engine_routed.png`` (Metal2 to TopMetal1, from the
+final DEFs of this pass).
+
+Next work
+---------
+
+- The top's 12 setup paths: the settings registers are written by the host and read by
+  the matcher on a 10 ns crossing; the delay gate and the single-drive fanout chains on
+  them are the flow's (hold repair and the resizer's fanout repair), which an ECO step
+  that sizes up buffers on failing paths could shorten.
+- The SRAM clock pins: end a skew delay chain ahead of a macro clock pin with a buffer
+  (``leaf_delay.tcl``), or let the ECO's clock step buffer those nets.
+- The pod's setup and size are structural (lane ``done``, builder ``open_bits``): RTL
+  work.
