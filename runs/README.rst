@@ -338,7 +338,7 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - -2.97
      - passes at every corner
      - 0
-     - see record
+     - clean (main decks)
      - 16,263 cells
      - tree_hold_pass.rst
 

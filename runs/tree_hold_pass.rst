@@ -142,6 +142,10 @@ alone, which has nothing left to cover and has been removed (every clocks item p
   equivalence, crossings, antenna, routing, IR drop (0.13%) pass; gate-level simulation
   0 of 22, the ``tool:`` row, as in the earlier passes.
 
+``signoff run signoff/decode_engine.toml --only drc,lvs,levels -j 2``: DRC (3 of 3) and
+LVS (11 of 11) pass on the main decks, the pods as black boxes from their clean run
+(53 minutes); levels stays open, since the pod's run says OPEN.
+
 Own checks (``make -k own-checks`` on both final databases)
 -----------------------------------------------------------
 

@@ -22,8 +22,7 @@ divider's `clk_bit` flops delayed into the pods' window with the phase port flop
 divided clocks named on the divider flops for sign-off, and the ECO's hold judged in
 sessions with the fast corner alone (with both corners in one session, hold into
 `clk_cfg` read 0.8 ns worse than the sign-off reads it). Both levels went through fill,
-GDS and `signoff`. DRC and LVS are clean at the pod; the top's rule-deck run is recorded
-in the record. The pod now passes hold at every corner and mode, slew, its clocks and
+GDS and `signoff`. DRC and LVS are clean at both levels. The pod now passes hold at every corner and mode, slew, its clocks and
 antenna checks (SIGNOFF OPEN); it misses `clk_bit` setup by 1.17 ns (1,442 endpoints, the
 lane and chunk-builder structure), one SRAM output's capacitance by 1.9 fF, and is a
 third over its cell limit. The top passes hold, recovery, the phase outputs' timing and
@@ -65,7 +64,7 @@ commit 95672e8 and the constraints of commit e2952f3, and the bench of commit 58
 | pod utilization | 52% at floorplan | 65.9% routed (the command's figure) | pod sign-off, tree and hold pass |
 | pod static IR drop | 2% | 0.07% | pod sign-off, tree and hold pass |
 | pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, tree and hold pass |
-| top DRC, LVS | clean | clean (main decks; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, ECO pass (`--only drc,lvs,levels`) |
+| top DRC, LVS | clean | clean (main decks; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, tree and hold pass (`--only drc,lvs,levels`) |
 | top setup, slow | >= 0 | -0.659 ns (12 endpoints, predicate settings into the matcher); phase outputs and recovery pass | top sign-off, tree and hold pass |
 | top hold | >= 0 | passes: +0.149 ns slow, +0.037 ns fast, +0.037 ns shift fast | top sign-off, tree and hold pass |
 | top clocks (port skew, clock pin slew) | sign-off limits | pass: port skew 0.553 ns at `clk_cfg`, 0.033 ns at `clk_bit`; clock pin slew 132 ps | top sign-off, tree and hold pass |
