@@ -76,7 +76,7 @@ commit 95672e8 and the constraints of commit e2952f3, and the bench of commit 58
 | port timing, outside clocks at 5.1 ns | >= 0 | output hold -0.734 ns slow, -3.253 ns fast at `cfg_phase`; input setup -0.200 ns fast at `scan_in[9]`, -0.128 ns slow at `s_rec0_tvalid` | `make port-timing`, tree and hold pass |
 | static IR drop, top | 1% | 0.13% | top sign-off, tree and hold pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 30 minutes (1,815 s), beside the top's rule-deck sign-off run and flow work | `.ci/run` in a clean clone of commit a9c52c6 |
+| CI time | 20 minutes | 23 minutes (1,374 s), beside the top's rule-deck sign-off run for its first 5 minutes | `.ci/run` in a clean clone of commit d5d5892 |
 
 ## Sign-off
 
@@ -128,11 +128,11 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make own-checks` | the project's own checks on the final databases (table above) |
 | `make signoff` | every level to GDS, the full sign-off runs and the project's own checks (hours; outside CI) |
 
-`.ci/run` calls `make test`. Its last run, in a clean clone of commit a9c52c6 with an
-empty HOME, passed in 30 minutes (1,815 s), against the 20 minutes aimed at; it shared
-the machine with a sign-off run of the top's rule decks and with flow work, so the gain
-of running the unit tests beside the mutant runs and the pod's flow was not measured
-apart. The top's mutant runs and the pod's flow through global placement take most of it.
+`.ci/run` calls `make test`. Its last run, in a clean clone of commit d5d5892 with an
+empty HOME, passed in 23 minutes (1,374 s), against the 20 minutes aimed at; the top's
+rule-deck sign-off run shared the machine for its first 5 minutes. The run of commit
+a9c52c6 took 30 minutes beside heavier work. The top's mutant runs and the pod's flow
+through global placement take most of it.
 
 ## Layout of the repository
 
