@@ -10,6 +10,9 @@ decode_pod_CONFIG = flow/pod/config.mk
 decode_pod_SDC = constraints/decode_pod.func.sdc
 decode_pod_MODES = constraints/decode_pod.func.sdc constraints/decode_pod.shift.sdc
 decode_pod_FLOW_SDC = flow/pod/flow.sdc
+# The routed-database ECO: the stock two rounds, then setup sizing and the electrical
+# steps again in a third (flow/flow.mk)
+decode_pod_ECO_THIRD_STEPS = split size electrical clock hold antenna
 $(eval $(call flow_level,decode_pod))
 
 decode_engine_TOP = decode_engine
@@ -17,6 +20,10 @@ decode_engine_CONFIG = flow/engine/config.mk
 decode_engine_SDC = constraints/decode_engine.func.sdc
 decode_engine_MODES = constraints/decode_engine.func.sdc constraints/decode_engine.shift.sdc
 decode_engine_FLOW_SDC = flow/engine/flow.sdc
+# The routed-database ECO: setup sizing in the first round, and the electrical step
+# again in the second, after the first round's changes (flow/flow.mk)
+decode_engine_ECO_FIRST_STEPS = split size fanout electrical clock hold antenna
+decode_engine_ECO_SECOND_STEPS = electrical hold antenna
 $(eval $(call flow_level,decode_engine))
 
 .PHONY: all test cases model-test unit bench function early floorplan-check-fails signoff clean

@@ -9,6 +9,8 @@
 #   1. Delay gates that hold repair put at a driver shared by setup-critical loads: the
 #      loads that miss setup and keep the hold margin (ECO_HOLD_SPLIT_MARGIN) without
 #      the gate move to the gate's input.
+#   1a. Cells on paths that miss setup get a larger drive of their own function where
+#      that raises the worst slack through them (step "size", flow/eco_size.tcl).
 #   2. Fanout over ECO_MAX_FANOUT, the limit of the block's sign-off, by buffers for the
 #      loads with the most setup slack (ECO_FANOUT_BUFFER).
 #   3. A buffer at the driver of each net with a pin over its slew or capacitance limit
@@ -43,6 +45,7 @@ if {![info exists eco_routed_input]} {
 }
 set eco_log_dir $::env(REPORTS_DIR)
 source $::env(FLOW_ROOT)/flow/eco_open_paths.tcl
+source $::env(FLOW_ROOT)/flow/eco_size.tcl
 source $::env(FASTROUTE_TCL)
 # A level whose flow constraints differ from its functional mode's (the top leaves
 # test_mode free for repair, which moves its divided clocks' launch edges) reads the
@@ -444,15 +447,23 @@ proc eco_clock_buffers {found buffer} {
       lappend iterms [$::block findITerm $pin]
     }
     # a root mux or divider output feeds the divided clocks' sources, whose delay the
-    # top's trunks are matched to, so only buffers and clock gates get a buffer
+    # top's trunks are matched to, so only buffers, clock gates and the delay cells
+    # that flow/engine/leaf_delay.tcl puts ahead of single sinks get a buffer (two such
+    # cells drove the top's result FIFO SRAM clock pins at 0.80 ns of slew, against
+    # the SRAM's 0.595 ns, in the tree and hold pass)
     if {![string match sg13g2_buf_* [$master getName]]
-        && ![string match sg13g2_*gcp_* [$master getName]]} {
+        && ![string match sg13g2_*gcp_* [$master getName]]
+        && ![string match sg13g2_dlygate* [$master getName]]} {
       eco_say [format "clock net %s: clock pin slew %.3f ns at %d pins left, driven by %s (%s)" \
         $name $worst [llength $loads] [[$driver getInst] getName] [$master getName]]
       continue
     }
     set all [llength [eco_loads $net]]
     lassign [eco_centroid $iterms] cx cy
+    if {[string match sg13g2_dlygate* [$master getName]]} {
+      # a delay cell's weak output then drives no more than the step to the buffer
+      lassign [$driver getAvgXY] found cx cy
+    }
     insert_buffer -buffer_cell $buffer -net $name -load_pins $loads \
       -location [list [expr {$cx / $::dbu}] [expr {$cy / $::dbu}]] \
       -buffer_name ${::eco_prefix}clock_slew_$index
@@ -879,6 +890,10 @@ if {"split" in $steps} {
     if {![eco_split_delay_gates $::env(ECO_HOLD_SPLIT_MARGIN)]} break
   }
   eco_summary split
+}
+if {"size" in $steps} {
+  eco_size_paths $::env(ECO_SIZE_GAIN) $::env(ECO_SIZE_TRIALS) $::env(ECO_HOLD_MARGIN)
+  eco_summary size
 }
 if {"fanout" in $steps} {
   eco_signal_fanout $::env(ECO_MAX_FANOUT) $::env(ECO_FANOUT_BUFFER)

@@ -2,9 +2,15 @@ FLOW_CORES ?= 4
 # A pod's detailed route with its antenna rounds ran past 2 h on the third pass
 FLOW_TIME_LIMIT ?= 4h
 FLOW_CHECK_STAGE ?= 3_3_place_gp
-# Steps of the routed-database ECO's two rounds (flow/eco_route.tcl)
+# Steps of the routed-database ECO's rounds (flow/eco_route.tcl), unless a level sets
+# its own (<level>_ECO_FIRST_STEPS, ..._SECOND_STEPS); a level with
+# <level>_ECO_THIRD_STEPS gets a third round on the second's result
 ECO_FIRST_STEPS ?= split fanout electrical clock hold antenna
 ECO_SECOND_STEPS ?= hold antenna
+# Setup sizing (step "size", flow/eco_size.tcl): the least gain in worst slack through
+# a cell for a larger drive, and the most sizes tried in a round
+export ECO_SIZE_GAIN ?= 0.005
+export ECO_SIZE_TRIALS ?= 10000
 # Capacitance factors of the ECO's slow and fast extracted wires (flow/eco_extract.tcl)
 export ECO_CAP_SLOW ?= 1.12
 export ECO_CAP_FAST ?= 0.88
@@ -79,7 +85,7 @@ $(1)-do-%:
 $(1)_ECO_SESSION = bash -c '. $$(abspath $$($(1)_WORK))/objects/vars.sh 2> /dev/null; \
 	  SCRIPTS_DIR=$$(FLOW_HOME)/scripts FLOW_ROOT=$$(FLOW_ROOT) timeout $$(FLOW_TIME_LIMIT) \
 	  openroad -exit -no_splash -threads $$(FLOW_CORES) $$(FLOW_ROOT)/flow/$$$$0' 
-.PHONY: $(1)-eco $(1)-eco-second $(1)-eco-from-route $(1)-after-eco
+.PHONY: $(1)-eco $(1)-eco-second $(1)-eco-third $(1)-eco-close $(1)-eco-from-route $(1)-after-eco
 # The ECO's result is recognised by its checksum, so that a second make does not take
 # it for the router's database and run the ECO on it again. The copy stands on a line
 # of its own, without $$(MAKE), so that make -n does not run it.
@@ -129,10 +135,37 @@ $(1)-eco-second:
 	    || { tail -20 $$$$log; exit 1; }; \
 	  grep "^eco_hold_list:" $$$$log; \
 	done
-	ECO_ROUND=2 ECO_STEPS="$$(ECO_SECOND_STEPS)" ECO_INPUT=5_2_route_eco1.odb \
+	ECO_ROUND=2 ECO_STEPS="$$(or $$($(1)_ECO_SECOND_STEPS),$$(ECO_SECOND_STEPS))" ECO_INPUT=5_2_route_eco1.odb \
 	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_eco1.spef ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_eco1.hold \
 	  $$($(1)_ECO_SESSION) eco_saved.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_2.log; \
 	  exit $$$${PIPESTATUS[0]}
+	$$(if $$($(1)_ECO_THIRD_STEPS),cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_eco2.odb)
+	$$(if $$($(1)_ECO_THIRD_STEPS),$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco-third)
+	$$(if $$($(1)_ECO_THIRD_STEPS),,$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco-close)
+
+# The third round alone, from the second round's saved database (5_2_route_eco2.odb)
+$(1)-eco-third:
+	$$($(1)_ORFS) vars > /dev/null
+	ECO_EXTRACT_DB=5_2_route_eco2.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_eco2.spef \
+	  $$($(1)_ECO_SESSION) eco_extract.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_extract_2.log; \
+	  exit $$$${PIPESTATUS[0]}
+	rm -f $$($(1)_RESULTS)/5_2_route_eco2.hold
+	for sdc in $$(abspath $$($(1)_MODES)); do \
+	  log=$$(abspath $$($(1)_WORK))/logs/5_2_eco_hold_3_$$$$(basename $$$$sdc .sdc).log; \
+	  ECO_HOLD_DB=5_2_route_eco2.odb ECO_HOLD_SPEF=$$($(1)_RESULTS)/5_2_route_eco2_fast.spef ECO_HOLD_SDC=$$$$sdc \
+	    ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_eco2.hold $$($(1)_ECO_SESSION) eco_hold_list.tcl > $$$$log 2>&1 \
+	    || { tail -20 $$$$log; exit 1; }; \
+	  grep "^eco_hold_list:" $$$$log; \
+	done
+	ECO_ROUND=3 ECO_STEPS="$$($(1)_ECO_THIRD_STEPS)" ECO_INPUT=5_2_route_eco2.odb \
+	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_eco2.spef ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_eco2.hold \
+	  $$($(1)_ECO_SESSION) eco_saved.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_3.log; \
+	  exit $$$${PIPESTATUS[0]}
+	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco-close
+
+# The last round's 5_2_route.odb, extracted, and its checksum
+$(1)-eco-close:
+	$$($(1)_ORFS) vars > /dev/null
 	ECO_EXTRACT_DB=5_2_route.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_eco.spef \
 	  $$($(1)_ECO_SESSION) eco_extract.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_after.log; \
 	  exit $$$${PIPESTATUS[0]}
