@@ -20,10 +20,14 @@ decode_engine_CONFIG = flow/engine/config.mk
 decode_engine_SDC = constraints/decode_engine.func.sdc
 decode_engine_MODES = constraints/decode_engine.func.sdc constraints/decode_engine.shift.sdc
 decode_engine_FLOW_SDC = flow/engine/flow.sdc
-# The routed-database ECO: setup sizing in the first round, and the electrical step
-# again in the second, after the first round's changes (flow/flow.mk)
+# The routed-database ECO: setup sizing in the first round, and again in the second
+# with the clk_cfg divider's clock delay and the electrical step, after the first
+# round's changes, whose hold gates and routes left the matcher's paths from the
+# clk_cfg settings 0.12 ns short at sign-off (flow/flow.mk)
 decode_engine_ECO_FIRST_STEPS = split size fanout electrical clock hold antenna
-decode_engine_ECO_SECOND_STEPS = electrical hold antenna
+decode_engine_ECO_SECOND_STEPS = size clock_delay electrical hold antenna
+# a third for the hold that the clock delay moves, from fast-corner lists after it
+decode_engine_ECO_THIRD_STEPS = hold antenna
 $(eval $(call flow_level,decode_engine))
 
 .PHONY: all test cases model-test unit bench function early floorplan-check-fails signoff clean

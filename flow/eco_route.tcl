@@ -18,6 +18,8 @@
 #   4. Clock nets: a clock buffer over the fanout limit is cloned and its sinks split
 #      in two; a clock net whose register clock pins see more than ECO_CLOCK_SLEW gets
 #      a buffer (ECO_CLOCK_BUFFER).
+#      Step "clock_delay": a clock pin named in ECO_CLOCK_DELAYS gets the cell named
+#      beside it ahead of it.
 #   5. Endpoints under the hold margin (ECO_HOLD_MARGIN) get a delay gate from
 #      ECO_HOLD_CELLS; an output port gets it ahead of the buffer that drives it. The
 #      endpoints and their hold slack come from sessions with the fast corner alone,
@@ -474,6 +476,46 @@ proc eco_clock_buffers {found buffer} {
   }
 }
 
+# Useful skew at named clock pins (step "clock_delay", in one round only): ECO_CLOCK_DELAYS
+# holds pairs of a register clock pin and a cell, which goes ahead of that pin alone,
+# beside it, on a clock net of its own
+proc eco_clock_delays {pairs} {
+  if {[llength $pairs] % 2} {
+    error "eco: ECO_CLOCK_DELAYS needs pairs of a clock pin and a cell: $pairs"
+  }
+  set index 0
+  foreach {pattern cell} $pairs {
+    # the register's name is a pattern ('?' for the '$' of a synthesized name, which the
+    # flow's variable files would expand), and must match one instance
+    set slash [string last / $pattern]
+    set inst_pattern [string range $pattern 0 [expr {$slash - 1}]]
+    set pin [string range $pattern [expr {$slash + 1}] end]
+    set found {}
+    foreach inst [$::block getInsts] {
+      if {[string match $inst_pattern [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      error "eco: ECO_CLOCK_DELAYS: $inst_pattern matches [llength $found] instances"
+    }
+    set iterm [[lindex $found 0] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: ECO_CLOCK_DELAYS names no connected pin $pattern"
+    }
+    set name [eco_db_pin_name $iterm]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list $name] \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name ${::eco_prefix}clock_delay_$index
+    set new [[$::block findITerm $name] getNet]
+    $new setSigType CLOCK
+    eco_say "clock pin $name: behind a new $cell on [$new getName], from [$net getName]"
+    incr index
+  }
+}
+
 # 5. HOLD
 # Endpoints under the hold margin on the extracted wires get a delay gate in front of
 # them, the smallest whose delay in this design covers the shortfall, if the
@@ -914,6 +956,9 @@ if {"hold" in $steps} {
 if {"clock" in $steps} {
   eco_clock_fanout $::env(ECO_MAX_FANOUT)
   eco_clock_buffers $clock_nets $::env(ECO_CLOCK_BUFFER)
+}
+if {"clock_delay" in $steps} {
+  eco_clock_delays $::env(ECO_CLOCK_DELAYS)
 }
 if {[llength $hold_endpoints]} {
   eco_hold_gates $hold_endpoints $hold_delays $::env(ECO_HOLD_MARGIN)

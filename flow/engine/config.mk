@@ -172,6 +172,15 @@ export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ANTENNA_BUFFER = sg13g2_buf_8
 export ECO_ANTENNA_ROUNDS = 3
+# Useful skew (step "clock_delay", second round): the clk_cfg divider flop sits on the
+# root mux's output at 0.3 ns, and its data come from the divider's run flop on the
+# clk_bit leaf in the pods' window (4.27 ns), a 1 ns crossing that missed setup by
+# 0.069 ns in the tree and hold pass and in the sizing pass's first round (sizes of the
+# run flop and the two gates between did not help). A delay cell ahead of its clock
+# pin takes the whole clk_cfg domain about 0.22 ns later: the clk_cfg registers' own
+# port budgets and skew follow their mean, and the setup from clk_cfg into the other
+# domains, which loses it, is the sizing step's
+export ECO_CLOCK_DELAYS = u_clock_reset.cfg_divider_q?_DFF_PN0_/CLK sg13g2_dlygate4sd1_1
 # No net at a pod or SRAM pin is routed again unless the router names it: with all of
 # them and the ports (1,816 nets) routed again, the detailed route held 392,000
 # violations after three iterations
