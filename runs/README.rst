@@ -341,6 +341,28 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - clean (main decks)
      - 16,263 cells
      - tree_hold_pass.rst
+   * - sizing pass, pod (third ECO round: setup sizing, electrical), fill, GDS, views, full
+       sign-off
+     - pod
+     - GDS; SIGNOFF OPEN (size, slack)
+     - -1.000 (sign-off)
+     - -120.4
+     - +0.208 slow, +0.036 fast, +0.030 shift fast
+     - 0
+     - clean (main decks)
+     - 68,858 cells, 66.1%
+     - sizing_pass.rst
+   * - sizing pass, top (ECO again from the router's database with sizing and a clock
+       delay at the clk_cfg divider), fill, GDS, sign-off
+     - top
+     - GDS; open gatesim (tool) and levels (the pod's OPEN)
+     - +0.045 (sign-off)
+     - 0
+     - +0.216 slow, +0.037 fast, +0.037 shift fast
+     - 0
+     - clean (main decks)
+     - 16,263 cells
+     - sizing_pass.rst
 
 
 .. list-table:: Function runs

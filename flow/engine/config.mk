@@ -179,7 +179,8 @@ export ECO_ANTENNA_ROUNDS = 3
 # run flop and the two gates between did not help). A delay cell ahead of its clock
 # pin takes the whole clk_cfg domain about 0.22 ns later: the clk_cfg registers' own
 # port budgets and skew follow their mean, and the setup from clk_cfg into the other
-# domains, which loses it, is the sizing step's
+# domains, which loses it, is the sizing step's. It took the clk_cfg sinks' insertion
+# in the clock report (make clock-report) to 5.12 ns, over its 5.1 ns (runs/sizing_pass.rst)
 export ECO_CLOCK_DELAYS = u_clock_reset.cfg_divider_q?_DFF_PN0_/CLK sg13g2_dlygate4sd1_1
 # No net at a pod or SRAM pin is routed again unless the router names it: with all of
 # them and the ports (1,816 nets) routed again, the detailed route held 392,000
