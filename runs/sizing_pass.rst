@@ -181,6 +181,13 @@ Next work
   in the lane's carry chain or a second cycle for ``done``) or useful skew at ``done``.
 - The pod's size is structural: bit recovery and the frame decoder are twice their
   planned size.
-- The ``clk_cfg`` insertion: a cell with less delay than ``sg13g2_dlygate4sd1_1`` ahead of
-  the divider flop (the divider path needs 0.07 ns and more), or the divider path's
-  logic moved, would give the 20 ps back.
+- The ``clk_cfg`` insertion: a scratch session on the final database with the slow
+  corner alone, swapping the delay cell ahead of the ``clk_cfg`` divider flop, gave the
+  divider path's setup +0.168 ns with ``sg13g2_dlygate4sd1_1`` (as built), +0.066 ns
+  with ``sg13g2_buf_1``, +0.073 ns with ``buf_2`` and +0.101 ns with ``buf_4``
+  (recovery +0.283, +0.180, +0.188, +0.216 ns). ``buf_4`` keeps the path above the
+  block's worst setup (+0.092 ns) with about 0.07 ns less delay, which would bring the
+  ``clk_cfg`` sinks back under 5.1 ns; that session did not update the generated
+  clock's latency after a swap, so the insertion itself was not measured. Not run:
+  it needs the top's second and third ECO rounds, its sign-off and its rule decks
+  again.
