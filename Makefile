@@ -10,9 +10,10 @@ decode_pod_CONFIG = flow/pod/config.mk
 decode_pod_SDC = constraints/decode_pod.func.sdc
 decode_pod_MODES = constraints/decode_pod.func.sdc constraints/decode_pod.shift.sdc
 decode_pod_FLOW_SDC = flow/pod/flow.sdc
-# The routed-database ECO: the stock two rounds, then setup sizing and the electrical
-# steps again in a third (flow/flow.mk)
-decode_pod_ECO_THIRD_STEPS = split size electrical clock hold antenna
+# The routed-database ECO: the stock two rounds, then in a third the resizer's buffer
+# chains on failing paths taken out, setup sizing and the electrical steps again
+# (flow/flow.mk)
+decode_pod_ECO_THIRD_STEPS = unchain split size electrical clock hold antenna
 $(eval $(call flow_level,decode_pod))
 
 decode_engine_TOP = decode_engine
@@ -112,8 +113,14 @@ scan-shift-fails:
 test: model-test floorplan-check-fails
 	$(MAKE) -j3 unit function test-flow
 
+# The pod is placed here without the placer's timing- and routability-driven modes,
+# which took 502 s of the 1,242 s of the CI run of commit 93b2655: the level checks and
+# the early sign-off run that follow judge its constraints, area, outline and pins,
+# which those modes do not change. Its slack figures at placement come from the
+# release flow (make signoff), which places with both modes.
 .PHONY: test-flow
-test-flow: decode_pod-ci
+test-flow:
+	$(MAKE) decode_pod-ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 	$(MAKE) decode_pod-placed-views
 	$(MAKE) decode_engine-synth
 	$(MAKE) early

@@ -6,6 +6,8 @@
 # that the sign-off runs of the routed design reported, and touches only the nets that
 # it changes; those are routed again at the end, the rest keep their wires.
 #
+#   0. Chains of the resizer's setup buffers on paths that miss setup are taken out,
+#      as far as hold allows (step "unchain", flow/eco_unchain.tcl).
 #   1. Delay gates that hold repair put at a driver shared by setup-critical loads: the
 #      loads that miss setup and keep the hold margin (ECO_HOLD_SPLIT_MARGIN) without
 #      the gate move to the gate's input.
@@ -48,6 +50,7 @@ if {![info exists eco_routed_input]} {
 set eco_log_dir $::env(REPORTS_DIR)
 source $::env(FLOW_ROOT)/flow/eco_open_paths.tcl
 source $::env(FLOW_ROOT)/flow/eco_size.tcl
+source $::env(FLOW_ROOT)/flow/eco_unchain.tcl
 source $::env(FASTROUTE_TCL)
 # A level whose flow constraints differ from its functional mode's (the top leaves
 # test_mode free for repair, which moves its divided clocks' launch edges) reads the
@@ -926,6 +929,10 @@ eco_summary before
 # on the extracted wires: the delay gates, then what the later steps act on
 set before [eco_snapshot]
 global_route -start_incremental
+if {"unchain" in $steps} {
+  eco_unchain $::env(ECO_UNCHAIN_LENGTH) $::env(ECO_HOLD_MARGIN)
+  eco_summary unchain
+}
 if {"split" in $steps} {
   # a path freed of one gate may show another behind it
   for {set round 0} {$round < 4} {incr round} {

@@ -11,6 +11,9 @@ ECO_SECOND_STEPS ?= hold antenna
 # a cell for a larger drive, and the most sizes tried in a round
 export ECO_SIZE_GAIN ?= 0.005
 export ECO_SIZE_TRIALS ?= 10000
+# Chains of the resizer's setup buffers (step "unchain", flow/eco_unchain.tcl): the
+# shortest chain taken out
+export ECO_UNCHAIN_LENGTH ?= 3
 # Capacitance factors of the ECO's slow and fast extracted wires (flow/eco_extract.tcl)
 export ECO_CAP_SLOW ?= 1.12
 export ECO_CAP_FAST ?= 0.88

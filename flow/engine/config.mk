@@ -179,9 +179,13 @@ export ECO_ANTENNA_ROUNDS = 3
 # run flop and the two gates between did not help). A delay cell ahead of its clock
 # pin takes the whole clk_cfg domain about 0.22 ns later: the clk_cfg registers' own
 # port budgets and skew follow their mean, and the setup from clk_cfg into the other
-# domains, which loses it, is the sizing step's. It took the clk_cfg sinks' insertion
-# in the clock report (make clock-report) to 5.12 ns, over its 5.1 ns (runs/sizing_pass.rst)
-export ECO_CLOCK_DELAYS = u_clock_reset.cfg_divider_q?_DFF_PN0_/CLK sg13g2_dlygate4sd1_1
+# domains, which loses it, is the sizing step's. With sg13g2_dlygate4sd1_1 it took the
+# clk_cfg sinks' insertion in the clock report (make clock-report) to 5.12 ns, over its
+# 5.1 ns (runs/sizing_pass.rst). On the sizing pass's final database, with the slow
+# corner alone, the divider flop's setup came out +0.168 ns with dlygate4sd1_1, +0.066
+# with buf_1, +0.073 with buf_2 and +0.101 with buf_4, which has about 0.07 ns less
+# delay than the delay gate: buf_4 keeps the setup with the least insertion
+export ECO_CLOCK_DELAYS = u_clock_reset.cfg_divider_q?_DFF_PN0_/CLK sg13g2_buf_4
 # No net at a pod or SRAM pin is routed again unless the router names it: with all of
 # them and the ports (1,816 nets) routed again, the detailed route held 392,000
 # violations after three iterations
