@@ -2,6 +2,14 @@ SHELL := /bin/bash
 FLOW_CORES ?= 4
 export FLOW_CORES
 
+# A stage is redone when its inputs' content changes, not their dates: each tracked file
+# whose content is the one recorded in build/content_dates.json gets the date recorded
+# with it back before make compares dates, and the rest are recorded with their own
+# (scripts/content_dates.py)
+ifeq ($(MAKELEVEL),0)
+$(info $(shell python3 scripts/content_dates.py sync build/content_dates.json))
+endif
+
 include flow/flow.mk
 
 # LEVELS
@@ -30,6 +38,10 @@ decode_engine_ECO_SECOND_STEPS = size clock_delay electrical hold antenna
 # a third for the hold that the clock delay moves, from fast-corner lists after it
 decode_engine_ECO_THIRD_STEPS = hold antenna
 $(eval $(call flow_level,decode_engine))
+
+.PHONY: content-dates-test
+content-dates-test:
+	python3 scripts/content_dates.py selftest
 
 .PHONY: all test cases model-test unit bench function early floorplan-check-fails signoff clean
 
@@ -110,7 +122,7 @@ scan-shift-fails:
 
 # CI: the README's test command. The unit tests, the mutant runs and the pod's flow go
 # side by side; the unit tests had run alone ahead of them for 6.5 minutes.
-test: model-test floorplan-check-fails
+test: model-test floorplan-check-fails content-dates-test
 	$(MAKE) -j3 unit function test-flow
 
 # The pod is placed here without the placer's timing- and routability-driven modes,

@@ -124,7 +124,7 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test command: the model tests, then the unit tests, `signoff run --only lock,design,bench,mutants,coverage` and the pod's flow through global placement with its level checks side by side, the floorplan check's bad case, `signoff run --early` on both levels, and the reset X-check with its bad case |
+| `make test` | the CI test command: the model tests, the content-dates self-test, then the unit tests, `signoff run --only lock,design,bench,mutants,coverage` and the pod's flow through global placement (without the placer's timing- and routability-driven modes, which the level checks and the early run do not judge) with its level checks side by side, the floorplan check's bad case, `signoff run --early` on both levels, and the reset X-check with its bad case |
 | `make bench` | builds the block bench with Verilator and runs every case |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make decode_pod-place-gp`, `make decode_engine-route` | a level through a stage; `make LEVEL-do-STEP` runs one ORFS step from the saved database before it |
@@ -132,6 +132,11 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make LEVEL-eco`, `make LEVEL-eco-second`, `make LEVEL-eco-third` | the routed-database ECO's rounds from the router's database (two, or three where the level names a third), or one round alone from the round before's result |
 | `make own-checks` | the project's own checks on the final databases (table above) |
 | `make signoff` | every level to GDS, the full sign-off runs and the project's own checks (hours; outside CI) |
+
+Every `make` first gives each tracked file whose content is unchanged the date that it
+had when it was recorded (`scripts/content_dates.py`, manifest `build/content_dates.json`),
+so that a checkout or a build folder brought back leaves the stages alone and a stage
+is redone when its inputs' content changes, not their dates.
 
 `.ci/run` calls `make test`. Its last run, in a clean clone of commit 93b2655 with an
 empty HOME, passed in 21 minutes (1,242 s), against the 20 minutes aimed at, beside the
