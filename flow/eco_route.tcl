@@ -864,7 +864,10 @@ proc eco_place_and_route {before tag} {
   eco_say "$tag: [dict size $moved_insts] cells new, resized or moved, $dirty nets to route\
     again, $macro_nets nets at macro pins or ports in their reach, $diagonal nets with a\
     diagonal step and $rule_nets under a rule routed again"
-  if {$dirty + $macro_nets + $diagonal == 0} {
+  # the rule nets have lost their wires above, so a round that changed nothing else
+  # still routes them (the top's third round of the unchain pass, with no hold endpoint,
+  # had left its 24 trunk nets unrouted)
+  if {$dirty + $macro_nets + $diagonal + $rule_nets == 0} {
     global_route -end_incremental
     return
   }
