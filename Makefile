@@ -167,6 +167,22 @@ signoff-runs:
 own-checks: reset-xcheck scan-shift-levels flat-timing clock-report port-timing \
   decode_pod-open-paths decode_engine-open-paths
 
+# Depth of the pod's clock tree for other distances between buffers, from its placed
+# database, without balancing or repair (scripts/cts_probe.tcl; ESTIMATES)
+CTS_PROBE_DISTANCES ?= 100 200 300 500
+.PHONY: decode_pod-cts-probe
+decode_pod-cts-probe:
+	$(decode_pod_ORFS) vars > /dev/null
+	mkdir -p build/cts_probe
+	for distance in $(CTS_PROBE_DISTANCES); do \
+	  PROBE_DISTANCE=$$distance PROBE_REPORT=$(abspath build/cts_probe)/decode_pod_$$distance.txt \
+	    bash -c '. $(abspath $(decode_pod_WORK))/objects/vars.sh 2> /dev/null; CORNERS=slow \
+	    SCRIPTS_DIR=$(FLOW_HOME)/scripts timeout 30m openroad -exit -no_splash -threads 1 \
+	    $(FLOW_ROOT)/scripts/cts_probe.tcl' > build/cts_probe/decode_pod_$$distance.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat build/cts_probe/decode_pod_*.txt; exit $$status
+
 scan-shift-levels:
 	$(MAKE) scan-shift SHIFT_LEVEL=decode_pod
 	$(MAKE) scan-shift SHIFT_LEVEL=decode_engine

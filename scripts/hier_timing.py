@@ -8,7 +8,8 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SCRIPTS = ["scripts/flat_timing.tcl", "scripts/clock_sinks.tcl", "scripts/outside_clocks.tcl",
+SCRIPTS = ["scripts/flat_timing.tcl", "scripts/clock_sinks.tcl", "scripts/clock_arrivals.tcl",
+           "scripts/outside_clocks.tcl",
            "scripts/port_paths.tcl"]
 
 # LIMITS
