@@ -73,7 +73,12 @@ export SCAN_PORT_BUFFER = sg13g2_buf_2
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# 300 um between the tree's buffers in place of 100: on the sizing pass's placed pod the
+# tree builder alone gave the clk_bit registers a mean arrival of 2.42 ns in place of
+# 3.09 and a latest of 2.94 in place of 3.61, with 3,031 buffers in place of 3,885
+# (make decode_pod-cts-probe, placement estimates), where the pods' clk_core registers
+# had 5.59 ns of insertion from the block's clk_bit port against 5.1 (make clock-report)
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(POD_DIR)/cts.tcl
 # clk_core is delayed at its pin to clk_bit's mean register arrival (cts.tcl)

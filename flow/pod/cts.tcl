@@ -26,6 +26,25 @@ set core_pins [get_pins [all_registers -clock clk_core -clock_pins]]
 if {[llength $bit_pins] == 0 || [llength $core_pins] == 0} {
   error "cts: no register clock pins on clk_bit or clk_core"
 }
+# Each clock pin feeds its tree's root and a balancing branch, over 238 fF of wire on the
+# sizing pass's clk_bit. A strong buffer at each pin takes over both, so that the pin's
+# own load is one short wire: the pod's constraints drive the pins with sg13g2_buf_4 and
+# the top's trunks with sg13g2_buf_16, and with the long wire at the pin the pod's
+# clk_bit registers came out 0.24 ns earlier in the block than alone, and its clk_core
+# registers, balanced to them here, 0.29 ns later than them in the block (make
+# clock-report, sizing pass). The delay cells of the balance go in ahead of it.
+proc pin_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+foreach port {clk_bit clk_core} {
+  set bterm [$block findBTerm $port]
+  insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$bterm getNet] getName] \
+    -location [pin_location $bterm] -buffer_name ${port}_balance_drive
+}
+estimate_parasitics -placement
+
 set gap [expr {[mean_arrival $bit_pins] - [mean_arrival $core_pins]}]
 set tolerance $::env(CLOCK_SKEW_TOLERANCE)
 puts [format "cts: clk_bit registers %.3f ns, clk_core registers %.3f ns" \
@@ -41,15 +60,9 @@ if {abs($gap) > $tolerance} {
     set early_pins $bit_pins
     set late_pins $core_pins
   }
-  # The pin feeds the tree's root and a balancing branch. A strong buffer at the pin takes
-  # over both, so that the delay cells ahead of it drive one short wire.
+  # the delay cells drive the short wire to the pin's strong buffer
   set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[$bterm getNet] getName] \
-    -location $location -buffer_name ${port}_balance_drive
-  estimate_parasitics -placement
+  set location [pin_location $bterm]
   set added {}
   while {1} {
     set target [mean_arrival $late_pins]
@@ -99,5 +112,14 @@ if {$::env(REPAIR_SETUP) && $::env(REPAIR_HOLD)} {
 } elseif {$::env(REPAIR_HOLD)} {
   repair_timing_helper -hold
 }
+# The resizer strings chains of rebuffer cells on paths that it then leaves failing (33
+# chains of 3 to 33 buffers on the sizing pass's routed pod): they come out here, as
+# far as the hold margin allows, as in the routed-database ECO (flow/eco_unchain.tcl)
+proc eco_say {text} {
+  puts "cts: $text"
+}
+set ::block $block
+source $::env(FLOW_ROOT)/flow/eco_unchain.tcl
+eco_unchain $::env(ECO_UNCHAIN_LENGTH) $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
