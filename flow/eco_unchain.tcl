@@ -10,7 +10,7 @@
 #
 # A chain is a run of rebuffer cells in which each drives the next and nothing else. A
 # chain of ECO_UNCHAIN_LENGTH buffers or more whose last output misses setup is taken
-# out with remove_buffers, its loads going to the net ahead of it, unless that would
+# out, its loads going to the net ahead of it, unless that would
 # take the worst hold slack through it under the hold margin: the chain then keeps as
 # many of its last buffers as the hold margin needs. The hold slack through the chain
 # and the chain's delay are this session's, with both corners loaded, where hold reads
@@ -82,6 +82,53 @@ proc eco_unchain_arrival {pin} {
   return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
 }
 
+proc eco_unchain_remove {names} {
+  # the buffers named, a run in which each drives the next alone, come out: the loads of
+  # the last one's output go to the first one's input net. The edits are the database's
+  # own, as in the delay-gate step, which the incremental global router follows
+  # (remove_buffers stopped it with GRT-0703 on the routed pod).
+  set insts {}
+  foreach name $names {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: chain buffer $name not found"
+    }
+    lappend insts $inst
+  }
+  set input [eco_unchain_input [lindex $insts 0]]
+  set output [eco_unchain_output [lindex $insts end]]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    error "eco: chain from $name has an unconnected end"
+  }
+  foreach bterm [$output getBTerms] {
+    error "eco: chain from [lindex $names 0] drives port [$bterm getName]"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq [lindex $insts end]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach inst $insts {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      # the nets inside the run, and its output net, are left without pins
+      if {$net ne $input && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
 proc eco_unchain {length hold_margin} {
   set chains [eco_unchain_chains]
   set remove {}
@@ -101,35 +148,25 @@ proc eco_unchain {length hold_margin} {
       set step [expr {$delay / $count}]
       set keep [expr {min($count, int(ceil(($hold_margin - ($hold - $delay)) / $step)) + 1)}]
     }
-    set out [lrange $chain 0 end-$keep]
-    if {$keep == 0} {
-      set out $chain
+    if {$keep >= $count} {
+      eco_say [format "chain of %d from %s: setup %.3f ns, hold %.3f ns, %.3f ns of delay at\
+        the fast corner; kept whole for hold" $count [lindex $chain 0] $setup $hold $delay]
+      continue
     }
+    set out [lrange $chain 0 end-$keep]
     eco_say [format "chain of %d from %s: setup %.3f ns, hold %.3f ns, %.3f ns of delay at the\
       fast corner; %d taken out, %d kept for hold" $count [lindex $chain 0] $setup $hold $delay \
       [llength $out] $keep]
     incr kept $keep
     incr taken [llength $out]
-    lappend remove {*}$out
+    lappend remove $out
   }
-  # remove_buffers with no name would strip every buffer of the design, the tree's too
   if {![llength $remove]} {
     eco_say "unchain: no chain of $length or more on a path that misses setup"
     return 0
   }
-  set insts {}
-  foreach name $remove {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: chain buffer $name not found"
-    }
-    lappend insts $name
-  }
-  remove_buffers {*}$insts
-  foreach name $remove {
-    if {[$::block findInst $name] ne "NULL"} {
-      error "eco: chain buffer $name still in the design after remove_buffers"
-    }
+  foreach out $remove {
+    eco_unchain_remove $out
   }
   eco_say "unchain: $taken buffers taken out of chains, $kept kept for hold"
   return $taken
