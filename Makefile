@@ -63,8 +63,15 @@ unit:
 bench:
 	tests/bench/run.sh
 
-function:
+# The two levels' runs go side by side: the top's mutant runs (1,237 s in the CI run of
+# commit c068ea7) set the CI's length, and the pod's run (153 s) had gone ahead of them
+.PHONY: function function-pod function-engine
+function: function-pod function-engine
+
+function-pod:
 	signoff run signoff/decode_pod.toml --only lock,design,coverage --out build/signoff/function_pod
+
+function-engine:
 	signoff run signoff/decode_engine.toml --only lock,design,bench,mutants,coverage -j $(FLOW_CORES) --out build/signoff/function_engine
 
 # The top is judged on its synthesized netlist, which needs the placed pod's views
@@ -123,7 +130,7 @@ scan-shift-fails:
 # CI: the README's test command. The unit tests, the mutant runs and the pod's flow go
 # side by side; the unit tests had run alone ahead of them for 6.5 minutes.
 test: model-test floorplan-check-fails content-dates-test
-	$(MAKE) -j3 unit function test-flow
+	$(MAKE) -j4 unit function-pod function-engine test-flow
 
 # The pod is placed here without the placer's timing- and routability-driven modes,
 # which took 502 s of the 1,242 s of the CI run of commit 93b2655: the level checks and
@@ -166,6 +173,20 @@ signoff-runs:
 
 own-checks: reset-xcheck scan-shift-levels flat-timing clock-report port-timing \
   decode_pod-open-paths decode_engine-open-paths
+
+# The layout pictures of the run records and the README (scripts/layout_picture.py), from
+# the final DEFs, Metal2 to TopMetal1; the block shows the pods as their abstracts
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef)
+PICTURE_LAYERS = Metal2 Metal3 Metal4 Metal5 TopMetal1
+.PHONY: pictures
+pictures:
+	PICTURE_LAYERS="$(PICTURE_LAYERS)" $(or $(PYTHON_EXE),python3) scripts/layout_picture.py \
+	  build/decode_pod/results/6_final.def runs/pod_routed.png 600 800 $(PICTURE_LEFS)
+	PICTURE_LAYERS="$(PICTURE_LAYERS)" $(or $(PYTHON_EXE),python3) scripts/layout_picture.py \
+	  build/decode_engine/results/6_final.def runs/engine_routed.png 2000 800 $(PICTURE_LEFS) \
+	  build/decode_pod/views/decode_pod.lef
 
 # Depth of the pod's clock tree for other distances between buffers, from its placed
 # database, without balancing or repair (scripts/cts_probe.tcl; ESTIMATES)

@@ -363,6 +363,39 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - clean (main decks)
      - 16,263 cells
      - sizing_pass.rst
+   * - unchain pass, pod (third ECO round again: the resizer's buffer chains out, sizing,
+       electrical), fill, GDS, views, full sign-off
+     - pod
+     - GDS; SIGNOFF OPEN (size, slack)
+     - -1.003 (sign-off)
+     - -119.3
+     - +0.201 slow, +0.036 fast, +0.030 shift fast
+     - 0
+     - clean (main decks)
+     - 68,858 cells, 66.0%
+     - unchain_pass.rst
+   * - unchain pass, top (second and third ECO rounds again, ``sg13g2_buf_4`` as the
+       clk_cfg divider's clock delay), fill, GDS, sign-off
+     - top
+     - GDS; open gatesim (tool) and levels (the pod's OPEN)
+     - +0.045 (sign-off)
+     - 0
+     - +0.216 slow, +0.037 fast, +0.037 shift fast
+     - 0
+     - clean (main decks)
+     - 16,263 cells
+     - unchain_pass.rst
+   * - pod's next layout (300 um tree buffer distance, pin buffers, chains out at the
+       tree), from the sizing pass's placement
+     - pod
+     - routed (no DRC or antenna violation); ECO running
+     - -0.820 after the tree (placement parasitics)
+     - -121.8
+     - +0.112 (slow, placement parasitics)
+     - 0 at global route
+     - not run
+     - not measured
+     - unchain_pass.rst
 
 
 .. list-table:: Function runs

@@ -9,23 +9,23 @@ decode_engine,exceptions,10
 decode_engine,hold_slack_ns,0.037249
 decode_engine,max_delays_ns,5
 decode_engine,period_ns,5
-decode_engine,power_mw,15.2017
-decode_engine,setup_slack_ns,0.045286
+decode_engine,power_mw,15.205
+decode_engine,setup_slack_ns,0.044713
 decode_engine,synth_cells,17971
 decode_engine,timed_endpoints,16195
-decode_engine,wire_length_um,3.29758e+06
+decode_engine,wire_length_um,3.29756e+06
 decode_pod,bench_frame_latency_cycles,27
 decode_pod,bench_record_rate_pct,100
-decode_pod,cell_area_um2,1.62857e+06
+decode_pod,cell_area_um2,1.62645e+06
 decode_pod,core_area_um2,3.56881e+06
 decode_pod,die_area_um2,3.63574e+06
 decode_pod,excepted_endpoints,32
 decode_pod,exceptions,8
-decode_pod,hold_slack_ns,0.029891
+decode_pod,hold_slack_ns,0.029954
 decode_pod,max_delays_ns,5
 decode_pod,period_ns,5
-decode_pod,power_mw,95.1261
-decode_pod,setup_slack_ns,-1.00025
+decode_pod,power_mw,95.1139
+decode_pod,setup_slack_ns,-1.00308
 decode_pod,synth_cells,143947
 decode_pod,timed_endpoints,60019
-decode_pod,wire_length_um,4.95696e+06
+decode_pod,wire_length_um,4.95374e+06

@@ -29,10 +29,10 @@ if {[llength $bit_pins] == 0 || [llength $core_pins] == 0} {
 # Each clock pin feeds its tree's root and a balancing branch, over 238 fF of wire on the
 # sizing pass's clk_bit. A strong buffer at each pin takes over both, so that the pin's
 # own load is one short wire: the pod's constraints drive the pins with sg13g2_buf_4 and
-# the top's trunks with sg13g2_buf_16, and with the long wire at the pin the pod's
-# clk_bit registers came out 0.24 ns earlier in the block than alone, and its clk_core
-# registers, balanced to them here, 0.29 ns later than them in the block (make
-# clock-report, sizing pass). The delay cells of the balance go in ahead of it.
+# the top's trunks with sg13g2_buf_16. With the long wire at the clk_bit pin, the two
+# domains' mean register arrivals, balanced here to 0.05 ns apart, came 0.29 ns apart in
+# the block, counted from each pin's first load (make clock-report, sizing pass;
+# runs/unchain_pass.rst). The delay cells of the balance go in ahead of the buffer.
 proc pin_location {bterm} {
   set box [$bterm getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
