@@ -169,7 +169,8 @@ constraints, area, outline and pins). ``.ci/run`` in a clean clone of commit c06
 with an empty HOME, beside the pod's next route and the top's rule-deck run: passed in
 1,396 s. The pod's placement took 85 s (502 s before); the top's function run, whose
 mutant runs took 1,237 s, set the length, after the pod's function run (153 s), which
-the ``Makefile`` now runs beside it.
+the ``Makefile`` now runs beside it (commit 0d08dc4). ``.ci/run`` of commit 0d08dc4,
+beside the pod's next ECO at 8 threads: passed in 1,260 s.
 
 The pod's clock tree
 --------------------
@@ -265,8 +266,14 @@ The pod's next layout from the sizing pass's placed database, in a folder of its
   32 min, no violation, no antenna violation, 4,868,620 um of wire and 661,956 vias (the
   sizing pass's final pod: 4,956,965 um and 674,322 vias).
 - The routed-database ECO (``make decode_pod-eco-from-route`` in ``build/pod_tree``, 8
-  threads) started at the end of this pass and was still running when it was recorded;
-  its figures, the pod's views and the top's layout on them are the next pass's.
+  threads) started at the end of this pass. Its extraction of the router's database, in
+  the ECO's session with both corners loaded, read setup -1.033 ns, -265.2 ns in all,
+  and hold -0.245 ns, against -1.015, -361.4 and -0.163 ns for the fourth pass's routed
+  pod (``eco_pass.rst``); the hold lists of the fast corner alone held 358 func and 324
+  shift endpoints under 0.05 ns. Its first round had routed its 893 changed nets (361
+  hold gates among its new cells) and was in its antenna rounds when this pass was
+  recorded; its result, the pod's views and the top's layout on them are the next
+  pass's.
 
 Next work
 ---------

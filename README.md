@@ -87,7 +87,7 @@ verdicts), `runs/sizing_pass.rst` the pass before.
 | port timing, outside clocks at 5.1 ns | >= 0 | output hold -0.729 ns slow, -3.252 ns fast at `cfg_phase`; input setup -0.203 ns fast at `scan_in[9]`, -0.040 ns slow at `m_res_tready` | `make port-timing`, unchain pass |
 | static IR drop, top | 1% | 0.13% | top sign-off, unchain pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 23 minutes (1,396 s), beside the pod's next detailed route and the top's rule-deck sign-off run; the top's mutant runs took 1,237 s of it | `.ci/run` in a clean clone of commit c068ea7 |
+| CI time | 20 minutes | 21 minutes (1,260 s), beside the pod's next ECO at 8 threads; the top's mutant runs set the length | `.ci/run` in a clean clone of commit 0d08dc4 |
 
 ## Sign-off
 
@@ -147,13 +147,12 @@ had when it was recorded (`scripts/content_dates.py`, manifest `build/content_da
 so that a checkout or a build folder brought back leaves the stages alone and a stage
 is redone when its inputs' content changes, not their dates.
 
-`.ci/run` calls `make test`. Its last run, in a clean clone of commit c068ea7 with an
-empty HOME, passed in 23 minutes (1,396 s), against the 20 minutes aimed at, beside the
-pod's next detailed route (6 threads) and the top's rule-deck sign-off run. The pod's
-placement there took 85 s without the timing- and routability-driven modes (502 s with
-them in the run of commit 93b2655, which took 21 minutes); the top's mutant runs
-(1,237 s) set its length, and the pod's function run (153 s), which had gone ahead of
-them, now runs beside them (not yet timed in CI).
+`.ci/run` calls `make test`. Its last run, in a clean clone of commit 0d08dc4 with an
+empty HOME, passed in 21 minutes (1,260 s), against the 20 minutes aimed at, beside the
+pod's next ECO at 8 threads; that of commit c068ea7 took 1,396 s beside a detailed
+route and the top's rule-deck run. The pod's placement there took 85 s and 144 s without
+the timing- and routability-driven modes (502 s with them in the run of commit 93b2655);
+the top's mutant runs set the length, with the pod's function run beside them.
 
 ## Layout of the repository
 
