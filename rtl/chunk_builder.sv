@@ -31,6 +31,7 @@ module chunk_builder (
   // OPEN CHUNK
   logic [15:0]  open_bits;
   logic [4:0]   open_count;
+  logic [4:0]   room_bits;       // 16 minus open_count
   logic [1:0]   open_markers;
   logic [5:0]   open_kind;
   logic [14:0]  open_position;
@@ -39,7 +40,6 @@ module chunk_builder (
   assign open_used = (open_count != 5'd0) | (open_markers != 2'd0);
 
   // SPLIT POINT
-  logic [4:0] room_bits;
   logic [1:0] room_markers;
   logic       over_bits;
   logic       over_markers;
@@ -60,7 +60,6 @@ module chunk_builder (
   assign position[1] = item_position[7:4];
   assign kind[0] = item_kind[1:0];
   assign kind[1] = item_kind[3:2];
-  assign room_bits = 5'd16 - open_count;
   assign room_markers = 2'd3 - open_markers;
   assign over_bits = {1'b0, count_in} > room_bits;
   assign over_markers = markers_in > room_markers;
@@ -102,13 +101,12 @@ module chunk_builder (
   assign append_bits = flush ? 4'd0 : (close ? split_bits : count_in);
   assign append_markers = flush ? 2'd0 : (close ? split_markers : markers_in);
 
+  // Bits from the count up are never read, so every one of them takes the item's value
+  // and the bits do not wait for the split point.
   always_comb begin
     logic [1:0] slot;
     for (int i = 0; i < 16; i++) begin
-      joined_bits[i] = open_bits[i];
-      if (5'(i) >= open_count && 5'(i) < open_count + {1'b0, append_bits}) begin
-        joined_bits[i] = item_value;
-      end
+      joined_bits[i] = (5'(i) < open_count) ? open_bits[i] : item_value;
     end
     joined_count = open_count + {1'b0, append_bits};
     joined_markers = open_markers + append_markers;
@@ -191,23 +189,27 @@ module chunk_builder (
     if (!rst_n) begin
       open_bits <= 16'd0;
       open_count <= 5'd0;
+      room_bits <= 5'd16;
       open_markers <= 2'd0;
       open_kind <= 6'd0;
       open_position <= 15'd0;
     end else if (restart) begin
       open_count <= 5'd0;
+      room_bits <= 5'd16;
       open_markers <= 2'd0;
       open_kind <= 6'd0;
       open_position <= 15'd0;
     end else if (renew) begin
       open_bits <= {16{item_value}};
       open_count <= rest_count;
+      room_bits <= 5'd16 - {1'b0, count_in} + {1'b0, append_bits};
       open_markers <= rest_markers;
       open_kind <= {2'd0, rest_kind};
       open_position <= {5'd0, rest_position};
     end else begin
       open_bits <= joined_bits;
       open_count <= joined_count;
+      room_bits <= room_bits - {1'b0, append_bits};
       open_markers <= joined_markers;
       open_kind <= joined_kind;
       open_position <= joined_position;
