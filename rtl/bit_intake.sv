@@ -98,6 +98,7 @@ module bit_intake (
   logic        held_q;
   logic [39:0] limit_q;
   logic [15:0] guard_q;
+  logic        guard_short_q;    // guard_q below 8
   logic [39:0] last_time_q;
   logic [7:0]  last_level_q;
   logic        inject;
@@ -139,22 +140,33 @@ module bit_intake (
     .gated_clk   (limit_clock)
   );
 
-  // The limit advances by at most 8 a cycle, so its upper 24 bits change at most once in
-  // 8192 cycles. Their increment is therefore prepared a cycle ahead, which keeps the
-  // carry chain out of the advance. The limit holds still in the cycle after a start,
-  // while the increment of the new limit is formed.
+  // The limit advances by at most 8 a cycle, so bits 15:9 change at most once in 64
+  // cycles and the upper 24 bits at most once in 8192. The increments of both parts, and
+  // whether bits 15:9 are all ones, are therefore prepared a cycle ahead, which keeps the
+  // carry chains out of the advance. The limit holds still in the cycle after a start,
+  // while these are formed for the new limit.
   logic [23:0] upper_next_q;
-  logic [16:0] lower_sum;
+  logic [6:0]  middle_next_q;
+  logic        middle_full_q;
+  logic [3:0]  low_difference;
+  logic [6:0]  lower_count;      // bits 8:3 after the advance, with the carry into bit 9
   logic        fresh_q;
 
-  assign lower_sum = {1'b0, limit_q[15:0]} + {13'd0, 4'd8 - guard_q[3:0]};
+  // The limit advances once the guard is below 8, by 8 less the guard's low three bits.
+  // Those bits are taken from the limit's own, and bit 3 gains a carry unless they borrow.
+  assign low_difference = {1'b0, limit_q[2:0]} - {1'b0, guard_q[2:0]};
+  assign lower_count = {1'b0, limit_q[8:3]} + {6'd0, !low_difference[3]};
 
   always_ff @(posedge limit_clock or negedge rst_n) begin
     if (!rst_n) begin
       upper_next_q <= 24'd0;
+      middle_next_q <= 7'd0;
+      middle_full_q <= 1'b0;
       fresh_q <= 1'b0;
     end else begin
       upper_next_q <= limit_q[39:16] + 24'd1;
+      middle_next_q <= limit_q[15:9] + 7'd1;
+      middle_full_q <= &limit_q[15:9];
       fresh_q <= start;
     end
   end
@@ -163,14 +175,18 @@ module bit_intake (
     if (!rst_n) begin
       limit_q <= 40'd0;
       guard_q <= 16'd0;
+      guard_short_q <= 1'b1;
     end else if (start) begin
       limit_q <= head[39:0];
       guard_q <= timebase_guard;
+      guard_short_q <= timebase_guard[15:3] == 13'd0;
     end else if (!fresh_q) begin
-      if (guard_q[15:3] != 13'd0) begin
+      if (!guard_short_q) begin
         guard_q <= guard_q - 16'd8;
+        guard_short_q <= guard_q[15:3] == 13'd1;
       end else begin
-        limit_q <= {lower_sum[16] ? upper_next_q : limit_q[39:16], lower_sum[15:0]};
+        limit_q <= {(lower_count[6] & middle_full_q) ? upper_next_q : limit_q[39:16],
+                    lower_count[6] ? middle_next_q : limit_q[15:9], lower_count[5:0], low_difference[2:0]};
         guard_q <= 16'd0;
       end
     end
