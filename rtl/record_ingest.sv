@@ -57,8 +57,10 @@ module record_ingest (
 
   // A read may start only if every record behind the macro finds a register even when
   // the consumer stops, so the output, skid and read data registers together take it.
-  assign downstream = {2'b00, out_valid_q} + {2'b00, skid_valid_q} + {2'b00, fetched_valid_q} + {2'b00, pending_q} - {2'b00, pop};
-  assign sram_read  = ~flush & ((stored_q != 11'd0) | written_q) & (downstream < 3'd3);
+  // The registers are counted before the pop, which arrives late from bit recovery and
+  // only picks the limit.
+  assign downstream = {2'b00, out_valid_q} + {2'b00, skid_valid_q} + {2'b00, fetched_valid_q} + {2'b00, pending_q};
+  assign sram_read  = ~flush & ((stored_q != 11'd0) | written_q) & (pop ? (downstream < 3'd4) : (downstream < 3'd3));
 
   // BUFFER MEMORY
   // Only bits 55:0 are stored, because bits 63:56 are reserved on the stream.
@@ -222,10 +224,15 @@ module record_ingest (
 
   // STREAM READY
   // Cleared at once by the core reset. It promises room for one record in the next
-  // cycle, so it looks at the count after this cycle's write and read.
-  logic full_next;
+  // cycle, so it looks at the count after this cycle's write and read. The count is
+  // compared before the read, because the read and the write come late from the pop and
+  // from s_rec_tvalid, and they only pick among the comparisons.
+  logic [10:0] stored_written;
+  logic        full_next;
 
-  assign full_next = stored_next[10] | (sram_write & (stored_next == 11'd1023));
+  assign stored_written = stored_q + {10'd0, written_q};
+  assign full_next = sram_read ? ((stored_written > 11'd1024) | (sram_write & (stored_written == 11'd1024)))
+                               : (stored_written[10] | (sram_write & (stored_written == 11'd1023)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
