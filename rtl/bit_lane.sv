@@ -46,7 +46,7 @@ module bit_lane #(
   logic               finished_q;
   logic               step_q;          // second cycle of a step
   logic               loaded_q;        // first cycle after slot_load
-  logic [8:0]         above_q;         // comparisons of the step's first cycle
+  logic [7:0]         above_q;         // comparisons of the step's first cycle
   logic               level_q;
   logic               active_q;
   logic               open_q;
@@ -54,8 +54,10 @@ module bit_lane #(
   logic [3:0]         remaining_q;     // UART bits left, CAN recessive samples left
   logic [25:0]        distance_sum_q;  // bound minus next sample point, carry-save
   logic [25:0]        distance_carry_q;
-  logic [25:0]        partial_sum_q;   // distance plus the advance still to add, carry-save
-  logic [25:0]        partial_carry_q;
+  logic [25:0]        partial_sum_q;   // distance plus the advance still to add, half sums
+  logic [25:0]        partial_carry_q; // and half carries, both unshifted
+  logic [25:0]        excess_sum_q;    // partial less 8 U and one, carry-save
+  logic [25:0]        excess_carry_q;
   logic [19:0]        unit_q;
   logic [21:0]        unit3_q;
   logic [22:0]        unit5_q;
@@ -107,9 +109,13 @@ module bit_lane #(
   // The distance plus the advance is kept in its own register, loaded with the sum as the
   // distance and the advance are loaded, so that the comparisons start from a register
   // and not from a first carry-save step. It holds still until the second cycle ends.
+  // The register keeps the exclusive or and the and of the two carry-save vectors. Every
+  // carry-save step that reads it then takes one gate for its sum bit and one for its
+  // carry, instead of a three-input sum and a majority.
   logic [25:0] partial_sum;
   logic [25:0] partial_carry;
-  logic [8:0]  above;
+  logic [7:0]  above;
+  logic        past_eight;
   logic [3:0]  points;
   logic [23:0] consumed;
   logic [25:0] taken;
@@ -137,21 +143,23 @@ module bit_lane #(
 
   // the distance exceeds j U exactly when the distance plus ~(j U) is not negative
   always_comb begin
-    for (int j = 0; j <= 8; j++) begin
+    for (int j = 0; j < 8; j++) begin
       logic [25:0] negated;
       logic [25:0] check_sum;
       logic [25:0] check_carry;
       negated = ~{2'b00, multiple[j]};
-      check_sum = partial_sum ^ partial_carry ^ negated;
-      check_carry = {(partial_sum[24:0] & partial_carry[24:0]) | (partial_sum[24:0] & negated[24:0])
-                     | (partial_carry[24:0] & negated[24:0]), 1'b0};
+      check_sum = partial_sum ^ negated;
+      check_carry = {partial_carry[24:0] | (partial_sum[24:0] & negated[24:0]), 1'b0};
       above[j] = !(check_sum[25] ^ check_carry[25] ^ top_carry(check_sum[24:0], check_carry[24:0]));
     end
   end
 
+  // more than eight samples, which is all that done needs, from its own register
+  assign past_eight = !(excess_sum_q[25] ^ excess_carry_q[25] ^ top_carry(excess_sum_q[24:0], excess_carry_q[24:0]));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_q <= 9'd0;
+      above_q <= 8'd0;
     end else begin
       above_q <= above;
     end
@@ -178,9 +186,8 @@ module bit_lane #(
 
   // subtract as the sum plus the inverse plus one, the one entering at the free carry bit
   assign taken = ~{2'b00, consumed};
-  assign distance_sum_next = partial_sum ^ partial_carry ^ taken;
-  assign distance_carry_next = {(partial_sum[24:0] & partial_carry[24:0]) | (partial_sum[24:0] & taken[24:0])
-                                | (partial_carry[24:0] & taken[24:0]), 1'b1};
+  assign distance_sum_next = partial_sum ^ taken;
+  assign distance_carry_next = {partial_carry[24:0] | (partial_sum[24:0] & taken[24:0]), 1'b1};
 
   // TRACKER ON THE SAMPLES
   logic       value;
@@ -296,7 +303,7 @@ module bit_lane #(
   end
 
   // decided in the first cycle, and held in finished_q through the second
-  assign samples_done = !counting | !above[8] | dormant_after_eight;
+  assign samples_done = !counting | !past_eight | dormant_after_eight;
 
   // EVENTS OF THE RECORD
   logic finishing;
@@ -646,17 +653,43 @@ module bit_lane #(
   end
 
   // distance plus the advance to the slot's record, which only the first step adds
+  // The advance is added at every load but that of a step with more samples to come. A
+  // finished lane's partial sum is read again only after the next slot load, which loads
+  // it once more, so the advance need not wait for slot_load. slot_load comes late from
+  // every lane's done.
+  function automatic logic [51:0] carry_save(input logic [25:0] first, input logic [25:0] second,
+                                             input logic [25:0] third);
+    return {first ^ second ^ third,
+            (first[24:0] & second[24:0]) | (first[24:0] & third[24:0]) | (second[24:0] & third[24:0]), 1'b0};
+  endfunction
+
   logic [25:0] addend;
+  logic [25:0] added_sum;
+  logic [25:0] added_carry;
   logic        partial_clock;
 
   always_comb begin
-    addend = 26'd0;
-    if (slot_load) begin
-      addend = {1'b0, advance};
+    addend = {1'b0, advance};
+    if (update && !finished_q) begin
+      addend = 26'd0;
     end else if (trimming) begin
       addend = {1'b0, time_left};
     end
   end
+
+  assign {added_sum, added_carry} = carry_save(distance_sum_d, distance_carry_d, addend);
+
+  // The same sum less 8 U and one, with the unit interval of the next step. Done then
+  // waits for one carry instead of a carry-save step and a carry. The multiple goes in
+  // first, because the addend is ready earlier than the distance.
+  logic [19:0] unit_next;
+  logic [25:0] eight_negated;
+  logic [25:0] reduced_sum;
+  logic [25:0] reduced_carry;
+
+  assign unit_next = (finishing & unit_load) ? unit_base : unit_q;
+  assign eight_negated = ~{3'd0, unit_next, 3'b0};
+  assign {reduced_sum, reduced_carry} = carry_save(addend, eight_negated, distance_sum_d);
 
   clock_gate u_partial_gate (
     .clk         (clk),
@@ -669,10 +702,12 @@ module bit_lane #(
     if (!rst_n) begin
       partial_sum_q <= 26'd0;
       partial_carry_q <= 26'd0;
+      excess_sum_q <= '1;
+      excess_carry_q <= 26'd0;
     end else begin
-      partial_sum_q <= distance_sum_d ^ distance_carry_d ^ addend;
-      partial_carry_q <= {(distance_sum_d[24:0] & distance_carry_d[24:0]) | (distance_sum_d[24:0] & addend[24:0])
-                          | (distance_carry_d[24:0] & addend[24:0]), 1'b0};
+      partial_sum_q <= added_sum ^ added_carry;
+      partial_carry_q <= added_sum & added_carry;
+      {excess_sum_q, excess_carry_q} <= carry_save(reduced_sum, reduced_carry, distance_carry_d);
     end
   end
 
