@@ -103,6 +103,7 @@ module bit_intake (
   logic [7:0]  last_level_q;
   logic        inject;
   logic        start;
+  logic        start_local;      // start, but for the clk_core inputs
   logic        load;
   logic        stage_valid;
 
@@ -110,7 +111,8 @@ module bit_intake (
   assign load = (head_valid | inject) & !stage_valid;
   assign pop = load & head_valid;
   assign inject = running_q & !head_valid & (limit_q != last_time_q);
-  assign start = pop & head_clean & (fill_q == 2'd1) & !rec_valid & !front_end_held & !held_q;
+  assign start_local = pop & head_clean & (fill_q == 2'd1) & !held_q;
+  assign start = start_local & !rec_valid & !front_end_held;
 
   // held_q remembers a held front end since the last clean mark came in
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,12 +173,15 @@ module bit_intake (
     end
   end
 
+  // A clean mark in the head loads the limit even when a record from clk_core keeps the
+  // timebase from starting. The timebase then stops, and the limit is read only while it
+  // runs, so the late clk_core inputs reach the start flag and the gate but not the limit.
   always_ff @(posedge limit_clock or negedge rst_n) begin
     if (!rst_n) begin
       limit_q <= 40'd0;
       guard_q <= 16'd0;
       guard_short_q <= 1'b1;
-    end else if (start) begin
+    end else if (start_local) begin
       limit_q <= head[39:0];
       guard_q <= timebase_guard;
       guard_short_q <= timebase_guard[15:3] == 13'd0;
