@@ -7,7 +7,7 @@ module bit_lane #(
   input  logic         scan_en,
   input  logic         restart,
   // channel settings
-  input  logic [2:0]   protocol,
+  input  logic [3:0]   protocol_flags, // CAN, I2C, SPI, UART
   input  logic         invert,
   input  logic [2:0]   clock_channel,
   input  logic [2:0]   select_channel,
@@ -80,10 +80,7 @@ module bit_lane #(
   logic update;
   logic trimming;
 
-  assign is_uart = protocol == 3'd1;
-  assign is_spi = protocol == 3'd2;
-  assign is_i2c = protocol == 3'd3;
-  assign is_can = protocol == 3'd4;
+  assign {is_can, is_i2c, is_spi, is_uart} = protocol_flags;
   assign counting = (is_uart | is_can) & active_q;
   assign trimming = loaded_q & slot_trim;
   assign go = slot_valid & !finished_q & !step_q & !trimming & pending_free & !time_busy & !restart;

@@ -103,15 +103,29 @@ module bit_recovery (
   logic [7:0][2:0] clock_channel;
   logic [7:0][2:0] select_channel;
   logic [7:0][3:0] uart_length;
+  logic [7:0][3:0] protocol_flags;
 
+  // The lanes' protocol flags and UART frame length are formed from the setting as it is
+  // copied, so that the tracker reads them from registers and not through a decoder and
+  // adders.
   for (genvar c = 0; c < 8; c++) begin : g_setting
     logic parity;
 
     assign protocol[c] = control_q[c][2:0];
     assign clock_channel[c] = control_q[c][6:4];
     assign select_channel[c] = control_q[c][9:7];
-    assign parity = control_q[c][15:14] == 2'd1 || control_q[c][15:14] == 2'd2;
-    assign uart_length[c] = 4'd7 + {2'd0, control_q[c][13:12]} + {3'd0, parity} + {3'd0, control_q[c][16]};
+    assign parity = ch_control[c][15:14] == 2'd1 || ch_control[c][15:14] == 2'd2;
+
+    always_ff @(posedge clk_bit or negedge bit_rst_n) begin
+      if (!bit_rst_n) begin
+        uart_length[c] <= 4'd7;
+        protocol_flags[c] <= 4'd0;
+      end else begin
+        uart_length[c] <= 4'd7 + {2'd0, ch_control[c][13:12]} + {3'd0, parity} + {3'd0, ch_control[c][16]};
+        protocol_flags[c] <= {ch_control[c][2:0] == 3'd4, ch_control[c][2:0] == 3'd3, ch_control[c][2:0] == 3'd2,
+                              ch_control[c][2:0] == 3'd1};
+      end
+    end
   end
 
   // INTAKE AND TIMEBASE
@@ -215,7 +229,7 @@ module bit_recovery (
       .rst_n          (bit_rst_n),
       .scan_en        (scan_en),
       .restart        (restart_q[c]),
-      .protocol       (protocol[c]),
+      .protocol_flags (protocol_flags[c]),
       .invert         (control_q[c][3]),
       .clock_channel  (clock_channel[c]),
       .select_channel (select_channel[c]),
