@@ -224,15 +224,48 @@ module record_ingest (
 
   // STREAM READY
   // Cleared at once by the core reset. It promises room for one record in the next
-  // cycle, so it looks at the count after this cycle's write and read. The count is
-  // compared before the read, because the read and the write come late from the pop and
-  // from s_rec_tvalid, and they only pick among the comparisons.
-  logic [10:0] stored_written;
+  // cycle, so it looks at the count after this cycle's write and read. The read and the
+  // write come late from the pop and from s_rec_tvalid, so the count's comparisons near
+  // the full mark are kept in registers. The count moves by one at most a cycle, and each
+  // flag is loaded from the comparisons of the present count that the write and the read
+  // pick.
+  logic [10:0] stored_written;     // records in the SRAM and the one being written
+  logic        at_1023_q;          // stored_written is 1023
+  logic        at_1024_q;
+  logic        over_1024_q;
+  logic        rising;
+  logic        falling;
   logic        full_next;
 
   assign stored_written = stored_q + {10'd0, written_q};
-  assign full_next = sram_read ? ((stored_written > 11'd1024) | (sram_write & (stored_written == 11'd1024)))
-                               : (stored_written[10] | (sram_write & (stored_written == 11'd1023)));
+  assign rising = sram_write & ~sram_read;
+  assign falling = sram_read & ~sram_write;
+  assign full_next = sram_read ? (over_1024_q | (sram_write & at_1024_q))
+                               : (at_1024_q | over_1024_q | (sram_write & at_1023_q));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_1023_q   <= 1'b0;
+      at_1024_q   <= 1'b0;
+      over_1024_q <= 1'b0;
+    end else if (flush) begin
+      at_1023_q   <= 1'b0;
+      at_1024_q   <= 1'b0;
+      over_1024_q <= 1'b0;
+    end else if (rising) begin
+      at_1023_q   <= stored_written == 11'd1022;
+      at_1024_q   <= stored_written == 11'd1023;
+      over_1024_q <= stored_written >= 11'd1024;
+    end else if (falling) begin
+      at_1023_q   <= stored_written == 11'd1024;
+      at_1024_q   <= stored_written == 11'd1025;
+      over_1024_q <= stored_written >= 11'd1026;
+    end else begin
+      at_1023_q   <= stored_written == 11'd1023;
+      at_1024_q   <= stored_written == 11'd1024;
+      over_1024_q <= stored_written >= 11'd1025;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
