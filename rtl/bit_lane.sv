@@ -68,6 +68,7 @@ module bit_lane #(
   logic               pending_q;       // estimate update due from the slot interval
   logic               held_q;          // I2C bit sampled at the SCL rise, taken at the fall
   logic               held_bit_q;
+  logic               own_change_q;    // slot_change of this channel, a cycle behind
 
   logic is_uart;
   logic is_spi;
@@ -78,7 +79,7 @@ module bit_lane #(
   logic time_busy;
   logic go;
   logic update;
-  logic trimming;
+  (* keep *) logic trimming;   // one net, since it selects the addend of both sums
 
   assign {is_can, is_i2c, is_spi, is_uart} = protocol_flags;
   assign counting = (is_uart | is_can) & active_q;
@@ -322,7 +323,7 @@ module bit_lane #(
   logic candidate_e;
   logic [3:0] remaining_e;
   logic load_time;
-  logic unit_load;
+  logic edge_load;
 
   assign finishing = update & finished_q;
   assign own_change = slot_change[CHANNEL];
@@ -356,9 +357,7 @@ module bit_lane #(
     candidate_e = candidate_s & !slot_deadline;
     remaining_e = remaining_s;
     load_time = 1'b0;
-    unit_load = 1'b0;
     if (is_uart && own_change) begin
-      unit_load = 1'b1;
       if (!open_d && !new_level) begin
         candidate_e = 1'b1;
         load_time = 1'b1;
@@ -366,7 +365,6 @@ module bit_lane #(
       active_e = open_d | candidate_e;
     end
     if (is_can && own_change) begin
-      unit_load = 1'b1;
       if (!open_d && !new_level) begin
         edge_start = 1'b1;
         load_time = 1'b1;
@@ -390,6 +388,11 @@ module bit_lane #(
       load_time = i2c_start;
     end
   end
+
+  // An edge of a UART or CAN lane loads the unit interval at its last step. That step
+  // comes two cycles after the slot load at the earliest, so the lane's own copy of its
+  // change bit already holds the slot's, and the edge's selects start at registers.
+  assign edge_load = finishing & (is_uart | is_can) & own_change_q;
 
   // ITEM TERMS
   // The step registers only the terms of its item. The markers are put in order from
@@ -480,7 +483,9 @@ module bit_lane #(
       pending_q <= 1'b0;
       held_q <= 1'b0;
       held_bit_q <= 1'b0;
+      own_change_q <= 1'b0;
     end else begin
+      own_change_q <= own_change;
       if (slot_load) begin
         finished_q <= 1'b0;
       end else if (go) begin
@@ -507,7 +512,7 @@ module bit_lane #(
         tracked_q <= 1'b0;
         seen_q <= 1'b0;
         pending_q <= 1'b0;
-      end else if (finishing && unit_load) begin
+      end else if (edge_load) begin
         tracked_q <= 1'b1;
         seen_q <= 1'b1;
         pending_q <= seen_q;
@@ -613,7 +618,7 @@ module bit_lane #(
   logic distance_load;
   logic distance_clock;
 
-  assign distance_load = update & (counting | (finishing & unit_load));
+  assign distance_load = update & (counting | edge_load);
 
   clock_gate u_distance_gate (
     .clk         (clk),
@@ -629,7 +634,7 @@ module bit_lane #(
     distance_sum_d = distance_sum_q;
     distance_carry_d = distance_carry_q;
     if (distance_load) begin
-      if (finishing && unit_load) begin
+      if (edge_load) begin
         distance_sum_d = ~{7'd0, unit_base[19:1]};
         distance_carry_d = 26'd1;
       end else begin
@@ -684,7 +689,7 @@ module bit_lane #(
   logic [25:0] reduced_sum;
   logic [25:0] reduced_carry;
 
-  assign unit_next = (finishing & unit_load) ? unit_base : unit_q;
+  assign unit_next = edge_load ? unit_base : unit_q;
   assign eight_negated = ~{3'd0, unit_next, 3'b0};
   assign {reduced_sum, reduced_carry} = carry_save(addend, eight_negated, distance_sum_d);
 
@@ -713,7 +718,7 @@ module bit_lane #(
 
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (finishing & unit_load),
+    .enable      (edge_load),
     .test_enable (scan_en),
     .gated_clk   (unit_clock)
   );
