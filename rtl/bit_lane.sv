@@ -574,9 +574,82 @@ module bit_lane #(
   logic        near;
   logic [19:0] unit_update;
 
+  // Sum with a carry in, through a prefix tree, for the comparisons of the update
+  function automatic logic [24:0] prefix_sum(input logic [24:0] a, input logic [24:0] b, input logic carry_in);
+    logic [24:0] generate_bits;
+    logic [24:0] propagate_bits;
+    logic [24:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 25; span = span * 2) begin
+      for (int i = 24; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    return half_sum ^ {generate_bits[23:0], carry_in};
+  endfunction
+
   assign unit_base = estimate_q;
-  assign unit_three = {2'd0, unit_base} + {1'd0, unit_base, 1'b0};
-  assign unit_five = {3'd0, unit_base} + {1'd0, unit_base, 2'b0};
+
+  // ODD MULTIPLES
+  // Each is a carry select: the low eleven bits are added once and the upper twelve twice,
+  // with and without a carry in, and kit muxes pick the upper half. In the flat pod ABC
+  // meets its delay target on no path, so it rebuilds a 23-bit add as one ripple chain
+  // while it recovers area, which put these registers up to 1.6 ns past the period at
+  // placement. It cannot see through a kit cell, so each block stays a short chain. The
+  // blocks are written as ripple chains, because a plain + becomes a prefix tree that
+  // ABC does not shrink back once its ends are fixed.
+  function automatic logic [11:0] ripple_sum(input logic [11:0] a, input logic [11:0] b, input logic carry_in);
+    logic [12:0] carry;
+    logic [11:0] sum;
+    carry[0] = carry_in;
+    for (int i = 0; i < 12; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry[i];
+      carry[i + 1] = (a[i] & b[i]) | (carry[i] & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
+  logic [2:0][22:0] odd_first;
+  logic [2:0][22:0] odd_second;
+  logic [2:0]       odd_carry_in;
+  logic [2:0][22:0] odd_sum;
+
+  assign odd_first[0] = {3'd0, unit_base};
+  assign odd_second[0] = {2'd0, unit_base, 1'b0};
+  assign odd_carry_in[0] = 1'b0;
+  assign odd_first[1] = {3'd0, unit_base};
+  assign odd_second[1] = {1'd0, unit_base, 2'b0};
+  assign odd_carry_in[1] = 1'b0;
+  assign odd_first[2] = {unit_base, 3'b0};
+  assign odd_second[2] = ~{3'd0, unit_base};
+  assign odd_carry_in[2] = 1'b1;
+
+  for (genvar k = 0; k < 3; k++) begin : g_odd
+    logic [11:0] low;
+    logic [11:0] high_plain;
+    logic [11:0] high_carried;
+
+    assign low = ripple_sum({1'b0, odd_first[k][10:0]}, {1'b0, odd_second[k][10:0]}, odd_carry_in[k]);
+    assign high_plain = ripple_sum(odd_first[k][22:11], odd_second[k][22:11], 1'b0);
+    assign high_carried = ripple_sum(odd_first[k][22:11], odd_second[k][22:11], 1'b1);
+    assign odd_sum[k][10:0] = low[10:0];
+
+    for (genvar i = 0; i < 12; i++) begin : g_pick
+      sg13g2_mux2_2 u_pick (
+        .A0 (high_plain[i]),
+        .A1 (high_carried[i]),
+        .S  (low[11]),
+        .X  (odd_sum[k][11 + i])
+      );
+    end
+  end
+
+  assign unit_three = odd_sum[0][21:0];
+  assign unit_five = odd_sum[1];
   assign interval_four = {slot_interval, 2'b00};
 
   // I + 15 U as I + 16 U - U, through one carry-save step
@@ -596,12 +669,36 @@ module bit_lane #(
   assign {edge_sum, edge_carry} = fifteen(slot_interval, unit_base);
   assign {fifteen_sum, fifteen_carry} = fifteen(slot_interval, unit_q);
   assign fifteen_low = {1'b0, edge_sum[11:0]} + {1'b0, edge_carry[11:0]};
-  assign fifteen_high = fifteen_sum[24:12] + fifteen_carry[24:12] + {12'd0, fifteen_carry_q};
+  // the high half as a carry select too, for the same reason
+  logic [6:0] fifteen_lower;
+  logic [6:0] fifteen_upper_plain;
+  logic [6:0] fifteen_upper_carried;
+
+  assign fifteen_lower = 7'(ripple_sum({6'd0, fifteen_sum[17:12]}, {6'd0, fifteen_carry[17:12]}, fifteen_carry_q));
+  assign fifteen_upper_plain = 7'(ripple_sum({5'd0, fifteen_sum[24:18]}, {5'd0, fifteen_carry[24:18]}, 1'b0));
+  assign fifteen_upper_carried = 7'(ripple_sum({5'd0, fifteen_sum[24:18]}, {5'd0, fifteen_carry[24:18]}, 1'b1));
+  assign fifteen_high[5:0] = fifteen_lower[5:0];
+
+  for (genvar i = 0; i < 7; i++) begin : g_fifteen_pick
+    sg13g2_mux2_2 u_pick (
+      .A0 (fifteen_upper_plain[i]),
+      .A1 (fifteen_upper_carried[i]),
+      .S  (fifteen_lower[6]),
+      .X  (fifteen_high[6 + i])
+    );
+  end
+
   assign interval_sum = {fifteen_high, fifteen_low_q};
 
   // 4|I - U| <= U, and U + floor((I - U) / 16) = floor((I + 15 U) / 16)
   // the update runs in the cycle after the edge, and the next edge comes two cycles later at the earliest
-  assign near = pending_q & tracking & (interval_four >= {2'd0, unit3_q}) & (interval_four <= {1'd0, unit5_q});
+  // Each bound is checked by bit 24 of a 25-bit a - b, which is set exactly when a < b.
+  logic [24:0] below_three;
+  logic [24:0] above_five;
+
+  assign below_three = prefix_sum({1'b0, interval_four}, {1'b1, ~{2'd0, unit3_q}}, 1'b1);
+  assign above_five = prefix_sum({2'd0, unit5_q}, {1'b1, ~interval_four}, 1'b1);
+  assign near = pending_q & tracking & !below_three[24] & !above_five[24];
 
   always_comb begin
     unit_update = unit_base;
@@ -735,7 +832,7 @@ module bit_lane #(
       unit_q <= unit_base;
       unit3_q <= unit_three;
       unit5_q <= unit_five;
-      unit7_q <= {unit_base, 3'b0} - {3'd0, unit_base};
+      unit7_q <= odd_sum[2];
       fifteen_low_q <= fifteen_low[11:0];
       fifteen_carry_q <= fifteen_low[12];
     end
