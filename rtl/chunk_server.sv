@@ -131,11 +131,34 @@ module chunk_server (
     end
   end
 
-  // only START markers carry a time
+  // ONLY START MARKERS CARRY A TIME
+  // Each marker slot has its own one-hot choice of queue, registered with the choice and
+  // set only where that queue holds a START marker in the slot. The times then pass one
+  // AND-OR level, and no select register drives all 120 bits. A waiting queue's kinds
+  // change only once it has been taken or cleared, so they still hold at the launch.
+  logic [2:0][7:0] start_select_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_select_q <= '0;
+    end else if (core_edge) begin
+      for (int m = 0; m < 3; m++) begin
+        for (int c = 0; c < 8; c++) begin
+          start_select_q[m][c] <= (chosen == 3'(c)) & (queue_kind[c][2 * m +: 2] == 2'd1);
+        end
+      end
+    end
+  end
+
   logic [119:0] start_times;
 
-  for (genvar m = 0; m < 3; m++) begin : g_marker
-    assign start_times[40 * m +: 40] = (queue_kind[chosen_q][2 * m +: 2] == 2'd1) ? queue_time[chosen_q][40 * m +: 40] : 40'd0;
+  always_comb begin
+    start_times = 120'd0;
+    for (int m = 0; m < 3; m++) begin
+      for (int c = 0; c < 8; c++) begin
+        start_times[40 * m +: 40] = start_times[40 * m +: 40] | ({40{start_select_q[m][c]}} & queue_time[c][40 * m +: 40]);
+      end
+    end
   end
 
   logic output_clock;
