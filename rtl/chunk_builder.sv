@@ -168,7 +168,9 @@ module chunk_builder (
       end else if (queue_load) begin
         queue_valid <= 1'b1;
       end
-      if (restart || (queue_load && rest_count == 5'd0 && rest_markers == 2'd0)) begin
+      // An item that closes the chunk always leaves a remainder, so only a flush can leave
+      // the new chunk empty, and the split point is not waited for.
+      if (restart || (flush && !(item_valid && (item_count != 4'd0 || item_markers != 2'd0)))) begin
         wait_q <= 6'd0;
       end else if (queue_load) begin
         wait_q <= 6'd1;
@@ -224,26 +226,20 @@ module chunk_builder (
   // enabled straight from a register. The lane holds start_time for two cycles after a
   // START item is taken, and the chunk server reads a closed chunk two cycles after it
   // closes at the earliest, so the late write is never seen.
+  // An item holds one START marker at most. Its time is written to every slot that is
+  // still free, in the open buffer and, while no chunk waits, in the other, because the
+  // START lands in one of them whatever the split point. The other slots hold no START
+  // until a later item writes its own time there, so the writes wait for no split.
   logic       open_buffer_q;
-  logic [2:0] append_start;
-  logic [2:0] rest_start;
+  logic       item_start;
+  logic [2:0] free_start;
+
+  assign item_start = item_valid & !restart & (((item_markers != 2'd0) && (kind[0] == MARK_START))
+                                               | ((item_markers == 2'd2) && (kind[1] == MARK_START)));
 
   always_comb begin
-    logic [1:0] slot;
-    logic       source;
-    append_start = 3'd0;
-    rest_start = 3'd0;
-    for (int m = 0; m < 2; m++) begin
-      slot = open_markers + 2'(m);
-      for (int s = 0; s < 3; s++) begin
-        if (2'(m) < append_markers && kind[m] == MARK_START && slot == 2'(s)) begin
-          append_start[s] = 1'b1;
-        end
-      end
-      source = append_markers[0] ^ 1'(m);
-      if (2'(m) < rest_markers && kind[source] == MARK_START) begin
-        rest_start[m] = 1'b1;
-      end
+    for (int s = 0; s < 3; s++) begin
+      free_start[s] = item_start & (2'(s) >= open_markers);
     end
   end
 
@@ -264,7 +260,7 @@ module chunk_builder (
       logic time_clock;
       logic [39:0] time_q;
 
-      assign write = item_taken & ((open_buffer_q == 1'(b)) ? append_start[m] : (renew & rest_start[m]));
+      assign write = (open_buffer_q == 1'(b)) ? free_start[m] : (item_start & !queue_valid);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
