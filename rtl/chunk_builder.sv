@@ -36,8 +36,10 @@ module chunk_builder (
   logic [5:0]   open_kind;
   logic [14:0]  open_position;
   logic [5:0]   wait_q;
+  logic         open_used_q;     // open_count or open_markers not zero
 
-  assign open_used = (open_count != 5'd0) | (open_markers != 2'd0);
+  // registered, because the server's choice of a chunk to flush reads it from every lane
+  assign open_used = open_used_q;
 
   // SPLIT POINT
   logic [1:0] room_markers;
@@ -191,12 +193,14 @@ module chunk_builder (
     if (!rst_n) begin
       open_bits <= 16'd0;
       open_count <= 5'd0;
+      open_used_q <= 1'b0;
       room_bits <= 5'd16;
       open_markers <= 2'd0;
       open_kind <= 6'd0;
       open_position <= 15'd0;
     end else if (restart) begin
       open_count <= 5'd0;
+      open_used_q <= 1'b0;
       room_bits <= 5'd16;
       open_markers <= 2'd0;
       open_kind <= 6'd0;
@@ -204,6 +208,7 @@ module chunk_builder (
     end else if (renew) begin
       open_bits <= {16{item_value}};
       open_count <= rest_count;
+      open_used_q <= close | (item_valid & ((item_count != 4'd0) | (item_markers != 2'd0)));
       room_bits <= 5'd16 - {1'b0, count_in} + {1'b0, append_bits};
       open_markers <= rest_markers;
       open_kind <= {2'd0, rest_kind};
@@ -211,6 +216,7 @@ module chunk_builder (
     end else begin
       open_bits <= joined_bits;
       open_count <= joined_count;
+      open_used_q <= open_used_q | (append_bits != 4'd0) | (append_markers != 2'd0);
       room_bits <= room_bits - {1'b0, append_bits};
       open_markers <= joined_markers;
       open_kind <= joined_kind;
