@@ -92,6 +92,25 @@ module bit_timing (
     end
   end
 
+  // Sum with a carry in, through a prefix tree, for the adders that start at the intake's
+  // step register, which sits across the block
+  function automatic logic [25:0] prefix_sum(input logic [25:0] a, input logic [25:0] b, input logic carry_in);
+    logic [25:0] generate_bits;
+    logic [25:0] propagate_bits;
+    logic [25:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 26; span = span * 2) begin
+      for (int i = 25; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    return half_sum ^ {generate_bits[24:0], carry_in};
+  endfunction
+
   for (genvar c = 0; c < 8; c++) begin : g_channel
     // remaining_q is the time left to the idle deadline. elapsed_q is the time since the
     // last own edge, or the interval at it while edge_q is set.
@@ -126,8 +145,10 @@ module bit_timing (
     logic        borrow_q;
     logic        state_load;
     logic        state_clock;
+    logic [25:0] remaining_less;   // bit 25 is set when the step is the larger
 
-    assign passed = {1'b0, remaining_q} < step_delta;
+    assign remaining_less = prefix_sum({2'd0, remaining_q}, {1'b1, ~step_delta}, 1'b1);
+    assign passed = remaining_less[25];
     assign advance[c] = (remaining_q == 24'd0) ? 25'd0 : step_delta;
     assign remaining[c] = {1'b0, remaining_q};
     assign left_low = {1'b0, remaining_q[10:0]} - {1'b0, step_delta[10:0]};
@@ -173,7 +194,7 @@ module bit_timing (
 
     assign elapsed_base = edge_q ? 22'd0 : elapsed_q;
     assign low_sum = {1'b0, elapsed_base[10:0]} + {1'b0, step_delta[10:0]};
-    assign high_sum = {1'b0, elapsed_base[21:11]} + {1'b0, step_delta[21:11]} + {11'd0, carry_q};
+    assign high_sum = 12'(prefix_sum({15'd0, elapsed_base[21:11]}, {15'd0, step_delta[21:11]}, carry_q));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
