@@ -74,13 +74,19 @@ module bit_intake (
     end
   end
 
+  // A copy of fill_q != 0 picks the step's source and its parts (83 bits) and nothing
+  // else. Synthesis shares the stage's subtractors behind that choice, so they start here.
+  logic head_source_q;
+
   // records are taken on the edges shared with clk_core, rec_ready changes between them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_q <= 2'd0;
+      head_source_q <= 1'b0;
       rec_ready <= 1'b0;
     end else begin
       fill_q <= fill_next;
+      head_source_q <= fill_next != 2'd0;
       if (launch_edge) begin
         rec_ready <= fill_next != 2'd2;
       end
@@ -228,7 +234,7 @@ module bit_intake (
   logic [42:0] head_parts;
   logic [42:0] limit_parts;
 
-  assign source_time = head_valid ? head[39:0] : limit_q;
+  assign source_time = head_source_q ? head[39:0] : limit_q;
   // A time mark tells time only. Its level field is not used, because a front end that
   // sends a mark out of its own queue state may not fill it in.
   assign source_level = (head_valid && head[55:48] != 8'd0) ? head[47:40] : last_level_q;
@@ -273,7 +279,7 @@ module bit_intake (
       stage_time <= source_time;
       stage_level <= source_level;
       stage_change <= source_change;
-      stage_parts <= head_valid ? head_parts : limit_parts;
+      stage_parts <= head_source_q ? head_parts : limit_parts;
     end
   end
 
