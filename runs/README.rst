@@ -396,6 +396,17 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - not run
      - not measured
      - unchain_pass.rst
+   * - fifth-pass RTL (lane edge terms and carry selects, one-hot marker times in the
+       server, builder writes without the split point), run 5
+     - pod
+     - global placement
+     - clk_bit -0.53 (lane tracker), clk_core -0.85 (frame decoder, RTL unchanged)
+     - -28.0
+     - not run
+     - not run
+     - not run
+     - 148,748 cells synthesized
+     - rtl_fifth_pass.rst
 
 
 .. list-table:: Function runs
@@ -453,3 +464,8 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 18 of 20, top 15 of 20
      - the corners case catches pod survivor 3; ECO-pass sign-off runs,
        ``eco_signoff.rst``
+   * - 5bbfd0d
+     - 11 of 11 runs pass (``make bench``), latency 27, record rate 100, 49.4 s
+     - not run
+     - not run
+     - fifth-pass RTL; ``rtl_fifth_pass.rst``
