@@ -35,8 +35,11 @@ decode_engine_FLOW_SDC = flow/engine/flow.sdc
 # clk_cfg settings 0.12 ns short at sign-off (flow/flow.mk)
 decode_engine_ECO_FIRST_STEPS = split size fanout electrical clock hold antenna
 decode_engine_ECO_SECOND_STEPS = size clock_delay electrical hold antenna
-# a third for the hold that the clock delay moves, from fast-corner lists after it
-decode_engine_ECO_THIRD_STEPS = hold antenna
+# A third for the hold that the clock delay moves, from fast-corner lists after it, and
+# for slew at the pods' outputs: the pod's views from its routed database give each
+# output pin its internal wire as capacitance (0.2 pF at pkt_tdata), which the views
+# written at placement leave out, and which took 76 pins over the slew limit at sign-off
+decode_engine_ECO_THIRD_STEPS = electrical hold antenna
 $(eval $(call flow_level,decode_engine))
 
 .PHONY: content-dates-test

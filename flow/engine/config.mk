@@ -123,7 +123,11 @@ export CLOCK_MATCH_TOLERANCE ?= 0.02
 # pods' clk_core pins plus the latency of the pods' own trees. The second pass put the
 # top's clk_core sinks at 4.49 ns mean against 4.04 ns for the pods' clk_bit sinks, to
 # which the pods' clk_core sinks are now balanced.
-export POD_CLOCK_LATENCY ?= 2.2
+# The pod's tree with buffers 300 um apart and strong buffers at its clock pins reaches
+# its registers 0.7 to 0.8 ns sooner than the tree before it (2.08 ns at clk_bit and
+# 2.24 ns at clk_core on average from the pins, routed, slow corner), so the top's
+# leaves aim 0.7 ns earlier than the 2.2 ns that served that tree.
+export POD_CLOCK_LATENCY ?= 1.5
 export CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 export CLOCK_SKEW_TOLERANCE ?= 0.05
 # The phase port flops leave the early clk_bit root for a delayed leaf (clock_trunks.tcl)
