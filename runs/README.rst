@@ -388,7 +388,7 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
    * - pod's next layout (300 um tree buffer distance, pin buffers, chains out at the
        tree), from the sizing pass's placement
      - pod
-     - routed (no DRC or antenna violation); ECO running
+     - routed (no DRC or antenna violation); its ECO is the shallow-tree pass's
      - -0.820 after the tree (placement parasitics)
      - -121.8
      - +0.112 (slow, placement parasitics)
@@ -396,6 +396,28 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - not run
      - not measured
      - unchain_pass.rst
+   * - shallow-tree pass, pod (the next layout's three ECO rounds), fill, GDS, views, full
+       sign-off
+     - pod
+     - GDS; SIGNOFF FAIL (clocks: port skew 0.5645 ns at clk_core; size, slack open)
+     - -0.911 (sign-off)
+     - -111.2
+     - +0.108 slow, +0.031 fast, +0.031 shift fast
+     - 0
+     - clean (main decks)
+     - 68,858 cells, 64.8%
+     - shallow_tree_pass.rst
+   * - shallow-tree pass, top (from its placement on the pod's new views, three ECO rounds,
+       the third again with the electrical step), fill, GDS, sign-off
+     - top
+     - GDS; FAIL (electrical: 2 slew pins), open gatesim (tool); decks: see record
+     - +0.219 (sign-off)
+     - 0
+     - +0.214 slow, +0.038 fast, +0.038 shift fast
+     - 0 at global route
+     - see record
+     - 16,263 cells
+     - shallow_tree_pass.rst
 
 
 .. list-table:: Function runs
@@ -453,3 +475,9 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 18 of 20, top 15 of 20
      - the corners case catches pod survivor 3; ECO-pass sign-off runs,
        ``eco_signoff.rst``
+   * - 32d6b0b
+     - 11 of 11 runs pass at both levels, latency 27, record rate 100; 37.1 s in the
+       pod's run (on 4e5ed56, with the same RTL and bench) and 34.2 s in the top's
+     - pod 26 of 30, top 27 of 30
+     - pod 18 of 20, top 15 of 20
+     - shallow-tree pass sign-off runs, ``shallow_tree_pass.rst``

@@ -23,71 +23,74 @@ router's database, with a clock delay ahead of the `clk_cfg` divider flop, and t
 ECO got a third round. The unchain pass (`runs/unchain_pass.rst`) added a step that takes
 the resizer's buffer chains out of failing paths to the pod's third round, and ran the
 top's second and third rounds again with a smaller clock delay cell ahead of the
-`clk_cfg` divider flop. Both levels went through fill, GDS and `signoff`. The pod's next
-layout, with a shallower clock tree (300 um between tree buffers, a strong buffer at each
-clock pin), has started from its placed database (`build/pod_tree`): its tree step
-brought the registers' estimated clock arrival about 0.7 ns earlier, and it routed
-without a violation; its ECO is the next pass's.
+`clk_cfg` divider flop. The shallow-tree pass (`runs/shallow_tree_pass.rst`) laid the
+pod out again with a shallower clock tree (300 um between tree buffers, a strong buffer at
+each clock pin) and the top again from its placement on the pod's new views. Both levels
+went through fill, GDS and `signoff`.
 
-The top now passes every check that the command runs on it but the `tool:` row of its
-gate-level simulation, and its levels check, which waits for the pod: setup +0.045 ns,
-hold +0.037 ns, slew and capacitance, every clock check, DRC and LVS (two runs, the rule
-decks apart: PARTIAL, with gatesim and levels open).
-The pod passes hold at every corner and mode, slew and capacitance, its clocks, antenna,
-DRC and LVS (SIGNOFF OPEN); it misses `clk_bit` setup by 1.00 ns (634 endpoints; the
-lane's carry into its `done` register, the ingest's ready and the chunk builders), and
-is a third over its cell limit. The project's own checks of the clock tree, flat timing
-and port timing still fail. The table, the records and `signoff/pending` say what stands.
+Every flop and SRAM clock pin is now within the 5.1 ns insertion cap (4.88 ns at most),
+but the pod's `clk_core` tree spreads over 1.04 ns, which fails the pod's port skew
+(0.5645 ns against 0.5 at the ingest's output registers), the project's skew limit of
+0.8 ns, and leaves the pods' port registers about 1 ns before the 5.1 ns at which the
+front end and host are balanced.
+The top passes setup (+0.219 ns), hold (+0.038 ns), its clocks, DRC and LVS; it fails
+slew at two pins of one long wire from a pod output (2.656 ns against 2.507), and its
+gate-level simulation is the `tool:` row. The pod passes hold, electrical, antenna, DRC,
+LVS and gate-level simulation; it misses `clk_bit` setup by 0.911 ns (498 endpoints; the
+lane's carry into its `done` register, the ingest's ready and the chunk builders) and is a
+third over its cell limit. RTL changes on branch `timing5` take the pod's setup at global
+placement from -0.86 to -0.53 ns; they are not merged or laid out. The table, the records
+and `signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
-The routed pod (Metal2 to TopMetal1) of the unchain pass: the ingest SRAMs and the context
+The routed pod (Metal2 to TopMetal1) of the shallow-tree pass: the ingest SRAMs and the context
 SRAM in the west column, the packet buffer at the north-west corner, bit recovery and the
 frame decoder to the east. The block is in `runs/engine_routed.png`, where the pods' areas
 are blank: KLayout reads their abstract as an empty cell (`make pictures`).
 
 ## Targets
 
-Figures are from `signoff run` on the routed databases of the unchain pass (slow corner
-1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source says otherwise:
-the RTL of the third pass (commit 2d90ddd with the AXI4-Lite read change reverted), the
-pod laid out with the flow of commit 6968103, its ECO's first two rounds with that of
-commit 95672e8 and its third with that of commit c068ea7, the top laid out again from
-its placement with the flow of commit 95672e8 and its ECO run with those of commits
-93499e4 (first round), 7691b62 (second) and 2ae600d (third), and the bench of commit
-58a3df8. `runs/unchain_pass.rst` gives the details (`runs/unchain_signoff.txt` the runs'
-verdicts), `runs/sizing_pass.rst` the pass before.
+Figures are from `signoff run` on the routed databases of the shallow-tree pass (slow
+corner 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source says
+otherwise: the RTL of the third pass (commit 2d90ddd with the AXI4-Lite read change
+reverted), the pod placed with the flow of commit 6968103, its tree and routing with that
+of commit 780fb5a and its ECO with that of commit 4e5ed56, the top placed with the flow
+of commit 6968103 and laid out from its tree with that of commit 32d6b0b, and the bench
+of commit 58a3df8. `runs/shallow_tree_pass.rst` gives the details
+(`runs/shallow_tree_signoff.txt` the runs' verdicts), `runs/unchain_pass.rst` the pass
+before.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| record rate, lowest pod | 100% | 100% | bench `workload`, unchain-pass sign-off at both levels |
-| frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, unchain-pass sign-off |
-| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 46.9 s in the pod's run and 47.8 s in the top's, side by side (36.4 s in the fourth pass) | unchain-pass sign-off at both levels; `runs/bench_time.rst` |
-| coverage, lines and branches | 90% | 99.7% and 99.0% | top sign-off, unchain pass |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | top sign-off, unchain pass |
-| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | pod sign-off, unchain pass |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,858 | pod sign-off, unchain pass |
-| pod setup, slow | >= 0 | -1.003 ns (634 endpoints, TNS -119.3 ns; lane `done`, ingest ready, chunk builder), -1.000 ns, 603 and -120.4 ns in the sizing pass | pod sign-off, unchain pass |
-| pod hold | >= 0 | passes: +0.201 ns slow, +0.036 ns fast, +0.030 ns shift fast | pod sign-off, unchain pass |
-| pod antenna | no violation | none | pod sign-off, unchain pass |
-| pod clocks (latency, skew, clock pin slew) | sign-off limits | pass: skew 0.741 ns, clock pin slew 126 ps, port skew 0.428 ns at `clk_core` | pod sign-off, unchain pass |
-| pod slew and capacitance | sign-off limits | pass (worst capacitance 56.8 fF at an ingest SRAM output, 64 allowed) | pod sign-off, unchain pass |
-| pod utilization | 52% at floorplan | 66.0% routed (the command's figure) | pod sign-off, unchain pass |
-| pod static IR drop | 2% | 0.07% | pod sign-off, unchain pass |
-| pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, unchain pass |
-| top DRC, LVS | clean | clean (main decks; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, unchain pass (`--only drc,lvs,levels`) |
-| top setup, slow | >= 0 | passes: +0.045 ns (recovery at the `clk_core` divider flop), +0.091 ns setup | top sign-off, unchain pass |
-| top hold | >= 0 | passes: +0.216 ns slow, +0.037 ns fast, +0.037 ns shift fast | top sign-off, unchain pass |
-| top clocks (port skew, clock pin slew) | sign-off limits | pass: port skew 0.553 ns at `clk_cfg`, 0.032 ns at `clk_bit`; clock pin slew 134 ps | top sign-off, unchain pass |
-| top slew and capacitance | sign-off limits | pass | top sign-off, unchain pass |
-| flat timing through the hierarchy, func slow | >= 0 | setup -0.782 ns, hold -0.202 ns (nominal wires) | `make flat-timing`, unchain pass |
-| insertion delay from `clk_bit` | 5.1 ns | 5.59 ns (pods' `clk_core` sinks, slow); pods' `clk_bit` 5.14 ns; the top's `clk_cfg` 5.05 ns (5.12 ns in the sizing pass) | `make clock-report`, unchain pass |
-| skew within and between domains | 0.8 ns | 1.13 ns between a pod's `clk_bit` and `clk_core` sinks; the divider flops 4.8 ns ahead of the pods' `clk_bit` sinks | `make clock-report`, unchain pass |
-| trunk mismatch at the pod pins | 0.15 ns | 0.163 ns (slow) | `make clock-report`, unchain pass |
-| port timing, outside clocks at 5.1 ns | >= 0 | output hold -0.729 ns slow, -3.252 ns fast at `cfg_phase`; input setup -0.203 ns fast at `scan_in[9]`, -0.040 ns slow at `m_res_tready` | `make port-timing`, unchain pass |
-| static IR drop, top | 1% | 0.13% | top sign-off, unchain pass |
+| record rate, lowest pod | 100% | 100% | bench `workload`, shallow-tree-pass sign-off at both levels |
+| frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, shallow-tree-pass sign-off |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 37.1 s in the pod's run and 34.2 s in the top's, each beside other runs (46.9 s and 47.8 s in the unchain pass) | shallow-tree-pass sign-off at both levels; `runs/bench_time.rst` |
+| coverage, lines and branches | 90% | 99.7% and 99.0% | top sign-off, shallow-tree pass |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | top sign-off, shallow-tree pass |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | pod sign-off, shallow-tree pass |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,858 | pod sign-off, shallow-tree pass |
+| pod setup, slow | >= 0 | -0.911 ns (498 endpoints, TNS -111.2 ns; lane `done`, ingest ready, chunk builder); -1.003 ns, 634 and -119.3 ns in the unchain pass | pod sign-off, shallow-tree pass |
+| pod hold | >= 0 | passes: +0.108 ns slow, +0.031 ns fast, +0.031 ns shift fast | pod sign-off, shallow-tree pass |
+| pod antenna | no violation | none | pod sign-off, shallow-tree pass |
+| pod clocks (latency, skew, clock pin slew) | sign-off limits | fail: port skew 0.5645 ns at `clk_core` (0.5 allowed; 0.428 ns in the unchain pass); clock pin slew 113 ps; register arrival 2.08 ns (`clk_bit`) and 2.24 ns (`clk_core`) from the pins, from 2.95 and 2.99 | pod sign-off, shallow-tree pass |
+| pod slew and capacitance | sign-off limits | pass (worst capacitance 61.4 fF at an ingest SRAM output, 64 allowed) | pod sign-off, shallow-tree pass |
+| pod utilization | 52% at floorplan | 64.8% routed (the command's figure) | pod sign-off, shallow-tree pass |
+| pod static IR drop | 2% | 0.06% | pod sign-off, shallow-tree pass |
+| pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, shallow-tree pass |
+| top DRC, LVS | clean | clean (main decks; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, shallow-tree pass (`--only drc,lvs,levels`) |
+| top setup, slow | >= 0 | passes: +0.219 ns (`m_res_tready` into the result FIFO), recovery +0.456 ns | top sign-off, shallow-tree pass |
+| top hold | >= 0 | passes: +0.214 ns slow, +0.038 ns fast, +0.038 ns shift fast | top sign-off, shallow-tree pass |
+| top clocks (port skew, clock pin slew) | sign-off limits | pass: port skew 0.585 ns at `clk_cfg` (0.6 allowed), 0.124 ns at `clk_core`, 0.029 ns at `clk_bit`; clock pin slew 124 ps | top sign-off, shallow-tree pass |
+| top slew and capacitance | sign-off limits | fail: 2 pins at 2.656 ns (2.507 allowed) on `pkt_tdata[43]` from pod 2; capacitance passes | top sign-off, shallow-tree pass |
+| flat timing through the hierarchy, func slow | >= 0 | setup -0.694 ns, hold -0.200 ns (nominal wires) | `make flat-timing`, shallow-tree pass |
+| insertion delay from `clk_bit` | 5.1 ns | passes: 4.879 ns at most (pods' `clk_core` sinks, slow), 5.59 ns in the unchain pass | `make clock-report`, shallow-tree pass |
+| skew within and between domains | 0.8 ns | 1.044 ns within each pod's `clk_core` sinks and between its two domains; 1.557 ns over the block's `clk_core` sinks; the divider flops ahead of the pods' `clk_bit` sinks | `make clock-report`, shallow-tree pass |
+| trunk mismatch at the pod pins | 0.15 ns | passes: 0.080 ns (slow; 0.163 ns in the unchain pass) | `make clock-report`, shallow-tree pass |
+| port timing, outside clocks at 5.1 ns | >= 0 | input setup -1.231 ns slow at `s_rec0_tvalid`, -0.592 ns fast at `m_res_tready`; output hold -1.372 ns slow, -3.530 ns fast at `core_phase` | `make port-timing`, shallow-tree pass |
+| static IR drop, top | 1% | 0.12% | top sign-off, shallow-tree pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 21 minutes (1,260 s), beside the pod's next ECO at 8 threads; the top's mutant runs set the length | `.ci/run` in a clean clone of commit 0d08dc4 |
+| CI time | 20 minutes | 24 minutes (1,434 s) beside the top's ECO and two sign-off runs; 1,170 s in the landing CI run of commit 4e5ed56 | `.ci/run` in a clean clone of commit 32d6b0b |
 
 ## Sign-off
 
@@ -106,10 +109,11 @@ Two settings and one open item concern the command itself:
   hardened pods as their RTL, which gets none of the time-zero evaluation that its
   netlist flops get, so flops behind clock gates that stay shut in reset keep their
   random start values. It was tried again with signoff 1.6d on the fourth pass, the ECO
-  pass, the tree and hold pass, the sizing pass and the unchain pass, with the same
-  result (0 of 22 items in the last). The pod's own gate-level runs, with its netlists,
-  stand in for it and pass on both netlists from every start (22 of 22 items in the
-  unchain pass's pod run; `runs/gatesim_reset.rst`).
+  pass, the tree and hold pass, the sizing pass, the unchain pass (twice) and the
+  shallow-tree pass, with the same result (0 of 22 items in each of the last three). The
+  pod's own gate-level runs, with its netlists, stand in for it and pass on both
+  netlists from every start (22 of 22 items in the shallow-tree pass's pod run;
+  `runs/gatesim_reset.rst`).
 
 The project's own scripts cover what the command does not measure. Each is seen to fail
 on a bad case kept in `tests/cases`, except the open-path check, whose bad case was the
@@ -117,12 +121,12 @@ top's first-round ECO database (a build result, not kept; `runs/eco_signoff.rst`
 
 | check | command | state |
 |---|---|---|
-| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the unchain pass (20 chains) |
+| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the shallow-tree pass (20 chains) |
 | four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists |
-| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -0.782 ns, hold -0.202 ns slow and -0.341 ns fast (`m_res_tdata`, `cfg_phase`); the pods' crossings -0.04 to -0.35 ns (unchain pass) |
-| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails: insertion 5.59 ns (pods' `clk_core`), skew 1.13 ns between a pod's two domains, trunk mismatch 0.163 ns; the top's `clk_cfg` is back under 5.1 ns at 5.05 ns (unchain pass) |
-| port timing with the outside at 5.1 ns | `make port-timing` | fails: output hold -3.252 ns fast at `cfg_phase`, input setup -0.203 ns (unchain pass) |
-| wire paths of one point (open nets) | `make LEVEL-open-paths` | passes on both final databases of the unchain pass |
+| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -0.694 ns, hold -0.200 ns slow and -0.307 ns fast (`core_phase`, `m_res_tdata`); the pods' crossing into `s_rec_tready` -0.48 to -0.58 ns (shallow-tree pass) |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails on skew alone: 1.044 ns within each pod's `clk_core` sinks, 1.557 ns over the block's; insertion (4.879 ns at most) and trunk mismatch (0.080 ns) pass (shallow-tree pass) |
+| port timing with the outside at 5.1 ns | `make port-timing` | fails: input setup -1.231 ns slow at `s_rec0_tvalid`, output hold -3.530 ns fast at `core_phase` (shallow-tree pass) |
+| wire paths of one point (open nets) | `make LEVEL-open-paths` | passes on both final databases of the shallow-tree pass |
 
 ## Building and testing
 
@@ -147,12 +151,13 @@ had when it was recorded (`scripts/content_dates.py`, manifest `build/content_da
 so that a checkout or a build folder brought back leaves the stages alone and a stage
 is redone when its inputs' content changes, not their dates.
 
-`.ci/run` calls `make test`. Its last run, in a clean clone of commit 0d08dc4 with an
-empty HOME, passed in 21 minutes (1,260 s), against the 20 minutes aimed at, beside the
-pod's next ECO at 8 threads; that of commit c068ea7 took 1,396 s beside a detailed
-route and the top's rule-deck run. The pod's placement there took 85 s and 144 s without
-the timing- and routability-driven modes (502 s with them in the run of commit 93b2655);
-the top's mutant runs set the length, with the pod's function run beside them.
+`.ci/run` calls `make test`. Its last run, in a clean clone of commit 32d6b0b with an
+empty HOME, passed in 24 minutes (1,434 s), against the 20 minutes aimed at, beside the
+top's third ECO round and two sign-off runs; the landing CI run of commit 4e5ed56 passed
+in 1,170 s, and ours of commit 0d08dc4 took 1,260 s beside the pod's ECO. The pod's
+placement there runs without the timing- and routability-driven modes (85 s and 144 s,
+against 502 s with them in the run of commit 93b2655); the top's mutant runs set the
+length, with the pod's function run beside them.
 
 ## Layout of the repository
 
