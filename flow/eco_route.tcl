@@ -16,7 +16,7 @@
 #   2. Fanout over ECO_MAX_FANOUT, the limit of the block's sign-off, by buffers for the
 #      loads with the most setup slack (ECO_FANOUT_BUFFER).
 #   3. A buffer at the driver of each net with a pin over its slew or capacitance limit
-#      (ECO_SLEW_BUFFER).
+#      (ECO_SLEW_BUFFER), the slew judged against ECO_SLEW_LIMIT too where it is set.
 #   4. Clock nets: a clock buffer over the fanout limit is cloned and its sinks split
 #      in two; a clock net whose register clock pins see more than ECO_CLOCK_SLEW gets
 #      a buffer (ECO_CLOCK_BUFFER).
@@ -367,6 +367,12 @@ proc eco_signal_fanout {limit buffer} {
 # once the ECO had changed nets (EST-0005, RSZ-0074), and these had shown 22 of the 100.
 proc eco_electrical_pins {} {
   set found [dict create]
+  # The round's extraction reads long wires' slews up to 7% under the sign-off's
+  # (2.47 against 2.656 ns on the top's pkt_tdata[43]), so a design-wide limit under
+  # the library's can name them too; it is lifted again after the reports.
+  if {[info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne ""} {
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  }
   foreach check {max_slew max_capacitance} {
     set report $::eco_log_dir/eco_r${::eco_round}_$check.rpt
     report_check_types -$check -violators > $report
@@ -378,6 +384,9 @@ proc eco_electrical_pins {} {
       dict set found [eco_db_pin_name [sta::sta_to_db_pin $pin]] 1
     }
     close $handle
+  }
+  if {[info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne ""} {
+    set_max_transition 1000 [current_design]
   }
   eco_say "[dict size $found] pins over the slew or capacitance limit"
   return [dict keys $found]

@@ -169,6 +169,10 @@ export ECO_FANOUT_BUFFER = sg13g2_buf_4
 export ECO_FANOUT_LONG_SPAN = 400
 export ECO_FANOUT_LONG_BUFFER = sg13g2_buf_16
 export ECO_SLEW_BUFFER = sg13g2_buf_8
+# Slew limit of the electrical step, under the library's 2.507 ns at the slow corner: the
+# shallow-tree pass's sign-off found pkt_tdata[43] at 2.656 ns, which the step's
+# extraction had read at 2.47 ns
+export ECO_SLEW_LIMIT = 2.25
 # Clock pin slew at the slow corner above which a clock net is buffered: the sign-off's
 # 150 ps at typical read 0.89 times the slow corner's slew on the pod's clock nets
 export ECO_CLOCK_SLEW = 0.16
