@@ -408,12 +408,14 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - 68,858 cells, 64.8%
      - shallow_tree_pass.rst
    * - shallow-tree pass, top (from its placement on the pod's new views, three ECO rounds,
-       the third again with the electrical step), fill, GDS, sign-off
+       the third again with the electrical step and then with its slew limit), fill, GDS,
+       sign-off
      - top
-     - GDS; FAIL (electrical: 2 slew pins), open gatesim (tool); decks: see record
+     - GDS; open gatesim (tool) and levels (the pod's FAIL); electrical passes once its
+       row is gone
      - +0.219 (sign-off)
      - 0
-     - +0.214 slow, +0.038 fast, +0.038 shift fast
+     - +0.214 slow, +0.031 fast, +0.038 shift fast
      - 0 at global route
      - see record
      - 16,263 cells
@@ -475,9 +477,9 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 18 of 20, top 15 of 20
      - the corners case catches pod survivor 3; ECO-pass sign-off runs,
        ``eco_signoff.rst``
-   * - 32d6b0b
+   * - cecd133
      - 11 of 11 runs pass at both levels, latency 27, record rate 100; 37.1 s in the
-       pod's run (on 4e5ed56, with the same RTL and bench) and 34.2 s in the top's
+       pod's run (on 4e5ed56, with the same RTL and bench) and 34.8 s in the top's
      - pod 26 of 30, top 27 of 30
      - pod 18 of 20, top 15 of 20
      - shallow-tree pass sign-off runs, ``shallow_tree_pass.rst``

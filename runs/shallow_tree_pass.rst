@@ -23,6 +23,10 @@ What changed
   unchain pass, when it read routed views; here it read views written from the pod's
   first ECO round's database with placement parasitics, and the first top sign-off run found 76 pins
   over the slew limit, up to 3.586 ns at ``pkt_tdata[40]`` (2.507 allowed).
+- ``flow/eco_route.tcl`` and ``flow/engine/config.mk`` (commit cecd133): the electrical
+  step judges slew against ``ECO_SLEW_LIMIT`` (2.25 ns at the top) as well as the
+  library's limits, since the round's extraction reads long wires' slews up to 7% under
+  the sign-off's (below).
 
 Pod
 ---
@@ -110,15 +114,30 @@ sized 3 cells and put in 2 slew buffers and 7 hold gates, round 3 put in 140 hol
 at the pods' inputs. The first sign-off run on this result (``--only``
 every check but the decks) failed electrical on the 76 pins named above. With the
 electrical step in the third round (``make decode_engine-eco-third``, 37 buffers at the
-pods' outputs) and fill, GDS and renaming again, 8 threads, 20 minutes:
+pods' outputs) and fill, GDS and renaming again, 8 threads, 13 minutes:
 
 - ``signoff run signoff/decode_engine.toml -j 6 --record --only`` every check but
   ``drc``, ``lvs`` and ``levels``, 28 minutes: FAIL, 25 passed; failed: electrical (2
-  pins); open: gatesim (the ``tool:`` row, 0 of 22).
+  pins, ``_20569_/B1`` and its diode at 2.656 ns on ``pkt_tdata[43]``); open: gatesim
+  (the ``tool:`` row, 0 of 22).
+- ``signoff run signoff/decode_engine.toml --only drc,lvs,levels -j 2 --out
+  build/signoff/engine_decks``, 43 minutes: PARTIAL; DRC (3 of 3) and LVS (11 of 11)
+  pass on the main decks; levels open, since the pod's run ended FAIL.
+
+The ECO's extraction had read ``pkt_tdata[43]`` at 2.47 ns, under the limit, so the
+electrical step, which buffers only the pins that its own report names, left it. Commit
+cecd133 judges the step's slew against a design-wide limit of 2.25 ns as well
+(``ECO_SLEW_LIMIT``). The third round again from the second's database, in a copy of
+the folder, 12 threads, 11 minutes with fill, GDS and renaming: 162 pins named, 57
+buffers, 140 hold gates. That result replaced the one above:
+
+- ``signoff run signoff/decode_engine.toml -j 9 --record --only`` every check but the
+  decks, 21 minutes: FAIL, 25 passed; electrical failed only on its pending row, under
+  which nothing failed any more; open: gatesim (0 of 22). With the row removed,
+  ``--only electrical`` passes (worst slew 2.471 ns at ``_26307_/A2``).
 - ``signoff run signoff/decode_engine.toml --only drc,lvs,levels -j 2 --out
   build/signoff/engine_decks``, 43 minutes: PARTIAL; DRC (3 of 3) and LVS (11 of 11) pass
-  on the main decks, the pods as black boxes from their clean run; levels open, since
-  the pod's run ended FAIL.
+  again; levels open.
 
 .. list-table:: Top, unchain pass against this pass (slow corner unless stated)
    :header-rows: 1
@@ -131,7 +150,7 @@ pods' outputs) and fill, GDS and renaming again, 8 threads, 20 minutes:
      - +0.219 ns (``m_res_tready`` into the result FIFO), recovery +0.456 ns
    * - hold (slow, fast, shift fast)
      - +0.216, +0.037, +0.037 ns
-     - +0.214, +0.038, +0.038 ns
+     - +0.214, +0.031, +0.038 ns
    * - register clock arrival, mean (``clk_bit``, ``clk_core``, ``clk_cfg``)
      - see ``unchain_pass.rst``
      - 3.432, 3.538, 4.248 ns
@@ -143,21 +162,16 @@ pods' outputs) and fill, GDS and renaming again, 8 threads, 20 minutes:
      - 124 ps
    * - slew, slow
      - pass
-     - 2 pins over: ``_20569_/B1`` and its diode at 2.656 ns (2.507 allowed)
+     - pass (2.471 ns at worst, 2.507 allowed)
    * - bench (11 runs), coverage
      - 47.8 s, 99.7% and 99.0%
-     - 34.2 s, 99.7% and 99.0%
+     - 34.8 s, 99.7% and 99.0%
    * - mutants
      - 27 of 30, 15 of 20
      - 27 of 30, 15 of 20
    * - IR drop
      - 0.13%
      - 0.12%
-
-The last slew pins are on ``pkt_tdata[43]`` from pod 2, 1.2 mm from the pod's pin to
-its load. The ECO's extraction read that net under the limit, so its electrical step,
-which buffers only the pins that its own report names, left it. The step needs a margin
-against the sign-off's extraction.
 
 The command's power figure is 372.8 mW on the workload run at typical, 358.7 mW of it in
 macros, against 15.2 mW in the unchain pass; where the macro power comes from was not
@@ -166,23 +180,23 @@ examined.
 Own checks
 ----------
 
-``make -k own-checks`` on both final databases, beside the top's sign-off and rule-deck
-runs:
+``make -k own-checks`` on both final databases (the top's after its last third round),
+beside the top's sign-off and rule-deck runs:
 
 - Reset X-check and scan shift (20 chains) pass; no wire path of one point at either
-  level (89,848 and 24,934 routed nets).
-- Clock report: every sink is now within 5.1 ns of the ``clk_bit`` port (4.879 ns at
+  level (89,848 and 24,953 routed nets).
+- Clock report: every sink is now within 5.1 ns of the ``clk_bit`` port (4.878 ns at
   most, the pods' ``clk_core`` sinks, slow; 5.593 ns in the unchain pass), and the
-  trunks at the pod pins match within 0.080 ns (0.163 ns before). Skew fails: 1.044 ns
+  trunks at the pod pins match within 0.112 ns (0.163 ns before). Skew fails: 1.044 ns
   within each pod's ``clk_core`` domain and between its two domains (0.95 to 1.13 ns
   before), 1.557 ns over the block's ``clk_core`` sinks, and the divider's flops near the
   port as before.
 - Flat timing (nominal wires): func slow setup -0.694 ns at lane 3's ``done`` in pod 0,
-  TNS -272.5 ns (-0.782 and -247.5 ns); hold -0.200 ns slow and -0.307 ns fast at
-  ``core_phase``, -0.213 ns fast at ``m_res_tdata[23]``; shift hold -0.034 and
-  -0.152 ns; the pods' crossing into ``s_rec_tready`` -0.48 to -0.58 ns. 211 drivers with
+  TNS -272.9 ns (-0.782 and -247.5 ns); hold -0.205 ns slow and -0.317 ns fast at
+  ``core_phase``; shift hold -0.037 and -0.158 ns at ``m_res_tdata[23]``; the pods'
+  crossing into ``s_rec_tready`` -0.46 to -0.62 ns. 209 drivers with
   parasitics on part of their net keep the check failing on its own.
-- Port timing with the outside clocks at 5.1 ns is worse: input setup -1.231 ns slow at
+- Port timing with the outside clocks at 5.1 ns is worse: input setup -1.234 ns slow at
   ``s_rec0_tvalid`` (-0.040 ns before), output hold -1.372 ns slow and -3.530 ns fast at
   ``core_phase``. The pods' port registers are now clocked about 1 ns before the 5.1 ns
   at which the front end and the host blocks are balanced. Delay at the top's trunk roots
@@ -197,19 +211,19 @@ runs:
      - shallow-tree pass
    * - latest sink (pods' ``clk_core``)
      - 5.593
-     - 4.879
+     - 4.878
    * - pods' ``clk_bit`` sinks, min / mean / max (pod 0)
      - 4.395 / 4.670 / 4.962
      - 3.843 / 4.083 / 4.395
    * - pods' ``clk_core`` sinks, min / mean / max (pod 0)
      - 4.845 / 5.124 / 5.524
-     - 3.732 / 4.177 / 4.776
+     - 3.729 / 4.174 / 4.773
    * - skew within a pod, both domains
      - 0.949 to 1.129
      - 1.044
    * - trunk mismatch at the pod pins
      - +0.163
-     - -0.080 to +0.014
+     - -0.112 to +0.028
 
 Pictures: ``pod_routed.png`` and ``engine_routed.png`` (``make pictures``, from the final
 DEFs of this pass).
@@ -241,9 +255,7 @@ branch.
 Not run or not closed
 ---------------------
 
-- The pod's clock port skew (above) and the top's last two slew pins
-  (``pkt_tdata[43]``, 2.656 ns against 2.507 ns, which the ECO's own extraction had read
-  under the limit) are open; neither fix was run.
+- The pod's clock port skew (above) is open; its fix was not run.
 - The top's gate-level simulation stays the ``tool:`` row (0 of 22 again).
 - The pod's sign-off ran before its new clocks row was listed, so it ended FAIL and the
   top's levels check cannot pass on it.

@@ -1,19 +1,19 @@
 name,figure,value
 decode_engine,bench_frame_latency_cycles,27
 decode_engine,bench_record_rate_pct,100
-decode_engine,cell_area_um2,436465
+decode_engine,cell_area_um2,436913
 decode_engine,core_area_um2,1.76516e+07
 decode_engine,die_area_um2,1.79991e+07
 decode_engine,excepted_endpoints,136
 decode_engine,exceptions,10
-decode_engine,hold_slack_ns,0.037579
+decode_engine,hold_slack_ns,0.031387
 decode_engine,max_delays_ns,5
 decode_engine,period_ns,5
-decode_engine,power_mw,372.831
-decode_engine,setup_slack_ns,0.218583
+decode_engine,power_mw,372.834
+decode_engine,setup_slack_ns,0.21851
 decode_engine,synth_cells,17971
 decode_engine,timed_endpoints,16195
-decode_engine,wire_length_um,3.27994e+06
+decode_engine,wire_length_um,3.28088e+06
 decode_pod,bench_frame_latency_cycles,27
 decode_pod,bench_record_rate_pct,100
 decode_pod,cell_area_um2,1.58171e+06

@@ -28,14 +28,14 @@ pod out again with a shallower clock tree (300 um between tree buffers, a strong
 each clock pin) and the top again from its placement on the pod's new views. Both levels
 went through fill, GDS and `signoff`.
 
-Every flop and SRAM clock pin is now within the 5.1 ns insertion cap (4.88 ns at most),
+Every flop and SRAM clock pin is now within the 5.1 ns insertion cap (4.878 ns at most),
 but the pod's `clk_core` tree spreads over 1.04 ns, which fails the pod's port skew
 (0.5645 ns against 0.5 at the ingest's output registers), the project's skew limit of
 0.8 ns, and leaves the pods' port registers about 1 ns before the 5.1 ns at which the
 front end and host are balanced.
-The top passes setup (+0.219 ns), hold (+0.038 ns), its clocks, DRC and LVS; it fails
-slew at two pins of one long wire from a pod output (2.656 ns against 2.507), and its
-gate-level simulation is the `tool:` row. The pod passes hold, electrical, antenna, DRC,
+The top passes setup (+0.219 ns), hold (+0.031 ns), slew and capacitance, its clocks,
+DRC and LVS; its gate-level simulation is the `tool:` row, and its levels check waits
+for the pod. The pod passes hold, electrical, antenna, DRC,
 LVS and gate-level simulation; it misses `clk_bit` setup by 0.911 ns (498 endpoints; the
 lane's carry into its `done` register, the ingest's ready and the chunk builders) and is a
 third over its cell limit. RTL changes on branch `timing5` take the pod's setup at global
@@ -56,7 +56,8 @@ corner 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source 
 otherwise: the RTL of the third pass (commit 2d90ddd with the AXI4-Lite read change
 reverted), the pod placed with the flow of commit 6968103, its tree and routing with that
 of commit 780fb5a and its ECO with that of commit 4e5ed56, the top placed with the flow
-of commit 6968103 and laid out from its tree with that of commit 32d6b0b, and the bench
+of commit 6968103 and laid out from its tree with that of commit 32d6b0b (its third ECO
+round with that of commit cecd133), and the bench
 of commit 58a3df8. `runs/shallow_tree_pass.rst` gives the details
 (`runs/shallow_tree_signoff.txt` the runs' verdicts), `runs/unchain_pass.rst` the pass
 before.
@@ -65,7 +66,7 @@ before.
 |---|---|---|---|
 | record rate, lowest pod | 100% | 100% | bench `workload`, shallow-tree-pass sign-off at both levels |
 | frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, shallow-tree-pass sign-off |
-| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 37.1 s in the pod's run and 34.2 s in the top's, each beside other runs (46.9 s and 47.8 s in the unchain pass) | shallow-tree-pass sign-off at both levels; `runs/bench_time.rst` |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 37.1 s in the pod's run and 34.8 s in the top's, each beside other runs (46.9 s and 47.8 s in the unchain pass) | shallow-tree-pass sign-off at both levels; `runs/bench_time.rst` |
 | coverage, lines and branches | 90% | 99.7% and 99.0% | top sign-off, shallow-tree pass |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | top sign-off, shallow-tree pass |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | pod sign-off, shallow-tree pass |
@@ -80,14 +81,14 @@ before.
 | pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, shallow-tree pass |
 | top DRC, LVS | clean | clean (main decks; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, shallow-tree pass (`--only drc,lvs,levels`) |
 | top setup, slow | >= 0 | passes: +0.219 ns (`m_res_tready` into the result FIFO), recovery +0.456 ns | top sign-off, shallow-tree pass |
-| top hold | >= 0 | passes: +0.214 ns slow, +0.038 ns fast, +0.038 ns shift fast | top sign-off, shallow-tree pass |
+| top hold | >= 0 | passes: +0.214 ns slow, +0.031 ns fast, +0.038 ns shift fast | top sign-off, shallow-tree pass |
 | top clocks (port skew, clock pin slew) | sign-off limits | pass: port skew 0.585 ns at `clk_cfg` (0.6 allowed), 0.124 ns at `clk_core`, 0.029 ns at `clk_bit`; clock pin slew 124 ps | top sign-off, shallow-tree pass |
-| top slew and capacitance | sign-off limits | fail: 2 pins at 2.656 ns (2.507 allowed) on `pkt_tdata[43]` from pod 2; capacitance passes | top sign-off, shallow-tree pass |
-| flat timing through the hierarchy, func slow | >= 0 | setup -0.694 ns, hold -0.200 ns (nominal wires) | `make flat-timing`, shallow-tree pass |
-| insertion delay from `clk_bit` | 5.1 ns | passes: 4.879 ns at most (pods' `clk_core` sinks, slow), 5.59 ns in the unchain pass | `make clock-report`, shallow-tree pass |
-| skew within and between domains | 0.8 ns | 1.044 ns within each pod's `clk_core` sinks and between its two domains; 1.557 ns over the block's `clk_core` sinks; the divider flops ahead of the pods' `clk_bit` sinks | `make clock-report`, shallow-tree pass |
-| trunk mismatch at the pod pins | 0.15 ns | passes: 0.080 ns (slow; 0.163 ns in the unchain pass) | `make clock-report`, shallow-tree pass |
-| port timing, outside clocks at 5.1 ns | >= 0 | input setup -1.231 ns slow at `s_rec0_tvalid`, -0.592 ns fast at `m_res_tready`; output hold -1.372 ns slow, -3.530 ns fast at `core_phase` | `make port-timing`, shallow-tree pass |
+| top slew and capacitance | sign-off limits | pass (worst slew 2.471 ns, 2.507 allowed, after the ECO judged slew against 2.25 ns; 2.656 ns before) | top sign-off, shallow-tree pass (`--only electrical` after its pending row went) |
+| flat timing through the hierarchy, func slow | >= 0 | setup -0.694 ns, hold -0.205 ns (nominal wires) | `make flat-timing`, shallow-tree pass |
+| insertion delay from `clk_bit` | 5.1 ns | passes: 4.878 ns at most (pods' `clk_core` sinks, slow), 5.59 ns in the unchain pass | `make clock-report`, shallow-tree pass |
+| skew within and between domains | 0.8 ns | 1.044 ns within each pod's `clk_core` sinks and between its two domains; 1.556 ns over the block's `clk_core` sinks; the divider flops ahead of the pods' `clk_bit` sinks | `make clock-report`, shallow-tree pass |
+| trunk mismatch at the pod pins | 0.15 ns | passes: 0.112 ns (slow; 0.163 ns in the unchain pass) | `make clock-report`, shallow-tree pass |
+| port timing, outside clocks at 5.1 ns | >= 0 | input setup -1.234 ns slow at `s_rec0_tvalid`, -0.592 ns fast at `m_res_tready`; output hold -1.372 ns slow, -3.530 ns fast at `core_phase` | `make port-timing`, shallow-tree pass |
 | static IR drop, top | 1% | 0.12% | top sign-off, shallow-tree pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
 | CI time | 20 minutes | 24 minutes (1,434 s) beside the top's ECO and two sign-off runs; 1,170 s in the landing CI run of commit 4e5ed56 | `.ci/run` in a clean clone of commit 32d6b0b |
@@ -123,9 +124,9 @@ top's first-round ECO database (a build result, not kept; `runs/eco_signoff.rst`
 |---|---|---|
 | scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the shallow-tree pass (20 chains) |
 | four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists |
-| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -0.694 ns, hold -0.200 ns slow and -0.307 ns fast (`core_phase`, `m_res_tdata`); the pods' crossing into `s_rec_tready` -0.48 to -0.58 ns (shallow-tree pass) |
-| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails on skew alone: 1.044 ns within each pod's `clk_core` sinks, 1.557 ns over the block's; insertion (4.879 ns at most) and trunk mismatch (0.080 ns) pass (shallow-tree pass) |
-| port timing with the outside at 5.1 ns | `make port-timing` | fails: input setup -1.231 ns slow at `s_rec0_tvalid`, output hold -3.530 ns fast at `core_phase` (shallow-tree pass) |
+| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -0.694 ns, hold -0.205 ns slow and -0.317 ns fast (`core_phase`); the pods' crossing into `s_rec_tready` -0.46 to -0.62 ns (shallow-tree pass) |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails on skew alone: 1.044 ns within each pod's `clk_core` sinks, 1.556 ns over the block's; insertion (4.878 ns at most) and trunk mismatch (0.112 ns) pass (shallow-tree pass) |
+| port timing with the outside at 5.1 ns | `make port-timing` | fails: input setup -1.234 ns slow at `s_rec0_tvalid`, output hold -3.530 ns fast at `core_phase` (shallow-tree pass) |
 | wire paths of one point (open nets) | `make LEVEL-open-paths` | passes on both final databases of the shallow-tree pass |
 
 ## Building and testing
