@@ -233,7 +233,8 @@ CI
 
 ``.ci/run`` in a clean clone of commit 32d6b0b, with an empty HOME, beside the top's third
 ECO round, its fill and two sign-off runs: passed in 1,434 s. The landing CI run of
-commit 4e5ed56 passed in 1,170 s.
+commit 4e5ed56 passed in 1,170 s, and ours of commit f200951, with the machine otherwise
+idle, in 1,155 s.
 
 RTL, fifth attempt
 ------------------
