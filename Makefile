@@ -22,6 +22,11 @@ decode_pod_FLOW_SDC = flow/pod/flow.sdc
 # chains on failing paths taken out, setup sizing and the electrical steps again
 # (flow/flow.mk)
 decode_pod_ECO_THIRD_STEPS = unchain split size electrical clock hold antenna
+# The second round moves the gated branches of the clock trees that the tree builder
+# left late or early (flow/eco_clock_balance.tcl; the ingest's output registers failed
+# the sign-off's port skew), and the third repairs the hold that it changes from
+# fast-corner lists written after it
+decode_pod_ECO_SECOND_STEPS = clock_balance antenna
 $(eval $(call flow_level,decode_pod))
 
 decode_engine_TOP = decode_engine

@@ -22,6 +22,9 @@
 #      a buffer (ECO_CLOCK_BUFFER).
 #      Step "clock_delay": a clock pin named in ECO_CLOCK_DELAYS gets the cell named
 #      beside it ahead of it.
+#      Step "clock_balance": leaf buffers and clock gates whose sinks sit far from their
+#      domain's mean arrival take their clock from another tap of the tree
+#      (flow/eco_clock_balance.tcl); a later round repairs the hold that this moves.
 #   5. Endpoints under the hold margin (ECO_HOLD_MARGIN) get a delay gate from
 #      ECO_HOLD_CELLS; an output port gets it ahead of the buffer that drives it. The
 #      endpoints and their hold slack come from sessions with the fast corner alone,
@@ -51,6 +54,7 @@ set eco_log_dir $::env(REPORTS_DIR)
 source $::env(FLOW_ROOT)/flow/eco_open_paths.tcl
 source $::env(FLOW_ROOT)/flow/eco_size.tcl
 source $::env(FLOW_ROOT)/flow/eco_unchain.tcl
+source $::env(FLOW_ROOT)/flow/eco_clock_balance.tcl
 source $::env(FASTROUTE_TCL)
 # A level whose flow constraints differ from its functional mode's (the top leaves
 # test_mode free for repair, which moves its divided clocks' launch edges) reads the
@@ -944,6 +948,10 @@ global_route -start_incremental
 if {"unchain" in $steps} {
   eco_unchain $::env(ECO_UNCHAIN_LENGTH) $::env(ECO_HOLD_MARGIN)
   eco_summary unchain
+}
+if {"clock_balance" in $steps} {
+  eco_clock_balance
+  eco_summary clock_balance
 }
 if {"split" in $steps} {
   # a path freed of one gate may show another behind it

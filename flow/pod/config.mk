@@ -132,6 +132,15 @@ export ECO_SLEW_BUFFER = sg13g2_buf_8
 # 0.269 against 0.302 ns), so 0.16 ns covers the 150 ps with a little margin
 export ECO_CLOCK_SLEW = 0.16
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
+# Gated branches brought to their domain's mean arrival (step "clock_balance",
+# flow/eco_clock_balance.tcl): the clock gate cells, the distance from the mean past
+# which a leaf buffer or gate is moved (ns), and how far its new tap may lie (um). A
+# session on the shallow-tree pass's final pod moved 5 leaves and 13 gates at 500 um
+# (4 and 12 at 200 um), and took the ingest's output registers from 0.59 to 0.42 ns
+# after the clk_core mean; the clock wires that those moves add are some 20 ps at 500 um
+export ECO_CLOCK_BALANCE_GATES = sg13g2_*lgcp_*
+export ECO_CLOCK_BALANCE_MARGIN = 0.2
+export ECO_CLOCK_BALANCE_REACH = 500
 export ECO_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ANTENNA_BUFFER = sg13g2_buf_8
 # The ECO's own routes left 31 nets over the antenna ratio on the pod, and a buffer's

@@ -111,7 +111,8 @@ Two settings and one open item concern the command itself:
   netlist flops get, so flops behind clock gates that stay shut in reset keep their
   random start values. It was tried again with signoff 1.6d on the fourth pass, the ECO
   pass, the tree and hold pass, the sizing pass, the unchain pass (twice) and the
-  shallow-tree pass, with the same result (0 of 22 items in each of the last three). The
+  shallow-tree pass (twice, the second time on its top after the slew-limit round), with
+  the same result (0 of 22 items in each of the last four). The
   pod's own gate-level runs, with its netlists, stand in for it and pass on both
   netlists from every start (22 of 22 items in the shallow-tree pass's pod run;
   `runs/gatesim_reset.rst`).
