@@ -420,6 +420,39 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - see record
      - 16,263 cells
      - shallow_tree_pass.rst
+   * - balance pass, pod (second and third ECO rounds again, the second moving 5 leaf
+       buffers and 13 clock gates), fill, GDS, views, full sign-off
+     - pod
+     - GDS; SIGNOFF OPEN (size, slack); clocks pass (port skew 0.362 ns)
+     - -0.912 (sign-off)
+     - -114.2
+     - +0.107 slow, +0.021 fast, +0.021 shift fast
+     - 0
+     - clean (main decks)
+     - 68,858 cells, 64.8%
+     - balance_pass.rst
+   * - balance pass, top (third ECO round again on the pod's new views), fill, GDS,
+       sign-off without mutants and gatesim
+     - top
+     - GDS; PARTIAL, 25 passed
+     - +0.219 (sign-off)
+     - 0
+     - +0.214 slow, +0.018 fast, +0.038 shift fast
+     - 0 at global route
+     - see record
+     - 16,263 cells
+     - balance_pass.rst
+   * - fifth-pass RTL (branch timing5 with main merged), pod layout in a folder of its
+       own
+     - pod
+     - detailed route, no violation; ECO started
+     - -0.353 after the tree's repair
+     - -123.5
+     - not measured
+     - 0
+     - 0 router violations
+     - see record
+     - balance_pass.rst
 
 
 .. list-table:: Function runs
@@ -483,3 +516,9 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 26 of 30, top 27 of 30
      - pod 18 of 20, top 15 of 20
      - shallow-tree pass sign-off runs, ``shallow_tree_pass.rst``
+   * - ff46f74
+     - 11 of 11 runs pass at both levels, latency 27, record rate 100; 40.9 s in the
+       pod's run (all cores busy) and 34.7 s in the top's
+     - pod 26 of 30, top not run
+     - pod 18 of 20, top not run
+     - balance pass sign-off runs, ``balance_pass.rst``

@@ -25,71 +25,74 @@ the resizer's buffer chains out of failing paths to the pod's third round, and r
 top's second and third rounds again with a smaller clock delay cell ahead of the
 `clk_cfg` divider flop. The shallow-tree pass (`runs/shallow_tree_pass.rst`) laid the
 pod out again with a shallower clock tree (300 um between tree buffers, a strong buffer at
-each clock pin) and the top again from its placement on the pod's new views. Both levels
-went through fill, GDS and `signoff`.
+each clock pin) and the top again from its placement on the pod's new views. The
+balance pass (`runs/balance_pass.rst`) added an ECO step that moves the gated branches of
+the pod's clock trees nearer their domain's mean (`flow/eco_clock_balance.tcl`), ran the
+pod's second and third ECO rounds again with it, and the top's third round again on the
+pod's new views. Both levels went through fill, GDS and `signoff`.
 
-Every flop and SRAM clock pin is now within the 5.1 ns insertion cap (4.878 ns at most),
-but the pod's `clk_core` tree spreads over 1.04 ns, which fails the pod's port skew
-(0.5645 ns against 0.5 at the ingest's output registers), the project's skew limit of
-0.8 ns, and leaves the pods' port registers about 1 ns before the 5.1 ns at which the
-front end and host are balanced.
-The top passes setup (+0.219 ns), hold (+0.031 ns), slew and capacitance, its clocks,
+Every flop and SRAM clock pin is within the 5.1 ns insertion cap (4.843 ns at most), and
+the pod's clocks now pass the sign-off (port skew 0.362 ns at `clk_core`, 0.5 allowed;
+0.5645 ns before) and each pod's `clk_core` sinks spread over 0.793 ns (0.8 allowed).
+A pod's two domains together still spread over 0.80 to 0.96 ns, and the pods' port
+registers sit about 1 ns before the 5.1 ns at which the front end and host are balanced.
+The top passes setup (+0.219 ns), hold (+0.018 ns), slew and capacitance, its clocks,
 DRC and LVS; its gate-level simulation is the `tool:` row, and its levels check waits
-for the pod. The pod passes hold, electrical, antenna, DRC,
-LVS and gate-level simulation; it misses `clk_bit` setup by 0.911 ns (498 endpoints; the
-lane's carry into its `done` register, the ingest's ready and the chunk builders) and is a
-third over its cell limit. RTL changes on branch `timing5` take the pod's setup at global
-placement from -0.86 to -0.53 ns; they are not merged or laid out. The table, the records
-and `signoff/pending` say what stands.
+for the pod. The pod's run says SIGNOFF OPEN: everything passes but its two open rows,
+`clk_bit` setup, missed by 0.912 ns (552 endpoints; the lane's carry into its `done`
+register, the ingest's ready and the chunk builders), and size, a third over its cell
+limit. RTL changes on branch `timing5` took the pod's setup after the tree's repair from
+-0.792 to -0.353 ns; that layout is routed without violation, its ECO is not finished
+and it is not merged. The table, the records and `signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
-The routed pod (Metal2 to TopMetal1) of the shallow-tree pass: the ingest SRAMs and the context
+The routed pod (Metal2 to TopMetal1) of the balance pass: the ingest SRAMs and the context
 SRAM in the west column, the packet buffer at the north-west corner, bit recovery and the
 frame decoder to the east. The block is in `runs/engine_routed.png`, where the pods' areas
 are blank: KLayout reads their abstract as an empty cell (`make pictures`).
 
 ## Targets
 
-Figures are from `signoff run` on the routed databases of the shallow-tree pass (slow
+Figures are from `signoff run` on the routed databases of the balance pass (slow
 corner 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics) unless the source says
 otherwise: the RTL of the third pass (commit 2d90ddd with the AXI4-Lite read change
 reverted), the pod placed with the flow of commit 6968103, its tree and routing with that
-of commit 780fb5a and its ECO with that of commit 4e5ed56, the top placed with the flow
-of commit 6968103 and laid out from its tree with that of commit 32d6b0b (its third ECO
-round with that of commit cecd133), and the bench
-of commit 58a3df8. `runs/shallow_tree_pass.rst` gives the details
-(`runs/shallow_tree_signoff.txt` the runs' verdicts), `runs/unchain_pass.rst` the pass
+of commit 780fb5a, its first ECO round with that of commit 4e5ed56 and its second and
+third with that of commit ff46f74, the top placed with the flow of commit 6968103, laid
+out from its tree with that of commit 32d6b0b and its third ECO round with that of commit
+ff46f74, and the bench of commit 58a3df8. `runs/balance_pass.rst` gives the details
+(`runs/balance_signoff.txt` the runs' verdicts), `runs/shallow_tree_pass.rst` the pass
 before.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| record rate, lowest pod | 100% | 100% | bench `workload`, shallow-tree-pass sign-off at both levels |
-| frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, shallow-tree-pass sign-off |
-| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 37.1 s in the pod's run and 34.8 s in the top's, each beside other runs (46.9 s and 47.8 s in the unchain pass) | shallow-tree-pass sign-off at both levels; `runs/bench_time.rst` |
-| coverage, lines and branches | 90% | 99.7% and 99.0% | top sign-off, shallow-tree pass |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | top sign-off, shallow-tree pass |
-| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | pod sign-off, shallow-tree pass |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,858 | pod sign-off, shallow-tree pass |
-| pod setup, slow | >= 0 | -0.911 ns (498 endpoints, TNS -111.2 ns; lane `done`, ingest ready, chunk builder); -1.003 ns, 634 and -119.3 ns in the unchain pass | pod sign-off, shallow-tree pass |
-| pod hold | >= 0 | passes: +0.108 ns slow, +0.031 ns fast, +0.031 ns shift fast | pod sign-off, shallow-tree pass |
-| pod antenna | no violation | none | pod sign-off, shallow-tree pass |
-| pod clocks (latency, skew, clock pin slew) | sign-off limits | fail: port skew 0.5645 ns at `clk_core` (0.5 allowed; 0.428 ns in the unchain pass); clock pin slew 113 ps; register arrival 2.08 ns (`clk_bit`) and 2.24 ns (`clk_core`) from the pins, from 2.95 and 2.99 | pod sign-off, shallow-tree pass |
-| pod slew and capacitance | sign-off limits | pass (worst capacitance 61.4 fF at an ingest SRAM output, 64 allowed) | pod sign-off, shallow-tree pass |
-| pod utilization | 52% at floorplan | 64.8% routed (the command's figure) | pod sign-off, shallow-tree pass |
-| pod static IR drop | 2% | 0.06% | pod sign-off, shallow-tree pass |
-| pod DRC, LVS | clean | clean (main decks; extra rule decks left out) | pod sign-off, shallow-tree pass |
-| top DRC, LVS | clean | clean (main decks; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, shallow-tree pass (`--only drc,lvs,levels`) |
-| top setup, slow | >= 0 | passes: +0.219 ns (`m_res_tready` into the result FIFO), recovery +0.456 ns | top sign-off, shallow-tree pass |
-| top hold | >= 0 | passes: +0.214 ns slow, +0.031 ns fast, +0.038 ns shift fast | top sign-off, shallow-tree pass |
-| top clocks (port skew, clock pin slew) | sign-off limits | pass: port skew 0.585 ns at `clk_cfg` (0.6 allowed), 0.124 ns at `clk_core`, 0.029 ns at `clk_bit`; clock pin slew 124 ps | top sign-off, shallow-tree pass |
-| top slew and capacitance | sign-off limits | pass (worst slew 2.471 ns, 2.507 allowed, after the ECO judged slew against 2.25 ns; 2.656 ns before) | top sign-off, shallow-tree pass (`--only electrical` after its pending row went) |
-| flat timing through the hierarchy, func slow | >= 0 | setup -0.694 ns, hold -0.205 ns (nominal wires) | `make flat-timing`, shallow-tree pass |
-| insertion delay from `clk_bit` | 5.1 ns | passes: 4.878 ns at most (pods' `clk_core` sinks, slow), 5.59 ns in the unchain pass | `make clock-report`, shallow-tree pass |
-| skew within and between domains | 0.8 ns | 1.044 ns within each pod's `clk_core` sinks and between its two domains; 1.556 ns over the block's `clk_core` sinks; the divider flops ahead of the pods' `clk_bit` sinks | `make clock-report`, shallow-tree pass |
-| trunk mismatch at the pod pins | 0.15 ns | passes: 0.112 ns (slow; 0.163 ns in the unchain pass) | `make clock-report`, shallow-tree pass |
-| port timing, outside clocks at 5.1 ns | >= 0 | input setup -1.234 ns slow at `s_rec0_tvalid`, -0.592 ns fast at `m_res_tready`; output hold -1.372 ns slow, -3.530 ns fast at `core_phase` | `make port-timing`, shallow-tree pass |
-| static IR drop, top | 1% | 0.12% | top sign-off, shallow-tree pass |
+| record rate, lowest pod | 100% | 100% | bench `workload`, balance-pass sign-off at both levels |
+| frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, balance-pass sign-off |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 40.9 s in the pod's run, over 40 s, with all cores busy, and 34.7 s in the top's (37.1 s and 34.8 s in the shallow-tree pass) | balance-pass sign-off at both levels; `runs/bench_time.rst`; pending `bench_time` |
+| coverage, lines and branches | 90% | 99.7% and 99.0% | top sign-off, balance pass |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | top sign-off, shallow-tree pass (not run again on the balance pass's top; same RTL and bench) |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | pod sign-off, balance pass |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 68,858 | pod sign-off, balance pass |
+| pod setup, slow | >= 0 | -0.912 ns (552 endpoints, TNS -114.2 ns; lane `done`, ingest ready, chunk builder); -0.911 ns, 498 and -111.2 ns in the shallow-tree pass | pod sign-off, balance pass |
+| pod hold | >= 0 | passes: +0.107 ns slow, +0.021 ns fast, +0.021 ns shift fast | pod sign-off, balance pass |
+| pod antenna | no violation | none | pod sign-off, balance pass |
+| pod clocks (latency, skew, clock pin slew) | sign-off limits | pass: port skew 0.362 ns at `clk_core` (0.5 allowed; 0.5645 ns in the shallow-tree pass), clock skew 0.773 ns (1.090 before); clock pin slew 109 ps; register arrival 2.08 ns (`clk_bit`) and 2.25 ns (`clk_core`) from the pins | pod sign-off, balance pass |
+| pod slew and capacitance | sign-off limits | pass (worst capacitance 61.4 fF at an ingest SRAM output, 64 allowed) | pod sign-off, balance pass |
+| pod utilization | 52% at floorplan | 64.8% routed (the command's figure) | pod sign-off, balance pass |
+| pod static IR drop | 2% | 0.06% | pod sign-off, balance pass |
+| pod DRC, LVS | clean | clean (main decks, DRC 3 of 3, LVS 12 of 12; extra rule decks left out) | pod sign-off, balance pass |
+| top DRC, LVS | clean | clean (main decks, DRC 3 of 3, LVS 11 of 11; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, balance pass (`--only drc,lvs,levels`) |
+| top setup, slow | >= 0 | passes: +0.219 ns (`m_res_tready` into the result FIFO), recovery +0.456 ns | top sign-off, balance pass |
+| top hold | >= 0 | passes: +0.214 ns slow, +0.018 ns fast, +0.038 ns shift fast | top sign-off, balance pass |
+| top clocks (port skew, clock pin slew) | sign-off limits | pass: port skew 0.585 ns at `clk_cfg` (0.6 allowed), 0.124 ns at `clk_core`, 0.029 ns at `clk_bit`; clock pin slew 124 ps | top sign-off, balance pass |
+| top slew and capacitance | sign-off limits | pass (worst slew 2.428 ns, 2.507 allowed; the ECO judges slew against 2.25 ns) | top sign-off, balance pass |
+| flat timing through the hierarchy, func slow | >= 0 | setup -0.694 ns, hold -0.204 ns (nominal wires) | `make flat-timing`, balance pass |
+| insertion delay from `clk_bit` | 5.1 ns | passes: 4.843 ns at most (pods' `clk_core` sinks, slow), 4.878 ns in the shallow-tree pass | `make clock-report`, balance pass |
+| skew within and between domains | 0.8 ns | 0.793 ns within each pod's `clk_core` sinks (passes; 1.044 ns before); 0.797 to 0.957 ns over a pod's two domains; 1.521 ns over the block's `clk_core` sinks; the divider flops ahead of the pods' `clk_bit` sinks | `make clock-report`, balance pass |
+| trunk mismatch at the pod pins | 0.15 ns | passes: 0.124 ns (slow; 0.112 ns in the shallow-tree pass) | `make clock-report`, balance pass |
+| port timing, outside clocks at 5.1 ns | >= 0 | input setup -1.368 ns slow at `s_rec0_tvalid` (-1.234 ns before), -0.592 ns fast at `m_res_tready`; output hold -1.372 ns slow, -3.530 ns fast at `core_phase` | `make port-timing`, balance pass |
+| static IR drop, top | 1% | 0.12% | top sign-off, balance pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
 | CI time | 20 minutes | 19 minutes (1,155 s) with the machine otherwise idle; 1,434 s for commit 32d6b0b beside the top's ECO and two sign-off runs | `.ci/run` in a clean clone of commit f200951 |
 
@@ -114,7 +117,7 @@ Two settings and one open item concern the command itself:
   shallow-tree pass (twice, the second time on its top after the slew-limit round), with
   the same result (0 of 22 items in each of the last four). The
   pod's own gate-level runs, with its netlists, stand in for it and pass on both
-  netlists from every start (22 of 22 items in the shallow-tree pass's pod run;
+  netlists from every start (22 of 22 items in the balance pass's pod run;
   `runs/gatesim_reset.rst`).
 
 The project's own scripts cover what the command does not measure. Each is seen to fail
@@ -123,12 +126,12 @@ top's first-round ECO database (a build result, not kept; `runs/eco_signoff.rst`
 
 | check | command | state |
 |---|---|---|
-| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the shallow-tree pass (20 chains) |
+| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists of the balance pass (20 chains) |
 | four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists |
-| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -0.694 ns, hold -0.205 ns slow and -0.317 ns fast (`core_phase`); the pods' crossing into `s_rec_tready` -0.46 to -0.62 ns (shallow-tree pass) |
-| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails on skew alone: 1.044 ns within each pod's `clk_core` sinks, 1.556 ns over the block's; insertion (4.878 ns at most) and trunk mismatch (0.112 ns) pass (shallow-tree pass) |
-| port timing with the outside at 5.1 ns | `make port-timing` | fails: input setup -1.234 ns slow at `s_rec0_tvalid`, output hold -3.530 ns fast at `core_phase` (shallow-tree pass) |
-| wire paths of one point (open nets) | `make LEVEL-open-paths` | passes on both final databases of the shallow-tree pass |
+| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -0.694 ns, hold -0.204 ns slow and -0.317 ns fast (`core_phase`); the pods' crossing into `s_rec_tready` -0.31 to -0.49 ns (balance pass) |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fails on skew alone: 0.797 to 0.957 ns over a pod's two domains, 1.521 ns over the block's `clk_core` sinks; each pod's `clk_core` (0.793 ns), insertion (4.843 ns at most) and trunk mismatch (0.124 ns) pass (balance pass) |
+| port timing with the outside at 5.1 ns | `make port-timing` | fails: input setup -1.368 ns slow at `s_rec0_tvalid`, output hold -3.530 ns fast at `core_phase` (balance pass) |
+| wire paths of one point (open nets) | `make LEVEL-open-paths` | passes on both final databases of the balance pass |
 
 ## Building and testing
 
