@@ -204,8 +204,14 @@ and placement 17 minutes, the tree step 4.5 minutes (its timing repair 147 s, ag
 RTL of main), global route 11.5 minutes with no overflow, detailed route 1 h 59 min with
 no violation and no antenna violation (4,860,617 um of wire, 673,043 vias). After the
 tree's repair the flow read setup -0.353 ns, -123.5 ns in all, 319 endpoints (slow corner,
-placement parasitics), where the RTL of main stood at -0.792 ns and -153.2 ns. Its ECO
-started at the end of this pass.
+placement parasitics), where the RTL of main stood at -0.792 ns and -153.2 ns. Its
+routed-database ECO (``make decode_pod-eco-from-route`` in that folder, 6 threads) read
+setup -0.785 ns, -87.3 ns in all, on the router's database (the RTL of main: -1.033 ns
+and -265.2 ns in the unchain pass), with 440 func and 349 shift endpoints under the hold
+margin; its first round put in 5 slew buffers and 458 hold gates (21 endpoints left),
+and its second moved 6 leaf buffers and 11 clock gates. The run was stopped after the
+second round, whose database is kept (``5_2_route_eco2.odb``), so that the third round,
+the views and the sign-off runs are the next session's (``make decode_pod-eco-third``).
 
 Not run or not closed
 ---------------------

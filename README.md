@@ -94,7 +94,7 @@ before.
 | port timing, outside clocks at 5.1 ns | >= 0 | input setup -1.368 ns slow at `s_rec0_tvalid` (-1.234 ns before), -0.592 ns fast at `m_res_tready`; output hold -1.372 ns slow, -3.530 ns fast at `core_phase` | `make port-timing`, balance pass |
 | static IR drop, top | 1% | 0.12% | top sign-off, balance pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 19 minutes (1,155 s) with the machine otherwise idle; 1,434 s for commit 32d6b0b beside the top's ECO and two sign-off runs | `.ci/run` in a clean clone of commit f200951 |
+| CI time | 20 minutes | 20 minutes (1,197 s) beside a 6-thread ECO run; 1,155 s for commit f200951 with the machine otherwise idle | `.ci/run` in a clean clone of commit c255ef9 |
 
 ## Sign-off
 
@@ -156,10 +156,10 @@ had when it was recorded (`scripts/content_dates.py`, manifest `build/content_da
 so that a checkout or a build folder brought back leaves the stages alone and a stage
 is redone when its inputs' content changes, not their dates.
 
-`.ci/run` calls `make test`. Its last run, in a clean clone of commit f200951 with an
-empty HOME and the machine otherwise idle, passed in 19 minutes (1,155 s); that of commit
-32d6b0b took 1,434 s beside the top's third ECO round and two sign-off runs, and the
-landing CI run of commit 4e5ed56 passed in 1,170 s. The pod's placement there runs
+`.ci/run` calls `make test`. Its last run, in a clean clone of commit c255ef9 with an
+empty HOME, beside a 6-thread ECO run, passed in 1,197 s; that of commit f200951, with
+the machine otherwise idle, in 1,155 s, and that of commit 32d6b0b took 1,434 s beside
+the top's third ECO round and two sign-off runs. The pod's placement there runs
 without the timing- and routability-driven modes (85 s and 144 s, against 502 s with
 them in the run of commit 93b2655); the top's mutant runs set the length, with the pod's
 function run beside them.
