@@ -445,9 +445,9 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
    * - fifth-pass RTL (branch timing5 with main merged), pod layout in a folder of its
        own
      - pod
-     - detailed route, no violation; ECO started
-     - -0.353 after the tree's repair
-     - -123.5
+     - detailed route, no violation; routed-database ECO (three rounds)
+     - -0.353 after the tree's repair, -0.149 after the ECO (flow's extraction)
+     - -123.5, -4.4
      - not measured
      - 0
      - 0 router violations

@@ -209,15 +209,20 @@ routed-database ECO (``make decode_pod-eco-from-route`` in that folder, 6 thread
 setup -0.785 ns, -87.3 ns in all, on the router's database (the RTL of main: -1.033 ns
 and -265.2 ns in the unchain pass), with 440 func and 349 shift endpoints under the hold
 margin; its first round put in 5 slew buffers and 458 hold gates (21 endpoints left),
-and its second moved 6 leaf buffers and 11 clock gates. The run was stopped after the
-second round, whose database is kept (``5_2_route_eco2.odb``), so that the third round,
-the views and the sign-off runs are the next session's (``make decode_pod-eco-third``).
+its second moved 6 leaf buffers and 11 clock gates, and its third (hold lists of 93 func
+and 79 shift endpoints) took 25 buffers out of chains, sized 363 cells in 1,140 tries and
+put in 82 hold gates (14 endpoints left), with antenna rounds of 2 and 0 nets; 2 h 47 min
+in all. The flow's extraction of the result reads setup -0.149 ns, -4.4 ns in all, where
+the same reading of this pass's pod on the RTL of main gave -0.912 and -114.2 ns. Fill,
+GDS, the views, the sign-off runs and the top on those views were not run; the branch
+is not merged.
 
 Not run or not closed
 ---------------------
 
 - The pod's setup (-0.912 ns) and size (68,858 cells against 51,000) stay open, and so the
-  top's levels check.
+  top's levels check. The fifth-pass RTL's pod, after its ECO at -0.149 ns in the flow's
+  own extraction, has not been through fill, views or sign-off.
 - The top's gate-level simulation stays the ``tool:`` row; the top's mutant runs were not
   repeated on this layout.
 - The ingest's SRAM clock pins sat at 2.96 ns at the slow corner in the scratch

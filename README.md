@@ -42,8 +42,9 @@ for the pod. The pod's run says SIGNOFF OPEN: everything passes but its two open
 `clk_bit` setup, missed by 0.912 ns (552 endpoints; the lane's carry into its `done`
 register, the ingest's ready and the chunk builders), and size, a third over its cell
 limit. RTL changes on branch `timing5` took the pod's setup after the tree's repair from
--0.792 to -0.353 ns; that layout is routed without violation, its ECO is not finished
-and it is not merged. The table, the records and `signoff/pending` say what stands.
+-0.792 to -0.353 ns, and after routing and the routed-database ECO to -0.149 ns (-4.4 ns
+in all) in the flow's own extraction, against -0.912 ns on the RTL of main; that layout
+has not been through fill, views or sign-off, and the branch is not merged. The table, the records and `signoff/pending` say what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
