@@ -27,6 +27,10 @@ decode_pod_ECO_THIRD_STEPS = unchain split size electrical clock hold antenna
 # the sign-off's port skew), and the third repairs the hold that it changes from
 # fast-corner lists written after it
 decode_pod_ECO_SECOND_STEPS = clock_balance antenna
+# A fourth for the hold that the third round's sizing moved (two endpoints into the frame
+# decoder's held_length missed by 3 ps at sign-off), where the smaller delay gates, which
+# the design had no instance of to measure, are now tried in place
+decode_pod_ECO_FOURTH_STEPS = hold antenna
 $(eval $(call flow_level,decode_pod))
 
 decode_engine_TOP = decode_engine

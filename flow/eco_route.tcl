@@ -639,6 +639,41 @@ proc eco_hold_endpoints {margin} {
   return $found
 }
 
+proc eco_hold_trial {name hold delays buffer_name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return ""
+  }
+  set before [get_property $pin slack_min]
+  foreach master $::env(ECO_HOLD_CELLS) {
+    if {[dict exists $delays $master]} continue
+    set iterm [$::block findITerm $name]
+    set old_net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $master -net [$old_net getName] -load_pins [list $name] \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name $buffer_name
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    set after [get_property $pin slack_min]
+    if {$setup >= 0.0 && $after > $before} {
+      eco_say [format "%s: hold %.3f ns, behind %s on trial: hold %.3f to %.3f ns, setup\
+        %.3f ns in this session" $name $hold $master $before $after $setup]
+      return $master
+    }
+    # taken out again: the endpoint back on its net, the gate and its new net removed
+    set new_net [$iterm getNet]
+    set gate [[eco_driver $new_net] getInst]
+    $iterm disconnect
+    $iterm connect $old_net
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $new_net
+    eco_say [format "%s: %s on trial gave hold %.3f ns (%.3f before), setup %.3f ns; taken out" \
+      $name $master $after $before $setup]
+  }
+  return ""
+}
+
 proc eco_hold_gates {endpoints delays margin} {
   if {![dict size $delays]} {
     error "eco: no delay gate measured for hold"
@@ -663,6 +698,15 @@ proc eco_hold_gates {endpoints delays margin} {
       set cost [expr {$cost + $slow}]
     }
     if {$setup - $cost < 0} {
+      # A smaller gate that the design has no instance of could not be measured: it is
+      # put in and kept if the endpoint's setup stays at or over zero and its hold gets
+      # better in this session (the pod's first rounds used the largest gate alone, so
+      # the smaller ones were never there to measure)
+      set tried [eco_hold_trial $name $hold $delays ${::eco_prefix}hold_$index]
+      if {$tried ne ""} {
+        incr index
+        continue
+      }
       eco_say [format "%s: hold %.3f ns left, setup %.3f ns cannot take %s" \
         $name $hold $setup [join $chosen ", "]]
       incr skipped

@@ -88,7 +88,7 @@ $(1)-do-%:
 $(1)_ECO_SESSION = bash -c '. $$(abspath $$($(1)_WORK))/objects/vars.sh 2> /dev/null; \
 	  SCRIPTS_DIR=$$(FLOW_HOME)/scripts FLOW_ROOT=$$(FLOW_ROOT) timeout $$(FLOW_TIME_LIMIT) \
 	  openroad -exit -no_splash -threads $$(FLOW_CORES) $$(FLOW_ROOT)/flow/$$$$0' 
-.PHONY: $(1)-eco $(1)-eco-second $(1)-eco-third $(1)-eco-close $(1)-eco-from-route $(1)-after-eco
+.PHONY: $(1)-eco $(1)-eco-second $(1)-eco-third $(1)-eco-fourth $(1)-eco-close $(1)-eco-from-route $(1)-after-eco
 # The ECO's result is recognised by its checksum, so that a second make does not take
 # it for the router's database and run the ECO on it again. The copy stands on a line
 # of its own, without $$(MAKE), so that make -n does not run it.
@@ -163,6 +163,28 @@ $(1)-eco-third:
 	ECO_ROUND=3 ECO_STEPS="$$($(1)_ECO_THIRD_STEPS)" ECO_INPUT=5_2_route_eco2.odb \
 	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_eco2.spef ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_eco2.hold \
 	  $$($(1)_ECO_SESSION) eco_saved.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_3.log; \
+	  exit $$$${PIPESTATUS[0]}
+	$$(if $$($(1)_ECO_FOURTH_STEPS),cp $$($(1)_RESULTS)/5_2_route.odb $$($(1)_RESULTS)/5_2_route_eco3.odb)
+	$$(if $$($(1)_ECO_FOURTH_STEPS),$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco-fourth)
+	$$(if $$($(1)_ECO_FOURTH_STEPS),,$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco-close)
+
+# The fourth round alone, from the third round's saved database (5_2_route_eco3.odb)
+$(1)-eco-fourth:
+	$$($(1)_ORFS) vars > /dev/null
+	ECO_EXTRACT_DB=5_2_route_eco3.odb ECO_EXTRACT_SPEF=$$($(1)_RESULTS)/5_2_route_eco3.spef \
+	  $$($(1)_ECO_SESSION) eco_extract.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_extract_3.log; \
+	  exit $$$${PIPESTATUS[0]}
+	rm -f $$($(1)_RESULTS)/5_2_route_eco3.hold
+	for sdc in $$(abspath $$($(1)_MODES)); do \
+	  log=$$(abspath $$($(1)_WORK))/logs/5_2_eco_hold_4_$$$$(basename $$$$sdc .sdc).log; \
+	  ECO_HOLD_DB=5_2_route_eco3.odb ECO_HOLD_SPEF=$$($(1)_RESULTS)/5_2_route_eco3_fast.spef ECO_HOLD_SDC=$$$$sdc \
+	    ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_eco3.hold $$($(1)_ECO_SESSION) eco_hold_list.tcl > $$$$log 2>&1 \
+	    || { tail -20 $$$$log; exit 1; }; \
+	  grep "^eco_hold_list:" $$$$log; \
+	done
+	ECO_ROUND=4 ECO_STEPS="$$($(1)_ECO_FOURTH_STEPS)" ECO_INPUT=5_2_route_eco3.odb \
+	  ECO_SPEF=$$($(1)_RESULTS)/5_2_route_eco3.spef ECO_HOLD_LIST=$$($(1)_RESULTS)/5_2_route_eco3.hold \
+	  $$($(1)_ECO_SESSION) eco_saved.tcl 2>&1 | tee $$(abspath $$($(1)_WORK))/logs/5_2_eco_4.log; \
 	  exit $$$${PIPESTATUS[0]}
 	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $(1)-eco-close
 
