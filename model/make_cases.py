@@ -1151,16 +1151,16 @@ def reset_phase(name, start, seed):
     for pod in range(PODS):
         wave = case.waves[pod]
         case.channel(pod, 0, uart_control(8, 1), 24, 24 * 16)
-        case.channel(pod, 1, can_control(), 32, 640)
-        case.channel(pod, 2, spi_control(4, 5, pod), 0, 800)
+        case.channel(pod, 2, can_control(), 32, 640)
+        case.channel(pod, 1, spi_control(4, 5, pod), 0, 800)
         case.channel(pod, 6, i2c_control(7), 0, 800)
         for round_start in range(start, start + 4 * 3000, 3000):
             time = round_start + 500 + 17 * pod
             for _ in range(3):
                 time = uart(wave, 0, time, rng.randrange(256), 24, parity=1) + 5 * 24
             raw = can_raw(rng.randrange(2048), [rng.randrange(256) for _ in range(2)])
-            can(wave, 1, round_start + 1100, 32, raw)
-            lanes = {2: byte_bits([rng.randrange(256) for _ in range(2)])}
+            can(wave, 2, round_start + 1100, 32, raw)
+            lanes = {1: byte_bits([rng.randrange(256) for _ in range(2)])}
             spi(wave, 4, 5, lanes, pod, 20, round_start + 900)
             bus = I2cBus(wave, 6, 7, 16)
             at = bus.start(round_start + 1100)

@@ -1515,7 +1515,9 @@ module decode_engine_tb;
   endtask
 
   // every register this case writes before traffic, after clearing stale ones
-  task automatic apply_config(int slot, bit check);
+  // With unchanged_kept set, a register that already holds the case's value is not written
+  // again, so its channel is not restarted.
+  task automatic apply_config(int slot, bit check, bit unchanged_kept);
     bit written [1024];
     for (int w = 0; w < 1024; w++) begin
       written[w] = 1'b0;
@@ -1535,7 +1537,8 @@ module decode_engine_tb;
     for (int i = 0; i < config_count[slot]; i++) begin
       logic [71:0] line;
       line = config_memory[slot * ConfigDepth + i];
-      if (line[67:64] == 4'hf) begin
+      if (line[67:64] == 4'hf
+          && !(unchanged_kept && shadow[line[43:34]] == (line[31:0] & writable_bits(line[43:32])))) begin
         queue_write(line[43:32], line[31:0]);
       end
     end
@@ -1774,7 +1777,7 @@ module decode_engine_tb;
     load_case(0, name);
     read_parameters();
     check_register_map(full_map);
-    apply_config(0, axil_random);
+    apply_config(0, axil_random, 1'b0);
     clear_trigger_counts();
     if (measure_rate) begin
       window_start = core_count + 2000;
@@ -1818,7 +1821,7 @@ module decode_engine_tb;
     power_on_reset();
     load_case(0, name);
     read_parameters();
-    apply_config(0, 1'b0);
+    apply_config(0, 1'b0, 1'b0);
     clear_trigger_counts();
     start_phase(0, 40'h0, 1'b0, 1'b0);
     for (int round = 0; round < rounds; round++) begin
@@ -1896,7 +1899,7 @@ module decode_engine_tb;
     // traffic A, back to back
     offset_a   = fresh_offset();
     honor_gaps = 1'b0;
-    apply_config(0, 1'b0);
+    apply_config(0, 1'b0, 1'b0);
     start_phase(0, offset_a, 1'b1, config_reset);
     half  = record_count[0][0] / 2;
     start = core_count;
@@ -1989,7 +1992,9 @@ module decode_engine_tb;
     end
     note("traffic B");
     honor_gaps = 1'b1;
-    apply_config(1, 1'b0);
+    // Only rst_n clears the pod registers, so after the other resets the channels run on
+    // the settings they kept, with no write to restart them.
+    apply_config(1, 1'b0, 1'b1);
     start_phase(1, offset_b, 1'b0, 1'b0);
     wait_streams(60000);
     wait_frames(12000);
