@@ -1137,10 +1137,62 @@ def corners():
             time = max(ends) + 3 * longest
 
         # a last CAN frame after the slow characters, so that a record completes them
-        can(wave, 0, time, can_unit, can_raw(0x7A0 + pod, [0xC3]))
+        end = can(wave, 0, time, can_unit, can_raw(0x7A0 + pod, [0xC3]))
+
+        # tracking lanes, once the idle deadlines of the slow lanes have passed
+        time = handover(case, pod, wave, end + 0x1000000, 3, tracking_settings())
+        time = tracking_traffic(wave, time)
+        can(wave, 0, time, can_unit, can_raw(0x7B0 + pod, [0x3C]))
     case.predicate(0, 0x00, 0x00, 0, 0, 0xF, 0xFFFFFFFF)
     case.predicate(1, 0xA0, 0xFF, 0, 1, protocol_mask(I2C), 0xFFFFFFFF)
     return case
+
+
+# Tracking lanes. On the wires 7% slow, 0x00 decodes only with the estimate that the
+# 0x55 characters before have raised, and an interval across the idle time between
+# characters must leave it alone. Lane 3 runs at its setting, at a unit whose 5 U is
+# formed on the plain upper half, with bit 14 set. Lane 7 runs above 2^15 units, and each
+# of its intervals is cut by a pulse on lane 5 from 0x7800 to 0x8800 units after the
+# edge, so that the interval's sum carries from bit 11 through bits 12 to 14 into bit 15.
+# Lane 2 runs above 2^19 units.
+TRACKING_LANES = {2: (0x90000, 1.07), 3: (0x4100, 1.0), 6: (400, 1.07), 7: (0xA800, 1.07)}
+TRACKING_CHARACTERS = (0x55, 0x55, 0x00, 0xF0, 0x0F, 0x00, 0x33)
+CROSSING_LANE = 7
+CROSSING_PULSE = 5
+# Lane 4 goes first and alone, so that its runs of eight and nine bits are counted in one
+# step each, on the plain upper half of 7 U, which its unit keeps free of a carry.
+STEADY_LANE = 4
+STEADY_UNIT = 260
+STEADY_CHARACTERS = (0x00, 0xFF, 0x80, 0x01, 0x00)
+
+
+def tracking_settings():
+    settings = {channel: (0, 0, 0) for channel in range(1, 8)}
+    for channel, (unit, _) in TRACKING_LANES.items():
+        settings[channel] = (uart_control(tracking=1), unit, min(16 * unit, 0xFFFFFF))
+    settings[STEADY_LANE] = (uart_control(), STEADY_UNIT, 16 * STEADY_UNIT)
+    return settings
+
+
+def tracking_traffic(wave, start):
+    time = start
+    for value in STEADY_CHARACTERS:
+        time = uart(wave, STEADY_LANE, time, value, STEADY_UNIT) + 2 * STEADY_UNIT
+    start = time + 2 * STEADY_UNIT
+    ends = []
+    for channel, (unit, skew) in TRACKING_LANES.items():
+        bit = unit * skew
+        time = start
+        first = len(wave.changes[channel])
+        for value in TRACKING_CHARACTERS:
+            time = uart(wave, channel, time, value, bit) + 2 * bit
+        ends.append(time)
+        if channel == CROSSING_LANE:
+            edges = [t for t, _ in wave.changes[channel][first:]]
+            for edge, following in zip(edges, edges[1:]):
+                if following - edge > 0x8900:
+                    wave.pulse(CROSSING_PULSE, edge + 0x7800, 0x1000)
+    return max(ends)
 
 
 # RESETS
@@ -1259,7 +1311,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (1900, 2300),
+    "corners": (2400, 3700),
     "timebase_guard": (390, 2460),
 }
 
