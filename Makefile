@@ -48,7 +48,9 @@ decode_engine_ECO_SECOND_STEPS = size clock_delay electrical hold antenna
 # for slew at the pods' outputs: the pod's views from its routed database give each
 # output pin its internal wire as capacitance (0.2 pF at pkt_tdata), which the views
 # written at placement leave out, and which took 76 pins over the slew limit at sign-off
-decode_engine_ECO_THIRD_STEPS = electrical hold antenna
+# The clock step there puts a buffer after the clk_bit root mux for all its loads, which
+# the full layout of the fifth pass left at 151.7 ps of typical slew at the divider flop
+decode_engine_ECO_THIRD_STEPS = electrical clock hold antenna
 $(eval $(call flow_level,decode_engine))
 
 .PHONY: content-dates-test

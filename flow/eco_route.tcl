@@ -419,8 +419,70 @@ proc eco_slew_buffers {pins buffer} {
       -buffer_name ${::eco_prefix}slew_$index
     eco_say "net $name: [llength $loads] loads behind a $buffer at [[$driver getInst] getName]"
     incr index
+    if {[info exists ::env(ECO_SLEW_CHAIN_STEP)] && $::env(ECO_SLEW_CHAIN_STEP) ne ""} {
+      set buffered [[$::block findITerm [lindex $loads 0]] getNet]
+      eco_slew_chain $buffered $x $y $buffer [expr {$::env(ECO_SLEW_CHAIN_STEP) * $::dbu}] index
+    }
   }
   eco_say "$index buffers for slew"
+}
+
+# Loads spread along a long wire are split into groups, each of the loads within
+# ECO_SLEW_CHAIN_STEP of its nearest ungrouped load, and every group after the first
+# gets a buffer at its middle, driven from the group before. One buffer at the driver
+# of the top's rst_bit_n, 5.4 mm from the farthest pod, left 6.04 ns of slew there.
+proc eco_slew_chain {net start_x start_y buffer step index_var} {
+  upvar $index_var index
+  set items {}
+  foreach iterm [eco_loads $net] {
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list [eco_db_pin_name $iterm] $x $y [expr {abs($x - $start_x) + abs($y - $start_y)}]]
+  }
+  set items [lsort -real -index 3 $items]
+  set rest $items
+  set groups {}
+  while {[llength $rest]} {
+    lassign [lindex $rest 0] name first_x first_y
+    set group {}
+    set others {}
+    foreach item $rest {
+      lassign $item name x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $step} {
+        lappend group $item
+      } else {
+        lappend others $item
+      }
+    }
+    lappend groups $group
+    set rest $others
+  }
+  if {[llength $groups] < 2} {
+    return
+  }
+  set current $net
+  for {set stage 1} {$stage < [llength $groups]} {incr stage} {
+    set names {}
+    foreach group [lrange $groups $stage end] {
+      foreach item $group {
+        lappend names [lindex $item 0]
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item [lindex $groups $stage] {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set count [llength [lindex $groups $stage]]
+    insert_buffer -buffer_cell $buffer -net [$current getName] -load_pins $names \
+      -location [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]] \
+      -buffer_name ${::eco_prefix}slew_$index
+    incr index
+    set current [[$::block findITerm [lindex $names 0]] getNet]
+  }
+  eco_say [format "net %s: loads in %d groups along %.0f um, %d buffers in a chain" \
+    [$net getName] [llength $groups] [expr {double([lindex $items end 3]) / $::dbu}] \
+    [expr {[llength $groups] - 1}]]
 }
 
 # Names go through the database's objects, whose escaping the resizer's commands take
@@ -472,6 +534,26 @@ proc eco_clock_buffers {found buffer} {
     if {![string match sg13g2_buf_* [$master getName]]
         && ![string match sg13g2_*gcp_* [$master getName]]
         && ![string match sg13g2_dlygate* [$master getName]]} {
+      # A root mux drives all of its loads through one buffer instead, which delays
+      # every clock behind it alike (the top's sg13g2_mux2_2 gave its five loads 151.7 ps
+      # of typical slew, 150 allowed; moved to their middle, 159.7 ps)
+      if {[string match sg13g2_mux2_* [$master getName]]} {
+        set all {}
+        foreach iterm [eco_loads $net] {
+          lappend all [eco_db_pin_name $iterm]
+        }
+        lassign [$driver getAvgXY] found dx dy
+        insert_buffer -buffer_cell $buffer -net $name -load_pins $all \
+          -location [list [expr {double($dx) / $::dbu}] [expr {double($dy) / $::dbu}]] \
+          -buffer_name ${::eco_prefix}clock_root_$index
+        set behind [[$::block findITerm [lindex $all 0]] getNet]
+        $behind setSigType CLOCK
+        eco_say [format "clock net %s: clock pin slew %.3f ns, all %d loads behind a new %s\
+          at %s (%s)" $name $worst [llength $all] $buffer [[$driver getInst] getName] \
+          [$master getName]]
+        incr index
+        continue
+      }
       eco_say [format "clock net %s: clock pin slew %.3f ns at %d pins left, driven by %s (%s)" \
         $name $worst [llength $loads] [[$driver getInst] getName] [$master getName]]
       continue

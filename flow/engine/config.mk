@@ -173,6 +173,9 @@ export ECO_SLEW_BUFFER = sg13g2_buf_8
 # shallow-tree pass's sign-off found pkt_tdata[43] at 2.656 ns, which the step's
 # extraction had read at 2.47 ns
 export ECO_SLEW_LIMIT = 2.25
+# Loads of one slew buffer further apart than this (um) get buffers in a chain along the
+# wire (the pods' rst_bit_n spans 5.4 mm)
+export ECO_SLEW_CHAIN_STEP = 1000
 # Clock pin slew at the slow corner above which a clock net is buffered: the sign-off's
 # 150 ps at typical read 0.89 times the slow corner's slew on the pod's clock nets
 export ECO_CLOCK_SLEW = 0.16
