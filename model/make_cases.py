@@ -1142,7 +1142,11 @@ def corners():
         # tracking lanes, once the idle deadlines of the slow lanes have passed
         time = handover(case, pod, wave, end + 0x1000000, 3, tracking_settings())
         time = tracking_traffic(wave, time)
-        can(wave, 0, time, can_unit, can_raw(0x7B0 + pod, [0x3C]))
+        end = can(wave, 0, time, can_unit, can_raw(0x7B0 + pod, [0x3C]))
+
+        # a second tracking phase, once lane 7's idle deadline has passed
+        time = handover(case, pod, wave, end + 0xB0000, 1, second_tracking_settings())
+        second_tracking_traffic(wave, time)
     case.predicate(0, 0x00, 0x00, 0, 0, 0xF, 0xFFFFFFFF)
     case.predicate(1, 0xA0, 0xFF, 0, 1, protocol_mask(I2C), 0xFFFFFFFF)
     return case
@@ -1192,6 +1196,35 @@ def tracking_traffic(wave, start):
             for edge, following in zip(edges, edges[1:]):
                 if following - edge > 0x8900:
                     wave.pulse(CROSSING_PULSE, edge + 0x7800, 0x1000)
+    return max(ends)
+
+
+# Second tracking phase. Lane 0 runs on a wire 10% fast at a unit whose 3 U and the four
+# times its intervals share bits 14 and up, so the lower bound of every update is decided
+# by a carry through bit 14. Lane 3 sees short pulses before 0x00, whose intervals are
+# below 3 U / 4 and must leave the estimate alone. Lane 5 runs on a wire 7% slow.
+SECOND_TRACKING = {0: (7000, 0.9), 3: (4000, 1.0), 5: (0x2A00, 1.07)}
+SECOND_CHARACTERS = (0x55, 0x55, 0x00)
+GLITCH_LANE = 3
+
+
+def second_tracking_settings():
+    return {channel: (uart_control(tracking=1), unit, min(16 * unit, 0xFFFFFF))
+            for channel, (unit, _) in SECOND_TRACKING.items()}
+
+
+def second_tracking_traffic(wave, start):
+    ends = []
+    for channel, (unit, skew) in SECOND_TRACKING.items():
+        bit = unit * skew
+        time = start
+        for value in SECOND_CHARACTERS:
+            if channel == GLITCH_LANE and value == 0x00:
+                for _ in range(5):
+                    wave.pulse(channel, round(time), round(0.3 * unit))
+                    time += 3 * unit
+            time = uart(wave, channel, time, value, bit) + 2 * bit
+        ends.append(time)
     return max(ends)
 
 
@@ -1311,7 +1344,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (2400, 3700),
+    "corners": (2530, 4520),
     "timebase_guard": (390, 2460),
 }
 
