@@ -1199,12 +1199,14 @@ def tracking_traffic(wave, start):
     return max(ends)
 
 
-# Second tracking phase. Lane 0 runs on a wire 10% fast at a unit whose 3 U and the four
-# times its intervals share bits 14 and up, so the lower bound of every update is decided
-# by a carry through bit 14. Lane 3 sees short pulses before 0x00, whose intervals are
-# below 3 U / 4 and must leave the estimate alone. Lane 5 runs on a wire 7% slow.
-SECOND_TRACKING = {0: (7000, 0.9), 3: (4000, 1.0), 5: (0x2A00, 1.07)}
-SECOND_CHARACTERS = (0x55, 0x55, 0x00)
+# Second tracking phase, one lane after the other. Lane 0 runs on a wire 10% fast at a
+# unit whose 3 U and the four times its intervals share bits 14 and up, so the lower bound
+# of every update is decided by a carry through bit 14. Lane 3 sees short pulses before
+# 0x00, whose intervals are below 3 U / 4 and must leave the estimate alone. Lane 5 runs
+# on a wire 7% slow. Lane 0 trains on characters that end in ones, and lanes 3 and 5 are
+# slow enough, so that the compressed stream keeps few real-time gaps for stop bits.
+SECOND_TRACKING = {0: (7000, 0.9), 3: (0x2800, 1.0), 5: (0x2A00, 1.07)}
+SECOND_CHARACTERS = {0: (0xD5, 0xD5, 0x00), 3: (0x00,), 5: (0x55, 0x00)}
 GLITCH_LANE = 3
 
 
@@ -1214,18 +1216,16 @@ def second_tracking_settings():
 
 
 def second_tracking_traffic(wave, start):
-    ends = []
+    time = start
     for channel, (unit, skew) in SECOND_TRACKING.items():
         bit = unit * skew
-        time = start
-        for value in SECOND_CHARACTERS:
+        for value in SECOND_CHARACTERS[channel]:
             if channel == GLITCH_LANE and value == 0x00:
                 for _ in range(5):
                     wave.pulse(channel, round(time), round(0.3 * unit))
                     time += 3 * unit
             time = uart(wave, channel, time, value, bit) + 2 * bit
-        ends.append(time)
-    return max(ends)
+    return time
 
 
 # RESETS
@@ -1344,7 +1344,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (2530, 4520),
+    "corners": (2460, 3940),
     "timebase_guard": (390, 2460),
 }
 
