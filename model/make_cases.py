@@ -1203,9 +1203,9 @@ def tracking_traffic(wave, start):
 # unit whose 3 U and the four times its intervals share bits 14 and up, so the lower bound
 # of every update is decided by a carry through bit 14. Lane 3 sees short pulses before
 # 0x00, whose intervals are below 3 U / 4 and must leave the estimate alone. Lane 5 runs
-# on a wire 7% slow. Lane 0 trains on characters that end in ones, and lanes 3 and 5 are
-# slow enough, so that the compressed stream keeps few real-time gaps for stop bits.
-SECOND_TRACKING = {0: (7000, 0.9), 3: (0x2800, 1.0), 5: (0x2A00, 1.07)}
+# on a wire 7% slow. Half a unit interval is above 300 clk_core cycles on every lane, so
+# the compressed stream keeps no real-time gap for a stop bit.
+SECOND_TRACKING = {0: (12000, 0.9), 3: (0x2800, 1.0), 5: (0x2A00, 1.07)}
 SECOND_CHARACTERS = {0: (0xD5, 0xD5, 0x00), 3: (0x00,), 5: (0x55, 0x00)}
 GLITCH_LANE = 3
 
@@ -1344,7 +1344,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (2460, 3940),
+    "corners": (2460, 3710),
     "timebase_guard": (390, 2460),
 }
 
