@@ -464,6 +464,28 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - 0 router violations
      - see record
      - balance_pass.rst
+   * - fifth pass, pod (fifth-pass RTL merged; fourth ECO round for hold with the smaller
+       delay gates on trial), fill, GDS, views, full sign-off
+     - pod
+     - GDS; SIGNOFF OPEN (size, slack); mutants 26 of 30 and 20 of 20 with the new bench
+     - -0.148 (sign-off)
+     - -4.41
+     - +0.106 slow, +0.018 fast, +0.028 shift fast
+     - 0
+     - clean (main decks)
+     - 70,908 cells, 66.1%
+     - fifth_pass.rst
+   * - fifth pass, top (again from synthesis on the pod's new views; third ECO round with
+       the slew chain and a buffer after the clk_bit root mux), fill, GDS, layout checks
+     - top
+     - GDS; layout checks 22 of 22 pass; decks, function and levels in runs of their own
+     - +0.335 (sign-off)
+     - 0
+     - +0.195 slow, +0.043 fast, +0.043 shift fast
+     - 0 at global route
+     - see record
+     - 16,263 cells
+     - fifth_pass.rst
 
 
 .. list-table:: Function runs
@@ -538,3 +560,16 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 26 of 30, top not run
      - pod 18 of 20, top not run
      - balance pass sign-off runs, ``balance_pass.rst``
+   * - f8d12f2
+     - 11 of 11 runs pass at both levels, latency 27, record rate 100; 36.6 s in the
+       pod's run and 36.8 s in the top's
+     - pod 26 of 30, top 25 of 30
+     - pod 20 of 20, top 13 of 20 (14 needed)
+     - fifth-pass RTL; reset runs keep the channel settings, a lane 7 tracking phase in
+       ``corners``; ``fifth_pass.rst``
+   * - 5bd3719
+     - 11 of 11 runs pass at both levels, latency 27, record rate 100; 36.2 s in the
+       pod's run and 37.6 s in the top's (CI)
+     - pod 26 of 30, top 26 of 30
+     - pod 20 of 20, top 15 of 20
+     - a second tracking phase in ``corners`` (lanes 0, 5 and 3); ``fifth_pass.rst``
