@@ -478,7 +478,7 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
    * - fifth pass, top (again from synthesis on the pod's new views; third ECO round with
        the slew chain and a buffer after the clk_bit root mux), fill, GDS, layout checks
      - top
-     - GDS; layout checks 22 of 22 pass; decks, function and levels in runs of their own
+     - GDS; SIGNOFF OPEN (gatesim ``tool:`` row, levels), 28 passed
      - +0.335 (sign-off)
      - 0
      - +0.195 slow, +0.043 fast, +0.043 shift fast

@@ -154,7 +154,13 @@ The top's function checks on the bench of commit f8d12f2 failed on mutants alone
 (26 of 30, 15 of 20, bench 37.6 s, coverage 99.72% and 99.02%), and so does the pod's
 ``--only bench,coverage,mutants`` run (26 of 30, 20 of 20, bench 36.2 s). ``make bench``
 on that bench took 39.05 s on a quiet machine, so the 40 s aimed at holds with little
-room. ``runs/fifth_signoff.txt`` holds the verdict lines.
+room.
+
+Last, ``signoff run signoff/decode_engine.toml -j 6 --record`` on the final database with
+the bench of commit 5bd3719, in one run (50 min, beside a CI run): **SIGNOFF OPEN**, 28
+passed; open: gatesim (the ``tool:`` row, 0 of 22) and levels (the pod's run says OPEN).
+Mutants 26 of 30 and 15 of 20, bench 37.2 s, DRC 3 of 3, LVS 11 of 11, setup +0.335 ns,
+hold +0.043 ns. ``runs/fifth_signoff.txt`` holds the verdict lines.
 
 .. list-table:: Pod, balance pass against this pass (slow corner unless stated)
    :header-rows: 1

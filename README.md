@@ -23,11 +23,11 @@ the top again from synthesis on the pod's views.
 
 The pod's run says SIGNOFF OPEN: everything passes but its two open rows, `clk_bit`
 setup, missed by 0.148 ns on 77 endpoints (lane 6's estimate register and a few others;
--0.912 ns on the RTL of the third pass), and size, 70,908 cells against 51,000. The top
-passes every layout check of the command (setup +0.335 ns, hold +0.043 ns, slew and
-capacitance, clocks, IR drop) and DRC (3 of 3) and LVS (11 of 11) on the main decks; its
-mutant runs catch 26 of 30 and 15 of 20 with the bench of commit 5bd3719. Its gate-level
-simulation is the `tool:` row, and its levels check waits for the pod. Of the project's
+-0.912 ns on the RTL of the third pass), and size, 70,908 cells against 51,000. The top's
+full run says SIGNOFF OPEN with 28 checks passed, among them setup (+0.335 ns), hold
+(+0.043 ns), slew and capacitance, clocks, IR drop, DRC and LVS on the main decks and
+both mutant draws (26 of 30, 15 of 20); open are only its gate-level simulation, the
+`tool:` row, and its levels check, which waits for the pod. Of the project's
 own checks, the reset X-check, scan shift and open-path checks pass; flat timing, the
 clock report (each pod's `clk_core` sinks spread over 0.954 ns, 0.8 allowed, set by the
 ingest SRAMs' read clocks) and port timing fail. The table, the records and
@@ -54,9 +54,9 @@ b4a8d27, and the bench of commit 5bd3719. `runs/fifth_pass.rst` gives the detail
 |---|---|---|---|
 | record rate, lowest pod | 100% | 100% | bench `workload`, fifth-pass sign-off at both levels |
 | frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, fifth-pass sign-off |
-| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 36.2 s in the pod's run and 37.6 s in the top's (CI), with the bench of commit 5bd3719; 40.9 s in the balance pass's pod run | fifth-pass sign-off at both levels; `runs/bench_time.rst` |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 36.2 s in the pod's run and 37.2 s in the top's full run, with the bench of commit 5bd3719; 40.9 s in the balance pass's pod run | fifth-pass sign-off at both levels; `runs/bench_time.rst` |
 | coverage, lines and branches | 90% | 99.7% and 99.0% (pod 99.7% and 98.9%) | top and pod sign-off, fifth pass |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (25 and 13 on the bench of commit f8d12f2) | top sign-off `--only lock,design,bench,mutants,coverage` in the CI run of commit 5bd3719 |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (25 and 13 on the bench of commit f8d12f2) | top sign-off, fifth pass (full run; and the CI run of commit 5bd3719) |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 (24 and 18 on the bench before commit f8d12f2) | pod sign-off `--only bench,coverage,mutants`, bench of commit 5bd3719 |
 | pod cells without buffers and ties | 34,000 planned, 51,000 at most | 70,908 (68,858 on the RTL of the third pass) | pod sign-off, fifth pass |
 | pod setup, slow | >= 0 | -0.148 ns (77 endpoints, TNS -4.41 ns; lane 6 `estimate_q`); -0.912 ns in the balance pass | pod sign-off, fifth pass |
@@ -67,7 +67,7 @@ b4a8d27, and the bench of commit 5bd3719. `runs/fifth_pass.rst` gives the detail
 | pod utilization | 52% at floorplan | 66.1% routed (the command's figure) | pod sign-off, fifth pass |
 | pod static IR drop | 2% | 0.10% | pod sign-off, fifth pass |
 | pod DRC, LVS | clean | clean (main decks, DRC 3 of 3, LVS 12 of 12; extra rule decks left out) | pod sign-off, fifth pass |
-| top DRC, LVS | clean | clean (main decks, DRC 3 of 3, LVS 11 of 11; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, fifth pass (`--only drc,lvs`) |
+| top DRC, LVS | clean | clean (main decks, DRC 3 of 3, LVS 11 of 11; extra rule decks left out), the pods as black boxes from their clean run | top sign-off, fifth pass (full run, and `--only drc,lvs`) |
 | top setup, slow | >= 0 | passes: +0.335 ns | top sign-off, fifth pass |
 | top hold | >= 0 | passes: +0.195 ns slow, +0.043 ns fast, +0.043 ns shift fast | top sign-off, fifth pass |
 | top clocks (port skew, clock pin slew) | sign-off limits | pass: port skew 0.526 ns (0.6 allowed at `clk_cfg`); clock pin slew 108 ps (152 ps before the root mux's buffer) | top sign-off, fifth pass |
@@ -79,7 +79,7 @@ b4a8d27, and the bench of commit 5bd3719. `runs/fifth_pass.rst` gives the detail
 | port timing, outside clocks at 5.1 ns | >= 0 | input setup -0.998 ns slow at `m_res_tready`, -0.561 ns fast at `scan_in[9]`; output hold -1.381 ns slow, -3.531 ns fast at `cfg_phase` | `make port-timing`, fifth pass |
 | static IR drop, top | 1% | 0.10% | top sign-off, fifth pass |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 1,357 s (22.6 minutes) beside the pod's 4-thread mutant run; 1,155 s for commit f200951 with the machine otherwise idle | `.ci/run` in a clean clone of commit 5bd3719 |
+| CI time | 20 minutes | 1,463 s (24.4 minutes) beside the top's 6-thread full sign-off run, and 1,357 s beside the pod's 4-thread mutant run for commit 5bd3719; 1,155 s for commit f200951 with the machine otherwise idle | `.ci/run` in a clean clone of commit a269407 |
 
 ## Sign-off
 
@@ -141,10 +141,12 @@ had when it was recorded (`scripts/content_dates.py`, manifest `build/content_da
 so that a checkout or a build folder brought back leaves the stages alone and a stage
 is redone when its inputs' content changes, not their dates.
 
-`.ci/run` calls `make test`. Its last run, in a clean clone of commit 5bd3719 with an
-empty HOME, beside the pod's 4-thread mutant run, passed in 1,357 s; that of commit
-c255ef9, beside a 6-thread ECO run, in 1,197 s, and that of commit f200951, with the
-machine otherwise idle, in 1,155 s. The pod's placement there runs
+`.ci/run` calls `make test`. Its last run, in a clean clone of commit a269407 with an
+empty HOME, beside the top's 6-thread full sign-off run, passed in 1,463 s; that of
+commit 5bd3719, beside the pod's 4-thread mutant run, in 1,357 s, and that of commit
+f200951, with the machine otherwise idle, in 1,155 s. The `corners` run's second
+tracking phase and the reset runs' traffic on kept settings came in between; a run on an
+idle machine has not been timed since. The pod's placement there runs
 without the timing- and routability-driven modes (85 s and 144 s, against 502 s with
 them in the run of commit 93b2655); the top's mutant runs set the length, with the pod's
 function run beside them.
