@@ -10,11 +10,13 @@ set_clock_uncertainty -setup 0.30 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # The two clocks come from separate trunks at the top, which may differ by 0.15 ns,
-# and 5% OCV on their 2.4 ns of uncommon path adds 0.24 ns
-set_clock_uncertainty -setup 0.39 -from [get_clocks clk_bit] -to [get_clocks clk_core]
-set_clock_uncertainty -hold 0.39 -from [get_clocks clk_bit] -to [get_clocks clk_core]
-set_clock_uncertainty -setup 0.39 -from [get_clocks clk_core] -to [get_clocks clk_bit]
-set_clock_uncertainty -hold 0.39 -from [get_clocks clk_core] -to [get_clocks clk_bit]
+# and 5% OCV on their 2.4 ns of uncommon path adds 0.24 ns: 0.39 ns of trunk allowance.
+# An inter-clock uncertainty takes the place of the capture clock's own, so the crossings
+# carry the sum: the capture domain's uncertainty plus the 0.39 ns
+set_clock_uncertainty -setup 0.69 -from [get_clocks clk_bit] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 0.44 -from [get_clocks clk_bit] -to [get_clocks clk_core]
+set_clock_uncertainty -setup 0.54 -from [get_clocks clk_core] -to [get_clocks clk_bit]
+set_clock_uncertainty -hold 0.44 -from [get_clocks clk_core] -to [get_clocks clk_bit]
 
 # CASE ANALYSIS
 # Scan shift is off in functional operation; the shift mode times the chains

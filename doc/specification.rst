@@ -472,8 +472,10 @@ Clock structure and power
 - Insertion budget at the slow corner: 2.4 ns from the ``clk_bit`` port to the pod pins
   and 2.2 ns inside a pod, 4.6 ns against the 5.1 ns limit at every flop and SRAM clock
   pin. The two trunks may differ by at most 0.15 ns at the pod pins. The pod's SDC
-  carries 0.39 ns of inter-clock uncertainty between ``clk_bit`` and ``clk_core``: that
-  0.15 ns plus 5% of the 2.4 ns of uncommon trunk, early and late.
+  allows 0.39 ns for the trunks between ``clk_bit`` and ``clk_core`` (that 0.15 ns plus
+  5% of the 2.4 ns of uncommon trunk) on top of the capture domain's own uncertainty:
+  its crossings carry 0.69 ns of setup uncertainty into ``clk_core``, 0.54 ns into
+  ``clk_bit`` and 0.44 ns of hold uncertainty both ways.
 - Pod grid: Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, TopMetal1
   straps, which are the pod's supply pins. Top grid: its own TopMetal1 straps and
   TopMetal2 straps over the whole block joining the pods' TopMetal1. Signals use Metal1
