@@ -174,10 +174,11 @@ records of other channels may come between.
    * - dominant edge while armed
      - START marker with the edge's time; bits passed from the start-of-frame bit on
    * - frame up to the ACK slot (dominant)
-     - recessive run never reaches 11, because stuffing caps it at 5 and the ACK slot is
+     - recessive run never reaches 10, because stuffing caps it at 5 and the ACK slot is
        dominant
-   * - ACK delimiter, seven end-of-frame bits, three intermission bits
-     - eleven recessive samples: armed after the last intermission sample
+   * - ACK delimiter, seven end-of-frame bits, two intermission bits
+     - ten recessive samples: armed after the second intermission sample, so a start of
+       frame on the third intermission bit is taken
    * - next dominant edge
      - START marker; the frame decoder has already ended the previous frame on its last
        end-of-frame bit
@@ -186,7 +187,7 @@ CAN
 ~~~
 
 Recessive is high (after ``invert``). The frame tracker is armed after reset and after
-11 recessive samples in a row; while armed the channel passes no bits to the framer. A
+ten recessive samples in a row; while armed the channel passes no bits to the framer. A
 dominant edge while armed at time ``E`` starts a frame with timestamp ``E``; its first
 sample is the start-of-frame bit. An idle deadline arms the tracker too.
 
@@ -214,7 +215,7 @@ of frame bits, none stuffed.
   frame's own. An error-active transmitter starts its error flag on the ACK delimiter,
   and after a CRC that ends in recessive bits the tracker can re-arm inside the end of
   frame. In an acknowledged frame the dominant slot keeps the recessive run below
-  eleven up to the last end-of-frame bit, so all eight bits after the slot are checked.
+  ten up to the last end-of-frame bit, so all eight bits after the slot are checked.
 - The end of frame has no edge, so a CAN channel needs an idle time of more than 7.5
   unit intervals. With less, an acknowledged frame ends ``TRUNCATED`` inside its end of
   frame, with all its bytes.
@@ -229,11 +230,14 @@ of frame bits, none stuffed.
   were complete before it, counted the same way.
 
 After any frame end the framer ignores bits until the tracker's next start of frame.
-The CAN tracker is a plain recessive-run counter, so the end-of-frame bits and the
-intermission of an acknowledged frame (eleven recessive bits after the ACK slot) re-arm
-it exactly in time for a start of frame that follows with no idle. After a frame that
-ends early, the tracker re-arms on the eleventh recessive sample that follows, for
-example at the end of the intermission after an error flag and its delimiter.
+The CAN tracker is a plain recessive-run counter. The ACK delimiter, the end of frame
+and the first two intermission bits of an acknowledged frame (ten recessive bits after
+the ACK slot) re-arm it in time for a start of frame on the third intermission bit, which
+a node with a message waiting may send (CAN Specification 2.0, Part B, section 3.2.5,
+Interframe spacing). In legal traffic a run of ten recessive bits begins only at an ACK
+delimiter or at an error or overload delimiter. After a frame that ends early, the tracker
+re-arms on the tenth recessive sample that follows, for example in the intermission after
+an error flag and its delimiter.
 
 SPI
 ~~~
@@ -364,8 +368,10 @@ with the old settings, and records accepted after its response with the new ones
 records accepted in between, and records still inside the pod, may be decoded with
 either, so the order is free there. Software therefore changes a channel's settings
 while that channel, and the clock and select channels it names, are quiet and no frame
-of it is open. Frames of other channels are not disturbed. A frame of the written
-channel that is still open is dropped without a result.
+of it is open. Frames of other channels are not disturbed. The restart acts at one point of the
+written channel's records in every stage: every frame that records before that point
+complete is delivered, the frame open at that point is dropped without a result, and
+decoding from that point on starts as after reset.
 
 Resets
 ------
