@@ -51,7 +51,7 @@ Block ports
      - in
      - 1
      - async
-     - reset of the AXI4-Lite slave and its registers
+     - reset of the AXI4-Lite slave, ``CONTROL`` and the ``PRED_*`` registers
    * - ``s_rec<i>_tdata``
      - in
      - 64
@@ -258,7 +258,8 @@ Register map
 ------------
 
 AXI4-Lite addresses are byte addresses; every register is one 32-bit word at a multiple
-of 4. ``wstrb`` is ignored: every write writes the whole word. An access to an address
+of 4. Address bits 1:0 are ignored. ``wstrb`` is ignored: every write writes the whole
+word. An access to an address
 that holds no register returns ``OKAY`` with read data zero and writes nothing. ``RW``
 registers read back what was written, in the bits that the table names; other bits read
 as zero.
@@ -285,17 +286,19 @@ as zero.
      - ``STATUS``
      - RO
      -
-     - bits 9:0 result FIFO occupancy in beats; bit 16 result FIFO full
+     - bits 9:0 beats held in the result FIFO's memory, not counting up to four beats
+       in its output stage; bit 16 set while 508 or more beats are held, when no new
+       frame is taken
    * - 0x00C
      - ``FRAME_COUNT``
      - RO
      - 0
-     - frames written into the result FIFO since reset, wraps at 2^32
+     - frames written into the result FIFO, wraps at 2^32
    * - 0x010
      - ``HIT_COUNT``
      - RO
      - 0
-     - frames with any trigger hit since reset, wraps at 2^32
+     - frames with any trigger hit, wraps at 2^32
    * - 0x014
      - ``PARAMETERS``
      - RO
@@ -381,14 +384,17 @@ words ``4c`` to ``4c+3``.
      - ``POD_STATUS``
      - RO
      - 0
-     - bits 31:0 records accepted since reset, wraps
+     - bits 31:0 records accepted, wraps
 
 A write to ``CH_CONTROL``, ``CH_UNIT`` or ``CH_IDLE`` of channel ``c`` restarts that
 channel: its open frame is dropped without a result, and its decoder starts as after
 reset with the new setting. The specification's section *Settings writes* says which
-records see the new setting. Other channels are not disturbed. The
-pod registers are cleared by ``rst_n`` alone; ``rst_core_n`` and ``rst_bit_n`` keep
-them.
+records see the new setting. Other channels are not disturbed.
+
+The pod settings (``CH_CONTROL``, ``CH_UNIT``, ``CH_IDLE``, ``POD_CONTROL``) are
+cleared by ``rst_n`` alone. ``CONTROL`` and the ``PRED_*`` registers are cleared by
+``rst_n`` and ``rst_cfg_n``. The status counters (``CH_STATUS``, ``POD_STATUS``,
+``FRAME_COUNT``, ``HIT_COUNT``) are cleared by ``rst_n`` and ``rst_core_n``.
 
 Pod ports
 ---------

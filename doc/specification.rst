@@ -66,7 +66,7 @@ The estimate ``U`` is ``CH_UNIT``. With tracking on (``CH_CONTROL`` bit 17), eve
 after the first updates it from the interval ``I`` to the previous edge: when
 ``4 |I - U| <= U``, ``U`` becomes ``U + floor((I - U) / 16)``; otherwise it is kept. The
 new value applies from the next edge on; the sample points that follow the edge that
-updated it still use the old one.
+updated it still use the old one. The estimate saturates at 2^20 - 1.
 
 Time passes a sample point ``s`` when a record with timestamp ``t > s`` is processed, or
 when the local timebase passes ``s``. Samples are therefore taken in time order, and a
@@ -244,7 +244,8 @@ SPI
 
 The SPI data channel ``c`` names its clock channel (``CH_CONTROL`` bits 6:4) and select
 channel (bits 9:7); those two channels are set to protocol 0. Only the data channel's
-``invert`` applies. Select is active low. The sampling edge is rising when CPOL equals
+``invert`` applies, and only to the data; the clock and select channels are taken as
+recorded. Select is active low. The sampling edge is rising when CPOL equals
 CPHA and falling otherwise. In each record, in this order:
 
 - select falling starts a frame with the record's timestamp;
@@ -276,7 +277,8 @@ an SCL rise that carries no data.
 Bits come in groups of nine: eight data bits, most significant first, then the
 acknowledge bit (low = ACK). Each complete group gives one byte. An acknowledge bit high
 on the first byte gives ``NACK``. A frame that ends inside a group drops the group and has
-``TRUNCATED`` (which wins over ``NACK``); more than 16 bytes gives ``OVERLONG``. The idle
+``TRUNCATED`` (which wins over ``NACK`` and ``OVERLONG``); more than 16 bytes gives
+``OVERLONG``. The idle
 deadline is ``IDLE`` after the last edge of SDA or SCL; passing it with a frame open ends
 the frame with ``TRUNCATED``. A START followed by a STOP gives a frame of no bytes.
 
@@ -379,7 +381,7 @@ Resets
 ``rst_n`` clears every flop at once (asynchronous assertion) and is released per domain
 through a two-flop reset synchronizer. It also holds the clock divider, so ``clk_core``
 and ``clk_cfg`` stay low while it is asserted and restart without a short pulse, in a
-fixed phase to ``clk_bit``. Pod registers are cleared only by ``rst_n``.
+fixed phase to ``clk_bit``. The pod settings (``CH_CONTROL``, ``CH_UNIT``, ``CH_IDLE``, ``POD_CONTROL``) are cleared by ``rst_n`` alone. ``CONTROL`` and the ``PRED_*`` registers are cleared by ``rst_n`` and ``rst_cfg_n``. The status counters (``CH_STATUS``, ``POD_STATUS``, ``FRAME_COUNT``, ``HIT_COUNT``) are cleared by ``rst_n`` and ``rst_core_n``.
 
 ``rst_bit_n``, ``rst_core_n`` and ``rst_cfg_n`` act on running domains, so their
 assertion is synchronized as well as their release. In the domain's own clock, the
@@ -413,9 +415,10 @@ free.
        result FIFO at the top
      - ``s_rec_tready`` and ``m_res_tvalid`` low; every frame in flight is lost; bit
        recovery's lanes and chunks are cleared too, because the frames they feed are
-       gone; pod and AXI4-Lite registers are kept
+       gone; the status counters are cleared, and the settings, ``CONTROL`` and
+       the ``PRED_*`` registers are kept
    * - ``rst_cfg_n``
-     - the AXI4-Lite slave and its registers
+     - the AXI4-Lite slave, ``CONTROL`` and the ``PRED_*`` registers
      - AXI4-Lite ready and valid outputs low; an access in flight is dropped without a
        response; predicates read as disabled, so frames matched meanwhile have no hits
 
