@@ -57,7 +57,7 @@ $(eval $(call flow_level,decode_engine))
 content-dates-test:
 	python3 scripts/content_dates.py selftest
 
-.PHONY: all test cases model-test unit bench function early floorplan-check-fails signoff clean
+.PHONY: all test cases model-test unit bench function early floorplan-check-fails runner-fails signoff clean
 
 all: test
 
@@ -76,6 +76,29 @@ unit:
 
 bench:
 	tests/bench/run.sh
+
+# Stand-ins for the testbench binaries: verdict_fail prints failing verdicts and exits 0,
+# as a testbench that ends in $finish does, and status_fail prints passing verdicts and
+# exits 1. Every runner must fail on both, with the message for that reason.
+RUNNER_BAD = build/runner_bad
+
+runner_expect_fail = BUILD_DIR=$(abspath $(RUNNER_BAD)/$(1)) BENCH_BUILD=$(abspath $(RUNNER_BAD)/$(1)) \
+  UNIT_NO_BUILD=1 BENCH_NO_BUILD=1 $(2) > $(RUNNER_BAD)/$(1)/$(notdir $(patsubst %/run.sh,%,$(2))).log 2>&1; \
+  test $$? -ne 0 && grep -qF '$(3)' $(RUNNER_BAD)/$(1)/$(notdir $(patsubst %/run.sh,%,$(2))).log
+
+runner-fails:
+	rm -rf $(RUNNER_BAD)
+	for standin in verdict_fail status_fail; do \
+	  for binary in bit_recovery_tb obj_dir/frame_decoder_tb obj/decode_engine_tb; do \
+	    install -D tests/cases/runner_bad/$$standin.sh $(RUNNER_BAD)/$$standin/$$binary || exit 1; \
+	  done; \
+	done
+	$(call runner_expect_fail,verdict_fail,tests/unit/bit_recovery/run.sh,FAIL bit_recovery: no PASSED line)
+	$(call runner_expect_fail,status_fail,tests/unit/bit_recovery/run.sh,FAIL bit_recovery: exit status 1)
+	$(call runner_expect_fail,verdict_fail,tests/unit/frame_decoder/run.sh,FAIL frame_decoder: no PASS line)
+	$(call runner_expect_fail,status_fail,tests/unit/frame_decoder/run.sh,FAIL frame_decoder: exit status 1)
+	$(call runner_expect_fail,verdict_fail,tests/bench/run.sh,FAIL: BENCH FAIL 1 errors)
+	$(call runner_expect_fail,status_fail,tests/bench/run.sh,FAIL (exit status 1): BENCH PASS)
 
 # The two levels' runs go side by side: the top's mutant runs (1,237 s in the CI run of
 # commit c068ea7) set the CI's length, and the pod's run (153 s) had gone ahead of them
@@ -143,7 +166,7 @@ scan-shift-fails:
 
 # CI: the README's test command. The unit tests, the mutant runs and the pod's flow go
 # side by side; the unit tests had run alone ahead of them for 6.5 minutes.
-test: model-test floorplan-check-fails content-dates-test
+test: model-test floorplan-check-fails runner-fails content-dates-test
 	$(MAKE) -j4 unit function-pod function-engine test-flow
 
 # The pod is placed here without the placer's timing- and routability-driven modes,

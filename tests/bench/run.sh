@@ -50,16 +50,29 @@ if [ ${#tests[@]} -eq 0 ]; then
          reset_single reset_length corners timebase_guard)
 fi
 
+# A case passes only when it exits 0 within its time-out with BENCH PASS as its last
+# line and no BENCH FAIL, because the bench ends every case in $finish, which exits 0
 total=0
+failed=0
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
+  status=0
   # shellcheck disable=SC2086
-  "$build/obj/decode_engine_tb" +test="$test" ${BENCH_ARGS:-} +period_ns=5 > "$build/$test.log" 2>&1 || true
+  timeout 600 "$build/obj/decode_engine_tb" +test="$test" ${BENCH_ARGS:-} +period_ns=5 > "$build/$test.log" 2>&1 || status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   # Verilator closes with its own report lines, which start with a dash
-  last=$(grep -v '^- ' "$build/$test.log" | tail -n 1)
-  printf '%-14s %6.2f s  %s\n' "$test" "$seconds" "$last"
+  last=$(grep -v '^- ' "$build/$test.log" | tail -n 1 || true)
+  verdict=pass
+  if [ "$status" -ne 0 ]; then
+    verdict="FAIL (exit status $status)"
+  elif [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$build/$test.log"; then
+    verdict=FAIL
+  fi
+  [ "$verdict" = pass ] || failed=$((failed + 1))
+  printf '%-14s %6.2f s  %s: %s\n' "$test" "$seconds" "$verdict" "$last"
 done
 printf '%-14s %6.2f s\n' total "$total"
+echo "$(( ${#tests[@]} - failed )) passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -588,15 +588,14 @@ module bit_recovery_tb;
     if (errors == 0) begin
       $display("PASSED");
     end else begin
-      $display("FAILED with %0d errors", errors);
+      $fatal(1, "FAILED with %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #5ms;
-    $display("FAILED: timeout");
-    $finish;
+    $fatal(1, "FAILED: timeout");
   end
 
 endmodule

@@ -939,15 +939,14 @@ module frame_decoder_tb;
     if (errors == 0 && frames_checked > 0) begin
       $display("PASS");
     end else begin
-      $display("FAIL");
+      $fatal(1, "FAIL");
     end
     $finish;
   end
 
   initial begin
     #5000000;
-    $display("FAIL: timeout");
-    $finish;
+    $fatal(1, "FAIL: timeout");
   end
 
 endmodule

@@ -1,0 +1,5 @@
+#!/bin/sh
+echo "PASSED"
+echo "PASS"
+echo "BENCH PASS"
+exit 1
