@@ -116,10 +116,16 @@ early:
 	signoff run signoff/decode_pod.toml --early build/decode_pod/results/3_3_place_gp.odb --out build/signoff/early_pod
 	signoff run signoff/decode_engine.toml --early build/decode_engine/results/1_2_yosys.v --out build/signoff/early_engine
 
-# The floorplan check must find the misses planted in each bad case
+# The floorplan check must report exactly the misses planted in each bad case
+FLOORPLAN_BAD = build/floorplan_bad
+
 floorplan-check-fails:
-	! python3 scripts/check_floorplan.py decode_pod tests/cases/floorplan_bad/floorplan.json
-	! python3 scripts/check_floorplan.py decode_engine tests/cases/floorplan_bad_engine/floorplan.json
+	mkdir -p $(FLOORPLAN_BAD)
+	! python3 scripts/check_floorplan.py decode_pod tests/cases/floorplan_bad/floorplan.json > $(FLOORPLAN_BAD)/decode_pod.txt
+	grep "^MISS" $(FLOORPLAN_BAD)/decode_pod.txt | diff tests/cases/floorplan_bad/misses.txt -
+	! python3 scripts/check_floorplan.py decode_engine tests/cases/floorplan_bad_engine/floorplan.json \
+	  > $(FLOORPLAN_BAD)/decode_engine.txt
+	grep "^MISS" $(FLOORPLAN_BAD)/decode_engine.txt | diff tests/cases/floorplan_bad_engine/misses.txt -
 
 # Four-state power-up through rst_n, on the synthesized netlists
 XCHECK_WORK ?= build/h_checks
@@ -190,13 +196,14 @@ decode_engine-rename-cells:
 	  openroad -exit -no_splash $(FLOW_ROOT)/flow/engine/rename_cells.tcl'
 
 # SIGN-OFF
-# Every level to GDS, then the command and the project's own checks; -k lets every
-# check report before the target fails
+# Every level to GDS, with the top's level checks once it is placed, then the command
+# and the project's own checks; -k lets every check report before the target fails
 signoff:
 	$(MAKE) decode_pod-route
 	$(MAKE) decode_pod-eco-from-route
 	$(MAKE) decode_pod-after-eco
 	$(MAKE) decode_pod-views
+	$(MAKE) decode_engine-ci
 	$(MAKE) decode_engine-route
 	$(MAKE) decode_engine-eco-from-route
 	$(MAKE) decode_engine-after-eco

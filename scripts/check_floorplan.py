@@ -8,11 +8,17 @@ printed, and the exit status is 1 on any miss and 2 on an input that cannot be r
 """
 
 import fnmatch
+import glob
 import json
 import sys
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TURNED = {"R90", "R270", "MXR90", "MYR90"}
+
+
+def chain_ends(chains):
+    return [glob.escape(f"scan_{end}[{chain}]") for end in ("in", "out") for chain in chains]
+
 
 TARGETS = {
     "decode_pod": {
@@ -41,9 +47,11 @@ TARGETS = {
         "supply_layer": "TopMetal2",
         "pin_sides": [
             ("south", ["s_rec*"]),
-            ("north", ["clk_bit", "scan_clk", "m_res_*", "trigger*", "core_phase", "cfg_phase"]),
+            # Chains 0 to 15 run through the pods and 16 to 19 through the top's own logic
+            ("north", ["clk_bit", "scan_clk", "m_res_*", "trigger*", "core_phase", "cfg_phase"]
+             + chain_ends(range(16))),
             ("east", ["s_axil_*"]),
-            ("west", ["rst_*", "test_mode", "scan_en", "scan_in*", "scan_out*"]),
+            ("west", ["rst_*", "test_mode", "scan_en"] + chain_ends(range(16, 20))),
         ],
         "centre_pins": (["clk_bit", "scan_clk"], 0.05),
         "pins_over_macros": (["s_rec*"], "decode_pod"),
@@ -152,11 +160,14 @@ class Checker:
         macros = self.report["macros"]
         for index, first in enumerate(macros):
             for second in macros[index + 1:]:
-                channel = gap(first["box"], second["box"])
-                if channel is None:
+                found = gap(first["box"], second["box"])
+                if found is None:
                     continue
-                x1, y1, x2, y2 = channel
-                if min(x2 - x1, y2 - y1) >= limit:
+                # The distance across a channel makes it narrow, not the length of the
+                # edges that face each other: the top's SRAMs overlap a pod's corner by
+                # a few microns 200 um above it
+                channel, width = found
+                if width >= limit:
                     continue
                 points = [p for p in sample(channel) if not any(inside_point(p, b) for b in blockages)]
                 if points:
@@ -256,15 +267,15 @@ def overlap(first, second):
 
 
 def gap(first, second):
-    """The channel between two boxes that face each other, or None."""
+    """The channel between two boxes that face each other and its width, or None."""
     if first[0] < second[2] and second[0] < first[2]:
         low, high = sorted((first, second), key=lambda box: box[1])
         if high[1] > low[3]:
-            return (max(first[0], second[0]), low[3], min(first[2], second[2]), high[1])
+            return (max(first[0], second[0]), low[3], min(first[2], second[2]), high[1]), high[1] - low[3]
     if first[1] < second[3] and second[1] < first[3]:
         left, right = sorted((first, second), key=lambda box: box[0])
         if right[0] > left[2]:
-            return (left[2], max(first[1], second[1]), right[0], min(first[3], second[3]))
+            return (left[2], max(first[1], second[1]), right[0], min(first[3], second[3])), right[0] - left[2]
     return None
 
 
