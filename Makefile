@@ -100,13 +100,18 @@ runner-fails:
 	$(call runner_expect_fail,verdict_fail,tests/bench/run.sh,FAIL: BENCH FAIL 1 errors)
 	$(call runner_expect_fail,status_fail,tests/bench/run.sh,FAIL (exit status 1): BENCH PASS)
 
-# The two levels' runs go side by side: the top's mutant runs (1,237 s in the CI run of
-# commit c068ea7) set the CI's length, and the pod's run (153 s) had gone ahead of them
+# The two levels' runs go side by side with the unit tests and the pod's flow, which hold
+# one thread most of the time. The top's mutant runs take FLOW_CORES (8 in CI) and set
+# the length, and the pod's bench, coverage and mutant runs take 4 of the 15 cores
+# beside them (573 s with -j 4 on a loaded machine).
+POD_FUNCTION_CORES ?= 4
+
 .PHONY: function function-pod function-engine
 function: function-pod function-engine
 
 function-pod:
-	signoff run signoff/decode_pod.toml --only lock,design,coverage --out build/signoff/function_pod
+	signoff run signoff/decode_pod.toml --only lock,design,bench,mutants,coverage -j $(POD_FUNCTION_CORES) \
+	  --out build/signoff/function_pod
 
 function-engine:
 	signoff run signoff/decode_engine.toml --only lock,design,bench,mutants,coverage -j $(FLOW_CORES) --out build/signoff/function_engine
