@@ -57,7 +57,7 @@ $(eval $(call flow_level,decode_engine))
 content-dates-test:
 	python3 scripts/content_dates.py selftest
 
-.PHONY: all test cases model-test unit bench function early floorplan-check-fails signoff clean
+.PHONY: all test cases model-test unit bench function early floorplan-check-fails runner-fails signoff clean
 
 all: test
 
@@ -77,13 +77,41 @@ unit:
 bench:
 	tests/bench/run.sh
 
-# The two levels' runs go side by side: the top's mutant runs (1,237 s in the CI run of
-# commit c068ea7) set the CI's length, and the pod's run (153 s) had gone ahead of them
+# Stand-ins for the testbench binaries: verdict_fail prints failing verdicts and exits 0,
+# as a testbench that ends in $finish does, and status_fail prints passing verdicts and
+# exits 1. Every runner must fail on both, with the message for that reason.
+RUNNER_BAD = build/runner_bad
+
+runner_expect_fail = BUILD_DIR=$(abspath $(RUNNER_BAD)/$(1)) BENCH_BUILD=$(abspath $(RUNNER_BAD)/$(1)) \
+  UNIT_NO_BUILD=1 BENCH_NO_BUILD=1 $(2) > $(RUNNER_BAD)/$(1)/$(notdir $(patsubst %/run.sh,%,$(2))).log 2>&1; \
+  test $$? -ne 0 && grep -qF '$(3)' $(RUNNER_BAD)/$(1)/$(notdir $(patsubst %/run.sh,%,$(2))).log
+
+runner-fails:
+	rm -rf $(RUNNER_BAD)
+	for standin in verdict_fail status_fail; do \
+	  for binary in bit_recovery_tb obj_dir/frame_decoder_tb obj/decode_engine_tb; do \
+	    install -D tests/cases/runner_bad/$$standin.sh $(RUNNER_BAD)/$$standin/$$binary || exit 1; \
+	  done; \
+	done
+	$(call runner_expect_fail,verdict_fail,tests/unit/bit_recovery/run.sh,FAIL bit_recovery: no PASSED line)
+	$(call runner_expect_fail,status_fail,tests/unit/bit_recovery/run.sh,FAIL bit_recovery: exit status 1)
+	$(call runner_expect_fail,verdict_fail,tests/unit/frame_decoder/run.sh,FAIL frame_decoder: no PASS line)
+	$(call runner_expect_fail,status_fail,tests/unit/frame_decoder/run.sh,FAIL frame_decoder: exit status 1)
+	$(call runner_expect_fail,verdict_fail,tests/bench/run.sh,FAIL: BENCH FAIL 1 errors)
+	$(call runner_expect_fail,status_fail,tests/bench/run.sh,FAIL (exit status 1): BENCH PASS)
+
+# The two levels' runs go side by side with the unit tests and the pod's flow, which hold
+# one thread most of the time. The top's mutant runs take FLOW_CORES (8 in CI) and set
+# the length, and the pod's bench, coverage and mutant runs take 4 of the 15 cores
+# beside them (573 s with -j 4 on a loaded machine).
+POD_FUNCTION_CORES ?= 4
+
 .PHONY: function function-pod function-engine
 function: function-pod function-engine
 
 function-pod:
-	signoff run signoff/decode_pod.toml --only lock,design,coverage --out build/signoff/function_pod
+	signoff run signoff/decode_pod.toml --only lock,design,bench,mutants,coverage -j $(POD_FUNCTION_CORES) \
+	  --out build/signoff/function_pod
 
 function-engine:
 	signoff run signoff/decode_engine.toml --only lock,design,bench,mutants,coverage -j $(FLOW_CORES) --out build/signoff/function_engine
@@ -93,10 +121,16 @@ early:
 	signoff run signoff/decode_pod.toml --early build/decode_pod/results/3_3_place_gp.odb --out build/signoff/early_pod
 	signoff run signoff/decode_engine.toml --early build/decode_engine/results/1_2_yosys.v --out build/signoff/early_engine
 
-# The floorplan check must find the misses planted in each bad case
+# The floorplan check must report exactly the misses planted in each bad case
+FLOORPLAN_BAD = build/floorplan_bad
+
 floorplan-check-fails:
-	! python3 scripts/check_floorplan.py decode_pod tests/cases/floorplan_bad/floorplan.json
-	! python3 scripts/check_floorplan.py decode_engine tests/cases/floorplan_bad_engine/floorplan.json
+	mkdir -p $(FLOORPLAN_BAD)
+	! python3 scripts/check_floorplan.py decode_pod tests/cases/floorplan_bad/floorplan.json > $(FLOORPLAN_BAD)/decode_pod.txt
+	grep "^MISS" $(FLOORPLAN_BAD)/decode_pod.txt | diff tests/cases/floorplan_bad/misses.txt -
+	! python3 scripts/check_floorplan.py decode_engine tests/cases/floorplan_bad_engine/floorplan.json \
+	  > $(FLOORPLAN_BAD)/decode_engine.txt
+	grep "^MISS" $(FLOORPLAN_BAD)/decode_engine.txt | diff tests/cases/floorplan_bad_engine/misses.txt -
 
 # Four-state power-up through rst_n, on the synthesized netlists
 XCHECK_WORK ?= build/h_checks
@@ -143,7 +177,7 @@ scan-shift-fails:
 
 # CI: the README's test command. The unit tests, the mutant runs and the pod's flow go
 # side by side; the unit tests had run alone ahead of them for 6.5 minutes.
-test: model-test floorplan-check-fails content-dates-test
+test: model-test floorplan-check-fails runner-fails content-dates-test
 	$(MAKE) -j4 unit function-pod function-engine test-flow
 
 # The pod is placed here without the placer's timing- and routability-driven modes,
@@ -167,13 +201,14 @@ decode_engine-rename-cells:
 	  openroad -exit -no_splash $(FLOW_ROOT)/flow/engine/rename_cells.tcl'
 
 # SIGN-OFF
-# Every level to GDS, then the command and the project's own checks; -k lets every
-# check report before the target fails
+# Every level to GDS, with the top's level checks once it is placed, then the command
+# and the project's own checks; -k lets every check report before the target fails
 signoff:
 	$(MAKE) decode_pod-route
 	$(MAKE) decode_pod-eco-from-route
 	$(MAKE) decode_pod-after-eco
 	$(MAKE) decode_pod-views
+	$(MAKE) decode_engine-ci
 	$(MAKE) decode_engine-route
 	$(MAKE) decode_engine-eco-from-route
 	$(MAKE) decode_engine-after-eco
