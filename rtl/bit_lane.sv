@@ -9,6 +9,7 @@ module bit_lane #(
   // channel settings
   input  logic [3:0]   protocol_flags, // CAN, I2C, SPI, UART
   input  logic         invert,
+  input  logic         clock_invert,    // invert bit of the SCL channel, I2C only
   input  logic [2:0]   clock_channel,
   input  logic [2:0]   select_channel,
   input  logic         spi_rising,
@@ -329,7 +330,7 @@ module bit_lane #(
   assign own_change = slot_change[CHANNEL];
   assign new_level = slot_level[CHANNEL] ^ invert;
   assign data_before = level_q ^ invert;
-  assign clock_level = slot_level[clock_channel];
+  assign clock_level = slot_level[clock_channel] ^ clock_invert;
   assign clock_change = slot_change[clock_channel];
   assign select_level = slot_level[select_channel];
   assign select_change = slot_change[select_channel];

@@ -104,6 +104,7 @@ module bit_recovery (
   logic [7:0][2:0] select_channel;
   logic [7:0][3:0] uart_length;
   logic [7:0][3:0] protocol_flags;
+  logic [7:0]      clock_invert;
 
   // The lanes' protocol flags and UART frame length are formed from the setting as it is
   // copied, so that the tracker reads them from registers and not through a decoder and
@@ -120,10 +121,13 @@ module bit_recovery (
       if (!bit_rst_n) begin
         uart_length[c] <= 4'd7;
         protocol_flags[c] <= 4'd0;
+        clock_invert[c] <= 1'b0;
       end else begin
         uart_length[c] <= 4'd7 + {2'd0, ch_control[c][13:12]} + {3'd0, parity} + {3'd0, ch_control[c][16]};
         protocol_flags[c] <= {ch_control[c][2:0] == 3'd4, ch_control[c][2:0] == 3'd3, ch_control[c][2:0] == 3'd2,
                               ch_control[c][2:0] == 3'd1};
+        // SCL follows its own invert bit, the SPI clock and select do not
+        clock_invert[c] <= ch_control[c][2:0] == 3'd3 && ch_control[ch_control[c][6:4]][3];
       end
     end
   end
@@ -231,6 +235,7 @@ module bit_recovery (
       .restart        (restart_q[c]),
       .protocol_flags (protocol_flags[c]),
       .invert         (control_q[c][3]),
+      .clock_invert   (clock_invert[c]),
       .clock_channel  (clock_channel[c]),
       .select_channel (select_channel[c]),
       .spi_rising     (control_q[c][10] == control_q[c][11]),

@@ -212,6 +212,18 @@ module bit_recovery_tb;
     send(stamp, level ^ target);
   endtask
 
+  // drive I2C SDA (channel 5) and SCL (channel 6) as the lane should read them, SCL
+  // inverted on the wire and SDA too when asked; no record when neither line changes
+  task automatic i2c_wire(input logic [39:0] stamp, input logic sda, input logic scl, input logic sda_flip);
+    logic [7:0] target;
+    target = level;
+    target[5] = sda ^ sda_flip;
+    target[6] = !scl;
+    if (target != level) begin
+      set_level(stamp, target);
+    end
+  endtask
+
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
     #1;
@@ -579,6 +591,40 @@ module bit_recovery_tb;
       wait_core(40);
       expect_stream(5, expected, "I2C START and STOP pairs without bits");
     end
+
+    // I2C WITH AN INVERTED SCL: SDA on channel 5, SCL on channel 6 with its invert bit set
+    // and the line inverted on the wire, then both lines inverted with both invert bits set
+    for (int both = 0; both < 2; both++) begin
+      logic [8:0] data;
+      logic       sda_flip;
+      string      expected;
+      sda_flip = 1'(both);
+      ch_control[5] = control(3, 6) | (sda_flip ? 18'h8 : 18'h0);
+      ch_control[6] = 18'h8;
+      ch_idle[5] = 24'd5000;
+      restart(8'h60);
+      t = 40'd549756000000 + 40'(10000 * both);
+      i2c_wire(t, 1'b1, 1'b1, sda_flip);
+      wait_core(10);
+      stream[5] = "";
+      data = {8'hc6, 1'b0};
+      i2c_wire(t + 100, 1'b0, 1'b1, sda_flip);
+      i2c_wire(t + 110, 1'b0, 1'b0, sda_flip);
+      for (int k = 0; k < 9; k++) begin
+        i2c_wire(t + 120 + 40 * k, data[8 - k], 1'b0, sda_flip);
+        i2c_wire(t + 130 + 40 * k, data[8 - k], 1'b1, sda_flip);
+        i2c_wire(t + 145 + 40 * k, data[8 - k], 1'b0, sda_flip);
+      end
+      i2c_wire(t + 500, 1'b0, 1'b0, sda_flip);
+      i2c_wire(t + 510, 1'b0, 1'b1, sda_flip);
+      i2c_wire(t + 520, 1'b1, 1'b1, sda_flip);
+      send(t + 600, 8'h00);
+      wait_core(30);
+      expected = $sformatf("[S%0d]110001100[P]", t + 100);
+      expect_stream(5, expected, both ? "I2C with both lines inverted" : "I2C with an inverted SCL");
+    end
+    ch_control[5] = '0;
+    ch_control[6] = '0;
 
     $display("step timing: %0d second step cycles checked", second_cycles);
     if (second_cycles == 0) begin
