@@ -274,7 +274,7 @@ module bit_lane #(
           remaining_s = left;
           dormant = reach;
         end else begin
-          remaining_s = 4'd11;
+          remaining_s = 4'd10;
         end
       end else begin
         dormant = 1'b1;
@@ -370,7 +370,7 @@ module bit_lane #(
         edge_start = 1'b1;
         load_time = 1'b1;
         open_e = 1'b1;
-        remaining_e = 4'd11;
+        remaining_e = 4'd10;
       end
       active_e = open_e;
     end

@@ -294,6 +294,8 @@ module bit_recovery_tb;
     string can_a;
     string can_b;
     string can_d;
+    string can_e;
+    string can_f;
     logic [39:0] t;
     int cycles;
     int first_cycle;
@@ -338,21 +340,30 @@ module bit_recovery_tb;
     wait_core(20);
     expect_stream(0, "[S4200]0001111001[S5020]0111111111", "UART false start and glitch");
 
-    // CAN: start while armed, no start inside a frame, re-arm after 11 recessive samples, back to back
-    can_a = {"0110100011110", repeat_text("1", 11)};
-    can_b = {"00100", repeat_text("1", 11)};
-    can_bits(40'd10000, {can_a, can_b, "1111"});
+    // CAN: start while armed, no start inside a frame, re-arm after 10 recessive samples,
+    // so that the second frame starts on the third intermission bit, then a recessive run
+    // of 15 whose last five bits pass no bits
+    can_a = {"0110100011110", repeat_text("1", 10)};
+    can_b = {"00100", repeat_text("1", 10)};
+    can_bits(40'd10000, {can_a, can_b, "11111"});
     // frame cut by the idle deadline, then a start armed by the deadline
-    t = 40'd10000 + 40'(32 * (can_a.len() + can_b.len() + 4));
+    t = 40'd10000 + 40'(32 * (can_a.len() + can_b.len() + 5));
     can_bits(t, "010");
     send(t + 40'd2000, 8'h02);
-    can_d = {"0", repeat_text("1", 11)};
+    can_d = {"0", repeat_text("1", 10)};
     can_bits(t + 40'd3000, {can_d, "11"});
-    send(t + 40'd4000, 8'h00);
+    // dominant for 16 and for 20 samples, each passed by one record
+    can_e = {repeat_text("0", 16), repeat_text("1", 10)};
+    can_f = {repeat_text("0", 20), repeat_text("1", 10)};
+    can_bits(t + 40'd4000, {can_e, "1"});
+    can_bits(t + 40'd5000, {can_f, "1"});
+    send(t + 40'd6000, 8'h00);
     wait_core(40);
     expect_stream(1, {$sformatf("[S%0d]", 10000), can_a, $sformatf("[S%0d]", 10000 + 32 * can_a.len()), can_b,
                       $sformatf("[S%0d]", t), "01", repeat_text("0", 40), "[I]",
-                      $sformatf("[S%0d]", t + 40'd3000), can_d}, "CAN frames, re-arm, idle deadline");
+                      $sformatf("[S%0d]", t + 40'd3000), can_d,
+                      $sformatf("[S%0d]", t + 40'd4000), can_e,
+                      $sformatf("[S%0d]", t + 40'd5000), can_f}, "CAN frames, re-arm after 10, idle deadline");
 
     // SPI mode 0: select falls, data shifted on the falling clock, sampled on the rising clock
     t = 40'd20000;
