@@ -17,7 +17,11 @@ module bit_intake (
   output logic [39:0]  step_time,
   output logic [7:0]   step_level,
   output logic [7:0]   step_change,
-  output logic [24:0]  step_delta
+  output logic [24:0]  step_delta,
+  output logic         step_load,       // the step register loads in this cycle
+  output logic [24:0]  next_step,       // with this difference, before the checks below
+  output logic         next_negative,
+  output logic         next_saturated
 );
 
   localparam int WIDTH = 57;
@@ -301,6 +305,10 @@ module bit_intake (
   assign negative = high_less | (high_equal & difference[25]);
   assign saturated = !high_less & !high_equal & !(high_next & difference[25]);
   assign delta = negative ? 25'd0 : (saturated ? 25'h1ffffff : difference[24:0]);
+  assign step_load = stage_move;
+  assign next_step = difference[24:0];
+  assign next_negative = negative;
+  assign next_saturated = saturated;
 
   // STEP REGISTER
   always_ff @(posedge clk or negedge rst_n) begin

@@ -19,23 +19,22 @@ module bit_lane #(
   // record slot
   input  logic         slot_valid,
   input  logic         slot_load,
+  input  logic [39:0]  slot_time,
   input  logic [39:0]  slot_time_late,  // slot time of the cycle before
   input  logic [7:0]   slot_level,
   input  logic [7:0]   slot_change,
-  input  logic [24:0]  advance,         // time to the slot's record, taken at slot_load
-  input  logic [24:0]  time_left,       // time to the idle deadline, taken after a trimmed load
+  input  logic [24:0]  advance,         // time to the slot's record or its deadline, taken at slot_load
   input  logic         slot_deadline,
-  input  logic         slot_trim,
   input  logic [21:0]  slot_interval,
   output logic         done,
   // item to the chunk builder
   input  logic         item_taken,
   output logic         item_valid,
-  output logic [3:0]   item_count,
+  output logic [4:0]   item_count,
   output logic         item_value,
   output logic [1:0]   item_markers,
   output logic [3:0]   item_kind,
-  output logic [7:0]   item_position,
+  output logic [9:0]   item_position,
   output logic [39:0]  start_time
 );
 
@@ -46,8 +45,7 @@ module bit_lane #(
   // STATE
   logic               finished_q;
   logic               step_q;          // second cycle of a step
-  logic               loaded_q;        // first cycle after slot_load
-  logic [7:0]         above_q;         // comparisons of the step's first cycle
+  logic [15:0]        above_q;         // comparisons of the step's first cycle
   logic               level_q;
   logic               active_q;
   logic               open_q;
@@ -57,8 +55,8 @@ module bit_lane #(
   logic [25:0]        distance_carry_q;
   logic [25:0]        partial_sum_q;   // distance plus the advance still to add, half sums
   logic [25:0]        partial_carry_q; // and half carries, both unshifted
-  logic [25:0]        excess_sum_q;    // partial less 8 U and one, carry-save
-  logic [25:0]        excess_carry_q;
+  logic [25:0]        excess_sum_q;    // partial less 8 U, half sums
+  logic [25:0]        excess_carry_q;  // and half carries, as the partial
   logic [19:0]        unit_q;
   logic [21:0]        unit3_q;
   logic [22:0]        unit5_q;
@@ -70,6 +68,7 @@ module bit_lane #(
   logic               held_q;          // I2C bit sampled at the SCL rise, taken at the fall
   logic               held_bit_q;
   logic               own_change_q;    // slot_change of this channel, a cycle behind
+  logic [39:0]        candidate_time_q;
 
   logic is_uart;
   logic is_spi;
@@ -77,15 +76,12 @@ module bit_lane #(
   logic is_can;
   logic counting;
   logic pending_free;
-  logic time_busy;
   logic go;
   logic update;
-  (* keep *) logic trimming;   // one net, since it selects the addend of both sums
 
   assign {is_can, is_i2c, is_spi, is_uart} = protocol_flags;
   assign counting = (is_uart | is_can) & active_q;
-  assign trimming = loaded_q & slot_trim;
-  assign go = slot_valid & !finished_q & !step_q & !trimming & pending_free & !time_busy & !restart;
+  assign go = slot_valid & !finished_q & !step_q & pending_free & !restart;
   assign update = step_q;
 
   // MULTIPLES OF THE UNIT INTERVAL
@@ -111,18 +107,18 @@ module bit_lane #(
   // The register keeps the exclusive or and the and of the two carry-save vectors. Every
   // carry-save step that reads it then takes one gate for its sum bit and one for its
   // carry, instead of a three-input sum and a majority.
-  logic [25:0] partial_sum;
-  logic [25:0] partial_carry;
-  logic [7:0]  above;
-  logic        past_eight;
-  logic [3:0]  points;
+  // The excess register holds the same sum less 8 U in the same form. The first eight
+  // comparisons read the partial sum and the next nine the excess, all against the
+  // multiples 0 to 8 U, so a step takes up to 16 samples with no multiple above 8 U.
+  logic [15:0] above;
+  logic        past_sixteen;
+  logic [4:0]  points;
   logic [23:0] consumed;
+  logic [25:0] base_sum;
+  logic [25:0] base_carry;
   logic [25:0] taken;
   logic [25:0] distance_sum_next;
   logic [25:0] distance_carry_next;
-
-  assign partial_sum = partial_sum_q;
-  assign partial_carry = partial_carry_q;
 
   // Carry into the top bit of a sum, reduced as a balanced tree. Only the sign of each
   // comparison is needed, so no full adder is built.
@@ -140,53 +136,68 @@ module bit_lane #(
     return generate_bits[0];
   endfunction
 
-  // the distance exceeds j U exactly when the distance plus ~(j U) is not negative
+  // the sum exceeds a multiple exactly when the sum plus its inverse is not negative
+  function automatic logic exceeds(input logic [25:0] half_sum, input logic [25:0] half_carry,
+                                   input logic [23:0] bound);
+    logic [25:0] negated;
+    logic [25:0] check_sum;
+    logic [25:0] check_carry;
+    negated = ~{2'b00, bound};
+    check_sum = half_sum ^ negated;
+    check_carry = {half_carry[24:0] | (half_sum[24:0] & negated[24:0]), 1'b0};
+    return !(check_sum[25] ^ check_carry[25] ^ top_carry(check_sum[24:0], check_carry[24:0]));
+  endfunction
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic [25:0] negated;
-      logic [25:0] check_sum;
-      logic [25:0] check_carry;
-      negated = ~{2'b00, multiple[j]};
-      check_sum = partial_sum ^ negated;
-      check_carry = {partial_carry[24:0] | (partial_sum[24:0] & negated[24:0]), 1'b0};
-      above[j] = !(check_sum[25] ^ check_carry[25] ^ top_carry(check_sum[24:0], check_carry[24:0]));
+      above[j] = exceeds(partial_sum_q, partial_carry_q, multiple[j]);
+      above[j + 8] = exceeds(excess_sum_q, excess_carry_q, multiple[j]);
     end
   end
 
-  // more than eight samples, which is all that done needs, from its own register
-  assign past_eight = !(excess_sum_q[25] ^ excess_carry_q[25] ^ top_carry(excess_sum_q[24:0], excess_carry_q[24:0]));
+  // more than sixteen samples, which is all that done needs
+  assign past_sixteen = exceeds(excess_sum_q, excess_carry_q, multiple[8]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_q <= 8'd0;
+      above_q <= 16'd0;
     end else begin
       above_q <= above;
     end
   end
 
   // above is a thermometer code, so its last one marks the count
-  logic [8:0] last_one;
+  logic [16:0] last_one;
 
   assign last_one[0] = !above_q[0];
-  assign last_one[8] = above_q[7];
+  assign last_one[16] = above_q[15];
 
-  for (genvar j = 1; j < 8; j++) begin : g_last
+  for (genvar j = 1; j < 16; j++) begin : g_last
     assign last_one[j] = above_q[j - 1] & !above_q[j];
   end
 
+  // From eight samples on, the excess is the base and the multiple is the count less 8.
+  // The base's choice comes from a register and meets the multiple at the subtraction.
   always_comb begin
-    points = 4'd0;
+    logic chosen;
+    points = 5'd0;
     consumed = 24'd0;
-    for (int j = 1; j <= 8; j++) begin
-      points = points | ({4{last_one[j]}} & 4'(j));
-      consumed = consumed | ({24{last_one[j]}} & multiple[j]);
+    for (int j = 1; j <= 16; j++) begin
+      points = points | ({5{last_one[j]}} & 5'(j));
+    end
+    for (int k = 1; k <= 8; k++) begin
+      chosen = last_one[k + 8] | ((k < 8) ? last_one[k] : 1'b0);
+      consumed = consumed | ({24{chosen}} & multiple[k]);
     end
   end
 
+  assign base_sum = above_q[7] ? excess_sum_q : partial_sum_q;
+  assign base_carry = above_q[7] ? excess_carry_q : partial_carry_q;
+
   // subtract as the sum plus the inverse plus one, the one entering at the free carry bit
   assign taken = ~{2'b00, consumed};
-  assign distance_sum_next = partial_sum ^ taken;
-  assign distance_carry_next = {partial_carry[24:0] | (partial_sum[24:0] & taken[24:0]), 1'b1};
+  assign distance_sum_next = base_sum ^ taken;
+  assign distance_carry_next = {base_carry[24:0] | (base_sum[24:0] & taken[24:0]), 1'b1};
 
   // TRACKER ON THE SAMPLES
   logic       value;
@@ -194,7 +205,7 @@ module bit_lane #(
   logic       limited;
   logic       uart_starting;
   logic       taking;
-  logic [3:0] bits;
+  logic [4:0] bits;
   logic [3:0] left;
   logic       dormant;
   logic       open_s;
@@ -218,11 +229,11 @@ module bit_lane #(
   always_comb begin
     beyond = 1'b0;
     reach = limit == 4'd0;
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < 16; j++) begin
       if (limit == 4'(j)) begin
         beyond = above_q[j];
       end
-      if (limit == 4'(j + 1)) begin
+      if (j < 15 && limit == 4'(j + 1)) begin
         reach = above_q[j];
       end
     end
@@ -233,7 +244,7 @@ module bit_lane #(
   // samples left under a limit, from the count one-hot rather than its encoding
   always_comb begin
     left = 4'd0;
-    for (int j = 0; j <= 8; j++) begin
+    for (int j = 0; j <= 16; j++) begin
       left = left | ({4{last_one[j]}} & (limit - 4'(j)));
     end
     if (reach) begin
@@ -242,10 +253,10 @@ module bit_lane #(
   end
 
   always_comb begin
-    bits = 4'd0;
+    bits = 5'd0;
     if (taking) begin
       if (limited && beyond) begin
-        bits = limit;
+        bits = {1'b0, limit};
       end else begin
         bits = points;
       end
@@ -285,24 +296,11 @@ module bit_lane #(
     end
   end
 
-  // Whether the tracker goes dormant after a full step of eight samples follows from the
-  // state alone, which keeps the tracker out of the step decision.
-  logic dormant_after_eight;
-
-  always_comb begin
-    if (is_uart) begin
-      if (open_q) begin
-        dormant_after_eight = remaining_q <= 4'd8;
-      end else begin
-        dormant_after_eight = !(candidate_q & !value) | (uart_length <= 4'd8);
-      end
-    end else begin
-      dormant_after_eight = !open_q | (value & (remaining_q <= 4'd8));
-    end
-  end
-
+  // A full step of sixteen samples leaves the tracker dormant unless a CAN frame is open on
+  // a dominant level, because a UART character and a recessive run are never longer. This
+  // follows from the state alone, which keeps the tracker out of the step decision.
   // decided in the first cycle, and held in finished_q through the second
-  assign samples_done = !counting | !past_eight | dormant_after_eight;
+  assign samples_done = !counting | !past_sixteen | is_uart | !open_q | value;
 
   // EVENTS OF THE RECORD
   logic finishing;
@@ -368,7 +366,6 @@ module bit_lane #(
     if (is_can && own_change) begin
       if (!open_d && !new_level) begin
         edge_start = 1'b1;
-        load_time = 1'b1;
         open_e = 1'b1;
         remaining_e = 4'd10;
       end
@@ -379,14 +376,12 @@ module bit_lane #(
       take_bit = (open_framed | edge_start) & clock_change & (clock_level == spi_rising) & !select_level;
       stop_mark = select_change & select_level & open_framed;
       open_e = (open_framed | edge_start) & !stop_mark;
-      load_time = edge_start;
     end
     if (is_i2c) begin
       edge_start = i2c_start;
       take_bit = i2c_take;
       stop_mark = i2c_stop;
       open_e = i2c_open;
-      load_time = i2c_start;
     end
   end
 
@@ -398,50 +393,51 @@ module bit_lane #(
   // ITEM TERMS
   // The step registers only the terms of its item. The markers are put in order from
   // those registers a cycle later, which keeps the ordering out of the step.
-  logic [3:0] count_d;
-  logic       value_d;
-  logic [3:0] present_d;
-  logic       staged_d;
+  logic [4:0]  count_d;
+  logic        value_d;
+  logic [3:0]  present_d;
+  logic        staged_d;
+  logic [39:0] time_d;
 
   // SPI and I2C never count samples, so every step of theirs is the final one
-  assign count_d = (is_spi | is_i2c) ? {3'd0, take_bit} : bits;
+  assign count_d = (is_spi | is_i2c) ? {4'd0, take_bit} : bits;
   assign value_d = is_i2c ? held_bit_q : (is_spi ? data_before : value);
 
   // markers in time order: character start, idle, start at the edge, stop
   assign present_d = {stop_mark, finished_q & edge_start, finished_q & idle_mark, uart_starting};
   assign staged_d = ((is_spi | is_i2c) ? take_bit : bits_any) | (present_d != 4'd0);
 
-  // STAGED ITEM
-  logic       staged_q;
-  logic [3:0] staged_count_q;
-  logic       staged_value_q;
-  logic [3:0] staged_present_q;
-  logic       staged_framed_q;     // SPI or I2C, whose markers sit at position 0
-  logic       item_start_q;        // the item holds a START marker
-  logic       staged_move;
-  logic       may_load_time;
+  // A UART character starts at its candidate edge, the others at the slot's own record
+  assign time_d = is_uart ? candidate_time_q : slot_time;
 
-  assign staged_move = staged_q & (!item_valid | item_taken);
+  // STAGED ITEM
+  logic        staged_q;
+  logic [4:0]  staged_count_q;
+  logic        staged_value_q;
+  logic [3:0]  staged_present_q;
+  logic        staged_framed_q;    // SPI or I2C, whose markers sit at position 0
+  logic [39:0] staged_time_q;
+  logic        item_start_q;       // the item holds a START marker
+  logic        staged_move;
+
+  // The start time travels with its item, and the chunk builder reads it in the cycle
+  // after it takes a START item. The item register therefore holds for that cycle. Steps
+  // come two cycles apart, so this costs no step.
+  assign staged_move = staged_q & (!item_valid | (item_taken & !item_start_q));
   assign pending_free = !staged_q | !item_valid | item_taken;
 
-  // The chunk builder reads start_time when it takes a START marker. A record that may
-  // load a new start time therefore waits while a START marker is still on its way.
-  assign may_load_time = is_spi ? (select_change & !select_level) : (own_change & !new_level);
-  assign time_busy = may_load_time & ((staged_q & (staged_present_q[0] | staged_present_q[2]))
-                                      | (item_valid & item_start_q));
-
-  logic [3:0] idle_position;
+  logic [4:0] idle_position;
   logic [1:0] marker_count;
   logic [3:0] kind_d;
-  logic [7:0] position_d;
+  logic [9:0] position_d;
 
-  assign idle_position = staged_framed_q ? 4'd0 : staged_count_q;
+  assign idle_position = staged_framed_q ? 5'd0 : staged_count_q;
 
   always_comb begin
     logic [1:0] kinds [0:3];
-    logic [3:0] places [0:3];
+    logic [4:0] places [0:3];
     kinds[0] = MARK_START;
-    places[0] = 4'd0;
+    places[0] = 5'd0;
     kinds[1] = MARK_IDLE;
     places[1] = idle_position;
     kinds[2] = MARK_START;
@@ -450,15 +446,15 @@ module bit_lane #(
     places[3] = staged_count_q;
     marker_count = 2'd0;
     kind_d = 4'd0;
-    position_d = 8'd0;
+    position_d = 10'd0;
     for (int m = 0; m < 4; m++) begin
       if (staged_present_q[m]) begin
         if (marker_count == 2'd0) begin
           kind_d[1:0] = kinds[m];
-          position_d[3:0] = places[m];
+          position_d[4:0] = places[m];
         end else begin
           kind_d[3:2] = kinds[m];
-          position_d[7:4] = places[m];
+          position_d[9:5] = places[m];
         end
         marker_count = marker_count + 2'd1;
       end
@@ -471,7 +467,6 @@ module bit_lane #(
     if (!rst_n) begin
       finished_q <= 1'b0;
       step_q <= 1'b0;
-      loaded_q <= 1'b0;
       level_q <= 1'b0;
       active_q <= 1'b0;
       open_q <= 1'b0;
@@ -493,7 +488,6 @@ module bit_lane #(
         finished_q <= samples_done;
       end
       step_q <= go;
-      loaded_q <= slot_load;
       if (finishing) begin
         level_q <= slot_level[CHANNEL];
       end
@@ -768,32 +762,27 @@ module bit_lane #(
   logic [25:0] added_carry;
   logic        partial_clock;
 
-  always_comb begin
-    addend = {1'b0, advance};
-    if (update && !finished_q) begin
-      addend = 26'd0;
-    end else if (trimming) begin
-      addend = {1'b0, time_left};
-    end
-  end
-
+  assign addend = (update && !finished_q) ? 26'd0 : {1'b0, advance};
   assign {added_sum, added_carry} = carry_save(distance_sum_d, distance_carry_d, addend);
 
-  // The same sum less 8 U and one, with the unit interval of the next step. Done then
-  // waits for one carry instead of a carry-save step and a carry. The multiple goes in
-  // first, because the addend is ready earlier than the distance.
+  // The same sum less 8 U, with the unit interval of the next step. The multiple goes in
+  // first, because the addend is ready earlier than the distance, and the one of its
+  // negation enters at the free carry bit.
   logic [19:0] unit_next;
   logic [25:0] eight_negated;
   logic [25:0] reduced_sum;
   logic [25:0] reduced_carry;
+  logic [25:0] excess_sum;
+  logic [25:0] excess_carry;
 
   assign unit_next = edge_load ? unit_base : unit_q;
   assign eight_negated = ~{3'd0, unit_next, 3'b0};
-  assign {reduced_sum, reduced_carry} = carry_save(addend, eight_negated, distance_sum_d);
+  assign {reduced_sum, reduced_carry} = carry_save(addend, eight_negated, distance_sum_d) | 52'd1;
+  assign {excess_sum, excess_carry} = carry_save(reduced_sum, reduced_carry, distance_carry_d);
 
   clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (slot_load | trimming | update),
+    .enable      (slot_load | update),
     .test_enable (scan_en),
     .gated_clk   (partial_clock)
   );
@@ -802,12 +791,13 @@ module bit_lane #(
     if (!rst_n) begin
       partial_sum_q <= 26'd0;
       partial_carry_q <= 26'd0;
-      excess_sum_q <= '1;
+      excess_sum_q <= 26'd0;
       excess_carry_q <= 26'd0;
     end else begin
       partial_sum_q <= added_sum ^ added_carry;
       partial_carry_q <= added_sum & added_carry;
-      {excess_sum_q, excess_carry_q} <= carry_save(reduced_sum, reduced_carry, distance_carry_d);
+      excess_sum_q <= excess_sum ^ excess_carry;
+      excess_carry_q <= excess_sum & excess_carry;
     end
   end
 
@@ -860,10 +850,10 @@ module bit_lane #(
     end
   end
 
-  // frame start time
+  // UART candidate time
   // The time is loaded in the cycle after the step, so that its gate is enabled from a
-  // register. The builder reads it no earlier than two cycles after that step, when the
-  // START marker reaches it as an item.
+  // register. The character's START marker comes with a later record, whose step copies
+  // the time into its item.
   logic time_load_q;
   logic time_clock;
 
@@ -884,9 +874,9 @@ module bit_lane #(
 
   always_ff @(posedge time_clock or negedge rst_n) begin
     if (!rst_n) begin
-      start_time <= 40'd0;
+      candidate_time_q <= 40'd0;
     end else begin
-      start_time <= slot_time_late;
+      candidate_time_q <= slot_time_late;
     end
   end
 
@@ -902,15 +892,17 @@ module bit_lane #(
 
   always_ff @(posedge staged_clock or negedge rst_n) begin
     if (!rst_n) begin
-      staged_count_q <= 4'd0;
+      staged_count_q <= 5'd0;
       staged_value_q <= 1'b0;
       staged_present_q <= 4'd0;
       staged_framed_q <= 1'b0;
+      staged_time_q <= 40'd0;
     end else begin
       staged_count_q <= count_d;
       staged_value_q <= value_d;
       staged_present_q <= present_d;
       staged_framed_q <= is_spi | is_i2c;
+      staged_time_q <= time_d;
     end
   end
 
@@ -926,12 +918,13 @@ module bit_lane #(
 
   always_ff @(posedge item_clock or negedge rst_n) begin
     if (!rst_n) begin
-      item_count <= 4'd0;
+      item_count <= 5'd0;
       item_value <= 1'b0;
       item_markers <= 2'd0;
       item_kind <= 4'd0;
-      item_position <= 8'd0;
+      item_position <= 10'd0;
       item_start_q <= 1'b0;
+      start_time <= 40'd0;
     end else begin
       item_count <= staged_count_q;
       item_value <= staged_value_q;
@@ -939,6 +932,7 @@ module bit_lane #(
       item_kind <= kind_d;
       item_position <= position_d;
       item_start_q <= staged_present_q[0] | staged_present_q[2];
+      start_time <= staged_time_q;
     end
   end
 

@@ -139,6 +139,10 @@ module bit_recovery (
   logic [7:0]  step_level;
   logic [7:0]  step_change;
   logic [24:0] step_delta;
+  logic        step_load;
+  logic [24:0] next_step;
+  logic        next_negative;
+  logic        next_saturated;
 
   bit_intake u_intake (
     .clk            (clk_bit),
@@ -156,7 +160,11 @@ module bit_recovery (
     .step_time      (step_time),
     .step_level     (step_level),
     .step_change    (step_change),
-    .step_delta     (step_delta)
+    .step_delta     (step_delta),
+    .step_load      (step_load),
+    .next_step      (next_step),
+    .next_negative  (next_negative),
+    .next_saturated (next_saturated)
   );
 
   // INTERVALS AND DEADLINES
@@ -168,9 +176,7 @@ module bit_recovery (
   logic [7:0]        slot_level;
   logic [7:0]        slot_change;
   logic [7:0][24:0]  advance;
-  logic [7:0][24:0]  remaining;
   logic [7:0]        slot_deadline;
-  logic [7:0]        slot_trim;
   logic [7:0][21:0]  slot_interval;
 
   bit_timing u_timing (
@@ -188,6 +194,10 @@ module bit_recovery (
     .step_level     (step_level),
     .step_change    (step_change),
     .step_delta     (step_delta),
+    .step_load      (step_load),
+    .next_step      (next_step),
+    .next_negative  (next_negative),
+    .next_saturated (next_saturated),
     .lanes_done     (lanes_done),
     .slot_valid     (slot_valid),
     .slot_load      (slot_load),
@@ -196,9 +206,7 @@ module bit_recovery (
     .slot_level     (slot_level),
     .slot_change    (slot_change),
     .advance        (advance),
-    .remaining      (remaining),
     .slot_deadline  (slot_deadline),
-    .slot_trim      (slot_trim),
     .slot_interval  (slot_interval)
   );
 
@@ -219,11 +227,11 @@ module bit_recovery (
   for (genvar c = 0; c < 8; c++) begin : g_lane
     logic        item_taken;
     logic        item_valid;
-    logic [3:0]  item_count;
+    logic [4:0]  item_count;
     logic        item_value;
     logic [1:0]  item_markers;
     logic [3:0]  item_kind;
-    logic [7:0]  item_position;
+    logic [9:0]  item_position;
     logic [39:0] start_time;
 
     bit_lane #(
@@ -244,13 +252,12 @@ module bit_recovery (
       .tracking       (control_q[c][17]),
       .slot_valid     (slot_valid),
       .slot_load      (slot_load),
+      .slot_time      (slot_time),
       .slot_time_late (slot_time_late),
       .slot_level     (slot_level),
       .slot_change    (slot_change),
       .advance        (advance[c]),
-      .time_left      (remaining[c]),
       .slot_deadline  (slot_deadline[c]),
-      .slot_trim      (slot_trim[c]),
       .slot_interval  (slot_interval[c]),
       .done           (lane_done[c]),
       .item_taken     (item_taken),

@@ -15,6 +15,10 @@ module bit_timing (
   input  logic [7:0]         step_level,
   input  logic [7:0]         step_change,
   input  logic [24:0]        step_delta,
+  input  logic               step_load,
+  input  logic [24:0]        next_step,       // the step that loads, before its checks
+  input  logic               next_negative,
+  input  logic               next_saturated,
   // lane slot
   input  logic               lanes_done,
   output logic               slot_valid,
@@ -24,9 +28,7 @@ module bit_timing (
   output logic [7:0]         slot_level,
   output logic [7:0]         slot_change,
   output logic [7:0][24:0]   advance,
-  output logic [7:0][24:0]   remaining,
   output logic [7:0]         slot_deadline,
-  output logic [7:0]         slot_trim,
   output logic [7:0][21:0]   slot_interval
 );
 
@@ -111,50 +113,98 @@ module bit_timing (
     return half_sum ^ {generate_bits[24:0], carry_in};
   endfunction
 
+  // 13-bit ripple add with its carry out on top
+  function automatic logic [13:0] block_sum(input logic [12:0] a, input logic [12:0] b, input logic carry_in);
+    logic [13:0] carry;
+    logic [12:0] sum;
+    carry[0] = carry_in;
+    for (int i = 0; i < 13; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry[i];
+      carry[i + 1] = (a[i] & b[i]) | (carry[i] & (a[i] ^ b[i]));
+    end
+    return {carry[13], sum};
+  endfunction
+
   for (genvar c = 0; c < 8; c++) begin : g_channel
     // remaining_q is the time left to the idle deadline. elapsed_q is the time since the
     // last own edge, or the interval at it while edge_q is set.
     logic [23:0] remaining_q;
     logic [21:0] elapsed_q;
     logic        edge_q;
-    logic        related;
+    logic        related_d;
+    logic        related_q;       // an edge of the slot's record that the deadline follows
     logic        passed;
     logic        settle_q;
+    logic        trim_q;          // the step register's record passes the deadline
 
-    // the slot holds the record in the cycle after the load, when the remaining time is set
+    // Formed from the step register and registered at the load, for the cycle after it,
+    // when the remaining time is set and the next record's trim is decided
     always_comb begin
-      related = slot_change[c];
+      related_d = step_change[c];
       if (protocol[c] == 3'd2) begin
-        related = slot_change[c] | slot_change[clock_channel[c]] | slot_change[select_channel[c]];
+        related_d = step_change[c] | step_change[clock_channel[c]] | step_change[select_channel[c]];
       end else if (protocol[c] == 3'd3) begin
-        related = slot_change[c] | slot_change[clock_channel[c]];
+        related_d = step_change[c] | step_change[clock_channel[c]];
       end
     end
 
     // DEADLINE
-    // Only the comparison is needed in the load cycle. The remaining time is subtracted in
-    // two halves, the low one in the load cycle and the high one in the next, and it is
-    // read again at the next load, two cycles later at the earliest.
-    // The advance is the step unless the deadline has run out. A step that passes a
-    // deadline still ahead sets slot_trim, and the lane then takes the remaining time as
-    // its advance in the cycle after the load, so that the comparison stays out of the
-    // advance path.
-    logic [11:0] left_low;
-    logic [12:0] left_high;
-    logic [10:0] left_low_q;
-    logic        borrow_q;
+    // The remaining time less the step is formed in the load cycle, its sign being the
+    // deadline's test, and registered. The remaining time is set from it in the next
+    // cycle and read again at the next load, two cycles later at the earliest. The
+    // difference is a carry select of two 13-bit ripple blocks with kit muxes on the upper
+    // one, for the reason given at the lane's odd multiples.
+    // The advance is the step, or the remaining time when the step passes the deadline,
+    // so that the lane takes no sample at or after it. A deadline that has run out leaves
+    // no time. The choice is made from a register, trim_q, set as the record enters the
+    // step register.
+    logic [23:0] left_q;
+    logic [23:0] remaining_d;
     logic        state_load;
     logic        state_clock;
     logic [25:0] remaining_less;   // bit 25 is set when the step is the larger
+    logic [25:0] less_first;
+    logic [25:0] less_second;
+    logic [13:0] less_low;
+    logic [12:0] less_plain;
+    logic [12:0] less_carried;
 
-    assign remaining_less = prefix_sum({2'd0, remaining_q}, {1'b1, ~step_delta}, 1'b1);
+    assign less_first = {2'd0, remaining_q};
+    assign less_second = {1'b1, ~step_delta};
+    assign less_low = block_sum(less_first[12:0], less_second[12:0], 1'b1);
+    assign less_plain = 13'(block_sum(less_first[25:13], less_second[25:13], 1'b0));
+    assign less_carried = 13'(block_sum(less_first[25:13], less_second[25:13], 1'b1));
+    assign remaining_less[12:0] = less_low[12:0];
+
+    for (genvar i = 0; i < 13; i++) begin : g_less_pick
+      if (i != 11) begin : g_used
+        sg13g2_mux2_2 u_pick (
+          .A0 (less_plain[i]),
+          .A1 (less_carried[i]),
+          .S  (less_low[13]),
+          .X  (remaining_less[13 + i])
+        );
+      end else begin : g_unused
+        assign remaining_less[13 + i] = 1'b0;
+      end
+    end
+
     assign passed = remaining_less[25];
-    assign advance[c] = (remaining_q == 24'd0) ? 25'd0 : step_delta;
-    assign remaining[c] = {1'b0, remaining_q};
-    assign left_low = {1'b0, remaining_q[10:0]} - {1'b0, step_delta[10:0]};
-    assign left_high = remaining_q[23:11] - step_delta[23:11] - {12'd0, borrow_q};
+    assign advance[c] = trim_q ? {1'b0, remaining_q} : step_delta;
 
     assign state_load = settle_q | restart[c];
+
+    always_comb begin
+      if (restart[c]) begin
+        remaining_d = 24'd0;
+      end else if (related_q) begin
+        remaining_d = idle[c];
+      end else if (slot_deadline[c]) begin
+        remaining_d = 24'd0;
+      end else begin
+        remaining_d = left_q;
+      end
+    end
 
     clock_gate u_state_gate (
       .clk         (clk),
@@ -167,14 +217,46 @@ module bit_timing (
     always_ff @(posedge state_clock or negedge rst_n) begin
       if (!rst_n) begin
         remaining_q <= 24'd0;
-      end else if (restart[c]) begin
-        remaining_q <= 24'd0;
-      end else if (related) begin
-        remaining_q <= idle[c];
-      end else if (slot_deadline[c]) begin
-        remaining_q <= 24'd0;
       end else begin
-        remaining_q <= {left_high, left_low_q};
+        remaining_q <= remaining_d;
+      end
+    end
+
+    // TRIM
+    // The record that enters the step register loads the slot next, and its load sees the
+    // remaining time as it is about to be set. The sign of that time less the record's
+    // step is taken through a carry select of two ripple blocks with a kit mux, for the
+    // reason given at the lane's odd multiples. The step's checks apply after it.
+    logic [23:0] trim_left;
+    logic [25:0] trim_first;
+    logic [25:0] trim_second;
+    logic        trim_low;
+    logic        trim_plain;
+    logic        trim_carried;
+    logic        trim_less;
+    logic        trim_d;
+
+    assign trim_left = state_load ? remaining_d : remaining_q;
+    assign trim_first = {2'd0, trim_left};
+    assign trim_second = ~{1'b0, next_step};
+    assign trim_low = block_sum(trim_first[12:0], trim_second[12:0], 1'b1)[13];
+    assign trim_plain = block_sum(trim_first[25:13], trim_second[25:13], 1'b0)[12];
+    assign trim_carried = block_sum(trim_first[25:13], trim_second[25:13], 1'b1)[12];
+
+    sg13g2_mux2_2 u_trim_pick (
+      .A0 (trim_plain),
+      .A1 (trim_carried),
+      .S  (trim_low),
+      .X  (trim_less)
+    );
+
+    assign trim_d = !next_negative & (next_saturated | trim_less);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        trim_q <= 1'b0;
+      end else if (step_load) begin
+        trim_q <= trim_d;
       end
     end
 
@@ -216,14 +298,14 @@ module bit_timing (
         low_q <= 11'd0;
         carry_q <= 1'b0;
         wide_q <= 1'b0;
-        left_low_q <= 11'd0;
-        borrow_q <= 1'b0;
+        left_q <= 24'd0;
+        related_q <= 1'b0;
       end else begin
         low_q <= low_sum[10:0];
         carry_q <= low_sum[11];
         wide_q <= step_delta[24:22] != 3'd0;
-        left_low_q <= left_low[10:0];
-        borrow_q <= left_low[11];
+        left_q <= remaining_less[23:0];
+        related_q <= related_d;
       end
     end
 
@@ -263,10 +345,8 @@ module bit_timing (
     always_ff @(posedge lane_clock or negedge rst_n) begin
       if (!rst_n) begin
         slot_deadline[c] <= 1'b0;
-        slot_trim[c] <= 1'b0;
       end else begin
         slot_deadline[c] <= passed;
-        slot_trim[c] <= passed & (remaining_q != 24'd0);
       end
     end
   end

@@ -6,11 +6,11 @@ module chunk_builder (
   input  logic          restart,
   // item from the lane
   input  logic          item_valid,
-  input  logic [3:0]    item_count,
+  input  logic [4:0]    item_count,
   input  logic          item_value,
   input  logic [1:0]    item_markers,
   input  logic [3:0]    item_kind,
-  input  logic [7:0]    item_position,
+  input  logic [9:0]    item_position,
   input  logic [39:0]   start_time,
   output logic          item_taken,
   // serving
@@ -45,41 +45,41 @@ module chunk_builder (
   logic [1:0] room_markers;
   logic       over_bits;
   logic       over_markers;
-  logic [3:0] over_position;
+  logic [4:0] over_position;
   logic       close;
   logic       flush;
-  logic [3:0] split_bits;
+  logic [4:0] split_bits;
   logic [1:0] split_markers;
-  logic [3:0] position [0:1];
+  logic [4:0] position [0:1];
   logic [1:0] kind [0:1];
 
-  logic [3:0] count_in;
+  logic [4:0] count_in;
   logic [1:0] markers_in;
 
-  assign count_in = item_valid ? item_count : 4'd0;
+  assign count_in = item_valid ? item_count : 5'd0;
   assign markers_in = item_valid ? item_markers : 2'd0;
-  assign position[0] = item_position[3:0];
-  assign position[1] = item_position[7:4];
+  assign position[0] = item_position[4:0];
+  assign position[1] = item_position[9:5];
   assign kind[0] = item_kind[1:0];
   assign kind[1] = item_kind[3:2];
   assign room_markers = 2'd3 - open_markers;
-  assign over_bits = {1'b0, count_in} > room_bits;
+  assign over_bits = count_in > room_bits;
   assign over_markers = markers_in > room_markers;
   assign over_position = room_markers[0] ? position[1] : position[0];
 
   always_comb begin
     split_bits = count_in;
     split_markers = markers_in;
-    if (over_markers && (!over_bits || {1'b0, over_position} <= room_bits)) begin
+    if (over_markers && (!over_bits || over_position <= room_bits)) begin
       split_bits = over_position;
       split_markers = room_markers;
     end else if (over_bits) begin
-      split_bits = room_bits[3:0];
+      split_bits = room_bits;
       split_markers = 2'd0;
-      if (markers_in != 2'd0 && {1'b0, position[0]} <= room_bits) begin
+      if (markers_in != 2'd0 && position[0] <= room_bits) begin
         split_markers = 2'd1;
       end
-      if (markers_in == 2'd2 && {1'b0, position[1]} <= room_bits) begin
+      if (markers_in == 2'd2 && position[1] <= room_bits) begin
         split_markers = 2'd2;
       end
     end
@@ -92,7 +92,7 @@ module chunk_builder (
   assign flush = open_used & !queue_valid & !close & !restart & (flush_grant | wait_q >= 6'(WAIT_LIMIT));
 
   // APPEND TO THE OPEN CHUNK
-  logic [3:0]   append_bits;
+  logic [4:0]   append_bits;
   logic [1:0]   append_markers;
   logic [15:0]  joined_bits;
   logic [4:0]   joined_count;
@@ -100,7 +100,7 @@ module chunk_builder (
   logic [5:0]   joined_kind;
   logic [14:0]  joined_position;
 
-  assign append_bits = flush ? 4'd0 : (close ? split_bits : count_in);
+  assign append_bits = flush ? 5'd0 : (close ? split_bits : count_in);
   assign append_markers = flush ? 2'd0 : (close ? split_markers : markers_in);
 
   // Bits from the count up are never read, so every one of them takes the item's value
@@ -110,7 +110,7 @@ module chunk_builder (
     for (int i = 0; i < 16; i++) begin
       joined_bits[i] = (5'(i) < open_count) ? open_bits[i] : item_value;
     end
-    joined_count = open_count + {1'b0, append_bits};
+    joined_count = open_count + append_bits;
     joined_markers = open_markers + append_markers;
     joined_kind = open_kind;
     joined_position = open_position;
@@ -121,7 +121,7 @@ module chunk_builder (
       for (int s = 0; s < 3; s++) begin
         if (2'(m) < append_markers && slot == 2'(s)) begin
           joined_kind[2 * s +: 2] = kind[m];
-          joined_position[5 * s +: 5] = open_count + {1'b0, position[m]};
+          joined_position[5 * s +: 5] = open_count + position[m];
         end
       end
     end
@@ -133,7 +133,7 @@ module chunk_builder (
   logic [3:0]   rest_kind;
   logic [9:0]   rest_position;
 
-  assign rest_count = {1'b0, count_in - append_bits};
+  assign rest_count = count_in - append_bits;
   assign rest_markers = markers_in - append_markers;
 
   always_comb begin
@@ -144,7 +144,7 @@ module chunk_builder (
       source = append_markers[0] ^ 1'(m);
       if (2'(m) < rest_markers) begin
         rest_kind[2 * m +: 2] = kind[source];
-        rest_position[5 * m +: 5] = {1'b0, position[source] - append_bits};
+        rest_position[5 * m +: 5] = position[source] - append_bits;
       end
     end
   end
@@ -172,7 +172,7 @@ module chunk_builder (
       end
       // An item that closes the chunk always leaves a remainder, so only a flush can leave
       // the new chunk empty, and the split point is not waited for.
-      if (restart || (flush && !(item_valid && (item_count != 4'd0 || item_markers != 2'd0)))) begin
+      if (restart || (flush && !(item_valid && (item_count != 5'd0 || item_markers != 2'd0)))) begin
         wait_q <= 6'd0;
       end else if (queue_load) begin
         wait_q <= 6'd1;
@@ -208,16 +208,16 @@ module chunk_builder (
     end else if (renew) begin
       open_bits <= {16{item_value}};
       open_count <= rest_count;
-      open_used_q <= close | (item_valid & ((item_count != 4'd0) | (item_markers != 2'd0)));
-      room_bits <= 5'd16 - {1'b0, count_in} + {1'b0, append_bits};
+      open_used_q <= close | (item_valid & ((item_count != 5'd0) | (item_markers != 2'd0)));
+      room_bits <= 5'd16 - count_in + append_bits;
       open_markers <= rest_markers;
       open_kind <= {2'd0, rest_kind};
       open_position <= {5'd0, rest_position};
     end else begin
       open_bits <= joined_bits;
       open_count <= joined_count;
-      open_used_q <= open_used_q | (append_bits != 4'd0) | (append_markers != 2'd0);
-      room_bits <= room_bits - {1'b0, append_bits};
+      open_used_q <= open_used_q | (append_bits != 5'd0) | (append_markers != 2'd0);
+      room_bits <= room_bits - append_bits;
       open_markers <= joined_markers;
       open_kind <= joined_kind;
       open_position <= joined_position;

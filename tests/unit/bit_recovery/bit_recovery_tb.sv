@@ -79,6 +79,31 @@ module bit_recovery_tb;
     load_before <= dut.u_timing.slot_load;
   end
 
+  // The advance that a slot load hands each lane is the step, or the remaining time when
+  // the step passes the deadline. Bit timing decides this a record ahead, so a restart
+  // in between may leave it stale, which a restarted lane never reads.
+  int advance_checks = 0;
+  int restart_age [0:7];
+
+  for (genvar c = 0; c < 8; c++) begin : g_advance_check
+    initial restart_age[c] = 100;
+
+    always @(posedge clk_bit) begin
+      restart_age[c] <= dut.restart_q[c] ? 0 : restart_age[c] + 1;
+      if (dut.u_timing.slot_load && restart_age[c] > 8) begin
+        logic [24:0] step;
+        logic [24:0] left;
+        step = dut.u_timing.step_delta;
+        left = {1'b0, dut.u_timing.g_channel[c].remaining_q};
+        advance_checks++;
+        if (dut.u_timing.advance[c] != ((left < step) ? left : step)) begin
+          $display("ERROR: channel %0d advance %0d with step %0d and %0d left", c, dut.u_timing.advance[c], step, left);
+          errors++;
+        end
+      end
+    end
+  end
+
   for (genvar c = 0; c < 8; c++) begin : g_step_check
     logic [25:0] sum_before;
     logic [25:0] carry_before;
@@ -637,8 +662,108 @@ module bit_recovery_tb;
     ch_control[5] = '0;
     ch_control[6] = '0;
 
-    $display("step timing: %0d second step cycles checked", second_cycles);
-    if (second_cycles == 0) begin
+    // RATE, NINE SAMPLES IN A RECORD: UART 0x00 and 0xFF back to back at U = 16 on
+    // channel 0, each edge followed by a toggle of channel 7, which takes no samples
+    random_ready = 1'b0;
+    ch_control[0] = control(1);
+    ch_unit[0] = 20'd16;
+    ch_idle[0] = 24'd100000;
+    restart(8'hff);
+    t = 40'd549757000000;
+    set_level(t, 8'hff);
+    wait_core(10);
+    for (int c = 0; c < 8; c++) begin
+      stream[c] = "";
+    end
+    stalled = 0;
+    offered = 0;
+    begin
+      string expected;
+      expected = "";
+      for (int k = 0; k < 200; k++) begin
+        logic [39:0] start;
+        start = t + 40'd1000 + 40'(160 * k);
+        send(start, 8'h01);
+        send(start + 4, 8'h80);
+        send(start + ((k % 2 == 0) ? 40'd144 : 40'd16), 8'h01);
+        send(start + ((k % 2 == 0) ? 40'd148 : 40'd20), 8'h80);
+        expected = {expected, $sformatf("[S%0d]", start), (k % 2 == 0) ? "0000000001" : "0111111111"};
+      end
+      send(t + 40'd1000 + 40'(160 * 200) + 40'd100, 8'h00, 1'b1);
+      wait_core(40);
+      $display("nine samples: %0d records, %0d stall cycles", offered, stalled);
+      if (stalled != 0) begin
+        $display("ERROR: records stalled with nine samples of one channel in a record");
+        errors++;
+      end
+      expect_stream(0, expected, "nine samples stream");
+    end
+
+    // RATE, ONE CHANNEL BACK TO BACK: UART 0xF0 at U = 16, five samples a record, and a
+    // toggle of channel 7 after every fourth edge
+    restart(8'hff);
+    wait_core(10);
+    stalled = 0;
+    offered = 0;
+    begin
+      string expected;
+      expected = "";
+      t = 40'd549758000000;
+      for (int k = 0; k < 200; k++) begin
+        logic [39:0] start;
+        start = t + 40'(160 * k);
+        send(start, 8'h01);
+        if (k % 2 == 0) begin
+          send(start + 4, 8'h80);
+        end
+        send(start + 80, 8'h01);
+        expected = {expected, $sformatf("[S%0d]", start), "0000011111"};
+      end
+      send(t + 40'(160 * 200) + 40'd100, 8'h00, 1'b1);
+      wait_core(40);
+      $display("back to back: %0d records, %0d stall cycles", offered, stalled);
+      if (stalled != 0) begin
+        $display("ERROR: records stalled with one channel's characters back to back");
+        errors++;
+      end
+      expect_stream(0, expected, "back to back stream");
+    end
+
+    // RATE, DEADLINES: eight UART channels at U = 16 with an idle time of 320 carry
+    // glitches of 4 units in turn, so every record passes a deadline still ahead of it
+    for (int c = 0; c < 8; c++) begin
+      ch_control[c] = control(1);
+      ch_unit[c] = 20'd16;
+      ch_idle[c] = 24'd320;
+    end
+    restart(8'hff);
+    wait_core(10);
+    stalled = 0;
+    offered = 0;
+    t = 40'd549759000000;
+    for (int n = 0; n < 60; n++) begin
+      for (int c = 0; c < 8; c++) begin
+        send(t + 40'(400 * n + 50 * c), 8'(1 << c));
+        send(t + 40'(400 * n + 50 * c + 4), 8'(1 << c));
+      end
+    end
+    send(t + 40'(400 * 60 + 1000), 8'h00, 1'b1);
+    wait_core(40);
+    $display("deadlines: %0d records, %0d stall cycles", offered, stalled);
+    if (stalled != 0) begin
+      $display("ERROR: records stalled at passed deadlines");
+      errors++;
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (stream[c] != "") begin
+        $display("ERROR: glitches of channel %0d gave %s", c, stream[c]);
+        errors++;
+        stream[c] = "";
+      end
+    end
+
+    $display("step timing: %0d second step cycles and %0d advances checked", second_cycles, advance_checks);
+    if (second_cycles == 0 || advance_checks == 0) begin
       $display("ERROR: no lane step was checked");
       errors++;
     end
