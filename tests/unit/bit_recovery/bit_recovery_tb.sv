@@ -79,6 +79,31 @@ module bit_recovery_tb;
     load_before <= dut.u_timing.slot_load;
   end
 
+  // The advance that a slot load hands each lane is the step, or the remaining time when
+  // the step passes the deadline. Bit timing decides this a record ahead, so a restart
+  // in between may leave it stale, which a restarted lane never reads.
+  int advance_checks = 0;
+  int restart_age [0:7];
+
+  for (genvar c = 0; c < 8; c++) begin : g_advance_check
+    initial restart_age[c] = 100;
+
+    always @(posedge clk_bit) begin
+      restart_age[c] <= dut.restart_q[c] ? 0 : restart_age[c] + 1;
+      if (dut.u_timing.slot_load && restart_age[c] > 8) begin
+        logic [24:0] step;
+        logic [24:0] left;
+        step = dut.u_timing.step_delta;
+        left = {1'b0, dut.u_timing.g_channel[c].remaining_q};
+        advance_checks++;
+        if (dut.u_timing.advance[c] != ((left < step) ? left : step)) begin
+          $display("ERROR: channel %0d advance %0d with step %0d and %0d left", c, dut.u_timing.advance[c], step, left);
+          errors++;
+        end
+      end
+    end
+  end
+
   for (genvar c = 0; c < 8; c++) begin : g_step_check
     logic [25:0] sum_before;
     logic [25:0] carry_before;
@@ -212,6 +237,18 @@ module bit_recovery_tb;
     send(stamp, level ^ target);
   endtask
 
+  // drive I2C SDA (channel 5) and SCL (channel 6) as the lane should read them, SCL
+  // inverted on the wire and SDA too when asked; no record when neither line changes
+  task automatic i2c_wire(input logic [39:0] stamp, input logic sda, input logic scl, input logic sda_flip);
+    logic [7:0] target;
+    target = level;
+    target[5] = sda ^ sda_flip;
+    target[6] = !scl;
+    if (target != level) begin
+      set_level(stamp, target);
+    end
+  endtask
+
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
     #1;
@@ -282,6 +319,8 @@ module bit_recovery_tb;
     string can_a;
     string can_b;
     string can_d;
+    string can_e;
+    string can_f;
     logic [39:0] t;
     int cycles;
     int first_cycle;
@@ -326,21 +365,30 @@ module bit_recovery_tb;
     wait_core(20);
     expect_stream(0, "[S4200]0001111001[S5020]0111111111", "UART false start and glitch");
 
-    // CAN: start while armed, no start inside a frame, re-arm after 11 recessive samples, back to back
-    can_a = {"0110100011110", repeat_text("1", 11)};
-    can_b = {"00100", repeat_text("1", 11)};
-    can_bits(40'd10000, {can_a, can_b, "1111"});
+    // CAN: start while armed, no start inside a frame, re-arm after 10 recessive samples,
+    // so that the second frame starts on the third intermission bit, then a recessive run
+    // of 15 whose last five bits pass no bits
+    can_a = {"0110100011110", repeat_text("1", 10)};
+    can_b = {"00100", repeat_text("1", 10)};
+    can_bits(40'd10000, {can_a, can_b, "11111"});
     // frame cut by the idle deadline, then a start armed by the deadline
-    t = 40'd10000 + 40'(32 * (can_a.len() + can_b.len() + 4));
+    t = 40'd10000 + 40'(32 * (can_a.len() + can_b.len() + 5));
     can_bits(t, "010");
     send(t + 40'd2000, 8'h02);
-    can_d = {"0", repeat_text("1", 11)};
+    can_d = {"0", repeat_text("1", 10)};
     can_bits(t + 40'd3000, {can_d, "11"});
-    send(t + 40'd4000, 8'h00);
+    // dominant for 16 and for 20 samples, each passed by one record
+    can_e = {repeat_text("0", 16), repeat_text("1", 10)};
+    can_f = {repeat_text("0", 20), repeat_text("1", 10)};
+    can_bits(t + 40'd4000, {can_e, "1"});
+    can_bits(t + 40'd5000, {can_f, "1"});
+    send(t + 40'd6000, 8'h00);
     wait_core(40);
     expect_stream(1, {$sformatf("[S%0d]", 10000), can_a, $sformatf("[S%0d]", 10000 + 32 * can_a.len()), can_b,
                       $sformatf("[S%0d]", t), "01", repeat_text("0", 40), "[I]",
-                      $sformatf("[S%0d]", t + 40'd3000), can_d}, "CAN frames, re-arm, idle deadline");
+                      $sformatf("[S%0d]", t + 40'd3000), can_d,
+                      $sformatf("[S%0d]", t + 40'd4000), can_e,
+                      $sformatf("[S%0d]", t + 40'd5000), can_f}, "CAN frames, re-arm after 10, idle deadline");
 
     // SPI mode 0: select falls, data shifted on the falling clock, sampled on the rising clock
     t = 40'd20000;
@@ -580,8 +628,142 @@ module bit_recovery_tb;
       expect_stream(5, expected, "I2C START and STOP pairs without bits");
     end
 
-    $display("step timing: %0d second step cycles checked", second_cycles);
-    if (second_cycles == 0) begin
+    // I2C WITH AN INVERTED SCL: SDA on channel 5, SCL on channel 6 with its invert bit set
+    // and the line inverted on the wire, then both lines inverted with both invert bits set
+    for (int both = 0; both < 2; both++) begin
+      logic [8:0] data;
+      logic       sda_flip;
+      string      expected;
+      sda_flip = 1'(both);
+      ch_control[5] = control(3, 6) | (sda_flip ? 18'h8 : 18'h0);
+      ch_control[6] = 18'h8;
+      ch_idle[5] = 24'd5000;
+      restart(8'h60);
+      t = 40'd549756000000 + 40'(10000 * both);
+      i2c_wire(t, 1'b1, 1'b1, sda_flip);
+      wait_core(10);
+      stream[5] = "";
+      data = {8'hc6, 1'b0};
+      i2c_wire(t + 100, 1'b0, 1'b1, sda_flip);
+      i2c_wire(t + 110, 1'b0, 1'b0, sda_flip);
+      for (int k = 0; k < 9; k++) begin
+        i2c_wire(t + 120 + 40 * k, data[8 - k], 1'b0, sda_flip);
+        i2c_wire(t + 130 + 40 * k, data[8 - k], 1'b1, sda_flip);
+        i2c_wire(t + 145 + 40 * k, data[8 - k], 1'b0, sda_flip);
+      end
+      i2c_wire(t + 500, 1'b0, 1'b0, sda_flip);
+      i2c_wire(t + 510, 1'b0, 1'b1, sda_flip);
+      i2c_wire(t + 520, 1'b1, 1'b1, sda_flip);
+      send(t + 600, 8'h00);
+      wait_core(30);
+      expected = $sformatf("[S%0d]110001100[P]", t + 100);
+      expect_stream(5, expected, both ? "I2C with both lines inverted" : "I2C with an inverted SCL");
+    end
+    ch_control[5] = '0;
+    ch_control[6] = '0;
+
+    // RATE, NINE SAMPLES IN A RECORD: UART 0x00 and 0xFF back to back at U = 16 on
+    // channel 0, each edge followed by a toggle of channel 7, which takes no samples
+    random_ready = 1'b0;
+    ch_control[0] = control(1);
+    ch_unit[0] = 20'd16;
+    ch_idle[0] = 24'd100000;
+    restart(8'hff);
+    t = 40'd549757000000;
+    set_level(t, 8'hff);
+    wait_core(10);
+    for (int c = 0; c < 8; c++) begin
+      stream[c] = "";
+    end
+    stalled = 0;
+    offered = 0;
+    begin
+      string expected;
+      expected = "";
+      for (int k = 0; k < 200; k++) begin
+        logic [39:0] start;
+        start = t + 40'd1000 + 40'(160 * k);
+        send(start, 8'h01);
+        send(start + 4, 8'h80);
+        send(start + ((k % 2 == 0) ? 40'd144 : 40'd16), 8'h01);
+        send(start + ((k % 2 == 0) ? 40'd148 : 40'd20), 8'h80);
+        expected = {expected, $sformatf("[S%0d]", start), (k % 2 == 0) ? "0000000001" : "0111111111"};
+      end
+      send(t + 40'd1000 + 40'(160 * 200) + 40'd100, 8'h00, 1'b1);
+      wait_core(40);
+      $display("nine samples: %0d records, %0d stall cycles", offered, stalled);
+      if (stalled != 0) begin
+        $display("ERROR: records stalled with nine samples of one channel in a record");
+        errors++;
+      end
+      expect_stream(0, expected, "nine samples stream");
+    end
+
+    // RATE, ONE CHANNEL BACK TO BACK: UART 0xF0 at U = 16, five samples a record, and a
+    // toggle of channel 7 after every fourth edge
+    restart(8'hff);
+    wait_core(10);
+    stalled = 0;
+    offered = 0;
+    begin
+      string expected;
+      expected = "";
+      t = 40'd549758000000;
+      for (int k = 0; k < 200; k++) begin
+        logic [39:0] start;
+        start = t + 40'(160 * k);
+        send(start, 8'h01);
+        if (k % 2 == 0) begin
+          send(start + 4, 8'h80);
+        end
+        send(start + 80, 8'h01);
+        expected = {expected, $sformatf("[S%0d]", start), "0000011111"};
+      end
+      send(t + 40'(160 * 200) + 40'd100, 8'h00, 1'b1);
+      wait_core(40);
+      $display("back to back: %0d records, %0d stall cycles", offered, stalled);
+      if (stalled != 0) begin
+        $display("ERROR: records stalled with one channel's characters back to back");
+        errors++;
+      end
+      expect_stream(0, expected, "back to back stream");
+    end
+
+    // RATE, DEADLINES: eight UART channels at U = 16 with an idle time of 320 carry
+    // glitches of 4 units in turn, so every record passes a deadline still ahead of it
+    for (int c = 0; c < 8; c++) begin
+      ch_control[c] = control(1);
+      ch_unit[c] = 20'd16;
+      ch_idle[c] = 24'd320;
+    end
+    restart(8'hff);
+    wait_core(10);
+    stalled = 0;
+    offered = 0;
+    t = 40'd549759000000;
+    for (int n = 0; n < 60; n++) begin
+      for (int c = 0; c < 8; c++) begin
+        send(t + 40'(400 * n + 50 * c), 8'(1 << c));
+        send(t + 40'(400 * n + 50 * c + 4), 8'(1 << c));
+      end
+    end
+    send(t + 40'(400 * 60 + 1000), 8'h00, 1'b1);
+    wait_core(40);
+    $display("deadlines: %0d records, %0d stall cycles", offered, stalled);
+    if (stalled != 0) begin
+      $display("ERROR: records stalled at passed deadlines");
+      errors++;
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (stream[c] != "") begin
+        $display("ERROR: glitches of channel %0d gave %s", c, stream[c]);
+        errors++;
+        stream[c] = "";
+      end
+    end
+
+    $display("step timing: %0d second step cycles and %0d advances checked", second_cycles, advance_checks);
+    if (second_cycles == 0 || advance_checks == 0) begin
       $display("ERROR: no lane step was checked");
       errors++;
     end
