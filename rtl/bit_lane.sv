@@ -35,7 +35,8 @@ module bit_lane #(
   output logic [1:0]   item_markers,
   output logic [3:0]   item_kind,
   output logic [7:0]   item_position,
-  output logic [39:0]  start_time
+  output logic [39:0]  start_time,
+  output logic         item_restart     // first item after a restart
 );
 
   localparam logic [1:0] MARK_START = 2'd1;
@@ -69,6 +70,7 @@ module bit_lane #(
   logic               held_q;          // I2C bit sampled at the SCL rise, taken at the fall
   logic               held_bit_q;
   logic               own_change_q;    // slot_change of this channel, a cycle behind
+  logic               restarted_q;     // restart not yet passed on with an item
 
   logic is_uart;
   logic is_spi;
@@ -416,6 +418,7 @@ module bit_lane #(
   logic       staged_value_q;
   logic [3:0] staged_present_q;
   logic       staged_framed_q;     // SPI or I2C, whose markers sit at position 0
+  logic       staged_restart_q;
   logic       item_start_q;        // the item holds a START marker
   logic       staged_move;
   logic       may_load_time;
@@ -478,6 +481,7 @@ module bit_lane #(
       remaining_q <= 4'd0;
       staged_q <= 1'b0;
       item_valid <= 1'b0;
+      restarted_q <= 1'b0;
       tracked_q <= 1'b0;
       seen_q <= 1'b0;
       pending_q <= 1'b0;
@@ -536,21 +540,19 @@ module bit_lane #(
           remaining_q <= remaining_s;
         end
       end
-      if (restart) begin
+      // Items of steps before a restart still go out, and the first item of a later
+      // step carries the restart to the chunk builder.
+      if (update) begin
+        staged_q <= staged_d;
+      end else if (staged_move) begin
         staged_q <= 1'b0;
-        item_valid <= 1'b0;
-      end else begin
-        if (update) begin
-          staged_q <= staged_d;
-        end else if (staged_move) begin
-          staged_q <= 1'b0;
-        end
-        if (staged_move) begin
-          item_valid <= 1'b1;
-        end else if (item_taken) begin
-          item_valid <= 1'b0;
-        end
       end
+      if (staged_move) begin
+        item_valid <= 1'b1;
+      end else if (item_taken) begin
+        item_valid <= 1'b0;
+      end
+      restarted_q <= restart | (restarted_q & !(update & staged_d));
     end
   end
 
@@ -905,11 +907,13 @@ module bit_lane #(
       staged_value_q <= 1'b0;
       staged_present_q <= 4'd0;
       staged_framed_q <= 1'b0;
+      staged_restart_q <= 1'b0;
     end else begin
       staged_count_q <= count_d;
       staged_value_q <= value_d;
       staged_present_q <= present_d;
       staged_framed_q <= is_spi | is_i2c;
+      staged_restart_q <= restarted_q;
     end
   end
 
@@ -931,6 +935,7 @@ module bit_lane #(
       item_kind <= 4'd0;
       item_position <= 8'd0;
       item_start_q <= 1'b0;
+      item_restart <= 1'b0;
     end else begin
       item_count <= staged_count_q;
       item_value <= staged_value_q;
@@ -938,6 +943,7 @@ module bit_lane #(
       item_kind <= kind_d;
       item_position <= position_d;
       item_start_q <= staged_present_q[0] | staged_present_q[2];
+      item_restart <= staged_restart_q;
     end
   end
 

@@ -24,7 +24,8 @@ module bit_recovery (
   output logic [15:0]       chunk_bits,
   output logic [5:0]        chunk_marker_kind,
   output logic [14:0]       chunk_marker_pos,
-  output logic [119:0]      chunk_marker_time
+  output logic [119:0]      chunk_marker_time,
+  output logic              chunk_restart
 );
 
   // CLOCK PHASE
@@ -169,11 +170,28 @@ module bit_recovery (
   logic [7:0]        slot_trim;
   logic [7:0][21:0]  slot_interval;
 
+  // RESTART POINT
+  // A restart reaches the lanes and the timing unit in the cycle after a slot load, so
+  // that both act between the same two records. The copied pulse lasts two cycles and
+  // is taken once.
+  logic [7:0] restart_wait_q;
+  logic [7:0] restart_slot_q;
+
+  always_ff @(posedge clk_bit or negedge bit_rst_n) begin
+    if (!bit_rst_n) begin
+      restart_wait_q <= '0;
+      restart_slot_q <= '0;
+    end else begin
+      restart_wait_q <= restart_q | (restart_wait_q & {8{!slot_load}});
+      restart_slot_q <= restart_wait_q & ~restart_q & {8{slot_load}};
+    end
+  end
+
   bit_timing u_timing (
     .clk            (clk_bit),
     .rst_n          (bit_rst_n),
     .scan_en        (scan_en),
-    .restart        (restart_q),
+    .restart        (restart_slot_q),
     .protocol       (protocol),
     .clock_channel  (clock_channel),
     .select_channel (select_channel),
@@ -206,6 +224,7 @@ module bit_recovery (
   logic [7:0][5:0]     queue_kind;
   logic [7:0][14:0]    queue_position;
   logic [7:0][119:0]   queue_time;
+  logic [7:0]          queue_restart;
   logic [7:0]          queue_pop;
   logic [7:0]          open_used;
   logic [7:0]          flush_grant;
@@ -221,6 +240,7 @@ module bit_recovery (
     logic [3:0]  item_kind;
     logic [7:0]  item_position;
     logic [39:0] start_time;
+    logic        item_restart;
 
     bit_lane #(
       .CHANNEL (c)
@@ -228,7 +248,7 @@ module bit_recovery (
       .clk            (clk_bit),
       .rst_n          (bit_rst_n),
       .scan_en        (scan_en),
-      .restart        (restart_q[c]),
+      .restart        (restart_slot_q[c]),
       .protocol_flags (protocol_flags[c]),
       .invert         (control_q[c][3]),
       .clock_channel  (clock_channel[c]),
@@ -255,14 +275,14 @@ module bit_recovery (
       .item_markers   (item_markers),
       .item_kind      (item_kind),
       .item_position  (item_position),
-      .start_time     (start_time)
+      .start_time     (start_time),
+      .item_restart   (item_restart)
     );
 
     chunk_builder u_builder (
       .clk            (clk_bit),
       .rst_n          (bit_rst_n),
       .scan_en        (scan_en),
-      .restart        (restart_q[c]),
       .item_valid     (item_valid),
       .item_count     (item_count),
       .item_value     (item_value),
@@ -270,6 +290,7 @@ module bit_recovery (
       .item_kind      (item_kind),
       .item_position  (item_position),
       .start_time     (start_time),
+      .item_restart   (item_restart),
       .item_taken     (item_taken),
       .flush_grant    (flush_grant[c]),
       .queue_pop      (queue_pop[c]),
@@ -279,7 +300,8 @@ module bit_recovery (
       .queue_bits     (queue_bits[c]),
       .queue_kind     (queue_kind[c]),
       .queue_position (queue_position[c]),
-      .queue_time     (queue_time[c])
+      .queue_time     (queue_time[c]),
+      .queue_restart  (queue_restart[c])
     );
   end
 
@@ -298,6 +320,7 @@ module bit_recovery (
     .queue_kind        (queue_kind),
     .queue_position    (queue_position),
     .queue_time        (queue_time),
+    .queue_restart     (queue_restart),
     .queue_pop         (queue_pop),
     .chunk_valid       (chunk_valid),
     .chunk_ready       (chunk_ready),
@@ -306,7 +329,8 @@ module bit_recovery (
     .chunk_bits        (chunk_bits),
     .chunk_marker_kind (chunk_marker_kind),
     .chunk_marker_pos  (chunk_marker_pos),
-    .chunk_marker_time (chunk_marker_time)
+    .chunk_marker_time (chunk_marker_time),
+    .chunk_restart     (chunk_restart)
   );
 
 endmodule

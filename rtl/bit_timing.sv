@@ -3,7 +3,7 @@ module bit_timing (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic [7:0]         restart,
+  input  logic [7:0]         restart,          // with the settle of a slot
   input  logic [7:0][2:0]    protocol,
   input  logic [7:0][2:0]    clock_channel,
   input  logic [7:0][2:0]    select_channel,
@@ -154,7 +154,7 @@ module bit_timing (
     assign left_low = {1'b0, remaining_q[10:0]} - {1'b0, step_delta[10:0]};
     assign left_high = remaining_q[23:11] - step_delta[23:11] - {12'd0, borrow_q};
 
-    assign state_load = settle_q | restart[c];
+    assign state_load = settle_q;
 
     clock_gate u_state_gate (
       .clk         (clk),
@@ -163,15 +163,14 @@ module bit_timing (
       .gated_clk   (state_clock)
     );
 
-    // slot_deadline holds the comparison of the load cycle
+    // slot_deadline holds the comparison of the load cycle. A restart settles the slot as
+    // the first one after reset, because the lanes take its record after the restart.
     always_ff @(posedge state_clock or negedge rst_n) begin
       if (!rst_n) begin
         remaining_q <= 24'd0;
-      end else if (restart[c]) begin
-        remaining_q <= 24'd0;
       end else if (related) begin
         remaining_q <= idle[c];
-      end else if (slot_deadline[c]) begin
+      end else if (restart[c] || slot_deadline[c]) begin
         remaining_q <= 24'd0;
       end else begin
         remaining_q <= {left_high, left_low_q};
@@ -200,7 +199,7 @@ module bit_timing (
       if (!rst_n) begin
         settle_q <= 1'b0;
       end else begin
-        settle_q <= slot_load & !restart[c];
+        settle_q <= slot_load;
       end
     end
 
@@ -229,7 +228,7 @@ module bit_timing (
 
     clock_gate u_elapsed_gate (
       .clk         (clk),
-      .enable      (settle_q | restart[c]),
+      .enable      (settle_q),
       .test_enable (scan_en),
       .gated_clk   (elapsed_clock)
     );
@@ -238,11 +237,8 @@ module bit_timing (
       if (!rst_n) begin
         elapsed_q <= '1;
         edge_q <= 1'b0;
-      end else if (restart[c]) begin
-        elapsed_q <= '1;
-        edge_q <= 1'b0;
       end else begin
-        elapsed_q <= (wide_q || high_sum[11]) ? '1 : {high_sum[10:0], low_q};
+        elapsed_q <= (restart[c] || wide_q || high_sum[11]) ? '1 : {high_sum[10:0], low_q};
         edge_q <= slot_change[c];
       end
     end

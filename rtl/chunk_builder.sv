@@ -3,7 +3,6 @@ module chunk_builder (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
-  input  logic          restart,
   // item from the lane
   input  logic          item_valid,
   input  logic [3:0]    item_count,
@@ -12,6 +11,7 @@ module chunk_builder (
   input  logic [3:0]    item_kind,
   input  logic [7:0]    item_position,
   input  logic [39:0]   start_time,
+  input  logic          item_restart,
   output logic          item_taken,
   // serving
   input  logic          flush_grant,
@@ -22,7 +22,8 @@ module chunk_builder (
   output logic [15:0]   queue_bits,
   output logic [5:0]    queue_kind,
   output logic [14:0]   queue_position,
-  output logic [119:0]  queue_time
+  output logic [119:0]  queue_time,
+  output logic          queue_restart   // the chunk follows a restart
 );
 
   localparam logic [1:0] MARK_START = 2'd1;
@@ -37,6 +38,7 @@ module chunk_builder (
   logic [14:0]  open_position;
   logic [5:0]   wait_q;
   logic         open_used_q;     // open_count or open_markers not zero
+  logic         open_restart_q;
 
   // registered, because the server's choice of a chunk to flush reads it from every lane
   assign open_used = open_used_q;
@@ -46,6 +48,7 @@ module chunk_builder (
   logic       over_bits;
   logic       over_markers;
   logic [3:0] over_position;
+  logic       restart_split;
   logic       close;
   logic       flush;
   logic [3:0] split_bits;
@@ -67,10 +70,17 @@ module chunk_builder (
   assign over_markers = markers_in > room_markers;
   assign over_position = room_markers[0] ? position[1] : position[0];
 
+  // The first item after a restart starts a chunk of its own, and a chunk of earlier
+  // items is closed ahead of it
+  assign restart_split = item_valid & item_restart;
+
   always_comb begin
     split_bits = count_in;
     split_markers = markers_in;
-    if (over_markers && (!over_bits || {1'b0, over_position} <= room_bits)) begin
+    if (restart_split) begin
+      split_bits = 4'd0;
+      split_markers = 2'd0;
+    end else if (over_markers && (!over_bits || {1'b0, over_position} <= room_bits)) begin
       split_bits = over_position;
       split_markers = room_markers;
     end else if (over_bits) begin
@@ -85,11 +95,11 @@ module chunk_builder (
     end
   end
 
-  assign close = item_valid & (over_bits | over_markers);
-  assign item_taken = item_valid & (!close | !queue_valid) & !restart;
+  assign close = (item_valid & (over_bits | over_markers)) | restart_split;
+  assign item_taken = item_valid & (!close | !queue_valid);
 
   // a partial chunk is closed when it is granted or when it has waited long enough
-  assign flush = open_used & !queue_valid & !close & !restart & (flush_grant | wait_q >= 6'(WAIT_LIMIT));
+  assign flush = open_used & !queue_valid & !close & (flush_grant | wait_q >= 6'(WAIT_LIMIT));
 
   // APPEND TO THE OPEN CHUNK
   logic [3:0]   append_bits;
@@ -157,22 +167,22 @@ module chunk_builder (
   logic queue_clock;
 
   assign renew = close | flush;
-  assign queue_load = (renew & (item_taken | flush));
-  assign open_load = item_taken | flush | restart;
+  assign queue_load = flush | (close & item_taken & (open_used_q | !item_restart));
+  assign open_load = item_taken | flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= 1'b0;
       wait_q <= 6'd0;
     end else begin
-      if (restart || queue_pop) begin
+      if (queue_pop) begin
         queue_valid <= 1'b0;
       end else if (queue_load) begin
         queue_valid <= 1'b1;
       end
       // An item that closes the chunk always leaves a remainder, so only a flush can leave
       // the new chunk empty, and the split point is not waited for.
-      if (restart || (flush && !(item_valid && (item_count != 4'd0 || item_markers != 2'd0)))) begin
+      if (flush && !(item_valid && (item_count != 4'd0 || item_markers != 2'd0))) begin
         wait_q <= 6'd0;
       end else if (queue_load) begin
         wait_q <= 6'd1;
@@ -198,13 +208,7 @@ module chunk_builder (
       open_markers <= 2'd0;
       open_kind <= 6'd0;
       open_position <= 15'd0;
-    end else if (restart) begin
-      open_count <= 5'd0;
-      open_used_q <= 1'b0;
-      room_bits <= 5'd16;
-      open_markers <= 2'd0;
-      open_kind <= 6'd0;
-      open_position <= 15'd0;
+      open_restart_q <= 1'b0;
     end else if (renew) begin
       open_bits <= {16{item_value}};
       open_count <= rest_count;
@@ -213,6 +217,7 @@ module chunk_builder (
       open_markers <= rest_markers;
       open_kind <= {2'd0, rest_kind};
       open_position <= {5'd0, rest_position};
+      open_restart_q <= item_valid & item_restart;
     end else begin
       open_bits <= joined_bits;
       open_count <= joined_count;
@@ -240,8 +245,8 @@ module chunk_builder (
   logic       item_start;
   logic [2:0] free_start;
 
-  assign item_start = item_valid & !restart & (((item_markers != 2'd0) && (kind[0] == MARK_START))
-                                               | ((item_markers == 2'd2) && (kind[1] == MARK_START)));
+  assign item_start = item_valid & (((item_markers != 2'd0) && (kind[0] == MARK_START))
+                                    | ((item_markers == 2'd2) && (kind[1] == MARK_START)));
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
@@ -310,11 +315,13 @@ module chunk_builder (
       queue_bits <= 16'd0;
       queue_kind <= 6'd0;
       queue_position <= 15'd0;
+      queue_restart <= 1'b0;
     end else begin
       queue_count <= joined_count;
       queue_bits <= joined_bits;
       queue_kind <= joined_kind;
       queue_position <= joined_position;
+      queue_restart <= open_restart_q;
     end
   end
 

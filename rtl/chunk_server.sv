@@ -13,6 +13,7 @@ module chunk_server (
   input  logic [7:0][5:0]     queue_kind,
   input  logic [7:0][14:0]    queue_position,
   input  logic [7:0][119:0]   queue_time,
+  input  logic [7:0]          queue_restart,
   output logic [7:0]          queue_pop,
   output logic                chunk_valid,
   input  logic                chunk_ready,
@@ -21,7 +22,8 @@ module chunk_server (
   output logic [15:0]         chunk_bits,
   output logic [5:0]          chunk_marker_kind,
   output logic [14:0]         chunk_marker_pos,
-  output logic [119:0]        chunk_marker_time
+  output logic [119:0]        chunk_marker_time,
+  output logic                chunk_restart
 );
 
   logic [2:0] pointer_q;
@@ -99,7 +101,8 @@ module chunk_server (
   end
 
   // The queue is chosen on the clk_core edge, a cycle ahead of the launch, which keeps the
-  // round-robin out of the output mux. A queue cleared by a restart in between is skipped.
+  // round-robin out of the output mux. Only the launch pops a queue, so the chosen one is
+  // still waiting then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chosen_q <= 3'd0;
@@ -111,7 +114,7 @@ module chunk_server (
   end
 
   assign free = !chunk_valid | ready_q;
-  assign taking = found_q & queue_valid[chosen_q];
+  assign taking = found_q;
   assign load = launch_edge & free & taking;
 
   always_comb begin
@@ -135,7 +138,7 @@ module chunk_server (
   // Each marker slot has its own one-hot choice of queue, registered with the choice and
   // set only where that queue holds a START marker in the slot. The times then pass one
   // AND-OR level, and no select register drives all 120 bits. A waiting queue's kinds
-  // change only once it has been taken or cleared, so they still hold at the launch.
+  // change only once it has been taken, so they still hold at the launch.
   logic [2:0][7:0] start_select_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -178,6 +181,7 @@ module chunk_server (
       chunk_marker_kind <= 6'd0;
       chunk_marker_pos <= 15'd0;
       chunk_marker_time <= 120'd0;
+      chunk_restart <= 1'b0;
     end else begin
       chunk_channel <= chosen_q;
       chunk_count <= queue_count[chosen_q];
@@ -185,6 +189,7 @@ module chunk_server (
       chunk_marker_kind <= queue_kind[chosen_q];
       chunk_marker_pos <= queue_position[chosen_q];
       chunk_marker_time <= start_times;
+      chunk_restart <= queue_restart[chosen_q];
     end
   end
 

@@ -110,6 +110,7 @@ module decode_pod (
   logic [5:0]   chunk_marker_kind;
   logic [14:0]  chunk_marker_pos;
   logic [119:0] chunk_marker_time;
+  logic         chunk_restart;
 
   bit_recovery u_bit_recovery (
     .clk_bit           (clk_bit),
@@ -133,7 +134,8 @@ module decode_pod (
     .chunk_bits        (chunk_bits),
     .chunk_marker_kind (chunk_marker_kind),
     .chunk_marker_pos  (chunk_marker_pos),
-    .chunk_marker_time (chunk_marker_time)
+    .chunk_marker_time (chunk_marker_time),
+    .chunk_restart     (chunk_restart)
   );
 
   // FRAMING
@@ -151,7 +153,6 @@ module decode_pod (
     .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
     .ch_control        (ch_control),
-    .ch_restart        (ch_restart),
     .drop_open_frames  (drop_open_frames),
     .chunk_valid       (chunk_valid),
     .chunk_ready       (chunk_ready),
@@ -161,6 +162,7 @@ module decode_pod (
     .chunk_marker_kind (chunk_marker_kind),
     .chunk_marker_pos  (chunk_marker_pos),
     .chunk_marker_time (chunk_marker_time),
+    .chunk_restart     (chunk_restart),
     .frame_valid       (frame_valid),
     .frame_ready       (frame_ready),
     .frame_channel     (frame_channel),

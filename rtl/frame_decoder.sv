@@ -4,7 +4,6 @@ module frame_decoder (
   input  logic           core_rst_n,
   input  logic           scan_en,
   input  logic [7:0][17:0] ch_control,
-  input  logic [7:0]     ch_restart,
   input  logic           drop_open_frames,
 
   input  logic           chunk_valid,
@@ -15,6 +14,7 @@ module frame_decoder (
   input  logic [5:0]     chunk_marker_kind,
   input  logic [14:0]    chunk_marker_pos,
   input  logic [119:0]   chunk_marker_time,
+  input  logic           chunk_restart,     // the chunk's channel starts as after reset
 
   output logic           frame_valid,
   input  logic           frame_ready,
@@ -91,6 +91,7 @@ module frame_decoder (
   logic [3:0]      held_fresh;
   logic [3:0][4:0] held_length;
   logic [3:0][1:0] held_closing;
+  logic            held_restart;
   logic            take_chunk;
   logic            input_clk;
   logic            discard;
@@ -118,6 +119,7 @@ module frame_decoder (
       held_fresh   <= '0;
       held_length  <= '0;
       held_closing <= '0;
+      held_restart <= 1'b0;
     end else begin
       held_channel <= chunk_channel;
       held_bits    <= chunk_bits;
@@ -128,6 +130,7 @@ module frame_decoder (
       held_fresh   <= chunk_fresh;
       held_length  <= chunk_length;
       held_closing <= chunk_closing;
+      held_restart <= chunk_restart;
     end
   end
 
@@ -141,8 +144,8 @@ module frame_decoder (
     end
   end
 
-  // A chunk not yet decoded belongs to the frames that a restart drops.
-  assign discard     = held_valid && (drop_open_frames || ch_restart[held_channel]);
+  // A chunk not yet decoded belongs to the frames that a reset drops.
+  assign discard     = held_valid && drop_open_frames;
   assign chunk_ready = !held_valid || advance || discard;
 
   // CHANNEL STATE
@@ -185,7 +188,7 @@ module frame_decoder (
   logic [3:0][4:0] scan_raw;
   logic [3:0][2:0] scan_raw_count;
 
-  assign raw_clear  = drop_open_frames || ch_restart[chunk_channel];
+  assign raw_clear  = drop_open_frames;
   assign raw_follow = advance && held_channel == chunk_channel;
 
   always_ff @(posedge input_clk or negedge core_rst_n) begin
@@ -235,6 +238,9 @@ module frame_decoder (
   // DECODE STAGE REGISTER
   // The channel state is picked one stage early. When the decode stage finishes a chunk
   // of the same channel in that cycle, its result is taken instead of the flops.
+  // A chunk that follows a restart starts closed, which drops the open frame. The rest of
+  // the state is left as it is, because a frame opens only at a START marker, whose
+  // segment starts from zeros, so nothing else is read while the channel is closed.
   logic             decode_valid;
   logic             decode_discard;
   logic             decode_go;
@@ -290,10 +296,10 @@ module frame_decoder (
   logic [3:0][39:0] end_time;
 
   assign last    = decode_markers[1:0];
-  assign forward = decode_go && decode_channel == held_channel;
+  assign forward = decode_go && decode_channel == held_channel && !held_restart;
 
   // Room for every frame the chunk can end, one per segment.
-  assign decode_discard = decode_valid && (drop_open_frames || ch_restart[decode_channel]);
+  assign decode_discard = decode_valid && drop_open_frames;
   assign decode_go      = decode_valid && !decode_discard
                        && {1'b0, occupied} + {1'b0, finish_pushes} + 4'd1 + {1'b0, decode_markers}
                           <= 4'(SLOTS);
@@ -365,7 +371,7 @@ module frame_decoder (
         decode_zone  <= unit_zone[last];
         decode_time  <= end_time[last];
       end else begin
-        decode_open  <= state_open[held_channel];
+        decode_open  <= state_open[held_channel] && !held_restart;
         decode_phase <= state_phase[held_channel];
         decode_shift <= state_shift[held_channel];
         decode_count <= state_count[held_channel];
@@ -485,7 +491,7 @@ module frame_decoder (
     logic clear;
     logic scanned;
 
-    assign clear   = drop_open_frames || ch_restart[c];
+    assign clear   = drop_open_frames;
     assign update  = decode_go && decode_channel == 3'(c);
     assign scanned = advance && held_channel == 3'(c);
 

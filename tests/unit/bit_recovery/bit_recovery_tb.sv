@@ -37,6 +37,7 @@ module bit_recovery_tb;
   logic [5:0]        chunk_marker_kind;
   logic [14:0]       chunk_marker_pos;
   logic [119:0]      chunk_marker_time;
+  logic              chunk_restart;
 
   bit_recovery dut (
     .clk_bit           (clk_bit),
@@ -60,7 +61,8 @@ module bit_recovery_tb;
     .chunk_bits        (chunk_bits),
     .chunk_marker_kind (chunk_marker_kind),
     .chunk_marker_pos  (chunk_marker_pos),
-    .chunk_marker_time (chunk_marker_time)
+    .chunk_marker_time (chunk_marker_time),
+    .chunk_restart     (chunk_restart)
   );
 
   int errors = 0;
@@ -104,7 +106,8 @@ module bit_recovery_tb;
   end
 
   // CHUNK STREAMS
-  // Each channel's chunks are flattened into text: a bit is 0 or 1, markers are [S<time>], [P], [I].
+  // Each channel's chunks are flattened into text: a bit is 0 or 1, markers are [S<time>], [P], [I],
+  // and [R] opens a chunk that follows a restart.
   string stream [0:7];
   int    chunks_seen = 0;
   int    chunks_full = 0;
@@ -131,6 +134,9 @@ module bit_recovery_tb;
     if (chunk_count > 5'd16) begin
       $display("ERROR: chunk of channel %0d holds %0d bits", chunk_channel, chunk_count);
       errors++;
+    end
+    if (chunk_restart) begin
+      stream[chunk_channel] = {stream[chunk_channel], "[R]"};
     end
     last_position = 0;
     ended = 1'b0;
@@ -277,6 +283,238 @@ module bit_recovery_tb;
     end
     return result;
   endfunction
+
+  // RESTART IN BACK-TO-BACK TRAFFIC
+  // Channel 0 carries 0x00 back to back at U = 16 and is restarted among its records,
+  // while channel 1 carries 0x55 back to back at U = 32. Channel 0 must show every
+  // character completed before the restart, then [R] and every character that starts
+  // after it. Only the character open at the restart may be missing, and it may have
+  // left no bits when the restart came between its start edge and its first sample.
+  // Channel 1 must be untouched.
+  task automatic restart_run(input int run);
+    logic [39:0] t0;
+    string       chars [$];
+    string       full1;
+    string       got;
+    string       earlier;
+    string       later;
+    string       partial;
+    string       rest;
+    int          at;
+    int          marks;
+    int          split;
+    int          n;
+    int          i;
+    int          next;
+
+    for (int c = 0; c < 8; c++) begin
+      ch_control[c] = '0;
+    end
+    ch_control[0] = control(1);
+    ch_unit[0] = 20'd16;
+    ch_idle[0] = 24'd320;
+    ch_control[1] = control(1);
+    ch_unit[1] = 20'd32;
+    ch_idle[1] = 24'd640;
+    random_ready = run % 2 == 1;
+    restart(8'hff);
+    t0 = 40'd549756000000 + 40'(run) * 40'd1000000;
+    set_level(t0 - 40'd1000, 8'hff);
+    wait_core(10);
+    for (int c = 0; c < 8; c++) begin
+      stream[c] = "";
+    end
+
+    chars.delete();
+    for (int k = 0; k < 300; k++) begin
+      chars.push_back($sformatf("[S%0d]0000000001", t0 + 40'(160 * k)));
+    end
+    full1 = "[R]";
+    for (int k = 0; k < 150; k++) begin
+      full1 = {full1, $sformatf("[S%0d]0101010101", t0 + 40'(320 * k))};
+    end
+
+    at = 300 + 97 * run;
+    fork
+      begin
+        for (int u = 0; u < 48000; u += 16) begin
+          logic [7:0] change;
+          change = 8'h00;
+          change[0] = (u % 160 == 0) || (u % 160 == 144);
+          change[1] = u % 32 == 0;
+          if (change != 8'h00) begin
+            send(t0 + 40'(u), change);
+          end
+        end
+        send(t0 + 40'd50000, 8'h00, 1'b1);
+      end
+      begin
+        wait_core(at);
+        ch_restart <= 8'h01;
+        @(posedge clk_core);
+        #1;
+        ch_restart <= '0;
+      end
+    join
+    wait_core(60);
+
+    got = stream[0];
+    marks = 0;
+    split = -1;
+    for (int k = 0; k + 3 <= got.len(); k++) begin
+      if (got.substr(k, k + 2) == "[R]") begin
+        marks++;
+        if (k > 0) begin
+          split = k;
+        end
+      end
+    end
+    if (marks != 2 || got.substr(0, 2) != "[R]" || split < 0) begin
+      $display("ERROR: restart run %0d: %0d restart marks on channel 0", run, marks);
+      errors++;
+    end else begin
+      earlier = got.substr(3, split - 1);
+      later = got.substr(split + 3, got.len() - 1);
+      n = 0;
+      i = 0;
+      while (n < chars.size() && i + chars[n].len() <= earlier.len()
+             && earlier.substr(i, i + chars[n].len() - 1) == chars[n]) begin
+        i += chars[n].len();
+        n++;
+      end
+      partial = earlier.substr(i, earlier.len() - 1);
+      next = (partial.len() == 0) ? n : n + 1;
+      rest = "";
+      for (int k = next; k < chars.size(); k++) begin
+        rest = {rest, chars[k]};
+      end
+      if (partial.len() == 0 && later != rest && next < chars.size()
+          && later == rest.substr(chars[next].len(), rest.len() - 1)) begin
+        rest = later;
+        next++;
+      end
+      if (n < 3 || next > chars.size() - 3) begin
+        $display("ERROR: restart run %0d: restart not among the records (%0d characters ahead of it)", run, n);
+        errors++;
+      end else if (n < chars.size() && partial != chars[n].substr(0, partial.len() - 1)) begin
+        $display("ERROR: restart run %0d: character %0d ahead of the restart is wrong: %s", run, n, partial);
+        errors++;
+      end else if (later != rest) begin
+        $display("ERROR: restart run %0d: characters after the restart, from character %0d", run, next);
+        $display("  expected %s", rest.substr(0, 119));
+        $display("  got      %s", later.substr(0, 119));
+        $display("  ahead    %s", earlier.substr(earlier.len() > 120 ? earlier.len() - 120 : 0, earlier.len() - 1));
+        errors++;
+      end else begin
+        $display("pass: restart run %0d: %0d characters ahead of the restart, %0d dropped, %0d after it",
+                 run, n, next - n, chars.size() - next);
+      end
+    end
+    stream[0] = "";
+    expect_stream(1, full1, $sformatf("restart run %0d, channel 1", run));
+  endtask
+
+  // Eight CAN channels at U = 16 run a frame of 0011 bits each while the chunk output
+  // stalls at random, so chunks queue in every builder. Channel 0 is restarted among the
+  // records. Its stream must break at a record, and a new frame must start at the first
+  // falling edge after that record, in a chunk of its own. The other channels must keep
+  // their streams whole.
+  int restart_splits = 0;
+
+  always @(posedge clk_bit) begin
+    if (dut.g_lane[0].u_builder.restart_split && dut.g_lane[0].u_builder.open_used_q
+        && dut.g_lane[0].u_builder.item_taken) begin
+      restart_splits++;
+    end
+  end
+
+  task automatic restart_load_run(input int run);
+    logic [39:0] t0;
+    string       full;
+    string       got;
+    string       earlier;
+    string       later;
+    string       expected;
+    string       opening;
+    int          at;
+    int          split;
+    int          marks;
+    int          taken;
+    int          first_fall;
+
+    for (int c = 0; c < 8; c++) begin
+      ch_control[c] = control(4);
+      ch_unit[c] = 20'd16;
+      ch_idle[c] = 24'd100000;
+    end
+    random_ready = 1'b1;
+    restart(8'hff);
+    t0 = 40'd549770000000 + 40'(run) * 40'd1000000;
+    set_level(t0 - 40'd1000, 8'hff);
+    wait_core(10);
+    for (int c = 0; c < 8; c++) begin
+      stream[c] = "";
+    end
+    full = {$sformatf("[S%0d]", t0), repeat_text("0011", 199), "00"};
+
+    at = 120 + 23 * run;
+    fork
+      begin
+        for (int r = 0; r < 400; r++) begin
+          send(t0 + 40'(32 * r), 8'hff);
+        end
+      end
+      begin
+        wait_core(at);
+        ch_restart <= 8'h01;
+        @(posedge clk_core);
+        #1;
+        ch_restart <= '0;
+      end
+    join
+    random_ready = 1'b0;
+    wait_core(80);
+
+    got = stream[0];
+    marks = 0;
+    split = -1;
+    for (int k = 0; k + 3 <= got.len(); k++) begin
+      if (got.substr(k, k + 2) == "[R]") begin
+        marks++;
+        if (k > 0) begin
+          split = k;
+        end
+      end
+    end
+    if (marks != 2 || split < 0) begin
+      $display("ERROR: restart under load %0d: %0d restart marks on channel 0", run, marks);
+      errors++;
+    end else begin
+      earlier = got.substr(3, split - 1);
+      later = got.substr(split + 3, got.len() - 1);
+      opening = $sformatf("[S%0d]", t0);
+      taken = earlier.len() - opening.len();
+      first_fall = (taken / 2 + 2) / 2;
+      expected = {$sformatf("[S%0d]", t0 + 40'(64 * first_fall)), repeat_text("0011", 199 - first_fall), "00"};
+      if (earlier != full.substr(0, earlier.len() - 1) || taken % 2 != 0 || taken < 8) begin
+        $display("ERROR: restart under load %0d: channel 0 ahead of the restart is not whole records", run);
+        $display("  got      %s", earlier);
+        errors++;
+      end else if (later != expected) begin
+        $display("ERROR: restart under load %0d: channel 0 after the restart", run);
+        $display("  expected %s", expected.substr(0, 119));
+        $display("  got      %s", later.substr(0, 119));
+        errors++;
+      end else begin
+        $display("pass: restart under load %0d: %0d bits ahead of the restart, new frame at fall %0d",
+                 run, taken, first_fall);
+      end
+    end
+    stream[0] = "";
+    for (int c = 1; c < 8; c++) begin
+      expect_stream(c, {"[R]", full}, $sformatf("restart under load %0d, channel %0d", run, c));
+    end
+  endtask
 
   initial begin
     string can_a;
@@ -431,7 +669,7 @@ module bit_recovery_tb;
     set_level(t + 400, level | 8'b0001_0000);
     send(t + 500, 8'h00);
     wait_core(30);
-    expect_stream(2, "[S40010]00111100[P]", "SPI mode 3 after restart");
+    expect_stream(2, "[R][S40010]00111100[P]", "SPI mode 3 after restart");
     expect_stream(5, "[S32000]10[S32120]1[I]", "I2C repeated START and idle deadline");
 
     for (int c = 0; c < 8; c++) begin
@@ -469,7 +707,7 @@ module bit_recovery_tb;
       errors++;
     end
     for (int c = 0; c < 8; c++) begin
-      expect_stream(c, {$sformatf("[S%0d]", 200000), repeat_text("0011", 199), "00"}, $sformatf("rate stream %0d", c));
+      expect_stream(c, {$sformatf("[R][S%0d]", 200000), repeat_text("0011", 199), "00"}, $sformatf("rate stream %0d", c));
     end
 
     // UNEVEN LOAD: channel 0 gains three bits per record, the others one bit every fourth record
@@ -501,7 +739,7 @@ module bit_recovery_tb;
       $display("ERROR: records stalled under uneven load");
       errors++;
     end
-    expect_stream(0, {$sformatf("[S%0d]", 300000), repeat_text("000111", 199), "000"}, "uneven stream 0");
+    expect_stream(0, {$sformatf("[R][S%0d]", 300000), repeat_text("000111", 199), "000"}, "uneven stream 0");
     for (int c = 1; c < 8; c++) begin
       stream[c] = "";
     end
@@ -524,7 +762,7 @@ module bit_recovery_tb;
     uart_char(40'd549755826233, 8'hc3);
     send(40'd549755827033, 8'h00, 1'b1);
     wait_core(40);
-    expect_stream(0, "[S33554232]0010110101[S549755826233]0110000111", "UART across 2^25 and after a long gap");
+    expect_stream(0, "[R][S33554232]0010110101[S549755826233]0110000111", "UART across 2^25 and after a long gap");
 
     // the timebase alone carries the stop bit sample across a multiple of 2^16
     uart_char(40'd549755878824, 8'h00);
@@ -555,7 +793,7 @@ module bit_recovery_tb;
     end
     send(t + 40'd4400, 8'h00, 1'b1);
     wait_core(40);
-    expect_stream(0, "[S549755885000]0101010101[S549755887400]0000000001", "UART unit-interval tracking");
+    expect_stream(0, "[R][S549755885000]0101010101[S549755887400]0000000001", "UART unit-interval tracking");
 
     // MARKERS ONLY: I2C START and STOP pairs without bits fill every marker slot, so
     // chunks close on markers and the START that does not fit opens the next chunk
@@ -569,7 +807,7 @@ module bit_recovery_tb;
     stream[5] = "";
     begin
       string expected;
-      expected = "";
+      expected = "[R]";
       for (int k = 0; k < 10; k++) begin
         set_level(t + 40'(100 * k + 100), level & 8'b1101_1111);
         set_level(t + 40'(100 * k + 150), level | 8'b0010_0000);
@@ -578,6 +816,18 @@ module bit_recovery_tb;
       send(t + 40'd2000, 8'h00, 1'b1);
       wait_core(40);
       expect_stream(5, expected, "I2C START and STOP pairs without bits");
+    end
+
+    for (int run = 0; run < 12; run++) begin
+      restart_run(run);
+    end
+    for (int run = 0; run < 8; run++) begin
+      restart_load_run(run);
+    end
+    $display("restart splits on channel 0: %0d", restart_splits);
+    if (restart_splits == 0) begin
+      $display("ERROR: no item after a restart met a chunk of earlier items");
+      errors++;
     end
 
     $display("step timing: %0d second step cycles checked", second_cycles);

@@ -24,7 +24,6 @@ module frame_decoder_tb;
   always #5 clk_core = !clk_core;
 
   logic [7:0][17:0] ch_control;
-  logic [7:0]       ch_restart;
   logic             drop_open_frames;
 
   logic          chunk_valid;
@@ -35,6 +34,7 @@ module frame_decoder_tb;
   logic [5:0]    chunk_marker_kind;
   logic [14:0]   chunk_marker_pos;
   logic [119:0]  chunk_marker_time;
+  logic          chunk_restart;
 
   logic          frame_valid;
   logic          frame_ready;
@@ -57,7 +57,6 @@ module frame_decoder_tb;
     .core_rst_n        (core_rst_n),
     .scan_en           (1'b0),
     .ch_control        (ch_control),
-    .ch_restart        (ch_restart),
     .drop_open_frames  (drop_open_frames),
     .chunk_valid       (chunk_valid),
     .chunk_ready       (chunk_ready),
@@ -67,6 +66,7 @@ module frame_decoder_tb;
     .chunk_marker_kind (chunk_marker_kind),
     .chunk_marker_pos  (chunk_marker_pos),
     .chunk_marker_time (chunk_marker_time),
+    .chunk_restart     (chunk_restart),
     .frame_valid       (frame_valid),
     .frame_ready       (frame_ready),
     .frame_channel     (frame_channel),
@@ -106,6 +106,7 @@ module frame_decoder_tb;
   } event_t;
 
   typedef struct packed {
+    bit         restart;
     bit [4:0]   count;
     bit [15:0]  bits;
     bit [5:0]   kind;
@@ -581,6 +582,7 @@ module frame_decoder_tb;
     chunk_marker_kind = c.kind;
     chunk_marker_pos  = c.pos;
     chunk_marker_time = c.stamp;
+    chunk_restart     = c.restart;
     #1;
     while (!chunk_ready) begin
       @(negedge clk_core);
@@ -769,6 +771,57 @@ module frame_decoder_tb;
     end
   endtask
 
+  // Frames of channels 0 and 4 run back to back, and a restart chunk follows the chunk
+  // that holds the start of an open frame, or a chunk boundary between frames. The
+  // frames complete before it must all come out, the open one never, and the frames
+  // after it as after reset. Channels 1 and 6 carry traffic of their own beside them.
+  task automatic restart_traffic(bit others, bit between);
+    int first [8];
+    int kept;
+    for (int i = 0; i < 6; i++) begin
+      uart_char(0, 8, 0, 1, 8'($urandom), 0, 0);
+    end
+    can_frame(4, 0, 29'h123, 0, 4'd2, 64'h2211, CAN_CLEAN, 0, 15'h04B7, 1);
+    can_frame(4, 1, 29'h0ABC_0123, 0, 4'd6, 64'h6655_4433_2211, CAN_CLEAN, 0, 0, 0);
+    if (!between) begin
+      uart_char(0, 8, 0, 1, 8'h00, 0, 0);
+      void'(expected[0].pop_back());
+      expected_total[0]--;
+      kept = events[0].size() - 5;
+      while (events[0].size() > kept) begin
+        void'(events[0].pop_back());
+      end
+      can_frame(4, 0, 29'h555, 0, 4'd4, 64'hDEAD_BEEF, CAN_CLEAN, 0, 0, 0);
+      void'(expected[4].pop_back());
+      expected_total[4]--;
+      kept = events[4].size() - 40;
+      while (events[4].size() > kept) begin
+        void'(events[4].pop_back());
+      end
+    end
+    make_chunks(0, 0);
+    make_chunks(4, 0);
+    first[0] = chunks[0].size();
+    first[4] = chunks[4].size();
+    for (int i = 0; i < 5; i++) begin
+      uart_char(0, 8, 0, 1, 8'($urandom), 0, 0);
+    end
+    can_frame(4, 0, 29'h123, 0, 4'd2, 64'h2211, CAN_CLEAN, 0, 15'h04B7, 1);
+    can_frame(4, 0, 29'h7FF, 0, 4'd3, 64'h00_0000, CAN_CRC, 21, 0, 0);
+    make_chunks(0, 0);
+    make_chunks(4, 0);
+    chunks[0][first[0]].restart = 1'b1;
+    chunks[4][first[4]].restart = 1'b1;
+    if (others) begin
+      uart_char(1, 7, 1, 1, 8'h35, 0, 0);
+      uart_char(1, 7, 1, 1, 8'h41, 1, 0);
+      i2c_frame(6, 2, 1, 0, STOP);
+      i2c_frame(6, 3, 0, 0, STOP);
+      make_chunks(1, 0);
+      make_chunks(6, 0);
+    end
+  endtask
+
   task automatic wait_drained(int limit);
     int waited;
     waited = 0;
@@ -817,7 +870,7 @@ module frame_decoder_tb;
     chunk_marker_kind = '0;
     chunk_marker_pos  = '0;
     chunk_marker_time = '0;
-    ch_restart        = '0;
+    chunk_restart     = 1'b0;
     drop_open_frames  = 1'b0;
     ch_control[0] = uart_control(8, 0, 1);
     ch_control[1] = uart_control(7, 1, 1);
@@ -879,15 +932,20 @@ module frame_decoder_tb;
       chunks[5].delete();
       chunks[5].push_back(c);
     end
-    drive_chunks();
-    repeat (3) @(negedge clk_core);
-    ch_restart = 8'h20;
-    @(negedge clk_core);
-    ch_restart = 8'h00;
     spi_frame(5, 1, 0, STOP);
     make_chunks(5, 16);
+    chunks[5][1].restart = 1'b1;
     drive_chunks();
     wait_drained(500);
+
+    // RESTART IN BACK-TO-BACK TRAFFIC
+    gap_percent = 0;
+    for (int run = 0; run < 4; run++) begin
+      restart_traffic(run >= 2, run % 2 == 1);
+      drive_chunks();
+      wait_drained(5000);
+    end
+    gap_percent = 10;
 
     for (int round = 0; round < ROUNDS; round++) begin
       ready_percent = round == 1 ? 40 : 100;
