@@ -486,6 +486,17 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - see record
      - 16,263 cells
      - fifth_pass.rst
+   * - settings-write restart as an event in the chunk stream, RTL of main against the
+       restart RTL
+     - pod
+     - floorplan
+     - see record (floorplan, ideal clocks, no wires)
+     -
+     - not run
+     - not run
+     - not run
+     - 70,934 and 69,891 cells without buffers and ties
+     - restart_event.rst
 
 
 .. list-table:: Function runs
@@ -573,3 +584,8 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 26 of 30, top 26 of 30
      - pod 20 of 20, top 15 of 20
      - a second tracking phase in ``corners`` (lanes 0, 5 and 3); ``fifth_pass.rst``
+   * - 5be163d
+     - 11 of 11 runs pass (``make bench``), latency 27, 26.0 s
+     - not run
+     - not run
+     - settings-write restart as an event in the chunk stream; ``restart_event.rst``
