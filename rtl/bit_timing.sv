@@ -3,7 +3,7 @@ module bit_timing (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic [7:0]         restart,
+  input  logic [7:0]         restart,          // with the settle of a slot
   input  logic [7:0][2:0]    protocol,
   input  logic [7:0][2:0]    clock_channel,
   input  logic [7:0][2:0]    select_channel,
@@ -192,14 +192,14 @@ module bit_timing (
     assign passed = remaining_less[25];
     assign advance[c] = trim_q ? {1'b0, remaining_q} : step_delta;
 
-    assign state_load = settle_q | restart[c];
+    assign state_load = settle_q;
 
+    // A restart settles the slot as the first one after reset, because the lanes take its
+    // record after the restart
     always_comb begin
-      if (restart[c]) begin
-        remaining_d = 24'd0;
-      end else if (related_q) begin
+      if (related_q) begin
         remaining_d = idle[c];
-      end else if (slot_deadline[c]) begin
+      end else if (restart[c] || slot_deadline[c]) begin
         remaining_d = 24'd0;
       end else begin
         remaining_d = left_q;
@@ -282,7 +282,7 @@ module bit_timing (
       if (!rst_n) begin
         settle_q <= 1'b0;
       end else begin
-        settle_q <= slot_load & !restart[c];
+        settle_q <= slot_load;
       end
     end
 
@@ -311,7 +311,7 @@ module bit_timing (
 
     clock_gate u_elapsed_gate (
       .clk         (clk),
-      .enable      (settle_q | restart[c]),
+      .enable      (settle_q),
       .test_enable (scan_en),
       .gated_clk   (elapsed_clock)
     );
@@ -320,11 +320,8 @@ module bit_timing (
       if (!rst_n) begin
         elapsed_q <= '1;
         edge_q <= 1'b0;
-      end else if (restart[c]) begin
-        elapsed_q <= '1;
-        edge_q <= 1'b0;
       end else begin
-        elapsed_q <= (wide_q || high_sum[11]) ? '1 : {high_sum[10:0], low_q};
+        elapsed_q <= (restart[c] || wide_q || high_sum[11]) ? '1 : {high_sum[10:0], low_q};
         edge_q <= slot_change[c];
       end
     end
