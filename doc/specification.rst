@@ -317,7 +317,10 @@ Throughput
 ----------
 
 - Each pod takes one record per ``clk_core`` cycle as long as its channels together pass
-  at most 16 bits per record to the framer, or a gap exceeds the idle time. A record that brings more bits stalls ingest for the extra cycles; the
+  at most 16 bits per record to the framer, or a gap exceeds the idle time. A lane takes
+  up to 16 sample points of its channel in one step of two ``clk_bit`` cycles, and a
+  record that passes a deadline costs it no extra cycle. A record that brings more bits
+  stalls ingest for the extra cycles; the
   1,024-record buffer absorbs bursts.
 - The frame path from the arbiter onwards carries one packet word per ``clk_core`` cycle
   for the whole block. A one-byte frame is two words. Beyond that bound the packet
@@ -356,9 +359,9 @@ registered between the low and the high bits. The six-word figure reaches the li
 when that second cycle lands in the worst phase of the crossing back to ``clk_core``. A
 lane's step takes two ``clk_bit`` cycles, because the comparisons of the sample count are
 registered between them. Bit recovery then holds each lane's item for one ``clk_bit``
-cycle and registers the flush grant. These registers cost a cycle in each of its two rows. A record that passes
-an idle deadline still ahead of it takes one more ``clk_bit`` cycle in the lane, and the
-local timebase starts one ``clk_bit`` cycle after its time mark, both within the same rows.
+cycle and registers the flush grant. These registers cost a cycle in each of its two
+rows. The local timebase starts one ``clk_bit`` cycle after its time mark, within the
+same rows.
 The bench's latency run measures the worst case over every protocol.
 
 Settings writes
@@ -370,10 +373,11 @@ with the old settings, and records accepted after its response with the new ones
 records accepted in between, and records still inside the pod, may be decoded with
 either, so the order is free there. Software therefore changes a channel's settings
 while that channel, and the clock and select channels it names, are quiet and no frame
-of it is open. Frames of other channels are not disturbed. The restart acts at one point of the
-written channel's records in every stage: every frame that records before that point
-complete is delivered, the frame open at that point is dropped without a result, and
-decoding from that point on starts as after reset.
+of it is open. Frames of other channels are not disturbed. The restart acts in bit recovery just
+ahead of the first record that the lanes take after the write reaches them, and a flag
+carries it with the channel's next chunk to the frame decoder. Every frame that earlier
+records complete is delivered, the frame open at that point is dropped without a
+result, and decoding from that record on starts as after reset.
 
 Resets
 ------
