@@ -350,9 +350,9 @@ The trigger pulse comes before the header beat.
    * - frame decoder (input, scan, decode, frame register) to the first packet word
      - 5 to 6
    * - arbiter, matcher, result FIFO bypass to the last result beat
-     - 7 to 14
+     - 7 to 10 for a two-word frame, up to 14 for a six-word frame
    * - total, two-word frame / six-word frame
-     - 19 to 20 / 27 to 28
+     - 19 to 24 / 27 to 28
 
 The intake's time step takes two ``clk_bit`` cycles, because its subtraction is
 registered between the low and the high bits. The six-word figure reaches the limit only
@@ -362,7 +362,9 @@ registered between them. Bit recovery then holds each lane's item for one ``clk_
 cycle and registers the flush grant. These registers cost a cycle in each of its two
 rows. The local timebase starts one ``clk_bit`` cycle after its time mark, within the
 same rows.
-The bench's latency run measures the worst case over every protocol.
+Two-word frames take 19 to 21 cycles for I2C, 20 to 22 for SPI and up to 24 for
+UART, whose last chunk leaves the lane later. The bench's latency run measures the worst
+case over every protocol.
 
 Settings writes
 ---------------
