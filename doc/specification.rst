@@ -363,7 +363,7 @@ cycle and registers the flush grant. These registers cost a cycle in each of its
 rows. The local timebase starts one ``clk_bit`` cycle after its time mark, within the
 same rows.
 Two-word frames take 19 to 21 cycles for I2C, 20 to 22 for SPI and up to 24 for
-UART, whose last chunk leaves the lane later. The bench's latency run measures the worst
+UART. The bench's latency run measures the worst
 case over every protocol.
 
 Settings writes
