@@ -18,6 +18,7 @@ decode_pod_CONFIG = flow/pod/config.mk
 decode_pod_SDC = constraints/decode_pod.func.sdc
 decode_pod_MODES = constraints/decode_pod.func.sdc constraints/decode_pod.shift.sdc
 decode_pod_FLOW_SDC = flow/pod/flow.sdc
+decode_pod_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 # The routed-database ECO: the stock two rounds, then in a third the resizer's buffer
 # chains on failing paths taken out, setup sizing and the electrical steps again
 # (flow/flow.mk)
@@ -38,6 +39,8 @@ decode_engine_CONFIG = flow/engine/config.mk
 decode_engine_SDC = constraints/decode_engine.func.sdc
 decode_engine_MODES = constraints/decode_engine.func.sdc constraints/decode_engine.shift.sdc
 decode_engine_FLOW_SDC = flow/engine/flow.sdc
+decode_engine_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
+decode_engine_BLOCKS = decode_pod
 # The routed-database ECO: setup sizing in the first round, and again in the second
 # with the clk_cfg divider's clock delay and the electrical step, after the first
 # round's changes, whose hold gates and routes left the matcher's paths from the
@@ -187,6 +190,43 @@ signoff-runs:
 
 own-checks: reset-xcheck scan-shift-levels flat-timing clock-report port-timing \
   decode_pod-open-paths decode_engine-open-paths
+
+# HAND-OFF
+# Both levels from their final databases (flow/flow.mk), then the clock report. The
+# report is handed over with its own verdict: the target fails only where a session
+# could not measure, not on the skew or insertion that it reports.
+.PHONY: views views-check-fails
+views:
+	$(MAKE) decode_pod-handoff
+	$(MAKE) decode_engine-handoff
+	rm -f build/h_sta/final/clock_report.txt
+	-python3 scripts/hier_timing.py clocks --data final > build/h_sta/clock_report.log 2>&1
+	test -f build/h_sta/final/clock_report.txt
+	! grep "^FAIL" build/h_sta/final/clock_report.txt | grep -v -E ": \S+ \S+ (insertion|skew) |trunk mismatch"
+	cp build/h_sta/final/clock_report.txt $(HANDOFF_ROOT)/decode_engine/clock_report.txt
+	grep "^Result" $(HANDOFF_ROOT)/decode_engine/clock_report.txt
+
+# The SDC check must fail on each bad copy of the pod's functional SDC at the slow
+# corner: a port name that the netlist lacks, the sign-off SDC itself, which sources the
+# sign-off command's helper, and a setup uncertainty changed from 0.15 to 0.25 ns,
+# which loads but times otherwise. The written file beside them must pass.
+VIEWS_BAD = build/decode_pod/handoff/bad
+VIEWS_CHECK = python3 scripts/handoff.py check $(decode_pod_HANDOFF_ARGS) --mode func --corner slow
+VIEWS_WRITTEN = $(HANDOFF_ROOT)/decode_pod/decode_pod_func_slow.sdc
+views-check-fails:
+	mkdir -p $(VIEWS_BAD)
+	$(VIEWS_CHECK) --file $(VIEWS_WRITTEN)
+	sed 's/get_ports {pkt_tready}/get_ports {pkt_ready}/' $(VIEWS_WRITTEN) > $(VIEWS_BAD)/port_name.sdc
+	! $(VIEWS_CHECK) --file $(VIEWS_BAD)/port_name.sdc > $(VIEWS_BAD)/port_name.txt
+	grep -q "port 'pkt_ready' not found" $(VIEWS_BAD)/port_name.txt
+	cp constraints/decode_pod.func.sdc $(VIEWS_BAD)/signoff_helper.sdc
+	! $(VIEWS_CHECK) --file $(VIEWS_BAD)/signoff_helper.sdc > $(VIEWS_BAD)/signoff_helper.txt
+	grep -q "sources /opt/signoff/sdc.tcl, which is not handed over" $(VIEWS_BAD)/signoff_helper.txt
+	sed 's/^set_clock_uncertainty -setup 0.1500 clk_bit$$/set_clock_uncertainty -setup 0.2500 clk_bit/' \
+	  $(VIEWS_WRITTEN) > $(VIEWS_BAD)/uncertainty.sdc
+	! cmp -s $(VIEWS_WRITTEN) $(VIEWS_BAD)/uncertainty.sdc
+	! $(VIEWS_CHECK) --file $(VIEWS_BAD)/uncertainty.sdc > $(VIEWS_BAD)/uncertainty.txt
+	grep -q "setup wns .* ns where it was written" $(VIEWS_BAD)/uncertainty.txt
 
 # The layout pictures of the run records and the README (scripts/layout_picture.py), from
 # the final DEFs, Metal2 to TopMetal1; the block shows the pods as their abstracts

@@ -19,6 +19,12 @@ export ECO_CAP_SLOW ?= 1.12
 export ECO_CAP_FAST ?= 0.88
 # Routing and supply layers that a block's abstract obstructs over its whole outline
 VIEW_OBS_LAYERS ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+# Hand-off: its folder, the stage whose database it is written from, and the sessions
+# run side by side with their threads
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_SOURCE ?= 6_final
+HANDOFF_JOBS ?= 2
+HANDOFF_THREADS ?= 2
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
@@ -201,6 +207,11 @@ $(1)-eco-close:
 # gets the slow corner's clock to output. The views come from the saved final database
 # as it stands, so that no upstream step reruns, or from an earlier stage's database
 # (VIEW_SOURCE=4_cts) so that the top can be laid out while the block is routed.
+# These are the views that the top's flow and sign-off read, one for each corner and
+# both modes, written under the flow's SDC. A view written under the functional sign-off
+# SDC holds scan_en at 0, so its scan_in and scan_out pins have no arc, and the top's
+# shift mode and its repairs, which leave scan_en free, would lose the chains through
+# the pods. The hand-off below writes the views of each mode instead.
 .PHONY: $(1)-views
 $(1)-views:
 	mkdir -p $$(abspath $$($(1)_WORK))/views
@@ -210,6 +221,22 @@ $(1)-views:
 	done
 	cp $$($(1)_RESULTS)/$$($(1)_TOP).lef $$(abspath $$($(1)_WORK))/views/$(1).lef
 	python3 $$(FLOW_ROOT)/scripts/abstract_obs.py $$(abspath $$($(1)_WORK))/views/$(1).lef --layers $$(VIEW_OBS_LAYERS)
+
+# HAND-OFF
+# GDS, netlist, abstract and extracted wires of the final database, with the resolved
+# SDC and the timing view of each mode and corner (scripts/handoff.py), under
+# HANDOFF_ROOT/<level>. Hardened blocks (<level>_BLOCKS) are timed by their own
+# hand-off views, so they are written first. An earlier stage (HANDOFF_SOURCE=3_3_place_gp)
+# serves to try the scripts before the level is routed: it has no GDS, and its wires
+# are placement estimates, which the folder's ESTIMATE file notes.
+$(1)_HANDOFF_ARGS = $(1) --macros $$($(1)_MACROS) --blocks $$($(1)_BLOCKS) \
+	--root $$(HANDOFF_ROOT) --work $$($(1)_WORK)/handoff --jobs $$(HANDOFF_JOBS) --threads $$(HANDOFF_THREADS)
+.PHONY: $(1)-handoff
+$(1)-handoff:
+	python3 $$(FLOW_ROOT)/scripts/handoff.py build $$($(1)_HANDOFF_ARGS) \
+	  --db $$($(1)_RESULTS)/$$(HANDOFF_SOURCE).odb --sdc $$($(1)_MODES) --obs-layers $$(VIEW_OBS_LAYERS) \
+	  $$(if $$(filter 6_final,$$(HANDOFF_SOURCE)),--gds $$($(1)_RESULTS)/6_final.gds) \
+	  $$(if $$(filter 2_% 3_% 4_%,$$(HANDOFF_SOURCE)),--estimate)
 
 # CHECKS
 .PHONY: $(1)-check $(1)-ci $(1)-clean
