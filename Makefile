@@ -199,11 +199,12 @@ own-checks: reset-xcheck scan-shift-levels flat-timing clock-report port-timing 
 views:
 	$(MAKE) decode_pod-handoff
 	$(MAKE) decode_engine-handoff
-	rm -f build/h_sta/final/clock_report.txt
-	-python3 scripts/hier_timing.py clocks --data final > build/h_sta/clock_report.log 2>&1
-	test -f build/h_sta/final/clock_report.txt
-	! grep "^FAIL" build/h_sta/final/clock_report.txt | grep -v -E ": \S+ \S+ (insertion|skew) |trunk mismatch"
-	cp build/h_sta/final/clock_report.txt $(HANDOFF_ROOT)/decode_engine/clock_report.txt
+	mkdir -p build/h_sta
+	rm -f build/h_sta/$(HIER_DATA)/clock_report.txt
+	-python3 scripts/hier_timing.py clocks --data $(HIER_DATA) > build/h_sta/clock_report.log 2>&1
+	test -f build/h_sta/$(HIER_DATA)/clock_report.txt
+	! grep "^FAIL" build/h_sta/$(HIER_DATA)/clock_report.txt | grep -v -E ": \S+ \S+ (insertion|skew) |trunk mismatch"
+	cp build/h_sta/$(HIER_DATA)/clock_report.txt $(HANDOFF_ROOT)/decode_engine/clock_report.txt
 	grep "^Result" $(HANDOFF_ROOT)/decode_engine/clock_report.txt
 
 # The SDC check must fail on each bad copy of the pod's functional SDC at the slow

@@ -3,8 +3,71 @@ Integration notes
 
 The decode engine is handed over as a hardened block: GDS, LEF, the final netlist,
 Liberty views at the slow, typical and fast corners, SPEF, the SDC of each mode and the
-clock report. ``make views`` writes them under ``build/handoff/``. These notes say what
-the chip around it must provide.
+clock report. ``make views`` writes them under ``build/handoff/``, with a folder for the
+block (``decode_engine``) and one for the pod (``decode_pod``), whose netlist and wires
+are needed to time through the hierarchy. These notes say what the chip around it must
+provide.
+
+Hand-off files
+--------------
+
+Every file is written from the level's final database. In the names below, ``LEVEL`` is
+``decode_engine`` or ``decode_pod``, ``MODE`` is ``func`` or ``shift``, and ``CORNER`` is
+``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast`` (1.32 V, -40 C, with the SRAMs
+at -55 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/handoff/LEVEL/``
+     - contents
+   * - ``LEVEL.gds``
+     - layout. The block's contains the pods.
+   * - ``LEVEL.lef``
+     - abstract with the pins, obstructed over the whole outline on Metal1 to TopMetal1
+   * - ``LEVEL.v``
+     - netlist without fill and tap cells. The block's instantiates ``decode_pod`` four
+       times.
+   * - ``LEVEL_CORNER.spef``
+     - wires extracted by OpenRCX, with the capacitance scaled by 1.12 at the slow
+       corner and by 0.88 at the fast one
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the mode's sign-off constraints as timed at that corner
+   * - ``LEVEL_MODE_CORNER.lib``
+     - timing view of the mode at that corner
+   * - ``clock_report.txt`` (block only)
+     - insertion and skew per pod, domain and corner, and the trunk mismatch at the pod
+       pins
+
+We extract the wires ourselves rather than take them from a sign-off run, because a run
+keeps its extraction only until the next run empties its folder. The extraction rules
+and the capacitance factors are those of the sign-off's corners. The via resistance is
+the technology LEF's, where the sign-off takes the kit's, so the SPEF can differ from
+the sign-off's extraction on via-heavy nets.
+
+Each SDC is written for one corner because port budgets count from the mean clock
+arrival at the block's registers, and the sign-off names a reference register for it
+(``-reference_pin``) in every corner's session. The register differs between corners,
+so each file belongs in the scenario of its mode and corner. No SDC reads another
+file.
+
+The timing views are written without the ``set_driving_cell`` of the sign-off SDC,
+because ``write_timing_model`` would otherwise count a ``sg13g2_buf_4`` at every input,
+the clock ports included, into each arc, and the chip's driver would then be counted
+twice. The ``func`` views hold ``scan_en`` at 0, so ``scan_in`` and ``scan_out`` have no
+arcs there. The chains are timed by the ``shift`` views. The block's views time the pods
+by the pod's views of the same mode and corner.
+
+Note that the clock report is handed over with the verdict that it gives, which fails
+where the design misses a limit.
+
+Before a folder counts as written, every SDC in it is loaded in a fresh OpenSTA session
+that holds only the folder's netlist, views and wires and the kit's Liberty. It must load
+without a warning and give the same worst setup and hold slack, total negative slack
+and worst slack of each path group, within 0.1 ps, as the session that wrote it.
+``make views-check-fails`` shows the check failing on three bad copies of the pod's
+``func`` SDC: a port name that the netlist lacks, the sign-off SDC itself, which sources
+the sign-off command's helper, and a changed clock uncertainty.
 
 Clocks
 ------

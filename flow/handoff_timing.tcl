@@ -5,9 +5,9 @@ read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
 # SIGN-OFF CONSTRAINTS
-# Read as the sign-off reads them: from the project's root, with the tree built, every
-# clock propagated, then the wires read again, since a port load set after the first
-# arrival request is not seen until then
+# Read as in the sign-off's sessions, from the project's root with the tree built and
+# every clock propagated. The wires are read again afterwards, because a port load set
+# after the first arrival request is not seen until then.
 cd $::env(FLOW_ROOT)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)

@@ -1,13 +1,10 @@
-# Worst setup and hold slack over all and of each path group, total negative slack, and
-# the endpoint of each group's worst path, one line each, sorted. Endpoint names lose
-# their escapes, which a netlist read from Verilog and one read from the database write
-# differently.
 proc timing_summary {path} {
   set lines {}
   foreach check {setup hold} delay {max min} {
     lappend lines [format "%s wns %.4f" $check [worst_slack -$delay]]
     lappend lines [format "%s tns %.4f" $check [total_negative_slack -$delay]]
     foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1] {
+      # A netlist read from Verilog and one read from the database escape names differently
       set endpoint [string map {\\ {}} [get_full_name [get_property $path_end endpoint]]]
       lappend lines [format "%s group %.4f %s" $check [get_property $path_end slack] $endpoint]
     }
