@@ -54,9 +54,9 @@ file.
 The timing views are written without the ``set_driving_cell`` of the sign-off SDC,
 because ``write_timing_model`` would otherwise count a ``sg13g2_buf_4`` at every input,
 the clock ports included, into each arc, and the chip's driver would then be counted
-twice. The ``func`` views hold ``scan_en`` at 0, so ``scan_in`` and ``scan_out`` have no
-arcs there. The chains are timed by the ``shift`` views. The block's views time the pods
-by the pod's views of the same mode and corner.
+twice. The ``func`` views hold ``scan_en`` at 0, so ``scan_out`` has no arc there, and
+the chains are timed by the ``shift`` views. The block's views time the pods by the pod's
+views of the same mode and corner.
 
 Note that the clock report is handed over with the verdict that it gives, which fails
 where the design misses a limit.

@@ -209,9 +209,9 @@ $(1)-eco-close:
 # (VIEW_SOURCE=4_cts) so that the top can be laid out while the block is routed.
 # These are the views that the top's flow and sign-off read, one for each corner and
 # both modes, written under the flow's SDC. A view written under the functional sign-off
-# SDC holds scan_en at 0, so its scan_in and scan_out pins have no arc, and the top's
-# shift mode and its repairs, which leave scan_en free, would lose the chains through
-# the pods. The hand-off below writes the views of each mode instead.
+# SDC holds scan_en at 0, so its scan_out pins have no arc, and the top's shift mode and
+# its repairs, which leave scan_en free, would lose the chains out of the pods. The
+# hand-off below writes the views of each mode instead.
 .PHONY: $(1)-views
 $(1)-views:
 	mkdir -p $$(abspath $$($(1)_WORK))/views

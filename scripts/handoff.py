@@ -21,8 +21,12 @@ class HandoffError(Exception):
     pass
 
 
+def cell_library(corner):
+    return os.path.join(FLOW_HOME, "platforms/ihp-sg13g2/lib", f"sg13g2_stdcell_{CELL_CORNERS[corner]}.lib")
+
+
 def libraries(args, mode, corner):
-    paths = [os.path.join(FLOW_HOME, "platforms/ihp-sg13g2/lib", f"sg13g2_stdcell_{CELL_CORNERS[corner]}.lib")]
+    paths = [cell_library(corner)]
     paths += [os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/lib", f"{macro}_{MACRO_CORNERS[corner]}.lib")
               for macro in args.macros]
     paths += [os.path.join(args.root, block, f"{block}_{mode}_{corner}.lib") for block in args.blocks]
@@ -56,7 +60,7 @@ def require(status, log, what):
 # LEVEL
 def extract(args, out, work):
     log = os.path.join(work, "extract.log")
-    variables = {"HANDOFF_LIBS": " ".join(libraries(args, "func", "slow")[:1]),
+    variables = {"HANDOFF_LIBS": cell_library("slow"),
                  "HANDOFF_DB": args.db, "HANDOFF_LEVEL": args.level, "HANDOFF_OUT": out,
                  "HANDOFF_ESTIMATE": "1" if args.estimate else "0",
                  "RCX_RULES": os.path.join(FLOW_HOME, "platforms/ihp-sg13g2/rcx_patterns.rules")}
