@@ -193,8 +193,8 @@ own-checks: reset-xcheck scan-shift-levels flat-timing clock-report port-timing 
 
 # HAND-OFF
 # Both levels from their final databases (flow/flow.mk), then the clock report. The
-# report is handed over with its own verdict: the target fails only where a session
-# could not measure, not on the skew or insertion that it reports.
+# report is handed over with the verdict that it gives, so the target fails only where
+# a session could not measure, not on the skew, insertion or trunk mismatch it finds.
 .PHONY: views views-check-fails
 views:
 	$(MAKE) decode_pod-handoff
