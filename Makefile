@@ -211,7 +211,7 @@ views:
 # corner: a port name that the netlist lacks, the sign-off SDC itself, which sources the
 # sign-off command's helper, and a setup uncertainty changed from 0.15 to 0.25 ns,
 # which loads but times otherwise. The written file beside them must pass.
-VIEWS_BAD = build/decode_pod/handoff/bad
+VIEWS_BAD = $(decode_pod_WORK)/handoff/bad
 VIEWS_CHECK = python3 scripts/handoff.py check $(decode_pod_HANDOFF_ARGS) --mode func --corner slow
 VIEWS_WRITTEN = $(HANDOFF_ROOT)/decode_pod/decode_pod_func_slow.sdc
 views-check-fails:
@@ -227,7 +227,7 @@ views-check-fails:
 	  $(VIEWS_WRITTEN) > $(VIEWS_BAD)/uncertainty.sdc
 	! cmp -s $(VIEWS_WRITTEN) $(VIEWS_BAD)/uncertainty.sdc
 	! $(VIEWS_CHECK) --file $(VIEWS_BAD)/uncertainty.sdc > $(VIEWS_BAD)/uncertainty.txt
-	grep -q "setup wns .* ns where it was written" $(VIEWS_BAD)/uncertainty.txt
+	grep -q "^SDC CHECK FAIL: setup .* ns here, .* ns where it was written" $(VIEWS_BAD)/uncertainty.txt
 
 # The layout pictures of the run records and the README (scripts/layout_picture.py), from
 # the final DEFs, Metal2 to TopMetal1; the block shows the pods as their abstracts

@@ -7,9 +7,9 @@ read_spef $::env(HANDOFF_SPEF)
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # write_timing_model puts the driving cell of every input, the clock ports included, into
 # each arc, and the top then counts its own driver as well, so hold into and out of the
-# block reads better than in flat timing (on the pod after its tree, slow corner: clock
-# to output 55 ps later, hold at pkt_tready 72 ps easier). The view is therefore written
-# from the resolved sign-off SDC with its set_driving_cell lines taken out.
+# block reads better than in flat timing (on a routed pod at the slow corner, clock to
+# output 53 ps later and hold at pkt_tready 0.21 ns easier). The view is therefore
+# written from the resolved sign-off SDC with its set_driving_cell lines taken out.
 set source [open $::env(HANDOFF_SDC)]
 set lines [split [read $source] "\n"]
 close $source
