@@ -216,6 +216,7 @@ signoff:
 	$(MAKE) decode_engine-eco-from-route
 	$(MAKE) decode_engine-after-eco
 	$(MAKE) decode_engine-rename-cells
+	$(MAKE) views
 	$(MAKE) -k signoff-runs own-checks
 
 .PHONY: signoff-runs own-checks scan-shift-levels
