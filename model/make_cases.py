@@ -595,8 +595,8 @@ def workload():
 
     # pod 0: CAN on channel 0 gaining about three bits a record, slow channels 1 to 7
     unit0 = 16
-    # an idle time of 9.25 unit intervals arms the tracker two samples before the run
-    # of eleven recessive bits would, so no record carries more than 16 bits
+    # an idle time of 9.25 unit intervals arms the tracker one sample before the run
+    # of ten recessive bits would, so no record carries more than 16 bits
     case.channel(0, 0, can_control(), unit0, 9 * unit0 + unit0 // 4)
     slow = 14 * unit0
     for channel in range(1, 5):
@@ -967,13 +967,14 @@ def i2c_cut(bus, time, idle):
 
 def srr_stuffed_frame():
     """An extended remote frame whose identifier A ends in 1111, so that SRR closes a run
-    of five recessive bits and the stuff bit is raw bit 13. The intermission is included,
-    so the tracker re-arms on its own before the idle time passes."""
+    of five recessive bits and the stuff bit is raw bit 13. Two intermission bits are
+    included, so the tracker re-arms on its own before the idle time passes, and no pulse
+    after the tenth recessive bit finds it armed."""
     ident = (0x5AF << 18) | 0x2D2D5
     _, positions = can_protected(ident, [], extended=True, rtr=True)
     if positions[0] != 13:
         raise ValueError("first stuff bit at %d, not 13" % positions[0])
-    return can_frame_bits(ident, [], extended=True, rtr=True) + [1, 1, 1]
+    return can_frame_bits(ident, [], extended=True, rtr=True) + [1, 1]
 
 
 # Cut start bits before each of the three frames. The counts differ because the chunk in
@@ -1114,7 +1115,7 @@ def corners():
                 source.set(0, at, 0)
                 source.set(0, at + pulse, 1)
                 at += pulse + short_idle + 8
-            at = can_glitched(source, 0, at, can_unit, srr_stuffed, 2, pulse) + 400
+            at = can_glitched(source, 0, at, can_unit, srr_stuffed, 2, pulse) + 400 + can_unit
             for _ in range(8):
                 source.pulse(1, at, 4)
                 at += 20

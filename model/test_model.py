@@ -232,8 +232,8 @@ class CanTest(unittest.TestCase):
 
     def test_error_flags_then_next_frame(self):
         # after the ACK slot of an unacknowledged frame, or after a dominant end-of-frame
-        # bit, an error flag, its delimiter and the intermission give eleven recessive
-        # samples, which arm the tracker for a frame that follows with no idle
+        # bit, an error flag, its delimiter and the intermission give more than ten
+        # recessive samples, which arm the tracker for a frame that follows with no idle
         header = [0x01, 0x01, 0x23, 0x00]
         second = [0x01, 0x00, 0x55, 0x42]
         for first, code, last in [
@@ -294,9 +294,9 @@ class CanTest(unittest.TestCase):
 
     def test_nack_with_recessive_crc_tail(self):
         # identifier 0x123, data 0x0C: CRC 0x4CAF ends in four ones; the frame ends on its
-        # recessive ACK slot (raw bit 44), and the run reaches eleven on the fourth
-        # end-of-frame bit (raw bit 49), which arms the tracker, so a start of frame at raw
-        # bit 50 opens the next frame
+        # recessive ACK slot (raw bit 44), and the run reaches ten on the third end-of-frame
+        # bit (raw bit 48), which arms the tracker, so a start of frame at raw bit 50 opens
+        # the next frame
         raw = can_frame_bits(0x123, [0x0C], ack=False)
         self.assertEqual(raw[38:], [0, 1, 1, 1, 1] + [1, 1, 1] + [1] * 7)
         wave = PodWave()
@@ -347,6 +347,33 @@ class CanTest(unittest.TestCase):
             [0x43, 0x07, 0xF0],
             [0x0C, 0x00, 0x55, 1, 2, 3, 4, 5, 6, 7, 8]])
         self.assertTrue(all(f.code == OK for f in frames))
+
+    def test_start_on_third_intermission_bit(self):
+        # the ACK delimiter, seven end-of-frame bits and two intermission bits are ten
+        # recessive samples, which arm the tracker for a start of frame on the third
+        # intermission bit; after one intermission bit the next frame is not seen
+        first = can_frame_bits(0x123, [0x00])
+        second = can_frame_bits(0x055, [0x42])
+        for gap, expected in [(3, 2), (2, 2), (1, 1)]:
+            wave = PodWave()
+            end = can(wave, 1, 1000, 32, first)
+            can(wave, 1, end + gap * 32, 32, second)
+            frames = decode(setup(1, can_control(), 32, 1280), wave.records()).frames
+            wanted = [(1, CAN, 1000, OK, [0x01, 0x01, 0x23, 0x00]),
+                      (1, CAN, end + gap * 32, OK, [0x01, 0x00, 0x55, 0x42])]
+            self.assertEqual(summary(frames), wanted[:expected], gap)
+
+    def test_rearm_after_early_end(self):
+        # a frame that ends on its recessive ACK slot re-arms on the tenth recessive sample
+        # after the last dominant bit: a start of frame after nine is a bit of nothing
+        raw = can_frame_bits(0x123, [0x0C], ack=False)
+        for length, expected in [(49, 2), (48, 1)]:
+            wave = PodWave()
+            can(wave, 1, 1000, 16, raw[:length])
+            can(wave, 1, 1000 + length * 16, 16, can_frame_bits(0x055, [0x42]))
+            frames = decode(setup(1, can_control(), 16, 320), wave.records()).frames
+            self.assertEqual(len(frames), expected, length)
+            self.assertEqual(frames[0].code, NACK)
 
     def test_cut_by_idle(self):
         wave = PodWave()
@@ -408,6 +435,18 @@ class SpiTest(unittest.TestCase):
                 (0, OVERLONG, list(range(16))), (1, OVERLONG, inverted(list(range(16))))],
                 "mode %d" % mode)
 
+    def test_clock_and_select_invert_ignored(self):
+        # only the data channel's invert applies: setting it on the clock or the select
+        # channel changes nothing
+        wave = PodWave(idle=0xFB)
+        spi(wave, 2, 3, {0: byte_bits([0xA5, 0x3C])}, 0, 20, 1000)
+        for clock, select in [(0, 0), (8, 0), (0, 8), (8, 8)]:
+            writes = (setup(0, spi_control(2, 3, 0), 0, 500) + setup(2, clock)
+                      + setup(3, select))
+            frames = decode(writes, wave.records()).frames
+            self.assertEqual(summary(frames), [(0, SPI, 1000, OK, [0xA5, 0x3C])],
+                             (clock, select))
+
     def test_mode_mismatch_shifts(self):
         # mode 1 traffic read as mode 0 takes each bit on the edge that changes it, so it
         # sees the previous bit: the idle-high data line, then 0xA5 without its last bit
@@ -461,6 +500,28 @@ class I2cTest(unittest.TestCase):
         self.assertEqual(summary(result.frames), [(6, I2C, 1010, OK, [0xA5])])
         self.assertEqual(result.frames[0].end_time, 1320)
         self.assertEqual(result.channel_bits[0][6], 9)
+
+    def test_inverted_scl(self):
+        # the SCL channel's own invert bit gives the level that the I2C decoder reads, so a
+        # bus seen through an inverting buffer decodes like a plain one
+        wave = PodWave()
+        bus = I2cBus(wave, 6, 7, 10)
+        time = bus.byte(bus.byte(bus.byte(bus.start(1000), 0xA0, 0), 0x5A, 0), 0x33, 0)
+        bus.stop(time)
+        plain = [make_record(900, 0xFF, 0)] + wave.records()
+        wanted = [(6, I2C, 1010, OK, [0xA0, 0x5A, 0x33])]
+        for sda, scl in [(0, 1), (1, 1), (0, 0)]:
+            flip = (sda << 6) | (scl << 7)
+            records = [record ^ (flip << 40) for record in plain]
+            writes = setup(6, i2c_control(7, invert=sda), 0, 400) + setup(7, scl << 3)
+            frames = decode(writes, records).frames
+            self.assertEqual(summary(frames), wanted, (sda, scl))
+        # with the bit set on a plain SCL line, SDA moves while SCL reads high, so every
+        # move is a START or a STOP and no frame holds a byte
+        writes = setup(6, i2c_control(7), 0, 400) + setup(7, 0x8)
+        frames = decode(writes, plain).frames
+        self.assertTrue(frames)
+        self.assertEqual([f.data for f in frames], [[]] * len(frames))
 
     def test_scl_held_high(self):
         wave = PodWave()

@@ -347,7 +347,7 @@ class CanLane(SampledLane):
                 self.close(time, by_edge=False)
         if level == 1:
             self.recessive += 1
-            if self.recessive >= 11:
+            if self.recessive >= 10:
                 self.armed = True
         else:
             self.recessive = 0
@@ -461,7 +461,7 @@ class I2cLane(ClockedLane):
         sda_changed = (change >> sda) & 1
         sda_after = ((after >> sda) & 1) ^ invert
         scl_changed = (change >> scl) & 1
-        scl_after = (after >> scl) & 1
+        scl_after = ((after >> scl) & 1) ^ self.sink.settings(scl).invert
         if sda_changed and sda_after == 0 and not scl_changed and scl_after == 1:
             if self.frame is not None:
                 self.end(time, by_edge=True, idle=False)
@@ -550,14 +550,15 @@ class PodDecoder:
         lane = self.lanes[channel]
         return lane is not None and lane.busy(time)
 
-    def write(self, word, data):
+    def write(self, word, data, restart=True):
         masks = {0: 0x3FFFF, 1: 0xFFFFF, 2: 0xFFFFFF}
         if word < 32:
             field = word & 3
             if field == 3:
                 return
             self.registers[word] = data & masks[field]
-            self.restart(word >> 2)
+            if restart:
+                self.restart(word >> 2)
         elif word == 32:
             self.registers[32] = data & 0xFFFF
 
