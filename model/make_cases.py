@@ -17,6 +17,7 @@ OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))
                       "tests", "cases")
 INITIAL = 0xF
 WAIT = 1
+LIVE = 2
 GUARD = 128          # timebase guard written to POD_CONTROL
 MAX_WAIT = 300       # longest gap given to the timebase in a compressed case
 IDLE_GAP = 0         # gap between records of a compressed case
@@ -83,6 +84,7 @@ class Case:
         for pod in range(PODS):
             self.writes.append(Write(0, INITIAL, 0, pod_address(pod, 32), guard))
         self.timed = []
+        self.live = []
 
     def channel(self, pod, channel, control, unit=0, idle=0):
         for field, value in enumerate((control, unit, idle)):
@@ -95,6 +97,10 @@ class Case:
     def later(self, pod, time, address, data, wait=False):
         """A write placed before the first record of the pod at or after time."""
         self.timed.append((pod, time, address, data, WAIT if wait else 0))
+
+    def live_write(self, pod, index, address, data):
+        """A write issued at record index of the pod while its stream keeps running."""
+        self.live.append((pod, index, address, data))
 
     def streams(self):
         streams = []
@@ -120,6 +126,12 @@ class Case:
             index = next(i for i, t in enumerate(times)
                          if t >= time and (i == 0 or (streams[pod][i - 1][1] >> 48) & 0xFF))
             writes.append(Write(flags, pod, index, address, data))
+        # Back-to-back streams run at one record a cycle in every pod, so live writes go
+        # in the order of their indices.
+        if self.live and (self.timed or self.mode != "back_to_back"):
+            raise ValueError("%s: live writes need a back-to-back case of their own" % self.name)
+        for pod, index, address, data in sorted(self.live, key=lambda item: item[1]):
+            writes.append(Write(LIVE, pod, index, address, data))
         return writes
 
     def build(self):
@@ -779,6 +791,72 @@ def trim(wave, target):
         wave.changes[channel] = [(t, v) for t, v in wave.changes[channel] if t <= limit]
 
 
+# WORKLOAD, SECOND PHASE
+
+# One pod for each lane limit of the record rate, with the frame path near 0.8 words a
+# cycle in all. The edges of pods 0 and 1 are followed within a unit by toggles of a lane
+# that no channel watches, which pass no sample point and thin out the frames.
+RATE_RECORDS = 7000
+RATE_UNIT = 16
+RATE_SPARE = 7
+
+
+def workload_b():
+    case = Case("workload_b", "back_to_back", seed=23)
+    unit = RATE_UNIT
+
+    # pod 0: 0x00 and 0xFF in turn, so every character has a record that passes nine
+    # sample points of lane 0
+    case.channel(0, 0, uart_control(), unit, 16 * unit)
+    wave = case.waves[0]
+    time = 1000
+    for index in range(2 * RATE_RECORDS // 10 + 8):
+        time = uart(wave, 0, time, 0x00 if index % 2 == 0 else 0xFF, unit)
+    spare_toggles(wave, [t for t, _ in wave.changes[0]], (2, 2, 1, 1))
+
+    # pod 1: 0xF0 back to back, where the falling edge of the next start bit comes in the
+    # record after the one that takes a start bit; the toggles follow the falling edges only
+    case.channel(1, 0, uart_control(), unit, 16 * unit)
+    wave = case.waves[1]
+    time = 1000
+    for _ in range(RATE_RECORDS // 5 + 8):
+        time = uart(wave, 0, time, 0xF0, unit)
+    spare_toggles(wave, [t for t, level in wave.changes[0] if level == 0], (3,))
+
+    # pod 2: glitches of 4 units on eight lanes in turn, each 400 units after the lane's
+    # last, so every falling edge passes the idle deadline of its lane
+    wave = case.waves[2]
+    for channel in range(8):
+        case.channel(2, channel, uart_control(), unit, 320)
+    time = 1000
+    while len(wave.records()) <= RATE_RECORDS:
+        for channel in range(8):
+            wave.set(channel, time + 50 * channel, 0)
+            wave.set(channel, time + 50 * channel + 4, 1)
+        time += 400
+
+    # pod 3: only toggles of an unwatched lane, so it is offered a record in every cycle
+    wave = case.waves[3]
+    for index in range(RATE_RECORDS + 8):
+        wave.set(RATE_SPARE, 1000 + 16 * index, index % 2)
+
+    for pod in range(PODS):
+        trim(case.waves[pod], RATE_RECORDS)
+    case.predicate(0, 0x00, 0xFF, 0, 0, protocol_mask(UART), pod_channels(0))
+    case.predicate(1, 0xF0, 0xFF, 0, 1, protocol_mask(UART), pod_channels(1))
+    return case
+
+
+def spare_toggles(wave, edges, pattern):
+    """Toggles of the spare lane 1, 2 ... units after each edge, as many as pattern gives
+    in turn."""
+    level = wave.level(RATE_SPARE)
+    for number, edge in enumerate(edges):
+        for offset in range(1, pattern[number % len(pattern)] + 1):
+            level ^= 1
+            wave.set(RATE_SPARE, edge + offset, level)
+
+
 # LATENCY
 
 # The timebases cross 2^39 units, which carries through every upper bit of the limit
@@ -937,6 +1015,67 @@ def config_live():
     for pod in range(PODS):
         case.predicate(8 + pod, 0x41, 0xFF, 0, pod, protocol_mask(UART, SPI), pod_channels(pod))
     case.predicate(0, 0x41, 0xFF, 0, 0, 0xF, 0xFFFFFFFF)
+    return case
+
+
+# CONFIG LIVE, SECOND PHASE
+
+LIVE_CHARACTERS = 300
+LIVE_CAN_FRAMES = 24
+LIVE_DELAY = 80          # records between the two live writes
+GAP_UNIT = 32
+GAP_IDLE = 1280
+
+
+def config_live_b():
+    case = Case("config_live_b", "back_to_back", seed=57)
+    rng = case.random
+
+    # pod 0: 0x00 back to back, CH_CONTROL[0] rewritten with its own value halfway, while
+    # the records keep coming
+    case.channel(0, 0, uart_control(), 16, 320)
+    time = 2000
+    for _ in range(LIVE_CHARACTERS):
+        time = uart(case.waves[0], 0, time, 0x00, 16)
+    middle = 2000 + LIVE_CHARACTERS // 2 * 10 * 16
+
+    # pod 1: CAN frames with three intermission bits, CH_CONTROL[0] rewritten the same way
+    case.channel(1, 0, can_control(), 16, 320)
+    time = 2000
+    for _ in range(LIVE_CAN_FRAMES):
+        data = [rng.randrange(256) for _ in range(rng.randrange(1, 5))]
+        time = can(case.waves[1], 0, time, 16, can_raw(rng.randrange(2048), data)) + 3 * 16
+
+    # every pod: CAN frames after three and two intermission bits in turn, and I2C on an
+    # inverted SCL line, alone or with SDA
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        can_lane = 0 if pod == 3 else 4
+        sda, scl = (0, 1) if pod == 2 else (2, 3)
+        flip_sda = pod % 2
+        case.channel(pod, can_lane, can_control(), GAP_UNIT, GAP_IDLE)
+        time = 2300 + 37 * pod
+        for number in range(6):
+            raw = can_raw(0x120 + 16 * pod + number, [number, 0x5A, pod][:1 + number % 3])
+            time = can(wave, can_lane, time, GAP_UNIT, raw) + (3 - number % 2) * GAP_UNIT
+
+        case.channel(pod, sda, i2c_control(scl, invert=flip_sda), 0, 640)
+        case.channel(pod, scl, 0x8)
+        wave.idle(sda, 1 ^ flip_sda)
+        wave.idle(scl, 0)
+        source = PodWave()
+        bus = I2cBus(source, 6, 7, 16)
+        start = 2600 + 53 * pod
+        time = bus.stop(bus.byte(bus.byte(bus.byte(bus.start(start), 0xA0, 0), 0x5A, 0), 0x33, 0))
+        time = bus.stop(bus.byte(bus.byte(bus.start(time + 500), 0xA3, 0), 0xC3 ^ pod, 0))
+        mirror(wave, source, start, time + 1, {6: [(sda, flip_sda)], 7: [(scl, 1)]})
+
+    streams = case.streams()
+    first = next(i for i, (_, r) in enumerate(streams[0]) if record_time(r) >= middle)
+    case.live_write(0, first, pod_address(0, 0), uart_control())
+    case.live_write(1, first + LIVE_DELAY, pod_address(1, 0), can_control())
+    case.predicate(0, 0xA0, 0xFF, 0, 2, protocol_mask(I2C), 0xFFFFFFFF)
+    case.predicate(1, 0x00, 0x00, 0, 3, protocol_mask(CAN), pod_channels(1))
     return case
 
 
@@ -1347,9 +1486,11 @@ BUDGETS = {
     "heavy_bits": (2303, 2442),
     "corners": (2460, 3710),
     "timebase_guard": (390, 2460),
+    "workload_b": (7003, 7002),
+    "config_live_b": (1100, 1100),
 }
 
-CASES = [protocols, workload, latency, frameheavy, config_live,
+CASES = [protocols, workload, workload_b, latency, frameheavy, config_live, config_live_b,
          lambda: reset_phase("reset_a", 1000, 77),
          lambda: reset_phase("reset_b", 400000, 88), heavy_bits, corners, timebase_guard]
 

@@ -674,6 +674,27 @@ class StreamTest(unittest.TestCase):
         frames = run(writes, [stream, idle, idle, idle]).frames
         self.assertEqual([(f.data, f.code) for f in frames], [([0x41], OK), ([0x41], CHECK)])
 
+    def test_live_write_restart_points(self):
+        # 0x00 back to back at U = 16: a restart drops exactly the one character that is
+        # open there, none before the first start edge, and every other is decoded as before
+        wave = PodWave()
+        time = 1000
+        for _ in range(6):
+            time = uart(wave, 0, time, 0x00, 16)
+        stream = back_to_back_stream(wave.records(), 960, 0xFF)
+        writes = setup(0, uart_control(), 16, 320) + [Write(2, 0, 6, 0x800, uart_control())]
+        idle = [(0, make_record(0, 0xFF, 0))]
+        result = run(writes, [stream, idle, idle, idle])
+        self.assertEqual(len(result.frames), 6)
+        points = [(p.index, p.kept, p.resumed, len(p.extra)) for p in result.restarts]
+        # record 2k + 1 is the start edge and 2k + 2 the rise of character k; character k
+        # ends with the start edge of the next one, or with the closing time mark
+        self.assertEqual(points, [(1, 6, 6, 0)] + [(index, (index - 2) // 2, index // 2, 0)
+                                                   for index in range(2, 14)])
+        with self.assertRaises(ValueError):
+            run(setup(0, uart_control(), 16, 320) + [Write(2, 0, 6, 0x800, uart_control(7))],
+                [stream, idle, idle, idle])
+
     def test_files(self):
         wave = PodWave()
         uart(wave, 0, 1000, 0x55, 16)

@@ -8,6 +8,7 @@ module decode_engine_tb;
   localparam int BeatDepth   = 16384;
   localparam int FrameDepth  = 8192;
   localparam int ConfigDepth = 4096;
+  localparam int RestartDepth = 8192;
   localparam int Unbounded   = 32'h7fff_ffff;
 
   localparam logic [31:0] IdValue = 32'h4450_4531;
@@ -173,6 +174,9 @@ module decode_engine_tb;
 
   // REPORTING
   function automatic void finish_bench();
+    if (measure_rate && rate_lowest >= 0) begin
+      $display("FIGURE record_rate_pct %0d", rate_lowest);
+    end
     if (measure_latency && latency_frames > 0) begin
       note($sformatf("latency over %0d frames, %0d ended before their completing record", latency_frames,
                      latency_early));
@@ -214,6 +218,8 @@ module decode_engine_tb;
   int          beat_count     [Slots];
   int          frame_count    [Slots];
   string       case_name      [Slots];
+  logic [95:0] restart_memory [Slots * RestartDepth];
+  int          restart_count  [Slots];
 
   function automatic bit file_exists(string path);
     int fd;
@@ -316,6 +322,31 @@ module decode_engine_tb;
       end
     end else begin
       fail($sformatf("missing case file %s", path));
+    end
+
+    // restart points of the live writes, needed only by cases that have them
+    path = $sformatf("%s/%s.alt.hex", case_dir, name);
+    base = slot * RestartDepth;
+    restart_count[slot] = 0;
+    if (file_exists(path)) begin
+      $readmemh(path, restart_memory, base);
+      restart_count[slot] = -1;
+      for (int i = 0; i < RestartDepth; i++) begin
+        if (restart_memory[base + i] == '1) begin
+          restart_count[slot] = i;
+          break;
+        end
+      end
+      if (restart_count[slot] < 0) begin
+        fail($sformatf("%s has no end line", path));
+        finish_bench();
+      end
+    end
+    for (int i = 0; i < config_count[slot]; i++) begin
+      if (config_memory[slot * ConfigDepth + i][69] && restart_count[slot] == 0) begin
+        fail($sformatf("%s has a live write but no file %s", name, path));
+        finish_bench();
+      end
     end
 
     note($sformatf("case %s: records %0d %0d %0d %0d, writes %0d, frames %0d, beats %0d", name,
@@ -609,6 +640,16 @@ module decode_engine_tb;
   int     lossy_received      = 0;
   longint last_frame_core     = 0;
 
+  // CHANNELS WITH A LIVE WRITE
+  // Their frames are kept as they come and judged once the phase is over, against every
+  // restart point that the write's issue and response allow.
+  bit          open_channel  [32];
+  logic [72:0] open_beats    [32][$];
+  int          live_first    [32];   // records of the pod taken when the write was issued
+  int          live_last     [32];   // and when its response came
+  bit          open_frame    = 1'b0;
+  logic [72:0] restart_beats [$];
+
   // RESULT STREAM STATE
   bit          in_frame        = 1'b0;
   bit          frame_valid     = 1'b0;
@@ -683,6 +724,9 @@ module decode_engine_tb;
       entry.offset    = offset;
       entry.may_lose  = may_lose;
       entry.hits_free = hits_free;
+      if (open_channel[beat_line(slot, f, 0)[44:40]]) begin
+        continue;
+      end
       channel_queue[beat_line(slot, f, 0)[44:40]].push_back(entry);
       frame_received[slot * FrameDepth + f] = 1'b0;
       if (may_lose) begin
@@ -710,6 +754,13 @@ module decode_engine_tb;
     int found;
     channel = int'(got[44:40]);
     found   = -1;
+    if (open_channel[channel]) begin
+      in_frame     = 1'b1;
+      open_frame   = 1'b1;
+      frame_valid  = 1'b0;
+      current_beat = 0;
+      return;
+    end
     for (int i = 0; i < channel_queue[channel].size(); i++) begin
       if (beat_matches(channel_queue[channel][i], 0, got)) begin
         found = i;
@@ -742,7 +793,7 @@ module decode_engine_tb;
     current_entry = channel_queue[channel].pop_front();
   endfunction
 
-  function automatic void finish_frame(logic [72:0] header);
+  function automatic void count_frame(logic [72:0] header);
     int channel;
     channel = int'(header[44:40]);
     frames_total++;
@@ -759,6 +810,10 @@ module decode_engine_tb;
       end
     end
     last_frame_core = core_count;
+  endfunction
+
+  function automatic void finish_frame(logic [72:0] header);
+    count_frame(header);
     if (current_entry.may_lose) begin
       lossy_received++;
     end else begin
@@ -779,6 +834,16 @@ module decode_engine_tb;
     end
     if (got[71:64] != {frame_header[55:53] != 3'd0, frame_header[47:45], frame_header[59:56]}) begin
       fail($sformatf("m_res_tuser %02h does not summarize header %016h", got[71:64], frame_header[63:0]));
+    end
+    if (open_frame) begin
+      open_beats[int'(frame_header[44:40])].push_back(got);
+      if (got[72]) begin
+        count_frame(frame_header);
+        in_frame       = 1'b0;
+        open_frame     = 1'b0;
+        header_counted = 1'b0;
+      end
+      return;
     end
     if (frame_valid) begin
       if (current_beat >= int'(frame_beats[int'(current_entry.slot) * FrameDepth + int'(current_entry.frame)])) begin
@@ -912,7 +977,7 @@ module decode_engine_tb;
       int pod;
       line = config_memory[phase_slot * ConfigDepth + i];
       pod  = int'(line[67:64]);
-      if (pod < 4 && int'(line[63:44]) < block_index[pod]) begin
+      if (pod < 4 && !line[69] && int'(line[63:44]) < block_index[pod]) begin
         block_index[pod] = int'(line[63:44]);
       end
     end
@@ -933,7 +998,8 @@ module decode_engine_tb;
       int pod;
       line = latency_memory[phase_slot * FrameDepth + f];
       pod  = int'(line[91:88]);
-      if (pod < 4 && int'(line[87:64]) < next_index[pod] && !frame_received[phase_slot * FrameDepth + f]) begin
+      if (pod < 4 && int'(line[87:64]) < next_index[pod] && !frame_received[phase_slot * FrameDepth + f]
+          && !open_channel[beat_line(phase_slot, f, 0)[44:40]]) begin
         config_wait_list.push_back(f);
       end
     end
@@ -950,6 +1016,7 @@ module decode_engine_tb;
     logic        check;
     logic [31:0] expected;
     logic [31:0] mask;
+    logic        live;
   } access_t;
 
   access_t     access_queue [$];
@@ -970,7 +1037,15 @@ module decode_engine_tb;
   bit          r_hold          = 1'b0;
   logic [33:0] r_held;
 
+  // global channel of a pod register address
+  function automatic int register_channel(logic [11:0] address);
+    return int'({address[10:9], address[6:4]});
+  endfunction
+
   function automatic void begin_access(access_t next);
+    if (next.live) begin
+      live_first[register_channel(next.write_address)] = next_index[int'(next.write_address[10:9])];
+    end
     access       = next;
     access_busy  = 1'b1;
     aw_done      = !next.do_write;
@@ -1033,6 +1108,9 @@ module decode_engine_tb;
         end
         b_done = 1'b1;
         shadow_write(access.write_address, access.write_data);
+        if (access.live) begin
+          live_last[register_channel(access.write_address)] = next_index[int'(access.write_address[10:9])];
+        end
       end else begin
         b_hold = 1'b1;
         b_held = bresp_s;
@@ -1318,7 +1396,8 @@ module decode_engine_tb;
       return;
     end
 
-    if (pod < 4 && (next_index[pod] < int'(line[63:44]) || rec_valid[pod])) begin
+    // a live write goes out while its pod's records keep coming
+    if (pod < 4 && (next_index[pod] < int'(line[63:44]) || (rec_valid[pod] && !line[69]))) begin
       return;
     end
     if (line[68]) begin
@@ -1345,7 +1424,10 @@ module decode_engine_tb;
     // the wait flag starts a group of its own, because its frames must come out first.
     config_group = 0;
     forever begin
-      config_ticket = push_access(write_access(line[43:32], line[31:0]));
+      access_t next;
+      next          = write_access(line[43:32], line[31:0]);
+      next.live     = line[69];
+      config_ticket = push_access(next);
       if (readback_live) begin
         shadow_write(line[43:32], line[31:0]);
         config_ticket = push_access(readback_access(line[43:32]));
@@ -1556,9 +1638,27 @@ module decode_engine_tb;
     end
   endtask
 
+  // channels that the slot's restart points name
+  function automatic void open_live_channels(int slot);
+    for (int c = 0; c < 32; c++) begin
+      open_channel[c] = 1'b0;
+      live_first[c]   = -1;
+      live_last[c]    = -1;
+      open_beats[c].delete();
+    end
+    for (int i = 0; i < restart_count[slot]; i++) begin
+      logic [95:0] line;
+      line = restart_memory[slot * RestartDepth + i];
+      if (line[95:92] == 4'd1) begin
+        open_channel[int'({line[89:88], line[82:80]})] = 1'b1;
+      end
+    end
+  endfunction
+
   task automatic start_phase(int slot, logic [39:0] offset, bit may_lose, bit hits_free);
     phase_slot   = slot;
     phase_offset = offset;
+    open_live_channels(slot);
     for (int p = 0; p < 4; p++) begin
       next_index[p] = 0;
       gap_left[p]   = honor_gaps ? int'(record_line(slot, p, 0)[79:64]) : 0;
@@ -1611,6 +1711,126 @@ module decode_engine_tb;
         end
       end
     end
+  endfunction
+
+  // A restart point gives the first kept frames of the plain run, its extra frames and the
+  // plain run's frames from resumed on. Some point in the write's range must give exactly
+  // the beats that came.
+  function automatic void judge_open_channels(int slot);
+    for (int c = 0; c < 32; c++) begin
+      int          plain [$];
+      int          lowest;
+      int          highest;
+      int          listed;
+      int          matched;
+      int          best;
+      int          best_point;
+      logic [72:0] best_got;
+      logic [72:0] best_want;
+      if (!open_channel[c]) begin
+        continue;
+      end
+      for (int f = 0; f < frame_count[slot]; f++) begin
+        if (int'(beat_line(slot, f, 0)[44:40]) == c) begin
+          plain.push_back(f);
+        end
+      end
+      if (live_first[c] < 0 || live_last[c] < 0) begin
+        fail($sformatf("channel %0d: its live write was never answered", c));
+        continue;
+      end
+      // records accepted just before the write may still be inside the pod
+      lowest     = live_first[c] - 16;
+      highest    = live_last[c];
+      listed     = -1;
+      matched    = -1;
+      best       = -1;
+      best_point = -1;
+      best_got   = '0;
+      best_want  = '0;
+      for (int i = 0; i < restart_count[slot]; i++) begin
+        logic [95:0] line;
+        int          point;
+        int          same;
+        int          extra;
+        bit          header;
+        line = restart_memory[slot * RestartDepth + i];
+        if (line[95:92] != 4'd1 || int'({line[89:88], line[82:80]}) != c) begin
+          continue;
+        end
+        point = int'(line[79:56]);
+        if (point > listed) begin
+          listed = point;
+        end
+        if (point < lowest || point > highest || matched >= 0) begin
+          continue;
+        end
+
+        restart_beats.delete();
+        for (int k = 0; k < int'(line[55:40]); k++) begin
+          for (int b = 0; b < frame_beats[slot * FrameDepth + plain[k]]; b++) begin
+            restart_beats.push_back(expected_beat(plain_entry(slot, plain[k]), b)[72:0]);
+          end
+        end
+        header = 1'b1;
+        extra  = 0;
+        for (int j = i + 1; extra < int'(line[23:16]); j++) begin
+          logic [72:0] beat;
+          beat = restart_memory[slot * RestartDepth + j][72:0];
+          if (header) begin
+            beat[39:0] = beat[39:0] + phase_offset;
+          end
+          header = beat[72];
+          if (beat[72]) begin
+            extra++;
+          end
+          restart_beats.push_back(beat);
+        end
+        for (int k = int'(line[39:24]); k < plain.size(); k++) begin
+          for (int b = 0; b < frame_beats[slot * FrameDepth + plain[k]]; b++) begin
+            restart_beats.push_back(expected_beat(plain_entry(slot, plain[k]), b)[72:0]);
+          end
+        end
+
+        same = 0;
+        while (same < restart_beats.size() && same < open_beats[c].size()
+               && restart_beats[same] == open_beats[c][same]) begin
+          same++;
+        end
+        if (same == restart_beats.size() && same == open_beats[c].size()) begin
+          matched = point;
+        end else if (same > best) begin
+          best       = same;
+          best_point = point;
+          best_got   = same < open_beats[c].size() ? open_beats[c][same] : '0;
+          best_want  = same < restart_beats.size() ? restart_beats[same] : '0;
+        end
+      end
+
+      if (listed < highest) begin
+        fail($sformatf("channel %0d: the live write issued at record %0d was answered at record %0d, past the last restart point listed (%0d)",
+                       c, live_first[c], highest, listed));
+      end else if (matched < 0) begin
+        fail($sformatf("channel %0d: %0d beats fit no single restart between records %0d and %0d (write issued at record %0d, %0d frames without a restart)",
+                       c, open_beats[c].size(), lowest, highest, live_first[c], plain.size()));
+        if (best_point >= 0) begin
+          fail($sformatf("channel %0d: nearest is a restart before record %0d, which differs at beat %0d: got %s, expected %s",
+                         c, best_point, best, beat_text(best_got), beat_text(best_want)));
+        end
+      end else begin
+        note($sformatf("channel %0d: frames of one restart before record %0d (write issued at record %0d, answered at %0d)",
+                       c, matched, live_first[c], live_last[c]));
+      end
+    end
+  endfunction
+
+  function automatic entry_t plain_entry(int slot, int frame);
+    entry_t entry;
+    entry           = '0;
+    entry.slot      = 2'(slot);
+    entry.frame     = 20'(frame);
+    entry.offset    = phase_offset;
+    return entry;
   endfunction
 
   task automatic wait_frames(int idle_limit);
@@ -1743,21 +1963,33 @@ module decode_engine_tb;
     axil_write_read(12'h800, 32'h0002_a5a5);
   endtask
 
+  // Every case of a rate window stays inside the record-rate bound, so a refused record
+  // in the window fails; the figure is the lowest pod over all windows of the run.
+  int rate_lowest = -1;
+
   function automatic void print_rate();
     longint lowest;
+    longint length;
     lowest = Unbounded;
+    length = window_end - window_start;
     for (int p = 0; p < 4; p++) begin
-      if (window_offered[p] != window_end - window_start) begin
+      if (window_offered[p] != length) begin
         fail($sformatf("pod %0d was offered a record in %0d of %0d window cycles", p,
-                       window_offered[p], window_end - window_start));
+                       window_offered[p], length));
+      end
+      if (window_accepted[p] < length) begin
+        fail($sformatf("pod %0d took %0d records in %0d window cycles, with one offered in each",
+                       p, window_accepted[p], length));
       end
       if (window_accepted[p] < lowest) begin
         lowest = window_accepted[p];
       end
     end
     note($sformatf("window accepted %0d %0d %0d %0d of %0d", window_accepted[0], window_accepted[1],
-                   window_accepted[2], window_accepted[3], window_end - window_start));
-    $display("FIGURE record_rate_pct %0d", lowest * 100 / (window_end - window_start));
+                   window_accepted[2], window_accepted[3], length));
+    if (rate_lowest < 0 || int'(lowest * 100 / length) < rate_lowest) begin
+      rate_lowest = int'(lowest * 100 / length);
+    end
   endfunction
 
   // TESTS
@@ -1780,12 +2012,17 @@ module decode_engine_tb;
     apply_config(0, axil_random, 1'b0);
     clear_trigger_counts();
     if (measure_rate) begin
-      window_start = core_count + 2000;
-      window_end   = window_start + 10000;
+      int shortest;
+      shortest = Unbounded;
       for (int p = 0; p < 4; p++) begin
+        if (record_count[0][p] < shortest) begin
+          shortest = record_count[0][p];
+        end
         window_accepted[p] = 0;
         window_offered[p]  = 0;
       end
+      window_start = core_count + 2000;
+      window_end   = core_count + shortest - 400;
     end
     start_phase(0, 40'h0, 1'b0, 1'b0);
     wait_streams(60000);
@@ -1798,6 +2035,48 @@ module decode_engine_tb;
     end
     if (measure_latency && latency_frames == 0) begin
       fail("no frame latency measured");
+    end
+  endtask
+
+  // A second case in the same run once the first has drained, with the registers that it
+  // writes before traffic and a rate window over its shortest stream. The counters were
+  // read after the first case, so only quiet is checked here.
+  task automatic run_next_phase(string name);
+    logic [39:0] offset;
+    int          shortest;
+    bit          any_open;
+    load_case(1, name);
+    apply_config(1, 1'b0, 1'b0);
+    clear_trigger_counts();
+    offset = fresh_offset();
+    if (measure_rate) begin
+      shortest = Unbounded;
+      for (int p = 0; p < 4; p++) begin
+        if (record_count[1][p] < shortest) begin
+          shortest = record_count[1][p];
+        end
+        window_accepted[p] = 0;
+        window_offered[p]  = 0;
+      end
+      window_start = core_count + 200;
+      window_end   = core_count + shortest - 200;
+    end
+    start_phase(1, offset, 1'b0, 1'b0);
+    wait_streams(60000);
+    wait_frames(12000);
+    any_open = 1'b0;
+    for (int c = 0; c < 32; c++) begin
+      any_open |= open_channel[c];
+    end
+    if (any_open) begin
+      wait_settled(300);
+      judge_open_channels(1);
+    end
+    stop_streams();
+    check_quiet(300);
+    check_trigger_totals(1'b1);
+    if (measure_rate && core_count < window_end) begin
+      fail($sformatf("%s ended before the rate window closed", name));
     end
   endtask
 
@@ -1927,6 +2206,7 @@ module decode_engine_tb;
     end
     if (mask[ResetBlock] || mask[ResetCore]) begin
       in_frame       = 1'b0;
+      open_frame     = 1'b0;
       header_counted = 1'b0;
       result_hold    = 1'b0;
     end
@@ -2107,6 +2387,7 @@ module decode_engine_tb;
         honor_gaps   = 1'b0;
         measure_rate = 1'b1;
         run_case("workload", 1'b0);
+        run_next_phase("workload_b");
       end
       "latency": begin
         measure_latency = 1'b1;
@@ -2131,6 +2412,8 @@ module decode_engine_tb;
         axil_random   = 1'b1;
         readback_live = 1'b1;
         run_case("config_live", 1'b1);
+        ready_mode = 0;
+        run_next_phase("config_live_b");
       end
       "corners": begin
         run_case("corners", 1'b0);

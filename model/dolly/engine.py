@@ -4,6 +4,13 @@ PODS = 4
 PREDICATES = 10
 INITIAL = 0xF
 WAIT_FLAG = 1
+LIVE_FLAG = 2
+
+# Restart points listed for a live write, counted in records from the write's index. The
+# write is issued once its index is reached, and records still inside the pod may be
+# decoded on either side of it.
+LIVE_BEFORE = 16
+LIVE_AFTER = 300
 
 # Core cycles between the acceptance of a time mark and the local timebase reaching its
 # full rate, plus the cycle in which the next record stops it. A frame whose last point
@@ -22,6 +29,10 @@ class Write:
     @property
     def wait(self):
         return bool(self.flags & WAIT_FLAG)
+
+    @property
+    def live(self):
+        return bool(self.flags & LIVE_FLAG)
 
 
 class Predicates:
@@ -111,11 +122,26 @@ class Result:
         self.frames = frames
         self.bits_per_record = bits_per_record
         self.cycles = cycles
+        self.restarts = []
 
     def beats(self):
         for frame in self.frames:
             for beat in frame_beats(frame):
                 yield beat
+
+
+class RestartPoint:
+    """Outcome of a live write whose restart lands before record index of its pod: the
+    channel delivers its first kept frames of the plain run, then extra, then the plain
+    run's frames from resumed on."""
+
+    def __init__(self, pod, channel, index, kept, resumed, extra):
+        self.pod = pod
+        self.channel = channel
+        self.index = index
+        self.kept = kept
+        self.resumed = resumed
+        self.extra = extra
 
 
 def frame_beats(frame):
@@ -215,6 +241,7 @@ def run(writes, streams, trace=()):
     bits = []
     channel_bits = []
     cycles = []
+    live = []
     for pod, decoder in enumerate(decoders):
         stream = streams[pod]
         for index, (_, record) in enumerate(stream):
@@ -223,6 +250,10 @@ def run(writes, streams, trace=()):
                 if window is None:
                     continue
                 channel = window[1] >> 2
+                if write.live:
+                    check_live(decoder, write, window[1])
+                    live.append(write)
+                    continue
                 if window[1] < 32 and decoder.busy(channel, decoder.last_time or 0):
                     raise ValueError("pod %d record %d: settings of busy channel %d rewritten" % (
                         pod, index, channel))
@@ -254,7 +285,77 @@ def run(writes, streams, trace=()):
     frames.sort(key=lambda f: (f.end_time, f.pod, f.channel))
     result = Result(frames, bits, cycles)
     result.channel_bits = channel_bits
+    for write in live:
+        if predicate_events[write.pod]:
+            raise ValueError("pod %d: a live write and predicate writes in one stream" % write.pod)
+        result.restarts += restart_points(writes, streams, write, frames, initial)
     return result
+
+
+def check_live(decoder, write, word):
+    """A live write keeps the value that the register holds, so that only its restart
+    point is free."""
+    if word >= 32 or word & 3 == 3:
+        raise ValueError("pod %d record %d: live write to pod word %d" % (
+            write.pod, write.index, word))
+    held = decoder.registers[word]
+    decoder.write(word, write.data, restart=False)
+    if decoder.registers[word] != held:
+        raise ValueError("pod %d record %d: live write changes pod word %d" % (
+            write.pod, write.index, word))
+
+
+def frame_key(frame):
+    return (frame.timestamp, frame.protocol, frame.code, tuple(frame.data), frame.hits)
+
+
+def restart_points(writes, streams, write, frames, predicates):
+    """The outcome of the write's restart at each point of its listed range."""
+    pod = write.pod
+    channel = pod_window(write.address)[1] >> 2
+    stream = streams[pod]
+    plain = [frame_key(f) for f in frames if f.pod == pod and f.channel == channel]
+    initial = []
+    timed = {}
+    for other in writes:
+        window = pod_window(other.address)
+        if window is None or window[0] != pod:
+            continue
+        if other.pod == INITIAL:
+            initial.append((window[1], other.data))
+        elif not other.live:
+            timed.setdefault(other.index, []).append((window[1], other.data))
+    points = []
+    last = min(len(stream) - 1, write.index + LIVE_AFTER)
+    for index in range(max(1, write.index - LIVE_BEFORE), last + 1):
+        decoder = PodDecoder(pod)
+        for word, data in initial:
+            decoder.write(word, data)
+        for position, (_, record) in enumerate(stream):
+            for word, data in timed.get(position, []):
+                decoder.write(word, data)
+            if position == index:
+                decoder.restart(channel)
+            decoder.process(position, record)
+        chosen = []
+        for frame in decoder.finish():
+            if frame.channel != channel:
+                continue
+            if frame.end_record is None and not is_mark(stream[-1][1]):
+                continue
+            frame.hits = predicates.hits(frame)
+            chosen.append(frame)
+        outcome = [frame_key(frame) for frame in chosen]
+        kept = 0
+        while kept < min(len(plain), len(outcome)) and plain[kept] == outcome[kept]:
+            kept += 1
+        tail = 0
+        while (tail < min(len(plain), len(outcome)) - kept
+               and plain[-1 - tail] == outcome[-1 - tail]):
+            tail += 1
+        extra = chosen[kept:len(outcome) - tail]
+        points.append(RestartPoint(pod, channel, index, kept, len(plain) - tail, extra))
+    return points
 
 
 def check_predicate_events(initial, events):

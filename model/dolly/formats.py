@@ -46,6 +46,20 @@ def latency_word(frame):
             | (int(frame.end_time) & 0xFFFFFFFFFF))
 
 
+def restart_words(result):
+    words = []
+    for point in result.restarts:
+        if point.kept > 0xFFFF or point.resumed > 0xFFFF or len(point.extra) > 0xFF:
+            raise ValueError("pod %d record %d: restart outcome does not fit" % (
+                point.pod, point.index))
+        words.append((1 << 92) | (point.pod << 88) | (point.channel << 80)
+                     | (point.index << 56) | (point.kept << 40) | (point.resumed << 24)
+                     | (len(point.extra) << 16))
+        for frame in point.extra:
+            words += [(2 << 92) | beat_word(b) for b in frame_beats(frame)]
+    return words
+
+
 def write_case(directory, name, writes, streams, result):
     base = os.path.join(directory, name)
     write_lines(base + ".cfg.hex", [config_word(w) for w in writes], 18)
@@ -56,3 +70,5 @@ def write_case(directory, name, writes, streams, result):
         beats += [beat_word(b) for b in frame_beats(frame)]
     write_lines(base + ".exp.hex", beats, 19)
     write_lines(base + ".lat.hex", [latency_word(f) for f in result.frames], 24)
+    if result.restarts:
+        write_lines(base + ".alt.hex", restart_words(result), 24)
