@@ -603,7 +603,7 @@ def i2c_sequence(wave, start, quarter, pod, rng, splits):
 def workload():
     case = Case("workload", "back_to_back", seed=22)
     rng = case.random
-    target = 12400
+    target = 10400
 
     # pod 0: CAN on channel 0 gaining about three bits a record, slow channels 1 to 7
     unit0 = 16
@@ -1477,7 +1477,7 @@ def timebase_guard():
 # largest records per pod and estimated cycles, which keep the bench run short
 BUDGETS = {
     "protocols": (1927, 3000),
-    "workload": (12405, 12404),
+    "workload": (10405, 10404),
     "latency": (250, 3000),
     "frameheavy": (3003, 3002),
     "config_live": (1505, 3010),
