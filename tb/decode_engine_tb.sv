@@ -877,6 +877,7 @@ module decode_engine_tb;
   logic [39:0] pod_timestamp      [4];
   longint      accept_core        [4][RecordDepth];
   logic [39:0] last_timestamp     = '0;
+  longint      last_stamp_core    = 0;   // cycle in which last_timestamp was taken
   bit  [3:0]   mark_pending       = 4'b0000;
 
   // rate window
@@ -907,7 +908,8 @@ module decode_engine_tb;
         window_accepted[pod]++;
       end
       if (rec_data[pod][39:0] > last_timestamp) begin
-        last_timestamp = rec_data[pod][39:0];
+        last_timestamp  = rec_data[pod][39:0];
+        last_stamp_core = core_count;
       end
       rec_valid[pod] = 1'b0;
       if (mark_pending[pod]) begin
@@ -2048,7 +2050,10 @@ module decode_engine_tb;
     load_case(1, name);
     apply_config(1, 1'b0, 1'b0);
     clear_trigger_counts();
-    offset = fresh_offset();
+
+    // The timebases have run on at 16 units a cycle since the last time mark, so the new
+    // records are stamped past where they can have reached.
+    offset = (last_timestamp + 40'(16 * (core_count - last_stamp_core)) + 40'h1_0000) & ~40'hffff;
     if (measure_rate) begin
       shortest = Unbounded;
       for (int p = 0; p < 4; p++) begin
