@@ -125,7 +125,7 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test command: the model tests, the content-dates self-test, then the unit tests, `signoff run --only lock,design,bench,mutants,coverage` and the pod's flow through global placement (without the placer's timing- and routability-driven modes, which the level checks and the early run do not judge) with its level checks side by side, the floorplan check's bad case, `signoff run --early` on both levels, and the reset X-check with its bad case |
+| `make test` | the CI test command: the model tests, the floorplan check's bad cases, the runners' stand-in testbenches and the content-dates self-test, then side by side the unit tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels (the top with `-j` set by `FLOW_CORES`, the pod with `-j 4`) and the pod's flow through global placement (without the placer's timing- and routability-driven modes, which the level checks and the early run do not judge) with its level checks, then `signoff run --early` on both levels and the reset X-check with its bad case |
 | `make bench` | builds the block bench with Verilator and runs every case |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make decode_pod-place-gp`, `make decode_engine-route` | a level through a stage; `make LEVEL-do-STEP` runs one ORFS step from the saved database before it |
@@ -134,7 +134,8 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make own-checks` | the project's own checks on the final databases (table above) |
 | `make pictures` | the layout pictures in `runs/` from the final DEFs |
 | `make decode_pod-cts-probe` | the pod's clock tree alone on its placed database at other distances between buffers (estimates, `runs/unchain_pass.rst`) |
-| `make signoff` | every level to GDS, the full sign-off runs and the project's own checks (hours; outside CI) |
+| `make views` | the hand-off of both levels under `build/handoff/` from the final databases: GDS, netlist, LEF, extracted wires per corner, and for each mode and corner the sign-off SDC written out resolved with a timing view written from it in a session of its own, then the clock report; every written SDC is loaded alone in `sta` on the handed-over files and must time as where it was written (`make views-check-fails` runs its bad copies) |
+| `make signoff` | every level to GDS, with the top's level checks and floorplan check (`make decode_engine-ci`) once it is placed, the hand-off, then the full sign-off runs and the project's own checks (hours; outside CI) |
 
 Every `make` first gives each tracked file whose content is unchanged the date that it
 had when it was recorded (`scripts/content_dates.py`, manifest `build/content_dates.json`),
