@@ -299,6 +299,7 @@ def handover(case, pod, wave, time, spare, settings):
 
 
 SHORT_CHARACTERS = [0x00, 0x1F, 0x15, 0x00, 0x0A, 0x1F, 0x13]
+INVERT_ONLY = 0x8    # CH_CONTROL of a channel that is off, with its invert bit
 
 
 def protocols():
@@ -366,7 +367,11 @@ def protocols():
         end = can_sequence(source, 1, time, can_unit, 0, pod, rng)
         mirror(wave, source, time, end, {1: [(t, flips[t]) for t in can_lanes]})
 
+        # The clock and select channels are off with their invert bits set, which the SPI
+        # data channels must not apply to them
         settings = {t: (0, 0, 0) for t in range(8)}
+        settings[clock] = (INVERT_ONLY, 0, 0)
+        settings[select] = (INVERT_ONLY, 0, 0)
         for index, target in enumerate(data_lanes):
             settings[target] = (spi_control(clock, select, pod, data_invert if index % 2 else 0),
                                 0, 20 * half)
@@ -1474,6 +1479,48 @@ def timebase_guard():
     return case
 
 
+# IDLE DEADLINES
+
+# Each UART lane's idle time ends a few units after the stop sample of a character whose
+# last edge ends its start bit (0xFF), or at or just before it, so a deadline that is off
+# by a few units changes the frames. Toggles of the lanes that are off put records of
+# every step size between each last edge and its stop sample.
+DEADLINE_LANES = (0, 1, 2, 3, 7)
+DEADLINE_SPARES = (4, 5, 6)
+DEADLINE_UNITS = (16, 19, 22, 25, 29)
+DEADLINE_MARGINS = (1, 2, 3, 0, -1, 1, -2)
+DEADLINE_CHARACTERS = (0xFF, 0xFF, 0xFF, 0x00, 0x7F, 0xFE)
+DEADLINE_RECORDS = 1800
+
+
+def deadlines():
+    case = Case("deadlines", "back_to_back", seed=77)
+    rng = case.random
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        for index, channel in enumerate(DEADLINE_LANES):
+            unit = DEADLINE_UNITS[(index + pod) % len(DEADLINE_UNITS)]
+            margin = DEADLINE_MARGINS[(index + 3 * pod) % len(DEADLINE_MARGINS)]
+            case.channel(pod, channel, uart_control(), unit, unit // 2 + 8 * unit + margin)
+            time = 1000 + 13 * index + 5 * pod
+            while time < 40000:
+                end = uart(wave, channel, time, rng.choice(DEADLINE_CHARACTERS), unit)
+                stop_sample = end - unit + unit // 2
+                if rng.random() < 0.25:
+                    # the next start bit cuts the stop bit just ahead of its sample
+                    time = stop_sample - rng.randrange(1, unit // 2)
+                else:
+                    time = end + rng.randrange(4 * unit)
+        time = 1000
+        while time < 40000:
+            time += rng.randrange(3, 13)
+            spare = rng.choice(DEADLINE_SPARES)
+            wave.set(spare, time, 1 - wave.level(spare))
+        trim(wave, DEADLINE_RECORDS)
+    case.predicate(0, 0xFF, 0xFF, 0, 0, protocol_mask(UART), 0xFFFFFFFF)
+    return case
+
+
 # largest records per pod and estimated cycles, which keep the bench run short
 BUDGETS = {
     "protocols": (1927, 3000),
@@ -1488,11 +1535,12 @@ BUDGETS = {
     "timebase_guard": (390, 2460),
     "workload_b": (7003, 7002),
     "config_live_b": (1100, 1100),
+    "deadlines": (1803, 1802),
 }
 
 CASES = [protocols, workload, workload_b, latency, frameheavy, config_live, config_live_b,
          lambda: reset_phase("reset_a", 1000, 77),
-         lambda: reset_phase("reset_b", 400000, 88), heavy_bits, corners, timebase_guard]
+         lambda: reset_phase("reset_b", 400000, 88), heavy_bits, corners, timebase_guard, deadlines]
 
 
 def main(argv):

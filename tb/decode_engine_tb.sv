@@ -2427,6 +2427,7 @@ module decode_engine_tb;
       "timebase_guard": begin
         run_case("timebase_guard", 1'b0);
         check_guard(64);
+        run_next_phase("deadlines");
       end
       "reset_single", "reset_length": begin
         ready_mode = 1;
