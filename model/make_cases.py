@@ -1483,14 +1483,15 @@ def timebase_guard():
 
 # Each UART lane's idle time ends a few units after the stop sample of a character whose
 # last edge ends its start bit (0xFF), or at or just before it, so a deadline that is off
-# by a few units changes the frames. Toggles of the lanes that are off put records of
-# every step size between each last edge and its stop sample.
-DEADLINE_LANES = (0, 1, 2, 3, 7)
-DEADLINE_SPARES = (4, 5, 6)
+# by a few units changes the frames. SPI on lanes 4 to 6 and toggles of lane 7 put records
+# of every step size between each last edge and its stop sample.
+DEADLINE_LANES = (0, 1, 2, 3)
 DEADLINE_UNITS = (16, 19, 22, 25, 29)
 DEADLINE_MARGINS = (1, 2, 3, 0, -1, 1, -2)
 DEADLINE_CHARACTERS = (0xFF, 0xFF, 0xFF, 0x00, 0x7F, 0xFE)
-DEADLINE_RECORDS = 1800
+DEADLINE_RECORDS = 1300
+DEADLINE_END = 30000
+DEADLINE_SPARE = 7
 
 
 def deadlines():
@@ -1503,7 +1504,7 @@ def deadlines():
             margin = DEADLINE_MARGINS[(index + 3 * pod) % len(DEADLINE_MARGINS)]
             case.channel(pod, channel, uart_control(), unit, unit // 2 + 8 * unit + margin)
             time = 1000 + 13 * index + 5 * pod
-            while time < 40000:
+            while time < DEADLINE_END:
                 end = uart(wave, channel, time, rng.choice(DEADLINE_CHARACTERS), unit)
                 stop_sample = end - unit + unit // 2
                 if rng.random() < 0.25:
@@ -1511,13 +1512,28 @@ def deadlines():
                     time = stop_sample - rng.randrange(1, unit // 2)
                 else:
                     time = end + rng.randrange(4 * unit)
+
+        # SPI data on lane 4 changes between the sampling edge and the next edge of the
+        # other kind, and the clock and select channels have their invert bits set
+        mode = pod
+        # settings writes are slow in the bench, so the fields left at zero are not written
+        for word, value in ((16, spi_control(5, 6, mode)), (18, 2000), (20, INVERT_ONLY),
+                            (24, INVERT_ONLY)):
+            case.writes.append(Write(0, INITIAL, 0, pod_address(pod, word), value))
+        time = 1100
+        while time < DEADLINE_END:
+            half = rng.randrange(6, 11)
+            lag = rng.randrange(1, half) + (half if mode & 1 else 0)
+            lanes = {4: byte_bits([rng.randrange(256) for _ in range(rng.randrange(1, 4))])}
+            time = spi(wave, 5, 6, lanes, mode, half, time, lag=lag) + rng.randrange(20, 60) * half
+
         time = 1000
-        while time < 40000:
+        while time < DEADLINE_END:
             time += rng.randrange(3, 13)
-            spare = rng.choice(DEADLINE_SPARES)
-            wave.set(spare, time, 1 - wave.level(spare))
+            wave.set(DEADLINE_SPARE, time, 1 - wave.level(DEADLINE_SPARE))
         trim(wave, DEADLINE_RECORDS)
     case.predicate(0, 0xFF, 0xFF, 0, 0, protocol_mask(UART), 0xFFFFFFFF)
+    case.predicate(1, 0x00, 0x00, 0, 1, protocol_mask(SPI), 0xFFFFFFFF)
     return case
 
 
@@ -1535,7 +1551,7 @@ BUDGETS = {
     "timebase_guard": (390, 2460),
     "workload_b": (7003, 7002),
     "config_live_b": (1100, 1100),
-    "deadlines": (1803, 1802),
+    "deadlines": (1303, 1302),
 }
 
 CASES = [protocols, workload, workload_b, latency, frameheavy, config_live, config_live_b,

@@ -160,10 +160,12 @@ def spi_control(clock, select, mode, invert=0):
     return 2 | (invert << 3) | (clock << 4) | (select << 7) | (cpha << 10) | (cpol << 11)
 
 
-def spi(wave, clock, select, lanes, mode, half, start, inverts=None, pause=(0, 0)):
+def spi(wave, clock, select, lanes, mode, half, start, inverts=None, pause=(0, 0), lag=None):
     """One select period. lanes maps data channel to its bit list (MSB first bytes);
     every lane carries the same number of bits. pause (bit, delay) holds the clock still
-    before that bit. Returns the select rise time."""
+    before that bit. With lag, each bit after the first changes lag units after the
+    sampling edge of the bit before it instead of on the shifting edge. Returns the select
+    rise time."""
     cpol = (mode >> 1) & 1
     cpha = mode & 1
     inverts = inverts or {}
@@ -179,6 +181,9 @@ def spi(wave, clock, select, lanes, mode, half, start, inverts=None, pause=(0, 0
             change = start if index == 0 else leading - half
         else:
             change = leading
+        if lag is not None and index > 0:
+            change = sampled + lag
+        sampled = trailing if cpha else leading
         for channel, bits in lanes.items():
             wave.set(channel, change, bits[index] ^ inverts.get(channel, 0))
         wave.set(clock, leading, 1 - cpol)
