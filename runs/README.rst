@@ -589,3 +589,10 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - not run
      - not run
      - settings-write restart as an event in the chunk stream; ``restart_event.rst``
+   * - 6191f28
+     - 11 of 11 runs pass at both levels; 39.1 s in ``make bench`` and 42 s in the pod's
+       run, both on a loaded machine (37.9 s for the bench of 50e1f08 the same way)
+     - pod 26 of 30, top 26 of 30
+     - pod 16 of 20, top 17 of 20
+     - new ``deadlines`` phase of the ``timebase_guard`` run (UART stop samples at their
+       idle deadlines, SPI data off the shifting edge); ``mutant_survivors.rst``

@@ -54,10 +54,10 @@ b4a8d27, and the bench of commit 5bd3719. `runs/fifth_pass.rst` gives the detail
 |---|---|---|---|
 | record rate, lowest pod | 100% | 100% on the RTL of commit 882c0bd; 94% on that of commit 4db71d2 (pod 2, glitches past their idle deadlines; pods 0 and 1 at 98%); 100% in the fifth pass, before the run had its second phase `workload_b` | bench `workload` with both phases, `tests/bench/run.sh workload`; fifth-pass sign-off at both levels |
 | frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, fifth-pass sign-off |
-| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 36.2 s in the pod's run and 37.2 s in the top's full run, with the bench of commit 5bd3719; 40.9 s in the balance pass's pod run. With the second phases of `workload` and `config_live` (record rate, settings-write restart, CAN arming at ten, I2C SCL invert), 9 of 11 in 30.8 s on the RTL of commit 4db71d2 and 11 of 11 on that of commit 882c0bd (33.3 s in `make bench`) | fifth-pass sign-off at both levels; `runs/bench_time.rst`; pod sign-off `--only lock,design,bench` |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 36.2 s in the pod's run and 37.2 s in the top's full run, with the bench of commit 5bd3719; 40.9 s in the balance pass's pod run. With the second phases of `workload` and `config_live` (record rate, settings-write restart, CAN arming at ten, I2C SCL invert), 9 of 11 in 30.8 s on the RTL of commit 4db71d2 and 11 of 11 on that of commit 882c0bd (33.3 s in `make bench`). With the `deadlines` phase (commit 6191f28), 11 of 11 in 39.1 s in `make bench` and 42 s in the pod's sign-off run on a loaded machine, where the bench of commit 50e1f08 took 37.9 s | fifth-pass sign-off at both levels; `runs/bench_time.rst`; pod sign-off `--only lock,design,bench` |
 | coverage, lines and branches | 90% | 99.7% and 99.0% (pod 99.7% and 98.9%) | top and pod sign-off, fifth pass |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (25 and 13 on the bench of commit f8d12f2) | top sign-off, fifth pass (full run; and the CI run of commit 5bd3719) |
-| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 (24 and 18 on the bench before commit f8d12f2) | pod sign-off `--only bench,coverage,mutants`, bench of commit 5bd3719 |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 on the bench of commit 6191f28 (25 and 15 on that of commit 50e1f08); 26 of 30, 15 of 20 in the fifth pass | top sign-off `--only lock,design,bench,mutants`, `runs/mutant_survivors.rst`; top sign-off, fifth pass |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 on the benches of commits 50e1f08 and 6191f28; 26 of 30, 20 of 20 with the bench of commit 5bd3719 (24 and 18 on the bench before commit f8d12f2) | pod sign-off `--only lock,design,bench,mutants`, `runs/mutant_survivors.rst`; pod sign-off `--only bench,coverage,mutants`, bench of commit 5bd3719 |
 | pod cells without buffers and ties | 34,000 planned, 51,000 at most | 70,908 (68,858 on the RTL of the third pass) | pod sign-off, fifth pass |
 | pod setup, slow | >= 0 | -0.148 ns (77 endpoints, TNS -4.41 ns; lane 6 `estimate_q`); -0.912 ns in the balance pass | pod sign-off, fifth pass |
 | pod hold | >= 0 | passes: +0.106 ns slow, +0.018 ns fast, +0.028 ns shift fast (-0.0027 ns fast before the fourth ECO round) | pod sign-off, fifth pass |
