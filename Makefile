@@ -124,7 +124,8 @@ early:
 	signoff run signoff/decode_pod.toml --early build/decode_pod/results/3_3_place_gp.odb --out build/signoff/early_pod
 	signoff run signoff/decode_engine.toml --early build/decode_engine/results/1_2_yosys.v --out build/signoff/early_engine
 
-# The floorplan check must report exactly the misses planted in each bad case
+# The floorplan check must report exactly the misses planted in each bad case, and with
+# the utilization listed as pending it must print that miss as listed and fail on the rest
 FLOORPLAN_BAD = build/floorplan_bad
 
 floorplan-check-fails:
@@ -134,6 +135,12 @@ floorplan-check-fails:
 	! python3 scripts/check_floorplan.py decode_engine tests/cases/floorplan_bad_engine/floorplan.json \
 	  > $(FLOORPLAN_BAD)/decode_engine.txt
 	grep "^MISS" $(FLOORPLAN_BAD)/decode_engine.txt | diff tests/cases/floorplan_bad_engine/misses.txt -
+	printf 'floorplan_decode_pod_utilization  listed\n' > $(FLOORPLAN_BAD)/pending
+	! python3 scripts/check_floorplan.py decode_pod tests/cases/floorplan_bad/floorplan.json $(FLOORPLAN_BAD)/pending \
+	  > $(FLOORPLAN_BAD)/decode_pod_listed.txt
+	grep -qx "LISTED decode_pod: utilization as the floorplan starts is 0.380, target 0.52 +- 0.03 (floorplan_decode_pod_utilization in the pending list)" \
+	  $(FLOORPLAN_BAD)/decode_pod_listed.txt
+	grep "^MISS" $(FLOORPLAN_BAD)/decode_pod_listed.txt | diff <(tail -n +2 tests/cases/floorplan_bad/misses.txt) -
 
 # Four-state power-up through rst_n, on the synthesized netlists
 XCHECK_WORK ?= build/h_checks

@@ -254,7 +254,7 @@ $(1)-check:
 	  grep -E "^(CHECK FAIL|check_level|setup )" $$($(1)_REPORTS)/check_$$$$(basename $$$$sdc .sdc).log; \
 	  layout=0; \
 	done; \
-	python3 $$(FLOW_ROOT)/scripts/check_floorplan.py $(1) $$($(1)_REPORTS)/floorplan.json || status=1; \
+	python3 $$(FLOW_ROOT)/scripts/check_floorplan.py $(1) $$($(1)_REPORTS)/floorplan.json $$(FLOW_ROOT)/signoff/pending || status=1; \
 	exit $$$$status
 
 # Wires with a path of one point (flow/eco_open_paths.tcl) in a saved database, by

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Hold a level's floorplan report to the level's floorplan and scan targets.
 
-Usage: check_floorplan.py LEVEL REPORT.json
+Usage: check_floorplan.py LEVEL REPORT.json [PENDING]
 
 The report is written by the flow's level check from the placed database. Every miss is
 printed, and the exit status is 1 on any miss and 2 on an input that cannot be read.
+A miss whose key (floorplan_LEVEL_CHECK) stands in the pending list PENDING, when one is
+given, is printed as LISTED with that row and does not fail the check.
 """
 
 import fnmatch
@@ -69,8 +71,8 @@ class Checker:
         self.target = TARGETS[level]
         self.misses = []
 
-    def miss(self, message):
-        self.misses.append(message)
+    def miss(self, message, check=None):
+        self.misses.append((message, check))
 
     def run(self):
         self.check_utilization()
@@ -90,7 +92,8 @@ class Checker:
         goal, tolerance = self.target["utilization"]
         value = self.report["utilization"]["floorplan"]
         if abs(value - goal) > tolerance:
-            self.miss(f"utilization as the floorplan starts is {value:.3f}, target {goal:.2f} +- {tolerance:.2f}")
+            self.miss(f"utilization as the floorplan starts is {value:.3f}, target {goal:.2f} +- {tolerance:.2f}",
+                      "utilization")
 
     def check_outline(self):
         x1, y1, x2, y2 = self.report["die"]
@@ -292,11 +295,26 @@ def sample(box, step=5.0):
     ]
 
 
+def pending_rows(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and not fields[0].startswith("#"):
+                rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
         return 2
     level, path = sys.argv[1], sys.argv[2]
+    try:
+        pending = pending_rows(sys.argv[3]) if len(sys.argv) == 4 else {}
+    except OSError as error:
+        print(f"check_floorplan: cannot read {sys.argv[3]}: {error!r}", file=sys.stderr)
+        return 2
     if level not in TARGETS:
         print(f"check_floorplan: no targets for level {level}", file=sys.stderr)
         return 2
@@ -307,10 +325,16 @@ def main():
     except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
         print(f"check_floorplan: cannot read {path}: {error!r}", file=sys.stderr)
         return 2
-    for message in misses:
-        print(f"MISS {level}: {message}")
-    print(f"check_floorplan {level}: {len(misses)} misses")
-    return 1 if misses else 0
+    failing = 0
+    for message, check in misses:
+        key = f"floorplan_{level}_{check}"
+        if check is not None and key in pending:
+            print(f"LISTED {level}: {message} ({key} in the pending list)")
+        else:
+            print(f"MISS {level}: {message}")
+            failing += 1
+    print(f"check_floorplan {level}: {failing} misses, {len(misses) - failing} listed")
+    return 1 if failing else 0
 
 
 if __name__ == "__main__":
