@@ -497,6 +497,26 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - not run
      - 70,934 and 69,891 cells without buffers and ties
      - restart_event.rst
+   * - repair pass, repaired RTL (commit e54f824) with the new crossing uncertainty
+     - pod
+     - fourth ECO round (fill and GDS after it)
+     - -0.858 after the third round (flow's extraction); -0.658 after the tree
+     - -154.2 after the tree
+     - 5 fast endpoints under 0.05 after the fourth round's gates (flow)
+     - 0 at global route
+     - 0 after detailed route
+     - 81,423 cells in synthesis
+     - repair_pass.rst
+   * - repair pass, on the pod's tree-stage views
+     - top
+     - third ECO round
+     - -0.096 (flow's extraction)
+     -
+     - -0.110 mixed corners (flow)
+     - 0 at global route
+     - 0 after detailed route
+     - see record
+     - repair_pass.rst
 
 
 .. list-table:: Function runs
