@@ -500,9 +500,9 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
    * - repair pass, repaired RTL (commit e54f824) with the new crossing uncertainty
      - pod
      - fourth ECO round (fill and GDS after it)
-     - -0.858 after the third round (flow's extraction); -0.658 after the tree
+     - -0.859 after the fourth round (flow's extraction); -0.658 after the tree
      - -154.2 after the tree
-     - 5 fast endpoints under 0.05 after the fourth round's gates (flow)
+     - -0.137 mixed corners after the fourth round (flow)
      - 0 at global route
      - 0 after detailed route
      - 81,423 cells in synthesis

@@ -112,8 +112,8 @@ times, and hold -0.167 ns.
      - sizing along the worst paths (a ``sg13g2_buf_1`` on a marker-time wire to
        ``sg13g2_buf_8`` took its path from -1.75 to -0.33 ns), hold gates
    * - round 4
-     - not extracted before this record
-     -
+     - -0.859
+     - -0.137
      - 37 delay gates for the 43 func and 35 shift endpoints under 0.05 ns at the fast
        corner, 5 left
 

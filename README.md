@@ -25,7 +25,7 @@ the 51,000 allowed (70,934 before), so the core starts 56.2% full against 52% pl
 and the lane's 16 sample thresholds and the chunk builders' start times lengthen the
 pod's critical paths. Both levels were laid out again from synthesis on a new machine.
 The pod went through its four ECO rounds, after which the flow's own extraction read
-setup -0.858 ns at the slow corner (the chunk server's marker times, bit timing's
+setup -0.859 ns at the slow corner (the chunk server's marker times, bit timing's
 interval clock gates, `s_rec_tready`), against -0.148 ns at the fifth pass's sign-off.
 The top was routed and taken through its three ECO rounds on the pod's tree-stage views
 (setup -0.096 ns in the flow's extraction). Neither level has had a full sign-off run on
@@ -60,7 +60,7 @@ measured again.
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | pod sign-off, benches of commits 50e1f08 and 6191f28 |
 | pod cells without buffers and ties | 34,000 planned, 51,000 at most | 81,423 in synthesis (70,934 before the repairs) | synthesis report, repair pass |
 | pod utilization | 52% at floorplan | 56.2% as the floorplan starts (CI's placement); listed as `floorplan_decode_pod_utilization` | floorplan check, CI of commit 1d33f93 |
-| pod setup, slow | >= 0 | -0.858 ns after the third ECO round, in the flow's own extraction (sign-off not run); -0.148 ns in the fifth pass, before the repairs | ECO logs, repair pass |
+| pod setup, slow | >= 0 | -0.859 ns after the fourth ECO round, in the flow's own extraction (sign-off not run); -0.148 ns in the fifth pass, before the repairs | ECO logs, repair pass |
 | pod hold | >= 0 | 43 func and 35 shift endpoints under 0.05 ns at the fast corner before the fourth ECO round, which put in 37 delay gates and left 5 (flow's extraction; sign-off not run) | ECO logs, repair pass |
 | pod clocks, slew and capacitance, antenna | sign-off limits | not run on the repair pass; fifth pass: pass (port skew 0.294 ns, clock pin slew 119 ps, no antenna) | fifth-pass pod sign-off |
 | pod static IR drop, DRC, LVS | 2%, clean | not run on the repair pass; fifth pass: 0.10%, DRC 3 of 3 and LVS 12 of 12 on the main decks | fifth-pass pod sign-off |
