@@ -161,6 +161,52 @@ Synthesis 13 s, global placement 2 min, tree 7 min, global route 3 min, detailed
 
 The top's GDS merge needs the pod's final GDS, so it waited for the pod.
 
+Sign-off reads
+--------------
+
+With the pod final and its views written from the final database, the command ran the
+layout checks that fit the time left, with ``--only``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - result
+   * - pod
+     - size
+     - 81,393 cells (51,000 at most), listed
+   * - pod
+     - slack
+     - setup -0.8588 ns slow (367 of 26,827 endpoints, ``start_select_q[22]`` to
+       ``chunk_marker_time[105]``); hold -0.144 ns fast and -0.077 ns typical
+       (``write_pointer_q[4]`` to ``[5]`` in the ingest, 2 endpoints)
+   * - pod
+     - electrical
+     - ``start_select_q[22]`` drives 310.6 fF (300 allowed); slew passes
+   * - pod
+     - antenna
+     - passes
+   * - pod
+     - clocks
+     - passes (13 of 13): port skew 0.589 ns, clock pin slew 104 ps, register arrival
+       2.14 ns (``clk_bit``) and 2.29 ns (``clk_core``), slow
+   * - top
+     - slack
+     - setup +0.149 ns; hold -0.036 ns fast (``copy_q[132]`` to ``copy_q[124]`` in the
+       matcher, 1 endpoint)
+   * - top
+     - electrical
+     - 44 pins over the slew limit, worst 3.197 ns at a pod input diode (2.507 allowed)
+   * - top
+     - clocks
+     - ``clk_cfg`` port skew 0.659 ns (0.6 allowed); 318 ps of clock pin slew at four
+       matcher registers (typical corner)
+
+The top's misses come with its layout on the pod's tree-stage views; a round of its ECO
+on the final views is the next step. The pod's setup is set by the chunk server's choice
+of marker times across the pod, the worst path of the repaired RTL from placement on.
+
 CI
 --
 
@@ -174,8 +220,8 @@ Not done
 --------
 
 - No full sign-off run at either level on this pass, so IR drop, DRC, LVS, gate-level
-  simulation, crossings and the rest of the layout checks have no figure on the
-  repaired RTL; the top's gate-level ``tool:`` row was not tried again.
+  simulation, crossings and the rest of the layout checks have no
+  figure on the repaired RTL; the top's gate-level ``tool:`` row was not tried again.
 - The top was laid out and taken through its ECO on the pod's tree-stage views; the
   pod's final views have not timed it.
 - The project's own checks on final databases (flat timing, clock report, port timing,

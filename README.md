@@ -24,14 +24,19 @@ The repairs cost the pod area and `clk_bit` timing. Synthesis gives 81,423 cells
 the 51,000 allowed (70,934 before), so the core starts 56.2% full against 52% planned,
 and the lane's 16 sample thresholds and the chunk builders' start times lengthen the
 pod's critical paths. Both levels were laid out again from synthesis on a new machine.
-The pod went through its four ECO rounds, after which the flow's own extraction read
-setup -0.859 ns at the slow corner (the chunk server's marker times, bit timing's
-interval clock gates, `s_rec_tready`), against -0.148 ns at the fifth pass's sign-off.
-The top was routed and taken through its three ECO rounds on the pod's tree-stage views
-(setup -0.096 ns in the flow's extraction). Neither level has had a full sign-off run on
-this pass, and the project's own checks on final databases were not run again: the
-table says which figures are this pass's and which the fifth pass's, and
-`signoff/pending` lists what stands.
+The pod went through its four ECO rounds. On its final database `signoff run --only
+slack,clocks,electrical,antenna,size` read setup -0.859 ns at the slow corner on 367 endpoints
+(the chunk server's marker times), hold -0.144 ns at the fast corner on two ingest
+endpoints, one pin 10.6 fF over the capacitance limit, clocks and antenna clean and
+81,393 cells,
+against setup -0.148 ns at the fifth pass's sign-off. The top was routed and taken
+through its three ECO rounds on the pod's tree-stage views; timed on the pod's final
+views, `signoff run --only slack,clocks,electrical` read setup +0.149 ns, hold
+-0.036 ns at one matcher endpoint, 44 pins over the slew limit, `clk_cfg` port skew
+0.659 ns and 318 ps of clock slew at four matcher pins. Neither level has had a full
+sign-off run on this pass, and the project's own checks on final databases were not
+run again: the table says which figures are this pass's and which the fifth pass's,
+and `signoff/pending` lists what stands.
 
 ![Routed pod](runs/pod_routed.png)
 
@@ -44,9 +49,9 @@ are blank: KLayout reads their abstract as an empty cell (`make pictures`).
 
 Figures come from the repair pass (`runs/repair_pass.rst`) unless the row says fifth
 pass: the RTL and bench of commit 1d33f93 (the RTL is that of commit e54f824), with the
-flow of commit 7108c45. No sign-off layout check has run on this pass yet, so its
-layout figures come from the flow's own extraction in the ECO rounds (slow corner
-1.08 V 125 C, fast 1.32 V -40 C), as the rows say. A fifth-pass figure
+flow of commit 7108c45. Layout figures are the command's `--only` runs on the final
+databases (slow corner 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics), as the
+rows say. A fifth-pass figure
 (`runs/fifth_pass.rst`) was measured on the RTL before the repairs and has not been
 measured again.
 
@@ -58,13 +63,15 @@ measured again.
 | coverage, lines and branches | 90% | passes at both levels (3 of 3 items) | function runs, bench of commit 50e1f08 |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 (25 and 15 on the bench of commit 50e1f08) | top sign-off `--only lock,design,bench,mutants`, bench of commit 6191f28 |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | pod sign-off, benches of commits 50e1f08 and 6191f28 |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 81,423 in synthesis (70,934 before the repairs) | synthesis report, repair pass |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 81,393 in the final netlist, 81,423 in synthesis (70,934 before the repairs) | pod sign-off `size`, repair pass |
 | pod utilization | 52% at floorplan | 56.2% as the floorplan starts (CI's placement); listed as `floorplan_decode_pod_utilization` | floorplan check, CI of commit 1d33f93 |
-| pod setup, slow | >= 0 | -0.859 ns after the fourth ECO round, in the flow's own extraction (sign-off not run); -0.148 ns in the fifth pass, before the repairs | ECO logs, repair pass |
-| pod hold | >= 0 | 43 func and 35 shift endpoints under 0.05 ns at the fast corner before the fourth ECO round, which put in 37 delay gates and left 5 (flow's extraction; sign-off not run) | ECO logs, repair pass |
-| pod clocks, slew and capacitance, antenna | sign-off limits | not run on the repair pass; fifth pass: pass (port skew 0.294 ns, clock pin slew 119 ps, no antenna) | fifth-pass pod sign-off |
+| pod setup, slow | >= 0 | -0.859 ns (367 of 26,827 endpoints; the chunk server's marker times from `start_select_q`); -0.148 ns in the fifth pass, before the repairs | pod sign-off `--only slack,clocks,electrical,antenna,size`, repair pass |
+| pod hold | >= 0 | -0.144 ns fast, -0.077 ns typical (the ingest's `write_pointer_q[4]` into `[5]`, 2 endpoints) | same run |
+| pod slew and capacitance, antenna | sign-off limits | capacitance misses on one pin (`start_select_q[22]`, 310.6 fF against 300); slew passes; antenna passes | same run |
+| pod clocks | sign-off limits | pass (13 of 13): port skew 0.589 ns, clock pin slew 104 ps, register arrival 2.14 ns (`clk_bit`) and 2.29 ns (`clk_core`) at the slow corner | pod sign-off `--only clocks`, repair pass |
 | pod static IR drop, DRC, LVS | 2%, clean | not run on the repair pass; fifth pass: 0.10%, DRC 3 of 3 and LVS 12 of 12 on the main decks | fifth-pass pod sign-off |
-| top setup, hold, clocks, slew, IR drop, DRC, LVS | sign-off limits | not run on the repair pass (the top is laid out on the pod's tree-stage views, `runs/repair_pass.rst`); fifth pass: setup +0.335 ns, hold +0.043 ns fast, port skew 0.526 ns, IR 0.10%, DRC 3 of 3, LVS 11 of 11 | fifth-pass top sign-off |
+| top setup, hold, clocks, slew | sign-off limits | setup +0.149 ns; hold -0.036 ns fast at one matcher endpoint; 44 pins over the slew limit (3.197 ns at a pod diode, 2.507 allowed); `clk_cfg` port skew 0.659 ns (0.6 allowed); clock pin slew 318 ps at four matcher pins (typical). The top was laid out on the pod's tree-stage views and is timed on its final ones | top sign-off `--only slack,clocks,electrical`, repair pass |
+| top IR drop, DRC, LVS | 1%, clean | not run on the repair pass; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | fifth-pass top sign-off |
 | top floorplan (outline, pin sides, halos, layers) | the plan | passes on the placed top, 0 misses | `make decode_engine-ci`, repair pass |
 | flat timing, clock report, port timing | >= 0, 5.1 ns, 0.8 ns, 0.15 ns | not run on the repair pass; fifth pass: flat setup -0.249 ns, insertion 5.023 ns, skew 0.954 ns within a pod's `clk_core` sinks, trunk mismatch 0.061 ns, port input setup -0.998 ns | fifth-pass own checks |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
