@@ -25,11 +25,10 @@ the 51,000 allowed (70,934 before), so the core starts 56.2% full against 52% pl
 and the lane's 16 sample thresholds and the chunk builders' start times lengthen the
 pod's critical paths. Both levels were laid out again from synthesis on a new machine.
 The pod went through its four ECO rounds. On its final database `signoff run --only
-slack,clocks,electrical,antenna,size` read setup -0.859 ns at the slow corner on 367 endpoints
-(the chunk server's marker times), hold -0.144 ns at the fast corner on two ingest
-endpoints, one pin 10.6 fF over the capacitance limit, clocks and antenna clean and
-81,393 cells,
-against setup -0.148 ns at the fifth pass's sign-off. The top was routed and taken
+slack,clocks,electrical,antenna,size` read setup -0.859 ns at the slow corner on 367
+endpoints (the chunk server's marker times), hold -0.144 ns at the fast corner on two
+ingest endpoints, one pin 10.6 fF over the capacitance limit, clocks and antenna clean
+and 81,393 cells, against setup -0.148 ns at the fifth pass's sign-off. The top was routed and taken
 through its three ECO rounds on the pod's tree-stage views; timed on the pod's final
 views, `signoff run --only slack,clocks,electrical` read setup +0.149 ns, hold
 -0.036 ns at one matcher endpoint, 44 pins over the slew limit, `clk_cfg` port skew
