@@ -240,6 +240,7 @@ module bit_recovery (
   logic [7:0]          queue_pop;
   logic [7:0]          open_used;
   logic [7:0]          flush_grant;
+  logic [7:0]          serve;
 
   assign lanes_done = &lane_done;
 
@@ -305,6 +306,8 @@ module bit_recovery (
       .item_restart   (item_restart),
       .item_taken     (item_taken),
       .flush_grant    (flush_grant[c]),
+      .core_edge      (core_edge),
+      .serve          (serve[c]),
       .queue_pop      (queue_pop[c]),
       .open_used      (open_used[c]),
       .queue_valid    (queue_valid[c]),
@@ -326,6 +329,7 @@ module bit_recovery (
     .launch_edge       (launch_edge),
     .open_used         (open_used),
     .flush_grant       (flush_grant),
+    .serve             (serve),
     .queue_valid       (queue_valid),
     .queue_count       (queue_count),
     .queue_bits        (queue_bits),

@@ -15,6 +15,8 @@ module chunk_builder (
   output logic          item_taken,
   // serving
   input  logic          flush_grant,
+  input  logic          core_edge,
+  input  logic          serve,          // the server chooses this queue on the core edge
   input  logic          queue_pop,
   output logic          open_used,
   output logic          queue_valid,
@@ -22,7 +24,7 @@ module chunk_builder (
   output logic [15:0]   queue_bits,
   output logic [5:0]    queue_kind,
   output logic [14:0]   queue_position,
-  output logic [119:0]  queue_time,
+  output logic [119:0]  queue_time,     // START slots of a served queue, zero elsewhere
   output logic          queue_restart   // the chunk follows a restart
 );
 
@@ -300,7 +302,29 @@ module chunk_builder (
     end
   end
 
-  assign queue_time = open_buffer_q ? buffer_time[0] : buffer_time[1];
+  // SERVED TIMES
+  // The server's choice is registered here, beside the times, so that each select drives
+  // only local gates and the long wires to the server carry data alone. A waiting queue
+  // is neither loaded nor swapped before its pop, so its kinds and buffer still hold at
+  // the launch.
+  logic       served_q;
+  logic [2:0] start_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      served_q <= 1'b0;
+    end else if (core_edge) begin
+      served_q <= serve;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      start_slot[m] = served_q & (queue_kind[2 * m +: 2] == MARK_START);
+      queue_time[40 * m +: 40] = ({40{start_slot[m] & open_buffer_q}} & buffer_time[0][m])
+                               | ({40{start_slot[m] & !open_buffer_q}} & buffer_time[1][m]);
+    end
+  end
 
   clock_gate u_queue_gate (
     .clk         (clk),

@@ -7,12 +7,13 @@ module chunk_server (
   input  logic                launch_edge,   // this cycle ends between two clk_core edges
   input  logic [7:0]          open_used,
   output logic [7:0]          flush_grant,
+  output logic [7:0]          serve,         // one-hot choice, registered by the queues
   input  logic [7:0]          queue_valid,
   input  logic [7:0][4:0]     queue_count,
   input  logic [7:0][15:0]    queue_bits,
   input  logic [7:0][5:0]     queue_kind,
   input  logic [7:0][14:0]    queue_position,
-  input  logic [7:0][119:0]   queue_time,
+  input  logic [7:0][119:0]   queue_time,    // START slots of the served queue only
   input  logic [7:0]          queue_restart,
   output logic [7:0]          queue_pop,
   output logic                chunk_valid,
@@ -134,33 +135,20 @@ module chunk_server (
     end
   end
 
-  // ONLY START MARKERS CARRY A TIME
-  // Each marker slot has its own one-hot choice of queue, registered with the choice and
-  // set only where that queue holds a START marker in the slot. The times then pass one
-  // AND-OR level, and no select register drives all 120 bits. A waiting queue's kinds
-  // change only once it has been taken, so they still hold at the launch.
-  logic [2:0][7:0] start_select_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_select_q <= '0;
-    end else if (core_edge) begin
-      for (int m = 0; m < 3; m++) begin
-        for (int c = 0; c < 8; c++) begin
-          start_select_q[m][c] <= (chosen == 3'(c)) & (queue_kind[c][2 * m +: 2] == 2'd1);
-        end
-      end
-    end
+  // START TIMES
+  // Only the served queue drives its START slots, each queue having registered the
+  // choice beside its times, so the times pass a plain OR.
+  always_comb begin
+    serve = 8'd0;
+    serve[chosen] = 1'b1;
   end
 
   logic [119:0] start_times;
 
   always_comb begin
     start_times = 120'd0;
-    for (int m = 0; m < 3; m++) begin
-      for (int c = 0; c < 8; c++) begin
-        start_times[40 * m +: 40] = start_times[40 * m +: 40] | ({40{start_select_q[m][c]}} & queue_time[c][40 * m +: 40]);
-      end
+    for (int c = 0; c < 8; c++) begin
+      start_times = start_times | queue_time[c];
     end
   end
 
