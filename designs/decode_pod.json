@@ -6,6 +6,7 @@
     "rtl/bit_recovery.sv",
     "rtl/bit_timing.sv",
     "rtl/can_stuff_scan.sv",
+    "rtl/carry_select.sv",
     "rtl/chunk_builder.sv",
     "rtl/chunk_server.sv",
     "rtl/clock_gate.sv",

@@ -113,17 +113,6 @@ module bit_timing (
     return half_sum ^ {generate_bits[24:0], carry_in};
   endfunction
 
-  // 13-bit ripple add with its carry out on top
-  function automatic logic [13:0] block_sum(input logic [12:0] a, input logic [12:0] b, input logic carry_in);
-    logic [13:0] carry;
-    logic [12:0] sum;
-    carry[0] = carry_in;
-    for (int i = 0; i < 13; i++) begin
-      sum[i] = a[i] ^ b[i] ^ carry[i];
-      carry[i + 1] = (a[i] & b[i]) | (carry[i] & (a[i] ^ b[i]));
-    end
-    return {carry[13], sum};
-  endfunction
 
   for (genvar c = 0; c < 8; c++) begin : g_channel
     // remaining_q is the time left to the idle deadline. elapsed_q is the time since the
@@ -152,8 +141,8 @@ module bit_timing (
     // The remaining time less the step is formed in the load cycle, its sign being the
     // deadline's test, and registered. The remaining time is set from it in the next
     // cycle and read again at the next load, two cycles later at the earliest. The
-    // difference is a carry select of two 13-bit ripple blocks with kit muxes on the upper
-    // one, for the reason given at the lane's odd multiples.
+    // difference is a carry select of 7-bit ripple blocks: with two 13-bit blocks the
+    // repair pass's layout missed setup by 0.66 ns from the intake's step_delta.
     // The advance is the step, or the remaining time when the step passes the deadline,
     // so that the lane takes no sample at or after it. A deadline that has run out leaves
     // no time. The choice is made from a register, trim_q, set as the record enters the
@@ -163,31 +152,17 @@ module bit_timing (
     logic        state_load;
     logic        state_clock;
     logic [25:0] remaining_less;   // bit 25 is set when the step is the larger
-    logic [25:0] less_first;
-    logic [25:0] less_second;
-    logic [13:0] less_low;
-    logic [12:0] less_plain;
-    logic [12:0] less_carried;
 
-    assign less_first = {2'd0, remaining_q};
-    assign less_second = {1'b1, ~step_delta};
-    assign less_low = block_sum(less_first[12:0], less_second[12:0], 1'b1);
-    assign less_plain = 13'(block_sum(less_first[25:13], less_second[25:13], 1'b0));
-    assign less_carried = 13'(block_sum(less_first[25:13], less_second[25:13], 1'b1));
-    assign remaining_less[12:0] = less_low[12:0];
-
-    for (genvar i = 0; i < 13; i++) begin : g_less_pick
-      if (i != 11) begin : g_used
-        sg13g2_mux2_2 u_pick (
-          .A0 (less_plain[i]),
-          .A1 (less_carried[i]),
-          .S  (less_low[13]),
-          .X  (remaining_less[13 + i])
-        );
-      end else begin : g_unused
-        assign remaining_less[13 + i] = 1'b0;
-      end
-    end
+    carry_select #(
+      .WIDTH (26),
+      .BLOCK (7),
+      .USED  (26'h2ffffff)
+    ) u_less (
+      .a        ({2'd0, remaining_q}),
+      .b        ({1'b1, ~step_delta}),
+      .carry_in (1'b1),
+      .sum      (remaining_less)
+    );
 
     assign passed = remaining_less[25];
     assign advance[c] = trim_q ? {1'b0, remaining_q} : step_delta;
@@ -225,31 +200,26 @@ module bit_timing (
     // TRIM
     // The record that enters the step register loads the slot next, and its load sees the
     // remaining time as it is about to be set. The sign of that time less the record's
-    // step is taken through a carry select of two ripple blocks with a kit mux, for the
-    // reason given at the lane's odd multiples. The step's checks apply after it.
+    // step is taken through a carry select too. The step's checks apply after it.
     logic [23:0] trim_left;
-    logic [25:0] trim_first;
-    logic [25:0] trim_second;
-    logic        trim_low;
-    logic        trim_plain;
-    logic        trim_carried;
+    logic [25:0] trim_sum;
     logic        trim_less;
     logic        trim_d;
 
     assign trim_left = state_load ? remaining_d : remaining_q;
-    assign trim_first = {2'd0, trim_left};
-    assign trim_second = ~{1'b0, next_step};
-    assign trim_low = block_sum(trim_first[12:0], trim_second[12:0], 1'b1)[13];
-    assign trim_plain = block_sum(trim_first[25:13], trim_second[25:13], 1'b0)[12];
-    assign trim_carried = block_sum(trim_first[25:13], trim_second[25:13], 1'b1)[12];
 
-    sg13g2_mux2_2 u_trim_pick (
-      .A0 (trim_plain),
-      .A1 (trim_carried),
-      .S  (trim_low),
-      .X  (trim_less)
+    carry_select #(
+      .WIDTH (26),
+      .BLOCK (7),
+      .USED  (26'h2000000)
+    ) u_trim (
+      .a        ({2'd0, trim_left}),
+      .b        (~{1'b0, next_step}),
+      .carry_in (1'b1),
+      .sum      (trim_sum)
     );
 
+    assign trim_less = trim_sum[25];
     assign trim_d = !next_negative & (next_saturated | trim_less);
 
     always_ff @(posedge clk or negedge rst_n) begin
