@@ -8,6 +8,7 @@
     "rtl/bit_timing.sv",
     "rtl/can_stuff_scan.sv",
     "rtl/carry_select.sv",
+    "rtl/carry_tree.sv",
     "rtl/chunk_builder.sv",
     "rtl/chunk_server.sv",
     "rtl/clock_buffer.sv",
@@ -29,7 +30,8 @@
     "rtl/sram_1p_64x64.sv",
     "rtl/sram_2p_1024x32.sv",
     "rtl/sram_2p_512x32.sv",
-    "rtl/synchronizer.sv"
+    "rtl/synchronizer.sv",
+    "rtl/threshold.sv"
   ],
   "inc": [],
   "clocks": [

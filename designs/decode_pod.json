@@ -7,6 +7,7 @@
     "rtl/bit_timing.sv",
     "rtl/can_stuff_scan.sv",
     "rtl/carry_select.sv",
+    "rtl/carry_tree.sv",
     "rtl/chunk_builder.sv",
     "rtl/chunk_server.sv",
     "rtl/clock_gate.sv",
@@ -21,7 +22,8 @@
     "rtl/sram_1p_64x64.sv",
     "rtl/sram_2p_1024x32.sv",
     "rtl/sram_2p_512x32.sv",
-    "rtl/synchronizer.sv"
+    "rtl/synchronizer.sv",
+    "rtl/threshold.sv"
   ],
   "inc": [],
   "clocks": [

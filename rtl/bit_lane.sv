@@ -122,43 +122,33 @@ module bit_lane #(
   logic [25:0] distance_sum_next;
   logic [25:0] distance_carry_next;
 
-  // Carry into the top bit of a sum, reduced as a balanced tree. Only the sign of each
-  // comparison is needed, so no full adder is built.
-  function automatic logic top_carry(input logic [24:0] a, input logic [24:0] b);
-    logic [31:0] generate_bits;
-    logic [31:0] propagate_bits;
-    generate_bits = {7'd0, a & b};
-    propagate_bits = {7'h7f, a | b};
-    for (int width = 16; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        generate_bits[i] = generate_bits[2 * i + 1] | (propagate_bits[2 * i + 1] & generate_bits[2 * i]);
-        propagate_bits[i] = propagate_bits[2 * i + 1] & propagate_bits[2 * i];
-      end
-    end
-    return generate_bits[0];
-  endfunction
+  // The sum exceeds a multiple exactly when the sum plus its inverse is not negative.
+  // Each sign comes from a carry tree of kit cells: ABC otherwise rebuilds the trees as
+  // chains of about twenty gates while it recovers area, which put above_q and done up to
+  // 1 ns past the period after the clock tree.
+  for (genvar j = 0; j < 8; j++) begin : g_above
+    threshold u_partial (
+      .half_sum   (partial_sum_q),
+      .half_carry (partial_carry_q),
+      .bound      (multiple[j]),
+      .above      (above[j])
+    );
 
-  // the sum exceeds a multiple exactly when the sum plus its inverse is not negative
-  function automatic logic exceeds(input logic [25:0] half_sum, input logic [25:0] half_carry,
-                                   input logic [23:0] bound);
-    logic [25:0] negated;
-    logic [25:0] check_sum;
-    logic [25:0] check_carry;
-    negated = ~{2'b00, bound};
-    check_sum = half_sum ^ negated;
-    check_carry = {half_carry[24:0] | (half_sum[24:0] & negated[24:0]), 1'b0};
-    return !(check_sum[25] ^ check_carry[25] ^ top_carry(check_sum[24:0], check_carry[24:0]));
-  endfunction
-
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      above[j] = exceeds(partial_sum_q, partial_carry_q, multiple[j]);
-      above[j + 8] = exceeds(excess_sum_q, excess_carry_q, multiple[j]);
-    end
+    threshold u_excess (
+      .half_sum   (excess_sum_q),
+      .half_carry (excess_carry_q),
+      .bound      (multiple[j]),
+      .above      (above[j + 8])
+    );
   end
 
   // more than sixteen samples, which is all that done needs
-  assign past_sixteen = exceeds(excess_sum_q, excess_carry_q, multiple[8]);
+  threshold u_sixteen (
+    .half_sum   (excess_sum_q),
+    .half_carry (excess_carry_q),
+    .bound      (multiple[8]),
+    .above      (past_sixteen)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,7 +211,20 @@ module bit_lane #(
 
   assign value = level_q ^ invert;
   assign uart_starting = is_uart & counting & !open_q & candidate_q & above_q[0] & !value;
-  assign limit = (is_uart & !open_q) ? uart_length : remaining_q;
+  // The limit is read from a copy taken every cycle. Its inputs change only at a step's
+  // update or at a restart, and the next update comes two cycles later at the earliest,
+  // so the copy always holds the current limit when an update reads it.
+  logic [3:0] limit_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_q <= 4'd0;
+    end else begin
+      limit_q <= (is_uart & !open_q) ? uart_length : remaining_q;
+    end
+  end
+
+  assign limit = limit_q;
   assign limited = is_uart | value;
   assign taking = counting & (open_q | uart_starting);
 

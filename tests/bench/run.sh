@@ -28,6 +28,18 @@ module sg13g2_mux2_2 (X, A0, A1, S);
   input A0, A1, S;
   assign X = S ? A1 : A0;
 endmodule
+
+module sg13g2_a21o_1 (X, A1, A2, B1);
+  output X;
+  input A1, A2, B1;
+  assign X = (A1 & A2) | B1;
+endmodule
+
+module sg13g2_and2_1 (X, A, B);
+  output X;
+  input A, B;
+  assign X = A & B;
+endmodule
 CELLS
 
 # BENCH_RTL replaces the design sources, for example by a stand-in model

@@ -11,7 +11,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   "$here/bit_recovery_tb.sv" \
   "$root/rtl/bit_recovery.sv" "$root/rtl/bit_intake.sv" "$root/rtl/bit_timing.sv" \
   "$root/rtl/bit_lane.sv" "$root/rtl/chunk_builder.sv" "$root/rtl/chunk_server.sv" \
-  "$root/rtl/clock_gate.sv" "$root/rtl/carry_select.sv" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+  "$root/rtl/clock_gate.sv" "$root/rtl/carry_select.sv" "$root/rtl/carry_tree.sv" "$root/rtl/threshold.sv" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 fi
 
 # VERDICT
