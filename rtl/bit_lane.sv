@@ -123,9 +123,9 @@ module bit_lane #(
   logic [25:0] distance_carry_next;
 
   // The sum exceeds a multiple exactly when the sum plus its inverse is not negative.
-  // Each sign comes from a carry tree of kit cells: ABC otherwise rebuilds the trees as
-  // chains of about twenty gates while it recovers area, which put above_q and done up to
-  // 1 ns past the period after the clock tree.
+  // Each sign comes from a carry tree whose top three levels are kit cells: ABC otherwise
+  // rebuilds the trees as chains of about twenty gates while it recovers area, which put
+  // above_q and done up to 1 ns past the period after the clock tree.
   for (genvar j = 0; j < 8; j++) begin : g_above
     threshold u_partial (
       .half_sum   (partial_sum_q),

@@ -1,6 +1,7 @@
-// Carry out of a sum from its generate and propagate bits, as a tree of kit cells.
+// Carry out of a sum from its generate and propagate bits, as a tree whose top levels are kit cells.
 module carry_tree #(
-  parameter int WIDTH = 25
+  parameter int WIDTH = 25,
+  parameter int KIT_LEVELS = 3     // top levels built of kit cells
 ) (
   input  logic [WIDTH-1:0] generate_in,
   input  logic [WIDTH-1:0] propagate_in,
@@ -59,7 +60,11 @@ module carry_tree #(
     localparam int ABOVE = nodes(l + 1);
 
     for (genvar i = 0; i < ABOVE; i++) begin : g_node
-      if (2 * i + 1 < BELOW) begin : g_pair
+      if (2 * i + 1 < BELOW && l < LEVELS - KIT_LEVELS) begin : g_pair
+        assign generate_bits[l + 1][i] = generate_bits[l][2 * i + 1]
+                                       | (propagate_bits[l][2 * i + 1] & generate_bits[l][2 * i]);
+        assign propagate_bits[l + 1][i] = propagate_bits[l][2 * i + 1] & propagate_bits[l][2 * i];
+      end else if (2 * i + 1 < BELOW) begin : g_kit
         sg13g2_a21o_1 u_generate (
           .A1 (propagate_bits[l][2 * i + 1]),
           .A2 (generate_bits[l][2 * i]),
