@@ -1064,8 +1064,8 @@ def config_live_b():
             raw = can_raw(0x120 + 16 * pod + number, [number, 0x5A, pod][:1 + number % 3])
             time = can(wave, can_lane, time, GAP_UNIT, raw) + (3 - number % 2) * GAP_UNIT
 
-        case.channel(pod, sda, i2c_control(scl, invert=flip_sda), 0, 640)
         case.channel(pod, scl, 0x8)
+        case.channel(pod, sda, i2c_control(scl, invert=flip_sda), 0, 640)
         wave.idle(sda, 1 ^ flip_sda)
         wave.idle(scl, 0)
         source = PodWave()

@@ -503,7 +503,8 @@ class I2cTest(unittest.TestCase):
 
     def test_inverted_scl(self):
         # the SCL channel's own invert bit gives the level that the I2C decoder reads, so a
-        # bus seen through an inverting buffer decodes like a plain one
+        # bus seen through an inverting buffer decodes like a plain one. The I2C channel
+        # takes the bit at its own restart, so the SCL channel is written first.
         wave = PodWave()
         bus = I2cBus(wave, 6, 7, 10)
         time = bus.byte(bus.byte(bus.byte(bus.start(1000), 0xA0, 0), 0x5A, 0), 0x33, 0)
@@ -513,15 +514,20 @@ class I2cTest(unittest.TestCase):
         for sda, scl in [(0, 1), (1, 1), (0, 0)]:
             flip = (sda << 6) | (scl << 7)
             records = [record ^ (flip << 40) for record in plain]
-            writes = setup(6, i2c_control(7, invert=sda), 0, 400) + setup(7, scl << 3)
+            writes = setup(7, scl << 3) + setup(6, i2c_control(7, invert=sda), 0, 400)
             frames = decode(writes, records).frames
             self.assertEqual(summary(frames), wanted, (sda, scl))
         # with the bit set on a plain SCL line, SDA moves while SCL reads high, so every
         # move is a START or a STOP and no frame holds a byte
-        writes = setup(6, i2c_control(7), 0, 400) + setup(7, 0x8)
+        writes = setup(7, 0x8) + setup(6, i2c_control(7), 0, 400)
         frames = decode(writes, plain).frames
         self.assertTrue(frames)
         self.assertEqual([f.data for f in frames], [[]] * len(frames))
+        # the bit written after the I2C channel's own restart is not taken, so the plain
+        # line still decodes
+        writes = setup(6, i2c_control(7), 0, 400) + setup(7, 0x8)
+        frames = decode(writes, plain).frames
+        self.assertEqual(summary(frames), wanted)
 
     def test_scl_held_high(self):
         wave = PodWave()

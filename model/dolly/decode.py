@@ -450,6 +450,8 @@ class I2cLane(ClockedLane):
     def __init__(self, pod, channel, settings, sink):
         super().__init__(pod, channel, settings, sink)
         self.pending = None
+        # the SCL channel's invert bit as it stands at this channel's restart
+        self.clock_invert = sink.settings(settings.clock).invert
 
     def related(self):
         return (self.channel, self.settings.clock)
@@ -461,7 +463,7 @@ class I2cLane(ClockedLane):
         sda_changed = (change >> sda) & 1
         sda_after = ((after >> sda) & 1) ^ invert
         scl_changed = (change >> scl) & 1
-        scl_after = ((after >> scl) & 1) ^ self.sink.settings(scl).invert
+        scl_after = ((after >> scl) & 1) ^ self.clock_invert
         if sda_changed and sda_after == 0 and not scl_changed and scl_after == 1:
             if self.frame is not None:
                 self.end(time, by_edge=True, idle=False)
