@@ -36,7 +36,8 @@ module bit_lane #(
   output logic [3:0]   item_kind,
   output logic [9:0]   item_position,
   output logic [39:0]  start_time,
-  output logic         item_restart     // first item after a restart
+  output logic         item_restart,    // first item after a restart
+  output logic         restart_held     // the restart flag is in a step, the staged item or the item
 );
 
   localparam logic [1:0] MARK_START = 2'd1;
@@ -943,5 +944,12 @@ module bit_lane #(
   end
 
   assign done = finished_q;
+
+  // A step forms an item only with a count or a frame under way or with an edge that can
+  // open a frame, so only such a step, which may end in a slot load, holds a new restart
+  // back while the flag is still pending
+  assign restart_held = (restarted_q & step_q & (active_q | open_q | ((is_can | is_i2c) & own_change)
+                                                 | (is_spi & select_change)))
+                      | (staged_q & staged_restart_q) | (item_valid & item_restart);
 
 endmodule

@@ -25,7 +25,8 @@ module bit_recovery (
   output logic [5:0]        chunk_marker_kind,
   output logic [14:0]       chunk_marker_pos,
   output logic [119:0]      chunk_marker_time,
-  output logic              chunk_restart
+  output logic              chunk_restart,
+  output logic [7:0][17:0]  taken_control   // CH_CONTROL as each channel's last restart took it
 );
 
   // CLOCK PHASE
@@ -77,53 +78,103 @@ module bit_recovery (
   assign launch_edge = launch_q;
 
   // SETTINGS
-  // Settings and restart pulses are copied into clk_bit before any use.
-  logic [7:0][17:0] control_q;
-  logic [7:0][19:0] unit_q;
-  logic [7:0][23:0] idle_q;
-  logic [15:0]      guard_q;
-  logic [7:0]       restart_q;
+  // The timebase guard and the restart pulses are copied into clk_bit before any use. A
+  // channel's own settings are copied only as its restart is taken (RESTART POINT).
+  logic [15:0] guard_q;
+  logic [7:0]  restart_q;
 
   always_ff @(posedge clk_bit or negedge bit_rst_n) begin
     if (!bit_rst_n) begin
-      control_q <= '0;
-      unit_q <= '0;
-      idle_q <= '0;
       guard_q <= '0;
       restart_q <= '0;
     end else begin
-      control_q <= ch_control;
-      unit_q <= ch_unit;
-      idle_q <= ch_idle;
       guard_q <= timebase_guard;
       restart_q <= ch_restart;
     end
   end
 
-  logic [7:0][2:0] protocol;
-  logic [7:0][2:0] clock_channel;
-  logic [7:0][2:0] select_channel;
-  logic [7:0][3:0] uart_length;
-  logic [7:0][3:0] protocol_flags;
-  logic [7:0]      clock_invert;
+  // RESTART POINT
+  // A restart reaches the lanes and the timing unit in the cycle after a slot load, so
+  // that both act between the same two records, and the channel's copies of its settings
+  // are loaded at the end of that slot load. The copied pulse lasts two cycles and is
+  // taken once. While the flag of the channel's last restart is on its way to the frame
+  // decoder, a new restart waits, because the decoder loads its own copy of CH_CONTROL
+  // from control_q when it takes the flagged chunk. A lane whose step can form the
+  // flagged item counts as on the way, because the step can end in a slot load cycle.
+  // The wait register comes out of reset set, so that the first slot load copies the
+  // settings that a domain reset left in place.
+  logic [7:0] restart_wait_q;
+  logic [7:0] restart_slot_q;
+  logic [7:0] restart_held;     // a flagged item or chunk between the lane and the decoder
+  logic [7:0] settings_due;     // the next slot load takes the restart
+  logic [7:0] settings_take;
+  logic       slot_load;
+
+  assign settings_due = restart_wait_q & ~restart_q & ~restart_held;
+  assign settings_take = settings_due & {8{slot_load}};
+
+  always_ff @(posedge clk_bit or negedge bit_rst_n) begin
+    if (!bit_rst_n) begin
+      restart_wait_q <= '1;
+      restart_slot_q <= '0;
+    end else begin
+      restart_wait_q <= restart_q | (restart_wait_q & ~settings_take);
+      restart_slot_q <= settings_take;
+    end
+  end
+
+  logic [7:0][17:0] control_q;
+  logic [7:0][19:0] unit_q;
+  logic [7:0][23:0] idle_q;
+  logic [7:0][2:0]  protocol;
+  logic [7:0][2:0]  clock_channel;
+  logic [7:0][2:0]  select_channel;
+  logic [7:0][3:0]  uart_length;
+  logic [7:0][3:0]  protocol_flags;
+  logic [7:0]       clock_invert;
+  logic [7:0][2:0]  due_protocol;
+  logic [7:0][2:0]  due_clock;
+  logic [7:0][2:0]  due_select;
+
+  // control_q may change on a shared clk_core edge, unlike the other registers that
+  // clk_core reads. The decoder reads it only as it takes a flagged chunk, and no take
+  // comes from the flagged item's step until a cycle after that chunk has left.
+  assign taken_control = control_q;
 
   // The lanes' protocol flags and UART frame length are formed from the setting as it is
   // copied, so that the tracker reads them from registers and not through a decoder and
-  // adders.
+  // adders. An I2C lane takes the invert bit of its SCL channel at its own restart.
   for (genvar c = 0; c < 8; c++) begin : g_setting
     logic parity;
+    logic take_clock;
 
     assign protocol[c] = control_q[c][2:0];
     assign clock_channel[c] = control_q[c][6:4];
     assign select_channel[c] = control_q[c][9:7];
+    assign due_protocol[c] = ch_control[c][2:0];
+    assign due_clock[c] = ch_control[c][6:4];
+    assign due_select[c] = ch_control[c][9:7];
     assign parity = ch_control[c][15:14] == 2'd1 || ch_control[c][15:14] == 2'd2;
 
-    always_ff @(posedge clk_bit or negedge bit_rst_n) begin
+    clock_gate u_take_gate (
+      .clk         (clk_bit),
+      .enable      (settings_take[c]),
+      .test_enable (scan_en),
+      .gated_clk   (take_clock)
+    );
+
+    always_ff @(posedge take_clock or negedge bit_rst_n) begin
       if (!bit_rst_n) begin
+        control_q[c] <= '0;
+        unit_q[c] <= '0;
+        idle_q[c] <= '0;
         uart_length[c] <= 4'd7;
         protocol_flags[c] <= 4'd0;
         clock_invert[c] <= 1'b0;
       end else begin
+        control_q[c] <= ch_control[c];
+        unit_q[c] <= ch_unit[c];
+        idle_q[c] <= ch_idle[c];
         uart_length[c] <= 4'd7 + {2'd0, ch_control[c][13:12]} + {3'd0, parity} + {3'd0, ch_control[c][16]};
         protocol_flags[c] <= {ch_control[c][2:0] == 3'd4, ch_control[c][2:0] == 3'd3, ch_control[c][2:0] == 3'd2,
                               ch_control[c][2:0] == 3'd1};
@@ -171,7 +222,6 @@ module bit_recovery (
   // INTERVALS AND DEADLINES
   logic              lanes_done;
   logic              slot_valid;
-  logic              slot_load;
   logic [39:0]       slot_time;
   logic [39:0]       slot_time_late;
   logic [7:0]        slot_level;
@@ -179,23 +229,6 @@ module bit_recovery (
   logic [7:0][24:0]  advance;
   logic [7:0]        slot_deadline;
   logic [7:0][21:0]  slot_interval;
-
-  // RESTART POINT
-  // A restart reaches the lanes and the timing unit in the cycle after a slot load, so
-  // that both act between the same two records. The copied pulse lasts two cycles and
-  // is taken once.
-  logic [7:0] restart_wait_q;
-  logic [7:0] restart_slot_q;
-
-  always_ff @(posedge clk_bit or negedge bit_rst_n) begin
-    if (!bit_rst_n) begin
-      restart_wait_q <= '0;
-      restart_slot_q <= '0;
-    end else begin
-      restart_wait_q <= restart_q | (restart_wait_q & {8{!slot_load}});
-      restart_slot_q <= restart_wait_q & ~restart_q & {8{slot_load}};
-    end
-  end
 
   bit_timing u_timing (
     .clk            (clk_bit),
@@ -205,6 +238,10 @@ module bit_recovery (
     .protocol       (protocol),
     .clock_channel  (clock_channel),
     .select_channel (select_channel),
+    .settings_due   (settings_due),
+    .due_protocol   (due_protocol),
+    .due_clock      (due_clock),
+    .due_select     (due_select),
     .idle           (idle_q),
     .step_valid     (step_valid),
     .step_taken     (step_taken),
@@ -240,6 +277,8 @@ module bit_recovery (
   logic [7:0]          queue_pop;
   logic [7:0]          open_used;
   logic [7:0]          flush_grant;
+  logic [7:0]          lane_held;
+  logic [7:0]          open_restart;
 
   assign lanes_done = &lane_done;
 
@@ -288,7 +327,8 @@ module bit_recovery (
       .item_kind      (item_kind),
       .item_position  (item_position),
       .start_time     (start_time),
-      .item_restart   (item_restart)
+      .item_restart   (item_restart),
+      .restart_held   (lane_held[c])
     );
 
     chunk_builder u_builder (
@@ -313,8 +353,12 @@ module bit_recovery (
       .queue_kind     (queue_kind[c]),
       .queue_position (queue_position[c]),
       .queue_time     (queue_time[c]),
-      .queue_restart  (queue_restart[c])
+      .queue_restart  (queue_restart[c]),
+      .open_restart   (open_restart[c])
     );
+
+    assign restart_held[c] = lane_held[c] | open_restart[c] | (queue_valid[c] & queue_restart[c])
+                           | (chunk_valid & chunk_restart & chunk_channel == 3'(c));
   end
 
   // CHUNK OUTPUT

@@ -7,6 +7,10 @@ module bit_timing (
   input  logic [7:0][2:0]    protocol,
   input  logic [7:0][2:0]    clock_channel,
   input  logic [7:0][2:0]    select_channel,
+  input  logic [7:0]         settings_due,     // a slot load now loads the settings below
+  input  logic [7:0][2:0]    due_protocol,
+  input  logic [7:0][2:0]    due_clock,
+  input  logic [7:0][2:0]    due_select,
   input  logic [7:0][23:0]   idle,
   // record with its time step
   input  logic               step_valid,
@@ -138,13 +142,23 @@ module bit_timing (
     logic        trim_q;          // the step register's record passes the deadline
 
     // Formed from the step register and registered at the load, for the cycle after it,
-    // when the remaining time is set and the next record's trim is decided
+    // when the remaining time is set and the next record's trim is decided. The record
+    // loaded with a restart is the first one of the new settings, which the copies hold
+    // only after the load, so its edges are related with the settings being loaded.
+    logic [2:0] related_protocol;
+    logic [2:0] related_clock;
+    logic [2:0] related_select;
+
+    assign related_protocol = settings_due[c] ? due_protocol[c] : protocol[c];
+    assign related_clock = settings_due[c] ? due_clock[c] : clock_channel[c];
+    assign related_select = settings_due[c] ? due_select[c] : select_channel[c];
+
     always_comb begin
       related_d = step_change[c];
-      if (protocol[c] == 3'd2) begin
-        related_d = step_change[c] | step_change[clock_channel[c]] | step_change[select_channel[c]];
-      end else if (protocol[c] == 3'd3) begin
-        related_d = step_change[c] | step_change[clock_channel[c]];
+      if (related_protocol == 3'd2) begin
+        related_d = step_change[c] | step_change[related_clock] | step_change[related_select];
+      end else if (related_protocol == 3'd3) begin
+        related_d = step_change[c] | step_change[related_clock];
       end
     end
 

@@ -23,7 +23,8 @@ module chunk_builder (
   output logic [5:0]    queue_kind,
   output logic [14:0]   queue_position,
   output logic [119:0]  queue_time,
-  output logic          queue_restart   // the chunk follows a restart
+  output logic          queue_restart,  // the chunk follows a restart
+  output logic          open_restart    // the open chunk follows a restart
 );
 
   localparam logic [1:0] MARK_START = 2'd1;
@@ -42,6 +43,7 @@ module chunk_builder (
 
   // registered, because the server's choice of a chunk to flush reads it from every lane
   assign open_used = open_used_q;
+  assign open_restart = open_restart_q;
 
   // SPLIT POINT
   logic [1:0] room_markers;

@@ -111,6 +111,7 @@ module decode_pod (
   logic [14:0]  chunk_marker_pos;
   logic [119:0] chunk_marker_time;
   logic         chunk_restart;
+  logic [7:0][17:0] taken_control;
 
   bit_recovery u_bit_recovery (
     .clk_bit           (clk_bit),
@@ -135,7 +136,8 @@ module decode_pod (
     .chunk_marker_kind (chunk_marker_kind),
     .chunk_marker_pos  (chunk_marker_pos),
     .chunk_marker_time (chunk_marker_time),
-    .chunk_restart     (chunk_restart)
+    .chunk_restart     (chunk_restart),
+    .taken_control     (taken_control)
   );
 
   // FRAMING
@@ -152,7 +154,7 @@ module decode_pod (
     .clk_core          (clk_core),
     .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
-    .ch_control        (ch_control),
+    .taken_control     (taken_control),
     .drop_open_frames  (drop_open_frames),
     .chunk_valid       (chunk_valid),
     .chunk_ready       (chunk_ready),

@@ -3,7 +3,7 @@ module frame_decoder (
   input  logic           clk_core,
   input  logic           core_rst_n,
   input  logic           scan_en,
-  input  logic [7:0][17:0] ch_control,
+  input  logic [7:0][17:0] taken_control,  // bit recovery's copies of CH_CONTROL
   input  logic           drop_open_frames,
 
   input  logic           chunk_valid,
@@ -148,6 +148,34 @@ module frame_decoder (
   assign discard     = held_valid && drop_open_frames;
   assign chunk_ready = !held_valid || advance || discard;
 
+  // KEPT SETTINGS
+  // Each channel's CH_CONTROL is loaded from bit recovery's copy as the chunk with its
+  // restart flag is taken, so a chunk framed before a restart is still decoded with the
+  // setting it was framed with. Bit recovery holds a new restart back until this load.
+  logic [7:0][17:0] kept_control;
+
+  for (genvar c = 0; c < 8; c++) begin : g_kept
+    logic kept_load;
+    logic kept_clk;
+
+    assign kept_load = take_chunk && chunk_restart && chunk_channel == 3'(c);
+
+    clock_gate u_kept_gate (
+      .clk         (clk_core),
+      .enable      (kept_load),
+      .test_enable (scan_en),
+      .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        kept_control[c] <= '0;
+      end else begin
+        kept_control[c] <= taken_control[c];
+      end
+    end
+  end
+
   // CHANNEL STATE
   logic [7:0]        state_open;
   logic [7:0][3:0]   state_phase;
@@ -272,7 +300,7 @@ module frame_decoder (
   logic [39:0]      decode_time;
   logic             decode_clk;
   logic             forward;
-  logic [17:0]      decode_control;    // settings as the chunk left the input register
+  logic [17:0]      decode_control;    // kept settings of the chunk's channel
 
   logic [3:0]       unit_open;
   logic [3:0][3:0]  unit_phase;
@@ -349,7 +377,7 @@ module frame_decoder (
       decode_bits        <= seg_bits;
       decode_length      <= held_length;
       decode_closing     <= held_closing;
-      decode_control     <= ch_control[held_channel];
+      decode_control     <= kept_control[held_channel];
       decode_marker_time <= held_time;
       decode_candidate   <= scan_candidate[0];
       decode_repeats     <= scan_repeats[0];

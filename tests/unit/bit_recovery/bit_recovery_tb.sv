@@ -130,6 +130,36 @@ module bit_recovery_tb;
     end
   end
 
+  // SETTINGS FOR THE DECODER
+  // A chunk with the restart flag must find the channel's copy of CH_CONTROL as it was
+  // when the lane formed the flagged item, however soon another write follows.
+  logic [17:0] formed_control [8][$];
+  int          flag_checks = 0;
+
+  for (genvar c = 0; c < 8; c++) begin : g_flag_check
+    always @(posedge clk_bit) begin
+      if (dut.g_lane[c].u_lane.update && dut.g_lane[c].u_lane.restarted_q && dut.g_lane[c].u_lane.staged_d) begin
+        formed_control[c].push_back(dut.control_q[c]);
+      end
+    end
+  end
+
+  task automatic check_flag_control();
+    logic [17:0] formed;
+    if (formed_control[chunk_channel].size() == 0) begin
+      $display("ERROR: flagged chunk of channel %0d without a flagged item", chunk_channel);
+      errors++;
+      return;
+    end
+    formed = formed_control[chunk_channel].pop_front();
+    flag_checks++;
+    if (dut.taken_control[chunk_channel] != formed) begin
+      $display("ERROR: channel %0d settings copy %h at its flagged chunk, %h when its item was formed",
+               chunk_channel, dut.taken_control[chunk_channel], formed);
+      errors++;
+    end
+  endtask
+
   // CHUNK STREAMS
   // Each channel's chunks are flattened into text: a bit is 0 or 1, markers are [S<time>], [P], [I],
   // and [R] opens a chunk that follows a restart.
@@ -162,6 +192,7 @@ module bit_recovery_tb;
     end
     if (chunk_restart) begin
       stream[chunk_channel] = {stream[chunk_channel], "[R]"};
+      check_flag_control();
     end
     last_position = 0;
     ended = 1'b0;
@@ -553,6 +584,68 @@ module bit_recovery_tb;
     end
   endtask
 
+  // Channel 0 carries 0x00 back to back at U = 16 while pairs of writes switch it between
+  // 8N1 and 7N1, the second write of a pair a few cycles after the first, so that it
+  // meets the first one's flag at every stage on its way out. The checker above judges
+  // every flagged chunk, and the run must end with the channel's last setting in force.
+  task automatic double_write_run(input int run);
+    logic [39:0] t0;
+    logic [17:0] seven;
+    int          pairs;
+    seven = control(1);
+    seven[13:12] = 2'd2;
+    ch_control[0] = control(1);
+    ch_unit[0] = 20'd16;
+    ch_idle[0] = 24'd320;
+    random_ready = run % 2 == 1;
+    restart(8'h01);
+    t0 = 40'd549800000000 + 40'(run) * 40'd1000000;
+    set_level(t0 - 40'd1000, 8'hff);
+    wait_core(10);
+    pairs = 0;
+    fork
+      begin
+        for (int u = 0; u < 32000; u += 16) begin
+          if ((u % 160 == 0) || (u % 160 == 144)) begin
+            send(t0 + 40'(u), 8'h01);
+          end
+        end
+        send(t0 + 40'd34000, 8'h00, 1'b1);
+      end
+      begin
+        wait_core(40 + run);
+        for (int k = 0; k < 12; k++) begin
+          ch_control[0] = (k % 2 == 0) ? seven : control(1);
+          @(posedge clk_core);
+          #1;
+          ch_restart <= 8'h01;
+          @(posedge clk_core);
+          #1;
+          ch_restart <= '0;
+          wait_core($urandom_range(0, 12));
+          ch_control[0][17] = !ch_control[0][17];
+          @(posedge clk_core);
+          #1;
+          ch_restart <= 8'h01;
+          @(posedge clk_core);
+          #1;
+          ch_restart <= '0;
+          pairs++;
+          wait_core($urandom_range(20, 60));
+        end
+      end
+    join
+    wait_core(80);
+    if (dut.control_q[0] != ch_control[0] || formed_control[0].size() != 0) begin
+      $display("ERROR: double writes %0d: copy %h against setting %h, %0d flagged items not out",
+               run, dut.control_q[0], ch_control[0], formed_control[0].size());
+      errors++;
+    end else begin
+      $display("pass: double writes %0d: %0d pairs", run, pairs);
+    end
+    stream[0] = "";
+  endtask
+
   initial begin
     string can_a;
     string can_b;
@@ -583,13 +676,14 @@ module bit_recovery_tb;
     // idle levels: UART and CAN recessive high, SPI clock low and select high, I2C high
     set_level(40'd100, 8'b1111_0011);
 
-    // UART 0x00 and 0xFF back to back, then 0xA5 finished by the timebase
+    // UART 0x00 and 0xFF back to back, then 0xA5 finished by the timebase. Every channel
+    // takes its settings at the first slot load after reset, as a restart.
     uart_char(40'd1000, 8'h00);
     uart_char(40'd1640, 8'hff);
     uart_char(40'd2280, 8'ha5);
     send(40'd2800, 8'h00, 1'b1);
     wait_core(40);
-    expect_stream(0, "[S1000]0000000001[S1640]0111111111[S2280]0101001011", "UART 0x00 0xFF 0xA5, timebase");
+    expect_stream(0, "[R][S1000]0000000001[S1640]0111111111[S2280]0101001011", "UART 0x00 0xFF 0xA5, timebase");
 
     // false start, then 0x3C; a second glitch whose second fall becomes the start of 0xFF
     send(40'd4000, 8'h01);
@@ -622,7 +716,7 @@ module bit_recovery_tb;
     can_bits(t + 40'd5000, {can_f, "1"});
     send(t + 40'd6000, 8'h00);
     wait_core(40);
-    expect_stream(1, {$sformatf("[S%0d]", 10000), can_a, $sformatf("[S%0d]", 10000 + 32 * can_a.len()), can_b,
+    expect_stream(1, {$sformatf("[R][S%0d]", 10000), can_a, $sformatf("[S%0d]", 10000 + 32 * can_a.len()), can_b,
                       $sformatf("[S%0d]", t), "01", repeat_text("0", 40), "[I]",
                       $sformatf("[S%0d]", t + 40'd3000), can_d,
                       $sformatf("[S%0d]", t + 40'd4000), can_e,
@@ -653,7 +747,7 @@ module bit_recovery_tb;
     set_level(t + 400, level | 8'b0001_0000);
     send(t + 500, 8'h00);
     wait_core(30);
-    expect_stream(2, "[S20000]10100101[P]", "SPI mode 0");
+    expect_stream(2, "[R][S20000]10100101[P]", "SPI mode 0");
 
     // I2C: START, eight data bits and the acknowledge, STOP
     t = 40'd30000;
@@ -677,7 +771,7 @@ module bit_recovery_tb;
     send(t + 500, 8'h00);
     wait_core(30);
     // the SCL rise ahead of the STOP holds a bit that the STOP drops
-    expect_stream(5, "[S30000]010110100[P]", "I2C START, byte and ACK, STOP");
+    expect_stream(5, "[R][S30000]010110100[P]", "I2C START, byte and ACK, STOP");
 
     // I2C repeated START, which drops the bit held at the SCL rise ahead of it, then the idle deadline
     t = 40'd32000;
@@ -1009,6 +1103,15 @@ module bit_recovery_tb;
     $display("restart splits on channel 0: %0d", restart_splits);
     if (restart_splits == 0) begin
       $display("ERROR: no item after a restart met a chunk of earlier items");
+      errors++;
+    end
+
+    for (int run = 0; run < 6; run++) begin
+      double_write_run(run);
+    end
+    $display("flagged chunks checked against the settings copy: %0d", flag_checks);
+    if (flag_checks < 100) begin
+      $display("ERROR: too few flagged chunks checked");
       errors++;
     end
 

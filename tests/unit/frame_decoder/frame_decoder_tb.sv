@@ -23,7 +23,7 @@ module frame_decoder_tb;
 
   always #5 clk_core = !clk_core;
 
-  logic [7:0][17:0] ch_control;
+  logic [7:0][17:0] taken_control;
   logic             drop_open_frames;
 
   logic          chunk_valid;
@@ -56,7 +56,7 @@ module frame_decoder_tb;
     .clk_core          (clk_core),
     .core_rst_n        (core_rst_n),
     .scan_en           (1'b0),
-    .ch_control        (ch_control),
+    .taken_control     (taken_control),
     .drop_open_frames  (drop_open_frames),
     .chunk_valid       (chunk_valid),
     .chunk_ready       (chunk_ready),
@@ -573,8 +573,16 @@ module frame_decoder_tb;
     return 1'b0;
   endfunction
 
+  // Bit recovery restarts every channel at its first slot load after reset, so the first
+  // chunk of each channel carries the restart flag that loads the decoder's settings.
+  bit [7:0] flagged = 8'd0;
+
   // Inputs change and outputs are sampled at the falling edge, clear of the gated clocks.
   task automatic send_chunk(int ch, chunk_t c);
+    if (!flagged[ch]) begin
+      c.restart = 1'b1;
+      flagged[ch] = 1'b1;
+    end
     chunk_valid       = 1'b1;
     chunk_channel     = 3'(ch);
     chunk_count       = c.count;
@@ -872,14 +880,14 @@ module frame_decoder_tb;
     chunk_marker_time = '0;
     chunk_restart     = 1'b0;
     drop_open_frames  = 1'b0;
-    ch_control[0] = uart_control(8, 0, 1);
-    ch_control[1] = uart_control(7, 1, 1);
-    ch_control[2] = uart_control(8, 0, 2);
-    ch_control[3] = uart_control(5, 0, 1);
-    ch_control[4] = 18'd4;
-    ch_control[5] = 18'd2;
-    ch_control[6] = 18'd3;
-    ch_control[7] = 18'd4;
+    taken_control[0] = uart_control(8, 0, 1);
+    taken_control[1] = uart_control(7, 1, 1);
+    taken_control[2] = uart_control(8, 0, 2);
+    taken_control[3] = uart_control(5, 0, 1);
+    taken_control[4] = 18'd4;
+    taken_control[5] = 18'd2;
+    taken_control[6] = 18'd3;
+    taken_control[7] = 18'd4;
     // a falling edge clears the flops behind gated clocks too
     #1;
     core_rst_n = 1'b0;
@@ -935,6 +943,40 @@ module frame_decoder_tb;
     spi_frame(5, 1, 0, STOP);
     make_chunks(5, 16);
     chunks[5][1].restart = 1'b1;
+    drive_chunks();
+    wait_drained(500);
+
+    // Chunks framed before a restart keep the setting they were framed with, although
+    // bit recovery's copy changes at the restart, ahead of them: channel 2 goes from
+    // 8N2 to 7E1, and the chunk with the flag brings the new setting. The first
+    // character loads the channel's setting.
+    uart_char(2, 8, 0, 2, 8'h3C, 0, 0);
+    make_chunks(2, 0);
+    drive_chunks();
+    wait_drained(500);
+    for (int i = 0; i < 3; i++) begin
+      uart_char(2, 8, 0, 2, 8'($urandom), 0, 0);
+    end
+    uart_char(2, 8, 0, 2, 8'h0E, 0, 0);
+    make_chunks(2, 0);
+    taken_control[2] = uart_control(7, 1, 1);
+    drive_chunks();
+    wait_drained(500);
+    begin
+      int first;
+      first = chunks[2].size();
+      uart_char(2, 7, 1, 1, 8'h35, 0, 0);
+      uart_char(2, 7, 1, 1, 8'h41, 1, 0);
+      uart_char(2, 7, 1, 1, 8'h6B, 0, 0);
+      make_chunks(2, 0);
+      chunks[2][first].restart = 1'b1;
+    end
+    drive_chunks();
+    wait_drained(500);
+    taken_control[2] = uart_control(8, 0, 2);
+    uart_char(2, 8, 0, 2, 8'hEB, 0, 0);
+    make_chunks(2, 0);
+    chunks[2][0].restart = 1'b1;
     drive_chunks();
     wait_drained(500);
 
