@@ -389,7 +389,8 @@ words ``4c`` to ``4c+3``.
 A write to ``CH_CONTROL``, ``CH_UNIT`` or ``CH_IDLE`` of channel ``c`` restarts that
 channel: its open frame is dropped without a result, and its decoder starts as after
 reset with the new setting. The specification's section *Settings writes* says which
-records see the new setting. Other channels are not disturbed.
+records see the new setting. Other channels are not disturbed, and an I2C channel takes
+the invert bit of its SCL channel only when it is restarted itself.
 
 The pod settings (``CH_CONTROL``, ``CH_UNIT``, ``CH_IDLE``, ``POD_CONTROL``) are
 cleared by ``rst_n`` alone. ``CONTROL`` and the ``PRED_*`` registers are cleared by
