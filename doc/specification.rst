@@ -370,7 +370,8 @@ Settings writes
 ---------------
 
 A settings write takes effect in the pod between the write's acceptance on AXI4-Lite
-and its response. Records accepted on ``s_rec`` before the write was issued are decoded
+and its response, unless it follows an earlier write to the same channel too closely
+(see the end of this section). Records accepted on ``s_rec`` before the write was issued are decoded
 with the old settings, and records accepted after its response with the new ones;
 records accepted in between, and records still inside the pod, may be decoded with
 either, so the order is free there. Software therefore changes a channel's settings
