@@ -8,6 +8,7 @@ from model.dolly.frontend import PodWave, make_record, realtime_stream, back_to_
 from model.dolly.encoders import (uart, uart_control, can, can_control, can_frame_bits,
                                   spi, spi_control, byte_bits, i2c_control, I2cBus)
 from model.dolly import formats
+from model.dolly.decode import PodDecoder
 
 INITIAL = 0xF
 
@@ -697,8 +698,66 @@ class StreamTest(unittest.TestCase):
         # ends with the start edge of the next one, or with the closing time mark
         self.assertEqual(points, [(1, 6, 6, 0)] + [(index, (index - 2) // 2, index // 2, 0)
                                                    for index in range(2, 14)])
+
+    def test_live_write_new_setting(self):
+        # 0x0e in 8N1, then 0x55 in 7N1 after CH_CONTROL goes to seven data bits, with
+        # 8N1 traffic on channel 1: every restart point gives the old setting up to it and
+        # the new one from it on, as a full decoder run with the write there does
+        wave = PodWave()
+        uart(wave, 0, 1000, 0x0E, 16)
+        uart(wave, 0, 1400, 0x55, 16, data_bits=7)
+        time = 990
+        while time < 1700:
+            time = uart(wave, 1, time, 0xA5, 20) + 20
+        stream = back_to_back_stream(wave.records(), 960, 0xFF)
+        stop = next(i for i, (_, r) in enumerate(stream) if r & 0xFFFFFFFFFF > 1152)
+        initial = setup(0, uart_control(), 16, 320) + setup(1, uart_control(), 20, 400)
+        live = Write(2, 0, stop + 2, 0x800, uart_control(7))
+        idle = [(0, make_record(0, 0xFF, 0))]
+        result = run(initial + [live], [stream, idle, idle, idle])
+        plain = [f for f in result.frames if f.channel == 0]
+        self.assertEqual([(f.data, f.code) for f in plain], [([0x0E], OK), ([0x55], OK)])
+        self.assertEqual(len([f for f in result.frames if f.channel == 1]), 4)
+
+        def full_run(index):
+            decoder = PodDecoder(0)
+            for write in initial:
+                decoder.write((write.address - 0x800) >> 2, write.data)
+            for position, (_, record) in enumerate(stream):
+                if position == index:
+                    decoder.write(0, uart_control(7))
+                decoder.process(position, record)
+            return [(f.timestamp, f.code, f.data) for f in decoder.finish() if f.channel == 0]
+
+        outcomes = {}
+        for point in result.restarts:
+            frames = plain[:point.kept] + point.extra + plain[point.resumed:]
+            outcomes[point.index] = [(f.timestamp, f.code, f.data) for f in frames]
+            self.assertEqual(outcomes[point.index], full_run(point.index), point.index)
+        self.assertEqual(sorted(outcomes), list(range(max(1, stop - 14), len(stream))))
+        # before the start edge 0x0e is read with seven data bits, whose stop bit is low
+        start = next(i for i, (_, r) in enumerate(stream) if r & 0xFFFFFFFFFF == 1000)
+        self.assertEqual(outcomes[start], [(1000, FRAMING, [0x0E]), (1400, OK, [0x55])])
+        # the record past its stop sample completes it, so a restart just ahead of that
+        # record drops it, and one after it leaves it whole
+        self.assertEqual(outcomes[stop], [(1400, OK, [0x55])])
+        self.assertEqual(outcomes[stop + 1], [(1000, OK, [0x0E]), (1400, OK, [0x55])])
+        # after the last character the old setting takes the stop bit of 0x55 as data
+        self.assertEqual(outcomes[len(stream) - 1], [(1000, OK, [0x0E]), (1400, OK, [0xD5])])
+
+    def test_live_write_limits(self):
+        wave = PodWave()
+        uart(wave, 0, 1000, 0x0E, 16)
+        stream = back_to_back_stream(wave.records(), 960, 0xFF)
+        idle = [(0, make_record(0, 0xFF, 0))]
+        # a second live write to one channel
         with self.assertRaises(ValueError):
-            run(setup(0, uart_control(), 16, 320) + [Write(2, 0, 6, 0x800, uart_control(7))],
+            run(setup(0, uart_control(), 16, 320)
+                + [Write(2, 0, 3, 0x800, uart_control(7)), Write(2, 0, 5, 0x804, 32)],
+                [stream, idle, idle, idle])
+        # a changed setting outside UART and CAN
+        with self.assertRaises(ValueError):
+            run(setup(0, uart_control(), 16, 320) + [Write(2, 0, 3, 0x800, spi_control(1, 2, 0))],
                 [stream, idle, idle, idle])
 
     def test_files(self):

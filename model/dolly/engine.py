@@ -1,4 +1,6 @@
-from .decode import PodDecoder
+import copy
+
+from .decode import PodDecoder, Settings, UART, CAN
 
 PODS = 4
 PREDICATES = 10
@@ -8,7 +10,8 @@ LIVE_FLAG = 2
 
 # Restart points listed for a live write, counted in records from the write's index. The
 # write is issued once its index is reached, and records still inside the pod may be
-# decoded on either side of it.
+# decoded on either side of it. A case whose writes are answered quickly can list fewer
+# points after the index.
 LIVE_BEFORE = 16
 LIVE_AFTER = 300
 
@@ -201,11 +204,12 @@ def classify(frame, stream, guard):
         frame.ambiguous = True
 
 
-def run(writes, streams, trace=()):
+def run(writes, streams, trace=(), live_after=LIVE_AFTER):
     """Expected frames, in the order in which they end, for one bench run.
 
     writes: Write objects in file order. streams: four lists of (gap, record).
     trace: (pod, channel) pairs whose sample points are recorded on the lane.
+    live_after: restart points listed after the index of a live write.
     """
     decoders = [PodDecoder(pod) for pod in range(PODS)]
     for pod, channel in trace:
@@ -242,6 +246,7 @@ def run(writes, streams, trace=()):
     channel_bits = []
     cycles = []
     live = []
+    live_channels = set()
     for pod, decoder in enumerate(decoders):
         stream = streams[pod]
         for index, (_, record) in enumerate(stream):
@@ -251,7 +256,7 @@ def run(writes, streams, trace=()):
                     continue
                 channel = window[1] >> 2
                 if write.live:
-                    check_live(decoder, write, window[1])
+                    check_live(decoder, write, window[1], live_channels)
                     live.append(write)
                     continue
                 if window[1] < 32 and decoder.busy(channel, decoder.last_time or 0):
@@ -288,31 +293,45 @@ def run(writes, streams, trace=()):
     for write in live:
         if predicate_events[write.pod]:
             raise ValueError("pod %d: a live write and predicate writes in one stream" % write.pod)
-        result.restarts += restart_points(writes, streams, write, frames, initial)
+        result.restarts += restart_points(writes, streams, write, frames, initial, live_after)
     return result
 
 
-def check_live(decoder, write, word):
-    """A live write keeps the value that the register holds, so that only its restart
-    point is free."""
+def check_live(decoder, write, word, seen):
+    """Only the restart point of a live write is free. A write that keeps the register's
+    value leaves the plain run alone. One that changes it is taken there before its index
+    record, on a UART or CAN channel only, because the outcomes of its restart points are
+    worked out on that channel's lane alone."""
     if word >= 32 or word & 3 == 3:
         raise ValueError("pod %d record %d: live write to pod word %d" % (
             write.pod, write.index, word))
+    channel = word >> 2
+    if (write.pod, channel) in seen:
+        raise ValueError("pod %d record %d: second live write to channel %d" % (
+            write.pod, write.index, channel))
+    seen.add((write.pod, channel))
+    old = decoder.settings(channel)
     held = decoder.registers[word]
     decoder.write(word, write.data, restart=False)
-    if decoder.registers[word] != held:
-        raise ValueError("pod %d record %d: live write changes pod word %d" % (
-            write.pod, write.index, word))
+    if decoder.registers[word] == held:
+        return
+    new = decoder.settings(channel)
+    if old.protocol not in (UART, CAN) or new.protocol not in (UART, CAN):
+        raise ValueError("pod %d record %d: live write changes channel %d, which is not "
+                         "UART or CAN before and after" % (write.pod, write.index, channel))
+    decoder.restart(channel)
 
 
 def frame_key(frame):
     return (frame.timestamp, frame.protocol, frame.code, tuple(frame.data), frame.hits)
 
 
-def restart_points(writes, streams, write, frames, predicates):
-    """The outcome of the write's restart at each point of its listed range."""
+def restart_points(writes, streams, write, frames, predicates, live_after=LIVE_AFTER):
+    """The outcome of the write's restart at each point of its listed range: the old
+    setting up to that record and the new one from it on."""
     pod = write.pod
-    channel = pod_window(write.address)[1] >> 2
+    word = pod_window(write.address)[1]
+    channel = word >> 2
     stream = streams[pod]
     plain = [frame_key(f) for f in frames if f.pod == pod and f.channel == channel]
     initial = []
@@ -325,18 +344,45 @@ def restart_points(writes, streams, write, frames, predicates):
             initial.append((window[1], other.data))
         elif not other.live:
             timed.setdefault(other.index, []).append((window[1], other.data))
-    points = []
-    last = min(len(stream) - 1, write.index + LIVE_AFTER)
-    for index in range(max(1, write.index - LIVE_BEFORE), last + 1):
-        decoder = PodDecoder(pod)
-        for word, data in initial:
-            decoder.write(word, data)
+
+    # Only this channel's lane runs. Its frames depend on the levels in the records and
+    # on the pod registers, never on other lanes.
+    base = PodDecoder(pod)
+    for number, data in initial:
+        base.write(number, data, restart=number >> 2 == channel)
+    base.lanes = [lane if number == channel else None for number, lane in enumerate(base.lanes)]
+
+    # Past the last record that changes a channel which the old or the new setting reads,
+    # and past the channel's last timed write, only time passes, so a replay stops there
+    # when a time mark closes the stream. The frames that the stream's end completes are
+    # the same.
+    registers = list(base.registers)
+    registers[word] = write.data
+    watched = 1 << channel
+    for control in (base.registers[4 * channel], registers[4 * channel]):
+        settings = Settings(control)
+        watched |= (1 << settings.clock) | (1 << settings.select)
+    stop = len(stream)
+    if stream and is_mark(stream[-1][1]):
+        stop = 0
         for position, (_, record) in enumerate(stream):
-            for word, data in timed.get(position, []):
-                decoder.write(word, data)
-            if position == index:
-                decoder.restart(channel)
-            decoder.process(position, record)
+            if (record >> 48) & watched or any(n >> 2 == channel for n, _ in timed.get(position, [])):
+                stop = position + 1
+
+    def replay(decoder, first, last):
+        for position in range(first, last):
+            for number, data in timed.get(position, []):
+                decoder.write(number, data, restart=number >> 2 == channel)
+            decoder.process(position, stream[position][1])
+
+    points = []
+    first = max(1, write.index - LIVE_BEFORE)
+    last = min(len(stream) - 1, write.index + live_after)
+    replay(base, 0, first)
+    for index in range(first, last + 1):
+        decoder = copy.deepcopy(base)
+        decoder.write(word, write.data)
+        replay(decoder, index, max(index, stop))
         chosen = []
         for frame in decoder.finish():
             if frame.channel != channel:
@@ -355,6 +401,7 @@ def restart_points(writes, streams, write, frames, predicates):
             tail += 1
         extra = chosen[kept:len(outcome) - tail]
         points.append(RestartPoint(pod, channel, index, kept, len(plain) - tail, extra))
+        replay(base, index, index + 1)
     return points
 
 
