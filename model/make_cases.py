@@ -4,7 +4,7 @@ import random
 import sys
 
 from .dolly.decode import UART, SPI, I2C, CAN, can_crc
-from .dolly.engine import Write, run, TIMEBASE_ALLOWANCE, PODS
+from .dolly.engine import Write, run, TIMEBASE_ALLOWANCE, PODS, LIVE_AFTER
 from .dolly.frontend import (PodWave, SLOT, realtime_stream, back_to_back_stream,
                              record_time, ceil_slot)
 from .dolly.encoders import (uart, uart_control, can, can_control, can_fields, can_frame_bits,
@@ -74,10 +74,13 @@ def can_raw(ident, data, extended=False, rtr=False, dlc=None, shape=None, **opti
 # CASE
 
 class Case:
-    def __init__(self, name, mode, start=1000, seed=1, guard=GUARD):
+    def __init__(self, name, mode, start=1000, seed=1, guard=GUARD, paced=False,
+                 live_after=LIVE_AFTER):
         self.name = name
         self.mode = mode
         self.start = start
+        self.paced = paced
+        self.live_after = live_after
         self.random = random.Random(seed)
         self.waves = [PodWave() for _ in range(PODS)]
         self.writes = [Write(0, INITIAL, 0, 0x004, 1)]
@@ -111,7 +114,10 @@ class Case:
         for wave in self.waves:
             records = wave.records()
             if self.mode == "back_to_back":
-                streams.append(back_to_back_stream(records, self.start, wave.initial))
+                stream = back_to_back_stream(records, self.start, wave.initial)
+                if self.paced:
+                    stream = paced(stream)
+                streams.append(stream)
             else:
                 streams.append(realtime_stream(records, self.start, wave.initial))
         return streams
@@ -137,7 +143,7 @@ class Case:
     def build(self):
         streams = self.streams()
         writes = self.all_writes(streams)
-        result = run(writes, streams)
+        result = run(writes, streams, live_after=self.live_after)
         if self.mode == "compressed":
             streams = compress(streams, result)
             writes = self.all_writes(streams)
@@ -146,6 +152,13 @@ class Case:
         self.writes_built = writes
         self.result = result
         return streams, writes, result
+
+
+def paced(stream):
+    """Gives 3 records in 7 a gap of one cycle, so that records are offered at 0.7 a
+    cycle, in the same pattern in every pod."""
+    return [((index + 1) * 3 // 7 - index * 3 // 7, record)
+            for index, (_, record) in enumerate(stream)]
 
 
 def compress(streams, result):
@@ -1084,6 +1097,83 @@ def config_live_b():
     return case
 
 
+# CONFIG LIVE, THIRD PHASE
+
+# Every edge lies on a grid of 12 units, and lane 7, which no channel watches, toggles on
+# every grid point, so each record is one grid step and a record index stands for the same
+# time in every pod. Sample points lie half a grid step off the records.
+CHANGE_GRID = 12
+CHANGE_FIRST = 3600
+CHANGE_SPACING = 480       # between the stop bits of target characters, 40 records
+CHANGE_AFTER = 48          # restart points listed after a write's index
+CHANGE_UNITS = (36, 60, 36, 60, 36)
+CHANGE_OFFSETS = (-3, -2, -1, 0, 1, 2, 3, 4, 6, 8)
+CHANGE_LANES = 5
+
+
+def config_live_c():
+    case = Case("config_live_c", "back_to_back", start=CHANGE_FIRST - 1560, seed=61,
+                paced=True, live_after=CHANGE_AFTER)
+    rng = case.random
+    targets = []
+    end = 0
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        for channel in range(CHANGE_LANES):
+            slot = 4 * channel + pod
+            unit = CHANGE_UNITS[channel]
+            shorter = (channel + pod) % 2 == 0
+            old_bits, new_bits = (8, 7) if shorter else (7, 8)
+            case.channel(pod, channel, uart_control(old_bits), unit, 16 * unit)
+
+            # one character before the target, the target, whose stop bits start on the
+            # slot's grid point, and two characters in the new format once the last listed
+            # restart point has passed
+            length = (old_bits + 2) * unit
+            start = CHANGE_FIRST + slot * CHANGE_SPACING - length + unit
+            uart(wave, channel, start - length - 3 * unit, rng.randrange(1 << old_bits), unit,
+                 data_bits=old_bits)
+            if shorter:
+                value = rng.randrange(128) | (slot // 2 % 2) << 7
+            else:
+                value = rng.randrange(128)
+            time = uart(wave, channel, start, value, unit, data_bits=old_bits)
+            time += 75 * CHANGE_GRID
+            for _ in range(2):
+                time = uart(wave, channel, time, rng.randrange(1 << new_bits), unit,
+                            data_bits=new_bits) + 2 * unit
+            end = max(end, time)
+            # pods 0 and 1 of a channel change in opposite directions at the same offset
+            targets.append((pod, channel, start, new_bits, CHANGE_OFFSETS[slot // 2]))
+
+    # CAN on lane 5 and UART on lane 6 of every pod all through
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        case.channel(pod, 5, can_control(), 60, 1200)
+        case.channel(pod, 6, uart_control(), 36, 576)
+        time = CHANGE_FIRST - 1200 + 60 * pod
+        while time < end:
+            data = [rng.randrange(256) for _ in range(rng.randrange(1, 5))]
+            time = can(wave, 5, time, 60, can_raw(rng.randrange(2048), data)) + 5 * 60
+        time = CHANGE_FIRST - 1200 + 36 * pod
+        while time < end:
+            time = uart(wave, 6, time, rng.randrange(256), 36) + rng.randrange(4) * 36
+        level = wave.level(7)
+        for time in range(CHANGE_FIRST - 1500, end + CHANGE_GRID, CHANGE_GRID):
+            level ^= 1
+            wave.set(7, time, level)
+
+    # each write goes in at its offset from the record that completes its target
+    streams = case.streams()
+    frames = run(case.all_writes(streams), streams).frames
+    for pod, channel, start, new_bits, offset in targets:
+        target = next(f for f in frames
+                      if f.pod == pod and f.channel == channel and f.timestamp == start)
+        case.live_write(pod, target.end_record + offset, pod_address(pod, 4 * channel),
+                        uart_control(new_bits))
+    return case
+
+
 # CORNERS
 
 def zero_crc_frame():
@@ -1551,10 +1641,12 @@ BUDGETS = {
     "timebase_guard": (390, 2460),
     "workload_b": (7003, 7002),
     "config_live_b": (1100, 1100),
+    "config_live_c": (1100, 1600),
     "deadlines": (1303, 1302),
 }
 
 CASES = [protocols, workload, workload_b, latency, frameheavy, config_live, config_live_b,
+         config_live_c,
          lambda: reset_phase("reset_a", 1000, 77),
          lambda: reset_phase("reset_b", 400000, 88), heavy_bits, corners, timebase_guard, deadlines]
 
