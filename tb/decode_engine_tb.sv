@@ -2419,6 +2419,9 @@ module decode_engine_tb;
         run_case("config_live", 1'b1);
         ready_mode = 0;
         run_next_phase("config_live_b");
+        // Random strobes would leave a changed setting half written.
+        axil_random = 1'b0;
+        run_next_phase("config_live_c");
       end
       "corners": begin
         run_case("corners", 1'b0);
