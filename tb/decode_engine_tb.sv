@@ -131,6 +131,8 @@ module decode_engine_tb;
   // ERRORS
   int error_count = 0;
   int error_limit = 20;
+  int lane_takes = 0;      // seen by the lane settings check
+  int lane_changes = 0;
 
   // CYCLE COUNTS
   longint bit_count  = 0;
@@ -186,6 +188,11 @@ module decode_engine_tb;
              frames_total, accepted_total[0], accepted_total[1], accepted_total[2], accepted_total[3],
              refused[0], refused[1], refused[2], refused[3]);
     $display("bench: trigger pulses %0d %0d %0d %0d", pulses[0], pulses[1], pulses[2], pulses[3]);
+`ifdef LANE_SETTINGS_TAKE
+    $display("bench: lane settings taken %0d times, changed %0d times", lane_takes, lane_changes);
+`else
+    $display("bench: lane settings not checked, bit recovery has no settings_take");
+`endif
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2365,6 +2372,54 @@ module decode_engine_tb;
     read_parameters();
     note("test mode left under reset, ID read back");
   endtask
+
+  // LANE SETTINGS
+  // A lane's settings inputs may change only on the clk_bit edge that ends a cycle with
+  // its settings_take asserted, and its restart must follow in the cycle after that edge.
+  // Bit recovery before the settings copies has no settings_take, and the build leaves
+  // the check out then.
+`ifdef LANE_SETTINGS_TAKE
+`define LANE_SETTINGS_CHECK(POD, RECOVERY) \
+  for (genvar c = 0; c < 8; c++) begin : g_lane_settings_``POD \
+    logic [37:0] settings; \
+    logic [37:0] settings_last; \
+    logic        take_last    = 1'b0; \
+    logic        valid_last   = 1'b0; \
+    assign settings = {RECOVERY.g_lane[c].u_lane.protocol_flags, RECOVERY.g_lane[c].u_lane.invert, \
+                       RECOVERY.g_lane[c].u_lane.clock_invert, RECOVERY.g_lane[c].u_lane.clock_channel, \
+                       RECOVERY.g_lane[c].u_lane.select_channel, RECOVERY.g_lane[c].u_lane.spi_rising, \
+                       RECOVERY.g_lane[c].u_lane.uart_length, RECOVERY.g_lane[c].u_lane.unit_setting, \
+                       RECOVERY.g_lane[c].u_lane.tracking}; \
+    always @(posedge RECOVERY.clk_bit) begin \
+      if (!RECOVERY.bit_rst_n || RECOVERY.scan_en) begin \
+        valid_last = 1'b0; \
+      end else begin \
+        if (valid_last && settings != settings_last) begin \
+          lane_changes++; \
+          if (!take_last) begin \
+            fail($sformatf("pod %0d lane %0d: settings inputs changed from %010h to %010h on a clk_bit edge without settings_take", \
+                           POD, c, settings_last, settings)); \
+          end \
+        end \
+        if (valid_last && take_last) begin \
+          lane_takes++; \
+          if (!RECOVERY.restart_slot_q[c]) begin \
+            fail($sformatf("pod %0d lane %0d: restart_slot_q low in the cycle after settings_take", POD, c)); \
+          end \
+        end \
+        valid_last = 1'b1; \
+      end \
+      settings_last = settings; \
+      take_last     = RECOVERY.settings_take[c]; \
+    end \
+  end
+
+  `LANE_SETTINGS_CHECK(0, dut.u_pod0.u_bit_recovery)
+  `LANE_SETTINGS_CHECK(1, dut.u_pod1.u_bit_recovery)
+  `LANE_SETTINGS_CHECK(2, dut.u_pod2.u_bit_recovery)
+  `LANE_SETTINGS_CHECK(3, dut.u_pod3.u_bit_recovery)
+`undef LANE_SETTINGS_CHECK
+`endif
 
   // MAIN
   initial begin

@@ -46,8 +46,15 @@ CELLS
 rtl=${BENCH_RTL:-$(ls rtl/*.sv)}
 macros=$(ls "$sram"/*_core_*.v "$sram"/RM_IHPSG13_*.v | sort -u)
 
+# The lane settings check reads bit recovery's settings_take, which older RTL lacks
+checks=
+# shellcheck disable=SC2086
+if grep -qw settings_take $rtl; then
+  checks=-DLANE_SETTINGS_TAKE
+fi
+
 if [ -z "${BENCH_NO_BUILD:-}" ]; then
-verilator --binary --timing -j 4 ${BENCH_VERILATOR_FLAGS:-} -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing -j 4 ${BENCH_VERILATOR_FLAGS:-} -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $checks \
   --top-module decode_engine_tb -Mdir "$build/obj" -o decode_engine_tb \
   tb/decode_engine_tb.sv $rtl $macros "$build/kit_cells.v" > "$build/build.log" 2>&1 || {
   tail -n 40 "$build/build.log"
