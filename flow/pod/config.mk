@@ -48,7 +48,11 @@ export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(POD_DIR)/tapcell.tcl
 export PRE_PDN_TCL = $(POD_DIR)/scan.tcl
 export PDN_TCL = $(POD_DIR)/pdn.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(POD_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(POD_DIR)/pre_global_route.tcl
+# An overflow left after the congestion iterations goes to the detailed router, which
+# clears a few edges locally, instead of stopping the flow (the pod's global route
+# ended with one Metal3 edge over after 30 iterations)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -131,6 +135,8 @@ export ECO_SLEW_BUFFER = sg13g2_buf_8
 # flow's extraction put over 0.2 ns read 0.89 times as much at typical as here (bytes_patch
 # 0.269 against 0.302 ns), so 0.16 ns covers the 150 ps with a little margin
 export ECO_CLOCK_SLEW = 0.16
+# Clock pins over that slew whose span (half-perimeter, um) exceeds this get a buffer each
+export ECO_CLOCK_SPREAD = 150
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 # Gated branches brought to their domain's mean arrival (step "clock_balance",
 # flow/eco_clock_balance.tcl): the clock gate cells, the distance from the mean past
@@ -143,6 +149,8 @@ export ECO_CLOCK_BALANCE_MARGIN = 0.2
 export ECO_CLOCK_BALANCE_REACH = 500
 export ECO_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ANTENNA_BUFFER = sg13g2_buf_8
+# Clock nets get the kit's diode instead, beside each gate over the ratio
+export ECO_ANTENNA_DIODE = sg13g2_antennanp
 # The ECO's own routes left 31 nets over the antenna ratio on the pod, and a buffer's
 # new route can break it again
 export ECO_ANTENNA_ROUNDS = 3
