@@ -559,6 +559,30 @@ proc eco_clock_buffers {found buffer} {
       continue
     }
     set all [llength [eco_loads $net]]
+    # Loads spread over more than ECO_CLOCK_SPREAD um get a buffer each beside them: one
+    # buffer at their centroid leaves the long wire behind it, and a later round then
+    # chained another (the top's matcher leaf took 0.42 ns of slew that way)
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found px py
+      lappend xs $px
+      lappend ys $py
+    }
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                     + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu)}]
+    if {[llength $loads] > 1 && $span > $::env(ECO_CLOCK_SPREAD)} {
+      foreach load $loads iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        insert_buffer -buffer_cell $buffer -net $name -load_pins [list $load] \
+          -location [list [expr {$px / $::dbu}] [expr {$py / $::dbu}]] \
+          -buffer_name ${::eco_prefix}clock_slew_$index
+        incr index
+      }
+      eco_say [format "clock net %s: clock pin slew %.3f ns, %d sinks spread over %.0f um behind a new %s each" \
+        $name $worst [llength $loads] $span $buffer]
+      continue
+    }
     lassign [eco_centroid $iterms] cx cy
     if {[string match sg13g2_dlygate* [$master getName]]} {
       # a delay cell's weak output then drives no more than the step to the buffer
@@ -1129,6 +1153,29 @@ for {set round 1} {"antenna" in $steps && $round <= $::env(ECO_ANTENNA_ROUNDS)} 
   dict for {net pins} $gates {
     set loads [dict keys $pins]
     lassign [[$block findITerm [lindex $loads 0]] getAvgXY] found x y
+    # A buffer on a clock net delays its loads against the rest of the tree (the top's
+    # third round put two behind a matcher leaf, 1.4 ns of skew and -0.44 ns of hold on
+    # the scan path there), so a clock net gets a diode beside each gate instead
+    set db_net [$block findNet $net]
+    set clock_net 0
+    if {$db_net ne "NULL"} {
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set clock_net 1 }
+      }
+    }
+    if {$clock_net} {
+      set diode_master [[ord::get_db] findMaster $::env(ECO_ANTENNA_DIODE)]
+      foreach load $loads {
+        lassign [[$block findITerm $load] getAvgXY] found lx ly
+        set diode [odb::dbInst_create $block $diode_master ${eco_prefix}antenna_diode_${round}_$index]
+        $diode setLocation $lx $ly
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $db_net
+        incr index
+      }
+      eco_say "$net: [llength $loads] clock gates beside a diode each"
+      continue
+    }
     insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -net $net -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name ${eco_prefix}antenna_${round}_$index

@@ -179,9 +179,13 @@ export ECO_SLEW_CHAIN_STEP = 1000
 # Clock pin slew at the slow corner above which a clock net is buffered: the sign-off's
 # 150 ps at typical read 0.89 times the slow corner's slew on the pod's clock nets
 export ECO_CLOCK_SLEW = 0.16
+# Clock pins over that slew whose span (half-perimeter, um) exceeds this get a buffer each
+export ECO_CLOCK_SPREAD = 150
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ANTENNA_BUFFER = sg13g2_buf_8
+# Clock nets get the kit's diode instead, beside each gate over the ratio
+export ECO_ANTENNA_DIODE = sg13g2_antennanp
 export ECO_ANTENNA_ROUNDS = 3
 # Useful skew (step "clock_delay", second round): the clk_cfg divider flop sits on the
 # root mux's output at 0.3 ns, and its data come from the divider's run flop on the
@@ -196,7 +200,15 @@ export ECO_ANTENNA_ROUNDS = 3
 # corner alone, the divider flop's setup came out +0.168 ns with dlygate4sd1_1, +0.066
 # with buf_1, +0.073 with buf_2 and +0.101 with buf_4, which has about 0.07 ns less
 # delay than the delay gate: buf_4 keeps the setup with the least insertion
-export ECO_CLOCK_DELAYS = u_clock_reset.cfg_divider_q?_DFF_PN0_/CLK sg13g2_buf_4
+# The clk_cfg leaves of the AXI4-Lite front registers sit early on the ungated tree:
+# laid out on the pod's final views the repair pass's top clocked those port registers
+# at 3.94 ns against the domain's mean of 4.60 ns at the slow corner, 0.66 ns off where
+# the sign-off allows 0.6, while the write data gate's branch and the matcher's settings
+# were clocked near 4.9 ns. A delay gate ahead of each of those ten leaf buffers takes
+# its registers about 0.19 ns later.
+CFG_EARLY_LEAVES = 5_22 5_23 5_24 5_25 5_26 5_27 5_28 5_29 5_30 5_31
+export ECO_CLOCK_DELAYS = u_clock_reset.cfg_divider_q?_DFF_PN0_/CLK sg13g2_buf_4 \
+  $(foreach leaf,$(CFG_EARLY_LEAVES),clkbuf_$(leaf)_0_cfg_leaf/A sg13g2_dlygate4sd1_1)
 # No net at a pod or SRAM pin is routed again unless the router names it: with all of
 # them and the ports (1,816 nets) routed again, the detailed route held 392,000
 # violations after three iterations
