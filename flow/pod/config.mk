@@ -49,10 +49,6 @@ export TAPCELL_TCL = $(POD_DIR)/tapcell.tcl
 export PRE_PDN_TCL = $(POD_DIR)/scan.tcl
 export PDN_TCL = $(POD_DIR)/pdn.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(POD_DIR)/pre_global_route.tcl
-# An overflow left after the congestion iterations goes to the detailed router, which
-# clears a few edges locally, instead of stopping the flow (the pod's global route
-# ended with one Metal3 edge over after 30 iterations)
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -105,6 +101,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # after detailed routing are bounded: on the third pass each round took about 20 minutes
 # and the second and third each left one violation, as on the fourth
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/post_grt.tcl
+# The stock antenna repair of this stage runs without the margin of flow/post_grt.tcl, and
+# with an overflow left it drops the global routes that the parasitics are then read from
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISHING
