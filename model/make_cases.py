@@ -297,8 +297,9 @@ def mirror(wave, source, start, end, routes):
 
 def handover(case, pod, wave, time, spare, settings):
     """Pulses the spare lane, which no channel watches, and rewrites the channels after
-    its last edge; settings maps a lane to (control, unit, idle). The writes wait for the
-    frames so far, because records still inside the pod may see either setting."""
+    its last edge; settings maps a lane to (control, unit, idle), where a field of None is
+    left as it stands. The writes wait for the frames so far, because records still inside
+    the pod may see either setting."""
     level = wave.level(spare)
     wave.set(spare, time, 1 - level)
     wave.set(spare, time + 8, level)
@@ -306,6 +307,8 @@ def handover(case, pod, wave, time, spare, settings):
     for target, values in settings.items():
         # a channel turned off needs no unit or idle time
         for field, value in enumerate(values if values[0] else values[:1]):
+            if value is None:
+                continue
             case.later(pod, time + 9, pod_address(pod, 4 * target + field), value, wait=wait)
             wait = False
     return time + 200
@@ -1381,7 +1384,17 @@ def corners():
 
         # a second tracking phase, once lane 7's idle deadline has passed
         time = handover(case, pod, wave, end + 0xB0000, 1, second_tracking_settings())
-        second_tracking_traffic(wave, time)
+        time = math.ceil(second_tracking_traffic(wave, time))
+
+        # SPI data on every lane in two phases, with the clock and select channels inverted,
+        # once lane 2's idle deadline from the first tracking phase has passed
+        time = handover(case, pod, wave, time + 0x1000000, 1, spi_lag_settings(LAG_FIRST, pod))
+        time = spi_lag_traffic(wave, LAG_FIRST, pod, time, case.random)
+        for channel in LAG_FIRST["data"]:
+            wave.set(channel, time, 1)
+        time = handover(case, pod, wave, time + 1000, 4, last_settings(pod))
+        time = spi_lag_traffic(wave, LAG_SECOND, pod, time, case.random)
+        time = deadline_traffic(wave, time + 1000)
     case.predicate(0, 0x00, 0x00, 0, 0, 0xF, 0xFFFFFFFF)
     case.predicate(1, 0xA0, 0xFF, 0, 1, protocol_mask(I2C), 0xFFFFFFFF)
     return case
@@ -1460,6 +1473,87 @@ def second_tracking_traffic(wave, start):
                     wave.pulse(channel, round(time), round(0.3 * unit))
                     time += 3 * unit
             time = uart(wave, channel, time, value, bit) + 2 * bit
+    return time
+
+
+# SPI data that changes between the sampling edge and the next edge of the other kind,
+# so a lane that applied the invert bit of its clock channel would read other bits. The
+# first phase leaves lane 4 free for the handover to the second.
+LAG_FIRST = dict(clock=6, select=7, data=(0, 1, 2, 3, 5))
+LAG_SECOND = dict(clock=0, select=2, data=(4, 6, 7))
+LAG_IDLE = 400
+
+
+def spi_lag_settings(lanes, mode):
+    # a channel that is off or takes no samples keeps its other fields, which saves writes
+    settings = {channel: (0,) for channel in range(8)}
+    settings[lanes["clock"]] = (INVERT_ONLY, None, None)
+    settings[lanes["select"]] = (INVERT_ONLY, None, None)
+    for channel in lanes["data"]:
+        settings[channel] = (spi_control(lanes["clock"], lanes["select"], mode), None, LAG_IDLE)
+    return settings
+
+
+def spi_lag_traffic(wave, lanes, mode, time, rng):
+    for count in (1, 2):
+        half = rng.randrange(6, 11)
+        lag = rng.randrange(1, half) + (half if mode & 1 else 0)
+        data = {channel: byte_bits([rng.randrange(256) for _ in range(count)])
+                for channel in lanes["data"]}
+        time = spi(wave, lanes["clock"], lanes["select"], data, mode, half, time + 4 * half,
+                   lag=lag) + 30 * half
+    return time
+
+
+# Deadlines that decide a frame far from the last edge. Lane 5 first takes the nine low
+# bits of 0x00 in one step of more than 2^23 units, which must stay inside its idle time.
+# Its second character holds the line low past the deadline and rises in a step of
+# 0x9D0010 units, which passes the deadline from a remaining time of 0x7C0000. The
+# difference borrows from bit 21 in one of them and not in the other. Lane 1 sends 0xFF
+# with an idle time that holds bit 20 and ends 65,536 units after the stop sample, once
+# with its time mark in the slot of the last edge (a step of 0) and once in the next (a
+# step of 11), so that the difference borrows from bit 14 only in the second. On lane 3 a toggle of lane 7 comes 3 units before the deadline, 4 or 8 units after the
+# record before it, and the next start bit follows 1 unit later, still ahead of the stop
+# sample, which lies a unit before the deadline.
+SLOW_UNIT = 0xFFFFF
+SLOW_IDLE = 0x940000
+SLOW_TOGGLE = 0x180000
+SLOW_RISE = 0xB50010
+WIDE_UNIT = 0x20000
+WIDE_IDLE = WIDE_UNIT // 2 + 8 * WIDE_UNIT + 0x10000
+TRIM_UNIT = 16
+TRIM_IDLE = TRIM_UNIT // 2 + 8 * TRIM_UNIT + 1
+TRIM_STEPS = (4, 8, 4, 8)
+TRIM_TOGGLE = 7
+
+
+def last_settings(mode):
+    settings = spi_lag_settings(LAG_SECOND, mode)
+    settings[1] = (uart_control(), WIDE_UNIT, WIDE_IDLE)
+    settings[3] = (uart_control(), TRIM_UNIT, TRIM_IDLE)
+    settings[5] = (uart_control(), SLOW_UNIT, SLOW_IDLE)
+    return settings
+
+
+def deadline_traffic(wave, time):
+    time = uart(wave, 5, ceil_slot(time), 0x00, SLOW_UNIT) + SLOW_UNIT
+    fall = ceil_slot(time)
+    wave.set(5, fall, 0)
+    wave.set(TRIM_TOGGLE, fall + SLOW_TOGGLE, 1 - wave.level(TRIM_TOGGLE))
+    wave.set(5, fall + SLOW_RISE, 1)
+    time = fall + SLOW_RISE + SLOW_UNIT
+    for offset in (0, 5):
+        time = uart(wave, 1, ceil_slot(time) + offset, 0xFF, WIDE_UNIT) + WIDE_IDLE
+    for step in TRIM_STEPS:
+        # the record before the toggle starts a slot of its own, so no time mark falls
+        # between the two
+        fall = time
+        while (fall + TRIM_UNIT + TRIM_IDLE - 3 - step) % SLOT not in range(1, SLOT + 1 - step):
+            fall += 1
+        deadline = fall + TRIM_UNIT + TRIM_IDLE
+        uart(wave, 3, fall, 0xFF, TRIM_UNIT)
+        wave.pulse(TRIM_TOGGLE, deadline - 3 - step, step)
+        time = uart(wave, 3, deadline - 2, 0xFF, TRIM_UNIT) + 40 * TRIM_UNIT
     return time
 
 
@@ -1637,7 +1731,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (2460, 3710),
+    "corners": (2660, 3910),
     "timebase_guard": (390, 2460),
     "workload_b": (7003, 7002),
     "config_live_b": (1100, 1100),
