@@ -9,7 +9,8 @@ repair_antennas -iterations 5 -ratio_margin 30
 # diodes in place
 if {![grt::have_routes]} {
   puts "post_grt: global routes dropped by the antenna repair, routing again"
-  global_route -allow_congestion -congestion_iterations 30 -verbose
+  global_route -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 }
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
