@@ -19,19 +19,12 @@ decode_pod_SDC = constraints/decode_pod.func.sdc
 decode_pod_MODES = constraints/decode_pod.func.sdc constraints/decode_pod.shift.sdc
 decode_pod_FLOW_SDC = flow/pod/flow.sdc
 decode_pod_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-# The routed-database ECO: the stock two rounds, then in a third the resizer's buffer
-# chains on failing paths taken out, setup sizing and the electrical steps again
-# (flow/flow.mk)
-decode_pod_ECO_THIRD_STEPS = unchain split size electrical clock hold antenna
-# The second round moves the gated branches of the clock trees that the tree builder
-# left late or early (flow/eco_clock_balance.tcl; the ingest's output registers failed
-# the sign-off's port skew), and the third repairs the hold that it changes from
-# fast-corner lists written after it
-decode_pod_ECO_SECOND_STEPS = clock_balance antenna
-# A fourth for the hold that the third round's sizing moved (two endpoints into the frame
-# decoder's held_length missed by 3 ps at sign-off), where the smaller delay gates, which
-# the design had no instance of to measure, are now tried in place
-decode_pod_ECO_FOURTH_STEPS = hold antenna
+# The routed-database ECO: the stock first round (flow/flow.mk), then a second with the
+# resizer's buffer chains on failing paths taken out, setup sizing and the electrical,
+# clock and hold steps again. Each antenna route of a round costs about 8 minutes on the
+# restart-point pod, so the chain of four rounds that the fifth and repair passes ran
+# (clock balance in the second, hold alone in the fourth; commit 8d959a8) is not run.
+decode_pod_ECO_SECOND_STEPS = unchain split size electrical clock hold antenna
 $(eval $(call flow_level,decode_pod))
 
 decode_engine_TOP = decode_engine
