@@ -23,8 +23,12 @@ decode_pod_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_
 # resizer's buffer chains on failing paths taken out, setup sizing and the electrical,
 # clock and hold steps again. Each antenna route of a round costs about 8 minutes on the
 # restart-point pod, so the chain of four rounds that the fifth and repair passes ran
-# (clock balance in the second, hold alone in the fourth; commit 8d959a8) is not run.
+# (clock balance in the second, hold alone in the fourth; commit 8d959a8) is not run
+# whole.
 decode_pod_ECO_SECOND_STEPS = unchain split size electrical clock hold antenna
+# A third with sizing and the electrical steps again: the second's routes left one gate
+# of the marker-time OR driving 290 fF across the pod (-4.27 ns)
+decode_pod_ECO_THIRD_STEPS = split size electrical clock hold antenna
 $(eval $(call flow_level,decode_pod))
 
 decode_engine_TOP = decode_engine
