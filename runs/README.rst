@@ -517,6 +517,27 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - 0 after detailed route
      - see record
      - repair_pass.rst
+   * - restart-point pass, trial of the top's ECO chain on the repair pass's top and pod
+       views with this pass's ECO changes (a copy of the top's build folder)
+     - top
+     - fourth ECO round
+     - +0.131 (``--only slack``)
+     -
+     - -0.015 fast (``--only slack``)
+     - 0 at global route
+     - 0 after detailed route
+     - see record
+     - restart_point_pass.rst
+   * - restart-point pass, RTL of commit 05a01fa
+     - pod
+     - third ECO round (running when this row was written)
+     - -4.267 after the second round (flow's extraction); -0.267 after the tree
+     - -68.1 after the second round
+     - -0.291 mixed corners after the second round (flow)
+     - 1 edge at global route, cleared by detailed route
+     - 0 after detailed route
+     - 81,109 cells in synthesis
+     - restart_point_pass.rst
 
 
 .. list-table:: Function runs
@@ -616,3 +637,21 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 16 of 20, top 17 of 20
      - new ``deadlines`` phase of the ``timebase_guard`` run (UART stop samples at their
        idle deadlines, SPI data off the shifting edge); ``mutant_survivors.rst``
+   * - 323b623
+     - 11 of 11 runs pass (``make bench``), 37.2 s
+     - not run
+     - not run
+     - settings taken at one restart point, ``config_live_c`` and the lane settings
+       check; ``restart_point_pass.rst``
+   * - 9efbe13
+     - 11 of 11 runs pass at both levels (CI), latency 27, record rate 100
+     - pod 28 of 30, top 24 of 30 (26 needed)
+     - pod 15 of 20, top 14 of 20
+     - the restart-point RTL's first draw at the top; ``restart_point_pass.rst``
+   * - 49eabd0
+     - 11 of 11 runs pass at both levels (CI); 45.1 s in ``make bench`` for 77c0079 on a
+       loaded machine
+     - pod 28 of 30, top 26 of 30
+     - pod 15 of 20, top 16 of 20
+     - ``corners`` phases for the top's survivors 5, 14, 107 and 108;
+       ``mutant_survivors.rst``

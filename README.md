@@ -13,68 +13,68 @@ it inside the block.
 **The design is not signed off.** The RTL was frozen at commit c4b66cf
 (`runs/rtl_freeze.rst`); since then RTL changes with a reason from the reports went in,
 each pass laid out at both levels and run through `signoff` (`runs/README.rst`). The
-latest, the repair pass (`runs/repair_pass.rst`), mends four decoder faults: an I2C SCL
-channel's invert bit, CAN frames that start on the third intermission bit, three lane
-limits of the record rate, and settings writes that lost finished frames. It also gives
-the pod's crossings the domains' uncertainty on top of the trunk allowance, and adds the
-hand-off (`make views`). The bench's new phases catch each fault on the RTL before the
-repairs and pass after them.
+latest, the restart-point pass (`runs/restart_point_pass.rst`), makes every stage that
+reads a channel's settings take them at one restart point, so that a settings write no
+longer reaches the frame decoder ahead of its restart, and mends in the RTL and the flow
+the paths that the repair pass's layout had lost: the chunk server's marker-time
+selection, bit timing's deadline difference, the lane's comparison trees and the top's
+clock repairs. The bench's new `config_live_c` phase fails on the RTL before the mend and
+passes after it.
 
-The repairs cost the pod area and `clk_bit` timing. Synthesis gives 81,423 cells against
-the 51,000 allowed (70,934 before), so the core starts 56.2% full against 52% planned,
-and the lane's 16 sample thresholds and the chunk builders' start times lengthen the
-pod's critical paths. Both levels were laid out again from synthesis on a new machine.
-The pod went through its four ECO rounds. On its final database `signoff run --only
-slack,clocks,electrical,antenna,size` read setup -0.859 ns at the slow corner on 367
-endpoints (the chunk server's marker times), hold -0.144 ns at the fast corner on two
-ingest endpoints, one pin 10.6 fF over the capacitance limit, clocks and antenna clean
-and 81,393 cells, against setup -0.148 ns at the fifth pass's sign-off. The top was routed and taken
-through its three ECO rounds on the pod's tree-stage views; timed on the pod's final
-views, `signoff run --only slack,clocks,electrical` read setup +0.149 ns, hold
--0.036 ns at one matcher endpoint, 44 pins over the slew limit, `clk_cfg` port skew
-0.659 ns and 318 ps of clock slew at four matcher pins. Neither level has had a full
-sign-off run on this pass, and the project's own checks on final databases were not
-run again: the table says which figures are this pass's and which the fifth pass's,
-and `signoff/pending` lists what stands.
+The layouts of this pass are not final as this is written. The pod was laid out again
+from synthesis and is in its third ECO round: after the second, the flow's extraction read
+setup -4.267 ns, from one gate of the chunk server's marker-time OR left driving 290 fF
+across the pod by that round's routes (-1.010 ns after its sizing, before routing), and
+hold -0.291 ns. The top's ECO waits for the pod's final views: the chain, with this
+pass's clock and antenna repairs, was tried on the repair pass's top and pod views, where
+the clocks and electrical checks passed and one matcher scan path stayed 0.015 ns short
+of hold. The command has not yet run on this pass's final databases, so the table says
+which figures are this pass's flow figures and which are the command's from earlier
+passes, and `signoff/pending` lists what stands.
+
+The synthesized pod keeps its size (81,109 cells against the 51,000 allowed, 70,934 in the
+fifth pass): the repair pass's lane changes cost about 10,500 cells, and this pass's
+changes about balance out.
 
 ![Routed pod](runs/pod_routed.png)
 
 The routed pod (Metal2 to TopMetal1) of the fifth pass: the ingest SRAMs and the context
 SRAM in the west column, the packet buffer at the north-west corner, bit recovery and the
 frame decoder to the east. The block is in `runs/engine_routed.png`, where the pods' areas
-are blank: KLayout reads their abstract as an empty cell (`make pictures`).
+are blank: KLayout reads their abstract as an empty cell (`make pictures`). Both pictures
+are drawn again from the final databases of this pass once they are final.
 
 ## Targets
 
-Figures come from the repair pass (`runs/repair_pass.rst`) unless the row says fifth
-pass: the RTL and bench of commit 1d33f93 (the RTL is that of commit e54f824), with the
-flow of commit 7108c45. Layout figures are the command's `--only` runs on the final
-databases (slow corner 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics), as the
-rows say. A fifth-pass figure
-(`runs/fifth_pass.rst`) was measured on the RTL before the repairs and has not been
-measured again.
+Figures come from the restart-point pass (`runs/restart_point_pass.rst`) unless the row
+says otherwise: the RTL of commit 05a01fa with the bench of commit 77c0079 and the flow of
+commit 5282ddb. Layout figures are the flow's own extraction of the pod's final ECO round
+(slow corner 1.08 V 125 C for setup, fast 1.32 V -40 C for hold) until the command's runs
+on the final databases replace them, as the rows say. Earlier passes' figures name their
+pass.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| record rate, lowest pod | 100% | 100% over both phases of `workload`, whose second phase carries the three lane limits (94% on the RTL of commit 4db71d2, before the repairs) | pod sign-off `--only lock,design,bench,mutants,coverage`, bench of commit 50e1f08 |
+| record rate, lowest pod | 100% | 100% over both phases of `workload` | pod `signoff run --only lock,design,bench,mutants,coverage`, CI of commit 9efbe13 |
 | frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, same run |
-| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 33.4 s in `make bench` on the bench of commit 50e1f08, 39.1 s on that of commit 6191f28 with two layout runs beside it, and 42 s in the pod draw's bench check on a loaded machine (over 40 s; not timed on an idle machine) | `make bench`; `runs/mutant_survivors.rst` |
-| coverage, lines and branches | 90% | passes at both levels (3 of 3 items) | function runs, bench of commit 50e1f08 |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 (25 and 15 on the bench of commit 50e1f08) | top sign-off `--only lock,design,bench,mutants`, bench of commit 6191f28 |
-| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | pod sign-off, benches of commits 50e1f08 and 6191f28 |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 81,393 in the final netlist, 81,423 in synthesis (70,934 before the repairs) | pod sign-off `size`, repair pass |
-| pod utilization | 52% at floorplan | 56.2% as the floorplan starts (CI's placement); listed as `floorplan_decode_pod_utilization` | floorplan check, CI of commit 1d33f93 |
-| pod setup, slow | >= 0 | -0.859 ns (367 of 26,827 endpoints; the chunk server's marker times from `start_select_q`); -0.148 ns in the fifth pass, before the repairs | pod sign-off `--only slack,clocks,electrical,antenna,size`, repair pass |
-| pod hold | >= 0 | -0.144 ns fast, -0.077 ns typical (the ingest's `write_pointer_q[4]` into `[5]`, 2 endpoints) | same run |
-| pod slew and capacitance, antenna | sign-off limits | capacitance misses on one pin (`start_select_q[22]`, 310.6 fF against 300); slew passes; antenna passes | same run |
-| pod clocks | sign-off limits | pass (13 of 13): port skew 0.589 ns, clock pin slew 104 ps, register arrival 2.14 ns (`clk_bit`) and 2.29 ns (`clk_core`) at the slow corner | pod sign-off `--only clocks`, repair pass |
-| pod static IR drop, DRC, LVS | 2%, clean | not run on the repair pass; fifth pass: 0.10%, DRC 3 of 3 and LVS 12 of 12 on the main decks | fifth-pass pod sign-off |
-| top setup, hold, clocks, slew | sign-off limits | setup +0.149 ns; hold -0.036 ns fast at one matcher endpoint; 44 pins over the slew limit (3.197 ns at a pod diode, 2.507 allowed); `clk_cfg` port skew 0.659 ns (0.6 allowed); clock pin slew 318 ps at four matcher pins (typical). The top was laid out on the pod's tree-stage views and is timed on its final ones | top sign-off `--only slack,clocks,electrical`, repair pass |
-| top IR drop, DRC, LVS | 1%, clean | not run on the repair pass; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | fifth-pass top sign-off |
-| top floorplan (outline, pin sides, halos, layers) | the plan | passes on the placed top, 0 misses | `make decode_engine-ci`, repair pass |
-| flat timing, clock report, port timing | >= 0, 5.1 ns, 0.8 ns, 0.15 ns | not run on the repair pass; fifth pass: flat setup -0.249 ns, insertion 5.023 ns, skew 0.954 ns within a pod's `clk_core` sinks, trunk mismatch 0.061 ns, port input setup -0.998 ns | fifth-pass own checks |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 45.1 s in `make bench` for commit 77c0079 beside the pod's ECO (12 threads), 43 s in the top draw's bench check and 37.2 s for commit 323b623, before the `corners` phases; not timed on an idle machine | `make bench`; `runs/mutant_survivors.rst` |
+| coverage, lines and branches | 90% | 99.2% and 98.5% (pod), pass at the top | function runs, CI of commit 9efbe13 and bench of commit ce7e5b3 |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (24 and 14 before the `corners` phases) | top `--only lock,design,bench,mutants,coverage`, bench of commit ce7e5b3 |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20 | pod function run, CI of commit 9efbe13 |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 81,109 in synthesis (81,423 in the repair pass, 70,934 in the fifth pass) | synthesis of this pass |
+| pod utilization | 52% at floorplan | 56.4% as the floorplan starts (CI's placement); listed as `floorplan_decode_pod_utilization` | floorplan check, CI of commit 49eabd0 |
+| pod setup, slow | >= 0 | not final: -4.267 ns in the flow's extraction after the second ECO round, -1.010 ns after its sizing; -0.859 ns in the repair pass and -0.148 ns in the fifth pass (the command's) | flow extraction, this pass; repair and fifth passes |
+| pod hold | >= 0 | not final: -0.291 ns in the flow's extraction (mixed corners); -0.144 ns fast in the repair pass (the command's) | same |
+| pod slew and capacitance, antenna | sign-off limits | not measured on this pass; the repair pass's one capacitance pin (`start_select_q[22]`, 310.6 fF) is on a register that this pass removes | repair pass |
+| pod clocks | sign-off limits | not measured on this pass; pass in the repair pass (13 of 13, port skew 0.589 ns) | repair pass |
+| pod static IR drop, DRC, LVS | 2%, clean | not run on this pass or the repair pass; fifth pass: 0.10%, DRC 3 of 3 and LVS 12 of 12 on the main decks | fifth-pass pod sign-off |
+| top setup, hold, clocks, slew | sign-off limits | not laid out on this pass's pod yet. With this pass's ECO changes on the repair pass's top and pod views: setup +0.131 ns, hold -0.015 ns fast at two matcher scan endpoints, clocks and electrical pass (trial); the repair pass's own top read hold -0.036 ns, 44 slew pins, `clk_cfg` port skew 0.659 ns and 318 ps of clock slew | `--only slack,clocks,electrical`, trial of this pass and repair pass |
+| top IR drop, DRC, LVS | 1%, clean | not run on this pass or the repair pass; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | fifth-pass top sign-off |
+| top floorplan (outline, pin sides, halos, layers) | the plan | passes, 0 misses; the top was not placed again on this pass | `make decode_engine-ci`, repair pass |
+| flat timing, clock report, port timing | >= 0, 5.1 ns, 0.8 ns, 0.15 ns | not run on this pass; fifth pass: flat setup -0.249 ns, insertion 5.023 ns, skew 0.954 ns within a pod's `clk_core` sinks, trunk mismatch 0.061 ns, port input setup -0.998 ns | fifth-pass own checks |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 1,414 s (23.6 minutes) for commit 7108c45, with the pod's bench and mutant draw now in CI, beside both levels' ECO runs; not timed on an idle machine | `.ci/run` in a clean clone, empty HOME |
+| CI time | 20 minutes | 1,495 s (24.9 minutes) for commit 49eabd0, passed, beside the pod's ECO rounds (12 threads); not timed on an idle machine | `.ci/run` in a clean clone, empty HOME |
+
 
 ## Sign-off
 
@@ -96,7 +96,8 @@ Two settings and one open item concern the command itself:
   pass, the tree and hold pass, the sizing pass, the unchain pass (twice), the
   shallow-tree pass (twice, the second time on its top after the slew-limit round), the
   balance pass and the fifth pass, with the same result (0 of 22 items in each of the
-  last six); it was not tried on the repair pass, whose top has no sign-off run yet. The pod's own gate-level runs, with its netlists, stand in for it and pass
+  last six); it was not tried on the repair pass or this pass, whose tops had no final
+  database when this was written. The pod's own gate-level runs, with its netlists, stand in for it and pass
   on both netlists from every start (22 of 22 items in the fifth pass's pod run;
   `runs/gatesim_reset.rst`).
 
@@ -104,12 +105,12 @@ The project's own scripts cover what the command does not measure. Each is seen 
 on a bad case kept in `tests/cases` or written by its `*-fails` target, except the
 open-path check, whose bad case was the top's first-round ECO database (a build result,
 not kept; `runs/eco_signoff.rst`). The checks on final databases were not run on the
-repair pass, whose top is not final; their state is the fifth pass's.
+repair pass or this pass, whose tops were not final; their state is the fifth pass's.
 
 | check | command | state |
 |---|---|---|
-| floorplan and scan targets of the placed level | `make LEVEL-ci` (in CI for the pod, in `make signoff` for the top) | the top passes (0 misses, repair pass); the pod misses its utilization (56.2%), which is listed |
-| hand-off SDC loads alone and times as written | `make views`, `make views-check-fails` | passed on a routed pod of the RTL before the repairs; not run on the repair pass |
+| floorplan and scan targets of the placed level | `make LEVEL-ci` (in CI for the pod, in `make signoff` for the top) | the top passes (0 misses, repair pass); the pod misses its utilization (56.4% on this pass), which is listed |
+| hand-off SDC loads alone and times as written | `make views`, `make views-check-fails` | passed on a routed pod of the RTL before the repairs; not run on the repair pass or this pass |
 | scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | fifth pass: passes on both routed netlists (20 chains) |
 | four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists (CI) |
 | flat timing across the hierarchy | `make flat-timing` | fifth pass: fails, func slow setup -0.249 ns, hold -0.224 ns slow and -0.306 ns fast (`m_res_tdata`, `cfg_phase`); the pods' crossings passed under the earlier crossing uncertainty |
@@ -141,13 +142,12 @@ had when it was recorded (`scripts/content_dates.py`, manifest `build/content_da
 so that a checkout or a build folder brought back leaves the stages alone and a stage
 is redone when its inputs' content changes, not their dates.
 
-`.ci/run` calls `make test`. Its last run, in a clean clone of commit 7108c45 with an
-empty HOME, passed in 1,414 s beside both levels' ECO runs; that of commit 1d33f93 had
-failed on the pod's utilization at floorplan, which the pending list now carries. The
-top's and the pod's mutant draws set the length (1,409 s and 1,210 s in that run), with
-the pod's flow through global placement beside them (without the timing- and
-routability-driven modes). A run on an idle machine has not been timed since the pod's
-draw came into CI.
+`.ci/run` calls `make test`. Its last run, in a clean clone of commit 49eabd0 with an
+empty HOME, passed in 1,495 s beside the pod's ECO rounds; that of commit 9efbe13 had
+failed on the top's mutant draw (24 of 30), which the `corners` phases mend. The top's
+and the pod's mutant draws set the length (1,491 s and 1,219 s in that run), with the
+pod's flow through global placement beside them. A run on an idle machine has not been
+timed since the pod's draw came into CI.
 
 ## Layout of the repository
 
