@@ -530,10 +530,10 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - restart_point_pass.rst
    * - restart-point pass, RTL of commit 05a01fa
      - pod
-     - third ECO round (running when this row was written)
-     - -4.267 after the second round (flow's extraction); -0.267 after the tree
-     - -68.1 after the second round
-     - -0.291 mixed corners after the second round (flow)
+     - third ECO round, fill, GDS and views
+     - -1.259 (sign-off, slow); -4.267 after the second round (flow); -0.267 after the tree
+     - -23.2 after the third round (flow)
+     - -0.256 fast (sign-off)
      - 1 edge at global route, cleared by detailed route
      - 0 after detailed route
      - 81,109 cells in synthesis

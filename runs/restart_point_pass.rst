@@ -158,10 +158,40 @@ violations), without violations.
      - 55 buffers of four resizer chains taken out, sizing (-1.010 ns on the first
        round's wires), 297 hold gates, 17 and 4 antenna nets; its routes left a
        ``sg13g2_nand4_1`` of the OR driving 290 fF (-4.36 ns at ``chunk_marker_time[86]``)
+   * - round 3
+     - -1.259
+     - -23.2
+     - -0.221
+     - delay gates split, sizing, 2 slew buffers for the 4 pins over the limits, hold
+       gates, 9 antenna nets; 34 minutes
 
-When this record was written the third round (split, size, electrical, clock, hold and
-antenna steps) was running, after which the fill, the final report, the GDS and the views
-follow, then the top's ECO chain on those views and the command's runs at both levels.
+The third round ended the pod's ECO. Fill, final report and GDS took 9 minutes, the
+views 3 (one session a corner).
+
+.. list-table:: Pod sign-off reads, ``signoff run --only slack,clocks,electrical,antenna,size`` on the final database (4 threads, 10 minutes)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size
+     - 81,054 cells (51,000 at most), listed
+   * - slack
+     - setup -1.2587 ns slow (130 of 27,083 endpoints, ``g_lane[7].u_builder.queue_kind[2]``
+       to ``u_server.chunk_marker_time[47]``); hold -0.256 ns fast, -0.221 ns typical and
+       -0.117 ns slow (``g_lane[3].u_lane.candidate_time_q[32]`` to ``staged_time_q[32]``,
+       3 endpoints)
+   * - electrical
+     - passes; the pending row it had is removed
+   * - antenna
+     - passes
+   * - clocks
+     - passes (13 of 13): ``clk_core`` port skew 0.439 ns, clock pin slew 116.6 ps,
+       register arrival 2.30 ns at the slow corner
+
+The marker-time OR of the chunk server is now the pod's long timed wire, where the
+select register was in the repair pass: the queues' gated times meet in one OR near the
+builders, and its last gate drives the wire to the output register. The full pod run and
+the top's ECO chain on these views were running when this was written.
 
 Open
 ----
@@ -171,9 +201,11 @@ Open
   points a step and the start times carried with their items are what the record-rate
   repairs need, and the cheaper structures tried here (the chunk server's selection in
   the builders) saved about 300 cells.
-- The pod's setup is not back to the fifth pass's -0.148 ns in any figure of this pass
-  yet; the marker-time OR of the chunk server is now the long, timed wire across the pod
-  that the select register was before.
+- The pod's setup (-1.259 ns) is not back to the fifth pass's -0.148 ns, nor to the
+  repair pass's -0.859 ns; the marker-time OR of the chunk server is now the long, timed
+  wire across the pod that the select register was before. Registering the served times
+  in the builders, or the OR in two stages, would take it off the single cycle.
+- The pod's hold misses by 0.256 ns on three lane endpoints after the third round.
 - The bench's 11 runs take over 40 s on a loaded machine since the ``corners`` phases
   (45.1 s); not timed on an idle machine.
 - The top's draw's survivors 12, 15, 18, 25, 94, 96, 100 and 110 stand

@@ -21,16 +21,18 @@ selection, bit timing's deadline difference, the lane's comparison trees and the
 clock repairs. The bench's new `config_live_c` phase fails on the RTL before the mend and
 passes after it.
 
-The layouts of this pass are not final as this is written. The pod was laid out again
-from synthesis and is in its third ECO round: after the second, the flow's extraction read
-setup -4.267 ns, from one gate of the chunk server's marker-time OR left driving 290 fF
-across the pod by that round's routes (-1.010 ns after its sizing, before routing), and
-hold -0.291 ns. The top's ECO waits for the pod's final views: the chain, with this
-pass's clock and antenna repairs, was tried on the repair pass's top and pod views, where
-the clocks and electrical checks passed and one matcher scan path stayed 0.015 ns short
-of hold. The command has not yet run on this pass's final databases, so the table says
-which figures are this pass's flow figures and which are the command's from earlier
-passes, and `signoff/pending` lists what stands.
+The pod was laid out again from synthesis and taken through three ECO rounds. On its
+final database `signoff run --only slack,clocks,electrical,antenna,size` reads setup
+-1.259 ns at the slow corner on 130 endpoints, now on the chunk server's marker-time OR
+that crosses the pod, hold -0.256 ns at the fast corner on three lane endpoints, and
+passes clocks, electrical and antenna; the repair pass's pod had read -0.859 ns, and its
+capacitance miss and hold miss are gone. The top's ECO chain on the pod's final views, with
+this pass's clock and antenna repairs, was running when this was written: tried on the
+repair pass's top and pod views, the chain passed the clocks and electrical checks and left
+one matcher scan path 0.015 ns short of hold. The command's full runs and the project's
+own checks on this pass's final databases have not ended yet, so the table says which
+figures are this pass's and which are earlier passes', and `signoff/pending` lists what
+stands.
 
 The synthesized pod keeps its size (81,109 cells against the 51,000 allowed, 70,934 in the
 fifth pass): the repair pass's lane changes cost about 10,500 cells, and this pass's
@@ -38,20 +40,19 @@ changes about balance out.
 
 ![Routed pod](runs/pod_routed.png)
 
-The routed pod (Metal2 to TopMetal1) of the fifth pass: the ingest SRAMs and the context
+The routed pod (Metal2 to TopMetal1) of this pass: the ingest SRAMs and the context
 SRAM in the west column, the packet buffer at the north-west corner, bit recovery and the
 frame decoder to the east. The block is in `runs/engine_routed.png`, where the pods' areas
-are blank: KLayout reads their abstract as an empty cell (`make pictures`). Both pictures
-are drawn again from the final databases of this pass once they are final.
+are blank: KLayout reads their abstract as an empty cell (`make pictures`); it is the
+fifth pass's top.
 
 ## Targets
 
 Figures come from the restart-point pass (`runs/restart_point_pass.rst`) unless the row
 says otherwise: the RTL of commit 05a01fa with the bench of commit 77c0079 and the flow of
-commit 5282ddb. Layout figures are the flow's own extraction of the pod's final ECO round
-(slow corner 1.08 V 125 C for setup, fast 1.32 V -40 C for hold) until the command's runs
-on the final databases replace them, as the rows say. Earlier passes' figures name their
-pass.
+commit 68c0687. Layout figures are the command's `--only` runs on the final databases
+(slow corner 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics), as the rows say.
+Earlier passes' figures name their pass.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -61,13 +62,13 @@ pass.
 | coverage, lines and branches | 90% | 99.2% and 98.5% (pod), pass at the top | function runs, CI of commit 9efbe13 and bench of commit ce7e5b3 |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (24 and 14 before the `corners` phases) | top `--only lock,design,bench,mutants,coverage`, bench of commit ce7e5b3 |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20 | pod function run, CI of commit 9efbe13 |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 81,109 in synthesis (81,423 in the repair pass, 70,934 in the fifth pass) | synthesis of this pass |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 81,054 in the final netlist, 81,109 in synthesis (81,393 and 81,423 in the repair pass, 70,934 in the fifth pass) | pod `signoff run --only slack,clocks,electrical,antenna,size` on the final database, this pass |
 | pod utilization | 52% at floorplan | 56.4% as the floorplan starts (CI's placement); listed as `floorplan_decode_pod_utilization` | floorplan check, CI of commit 49eabd0 |
-| pod setup, slow | >= 0 | not final: -4.267 ns in the flow's extraction after the second ECO round, -1.010 ns after its sizing; -0.859 ns in the repair pass and -0.148 ns in the fifth pass (the command's) | flow extraction, this pass; repair and fifth passes |
-| pod hold | >= 0 | not final: -0.291 ns in the flow's extraction (mixed corners); -0.144 ns fast in the repair pass (the command's) | same |
-| pod slew and capacitance, antenna | sign-off limits | not measured on this pass; the repair pass's one capacitance pin (`start_select_q[22]`, 310.6 fF) is on a register that this pass removes | repair pass |
-| pod clocks | sign-off limits | not measured on this pass; pass in the repair pass (13 of 13, port skew 0.589 ns) | repair pass |
-| pod static IR drop, DRC, LVS | 2%, clean | not run on this pass or the repair pass; fifth pass: 0.10%, DRC 3 of 3 and LVS 12 of 12 on the main decks | fifth-pass pod sign-off |
+| pod setup, slow | >= 0 | -1.259 ns (130 of 27,083 endpoints; the chunk server's marker-time OR, from `queue_kind` of lane 7's builder); -0.859 ns in the repair pass and -0.148 ns in the fifth pass | same run |
+| pod hold | >= 0 | -0.256 ns fast, -0.221 ns typical, -0.117 ns slow (lane 3's `candidate_time_q[32]` into `staged_time_q[32]`, 3 endpoints) | same run |
+| pod slew and capacitance, antenna | sign-off limits | pass (the repair pass's capacitance miss was on `start_select_q`, which this pass removes); antenna passes | same run |
+| pod clocks | sign-off limits | pass (13 of 13): `clk_core` port skew 0.439 ns (0.5 allowed), clock pin slew 116.6 ps, register arrival 2.30 ns at the slow corner | same run |
+| pod static IR drop, DRC, LVS | 2%, clean | the full run on this pass's final database was running when this was written; fifth pass: 0.10%, DRC 3 of 3 and LVS 12 of 12 on the main decks | fifth-pass pod sign-off |
 | top setup, hold, clocks, slew | sign-off limits | not laid out on this pass's pod yet. With this pass's ECO changes on the repair pass's top and pod views: setup +0.131 ns, hold -0.015 ns fast at two matcher scan endpoints, clocks and electrical pass (trial); the repair pass's own top read hold -0.036 ns, 44 slew pins, `clk_cfg` port skew 0.659 ns and 318 ps of clock slew | `--only slack,clocks,electrical`, trial of this pass and repair pass |
 | top IR drop, DRC, LVS | 1%, clean | not run on this pass or the repair pass; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | fifth-pass top sign-off |
 | top floorplan (outline, pin sides, halos, layers) | the plan | passes, 0 misses; the top was not placed again on this pass | `make decode_engine-ci`, repair pass |
