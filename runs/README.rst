@@ -536,7 +536,17 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - -0.256 fast (sign-off)
      - 1 edge at global route, cleared by detailed route
      - 0 after detailed route
-     - 81,109 cells in synthesis
+     - 81,054 cells in the final netlist
+     - restart_point_pass.rst
+   * - restart-point pass, the repair pass's routed top on this pass's final pod views
+     - top
+     - third ECO round, fill, GDS, renamed cells
+     - +0.137 (sign-off, slow)
+     -
+     - +0.018 (sign-off)
+     - 0 at global route (repair pass)
+     - 0 after detailed route
+     - see record
      - restart_point_pass.rst
 
 

@@ -190,8 +190,48 @@ views 3 (one session a corner).
 
 The marker-time OR of the chunk server is now the pod's long timed wire, where the
 select register was in the repair pass: the queues' gated times meet in one OR near the
-builders, and its last gate drives the wire to the output register. The full pod run and
-the top's ECO chain on these views were running when this was written.
+builders, and its last gate drives the wire to the output register.
+
+Top
+---
+
+The top was not laid out again: its routed database of the repair pass (routed on the
+pod's tree-stage views of that pass; the pod's outline, pins and obstructions are the
+same) was taken through its three ECO rounds from the router's database on the pod's
+final views of this pass, with this pass's ECO changes (10 threads, 37 minutes), then
+fill, final report, GDS and renamed cells (4 minutes).
+
+.. list-table:: Top ECO rounds (the flow's extraction, slow setup and mixed-corner hold)
+   :header-rows: 1
+
+   * - after
+     - setup (ns)
+     - hold (ns)
+   * - routing
+     - -1.815
+     - -0.327
+   * - round 1
+     - -0.103
+     - -0.091
+   * - round 3
+     - -0.061
+     - +0.043
+
+``signoff run --only slack,clocks,electrical,antenna`` on the final top (6 threads,
+3 minutes) passes every measured item: setup +0.137 ns (``u_result_fifo``), hold
++0.018 ns (+0.044 ns at the fast corner, a matcher scan path), ``clk_cfg`` port skew
+0.493 ns (the early AXI4-Lite leaves now behind their delay gates; 0.6 allowed),
+``clk_core`` 0.104 ns, clock pin slew 115.4 ps, electrical and antenna clean. Its three
+pending rows (slack, electrical, clocks) failed only because each said that a check
+misses, and are removed.
+
+The pod's full run (``signoff run signoff/decode_pod.toml -j 4``) started before its
+electrical row was removed, so its electrical check fails on that row alone ("nothing
+fails under the pending row decode_pod:electrical"); it was still running when this
+record was written, with lock, design, placement, structure, crossings, antenna, equiv,
+grid, parasitics, corners, exceptions, constrained, clocks, sdc, LVS (12 of 12), rtl,
+routing, macros and DRC (3 of 3) passed, size and slack open. The top's full run, the
+hand-off (``make views``) and the project's own checks were not run on this pass.
 
 Open
 ----

@@ -25,14 +25,15 @@ The pod was laid out again from synthesis and taken through three ECO rounds. On
 final database `signoff run --only slack,clocks,electrical,antenna,size` reads setup
 -1.259 ns at the slow corner on 130 endpoints, now on the chunk server's marker-time OR
 that crosses the pod, hold -0.256 ns at the fast corner on three lane endpoints, and
-passes clocks, electrical and antenna; the repair pass's pod had read -0.859 ns, and its
-capacitance miss and hold miss are gone. The top's ECO chain on the pod's final views, with
-this pass's clock and antenna repairs, was running when this was written: tried on the
-repair pass's top and pod views, the chain passed the clocks and electrical checks and left
-one matcher scan path 0.015 ns short of hold. The command's full runs and the project's
-own checks on this pass's final databases have not ended yet, so the table says which
-figures are this pass's and which are earlier passes', and `signoff/pending` lists what
-stands.
+passes clocks, electrical and antenna. The repair pass's pod had read setup -0.859 ns
+and hold -0.144 ns, and its capacitance miss is gone with the register that had it. The
+top, routed in the repair pass, was taken through its three ECO rounds again on the pod's final views, with this pass's clock and antenna repairs, and
+`signoff run --only slack,clocks,electrical,antenna` on its final database passes every
+item: setup +0.137 ns, hold +0.018 ns, `clk_cfg` port skew 0.493 ns, clock pin slew
+115.4 ps. The pod's full sign-off run was still running when this was written, and the top's
+full run and the project's own checks on this pass's final databases were not run, so
+the table says which figures are this pass's and which are earlier passes', and
+`signoff/pending` lists what stands.
 
 The synthesized pod keeps its size (81,109 cells against the 51,000 allowed, 70,934 in the
 fifth pass): the repair pass's lane changes cost about 10,500 cells, and this pass's
@@ -43,8 +44,8 @@ changes about balance out.
 The routed pod (Metal2 to TopMetal1) of this pass: the ingest SRAMs and the context
 SRAM in the west column, the packet buffer at the north-west corner, bit recovery and the
 frame decoder to the east. The block is in `runs/engine_routed.png`, where the pods' areas
-are blank: KLayout reads their abstract as an empty cell (`make pictures`); it is the
-fifth pass's top.
+are blank: KLayout reads their abstract as an empty cell (`make pictures`). Both are drawn
+from this pass's final databases.
 
 ## Targets
 
@@ -69,7 +70,7 @@ Earlier passes' figures name their pass.
 | pod slew and capacitance, antenna | sign-off limits | pass (the repair pass's capacitance miss was on `start_select_q`, which this pass removes); antenna passes | same run |
 | pod clocks | sign-off limits | pass (13 of 13): `clk_core` port skew 0.439 ns (0.5 allowed), clock pin slew 116.6 ps, register arrival 2.30 ns at the slow corner | same run |
 | pod static IR drop, DRC, LVS | 2%, clean | the full run on this pass's final database was running when this was written; fifth pass: 0.10%, DRC 3 of 3 and LVS 12 of 12 on the main decks | fifth-pass pod sign-off |
-| top setup, hold, clocks, slew | sign-off limits | not laid out on this pass's pod yet. With this pass's ECO changes on the repair pass's top and pod views: setup +0.131 ns, hold -0.015 ns fast at two matcher scan endpoints, clocks and electrical pass (trial); the repair pass's own top read hold -0.036 ns, 44 slew pins, `clk_cfg` port skew 0.659 ns and 318 ps of clock slew | `--only slack,clocks,electrical`, trial of this pass and repair pass |
+| top setup, hold, clocks, slew | sign-off limits | pass: setup +0.137 ns, hold +0.018 ns (+0.044 ns fast), `clk_cfg` port skew 0.493 ns (0.6 allowed), clock pin slew 115.4 ps, electrical and antenna clean; laid out on the repair pass's routed top and taken through its three ECO rounds on this pass's final pod views (the repair pass's top read hold -0.036 ns, 44 slew pins, port skew 0.659 ns and 318 ps of clock slew) | top `signoff run --only slack,clocks,electrical,antenna` on the final database, this pass |
 | top IR drop, DRC, LVS | 1%, clean | not run on this pass or the repair pass; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | fifth-pass top sign-off |
 | top floorplan (outline, pin sides, halos, layers) | the plan | passes, 0 misses; the top was not placed again on this pass | `make decode_engine-ci`, repair pass |
 | flat timing, clock report, port timing | >= 0, 5.1 ns, 0.8 ns, 0.15 ns | not run on this pass; fifth pass: flat setup -0.249 ns, insertion 5.023 ns, skew 0.954 ns within a pod's `clk_core` sinks, trunk mismatch 0.061 ns, port input setup -0.998 ns | fifth-pass own checks |
