@@ -229,8 +229,10 @@ The pod's full run (``signoff run signoff/decode_pod.toml -j 4``) started before
 electrical row was removed, so its electrical check fails on that row alone ("nothing
 fails under the pending row decode_pod:electrical"); it was still running when this
 record was written, with lock, design, placement, structure, crossings, antenna, equiv,
-grid, parasitics, corners, exceptions, constrained, clocks, sdc, LVS (12 of 12), rtl,
-routing, macros and DRC (3 of 3) passed, size and slack open. The top's full run, the
+grid, parasitics, corners, exceptions, constrained, clocks, sdc, LVS (12 of 12), bench
+(15 of 15; the runs took 53 s on the loaded machine), rtl, routing, macros, DRC (3 of 3,
+main decks), power, gate-level runs (22 of 22) and static IR drop (0.06% on VDD) passed,
+size and slack open, and its coverage and mutant checks still running. The top's full run, the
 hand-off (``make views``) and the project's own checks were not run on this pass.
 
 Open
