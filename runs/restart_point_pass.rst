@@ -231,8 +231,12 @@ fails under the pending row decode_pod:electrical"); it was still running when t
 record was written, with lock, design, placement, structure, crossings, antenna, equiv,
 grid, parasitics, corners, exceptions, constrained, clocks, sdc, LVS (12 of 12), bench
 (15 of 15; the runs took 53 s on the loaded machine), rtl, routing, macros, DRC (3 of 3,
-main decks), power, gate-level runs (22 of 22) and static IR drop (0.06% on VDD) passed,
-size and slack open, and its coverage and mutant checks still running. The top's full run, the
+main decks), power, gate-level runs (22 of 22), static IR drop (0.06% on VDD), coverage
+and mutants (2 of 2) passed, size and slack open. It ended SIGNOFF FAIL on electrical and
+on record, whose figures moved from those of the fifth pass's ``--record`` run (setup
+-1.2587 against -0.14846 ns, hold -0.2559 against +0.0175 ns, 168,690 against 148,740
+synthesized cells, power 76.9 against 92.9 mW); the record is not renewed while size and
+slack miss, and ``decode_pod:record`` lists it. The top's full run, the
 hand-off (``make views``) and the project's own checks were not run on this pass.
 
 Open

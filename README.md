@@ -30,9 +30,10 @@ and hold -0.144 ns, and its capacitance miss is gone with the register that had 
 top, routed in the repair pass, was taken through its three ECO rounds again on the pod's final views, with this pass's clock and antenna repairs, and
 `signoff run --only slack,clocks,electrical,antenna` on its final database passes every
 item: setup +0.137 ns, hold +0.018 ns, `clk_cfg` port skew 0.493 ns, clock pin slew
-115.4 ps. The pod's full sign-off run had passed DRC, LVS, IR drop, gate-level runs and
-its other layout checks, with size and slack open, and was in its function checks when
-this was written; the top's full run, the hand-off and the project's own checks on this
+115.4 ps. The pod's full sign-off run passed 25 checks (DRC, LVS, IR drop, gate-level runs,
+bench, coverage and mutants among them), with size and slack open, and failed record,
+whose figures moved from the fifth pass's, and electrical on a pending row removed after
+it started; the top's full run, the hand-off and the project's own checks on this
 pass's final databases were not run, so
 the table says which figures are this pass's and which are earlier passes', and
 `signoff/pending` lists what stands.
@@ -61,7 +62,7 @@ Earlier passes' figures name their pass.
 |---|---|---|---|
 | record rate, lowest pod | 100% | 100% over both phases of `workload` | pod `signoff run --only lock,design,bench,mutants,coverage`, CI of commit 9efbe13 |
 | frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, same run |
-| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 45.1 s in `make bench` for commit 77c0079 beside the pod's ECO (12 threads), 43 s in the top draw's bench check and 37.2 s for commit 323b623, before the `corners` phases; not timed on an idle machine | `make bench`; `runs/mutant_survivors.rst` |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 45.1 s in `make bench` for commit 77c0079 beside the pod's ECO (12 threads), 53 s in the pod's full run beside the top's ECO, 43 s in the top draw's bench check and 37.2 s for commit 323b623, before the `corners` phases; not timed on an idle machine | `make bench`; `runs/mutant_survivors.rst` |
 | coverage, lines and branches | 90% | 99.2% and 98.5% (pod), pass at the top | function runs, CI of commit 9efbe13 and bench of commit ce7e5b3 |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (24 and 14 before the `corners` phases) | top `--only lock,design,bench,mutants,coverage`, bench of commit ce7e5b3 |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20 | pod function run, CI of commit 9efbe13 |
@@ -71,7 +72,7 @@ Earlier passes' figures name their pass.
 | pod hold | >= 0 | -0.256 ns fast, -0.221 ns typical, -0.117 ns slow (lane 3's `candidate_time_q[32]` into `staged_time_q[32]`, 3 endpoints) | same run |
 | pod slew and capacitance, antenna | sign-off limits | pass (the repair pass's capacitance miss was on `start_select_q`, which this pass removes); antenna passes | same run |
 | pod clocks | sign-off limits | pass (13 of 13): `clk_core` port skew 0.439 ns (0.5 allowed), clock pin slew 116.6 ps, register arrival 2.30 ns at the slow corner | same run |
-| pod static IR drop, DRC, LVS | 2%, clean | 0.06% (VDD), DRC 3 of 3 and LVS 12 of 12 on the main decks; gate-level runs 22 of 22 and power pass | pod full `signoff run -j 4` on the final database, this pass (its function checks were still running when this was written) |
+| pod static IR drop, DRC, LVS | 2%, clean | 0.06% (VDD), DRC 3 of 3 and LVS 12 of 12 on the main decks; gate-level runs 22 of 22 and power pass | pod full `signoff run -j 4` on the final database, this pass: SIGNOFF FAIL with 25 checks passed, size and slack open, electrical failing on a pending row removed after it started and record on figures moved from the fifth pass's record |
 | top setup, hold, clocks, slew | sign-off limits | pass: setup +0.137 ns, hold +0.018 ns (+0.044 ns fast), `clk_cfg` port skew 0.493 ns (0.6 allowed), clock pin slew 115.4 ps, electrical and antenna clean; laid out on the repair pass's routed top and taken through its three ECO rounds on this pass's final pod views (the repair pass's top read hold -0.036 ns, 44 slew pins, port skew 0.659 ns and 318 ps of clock slew) | top `signoff run --only slack,clocks,electrical,antenna` on the final database, this pass |
 | top IR drop, DRC, LVS | 1%, clean | not run on this pass or the repair pass; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | fifth-pass top sign-off |
 | top floorplan (outline, pin sides, halos, layers) | the plan | passes, 0 misses; the top was not placed again on this pass | `make decode_engine-ci`, repair pass |
