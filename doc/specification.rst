@@ -370,8 +370,7 @@ Settings writes
 ---------------
 
 A settings write takes effect in the pod between the write's acceptance on AXI4-Lite
-and its response, unless it follows an earlier write to the same channel too closely
-(see the end of this section). Records accepted on ``s_rec`` before the write was issued are decoded
+and its response. Records accepted on ``s_rec`` before the write was issued are decoded
 with the old settings, and records accepted after its response with the new ones;
 records accepted in between, and records still inside the pod, may be decoded with
 either, so the order is free there. Software therefore changes a channel's settings
@@ -385,24 +384,18 @@ A channel's frames are therefore those of the old setting up to one record and t
 the new setting from that record on.
 
 Every stage that reads a channel's settings takes them at that restart point. Bit
-recovery copies the channel's ``CH_CONTROL``, ``CH_UNIT`` and ``CH_IDLE`` as the
-restart is taken, and the frame decoder loads its own copy of ``CH_CONTROL`` from bit
-recovery's copy when it takes the flagged chunk. Chunks that left the lanes before the
-restart are decoded with the setting they were framed with. An I2C channel takes the
-invert bit of its SCL channel at its own restart, so a write to the SCL channel alone
-does not change the I2C channel, which sees the new bit only after a write to its own
-settings. Software therefore writes the SCL channel first. After every reset the first
-record restarts every channel in the same way, which takes up the settings that a
-domain reset leaves in the registers.
-
-A write that reaches bit recovery while the flag of the channel's previous restart is on
-its way to the frame decoder, in an item or a chunk, takes effect ahead of the first
-record that the lanes take after the flagged chunk has entered the frame decoder. While
-the flag still waits in the lane for the channel's first item, the write acts at the
-usual point and both restarts reach the decoder as one flag. The exception is a record
-whose slot load falls in a step of that lane that can form the first item (a step with
-a sample count or a frame under way, or with an edge of the channel, or for SPI of its
-select channel, that can open a frame). The restart lets such a record pass.
+recovery copies the channel's ``CH_CONTROL``, ``CH_UNIT`` and ``CH_IDLE`` as the restart
+is taken. The flagged chunk carries the protocol and UART format of that copy, and the
+frame decoder loads them as it takes the chunk, so chunks that left the lanes before the
+restart are decoded with the setting they were framed with. This holds for every write,
+also while the flag of an earlier restart of the channel is still on its way to the
+decoder. A restart that reaches the lanes while the channel's flag still waits for its
+first item joins that flag, whose chunk then carries the newer setting. An I2C channel
+takes the invert bit of its SCL channel at its own restart, so a write to the SCL
+channel alone does not change the I2C channel, which sees the new bit only after a write
+to its own settings. Software therefore writes the SCL channel first. After every reset
+the first record restarts every channel in the same way, which takes up the settings
+that a domain reset leaves in the registers.
 
 Resets
 ------

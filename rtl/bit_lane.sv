@@ -16,6 +16,7 @@ module bit_lane #(
   input  logic [3:0]   uart_length,
   input  logic [19:0]  unit_setting,
   input  logic         tracking,
+  input  logic [7:0]   frame_setting,   // frame decoder's part of the setting, for the flag
   // record slot
   input  logic         slot_valid,
   input  logic         slot_load,
@@ -37,7 +38,7 @@ module bit_lane #(
   output logic [9:0]   item_position,
   output logic [39:0]  start_time,
   output logic         item_restart,    // first item after a restart
-  output logic         restart_held     // the restart flag is in a step, the staged item or the item
+  output logic [7:0]   item_setting     // frame setting of that restart
 );
 
   localparam logic [1:0] MARK_START = 2'd1;
@@ -424,6 +425,7 @@ module bit_lane #(
   logic        staged_framed_q;    // SPI or I2C, whose markers sit at position 0
   logic [39:0] staged_time_q;
   logic        staged_restart_q;
+  logic [7:0]  staged_setting_q;
   logic        item_start_q;       // the item holds a START marker
   logic        staged_move;
 
@@ -904,6 +906,7 @@ module bit_lane #(
       staged_framed_q <= 1'b0;
       staged_time_q <= 40'd0;
       staged_restart_q <= 1'b0;
+      staged_setting_q <= 8'd0;
     end else begin
       staged_count_q <= count_d;
       staged_value_q <= value_d;
@@ -911,6 +914,7 @@ module bit_lane #(
       staged_framed_q <= is_spi | is_i2c;
       staged_time_q <= time_d;
       staged_restart_q <= restarted_q;
+      staged_setting_q <= frame_setting;
     end
   end
 
@@ -934,6 +938,7 @@ module bit_lane #(
       item_start_q <= 1'b0;
       start_time <= 40'd0;
       item_restart <= 1'b0;
+      item_setting <= 8'd0;
     end else begin
       item_count <= staged_count_q;
       item_value <= staged_value_q;
@@ -943,16 +948,10 @@ module bit_lane #(
       item_start_q <= staged_present_q[0] | staged_present_q[2];
       start_time <= staged_time_q;
       item_restart <= staged_restart_q;
+      item_setting <= staged_setting_q;
     end
   end
 
   assign done = finished_q;
-
-  // A step forms an item only with a count or a frame under way or with an edge that can
-  // open a frame, so only such a step, which may end in a slot load, holds a new restart
-  // back while the flag is still pending
-  assign restart_held = (restarted_q & step_q & (active_q | open_q | ((is_can | is_i2c) & own_change)
-                                                 | (is_spi & select_change)))
-                      | (staged_q & staged_restart_q) | (item_valid & item_restart);
 
 endmodule

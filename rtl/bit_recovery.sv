@@ -26,7 +26,7 @@ module bit_recovery (
   output logic [14:0]       chunk_marker_pos,
   output logic [119:0]      chunk_marker_time,
   output logic              chunk_restart,
-  output logic [7:0][17:0]  taken_control   // CH_CONTROL as each channel's last restart took it
+  output logic [7:0]        chunk_setting   // protocol and UART format that the restart took
 );
 
   // CLOCK PHASE
@@ -97,20 +97,15 @@ module bit_recovery (
   // A restart reaches the lanes and the timing unit in the cycle after a slot load, so
   // that both act between the same two records, and the channel's copies of its settings
   // are loaded at the end of that slot load. The copied pulse lasts two cycles and is
-  // taken once. While the flag of the channel's last restart is on its way to the frame
-  // decoder, a new restart waits, because the decoder loads its own copy of CH_CONTROL
-  // from control_q when it takes the flagged chunk. A lane whose step can form the
-  // flagged item counts as on the way, because the step can end in a slot load cycle.
-  // The wait register comes out of reset set, so that the first slot load copies the
-  // settings that a domain reset left in place.
+  // taken once. The wait register comes out of reset set, so that the first slot load
+  // copies the settings that a domain reset left in place.
   logic [7:0] restart_wait_q;
   logic [7:0] restart_slot_q;
-  logic [7:0] restart_held;     // a flagged item or chunk between the lane and the decoder
   logic [7:0] settings_due;     // the next slot load takes the restart
   logic [7:0] settings_take;
   logic       slot_load;
 
-  assign settings_due = restart_wait_q & ~restart_q & ~restart_held;
+  assign settings_due = restart_wait_q & ~restart_q;
   assign settings_take = settings_due & {8{slot_load}};
 
   always_ff @(posedge clk_bit or negedge bit_rst_n) begin
@@ -135,11 +130,6 @@ module bit_recovery (
   logic [7:0][2:0]  due_protocol;
   logic [7:0][2:0]  due_clock;
   logic [7:0][2:0]  due_select;
-
-  // control_q may change on a shared clk_core edge, unlike the other registers that
-  // clk_core reads. The decoder reads it only as it takes a flagged chunk, and no take
-  // comes from the flagged item's step until a cycle after that chunk has left.
-  assign taken_control = control_q;
 
   // The lanes' protocol flags and UART frame length are formed from the setting as it is
   // copied, so that the tracker reads them from registers and not through a decoder and
@@ -180,6 +170,33 @@ module bit_recovery (
                               ch_control[c][2:0] == 3'd1};
         // SCL follows its own invert bit, the SPI clock and select do not
         clock_invert[c] <= ch_control[c][2:0] == 3'd3 && ch_control[ch_control[c][6:4]][3];
+      end
+    end
+  end
+
+  // FRAME SETTING
+  // The frame decoder's part of each setting travels with the restart flag, so that
+  // chunks framed before a restart are decoded with the setting that framed them while
+  // later restarts of the channel go ahead. The copy is loaded in the restart's own cycle,
+  // a cycle after control_q, so that a step of the lane that ends in that cycle still
+  // passes the earlier flag on with the earlier setting.
+  logic [7:0][7:0] frame_setting_q;
+
+  for (genvar c = 0; c < 8; c++) begin : g_frame_setting
+    logic setting_clock;
+
+    clock_gate u_setting_gate (
+      .clk         (clk_bit),
+      .enable      (restart_slot_q[c]),
+      .test_enable (scan_en),
+      .gated_clk   (setting_clock)
+    );
+
+    always_ff @(posedge setting_clock or negedge bit_rst_n) begin
+      if (!bit_rst_n) begin
+        frame_setting_q[c] <= 8'd0;
+      end else begin
+        frame_setting_q[c] <= {control_q[c][16:12], control_q[c][2:0]};
       end
     end
   end
@@ -274,12 +291,11 @@ module bit_recovery (
   logic [7:0][14:0]    queue_position;
   logic [7:0][119:0]   queue_time;
   logic [7:0]          queue_restart;
+  logic [7:0][7:0]     queue_setting;
   logic [7:0]          queue_pop;
   logic [7:0]          open_used;
   logic [7:0]          flush_grant;
   logic [7:0]          serve;
-  logic [7:0]          lane_held;
-  logic [7:0]          open_restart;
 
   assign lanes_done = &lane_done;
 
@@ -293,6 +309,7 @@ module bit_recovery (
     logic [9:0]  item_position;
     logic [39:0] start_time;
     logic        item_restart;
+    logic [7:0]  item_setting;
 
     bit_lane #(
       .CHANNEL (c)
@@ -310,6 +327,7 @@ module bit_recovery (
       .uart_length    (uart_length[c]),
       .unit_setting   (unit_q[c]),
       .tracking       (control_q[c][17]),
+      .frame_setting  (frame_setting_q[c]),
       .slot_valid     (slot_valid),
       .slot_load      (slot_load),
       .slot_time      (slot_time),
@@ -329,7 +347,7 @@ module bit_recovery (
       .item_position  (item_position),
       .start_time     (start_time),
       .item_restart   (item_restart),
-      .restart_held   (lane_held[c])
+      .item_setting   (item_setting)
     );
 
     chunk_builder u_builder (
@@ -344,6 +362,7 @@ module bit_recovery (
       .item_position  (item_position),
       .start_time     (start_time),
       .item_restart   (item_restart),
+      .item_setting   (item_setting),
       .item_taken     (item_taken),
       .flush_grant    (flush_grant[c]),
       .core_edge      (core_edge),
@@ -357,11 +376,8 @@ module bit_recovery (
       .queue_position (queue_position[c]),
       .queue_time     (queue_time[c]),
       .queue_restart  (queue_restart[c]),
-      .open_restart   (open_restart[c])
+      .queue_setting  (queue_setting[c])
     );
-
-    assign restart_held[c] = lane_held[c] | open_restart[c] | (queue_valid[c] & queue_restart[c])
-                           | (chunk_valid & chunk_restart & chunk_channel == 3'(c));
   end
 
   // CHUNK OUTPUT
@@ -381,6 +397,7 @@ module bit_recovery (
     .queue_position    (queue_position),
     .queue_time        (queue_time),
     .queue_restart     (queue_restart),
+    .queue_setting     (queue_setting),
     .queue_pop         (queue_pop),
     .chunk_valid       (chunk_valid),
     .chunk_ready       (chunk_ready),
@@ -390,7 +407,8 @@ module bit_recovery (
     .chunk_marker_kind (chunk_marker_kind),
     .chunk_marker_pos  (chunk_marker_pos),
     .chunk_marker_time (chunk_marker_time),
-    .chunk_restart     (chunk_restart)
+    .chunk_restart     (chunk_restart),
+    .chunk_setting     (chunk_setting)
   );
 
 endmodule

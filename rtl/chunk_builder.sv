@@ -12,6 +12,7 @@ module chunk_builder (
   input  logic [9:0]    item_position,
   input  logic [39:0]   start_time,
   input  logic          item_restart,
+  input  logic [7:0]    item_setting,
   output logic          item_taken,
   // serving
   input  logic          flush_grant,
@@ -26,7 +27,7 @@ module chunk_builder (
   output logic [14:0]   queue_position,
   output logic [119:0]  queue_time,     // START slots of a served queue, zero elsewhere
   output logic          queue_restart,  // the chunk follows a restart
-  output logic          open_restart    // the open chunk follows a restart
+  output logic [7:0]    queue_setting   // frame setting of that restart
 );
 
   localparam logic [1:0] MARK_START = 2'd1;
@@ -42,10 +43,10 @@ module chunk_builder (
   logic [5:0]   wait_q;
   logic         open_used_q;     // open_count or open_markers not zero
   logic         open_restart_q;
+  logic [7:0]   open_setting_q;
 
   // registered, because the server's choice of a chunk to flush reads it from every lane
   assign open_used = open_used_q;
-  assign open_restart = open_restart_q;
 
   // SPLIT POINT
   logic [1:0] room_markers;
@@ -213,6 +214,7 @@ module chunk_builder (
       open_kind <= 6'd0;
       open_position <= 15'd0;
       open_restart_q <= 1'b0;
+      open_setting_q <= 8'd0;
     end else if (renew) begin
       open_bits <= {16{item_value}};
       open_count <= rest_count;
@@ -222,6 +224,7 @@ module chunk_builder (
       open_kind <= {2'd0, rest_kind};
       open_position <= {5'd0, rest_position};
       open_restart_q <= item_valid & item_restart;
+      open_setting_q <= item_setting;
     end else begin
       open_bits <= joined_bits;
       open_count <= joined_count;
@@ -305,26 +308,28 @@ module chunk_builder (
   end
 
   // SERVED TIMES
-  // The server's choice is registered here, beside the times, so that each select drives
-  // only local gates and the long wires to the server carry data alone. A waiting queue
-  // is neither loaded nor swapped before its pop, so its kinds and buffer still hold at
-  // the launch.
-  logic       served_q;
-  logic [2:0] start_slot;
+  // The server's choice is registered here, beside the times, together with each slot's
+  // kind and buffer, so that each select comes straight from a register, drives only
+  // local gates, and the long wires to the server carry data alone. A waiting queue is
+  // neither loaded nor swapped before its pop, so its kinds and buffer still hold at the
+  // launch.
+  logic [1:0][2:0] select_q;     // START slots of the served chunk, by buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      served_q <= 1'b0;
+      select_q <= '0;
     end else if (core_edge) begin
-      served_q <= serve;
+      for (int m = 0; m < 3; m++) begin
+        select_q[0][m] <= serve & (queue_kind[2 * m +: 2] == MARK_START) & open_buffer_q;
+        select_q[1][m] <= serve & (queue_kind[2 * m +: 2] == MARK_START) & !open_buffer_q;
+      end
     end
   end
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      start_slot[m] = served_q & (queue_kind[2 * m +: 2] == MARK_START);
-      queue_time[40 * m +: 40] = ({40{start_slot[m] & open_buffer_q}} & buffer_time[0][m])
-                               | ({40{start_slot[m] & !open_buffer_q}} & buffer_time[1][m]);
+      queue_time[40 * m +: 40] = ({40{select_q[0][m]}} & buffer_time[0][m])
+                               | ({40{select_q[1][m]}} & buffer_time[1][m]);
     end
   end
 
@@ -342,12 +347,14 @@ module chunk_builder (
       queue_kind <= 6'd0;
       queue_position <= 15'd0;
       queue_restart <= 1'b0;
+      queue_setting <= 8'd0;
     end else begin
       queue_count <= joined_count;
       queue_bits <= joined_bits;
       queue_kind <= joined_kind;
       queue_position <= joined_position;
       queue_restart <= open_restart_q;
+      queue_setting <= open_setting_q;
     end
   end
 

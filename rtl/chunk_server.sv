@@ -15,6 +15,7 @@ module chunk_server (
   input  logic [7:0][14:0]    queue_position,
   input  logic [7:0][119:0]   queue_time,    // START slots of the served queue only
   input  logic [7:0]          queue_restart,
+  input  logic [7:0][7:0]     queue_setting,
   output logic [7:0]          queue_pop,
   output logic                chunk_valid,
   input  logic                chunk_ready,
@@ -24,7 +25,8 @@ module chunk_server (
   output logic [5:0]          chunk_marker_kind,
   output logic [14:0]         chunk_marker_pos,
   output logic [119:0]        chunk_marker_time,
-  output logic                chunk_restart
+  output logic                chunk_restart,
+  output logic [7:0]          chunk_setting
 );
 
   logic [2:0] pointer_q;
@@ -170,6 +172,7 @@ module chunk_server (
       chunk_marker_pos <= 15'd0;
       chunk_marker_time <= 120'd0;
       chunk_restart <= 1'b0;
+      chunk_setting <= 8'd0;
     end else begin
       chunk_channel <= chosen_q;
       chunk_count <= queue_count[chosen_q];
@@ -178,6 +181,7 @@ module chunk_server (
       chunk_marker_pos <= queue_position[chosen_q];
       chunk_marker_time <= start_times;
       chunk_restart <= queue_restart[chosen_q];
+      chunk_setting <= queue_setting[chosen_q];
     end
   end
 

@@ -111,7 +111,7 @@ module decode_pod (
   logic [14:0]  chunk_marker_pos;
   logic [119:0] chunk_marker_time;
   logic         chunk_restart;
-  logic [7:0][17:0] taken_control;
+  logic [7:0]   chunk_setting;
 
   bit_recovery u_bit_recovery (
     .clk_bit           (clk_bit),
@@ -137,7 +137,7 @@ module decode_pod (
     .chunk_marker_pos  (chunk_marker_pos),
     .chunk_marker_time (chunk_marker_time),
     .chunk_restart     (chunk_restart),
-    .taken_control     (taken_control)
+    .chunk_setting     (chunk_setting)
   );
 
   // FRAMING
@@ -154,7 +154,6 @@ module decode_pod (
     .clk_core          (clk_core),
     .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
-    .taken_control     (taken_control),
     .drop_open_frames  (drop_open_frames),
     .chunk_valid       (chunk_valid),
     .chunk_ready       (chunk_ready),
@@ -165,6 +164,7 @@ module decode_pod (
     .chunk_marker_pos  (chunk_marker_pos),
     .chunk_marker_time (chunk_marker_time),
     .chunk_restart     (chunk_restart),
+    .chunk_setting     (chunk_setting),
     .frame_valid       (frame_valid),
     .frame_ready       (frame_ready),
     .frame_channel     (frame_channel),

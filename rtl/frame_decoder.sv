@@ -3,7 +3,6 @@ module frame_decoder (
   input  logic           clk_core,
   input  logic           core_rst_n,
   input  logic           scan_en,
-  input  logic [7:0][17:0] taken_control,  // bit recovery's copies of CH_CONTROL
   input  logic           drop_open_frames,
 
   input  logic           chunk_valid,
@@ -15,6 +14,7 @@ module frame_decoder (
   input  logic [14:0]    chunk_marker_pos,
   input  logic [119:0]   chunk_marker_time,
   input  logic           chunk_restart,     // the chunk's channel starts as after reset
+  input  logic [7:0]     chunk_setting,     // CH_CONTROL[16:12] and [2:0] of that restart
 
   output logic           frame_valid,
   input  logic           frame_ready,
@@ -149,10 +149,10 @@ module frame_decoder (
   assign chunk_ready = !held_valid || advance || discard;
 
   // KEPT SETTINGS
-  // Each channel's CH_CONTROL is loaded from bit recovery's copy as the chunk with its
-  // restart flag is taken, so a chunk framed before a restart is still decoded with the
-  // setting it was framed with. Bit recovery holds a new restart back until this load.
-  logic [7:0][17:0] kept_control;
+  // Each channel's protocol and UART format are loaded from the chunk that carries its
+  // restart flag, so a chunk framed before a restart is still decoded with the setting
+  // that it was framed with.
+  logic [7:0][7:0] kept_setting;
 
   for (genvar c = 0; c < 8; c++) begin : g_kept
     logic kept_load;
@@ -169,9 +169,9 @@ module frame_decoder (
 
     always_ff @(posedge kept_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        kept_control[c] <= '0;
+        kept_setting[c] <= '0;
       end else begin
-        kept_control[c] <= taken_control[c];
+        kept_setting[c] <= chunk_setting;
       end
     end
   end
@@ -300,7 +300,7 @@ module frame_decoder (
   logic [39:0]      decode_time;
   logic             decode_clk;
   logic             forward;
-  logic [17:0]      decode_control;    // kept settings of the chunk's channel
+  logic [7:0]       decode_setting;    // kept setting of the chunk's channel
 
   logic [3:0]       unit_open;
   logic [3:0][3:0]  unit_phase;
@@ -349,7 +349,7 @@ module frame_decoder (
       decode_bits        <= '0;
       decode_length      <= '0;
       decode_closing     <= '0;
-      decode_control     <= '0;
+      decode_setting     <= '0;
       decode_marker_time <= '0;
       decode_candidate   <= '0;
       decode_repeats     <= '0;
@@ -377,7 +377,7 @@ module frame_decoder (
       decode_bits        <= seg_bits;
       decode_length      <= held_length;
       decode_closing     <= held_closing;
-      decode_control     <= kept_control[held_channel];
+      decode_setting     <= kept_setting[held_channel];
       decode_marker_time <= held_time;
       decode_candidate   <= scan_candidate[0];
       decode_repeats     <= scan_repeats[0];
@@ -429,8 +429,9 @@ module frame_decoder (
   logic [17:0] control;
   logic [2:0]  protocol;
 
-  assign control  = decode_control;
-  assign protocol = control[2:0];
+  // the segments read the UART format bits of the CH_CONTROL image
+  assign control  = {1'b0, decode_setting[7:3], 9'd0, decode_setting[2:0]};
+  assign protocol = decode_setting[2:0];
 
   // SEGMENT DECODERS
   // The first segment continues the channel's frame, the others start from scratch.

@@ -131,21 +131,26 @@ module bit_recovery_tb;
   end
 
   // SETTINGS FOR THE DECODER
-  // A chunk with the restart flag must find the channel's copy of CH_CONTROL as it was
-  // when the lane formed the flagged item, however soon another write follows.
-  logic [17:0] formed_control [8][$];
-  int          flag_checks = 0;
+  // A chunk with the restart flag must bring the protocol and UART format of the restart
+  // whose flag the lane passed on with its item, however soon another write follows.
+  // A restart that reaches the lane while its flag is still pending replaces the setting.
+  logic [7:0] formed_control [8][$];
+  logic [7:0] flag_control [8];
+  int         flag_checks = 0;
 
   for (genvar c = 0; c < 8; c++) begin : g_flag_check
     always @(posedge clk_bit) begin
       if (dut.g_lane[c].u_lane.update && dut.g_lane[c].u_lane.restarted_q && dut.g_lane[c].u_lane.staged_d) begin
-        formed_control[c].push_back(dut.control_q[c]);
+        formed_control[c].push_back(flag_control[c]);
+      end
+      if (dut.restart_slot_q[c]) begin
+        flag_control[c] = {dut.control_q[c][16:12], dut.control_q[c][2:0]};
       end
     end
   end
 
   task automatic check_flag_control();
-    logic [17:0] formed;
+    logic [7:0] formed;
     if (formed_control[chunk_channel].size() == 0) begin
       $display("ERROR: flagged chunk of channel %0d without a flagged item", chunk_channel);
       errors++;
@@ -153,9 +158,9 @@ module bit_recovery_tb;
     end
     formed = formed_control[chunk_channel].pop_front();
     flag_checks++;
-    if (dut.taken_control[chunk_channel] != formed) begin
-      $display("ERROR: channel %0d settings copy %h at its flagged chunk, %h when its item was formed",
-               chunk_channel, dut.taken_control[chunk_channel], formed);
+    if (dut.chunk_setting != formed) begin
+      $display("ERROR: channel %0d flagged chunk brings setting %h, its restart took %h",
+               chunk_channel, dut.chunk_setting, formed);
       errors++;
     end
   endtask

@@ -23,7 +23,7 @@ module frame_decoder_tb;
 
   always #5 clk_core = !clk_core;
 
-  logic [7:0][17:0] taken_control;
+  logic [7:0][17:0] taken_control;    // CH_CONTROL as bit recovery's restarts took it
   logic             drop_open_frames;
 
   logic          chunk_valid;
@@ -35,6 +35,7 @@ module frame_decoder_tb;
   logic [14:0]   chunk_marker_pos;
   logic [119:0]  chunk_marker_time;
   logic          chunk_restart;
+  logic [7:0]    chunk_setting;
 
   logic          frame_valid;
   logic          frame_ready;
@@ -56,7 +57,6 @@ module frame_decoder_tb;
     .clk_core          (clk_core),
     .core_rst_n        (core_rst_n),
     .scan_en           (1'b0),
-    .taken_control     (taken_control),
     .drop_open_frames  (drop_open_frames),
     .chunk_valid       (chunk_valid),
     .chunk_ready       (chunk_ready),
@@ -67,6 +67,7 @@ module frame_decoder_tb;
     .chunk_marker_pos  (chunk_marker_pos),
     .chunk_marker_time (chunk_marker_time),
     .chunk_restart     (chunk_restart),
+    .chunk_setting     (chunk_setting),
     .frame_valid       (frame_valid),
     .frame_ready       (frame_ready),
     .frame_channel     (frame_channel),
@@ -591,6 +592,8 @@ module frame_decoder_tb;
     chunk_marker_pos  = c.pos;
     chunk_marker_time = c.stamp;
     chunk_restart     = c.restart;
+    // every chunk brings the channel's current setting, which only a flagged one may load
+    chunk_setting     = {taken_control[ch][16:12], taken_control[ch][2:0]};
     #1;
     while (!chunk_ready) begin
       @(negedge clk_core);
@@ -879,6 +882,7 @@ module frame_decoder_tb;
     chunk_marker_pos  = '0;
     chunk_marker_time = '0;
     chunk_restart     = 1'b0;
+    chunk_setting     = '0;
     drop_open_frames  = 1'b0;
     taken_control[0] = uart_control(8, 0, 1);
     taken_control[1] = uart_control(7, 1, 1);
@@ -947,7 +951,7 @@ module frame_decoder_tb;
     wait_drained(500);
 
     // Chunks framed before a restart keep the setting they were framed with, although
-    // bit recovery's copy changes at the restart, ahead of them: channel 2 goes from
+    // the setting sent with the chunks changes ahead of them: channel 2 goes from
     // 8N2 to 7E1, and the chunk with the flag brings the new setting. The first
     // character loads the channel's setting.
     uart_char(2, 8, 0, 2, 8'h3C, 0, 0);
