@@ -760,6 +760,70 @@ class StreamTest(unittest.TestCase):
             run(setup(0, uart_control(), 16, 320) + [Write(2, 0, 3, 0x800, spi_control(1, 2, 0))],
                 [stream, idle, idle, idle])
 
+    def test_chained_pair_points(self):
+        # 8N1 at U = 16, then 7N1 at U = 20 after CH_CONTROL and a CH_UNIT write chained on
+        # it: every listed pair of restart points gives the frames of a full decoder run
+        # with the first write before record first and the second before record second
+        wave = PodWave()
+        time = 1000
+        for value in (0x0E, 0xA5, 0x3C):
+            time = uart(wave, 0, time, value, 16)
+        for value in (0x55, 0x2A):
+            time = uart(wave, 0, time, value, 20, data_bits=7)
+        stream = back_to_back_stream(wave.records(), 960, 0xFF)
+        index = next(i for i, (_, r) in enumerate(stream) if r & 0xFFFFFFFFFF >= 1320)
+        initial = setup(0, uart_control(), 16, 320)
+        pair = [Write(2, 0, index, 0x800, uart_control(7)), Write(6, 0, index, 0x804, 20)]
+        idle = [(0, make_record(0, 0xFF, 0))]
+        result = run(initial + pair, [stream, idle, idle, idle], pair_after=(3, 6))
+        self.assertEqual(result.restarts, [])
+        points = result.pairs[0]
+        plain = [f for f in result.frames if f.channel == 0]
+
+        def full_run(first, second):
+            decoder = PodDecoder(0)
+            for write in initial:
+                decoder.write((write.address - 0x800) >> 2, write.data)
+            for position, (_, record) in enumerate(stream):
+                if position == first:
+                    decoder.write(0, uart_control(7))
+                if position == second:
+                    decoder.write(1, 20)
+                decoder.process(position, record)
+            return [(f.timestamp, f.code, f.data) for f in decoder.finish() if f.channel == 0]
+
+        listed = set()
+        for first, low, high, number in points.ranges:
+            kept, resumed, extra = points.outcomes[number]
+            frames = [(f.timestamp, f.code, f.data)
+                      for f in plain[:kept] + extra + plain[resumed:]]
+            for second in range(low, high + 1):
+                self.assertEqual(frames, full_run(first, second), (first, second))
+                listed.add((first, second))
+        lowest = max(1, index - 16)
+        self.assertEqual(listed, {(first, second) for first in range(lowest, index + 4)
+                                  for second in range(first, index + 7)})
+        # restarts ahead of the whole stream read every character as 7N1 at U = 20
+        self.assertNotEqual(full_run(lowest, lowest), full_run(lowest, index + 6))
+
+    def test_chained_write_limits(self):
+        wave = PodWave()
+        uart(wave, 0, 1000, 0x0E, 16)
+        stream = back_to_back_stream(wave.records(), 960, 0xFF)
+        idle = [(0, make_record(0, 0xFF, 0))]
+        initial = setup(0, uart_control(), 16, 320) + setup(1, uart_control(), 16, 320)
+        # a chained write with no live write before it, to another channel, or at another
+        # index
+        for writes in ([Write(6, 0, 3, 0x804, 32)],
+                       [Write(2, 0, 3, 0x800, uart_control(7)), Write(6, 0, 3, 0x814, 32)],
+                       [Write(2, 0, 3, 0x800, uart_control(7)), Write(6, 0, 4, 0x804, 32)]):
+            with self.assertRaises(ValueError):
+                run(initial + writes, [stream, idle, idle, idle])
+        # a pair whose second write keeps the value
+        with self.assertRaises(ValueError):
+            run(initial + [Write(2, 0, 3, 0x800, uart_control(7)), Write(6, 0, 3, 0x804, 16)],
+                [stream, idle, idle, idle])
+
     def test_files(self):
         wave = PodWave()
         uart(wave, 0, 1000, 0x55, 16)

@@ -7,6 +7,7 @@ PREDICATES = 10
 INITIAL = 0xF
 WAIT_FLAG = 1
 LIVE_FLAG = 2
+CHAIN_FLAG = 4
 
 # Restart points listed for a live write, counted in records from the write's index. The
 # write is issued once its index is reached, and records still inside the pod may be
@@ -14,6 +15,11 @@ LIVE_FLAG = 2
 # points after the index.
 LIVE_BEFORE = 16
 LIVE_AFTER = 300
+
+# Points listed after the index for the first and the second restart of a chained pair.
+# The second write is issued as the first is answered, about 10 records after the index
+# when records come in every cycle, and is answered about 10 records later.
+PAIR_AFTER = (16, 36)
 
 # Core cycles between the acceptance of a time mark and the local timebase reaching its
 # full rate, plus the cycle in which the next record stops it. A frame whose last point
@@ -36,6 +42,10 @@ class Write:
     @property
     def live(self):
         return bool(self.flags & LIVE_FLAG)
+
+    @property
+    def chain(self):
+        return bool(self.flags & CHAIN_FLAG)
 
 
 class Predicates:
@@ -126,6 +136,7 @@ class Result:
         self.bits_per_record = bits_per_record
         self.cycles = cycles
         self.restarts = []
+        self.pairs = []
 
     def beats(self):
         for frame in self.frames:
@@ -145,6 +156,19 @@ class RestartPoint:
         self.kept = kept
         self.resumed = resumed
         self.extra = extra
+
+
+class PairPoints:
+    """Outcomes of a live write and the one chained on its response, whose restarts land
+    before records first and second of their pod, first <= second. Each outcome is a
+    (kept, resumed, extra) triple as in RestartPoint, and each range (first, low, high,
+    number) gives outcome number for every second point from low to high."""
+
+    def __init__(self, pod, channel, outcomes, ranges):
+        self.pod = pod
+        self.channel = channel
+        self.outcomes = outcomes
+        self.ranges = ranges
 
 
 def frame_beats(frame):
@@ -204,12 +228,13 @@ def classify(frame, stream, guard):
         frame.ambiguous = True
 
 
-def run(writes, streams, trace=(), live_after=LIVE_AFTER):
+def run(writes, streams, trace=(), live_after=LIVE_AFTER, pair_after=PAIR_AFTER):
     """Expected frames, in the order in which they end, for one bench run.
 
     writes: Write objects in file order. streams: four lists of (gap, record).
     trace: (pod, channel) pairs whose sample points are recorded on the lane.
     live_after: restart points listed after the index of a live write.
+    pair_after: first and second restart points listed after the index of a chained pair.
     """
     decoders = [PodDecoder(pod) for pod in range(PODS)]
     for pod, channel in trace:
@@ -256,8 +281,13 @@ def run(writes, streams, trace=(), live_after=LIVE_AFTER):
                     continue
                 channel = window[1] >> 2
                 if write.live:
+                    if write.chain:
+                        check_chain(live, write)
                     check_live(decoder, write, window[1], live_channels)
-                    live.append(write)
+                    if write.chain:
+                        live[-1].append(write)
+                    else:
+                        live.append([write])
                     continue
                 if window[1] < 32 and decoder.busy(channel, decoder.last_time or 0):
                     raise ValueError("pod %d record %d: settings of busy channel %d rewritten" % (
@@ -290,11 +320,25 @@ def run(writes, streams, trace=(), live_after=LIVE_AFTER):
     frames.sort(key=lambda f: (f.end_time, f.pod, f.channel))
     result = Result(frames, bits, cycles)
     result.channel_bits = channel_bits
-    for write in live:
+    for group in live:
+        write = group[0]
         if predicate_events[write.pod]:
             raise ValueError("pod %d: a live write and predicate writes in one stream" % write.pod)
-        result.restarts += restart_points(writes, streams, write, frames, initial, live_after)
+        if len(group) == 1:
+            result.restarts += restart_points(writes, streams, write, frames, initial, live_after)
+        else:
+            result.pairs.append(pair_points(writes, streams, group, frames, initial, pair_after))
     return result
+
+
+def check_chain(live, write):
+    """A chained write goes to the channel of the live write just before it, at the same
+    index, and one at most follows each."""
+    group = live[-1] if live else []
+    if (len(group) != 1 or group[0].pod != write.pod or group[0].index != write.index
+            or pod_window(group[0].address)[1] >> 2 != pod_window(write.address)[1] >> 2):
+        raise ValueError("pod %d record %d: chained write without a live write to its channel "
+                         "just before it" % (write.pod, write.index))
 
 
 def check_live(decoder, write, word, seen):
@@ -306,7 +350,7 @@ def check_live(decoder, write, word, seen):
         raise ValueError("pod %d record %d: live write to pod word %d" % (
             write.pod, write.index, word))
     channel = word >> 2
-    if (write.pod, channel) in seen:
+    if (write.pod, channel) in seen and not write.chain:
         raise ValueError("pod %d record %d: second live write to channel %d" % (
             write.pod, write.index, channel))
     seen.add((write.pod, channel))
@@ -326,14 +370,12 @@ def frame_key(frame):
     return (frame.timestamp, frame.protocol, frame.code, tuple(frame.data), frame.hits)
 
 
-def restart_points(writes, streams, write, frames, predicates, live_after=LIVE_AFTER):
-    """The outcome of the write's restart at each point of its listed range: the old
-    setting up to that record and the new one from it on."""
-    pod = write.pod
-    word = pod_window(write.address)[1]
-    channel = word >> 2
+def lane_replay(writes, streams, pod, channel, changes):
+    """A decoder of the pod that runs only the channel's lane under the case's registers,
+    the replay function that steps it with the timed writes, and the record after which
+    only time passes for the channel under its old setting and under the settings that
+    changes (word, data pairs applied in turn) leave."""
     stream = streams[pod]
-    plain = [frame_key(f) for f in frames if f.pod == pod and f.channel == channel]
     initial = []
     timed = {}
     for other in writes:
@@ -352,14 +394,17 @@ def restart_points(writes, streams, write, frames, predicates, live_after=LIVE_A
         base.write(number, data, restart=number >> 2 == channel)
     base.lanes = [lane if number == channel else None for number, lane in enumerate(base.lanes)]
 
-    # Past the last record that changes a channel which the old or the new setting reads,
+    # Past the last record that changes a channel which the old or a new setting reads,
     # and past the channel's last timed write, only time passes, so a replay stops there
     # when a time mark closes the stream. The frames that the stream's end completes are
     # the same.
     registers = list(base.registers)
-    registers[word] = write.data
+    controls = [registers[4 * channel]]
+    for word, data in changes:
+        registers[word] = data
+        controls.append(registers[4 * channel])
     watched = 1 << channel
-    for control in (base.registers[4 * channel], registers[4 * channel]):
+    for control in controls:
         settings = Settings(control)
         watched |= (1 << settings.clock) | (1 << settings.select)
     stop = len(stream)
@@ -375,6 +420,44 @@ def restart_points(writes, streams, write, frames, predicates, live_after=LIVE_A
                 decoder.write(number, data, restart=number >> 2 == channel)
             decoder.process(position, stream[position][1])
 
+    return base, timed, stop, replay
+
+
+def chosen_frames(frames, channel, stream, predicates):
+    chosen = []
+    for frame in frames:
+        if frame.channel != channel:
+            continue
+        if frame.end_record is None and not is_mark(stream[-1][1]):
+            continue
+        frame.hits = predicates.hits(frame)
+        chosen.append(frame)
+    return chosen
+
+
+def against_plain(plain, chosen):
+    """Kept, resumed and extra frames of an outcome against the plain run's keys."""
+    outcome = [frame_key(frame) for frame in chosen]
+    kept = 0
+    while kept < min(len(plain), len(outcome)) and plain[kept] == outcome[kept]:
+        kept += 1
+    tail = 0
+    while (tail < min(len(plain), len(outcome)) - kept
+           and plain[-1 - tail] == outcome[-1 - tail]):
+        tail += 1
+    return kept, len(plain) - tail, chosen[kept:len(outcome) - tail]
+
+
+def restart_points(writes, streams, write, frames, predicates, live_after=LIVE_AFTER):
+    """The outcome of the write's restart at each point of its listed range: the old
+    setting up to that record and the new one from it on."""
+    pod = write.pod
+    word = pod_window(write.address)[1]
+    channel = word >> 2
+    stream = streams[pod]
+    plain = [frame_key(f) for f in frames if f.pod == pod and f.channel == channel]
+    base, _, stop, replay = lane_replay(writes, streams, pod, channel, [(word, write.data)])
+
     points = []
     first = max(1, write.index - LIVE_BEFORE)
     last = min(len(stream) - 1, write.index + live_after)
@@ -383,26 +466,86 @@ def restart_points(writes, streams, write, frames, predicates, live_after=LIVE_A
         decoder = copy.deepcopy(base)
         decoder.write(word, write.data)
         replay(decoder, index, max(index, stop))
-        chosen = []
-        for frame in decoder.finish():
-            if frame.channel != channel:
-                continue
-            if frame.end_record is None and not is_mark(stream[-1][1]):
-                continue
-            frame.hits = predicates.hits(frame)
-            chosen.append(frame)
-        outcome = [frame_key(frame) for frame in chosen]
-        kept = 0
-        while kept < min(len(plain), len(outcome)) and plain[kept] == outcome[kept]:
-            kept += 1
-        tail = 0
-        while (tail < min(len(plain), len(outcome)) - kept
-               and plain[-1 - tail] == outcome[-1 - tail]):
-            tail += 1
-        extra = chosen[kept:len(outcome) - tail]
-        points.append(RestartPoint(pod, channel, index, kept, len(plain) - tail, extra))
+        chosen = chosen_frames(decoder.finish(), channel, stream, predicates)
+        kept, resumed, extra = against_plain(plain, chosen)
+        points.append(RestartPoint(pod, channel, index, kept, resumed, extra))
         replay(base, index, index + 1)
     return points
+
+
+def pair_points(writes, streams, pair, frames, predicates, pair_after=PAIR_AFTER):
+    """The outcome of every pair of restart points of a live write and the write chained on
+    it, the first restart at or before the second. A restart replaces the channel's lane,
+    so an outcome is made of three lanes' frames: those that the old lane completes before
+    the first point, those that the first write's lane completes before the second point,
+    and all that the second write's lane gives from there on."""
+    first_write = pair[0]
+    pod = first_write.pod
+    channel = pod_window(first_write.address)[1] >> 2
+    changes = [(pod_window(w.address)[1], w.data) for w in pair]
+    stream = streams[pod]
+    plain = [frame_key(f) for f in frames if f.pod == pod and f.channel == channel]
+    base, timed, stop, replay = lane_replay(writes, streams, pod, channel, changes)
+
+    index = first_write.index
+    lowest = max(1, index - LIVE_BEFORE)
+    first_last = min(len(stream) - 1, index + pair_after[0])
+    second_last = min(len(stream) - 1, index + pair_after[1])
+    if any(n >> 2 == channel for p in range(lowest, second_last + 1) for n, _ in timed.get(p, [])):
+        raise ValueError("pod %d record %d: timed write to channel %d among the restart points "
+                         "of a chained pair" % (pod, index, channel))
+
+    # both writes must change their word, or one of them would not restart the lane
+    replay(base, 0, lowest)
+    scratch = copy.deepcopy(base)
+    for word, data in changes:
+        held = scratch.registers[word]
+        scratch.write(word, data, restart=False)
+        if scratch.registers[word] == held:
+            raise ValueError("pod %d record %d: a write of a chained pair keeps the value of "
+                             "pod word %d" % (pod, index, word))
+
+    # the old lane's frames by completing record, and the lanes of each restart
+    old = copy.deepcopy(base)
+    replay(old, lowest, second_last + 1)
+    old_frames = [f for f in old.frames if f.channel == channel]
+    first_frames = {}
+    second_frames = {}
+    for point in range(lowest, second_last + 1):
+        if point <= first_last:
+            decoder = copy.deepcopy(base)
+            decoder.write(*changes[0])
+            count = len(decoder.frames)
+            replay(decoder, point, second_last + 1)
+            first_frames[point] = [f for f in decoder.frames[count:] if f.channel == channel]
+        decoder = copy.deepcopy(base)
+        decoder.write(*changes[0], restart=False)
+        decoder.write(*changes[1])
+        count = len(decoder.frames)
+        replay(decoder, point, max(point, stop))
+        second_frames[point] = chosen_frames(decoder.finish()[count:], channel, stream,
+                                             predicates)
+        replay(base, point, point + 1)
+
+    outcomes = []
+    numbers = {}
+    ranges = []
+    for first in range(lowest, first_last + 1):
+        before = [f for f in old_frames if f.end_record < first]
+        for second in range(first, second_last + 1):
+            between = [f for f in first_frames[first] if f.end_record < second]
+            chosen = chosen_frames(before + between, channel, stream, predicates)
+            kept, resumed, extra = against_plain(plain, chosen + second_frames[second])
+            key = (kept, resumed, tuple(frame_key(f) for f in extra))
+            if key not in numbers:
+                numbers[key] = len(outcomes)
+                outcomes.append((kept, resumed, extra))
+            number = numbers[key]
+            if ranges and ranges[-1][0] == first and ranges[-1][3] == number:
+                ranges[-1][2] = second
+            else:
+                ranges.append([first, second, second, number])
+    return PairPoints(pod, channel, outcomes, [tuple(r) for r in ranges])
 
 
 def check_predicate_events(initial, events):

@@ -57,6 +57,26 @@ def restart_words(result):
                      | (len(point.extra) << 16))
         for frame in point.extra:
             words += [(2 << 92) | beat_word(b) for b in frame_beats(frame)]
+
+    # A chained pair lists its outcomes, each with its extra frames' beats, and then the
+    # ranges of restart points, each naming the line of its outcome.
+    for pair in result.pairs:
+        lines = []
+        for kept, resumed, extra in pair.outcomes:
+            if kept > 0xFFFF or resumed > 0xFFFF or len(extra) > 0xFF:
+                raise ValueError("pod %d channel %d: pair outcome does not fit" % (
+                    pair.pod, pair.channel))
+            lines.append(len(words))
+            words.append((3 << 92) | (pair.pod << 88) | (pair.channel << 80) | (kept << 40)
+                         | (resumed << 24) | (len(extra) << 16))
+            for frame in extra:
+                words += [(2 << 92) | beat_word(b) for b in frame_beats(frame)]
+        for first, low, high, number in pair.ranges:
+            if high > 0xFFFF:
+                raise ValueError("pod %d channel %d: restart point %d does not fit" % (
+                    pair.pod, pair.channel, high))
+            words.append((4 << 92) | (pair.pod << 88) | (pair.channel << 80) | (first << 56)
+                         | (low << 40) | (high << 24) | lines[number])
     return words
 
 
@@ -70,5 +90,5 @@ def write_case(directory, name, writes, streams, result):
         beats += [beat_word(b) for b in frame_beats(frame)]
     write_lines(base + ".exp.hex", beats, 19)
     write_lines(base + ".lat.hex", [latency_word(f) for f in result.frames], 24)
-    if result.restarts:
+    if result.restarts or result.pairs:
         write_lines(base + ".alt.hex", restart_words(result), 24)
