@@ -4,7 +4,7 @@ import random
 import sys
 
 from .dolly.decode import UART, SPI, I2C, CAN, can_crc
-from .dolly.engine import Write, run, TIMEBASE_ALLOWANCE, PODS, LIVE_AFTER
+from .dolly.engine import Write, run, TIMEBASE_ALLOWANCE, PODS, LIVE_AFTER, PAIR_AFTER
 from .dolly.frontend import (PodWave, SLOT, realtime_stream, back_to_back_stream,
                              record_time, ceil_slot)
 from .dolly.encoders import (uart, uart_control, can, can_control, can_fields, can_frame_bits,
@@ -18,6 +18,7 @@ OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))
 INITIAL = 0xF
 WAIT = 1
 LIVE = 2
+CHAIN = 4
 GUARD = 128          # timebase guard written to POD_CONTROL
 MAX_WAIT = 300       # longest gap given to the timebase in a compressed case
 IDLE_GAP = 0         # gap between records of a compressed case
@@ -75,12 +76,13 @@ def can_raw(ident, data, extended=False, rtr=False, dlc=None, shape=None, **opti
 
 class Case:
     def __init__(self, name, mode, start=1000, seed=1, guard=GUARD, paced=False,
-                 live_after=LIVE_AFTER):
+                 live_after=LIVE_AFTER, pair_after=PAIR_AFTER):
         self.name = name
         self.mode = mode
         self.start = start
         self.paced = paced
         self.live_after = live_after
+        self.pair_after = pair_after
         self.random = random.Random(seed)
         self.waves = [PodWave() for _ in range(PODS)]
         self.writes = [Write(0, INITIAL, 0, 0x004, 1)]
@@ -103,7 +105,13 @@ class Case:
 
     def live_write(self, pod, index, address, data):
         """A write issued at record index of the pod while its stream keeps running."""
-        self.live.append((pod, index, address, data))
+        self.live.append((pod, index, address, data, LIVE))
+
+    def chained_write(self, address, data):
+        """A write to the channel of the live write before it, issued as that one is
+        answered."""
+        pod, index = self.live[-1][:2]
+        self.live.append((pod, index, address, data, LIVE | CHAIN))
 
     def streams(self):
         streams = []
@@ -136,14 +144,14 @@ class Case:
         # in the order of their indices.
         if self.live and (self.timed or self.mode != "back_to_back"):
             raise ValueError("%s: live writes need a back-to-back case of their own" % self.name)
-        for pod, index, address, data in sorted(self.live, key=lambda item: item[1]):
-            writes.append(Write(LIVE, pod, index, address, data))
+        for pod, index, address, data, flags in sorted(self.live, key=lambda item: item[1]):
+            writes.append(Write(flags, pod, index, address, data))
         return writes
 
     def build(self):
         streams = self.streams()
         writes = self.all_writes(streams)
-        result = run(writes, streams, live_after=self.live_after)
+        result = run(writes, streams, live_after=self.live_after, pair_after=self.pair_after)
         if self.mode == "compressed":
             streams = compress(streams, result)
             writes = self.all_writes(streams)
@@ -1177,6 +1185,111 @@ def config_live_c():
     return case
 
 
+
+# CONFIG LIVE, FOURTH PHASE
+
+# Every edge lies on a grid of 16 units on which lane 7 toggles, as in config_live_c, so
+# a record index stands for the same time in every pod. Sample points lie half a grid
+# step off the records.
+PAIR_GRID = 16
+PAIR_FIRST = 5600          # target of the first pair
+PAIR_SPACING = 80          # records between targets, so that each pair's writes and
+                           # read-backs are done before the next pair's index
+PAIR_OFFSETS = (-30, -6)   # first write's index against its target record
+PAIR_LANES = 4
+PAIR_UNITS = (16, 48)      # the wires' unit and the one that the writes change to
+BUSY_LANES = (4, 5, 6)
+BUSY_SPAN = (-24, 44)      # records around each first write with busy lanes running
+
+
+def config_live_d():
+    case = Case("config_live_d", "back_to_back", start=PAIR_FIRST - 3800, seed=68)
+    rng = case.random
+    fast, slow = PAIR_UNITS
+    pairs = []
+    end = 0
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        for channel in range(PAIR_LANES):
+            slot = 4 * channel + pod
+            target = PAIR_FIRST + slot * PAIR_SPACING * PAIR_GRID
+            control = pod_address(pod, 4 * channel)
+            unit_address = pod_address(pod, 4 * channel + 1)
+            if channel < 2:
+                # CAN, CH_UNIT to the slow unit and back; the target is the start of frame
+                # of the second of three frames
+                case.channel(pod, channel, can_control(), fast, 20 * slow)
+                frames = [can_raw(rng.randrange(2048), [rng.randrange(256)
+                                                        for _ in range(rng.randrange(2))])
+                          for _ in range(3)]
+                time = target - (len(frames[0]) + 3) * fast
+                for raw in frames:
+                    time = can(wave, channel, time, fast, raw) + 3 * fast
+                writes = [(unit_address, slow), (unit_address, fast)]
+            elif channel == 2:
+                # UART to the other number of data bits at the slow unit, CH_CONTROL first
+                # and CH_UNIT second; the target is the first new start bit
+                old_bits, new_bits = (8, 7) if pod % 2 == 0 else (7, 8)
+                case.channel(pod, channel, uart_control(old_bits), fast, 16 * slow)
+                time = target - 3 * (old_bits + 2) * fast
+                for _ in range(3):
+                    time = uart(wave, channel, time, rng.randrange(1 << old_bits), fast,
+                                data_bits=old_bits)
+                for _ in range(3):
+                    time = uart(wave, channel, time, rng.randrange(1 << new_bits), slow,
+                                data_bits=new_bits)
+                writes = [(control, uart_control(new_bits)), (unit_address, slow)]
+            else:
+                # UART, CH_CONTROL to the other number of data bits and back; the target is
+                # the start bit of the fourth of six characters
+                bits, other = (7, 8) if pod % 2 == 0 else (8, 7)
+                case.channel(pod, channel, uart_control(bits), fast, 16 * slow)
+                time = target - 3 * (bits + 2) * fast
+                for _ in range(6):
+                    time = uart(wave, channel, time, rng.randrange(1 << bits), fast,
+                                data_bits=bits)
+                writes = [(control, uart_control(other)), (control, uart_control(bits))]
+            end = max(end, time)
+            pairs.append((slot, pod, target, writes, rng.randrange(PAIR_OFFSETS[0],
+                                                                   PAIR_OFFSETS[1] + 1)))
+
+    # Back-to-back UART at the grid step around each first write, on lanes 4 to 6 and on
+    # lane 3 before its own pair, keeps open chunks on most lanes. The first restart's
+    # partial chunk then waits longer for its flush, which is where a held second restart
+    # falls behind its write's response.
+    for pod in range(PODS):
+        wave = case.waves[pod]
+        for lane_number in BUSY_LANES:
+            case.channel(pod, lane_number, uart_control(), PAIR_GRID, 20 * PAIR_GRID)
+        # lane 3 already carries its own pair's characters, so its spans go in beside them
+        early = PodWave()
+        bits = 7 if pod % 2 == 0 else 8
+        for slot, other_pod, target, _, offset in pairs:
+            if other_pod != pod:
+                continue
+            for lane_number in BUSY_LANES + ((3,) if slot < 12 else ()):
+                time = target + (offset + BUSY_SPAN[0] + lane_number) * PAIR_GRID
+                while time < target + (offset + BUSY_SPAN[1]) * PAIR_GRID:
+                    if lane_number == 3:
+                        time = uart(early, 3, time, rng.randrange(1 << bits), PAIR_GRID,
+                                    data_bits=bits)
+                    else:
+                        time = uart(wave, lane_number, time, rng.randrange(256), PAIR_GRID)
+        wave.changes[3] = sorted(early.changes[3] + wave.changes[3])
+        level = wave.level(7)
+        for time in range(PAIR_FIRST - 3600, end + PAIR_GRID, PAIR_GRID):
+            level ^= 1
+            wave.set(7, time, level)
+
+    # each pair goes in at its offset from the record of its target edge
+    streams = case.streams()
+    for slot, pod, target, writes, offset in sorted(pairs):
+        index = next(i for i, (_, r) in enumerate(streams[pod]) if record_time(r) == target)
+        case.live_write(pod, index + offset, *writes[0])
+        case.chained_write(*writes[1])
+    return case
+
+
 # CORNERS
 
 def zero_crc_frame():
@@ -1736,11 +1849,12 @@ BUDGETS = {
     "workload_b": (7003, 7002),
     "config_live_b": (1100, 1100),
     "config_live_c": (1100, 1600),
+    "config_live_d": (1500, 1500),
     "deadlines": (1303, 1302),
 }
 
 CASES = [protocols, workload, workload_b, latency, frameheavy, config_live, config_live_b,
-         config_live_c,
+         config_live_c, config_live_d,
          lambda: reset_phase("reset_a", 1000, 77),
          lambda: reset_phase("reset_b", 400000, 88), heavy_bits, corners, timebase_guard, deadlines]
 

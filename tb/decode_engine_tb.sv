@@ -8,7 +8,7 @@ module decode_engine_tb;
   localparam int BeatDepth   = 16384;
   localparam int FrameDepth  = 8192;
   localparam int ConfigDepth = 4096;
-  localparam int RestartDepth = 8192;
+  localparam int RestartDepth = 32768;
   localparam int Unbounded   = 32'h7fff_ffff;
 
   localparam logic [31:0] IdValue = 32'h4450_4531;
@@ -654,6 +654,9 @@ module decode_engine_tb;
   logic [72:0] open_beats    [32][$];
   int          live_first    [32];   // records of the pod taken when the write was issued
   int          live_last     [32];   // and when its response came
+  bit          pair_channel  [32];   // a second write is chained on the first's response
+  int          chain_first   [32];
+  int          chain_last    [32];
   bit          open_frame    = 1'b0;
   logic [72:0] restart_beats [$];
 
@@ -1026,6 +1029,7 @@ module decode_engine_tb;
     logic [31:0] expected;
     logic [31:0] mask;
     logic        live;
+    logic        chain;
   } access_t;
 
   access_t     access_queue [$];
@@ -1052,7 +1056,9 @@ module decode_engine_tb;
   endfunction
 
   function automatic void begin_access(access_t next);
-    if (next.live) begin
+    if (next.live && next.chain) begin
+      chain_first[register_channel(next.write_address)] = next_index[int'(next.write_address[10:9])];
+    end else if (next.live) begin
       live_first[register_channel(next.write_address)] = next_index[int'(next.write_address[10:9])];
     end
     access       = next;
@@ -1117,7 +1123,9 @@ module decode_engine_tb;
         end
         b_done = 1'b1;
         shadow_write(access.write_address, access.write_data);
-        if (access.live) begin
+        if (access.live && access.chain) begin
+          chain_last[register_channel(access.write_address)] = next_index[int'(access.write_address[10:9])];
+        end else if (access.live) begin
           live_last[register_channel(access.write_address)] = next_index[int'(access.write_address[10:9])];
         end
       end else begin
@@ -1383,6 +1391,8 @@ module decode_engine_tb;
     logic [71:0] line;
     logic [71:0] next_line;
     int          pod;
+    bit          chained;
+    logic [11:0] readbacks [$];
     if (!config_live_on || config_cursor >= config_count[phase_slot]) begin
       return;
     end
@@ -1431,22 +1441,34 @@ module decode_engine_tb;
 
     // Writes that go before the same record are queued back to back. A later one with
     // the wait flag starts a group of its own, because its frames must come out first.
+    // A chained write follows the one before it with no read-back in between, so the
+    // master issues it in the cycle that takes the response.
     config_group = 0;
     forever begin
       access_t next;
       next          = write_access(line[43:32], line[31:0]);
       next.live     = line[69];
+      next.chain    = line[70];
       config_ticket = push_access(next);
       if (readback_live) begin
         shadow_write(line[43:32], line[31:0]);
-        config_ticket = push_access(readback_access(line[43:32]));
+        readbacks.push_back(line[43:32]);
       end
       config_group++;
+      chained = 1'b0;
+      if (config_cursor + config_group < config_count[phase_slot]) begin
+        next_line = config_memory[phase_slot * ConfigDepth + config_cursor + config_group];
+        chained   = next_line[70];
+      end
+      if (!chained) begin
+        while (readbacks.size() > 0) begin
+          config_ticket = push_access(readback_access(readbacks.pop_front()));
+        end
+      end
       if (config_cursor + config_group >= config_count[phase_slot]) begin
         break;
       end
-      next_line = config_memory[phase_slot * ConfigDepth + config_cursor + config_group];
-      if (next_line[68] || next_line[67:44] != line[67:44]) begin
+      if (!chained && (next_line[68] || next_line[67:44] != line[67:44])) begin
         break;
       end
       line = next_line;
@@ -1651,8 +1673,11 @@ module decode_engine_tb;
   function automatic void open_live_channels(int slot);
     for (int c = 0; c < 32; c++) begin
       open_channel[c] = 1'b0;
+      pair_channel[c] = 1'b0;
       live_first[c]   = -1;
       live_last[c]    = -1;
+      chain_first[c]  = -1;
+      chain_last[c]   = -1;
       open_beats[c].delete();
     end
     for (int i = 0; i < restart_count[slot]; i++) begin
@@ -1660,6 +1685,10 @@ module decode_engine_tb;
       line = restart_memory[slot * RestartDepth + i];
       if (line[95:92] == 4'd1) begin
         open_channel[int'({line[89:88], line[82:80]})] = 1'b1;
+      end
+      if (line[95:92] == 4'd4) begin
+        open_channel[int'({line[89:88], line[82:80]})] = 1'b1;
+        pair_channel[int'({line[89:88], line[82:80]})] = 1'b1;
       end
     end
   endfunction
@@ -1722,6 +1751,49 @@ module decode_engine_tb;
     end
   endfunction
 
+  // Beats of the outcome whose line is at position, with the first kept frames of the
+  // plain run, the extra frames that follow the line and the plain run's frames from
+  // resumed on. Returns how many leading beats the channel's beats share with it.
+  function automatic int restart_match(int slot, int c, int plain [$], int position);
+    logic [95:0] line;
+    bit          header;
+    int          extra;
+    int          same;
+    line = restart_memory[slot * RestartDepth + position];
+    restart_beats.delete();
+    for (int k = 0; k < int'(line[55:40]); k++) begin
+      for (int b = 0; b < frame_beats[slot * FrameDepth + plain[k]]; b++) begin
+        restart_beats.push_back(expected_beat(plain_entry(slot, plain[k]), b)[72:0]);
+      end
+    end
+    header = 1'b1;
+    extra  = 0;
+    for (int j = position + 1; extra < int'(line[23:16]); j++) begin
+      logic [72:0] beat;
+      beat = restart_memory[slot * RestartDepth + j][72:0];
+      if (header) begin
+        beat[39:0] = beat[39:0] + phase_offset;
+      end
+      header = beat[72];
+      if (beat[72]) begin
+        extra++;
+      end
+      restart_beats.push_back(beat);
+    end
+    for (int k = int'(line[39:24]); k < plain.size(); k++) begin
+      for (int b = 0; b < frame_beats[slot * FrameDepth + plain[k]]; b++) begin
+        restart_beats.push_back(expected_beat(plain_entry(slot, plain[k]), b)[72:0]);
+      end
+    end
+
+    same = 0;
+    while (same < restart_beats.size() && same < open_beats[c].size()
+           && restart_beats[same] == open_beats[c][same]) begin
+      same++;
+    end
+    return same;
+  endfunction
+
   // A restart point gives the first kept frames of the plain run, its extra frames and the
   // plain run's frames from resumed on. Some point in the write's range must give exactly
   // the beats that came.
@@ -1736,7 +1808,7 @@ module decode_engine_tb;
       int          best_point;
       logic [72:0] best_got;
       logic [72:0] best_want;
-      if (!open_channel[c]) begin
+      if (!open_channel[c] || pair_channel[c]) begin
         continue;
       end
       for (int f = 0; f < frame_count[slot]; f++) begin
@@ -1761,8 +1833,6 @@ module decode_engine_tb;
         logic [95:0] line;
         int          point;
         int          same;
-        int          extra;
-        bit          header;
         line = restart_memory[slot * RestartDepth + i];
         if (line[95:92] != 4'd1 || int'({line[89:88], line[82:80]}) != c) begin
           continue;
@@ -1775,37 +1845,7 @@ module decode_engine_tb;
           continue;
         end
 
-        restart_beats.delete();
-        for (int k = 0; k < int'(line[55:40]); k++) begin
-          for (int b = 0; b < frame_beats[slot * FrameDepth + plain[k]]; b++) begin
-            restart_beats.push_back(expected_beat(plain_entry(slot, plain[k]), b)[72:0]);
-          end
-        end
-        header = 1'b1;
-        extra  = 0;
-        for (int j = i + 1; extra < int'(line[23:16]); j++) begin
-          logic [72:0] beat;
-          beat = restart_memory[slot * RestartDepth + j][72:0];
-          if (header) begin
-            beat[39:0] = beat[39:0] + phase_offset;
-          end
-          header = beat[72];
-          if (beat[72]) begin
-            extra++;
-          end
-          restart_beats.push_back(beat);
-        end
-        for (int k = int'(line[39:24]); k < plain.size(); k++) begin
-          for (int b = 0; b < frame_beats[slot * FrameDepth + plain[k]]; b++) begin
-            restart_beats.push_back(expected_beat(plain_entry(slot, plain[k]), b)[72:0]);
-          end
-        end
-
-        same = 0;
-        while (same < restart_beats.size() && same < open_beats[c].size()
-               && restart_beats[same] == open_beats[c][same]) begin
-          same++;
-        end
+        same = restart_match(slot, c, plain, i);
         if (same == restart_beats.size() && same == open_beats[c].size()) begin
           matched = point;
         end else if (same > best) begin
@@ -1829,6 +1869,138 @@ module decode_engine_tb;
       end else begin
         note($sformatf("channel %0d: frames of one restart before record %0d (write issued at record %0d, answered at %0d)",
                        c, matched, live_first[c], live_last[c]));
+      end
+    end
+  endfunction
+
+  // A chained pair's frames must be those of some first restart inside the first write's
+  // window and second restart, no earlier, inside the second's. The ranges of the slot's
+  // file give the outcome line of each such pair.
+  function automatic void judge_pair_channels(int slot);
+    for (int c = 0; c < 32; c++) begin
+      int          plain [$];
+      int          same_of [int];
+      int          lowest_first;
+      int          highest_first;
+      int          lowest_second;
+      int          highest_second;
+      int          listed_first;
+      int          listed_second;
+      int          matched_first;
+      int          matched_second;
+      int          fit_first;
+      bit          fit_in_first;
+      int          fit_low;
+      int          fit_high;
+      int          best;
+      int          best_first;
+      int          best_second;
+      logic [72:0] best_got;
+      logic [72:0] best_want;
+      if (!pair_channel[c]) begin
+        continue;
+      end
+      plain.delete();
+      same_of.delete();
+      for (int f = 0; f < frame_count[slot]; f++) begin
+        if (int'(beat_line(slot, f, 0)[44:40]) == c) begin
+          plain.push_back(f);
+        end
+      end
+      if (live_last[c] < 0 || chain_last[c] < 0) begin
+        fail($sformatf("channel %0d: its chained writes were never both answered", c));
+        continue;
+      end
+      lowest_first   = live_first[c] - 16;
+      highest_first  = live_last[c];
+      lowest_second  = chain_first[c] - 16;
+      highest_second = chain_last[c];
+      listed_first   = -1;
+      listed_second  = -1;
+      matched_first  = -1;
+      matched_second = -1;
+      fit_first      = -1;
+      fit_in_first   = 1'b0;
+      fit_low        = -1;
+      fit_high       = -1;
+      best           = -1;
+      best_first     = -1;
+      best_second    = -1;
+      best_got       = '0;
+      best_want      = '0;
+      for (int i = 0; i < restart_count[slot]; i++) begin
+        logic [95:0] line;
+        int          first;
+        int          low;
+        int          high;
+        int          outcome;
+        bit          in_first;
+        bit          in_both;
+        line = restart_memory[slot * RestartDepth + i];
+        if (line[95:92] != 4'd4 || int'({line[89:88], line[82:80]}) != c) begin
+          continue;
+        end
+        first   = int'(line[79:56]);
+        low     = int'(line[55:40]);
+        high    = int'(line[39:24]);
+        outcome = int'(line[23:0]);
+        if (first > listed_first) begin
+          listed_first = first;
+        end
+        if (high > listed_second) begin
+          listed_second = high;
+        end
+        if (low < lowest_second) begin
+          low = lowest_second;
+        end
+        in_first = first >= lowest_first && first <= highest_first;
+        in_both   = in_first && low <= high && low <= highest_second;
+        if (!same_of.exists(outcome)) begin
+          same_of[outcome] = restart_match(slot, c, plain, outcome);
+          if (same_of[outcome] == restart_beats.size() && same_of[outcome] == open_beats[c].size()) begin
+            same_of[outcome] = -1;
+          end
+        end
+        if (same_of[outcome] >= 0) begin
+          if (in_both && same_of[outcome] > best) begin
+            best        = restart_match(slot, c, plain, outcome);
+            best_first  = first;
+            best_second = low;
+            best_got    = best < open_beats[c].size() ? open_beats[c][best] : '0;
+            best_want   = best < restart_beats.size() ? restart_beats[best] : '0;
+          end
+          continue;
+        end
+        if (in_both && matched_first < 0) begin
+          matched_first  = first;
+          matched_second = low;
+        end else if (!in_both && (fit_first < 0 || (in_first && !fit_in_first)
+                                 || (in_first == fit_in_first && int'(line[55:40]) < fit_low))) begin
+          fit_first    = first;
+          fit_in_first = in_first;
+          fit_low      = int'(line[55:40]);
+          fit_high     = high;
+        end
+      end
+
+      if (listed_first < highest_first || listed_second < highest_second) begin
+        fail($sformatf("channel %0d: the chained writes were answered at records %0d and %0d, past the last restart points listed (%0d and %0d)",
+                       c, highest_first, highest_second, listed_first, listed_second));
+      end else if (matched_first < 0) begin
+        fail($sformatf("channel %0d: %0d beats fit no pair of restarts, the first before records %0d to %0d and the second before records %0d to %0d (writes issued at records %0d and %0d, answered at %0d and %0d)",
+                       c, open_beats[c].size(), lowest_first, highest_first, lowest_second,
+                       highest_second, live_first[c], chain_first[c], live_last[c], chain_last[c]));
+        if (fit_first >= 0) begin
+          fail($sformatf("channel %0d: they are the frames of a first restart before record %0d and a second before records %0d to %0d",
+                         c, fit_first, fit_low, fit_high));
+        end else if (best_first >= 0) begin
+          fail($sformatf("channel %0d: the nearest pair inside the windows, restarts before records %0d and %0d, differs at beat %0d: got %s, expected %s",
+                         c, best_first, best_second, best, beat_text(best_got), beat_text(best_want)));
+        end
+      end else begin
+        note($sformatf("channel %0d: frames of restarts before records %0d and %0d (writes issued at records %0d and %0d, answered at %0d and %0d)",
+                       c, matched_first, matched_second, live_first[c], chain_first[c],
+                       live_last[c], chain_last[c]));
       end
     end
   endfunction
@@ -2083,6 +2255,7 @@ module decode_engine_tb;
     if (any_open) begin
       wait_settled(300);
       judge_open_channels(1);
+      judge_pair_channels(1);
     end
     stop_streams();
     check_quiet(300);
@@ -2477,6 +2650,7 @@ module decode_engine_tb;
         // Random strobes would leave a changed setting half written.
         axil_random = 1'b0;
         run_next_phase("config_live_c");
+        run_next_phase("config_live_d");
       end
       "corners": begin
         run_case("corners", 1'b0);
