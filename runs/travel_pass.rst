@@ -1,0 +1,213 @@
+Travel pass: each restart's setting travels with its flag
+=========================================================
+
+A second settings write to a busy channel was held in bit recovery until the first
+restart's flag had reached the frame decoder, so it could act after its own response.
+This pass takes the hold out, lays the pod out again from synthesis for it, takes the
+top's routed database through its ECO rounds on the pod's new final views, and runs the
+sign-off at both levels with the hand-off and the project's own checks. Figures are the
+command's unless a line says otherwise.
+
+Cause and change
+----------------
+
+The frame decoder kept one copy of each channel's ``CH_CONTROL`` and loaded it from bit
+recovery's copy as it took the chunk with the restart flag. Bit recovery could therefore
+not load a newer copy while that flag was on its way, and held a second restart
+(``settings_due = restart_wait_q & ~restart_q & ~restart_held``) for as long as the flag
+stood in the lane's step, the staged item, the item, the builder's open chunk or queue,
+or the chunk output. The first record after a reset counted as such a restart too.
+
+The decoder needs only the protocol (``CH_CONTROL[2:0]``) and the UART format
+(``[16:12]``) of a setting. Those 8 bits now travel with the flag: bit recovery copies
+them in the restart's own cycle (``frame_setting_q``, a cycle after ``control_q``, so
+that a step that ends in that cycle still passes the earlier flag on with the earlier
+setting), the lane's staged item and item carry them, the builder's open chunk and queue
+carry them beside ``open_restart_q`` and ``queue_restart``, the server's output register
+carries them as ``chunk_setting``, and the decoder's ``kept_setting`` loads them from
+the flagged chunk. ``restart_held`` and its terms in the lane and the builder are gone,
+and *Settings writes* states one rule again (the clause "unless it follows an earlier
+write to the same channel too closely" and the section's last paragraph are removed).
+
+In the same RTL the chunk builders register their served START selects with each slot's
+kind and buffer at the core edge (``select_q``), so the kind decode leaves the
+marker-time path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commit
+   * - settings travel with the restart flag, served START selects registered,
+       specification, unit tests
+     - 4e4e341
+   * - bench phase ``config_live_d`` and its model support
+     - fad68ec, b3c870c (merged at 6d2869b)
+
+Function
+--------
+
+``config_live_d``, the fourth phase of ``config_live``, sends two writes to each of 16
+UART and CAN channels, the second chained on the first's response, and accepts a
+channel's frames only from a pair of restart points inside the two writes' windows. On
+the RTL of commit 3587a54 it fails on channels 0, 9 and 24, for example::
+
+  channel 0: 4 beats fit no pair of restarts, the first before records 197 to 223 and
+  the second before records 207 to 233 (writes issued at records 213 and 223, answered
+  at 223 and 233)
+  channel 0: they are the frames of a first restart before record 197 and a second
+  before records 234 to 237
+
+On the RTL of commit 4e4e341 every channel fits (channel 0: restarts before records 197
+and 227). The phase's seed (68) was chosen because it shows the fault; seeds 67 and 69
+gave one and no failing channel on the old RTL. The unit test of bit recovery checks
+every flagged chunk's ``chunk_setting`` against the setting of the restart that the lane
+passed on; with the copy loaded together with ``control_q`` it failed with 69 errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make bench``, RTL of 4e4e341 with the bench of 3587a54
+     - 11 of 11, 38.85 s beside the pod's synthesis
+   * - ``make bench``, commit 6d2869b (with ``config_live_d``)
+     - 11 of 11, 37.76 s beside the pod's detailed route (10 threads)
+   * - unit tests of bit recovery, the frame decoder and the pod
+     - pass (236 flagged chunks checked)
+
+Pod
+---
+
+Synthesis gave 82,463 cells without buffers and ties (81,109 in the restart-point pass)
+and 171,422 in all. The pod was laid out with 8 threads to the tree and 10 to 12 from the
+global route: synthesis 2 min, floorplan and placement 8, tree 3 (setup -0.205 ns on
+three scan inputs of the intake, hold +0.036 ns), global route 18 (four edges over, the
+margin antenna repair dropping the routes and the level routed again), detailed route 33
+without violations. The three ECO rounds took 110 minutes, fill, final report and GDS 4,
+the views 1.5 (one session a corner).
+
+.. list-table:: Pod ECO rounds (the flow's extraction, slow setup and mixed-corner hold)
+   :header-rows: 1
+
+   * - after
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+     - what the round did
+   * - routing
+     - -12.250
+     - -836.4
+     - -0.423
+     - the marker-time OR's ``sg13g2_a221oi_1`` and ``sg13g2_nand4_1`` gates drove
+       226 fF and 475 fF of detoured wire to the chunk server (``nand4`` at
+       726, 858 um, its load at 660, 1085 um), 8.4 ns of slew at the last buffer
+   * - round 1
+     - -2.704
+     - -402.2
+     - -0.177
+     - 110 setup delay gates split, fanout and 154 slew buffers (385 pins over), clock
+       clones, 1,221 hold gates (14 endpoints left), two antenna routes
+   * - round 2
+     - -3.396
+     - -203.1
+     - -0.089
+     - 3 chain buffers out, 932 cells sized (-1.577 ns on the first round's wires),
+       314 hold gates; its routes left ``select_q[3]`` of lane 0's builder driving
+       510 fF itself
+   * - round 3
+     - -2.113
+     - -119.0
+     - -0.075
+     - delay gates split, sizing, 6 slew buffers (22 pins over), 52 hold gates, 649 nets
+       routed again
+
+.. list-table:: Pod sign-off reads, ``signoff run --only slack,clocks,electrical,antenna,size`` on the final database (4 threads, 9 minutes)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size
+     - 82,440 cells (51,000 at most), listed
+   * - slack
+     - setup -2.1125 ns slow on 274 of 27,828 endpoints (``u_intake.head[52]`` into
+       the ECO clone of the limit clock gate), -0.1117 ns typical on one; hold passes at
+       every corner (+0.024 ns fast, +0.123 ns slow)
+   * - electrical, antenna
+     - pass
+   * - clocks
+     - 11 of 13: ``clk_core`` port skew 0.709 ns slow and 0.578 ns typical (0.5
+       allowed) at 4 of 669 port registers (``u_ingest.rec_valid`` at 2.970 ns, mean
+       2.261 ns); clock pin slew 130.6 ps
+
+The misses after the rounds, by register group (slow corner, the command's SPEF, read in
+``sta`` on the final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - worst (ns)
+     - group
+   * - 58
+     - -1.39
+     - ``u_server.chunk_marker_time``
+   * - 52
+     - -0.29
+     - the lanes' ``estimate_q``
+   * - 40
+     - -1.73
+     - ``u_intake.limit_q``
+   * - 16, 12, 9
+     - -0.36, -0.27, -0.24
+     - the builders' ``queue_position``, ``open_position``, ``select_q``
+   * - 7, 6, 5
+     - -1.09, -0.86, -0.93
+     - the lanes' partial-sum clock gates, the settings take gates, ``restarted_q``
+
+The cause is the same as in the restart-point pass, and larger: the builders' time
+registers, their selects and the 8-lane OR meet beside the chunk server, where the global
+route could not clear its last edges and the router detoured the OR's nets. The ECO's
+routes of its own changes detour again, so the rounds trade one long net for another
+(round 2 came out worse than round 1). The select registers that this pass added took the
+kind decode off the path, but their fanout of 40 gates a slot now spans the same crowded
+area. The settings carried with the flag added about 330 registers and 1,350 cells to
+bit recovery.
+
+Top
+---
+
+The top was not placed or routed again: its routed database of the repair pass (the
+pod's outline, pins and obstructions are unchanged) was taken through its three ECO
+rounds from the router's database on the pod's final views of this pass, with 8 threads
+(20 minutes), then fill, final report, GDS and renamed cells (3 minutes).
+
+.. list-table:: Top ECO rounds (the flow's extraction, slow setup and mixed-corner hold)
+   :header-rows: 1
+
+   * - after
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - routing
+     - -1.815
+     - -76.4
+     - -0.327
+   * - round 1
+     - -0.052
+     - -0.1
+     - -0.101
+   * - round 2
+     - -0.072
+     - -0.2
+     - -0.072
+   * - round 3
+     - -0.072
+     - -0.2
+     - -0.079
+
+``signoff run --only slack,clocks,electrical,antenna`` on the final top (4 threads,
+3 minutes) passes every item, against the flow's mixed-corner reading: setup +0.148 ns,
+hold +0.020 ns (a shift path at the fast corner; +0.043 ns in func), ``clk_cfg`` port
+skew 0.494 ns (0.6 allowed), ``clk_core`` 0.105 ns, clock pin slew 116.3 ps, electrical
+and antenna clean.

@@ -13,34 +13,35 @@ it inside the block.
 **The design is not signed off.** The RTL was frozen at commit c4b66cf
 (`runs/rtl_freeze.rst`); since then RTL changes with a reason from the reports went in,
 each pass laid out at both levels and run through `signoff` (`runs/README.rst`). The
-latest, the restart-point pass (`runs/restart_point_pass.rst`), makes every stage that
-reads a channel's settings take them at one restart point, so that a settings write no
-longer reaches the frame decoder ahead of its restart, and mends in the RTL and the flow
-the paths that the repair pass's layout had lost: the chunk server's marker-time
-selection, bit timing's deadline difference, the lane's comparison trees and the top's
-clock repairs. The bench's new `config_live_c` phase fails on the RTL before the mend and
-passes after it.
+latest, the travel pass (`runs/travel_pass.rst`), lets each restart's setting travel with
+its flag to the frame decoder, so that a second settings write to a busy channel
+restarts it ahead of the first record after it reaches bit recovery, where it had waited
+for the first restart's flag and could act after its own response. The bench's new
+`config_live_d` phase, two writes to each of 16 channels with the second chained on the
+first's response, fails on the RTL before the mend and passes after it.
 
 The pod was laid out again from synthesis and taken through three ECO rounds. On its
 final database `signoff run --only slack,clocks,electrical,antenna,size` reads setup
--1.259 ns at the slow corner on 130 endpoints, now on the chunk server's marker-time OR
-that crosses the pod, hold -0.256 ns at the fast corner on three lane endpoints, and
-passes clocks, electrical and antenna. The repair pass's pod had read setup -0.859 ns
-and hold -0.144 ns, and its capacitance miss is gone with the register that had it. The
-top, routed in the repair pass, was taken through its three ECO rounds again on the pod's final views, with this pass's clock and antenna repairs, and
-`signoff run --only slack,clocks,electrical,antenna` on its final database passes every
-item: setup +0.137 ns, hold +0.018 ns, `clk_cfg` port skew 0.493 ns, clock pin slew
-115.4 ps. The pod's full sign-off run passed 25 checks (DRC, LVS, IR drop, gate-level runs,
-bench, coverage and mutants among them), with size and slack open, and failed record,
-whose figures moved from the fifth pass's, and electrical on a pending row removed after
-it started; the top's full run, the hand-off and the project's own checks on this
-pass's final databases were not run, so
-the table says which figures are this pass's and which are earlier passes', and
-`signoff/pending` lists what stands.
+-2.113 ns at the slow corner on 274 endpoints (the intake's limit registers and clock
+gate, then the chunk server's marker position into the frame decoder), passes hold at
+every corner, electrical and antenna, and misses the `clk_core` port skew at four ingest
+registers (0.709 ns, 0.5 allowed). The restart-point pass's pod had read setup
+-1.259 ns, hold -0.256 ns and passed clocks. Before the ECO, the marker-time OR of the
+chunk server drove detoured wires of up to 475 fF through the congestion beside the
+server (-12.25 ns); after the rounds its 58 endpoints still miss by up to 1.39 ns, the
+intake's 40 limit registers by 1.73 ns, and the misses spread over bit recovery's long
+wires.
 
-The synthesized pod keeps its size (81,109 cells against the 51,000 allowed, 70,934 in the
-fifth pass): the repair pass's lane changes cost about 10,500 cells, and this pass's
-changes about balance out.
+The top, routed in the repair pass, was taken through its three ECO rounds again on the
+pod's new final views, and `signoff run --only slack,clocks,electrical,antenna` on its
+final database passes every item: setup +0.148 ns, hold +0.020 ns (a shift path at the
+fast corner), `clk_cfg` port skew 0.494 ns, clock pin slew 116.3 ps. The full sign-off runs at both levels, the hand-off and the project's own checks on
+these final databases were still running when this was written, so the rows below say
+which figures are this pass's and which are earlier passes'.
+
+The synthesized pod keeps growing (82,463 cells against the 51,000 allowed, 81,109 in the
+restart-point pass and 70,934 in the fifth): the repair pass's lane changes cost about
+10,500 cells, and the settings carried with the restart flag about 1,350.
 
 ![Routed pod](runs/pod_routed.png)
 
@@ -52,11 +53,11 @@ from this pass's final databases.
 
 ## Targets
 
-Figures come from the restart-point pass (`runs/restart_point_pass.rst`) unless the row
-says otherwise: the RTL of commit 05a01fa with the bench of commit 77c0079 and the flow of
-commit 68c0687. Layout figures are the command's `--only` runs on the final databases
-(slow corner 1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics), as the rows say.
-Earlier passes' figures name their pass.
+Figures come from the travel pass (`runs/travel_pass.rst`) unless the row says
+otherwise: the RTL of commit 4e4e341 with the bench of commit 6d2869b and the flow of
+commit 68c0687. Layout figures are the command's runs on the final databases (slow corner
+1.08 V 125 C, fast 1.32 V -40 C, extracted parasitics), as the rows say. Earlier passes'
+figures name their pass.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -66,14 +67,14 @@ Earlier passes' figures name their pass.
 | coverage, lines and branches | 90% | 99.2% and 98.5% (pod), pass at the top | function runs, CI of commit 9efbe13 and bench of commit ce7e5b3 |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (24 and 14 before the `corners` phases) | top `--only lock,design,bench,mutants,coverage`, bench of commit ce7e5b3 |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20 | pod function run, CI of commit 9efbe13 |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 81,054 in the final netlist, 81,109 in synthesis (81,393 and 81,423 in the repair pass, 70,934 in the fifth pass) | pod `signoff run --only slack,clocks,electrical,antenna,size` on the final database, this pass |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 82,440 in the final netlist, 82,463 in synthesis (81,054 and 81,109 in the restart-point pass, 70,934 in the fifth pass) | pod `signoff run --only slack,clocks,electrical,antenna,size` on the final database, this pass |
 | pod utilization | 52% at floorplan | 56.4% as the floorplan starts (CI's placement); listed as `floorplan_decode_pod_utilization` | floorplan check, CI of commit 49eabd0 |
-| pod setup, slow | >= 0 | -1.259 ns (130 of 27,083 endpoints; the chunk server's marker-time OR, from `queue_kind` of lane 7's builder); -0.859 ns in the repair pass and -0.148 ns in the fifth pass | same run |
-| pod hold | >= 0 | -0.256 ns fast, -0.221 ns typical, -0.117 ns slow (lane 3's `candidate_time_q[32]` into `staged_time_q[32]`, 3 endpoints) | same run |
-| pod slew and capacitance, antenna | sign-off limits | pass (the repair pass's capacitance miss was on `start_select_q`, which this pass removes); antenna passes | same run |
-| pod clocks | sign-off limits | pass (13 of 13): `clk_core` port skew 0.439 ns (0.5 allowed), clock pin slew 116.6 ps, register arrival 2.30 ns at the slow corner | same run |
+| pod setup, slow | >= 0 | -2.113 ns (274 of 27,828 endpoints; the intake's limit clock gate and `limit_q`, the chunk server's marker-time OR at -1.39 ns); -1.259 ns in the restart-point pass and -0.148 ns in the fifth pass | same run |
+| pod hold | >= 0 | pass: +0.024 ns fast, +0.080 ns typical, +0.123 ns slow | same run |
+| pod slew and capacitance, antenna | sign-off limits | pass | same run |
+| pod clocks | sign-off limits | 11 of 13: `clk_core` port skew 0.709 ns slow and 0.578 ns typical (0.5 allowed) at 4 of 669 port registers (`u_ingest.rec_valid`); clock pin slew 130.6 ps; listed as `decode_pod:clocks` | same run |
 | pod static IR drop, DRC, LVS | 2%, clean | 0.06% (VDD), DRC 3 of 3 and LVS 12 of 12 on the main decks; gate-level runs 22 of 22 and power pass | pod full `signoff run -j 4` on the final database, this pass: SIGNOFF FAIL with 25 checks passed, size and slack open, electrical failing on a pending row removed after it started and record on figures moved from the fifth pass's record |
-| top setup, hold, clocks, slew | sign-off limits | pass: setup +0.137 ns, hold +0.018 ns (+0.044 ns fast), `clk_cfg` port skew 0.493 ns (0.6 allowed), clock pin slew 115.4 ps, electrical and antenna clean; laid out on the repair pass's routed top and taken through its three ECO rounds on this pass's final pod views (the repair pass's top read hold -0.036 ns, 44 slew pins, port skew 0.659 ns and 318 ps of clock slew) | top `signoff run --only slack,clocks,electrical,antenna` on the final database, this pass |
+| top setup, hold, clocks, slew | sign-off limits | pass: setup +0.148 ns, hold +0.020 ns (shift, fast; +0.043 ns in func), `clk_cfg` port skew 0.494 ns (0.6 allowed), clock pin slew 116.3 ps, electrical and antenna clean; the repair pass's routed top taken through its three ECO rounds on this pass's final pod views | top `signoff run --only slack,clocks,electrical,antenna` on the final database, this pass |
 | top IR drop, DRC, LVS | 1%, clean | not run on this pass or the repair pass; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | fifth-pass top sign-off |
 | top floorplan (outline, pin sides, halos, layers) | the plan | passes, 0 misses; the top was not placed again on this pass | `make decode_engine-ci`, repair pass |
 | flat timing, clock report, port timing | >= 0, 5.1 ns, 0.8 ns, 0.15 ns | not run on this pass; fifth pass: flat setup -0.249 ns, insertion 5.023 ns, skew 0.954 ns within a pod's `clk_core` sinks, trunk mismatch 0.061 ns, port input setup -0.998 ns | fifth-pass own checks |
