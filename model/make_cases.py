@@ -1508,9 +1508,40 @@ def corners():
         time = handover(case, pod, wave, time + 1000, 4, last_settings(pod))
         time = spi_lag_traffic(wave, LAG_SECOND, pod, time, case.random)
         time = deadline_traffic(wave, time + 1000)
+        time = select_traffic(case, pod, wave, time + SLOW_IDLE + 1000)
     case.predicate(0, 0x00, 0x00, 0, 0, 0xF, 0xFFFFFFFF)
     case.predicate(1, 0xA0, 0xFF, 0, 1, protocol_mask(I2C), 0xFFFFFFFF)
     return case
+
+
+# Served START times. CAN frames that stop after their start bit end at the idle
+# deadline in the record of the next start bit, which gives an item with an IDLE and a
+# START, so the START is the second marker of a fresh chunk. Lane 2 goes first with start
+# edges whose low twelve time bits are all set, which its builder writes to both buffers,
+# and then stays quiet while every other lane and then lane 2 again send such frames. A
+# builder that drove a START slot for a chunk it does not serve would OR lane 2's time
+# into those frames' timestamps.
+SELECT_LANE = 2
+SELECT_OTHERS = (0, 1, 3, 4, 5, 6, 2)
+SELECT_SPARE = 7
+SELECT_UNIT = 32
+SELECT_IDLE = 5 * SELECT_UNIT + SELECT_UNIT // 4
+SELECT_CUTS = 3
+SELECT_MARK = 0xFFF
+
+
+def select_traffic(case, pod, wave, time):
+    settings = {channel: (can_control(), SELECT_UNIT, SELECT_IDLE) for channel in SELECT_OTHERS}
+    time = handover(case, pod, wave, time, SELECT_SPARE, settings)
+    for _ in range(2):
+        time += (SELECT_MARK - time) % (SELECT_MARK + 1)
+        time = can(wave, SELECT_LANE, time, SELECT_UNIT, can_raw(0x100, [0x11], cut=1))
+        time += SELECT_IDLE + 8
+    for channel in SELECT_OTHERS:
+        for _ in range(SELECT_CUTS):
+            time = can(wave, channel, time, SELECT_UNIT, can_raw(0x100, [0x11], cut=1))
+            time += SELECT_IDLE + 8 + 5 * channel
+    return time + 20 * SELECT_UNIT
 
 
 # Tracking lanes. On the wires 7% slow, 0x00 decodes only with the estimate that the
@@ -1844,7 +1875,7 @@ BUDGETS = {
     "reset_a": (477, 582),
     "reset_b": (477, 582),
     "heavy_bits": (2303, 2442),
-    "corners": (2660, 3910),
+    "corners": (2760, 4040),
     "timebase_guard": (390, 2460),
     "workload_b": (7003, 7002),
     "config_live_b": (1100, 1100),
