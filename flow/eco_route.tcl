@@ -29,6 +29,9 @@
 #      ECO_HOLD_CELLS; an output port gets it ahead of the buffer that drives it. The
 #      endpoints and their hold slack come from sessions with the fast corner alone,
 #      one for each mode (ECO_HOLD_LIST, flow/eco_hold_list.tcl).
+#   Step "pins": ports whose shapes differ from ECO_PIN_SHAPES (name, layer and box in
+#      database units, one line a shape, flow/pin_shapes.tcl) get those shapes, and
+#      their nets are routed again.
 #   6. New cells are placed with the old ones locked, the changed nets are routed
 #      again, and gates that a wire still overloads past the antenna ratio get a
 #      buffer beside them (ECO_ANTENNA_BUFFER) and the split nets another route.
@@ -913,6 +916,50 @@ proc eco_non_orthogonal {net} {
   return 0
 }
 
+# PORT SHAPES
+proc eco_move_pins {path} {
+  set shapes [dict create]
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    dict lappend shapes $name [list $layer $x0 $y0 $x1 $y1]
+  }
+  close $handle
+  set tech [[ord::get_db] getTech]
+  set moved 0
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {![dict exists $shapes $name]} continue
+    set now {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend now [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $now] eq [lsort [dict get $shapes $name]]} continue
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape [dict get $shapes $name] {
+      lassign $shape layer x0 y0 x1 y1
+      odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus FIRM
+    # a port taken off its net and put back marks the net for the incremental route
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $bterm disconnect
+      $bterm connect $net
+      dict set ::eco_pin_nets [$net getName] 1
+    }
+    incr moved
+  }
+  eco_say "pins: $moved ports moved to their shapes in $path"
+}
+set eco_pin_nets [dict create]
+
 proc eco_place_and_route {before tag} {
   lassign $before old_insts old_nets
   # new and resized cells are placed, the rest stay where they are and get their own
@@ -950,7 +997,8 @@ proc eco_place_and_route {before tag} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     set changed [expr {![dict exists $old_nets $name]
-      || [dict get $old_nets $name] ne [eco_net_pins $net]}]
+      || [dict get $old_nets $name] ne [eco_net_pins $net]
+      || [dict exists $::eco_pin_nets $name]}]
     if {!$changed} {
       foreach iterm [$net getITerms] {
         if {[dict exists $moved_insts [[$iterm getInst] getName]]} {
@@ -1095,6 +1143,9 @@ eco_summary before
 # on the extracted wires: the delay gates, then what the later steps act on
 set before [eco_snapshot]
 global_route -start_incremental
+if {"pins" in $steps} {
+  eco_move_pins $::env(ECO_PIN_SHAPES)
+}
 if {"unchain" in $steps} {
   eco_unchain $::env(ECO_UNCHAIN_LENGTH) $::env(ECO_HOLD_MARGIN)
   eco_summary unchain
@@ -1141,6 +1192,7 @@ if {[llength $hold_endpoints]} {
   eco_hold_gates $hold_endpoints $hold_delays $::env(ECO_HOLD_MARGIN)
 }
 eco_place_and_route $before r${eco_round}_timing
+set eco_pin_nets [dict create]
 
 # antennas, on the new routes, until none is left or ECO_ANTENNA_ROUNDS have run
 for {set round 1} {"antenna" in $steps && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
