@@ -548,6 +548,28 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - 0 after detailed route
      - see record
      - restart_point_pass.rst
+   * - travel pass, RTL of commit 4e4e341
+     - pod
+     - fourth ECO round (ports to the top's shapes), fill, GDS and views
+     - -2.113 (sign-off, slow); -12.250 after routing and -3.396 after the second round
+       (flow); -0.205 after the tree
+     - -119.0 after the third round (flow)
+     - +0.024 fast (sign-off)
+     - 4 edges at global route, cleared by detailed route
+     - 0 after detailed route
+     - 82,440 cells in the final netlist
+     - travel_pass.rst
+   * - travel pass, the repair pass's routed top on this pass's final pod views
+     - top
+     - third ECO round, fill, GDS, renamed cells; GDS again on the pod with its ports
+       moved back
+     - +0.148 (sign-off, slow)
+     -
+     - +0.020 (sign-off)
+     - 0 at global route (repair pass)
+     - 0 after detailed route
+     - see record
+     - travel_pass.rst
 
 
 .. list-table:: Function runs
@@ -665,3 +687,10 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - pod 15 of 20, top 16 of 20
      - ``corners`` phases for the top's survivors 5, 14, 107 and 108;
        ``mutant_survivors.rst``
+   * - 6d2869b
+     - 11 of 11 runs pass at both levels (CI); 37.76 s in ``make bench`` on a loaded
+       machine
+     - pod 27 of 30, top 26 of 30
+     - pod 15 of 20, top 16 of 20
+     - settings carried with the restart flag, ``config_live_d``; the draws are new with
+       the RTL; ``travel_pass.rst``

@@ -211,3 +211,128 @@ rounds from the router's database on the pod's final views of this pass, with 8 
 hold +0.020 ns (a shift path at the fast corner; +0.043 ns in func), ``clk_cfg`` port
 skew 0.494 ns (0.6 allowed), ``clk_core`` 0.105 ns, clock pin slew 116.3 ps, electrical
 and antenna clean.
+
+Ports
+-----
+
+The top's full run failed ``macros`` ("lef/decode_pod: 143 differences from the LEF that
+the layout was made with") and ``lvs`` ("142 faults at the macro's edge: the LEF pin
+cfg_ack has no Metal4 under it ..."). The pod's IO placer places each port group (the
+record stream, the packet stream, the resets, the configuration bus and scan) anywhere in
+its range on the edge (``pins.tcl``), so the groups slide with the placement: 143 of the
+pod's 190 signal ports stood away from where the top's routes, made on the repair pass's
+pod, end (``cfg_ack`` at x = 972.86 um against 1043.90 um). The restart-point pass's final pod had 137 ports off the same way; its
+record's note that the pins were unchanged was not checked against the top, and its
+top's full run was not made.
+
+``flow/pin_shapes.tcl`` writes the ports' shapes from the master that the top's database
+holds (``flow/pod/pin_shapes.tsv``). A fourth ECO round with the new step ``pins`` (and
+antenna) moved the 143 ports of the routed pod to those shapes and routed their nets again
+(21 minutes with its extraction and hold lists; two antenna buffers, on
+``s_rec_tdata[54]`` and ``[27]``), then fill, final report and GDS (4 minutes) and the views
+(1.5); the views' LEF then matches the table on all 190 ports. The top's fill, final
+report and GDS were made again on the new pod GDS. The flow's IO placement now ends with
+every port at its shape (``flow/pod/port_shapes.tcl``, 0 of 190 shapes differ on the pod's
+floorplan), so a pod laid out again keeps them.
+
+``signoff run --only slack,clocks,electrical,antenna,macros`` on the top with the new pod
+views (6 threads, 2 minutes) passes every item, ``macros`` 11 of 11, with the same
+figures as before the move: setup +0.148 ns, hold +0.020 ns at ``m_res_tdata[26]`` in
+shift at the fast corner.
+
+Hand-off and the project's own checks
+-------------------------------------
+
+On the final databases, with the pod's ports at the top's shapes (``make views``, then
+``make -k own-checks``, 2 threads, 32 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - hand-off (``make views``)
+     - every written SDC loads alone and times as written (12 of 12); the target fails on
+       the clock report's partial annotation, 377 drivers with parasitics on part of
+       their net (162 in the fifth pass), cause not found
+   * - four-state reset
+     - passes on both synthesized netlists
+   * - scan shift
+     - passes on both routed netlists (the pod's 4 chains, the top's 20)
+   * - flat timing
+     - fails: func slow setup -1.720 ns (``u_pod0``'s intake limit clock gate), TNS
+       -314.9 ns; hold -0.208 ns slow (``m_res_tdata[26]``), -0.370 ns fast
+       (``core_phase``); shift hold -0.218 and -0.333 ns
+   * - clock report
+     - fails: insertion 5.295 ns (5.1 allowed), skew 1.322 ns within a pod's ``clk_bit``
+       sinks and 0.984 ns within its ``clk_core`` sinks (0.8 allowed); trunk mismatch
+       0.065 ns at most (0.15 allowed)
+   * - port timing, outside at 5.1 ns
+     - fails: input setup -1.475 ns slow (``s_rec0_tvalid``), -0.683 ns fast
+       (``scan_in[9]``); output hold -1.302 ns slow and -3.474 ns fast
+       (``m_res_tdata[26]``)
+   * - open paths
+     - pass on both final databases (108,012 and 25,328 routed nets)
+
+The flat-timing, clock-report and port-timing rows of the pending list carry these
+figures.
+
+Function runs
+-------------
+
+CI of commit dec76ee (1,379 s, passed) ran the function checks at both levels: the bench
+15 of 15 items at each, coverage 99.2% of lines and 98.5% of branches at the pod, and the
+mutant draws, new with the RTL, 27 of 30 and 15 of 20 at the pod and 26 of 30 and 16 of 20
+(one proved equivalent) at the top. The pod's survivors are 2 (the served START select
+``select_q[4]`` of lane 2's builder stuck at 1 in the AND with buffer 1's times), 26 and
+103 (the lane's ``edge_load``), 30 (``frame_segment``'s ``ident_merged``), 91, 92 and 104
+(kit-cell carry logic of the lanes' thresholds and bit timing's carry selects). For
+survivor 2 the ``corners`` case gained CAN frames cut after their start bit on every
+lane, each START the second marker of a fresh chunk, after lane 2 has written start
+times with the low twelve bits set (commit ec2e86d); with that select forced to 1 for the
+whole word in one pod this traffic alone fails in every pod, but the forced select
+already failed the earlier ``corners`` phases, and the draw's mutant, which acts in part
+of the AND's logic, still survives with it. The other new survivors were not analyzed on
+this pass.
+
+Open
+----
+
+- The pod's setup (-2.110 ns) is further from the fifth pass's -0.148 ns than the
+  restart-point pass's -1.259 ns. The builders' time registers, their selects and the
+  8-lane marker-time OR crowd the area beside the chunk server; the router detours their
+  nets, and each ECO round's routes detour again. Spreading that logic (the OR in two
+  registered stages across the lanes, or fewer time bits on the wires to the server) is
+  an RTL change that this pass did not make.
+- The pod's size (82,440 cells) and its utilization at floorplan (57.2%) stay listed.
+- The pod's ``clk_core`` port skew misses at four ingest registers (0.713 ns); which
+  branch of the ECO's clock splits puts them late was not traced.
+- The pod's capacitance misses at one scan output gate (314.6 fF, 300 allowed) that the
+  port move left; a round with the electrical step would take it.
+- The flat timing, clock report and port timing fail as listed, and the hand-off target
+  fails on the clock report's partial annotation.
+- Survivor 2 of the pod's draw stands although the bench gained traffic for it; the
+  draw's other new survivors were not analyzed.
+
+Sign-off runs
+-------------
+
+The pod's full run on its final database, after the fourth round (``signoff run -j 6``,
+29 minutes, alone on the machine; an earlier start beside the top's run and CI was ended
+by the kernel's out-of-memory killer):
+
+.. code-block:: text
+
+   SIGNOFF OPEN decode_pod (not signed off): 24 passed; open: size, slack, clocks,
+   electrical, record; not applicable: frozen, rebuilt, levels, goals, faults
+   fail setup/func/slow_1p08V_125C: -2.1098 ns (at least 0), u_bit_recovery.u_intake.head[52]$_DFF_PN0_/Q
+     to clone_1_u_bit_recovery.u_intake.u_limit_gate.u_cell/GATE; 275 of 27828 endpoints miss
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.71313 ns (at most 0.5), u_ingest.rec_valid$_DFF_PN0_/CLK
+     at 2.988, mean 2.274; 4 of 669 port registers over
+   fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst scan_out_gate_2/X 314.6 fF (at most 300)
+
+DRC (3 of 3), LVS (12 of 12), static IR drop (0.08%, 1.0 mV), gate-level runs (22 of 22),
+power (80.6 mW), bench (15 of 15), coverage and mutants (27 of 30, 15 of 20) pass. The
+record check fails on the figures that moved from the fifth pass's ``--record`` run
+(setup, synthesized cells 171,418 against 148,740, cell area, power, timed endpoints,
+wire length), which ``decode_pod:record`` lists.

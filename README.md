@@ -20,24 +20,32 @@ for the first restart's flag and could act after its own response. The bench's n
 `config_live_d` phase, two writes to each of 16 channels with the second chained on the
 first's response, fails on the RTL before the mend and passes after it.
 
-The pod was laid out again from synthesis and taken through three ECO rounds. On its
-final database `signoff run --only slack,clocks,electrical,antenna,size` reads setup
--2.113 ns at the slow corner on 274 endpoints (the intake's limit registers and clock
-gate, then the chunk server's marker position into the frame decoder), passes hold at
-every corner, electrical and antenna, and misses the `clk_core` port skew at four ingest
-registers (0.709 ns, 0.5 allowed). The restart-point pass's pod had read setup
--1.259 ns, hold -0.256 ns and passed clocks. Before the ECO, the marker-time OR of the
-chunk server drove detoured wires of up to 475 fF through the congestion beside the
-server (-12.25 ns); after the rounds its 58 endpoints still miss by up to 1.39 ns, the
-intake's 40 limit registers by 1.73 ns, and the misses spread over bit recovery's long
-wires.
+The pod was laid out again from synthesis and taken through three ECO rounds, and a
+fourth put 143 of its ports back where the top's routes end: the IO placer had slid
+them with the new placement, which the top's full run found (`macros` and `lvs` at the
+pod's edge). The flow now places every pod port at the top's shapes
+(`flow/pod/port_shapes.tcl`). On the final pod the command reads setup -2.110 ns at the
+slow corner on 275 endpoints (the intake's limit registers and clock gate, the chunk
+server's marker-time OR and the rest of bit recovery's long wires), passes hold at every
+corner, and misses the `clk_core` port skew at four ingest registers (0.713 ns, 0.5
+allowed) and the capacitance limit at one scan output gate that the port move left at
+314.6 fF. The restart-point pass's pod had read setup -1.259 ns and hold -0.256 ns. Before
+the ECO the marker-time OR drove detoured wires of up to 475 fF through the congestion
+beside the chunk server (-12.25 ns).
 
 The top, routed in the repair pass, was taken through its three ECO rounds again on the
-pod's new final views, and `signoff run --only slack,clocks,electrical,antenna` on its
-final database passes every item: setup +0.148 ns, hold +0.020 ns (a shift path at the
-fast corner), `clk_cfg` port skew 0.494 ns, clock pin slew 116.3 ps. The full sign-off runs at both levels, the hand-off and the project's own checks on
-these final databases were still running when this was written, so the rows below say
-which figures are this pass's and which are earlier passes'.
+pod's new final views, and its GDS made again with the pod's ports moved back. On its
+final database `signoff run --only slack,clocks,electrical,antenna,macros` passes every
+item: setup +0.148 ns, hold +0.020 ns (a shift path at the fast corner), `clk_cfg` port
+skew 0.494 ns, clock pin slew 116.3 ps.
+
+The pod's full sign-off run on its final database ends SIGNOFF OPEN: 24 checks pass (DRC,
+LVS, IR drop, gate-level runs, bench, coverage and mutants among them), and size, slack,
+clocks, electrical and record are open and listed. The top's full run on the final pair
+was running when this was written; the one before it, on the pod before the port move,
+found the moved ports (`macros`, `lvs`) and passed the other checks that it finished.
+The project's own checks on the final databases fail flat timing, the clock report and
+port timing as listed, and pass the rest.
 
 The synthesized pod keeps growing (82,463 cells against the 51,000 allowed, 81,109 in the
 restart-point pass and 70,934 in the fifth): the repair pass's lane changes cost about
@@ -61,25 +69,25 @@ figures name their pass.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| record rate, lowest pod | 100% | 100% over both phases of `workload` | pod `signoff run --only lock,design,bench,mutants,coverage`, CI of commit 9efbe13 |
+| record rate, lowest pod | 100% | 100% over both phases of `workload` | pod `signoff run --only lock,design,bench,mutants,coverage`, CI of commit dec76ee |
 | frame latency, uncontended | 28 cycles (locked goal 32) | 27 cycles | bench `latency`, same run |
-| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 45.1 s in `make bench` for commit 77c0079 beside the pod's ECO (12 threads), 53 s in the pod's full run beside the top's ECO, 43 s in the top draw's bench check and 37.2 s for commit 323b623, before the `corners` phases; not timed on an idle machine | `make bench`; `runs/mutant_survivors.rst` |
-| coverage, lines and branches | 90% | 99.2% and 98.5% (pod), pass at the top | function runs, CI of commit 9efbe13 and bench of commit ce7e5b3 |
-| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (24 and 14 before the `corners` phases) | top `--only lock,design,bench,mutants,coverage`, bench of commit ce7e5b3 |
-| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 28 of 30, 15 of 20 | pod function run, CI of commit 9efbe13 |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 82,440 in the final netlist, 82,463 in synthesis (81,054 and 81,109 in the restart-point pass, 70,934 in the fifth pass) | pod `signoff run --only slack,clocks,electrical,antenna,size` on the final database, this pass |
-| pod utilization | 52% at floorplan | 56.4% as the floorplan starts (CI's placement); listed as `floorplan_decode_pod_utilization` | floorplan check, CI of commit 49eabd0 |
-| pod setup, slow | >= 0 | -2.113 ns (274 of 27,828 endpoints; the intake's limit clock gate and `limit_q`, the chunk server's marker-time OR at -1.39 ns); -1.259 ns in the restart-point pass and -0.148 ns in the fifth pass | same run |
-| pod hold | >= 0 | pass: +0.024 ns fast, +0.080 ns typical, +0.123 ns slow | same run |
-| pod slew and capacitance, antenna | sign-off limits | pass | same run |
-| pod clocks | sign-off limits | 11 of 13: `clk_core` port skew 0.709 ns slow and 0.578 ns typical (0.5 allowed) at 4 of 669 port registers (`u_ingest.rec_valid`); clock pin slew 130.6 ps; listed as `decode_pod:clocks` | same run |
-| pod static IR drop, DRC, LVS | 2%, clean | 0.06% (VDD), DRC 3 of 3 and LVS 12 of 12 on the main decks; gate-level runs 22 of 22 and power pass | pod full `signoff run -j 4` on the final database, this pass: SIGNOFF FAIL with 25 checks passed, size and slack open, electrical failing on a pending row removed after it started and record on figures moved from the fifth pass's record |
+| bench runs passing | 11 of 11, under 40 s together | 11 of 11; 37.14 s in `make bench` for commit ec2e86d and 37.76 s for commit 6d2869b, both on a loaded machine; not timed on an idle machine | `make bench` |
+| coverage, lines and branches | 90% | 99.2% and 98.5% (pod), 99.4% and 98.7% (top) | function runs, CI of commit dec76ee |
+| mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (a new draw with the RTL) | top function run, CI of commit dec76ee |
+| mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 (a new draw with the RTL) | pod function run, same CI |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 82,440 in the final netlist, 82,463 in synthesis (81,054 and 81,109 in the restart-point pass, 70,934 in the fifth pass) | pod full `signoff run -j 6` on the final database, this pass: SIGNOFF OPEN, 24 checks passed, size, slack, clocks, electrical and record open and listed |
+| pod utilization | 52% at floorplan | 57.2% as the floorplan starts (CI's placement; 56.4% in the restart-point pass); listed as `floorplan_decode_pod_utilization` | floorplan check, CI of commit 6d2869b |
+| pod setup, slow | >= 0 | -2.110 ns (275 of 27,828 endpoints; the intake's limit clock gate and `limit_q`, the chunk server's marker-time OR at -1.39 ns); -1.259 ns in the restart-point pass and -0.148 ns in the fifth pass | same run |
+| pod hold | >= 0 | pass: +0.022 ns at the worst corner and mode | same run |
+| pod slew and capacitance, antenna | sign-off limits | one pin over the capacitance limit in shift mode at the slow corner (`scan_out_gate_2/X`, 314.6 fF against 300, left by the port move), listed as `decode_pod:electrical`; slew and antenna pass | same run |
+| pod clocks | sign-off limits | 10 of 13: `clk_core` port skew 0.713 ns slow, 0.584 ns typical and 0.504 ns fast (0.5 allowed) at four ingest port registers (`u_ingest.rec_valid`); clock pin slew 130.6 ps; listed as `decode_pod:clocks` | same run |
+| pod static IR drop, DRC, LVS | 2%, clean | 0.08% (1.0 mV), DRC 3 of 3 and LVS 12 of 12 on the main decks; gate-level runs 22 of 22, power 80.6 mW, bench 15 of 15, coverage and mutants (27 of 30, 15 of 20) pass | same run |
 | top setup, hold, clocks, slew | sign-off limits | pass: setup +0.148 ns, hold +0.020 ns (shift, fast; +0.043 ns in func), `clk_cfg` port skew 0.494 ns (0.6 allowed), clock pin slew 116.3 ps, electrical and antenna clean; the repair pass's routed top taken through its three ECO rounds on this pass's final pod views | top `signoff run --only slack,clocks,electrical,antenna` on the final database, this pass |
-| top IR drop, DRC, LVS | 1%, clean | not run on this pass or the repair pass; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | fifth-pass top sign-off |
+| top IR drop, DRC, LVS | 1%, clean | the full run on the final pair was running when this was written; on the pod before the port move: IR drop passed, LVS failed at the 142 moved ports; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | top full `signoff run`, this pass |
 | top floorplan (outline, pin sides, halos, layers) | the plan | passes, 0 misses; the top was not placed again on this pass | `make decode_engine-ci`, repair pass |
-| flat timing, clock report, port timing | >= 0, 5.1 ns, 0.8 ns, 0.15 ns | not run on this pass; fifth pass: flat setup -0.249 ns, insertion 5.023 ns, skew 0.954 ns within a pod's `clk_core` sinks, trunk mismatch 0.061 ns, port input setup -0.998 ns | fifth-pass own checks |
+| flat timing, clock report, port timing | >= 0, 5.1 ns, 0.8 ns, 0.15 ns | this pass: flat setup -1.720 ns, insertion 5.295 ns, skew 1.322 ns within a pod's `clk_bit` sinks, trunk mismatch 0.065 ns, port input setup -1.475 ns; listed | own checks on the final databases |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
-| CI time | 20 minutes | 1,495 s (24.9 minutes) for commit 49eabd0, passed, beside the pod's ECO rounds (12 threads); not timed on an idle machine | `.ci/run` in a clean clone, empty HOME |
+| CI time | 20 minutes | 1,379 s (23.0 minutes) for commit dec76ee, passed, beside the sign-off runs; not timed on an idle machine | `.ci/run` in a clean clone, empty HOME |
 
 
 ## Sign-off
@@ -100,29 +108,28 @@ Two settings and one open item concern the command itself:
   netlist flops get, so flops behind clock gates that stay shut in reset keep their
   random start values. It was tried again with signoff 1.6d on the fourth pass, the ECO
   pass, the tree and hold pass, the sizing pass, the unchain pass (twice), the
-  shallow-tree pass (twice, the second time on its top after the slew-limit round), the
-  balance pass and the fifth pass, with the same result (0 of 22 items in each of the
-  last six); it was not tried on the repair pass or this pass, whose tops had no final
-  database when this was written. The pod's own gate-level runs, with its netlists, stand in for it and pass
-  on both netlists from every start (22 of 22 items in the fifth pass's pod run;
-  `runs/gatesim_reset.rst`).
+  shallow-tree pass (twice), the balance pass, the fifth pass and this pass, with 0 of
+  22 items each time since the sizing pass; on this pass every run failed from two or
+  three of the three random starts on a frame out of pod 3 straight after the power-on
+  reset. The pod's own gate-level runs, with its netlists, stand in for it and pass 22 of
+  22 items in this pass's pod run (`runs/gatesim_reset.rst`).
 
 The project's own scripts cover what the command does not measure. Each is seen to fail
 on a bad case kept in `tests/cases` or written by its `*-fails` target, except the
 open-path check, whose bad case was the top's first-round ECO database (a build result,
-not kept; `runs/eco_signoff.rst`). The checks on final databases were not run on the
-repair pass or this pass, whose tops were not final; their state is the fifth pass's.
+not kept; `runs/eco_signoff.rst`). The table gives this pass's runs on the final
+databases, with the pod's ports at the top's shapes.
 
 | check | command | state |
 |---|---|---|
-| floorplan and scan targets of the placed level | `make LEVEL-ci` (in CI for the pod, in `make signoff` for the top) | the top passes (0 misses, repair pass); the pod misses its utilization (56.4% on this pass), which is listed |
-| hand-off SDC loads alone and times as written | `make views`, `make views-check-fails` | passed on a routed pod of the RTL before the repairs; not run on the repair pass or this pass |
-| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | fifth pass: passes on both routed netlists (20 chains) |
-| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists (CI) |
-| flat timing across the hierarchy | `make flat-timing` | fifth pass: fails, func slow setup -0.249 ns, hold -0.224 ns slow and -0.306 ns fast (`m_res_tdata`, `cfg_phase`); the pods' crossings passed under the earlier crossing uncertainty |
-| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | fifth pass: fails on skew alone, 0.954 ns within a pod's `clk_core` sinks (the ingest SRAMs' read clocks); insertion (5.023 ns at most) and trunk mismatch (0.061 ns) pass |
-| port timing with the outside at 5.1 ns | `make port-timing` | fifth pass: fails, input setup -0.998 ns slow at `m_res_tready`, output hold -3.531 ns fast at `cfg_phase` |
-| wire paths of one point (open nets) | `make LEVEL-open-paths` | fifth pass: passes on both final databases |
+| floorplan and scan targets of the placed level | `make LEVEL-ci` (in CI for the pod, in `make signoff` for the top) | the top passes (0 misses, repair pass); the pod misses its utilization (57.2% in CI of commit dec76ee), which is listed |
+| hand-off SDC loads alone and times as written | `make views`, `make views-check-fails` | this pass, on the final databases: every written SDC loads alone and times as written (12 of 12); the target then fails on the clock report's partial annotation (377 drivers with parasitics on part of their net) |
+| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | this pass: passes on both routed netlists (pod 4 chains, top 20) |
+| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists (this pass and CI) |
+| flat timing across the hierarchy | `make flat-timing` | this pass: fails, func slow setup -1.720 ns (the pods' intake), hold -0.208 ns slow (`m_res_tdata[26]`) and -0.370 ns fast (`core_phase`); 377 drivers partly annotated |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | this pass: fails on insertion (5.295 ns) and skew (1.322 ns within a pod's `clk_bit` sinks, 0.984 ns `clk_core`); trunk mismatch passes (0.065 ns) |
+| port timing with the outside at 5.1 ns | `make port-timing` | this pass: fails, input setup -1.475 ns slow at `s_rec0_tvalid`, output hold -3.474 ns fast at `m_res_tdata[26]` |
+| wire paths of one point (open nets) | `make LEVEL-open-paths` | this pass: passes on both final databases |
 
 ## Building and testing
 
@@ -148,12 +155,11 @@ had when it was recorded (`scripts/content_dates.py`, manifest `build/content_da
 so that a checkout or a build folder brought back leaves the stages alone and a stage
 is redone when its inputs' content changes, not their dates.
 
-`.ci/run` calls `make test`. Its last run, in a clean clone of commit 49eabd0 with an
-empty HOME, passed in 1,495 s beside the pod's ECO rounds; that of commit 9efbe13 had
-failed on the top's mutant draw (24 of 30), which the `corners` phases mend. The top's
-and the pod's mutant draws set the length (1,491 s and 1,219 s in that run), with the
-pod's flow through global placement beside them. A run on an idle machine has not been
-timed since the pod's draw came into CI.
+`.ci/run` calls `make test`. Its last run, in a clean clone of commit dec76ee with an
+empty HOME, passed in 1,379 s beside the pod's and the top's sign-off runs (1,300 s for
+commit 6d2869b the same way), over the 20 minutes aimed at; the top's and the pod's
+mutant draws set the length, with the pod's flow through global placement beside them.
+A run on an idle machine has not been timed since the pod's draw came into CI.
 
 ## Layout of the repository
 
