@@ -43,6 +43,11 @@ marker-time path.
      - 4e4e341
    * - bench phase ``config_live_d`` and its model support
      - fad68ec, b3c870c (merged at 6d2869b)
+   * - ``corners`` traffic for the pod's survivor 2
+     - ec2e86d
+   * - the pod's ports at the top's shapes: ECO step ``pins``, a fourth pod round, the
+       IO placement's hook and the shapes table with its generator
+     - dec76ee
 
 Function
 --------
@@ -239,6 +244,26 @@ floorplan), so a pod laid out again keeps them.
 views (6 threads, 2 minutes) passes every item, ``macros`` 11 of 11, with the same
 figures as before the move: setup +0.148 ns, hold +0.020 ns at ``m_res_tdata[26]`` in
 shift at the fast corner.
+
+The top's full run on the final pair (``signoff run -j 4``, 47 minutes, alone beside the
+hand-off's last steps; a first run, beside the pod's run and CI, lost a DRC deck to the
+out-of-memory killer and was ended, and the one before it, on the pod before the port
+move, had failed macros and LVS as above):
+
+.. code-block:: text
+
+   SIGNOFF FAIL decode_engine (not signed off): 28 passed; failed: record; open: gatesim,
+   levels; not applicable: frozen, rebuilt, faults
+   fail power_mw: 340.51, recorded as 386.78 (within 7.74)
+   fail setup_slack_ns: 0.14801, recorded as 0.3349 (within 0.1)
+   fail wire_length_um: 3.3836e+06, recorded as 3.2933e+06 (within 6.59e+04)
+
+DRC (3 of 3), LVS (11 of 11), static IR drop (0.10%, 1.2 mV), macros (11 of 11), slack,
+clocks, electrical, bench, coverage and mutants (26 of 30, 16 of 20) pass. Gatesim fails
+0 of 22 items, every run from two or three of the three random starts on a frame out of
+pod 3 straight after the power-on reset ("unexpected header on channel 28, none
+expected" at core cycle 18), the ``tool:`` row's cause; levels waits for the pod's PASS;
+the record check's moved figures are listed as ``decode_engine:record``.
 
 Hand-off and the project's own checks
 -------------------------------------

@@ -42,10 +42,12 @@ skew 0.494 ns, clock pin slew 116.3 ps.
 The pod's full sign-off run on its final database ends SIGNOFF OPEN: 24 checks pass (DRC,
 LVS, IR drop, gate-level runs, bench, coverage and mutants among them), and size, slack,
 clocks, electrical and record are open and listed. The top's full run on the final pair
-was running when this was written; the one before it, on the pod before the port move,
-found the moved ports (`macros`, `lvs`) and passed the other checks that it finished.
-The project's own checks on the final databases fail flat timing, the clock report and
-port timing as listed, and pass the rest.
+ends SIGNOFF FAIL with 28 checks passed (DRC 3 of 3, LVS 11 of 11 with the pods' ports
+where its routes end, IR drop 0.10%, macros, slack, clocks, electrical, bench, coverage
+and mutants 26 of 30); gatesim (a `tool:` row) and levels (which waits for the pod's
+PASS) are open, and record failed on figures that moved from the fifth pass's record,
+which `decode_engine:record` now lists. The project's own checks on the final databases
+fail flat timing, the clock report and port timing as listed, and pass the rest.
 
 The synthesized pod keeps growing (82,463 cells against the 51,000 allowed, 81,109 in the
 restart-point pass and 70,934 in the fifth): the repair pass's lane changes cost about
@@ -83,7 +85,7 @@ figures name their pass.
 | pod clocks | sign-off limits | 10 of 13: `clk_core` port skew 0.713 ns slow, 0.584 ns typical and 0.504 ns fast (0.5 allowed) at four ingest port registers (`u_ingest.rec_valid`); clock pin slew 130.6 ps; listed as `decode_pod:clocks` | same run |
 | pod static IR drop, DRC, LVS | 2%, clean | 0.08% (1.0 mV), DRC 3 of 3 and LVS 12 of 12 on the main decks; gate-level runs 22 of 22, power 80.6 mW, bench 15 of 15, coverage and mutants (27 of 30, 15 of 20) pass | same run |
 | top setup, hold, clocks, slew | sign-off limits | pass: setup +0.148 ns, hold +0.020 ns (shift, fast; +0.043 ns in func), `clk_cfg` port skew 0.494 ns (0.6 allowed), clock pin slew 116.3 ps, electrical and antenna clean; the repair pass's routed top taken through its three ECO rounds on this pass's final pod views | top `signoff run --only slack,clocks,electrical,antenna` on the final database, this pass |
-| top IR drop, DRC, LVS | 1%, clean | the full run on the final pair was running when this was written; on the pod before the port move: IR drop passed, LVS failed at the 142 moved ports; fifth pass: 0.10%, DRC 3 of 3, LVS 11 of 11 | top full `signoff run`, this pass |
+| top IR drop, DRC, LVS | 1%, clean | 0.10% (1.2 mV), DRC 3 of 3 and LVS 11 of 11 on the main decks, macros 11 of 11; the run ended SIGNOFF FAIL with 28 checks passed, gatesim (`tool:`) and levels open, record failed on figures moved from the fifth pass's record (now listed) | top full `signoff run -j 4` on the final database, this pass |
 | top floorplan (outline, pin sides, halos, layers) | the plan | passes, 0 misses; the top was not placed again on this pass | `make decode_engine-ci`, repair pass |
 | flat timing, clock report, port timing | >= 0, 5.1 ns, 0.8 ns, 0.15 ns | this pass: flat setup -1.720 ns, insertion 5.295 ns, skew 1.322 ns within a pod's `clk_bit` sinks, trunk mismatch 0.065 ns, port input setup -1.475 ns; listed | own checks on the final databases |
 | top outline | 2.5:1 | 2.499:1 (6706.56 x 2683.80 um) | `runs/rtl_freeze.rst` |
@@ -109,7 +111,7 @@ Two settings and one open item concern the command itself:
   random start values. It was tried again with signoff 1.6d on the fourth pass, the ECO
   pass, the tree and hold pass, the sizing pass, the unchain pass (twice), the
   shallow-tree pass (twice), the balance pass, the fifth pass and this pass, with 0 of
-  22 items each time since the sizing pass; on this pass every run failed from two or
+  22 items in the last six of the earlier runs and in this pass's; every run failed from two or
   three of the three random starts on a frame out of pod 3 straight after the power-on
   reset. The pod's own gate-level runs, with its netlists, stand in for it and pass 22 of
   22 items in this pass's pod run (`runs/gatesim_reset.rst`).
@@ -143,7 +145,7 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make decode_pod-place-gp`, `make decode_engine-route` | a level through a stage; `make LEVEL-do-STEP` runs one ORFS step from the saved database before it |
 | `make decode_pod-views` | the routed pod's LEF and Liberty views, one session a corner, which the top's flow reads |
-| `make LEVEL-eco`, `make LEVEL-eco-second`, `make LEVEL-eco-third` | the routed-database ECO's rounds from the router's database (two, or three where the level names a third), or one round alone from the round before's result |
+| `make LEVEL-eco`, `make LEVEL-eco-second`, `make LEVEL-eco-third`, `make LEVEL-eco-fourth` | the routed-database ECO's rounds from the router's database (two, or as many as the level names, four for the pod with the port step `pins` last), or one round alone from the round before's result |
 | `make own-checks` | the project's own checks on the final databases (table above) |
 | `make pictures` | the layout pictures in `runs/` from the final DEFs |
 | `make decode_pod-cts-probe` | the pod's clock tree alone on its placed database at other distances between buffers (estimates, `runs/unchain_pass.rst`) |
