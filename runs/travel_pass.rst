@@ -245,8 +245,8 @@ views (6 threads, 2 minutes) passes every item, ``macros`` 11 of 11, with the sa
 figures as before the move: setup +0.148 ns, hold +0.020 ns at ``m_res_tdata[26]`` in
 shift at the fast corner.
 
-The top's full run on the final pair (``signoff run -j 4``, 47 minutes, alone beside the
-hand-off's last steps; a first run, beside the pod's run and CI, lost a DRC deck to the
+The top's full run on the final pair (``signoff run -j 4``, 47 minutes, beside the pod's run for its
+first 7 minutes; a first run, beside the pod's run and CI, lost a DRC deck to the
 out-of-memory killer and was ended, and the one before it, on the pod before the port
 move, had failed macros and LVS as above):
 
