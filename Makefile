@@ -29,10 +29,6 @@ decode_pod_ECO_SECOND_STEPS = unchain split size electrical clock hold antenna
 # A third with sizing and the electrical steps again: the second's routes left one gate
 # of the marker-time OR driving 290 fF across the pod (-4.27 ns)
 decode_pod_ECO_THIRD_STEPS = split size electrical clock hold antenna
-# A fourth that puts the signal ports back where the top's layout has them: the IO
-# placer's groups had moved 143 of them on the travel pass's pod, after the top had been
-# routed to the repair pass's pod (runs/travel_pass.rst)
-decode_pod_ECO_FOURTH_STEPS = pins antenna
 $(eval $(call flow_level,decode_pod))
 
 decode_engine_TOP = decode_engine

@@ -479,9 +479,9 @@ sit on the north edge straight above the pod's own scan pins.
 
 - The pod outline follows from its first synthesis at 52% utilization of cells and
   macros over the core. The pod came out at twice its planned size, so the outline is
-  1652.64 x 2199.96 um against the 1.25 x 1.67 mm first planned.
+  1732.32 x 2305.80 um against the 1.25 x 1.67 mm first planned.
 - The top's width is four pods and three channels plus the ring margins; the strip takes
-  whole rows up to the height that gives 2.5:1, 6706.56 x 2683.80 um with the present
+  whole rows up to the height that gives 2.5:1, 7025.28 x 2808.54 um with the present
   pod.
 - Inside a pod, the two ingest SRAMs are stacked in the west column with their pin edges
   facing a 100 um channel that holds the ingest logic, the context SRAM sits above them

@@ -24,7 +24,7 @@ module chunk_server (
   output logic [15:0]         chunk_bits,
   output logic [5:0]          chunk_marker_kind,
   output logic [14:0]         chunk_marker_pos,
-  output logic [119:0]        chunk_marker_time,
+  output logic [119:0]        chunk_marker_time,   // joined after the output register
   output logic                chunk_restart,
   output logic [7:0]          chunk_setting
 );
@@ -139,20 +139,27 @@ module chunk_server (
 
   // START TIMES
   // Only the served queue drives its START slots, each queue having registered the
-  // choice beside its times, so the times pass a plain OR.
+  // choice beside its times, so the times pass a plain OR. The OR is split at the output
+  // register, one half for lanes 0 to 3 and one for lanes 4 to 7, and the halves are
+  // joined after it, so that 480 time wires meet at each half's register in place of 960
+  // at one. The joined value changes on the same edge as a single register would.
   always_comb begin
     serve = 8'd0;
     serve[chosen] = 1'b1;
   end
 
-  logic [119:0] start_times;
+  logic [1:0][119:0] start_times;
 
   always_comb begin
-    start_times = 120'd0;
+    start_times = '0;
     for (int c = 0; c < 8; c++) begin
-      start_times = start_times | queue_time[c];
+      start_times[c / 4] = start_times[c / 4] | queue_time[c];
     end
   end
+
+  logic [1:0][119:0] marker_time_q;
+
+  assign chunk_marker_time = marker_time_q[0] | marker_time_q[1];
 
   logic output_clock;
 
@@ -170,7 +177,7 @@ module chunk_server (
       chunk_bits <= 16'd0;
       chunk_marker_kind <= 6'd0;
       chunk_marker_pos <= 15'd0;
-      chunk_marker_time <= 120'd0;
+      marker_time_q <= '0;
       chunk_restart <= 1'b0;
       chunk_setting <= 8'd0;
     end else begin
@@ -179,7 +186,7 @@ module chunk_server (
       chunk_bits <= queue_bits[chosen_q];
       chunk_marker_kind <= queue_kind[chosen_q];
       chunk_marker_pos <= queue_position[chosen_q];
-      chunk_marker_time <= start_times;
+      marker_time_q <= start_times;
       chunk_restart <= queue_restart[chosen_q];
       chunk_setting <= queue_setting[chosen_q];
     end

@@ -25,7 +25,7 @@ def chain_ends(chains):
 TARGETS = {
     "decode_pod": {
         "utilization": (0.52, 0.03),
-        "outline": (1652.64, 2199.96, 0.05),
+        "outline": (1732.32, 2305.80, 0.05),
         "halo": 10.0,
         "narrow_channel": 60.0,
         "supply_layer": "TopMetal1",

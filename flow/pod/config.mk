@@ -36,12 +36,11 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 
 # FLOORPLAN
 # Outline from the first synthesis of the pod, derived in the flow notes
-export DIE_AREA = 0 0 1652.64 2199.96
-export CORE_AREA = 9.60 7.56 1643.04 2192.40
+export DIE_AREA = 0 0 1732.32 2305.80
+export CORE_AREA = 9.60 7.56 1722.72 2298.24
 export MAKE_TRACKS = $(POD_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(POD_DIR)/fastroute.tcl
 export IO_CONSTRAINTS = $(POD_DIR)/pins.tcl
-export POST_IO_PLACEMENT_TCL = $(POD_DIR)/port_shapes.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 export MACRO_PLACEMENT_TCL = $(POD_DIR)/macro_place.tcl
@@ -149,9 +148,6 @@ export ECO_CLOCK_BALANCE_MARGIN = 0.2
 export ECO_CLOCK_BALANCE_REACH = 500
 export ECO_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_ANTENNA_BUFFER = sg13g2_buf_8
-# The signal ports' shapes as the top's layout has them (flow/pin_shapes.tcl), for the
-# ECO step that puts a routed pod's ports back where the top connects to them
-export ECO_PIN_SHAPES = $(POD_DIR)/pin_shapes.tsv
 # Clock nets get the kit's diode instead, beside each gate over the ratio
 export ECO_ANTENNA_DIODE = sg13g2_antennanp
 # The ECO's own routes left 31 nets over the antenna ratio on the pod, and a buffer's
