@@ -25,7 +25,11 @@ decode_pod_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_
 # restart-point pod, so the chain of four rounds that the fifth and repair passes ran
 # (clock balance in the second, hold alone in the fourth; commit 8d959a8) is not run
 # whole.
-decode_pod_ECO_SECOND_STEPS = unchain split size electrical clock hold antenna
+# The second round also brings gated branches to their domain's mean arrival: the routed
+# pod of the outline pass clocked its clk_bit sinks from 1.960 to 2.593 ns and its
+# clk_core sinks from 1.747 to 2.482 ns (slow corner, extracted), 0.846 ns across both
+# where 0.8 is allowed, and the third round repairs the hold that the moves change
+decode_pod_ECO_SECOND_STEPS = unchain split size electrical clock clock_balance hold antenna
 # A third with sizing and the electrical steps again: the second's routes left one gate
 # of the marker-time OR driving 290 fF across the pod (-4.27 ns)
 decode_pod_ECO_THIRD_STEPS = split size electrical clock hold antenna
