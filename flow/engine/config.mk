@@ -206,9 +206,15 @@ export ECO_ANTENNA_ROUNDS = 3
 # the sign-off allows 0.6, while the write data gate's branch and the matcher's settings
 # were clocked near 4.9 ns. A delay gate ahead of each of those ten leaf buffers takes
 # its registers about 0.19 ns later.
-CFG_EARLY_LEAVES = 5_22 5_23 5_24 5_25 5_26 5_27 5_28 5_29 5_30 5_31
+# The leaves are named as the tree builder names them, so they follow each new tree. On
+# the top laid out on the new outline (routed, before the ECO, slow corner, extracted),
+# the clk_cfg registers' mean arrival was 4.295 ns; every ungated leaf sat between 3.72
+# and 3.93 ns, and these thirteen, which hold the AXI4-Lite front registers (read data,
+# address, state, the response valids), more than 0.5 ns before the mean (3.720 to
+# 3.793 ns), where the sign-off allows the port registers 0.6 ns.
+CFG_EARLY_LEAVES = 5_16 5_17 5_18 5_19 5_21 5_24 5_25 5_26 5_27 5_28 5_29 5_30 5_31
 export ECO_CLOCK_DELAYS = u_clock_reset.cfg_divider_q?_DFF_PN0_/CLK sg13g2_buf_4 \
-  $(foreach leaf,$(CFG_EARLY_LEAVES),clkbuf_$(leaf)_0_cfg_leaf/A sg13g2_dlygate4sd1_1)
+  $(foreach leaf,$(CFG_EARLY_LEAVES),clkbuf_$(leaf)__f_cfg_leaf/A sg13g2_dlygate4sd1_1)
 # No net at a pod or SRAM pin is routed again unless the router names it: with all of
 # them and the ports (1,816 nets) routed again, the detailed route held 392,000
 # violations after three iterations
