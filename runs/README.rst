@@ -570,6 +570,26 @@ corner (1.08 V, 125 C) with placement parasitics unless a record says otherwise.
      - 0 after detailed route
      - see record
      - travel_pass.rst
+   * - outline pass, RTL of commit 006fbd4 on the new outline, flow of commit 64a33b2
+     - pod
+     - third ECO round, fill, GDS and views
+     - -0.301 (sign-off, slow); -0.810 after routing (flow)
+     - -1.0 after the third round (flow)
+     - passes at every corner (sign-off)
+     - 0 at global route
+     - 0 after detailed route
+     - 82,719 cells in the final netlist
+     - outline_pass.rst
+   * - outline pass, the top laid out again on the pod's views of its tree stage
+     - top
+     - third ECO round, fill, GDS; signed off on the pod's final views
+     - -0.071 (sign-off, slow); -1.456 after routing (flow)
+     - -1.7 after the third round (flow)
+     - -0.012 fast (sign-off)
+     - 0 at global route
+     - 0 after detailed route
+     - see record
+     - outline_pass.rst
 
 
 .. list-table:: Function runs

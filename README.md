@@ -24,58 +24,53 @@ each pass laid out at both levels and run through `signoff` (`runs/README.rst`).
   99.4%/98.7% (top), mutants 27 of 30 (pod) and 26 of 30 (top).
 - Outline: the pod 1732.32 x 2305.80 um (core 1713.12 x 2290.68 um), the top
   7025.28 x 2808.54 um (2.501:1). The pod's floorplan starts at 52.2% utilization
-  (52% +- 3% allowed), and the floorplan check of the placed pod in CI of commit 90a05bc
-  has 0 misses.
+  (52% +- 3% allowed; floorplan check, 0 misses).
 - Flow: the pod's ports are placed by the IO placer on its own pin plan; the port-shape
   step (`flow/pod/port_shapes.tcl`) and the ECO step `pins`, which put the travel pass's
   pod ports back where that pass's top routes end, stay in the tree outside the build
   and ran at commit 16ee985. The routed-database ECO has three rounds at each level.
 
-Main's RTL and outline have not finished a layout yet: the figures below, where a row
-does not say otherwise, are those of the **last finished layout, the travel pass
-(commit 16ee985)**, whose RTL is that of commit 4e4e341 without the split register,
-on the old outline (pod 1652.64 x 2199.96 um, top 6706.56 x 2683.80 um), with the
-pod's ports at the top's shapes.
+### The layout of main: the outline pass
 
-### The last finished layout (travel pass, commit 16ee985)
+Both levels were laid out on main's RTL, outline and flow, from synthesis to GDS with
+three ECO rounds each, and run through the command's full runs, the hand-off and
+the project's own checks (`runs/outline_pass.rst`; flow of commit 64a33b2, whose only
+change to the flow of commit 90a05bc is the names of the top's delayed `clk_cfg` leaves).
+**The design is not signed off**: neither level has a PASS.
 
-The pod was laid out again from synthesis and taken through three ECO rounds, and a
-fourth put 143 of its ports back where the top's routes end. On the final pod the
-command reads setup -2.110 ns at the slow corner on 275 endpoints (the intake's limit
-registers and clock gate, the chunk server's marker-time OR and the rest of bit
-recovery's long wires), passes hold at every corner, and misses the `clk_core` port skew
-at four ingest registers (0.713 ns, 0.5 allowed) and the capacitance limit at one scan
-output gate that the port move left at 314.6 fF. Before the ECO the marker-time OR
-drove detoured wires of up to 475 fF through the congestion beside the chunk server
-(-12.25 ns), which main's outline and split register address.
-
-The pod's full sign-off run on its final database ends SIGNOFF OPEN: 24 checks pass (DRC,
-LVS, IR drop, gate-level runs, bench, coverage and mutants among them), and size, slack,
-clocks, electrical and record are open and listed. The top's full run on the final pair
-ends SIGNOFF FAIL with 28 checks passed (DRC 3 of 3, LVS 11 of 11, IR drop 0.10%,
-macros, slack +0.148 ns, clocks, electrical, bench, coverage and mutants 26 of 30);
-gatesim (a `tool:` row) and levels (which waits for the pod's PASS) are open, and record
-failed on figures that moved from the fifth pass's record. The project's own checks on
-the final databases fail flat timing (-1.720 ns), the clock report (insertion 5.295 ns
-against the 5.1 ns cap, skew 1.322 ns within a pod's `clk_bit` sinks) and port timing,
-and pass the rest.
+- The 5.1 ns insertion cap is met: the latest sink of the block is reached 4.711 ns
+  after the `clk_bit` port (late arrival, slow corner; 5.295 ns on the travel pass).
+  Within each pod `clk_bit` sinks spread over 0.565 ns and `clk_core` sinks over
+  0.678 ns (0.8 allowed); across both domains of pod 2, 0.815 ns.
+- The pod's global route has no overflow, and both levels route with 0 violations.
+- Pod: setup -0.301 ns at the slow corner on 21 of 28,067 endpoints (-2.110 ns on 275 in
+  the travel pass), one SRAM output at 64.32 fF against its 64 fF limit, and size
+  (82,719 cells against 51,000) miss; hold passes at every corner.
+  The pod's full run was ended by the machine's out-of-memory killer after 16 of its
+  checks, beside the top's DRC; its clocks, DRC, LVS, IR drop, gate-level runs, mutants
+  and record did not report in this pass.
+- Top: setup -0.071 ns at `s_rec0_tvalid` into pod 0 and hold -0.012 ns on one scan
+  path of the matcher, and 66 pins over the slew limit on nets from the pods' outputs
+  (3.116 ns against 2.507): the top's ECO ran on the pod's views of its tree stage,
+  which leave out the pod's own output wires, and the sign-off reads the final views.
+- Own checks: flat setup -0.980 ns (an input port into pod 0's ingest), port timing,
+  and the clock report's skew across the block fail; 312 drivers are partly annotated.
 
 ![Routed pod](runs/pod_routed.png)
 
-The routed pod (Metal2 to TopMetal1) of the travel pass: the ingest SRAMs and the
-context SRAM in the west column, the packet buffer at the north-west corner, bit recovery
-and the frame decoder to the east. The block is in `runs/engine_routed.png`, where the
-pods' areas are blank: KLayout reads their abstract as an empty cell (`make pictures`).
-Both are drawn from the travel pass's final databases.
+The routed pod of the outline pass (Metal2 to TopMetal1): the ingest SRAMs and the
+context SRAM in the west column, the packet buffer at the north-west corner, bit
+recovery and the frame decoder to the east. The block is in `runs/engine_routed.png`,
+where the pods' areas are blank: KLayout reads their abstract as an empty cell
+(`make pictures`).
 
 ## Targets
 
-Each row names the commit that its figure comes from. Rows on main's RTL and outline
-(commits 006fbd4 and 90a05bc) come first; layout figures are of the last finished
-layout, the travel pass (commit 16ee985: the RTL of commit 4e4e341 with the bench of
-commit 6d2869b, the old outline, the pod's ports at the top's shapes; `runs/travel_pass.rst`),
-from the command's runs on the final databases (slow corner 1.08 V 125 C, fast 1.32 V
--40 C, extracted parasitics). Earlier passes' figures name their pass.
+Each row names the run or commit that its figure comes from. Layout figures are of the
+outline pass (`runs/outline_pass.rst`: RTL of commit 006fbd4, flow of commit 64a33b2),
+from the command's full runs on the final databases (slow corner 1.08 V 125 C, fast
+1.32 V -40 C, extracted parasitics) unless the row says otherwise; the travel pass
+(commit 16ee985) is the layout before it.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -85,18 +80,20 @@ from the command's runs on the final databases (slow corner 1.08 V 125 C, fast 1
 | coverage, lines and branches | 90% | 99.2% and 98.5% (pod), 99.4% and 98.7% (top) | function runs, CI of commit 90a05bc |
 | mutants caught, top draw | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | top function run, CI of commit 90a05bc |
 | mutants caught, pod draw | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | pod function run, same CI |
-| pod cells without buffers and ties | 34,000 planned, 51,000 at most | main: 82,725 in synthesis (commit 006fbd4, ABC's buffers removed). Travel pass: 82,440 in the final netlist, 82,463 in synthesis (70,934 in the fifth pass); listed as `decode_pod:size` | pod synthesis, main; pod full `signoff run -j 6`, travel pass |
-| pod utilization | 52% +- 3% as the floorplan starts | main: 52.2%, 0 misses. Travel pass (old outline): 57.2% | floorplan check, CI of commit 90a05bc |
-| pod setup, slow | >= 0 | travel pass: -2.110 ns (275 of 27,828 endpoints; the intake's limit clock gate and `limit_q`, the chunk server's marker-time OR at -1.39 ns); -0.148 ns in the fifth pass | pod full run, travel pass: SIGNOFF OPEN, 24 checks passed, size, slack, clocks, electrical and record open and listed |
-| pod hold | >= 0 | travel pass: pass, +0.022 ns at the worst corner and mode | same run |
-| pod slew and capacitance, antenna | sign-off limits | travel pass: one pin over the capacitance limit in shift mode at the slow corner (`scan_out_gate_2/X`, 314.6 fF against 300, left by the port move), listed as `decode_pod:electrical`; slew and antenna pass | same run |
-| pod clocks | sign-off limits | travel pass: 10 of 13; `clk_core` port skew 0.713 ns slow (0.5 allowed) at four ingest port registers (`u_ingest.rec_valid`); listed as `decode_pod:clocks` | same run |
-| pod static IR drop, DRC, LVS | 2%, clean | travel pass: 0.08% (1.0 mV), DRC 3 of 3 and LVS 12 of 12 on the main decks; gate-level runs 22 of 22, bench 15 of 15, coverage and mutants pass | same run |
-| top setup, hold, clocks, slew | sign-off limits | travel pass: pass; setup +0.148 ns, hold +0.020 ns (shift, fast), `clk_cfg` port skew 0.494 ns (0.6 allowed), clock pin slew 116.3 ps, electrical and antenna clean | top `signoff run --only slack,clocks,electrical,antenna` on the final database, travel pass |
-| top IR drop, DRC, LVS | 1%, clean | travel pass: 0.10% (1.2 mV), DRC 3 of 3 and LVS 11 of 11 on the main decks, macros 11 of 11; the run ended SIGNOFF FAIL with 28 checks passed, gatesim (`tool:`) and levels open, record failed (listed) | top full `signoff run -j 4` on the final database, travel pass |
-| top floorplan (outline, pin sides, halos, layers) | the plan | main: 0 misses on the new outline | `make decode_engine-check` on the top placed from main's pod views |
-| insertion, skew, flat timing, port timing | 5.1 ns; 0.8 ns; >= 0 | travel pass: insertion 5.295 ns, skew 1.322 ns within a pod's `clk_bit` sinks and 0.984 ns within its `clk_core` sinks, trunk mismatch 0.065 ns (0.15 allowed), flat setup -1.720 ns, port input setup -1.475 ns; listed | own checks on the final databases, travel pass |
-| top outline | 2.5:1 | main: 2.501:1 (7025.28 x 2808.54 um). Travel pass: 2.499:1 (6706.56 x 2683.80 um) | flow notes |
+| pod cells without buffers and ties | 34,000 planned, 51,000 at most | 82,719 in the final netlist, 82,725 in synthesis (82,440 in the travel pass, 70,934 in the fifth); listed as `decode_pod:size` | pod full `signoff run -j 6`, outline pass |
+| pod utilization | 52% +- 3% as the floorplan starts | 52.2% (57.2% on the travel pass's outline) | floorplan check, CI of commit 90a05bc; the outline pass's floorplan log gives 52% |
+| pod setup, slow | >= 0 | -0.301 ns on 21 of 28,067 endpoints (a `clk_core` settings register into `u_timing`'s `related_q` through two hold delay gates and a weak gate on a long wire); -2.110 ns in the travel pass, -0.148 ns in the fifth; listed as `decode_pod:slack` | pod full run, outline pass |
+| pod hold | >= 0 | passes at every corner and mode | same run |
+| pod slew and capacitance, antenna | sign-off limits | one SRAM output (`u_ingest.u_sram_low.u_macro/B_DOUT[0]`) at 64.32 fF against 64, both modes, slow; listed as `decode_pod:electrical`; slew and antenna pass | same run |
+| pod clocks, DRC, LVS, IR drop | sign-off limits, clean, 2% | not measured in this pass: the pod's full run was ended by the machine's out-of-memory killer after its first 16 checks (beside the top's DRC), so its clocks, DRC, LVS, IR drop, gate-level runs, mutants and record did not report; the travel pass's run gave clocks 10 of 13 (listed), DRC 3 of 3, LVS 12 of 12 and IR drop 0.08% | same run |
+| top setup, hold | >= 0 | setup -0.071 ns at the slow corner (`s_rec0_tvalid` into pod 0, 2 endpoints); hold -0.012 ns at the fast corner (one scan path in the matcher); listed as `decode_engine:slack` | top full `signoff run -j 4`, outline pass |
+| top slew and capacitance | sign-off limits | 66 pins over the slew limit at the slow corner on nets from the pods' outputs to the top's antenna diodes and gates (3.116 ns against 2.507); listed as `decode_engine:electrical` | same run |
+| top clocks, IR drop, DRC, LVS | sign-off limits, 1%, clean | clocks 16 of 16 (`clk_cfg` port skew within its limit), IR drop 2 of 2, power 3 of 3, macros 11 of 11, routing 6 of 6; LVS 11 of 12, the pod's item erring since the pod's own run had not shown it clean (listed as `decode_engine:lvs`); DRC, mutants, record and levels had not reported when this was written | same run |
+| insertion, `clk_bit` port to the latest sink | 5.1 ns | 4.711 ns (late arrival, slow; midpoint 4.482 ns); 5.295 ns in the travel pass | `make views` (clock report), outline pass |
+| skew within a pod's domains | 0.8 ns | `clk_bit` 0.565 ns, `clk_core` 0.678 ns, both domains of pod 2 0.815 ns; the block's `clk_bit` 4.157 ns and `clk_core` 1.129 ns across the top's own sinks; top `clk_cfg` 0.715 ns; trunk mismatch at the pod pins 0.134 ns at most | same |
+| flat timing | >= 0 | func slow setup -0.980 ns (`s_rec0_tvalid` into pod 0's ingest; -0.042 ns inside pod 1), hold -0.260 ns slow and -0.335 ns fast (`core_phase`), shift hold -0.136 and -0.203 ns; travel pass: -1.720 ns setup | `make flat-timing`, outline pass |
+| port timing, outside clocks at 5.1 ns | >= 0 | input setup -1.873 ns slow (`s_rec0_tvalid`) and -0.539 ns fast (`m_res_tready`); output hold -1.451 and -3.561 ns (`core_phase`) | `make port-timing`, outline pass |
+| top outline | 2.5:1 | 2.501:1 (7025.28 x 2808.54 um) | flow notes |
 | CI time | 20 minutes | 1,250 s for commit 90a05bc, passed (1,715 s in a clean clone beside the pod's ECO); not timed on an idle machine | `.ci/run` in a clean clone, empty HOME |
 
 ## Sign-off
@@ -117,29 +114,29 @@ Two settings and one open item concern the command itself:
   netlist flops get, so flops behind clock gates that stay shut in reset keep their
   random start values. It was tried again with signoff 1.6d on the fourth pass, the ECO
   pass, the tree and hold pass, the sizing pass, the unchain pass (twice), the
-  shallow-tree pass (twice), the balance pass, the fifth pass and this pass, with 0 of
-  22 items in the last six of the earlier runs and in this pass's; every run failed from two or
-  three of the three random starts on a frame out of pod 3 straight after the power-on
-  reset. The pod's own gate-level runs, with its netlists, stand in for it and pass 22 of
-  22 items in this pass's pod run (`runs/gatesim_reset.rst`).
+  shallow-tree pass (twice), the balance pass, the fifth pass, the travel pass and the
+  outline pass, with 0 of 22 items in the last seven of the earlier runs and in the
+  outline pass's; every run failed from two or three of the three random starts on a
+  frame out of pod 3 straight after the power-on reset ("unexpected header on channel
+  28" at core cycle 18 or 19). The pod's own gate-level runs, with its netlists, stand
+  in for it (`runs/gatesim_reset.rst`).
 
 The project's own scripts cover what the command does not measure. Each is seen to fail
 on a bad case kept in `tests/cases` or written by its `*-fails` target, except the
 open-path check, whose bad case was the top's first-round ECO database (a build result,
-not kept; `runs/eco_signoff.rst`). The table gives the runs on the travel pass's final
-databases (commit 16ee985), with the pod's ports at the top's shapes, unless a row says
-otherwise.
+not kept; `runs/eco_signoff.rst`). The table gives the runs on the outline pass's final
+databases unless a row says otherwise.
 
 | check | command | state |
 |---|---|---|
-| floorplan and scan targets of the placed level | `make LEVEL-ci` (in CI for the pod, in `make signoff` for the top) | main: the pod passes (0 misses, 52.2% as the floorplan starts, CI of commit 90a05bc); the top passes (0 misses) |
-| hand-off SDC loads alone and times as written | `make views`, `make views-check-fails` | travel pass: every written SDC loads alone and times as written (12 of 12); the target then fails on the clock report's partial annotation (377 drivers with parasitics on part of their net) |
-| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | travel pass: passes on both routed netlists (pod 4 chains, top 20) |
-| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists (CI of commit 90a05bc, main's RTL; travel pass) |
-| flat timing across the hierarchy | `make flat-timing` | travel pass: fails, func slow setup -1.720 ns (the pods' intake), hold -0.208 ns slow (`m_res_tdata[26]`) and -0.370 ns fast (`core_phase`); 377 drivers partly annotated |
-| per-pod, per-domain clock report, trunk mismatch | `make clock-report` | travel pass: fails on insertion (5.295 ns) and skew (1.322 ns within a pod's `clk_bit` sinks, 0.984 ns `clk_core`); trunk mismatch passes (0.065 ns) |
-| port timing with the outside at 5.1 ns | `make port-timing` | travel pass: fails, input setup -1.475 ns slow at `s_rec0_tvalid`, output hold -3.474 ns fast at `m_res_tdata[26]` |
-| wire paths of one point (open nets) | `make LEVEL-open-paths` | travel pass: passes on both final databases |
+| floorplan and scan targets of the placed level | `make LEVEL-ci` (in CI for the pod, in `make signoff` for the top) | the pod passes (0 misses, 52.2% as the floorplan starts, CI of commit 90a05bc); the top passed (0 misses) when placed on main's outline at commit 006fbd4, and was not checked again in this pass |
+| hand-off SDC loads alone and times as written | `make views`, `make views-check-fails` | every written SDC loads alone and times as written (6 of 6 at each level); the target then fails on the clock report's partial annotation (312 drivers with parasitics on part of their net), listed |
+| scan shift through every chain | `make scan-shift SHIFT_LEVEL=...` | passes on both routed netlists (pod 4 chains, top 20) |
+| four-state reset (Icarus) | `make reset-xcheck` | passes on both synthesized netlists of the outline pass (and in CI of commit 90a05bc) |
+| flat timing across the hierarchy | `make flat-timing` | fails: func slow setup -0.980 ns (`s_rec0_tvalid` into pod 0's ingest), hold -0.260 ns slow and -0.335 ns fast (`core_phase`), shift hold -0.136 and -0.203 ns; 312 drivers partly annotated; listed |
+| per-pod, per-domain clock report, trunk mismatch | `make clock-report` (in `make views`) | insertion passes (4.711 ns); fails on skew across both domains of pod 2 (0.815 ns) and across the block's top-level sinks; trunk mismatch passes; listed |
+| port timing with the outside at 5.1 ns | `make port-timing` | fails: input setup -1.873 ns slow at `s_rec0_tvalid`, output hold -3.561 ns fast at `core_phase`; listed |
+| wire paths of one point (open nets) | `make LEVEL-open-paths` | passes on both final databases (none of 105,737 routed nets in the pod, none of 25,064 in the top) |
 
 ## Building and testing
 
