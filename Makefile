@@ -55,6 +55,11 @@ decode_engine_ECO_SECOND_STEPS = size clock_delay electrical hold antenna
 # The clock step there puts a buffer after the clk_bit root mux for all its loads, which
 # the full layout of the fifth pass left at 151.7 ps of typical slew at the divider flop
 decode_engine_ECO_THIRD_STEPS = electrical clock hold antenna
+# A fourth for what the top's full run of the outline pass found once it read the pod's
+# final views, where the three rounds before it had the views of the pod's tree stage:
+# 66 pins over the slew limit on the pods' output nets (3.116 ns against 2.507), setup
+# -0.071 ns at s_rec0_tvalid into pod 0 and hold -0.012 ns on one matcher scan path
+decode_engine_ECO_FOURTH_STEPS = size electrical hold antenna
 $(eval $(call flow_level,decode_engine))
 
 .PHONY: content-dates-test

@@ -96,8 +96,13 @@ checks that had reported:
 - electrical: ``u_ingest.u_sram_low.u_macro/B_DOUT[0]`` at 64.32 fF against 64 fF, both
   modes, slow (listed).
 
-Clocks, DRC, LVS, IR drop, gate-level runs, mutants, power, record and the rest did not
-report.
+The checks that had not reported were run again with ``signoff run
+signoff/decode_pod.toml --only rtl,clocks,constrained,exceptions,sdc,routing,macros,power,ir,lvs -j 3``
+(its own folder): rtl, exceptions, constrained, sdc, routing (0 router violations), macros
+(15 of 15), power (77.7 mW), LVS (12 of 12) and IR drop (0.071%, 0.86 mV) pass; clocks
+passes its 13 items (port skew 0.350 ns against 0.5, clock pin slew 122.7 ps) and fails
+only on its pending row, under which nothing fails any more, so the row is removed.
+DRC, the gate-level runs, mutants and record were not run on this layout.
 
 The top (``signoff run signoff/decode_engine.toml -j 4``): had reported the checks below when this record was written; its
 DRC, mutants, record and levels had not.
@@ -146,11 +151,22 @@ partial annotation (312 drivers with parasitics on part of their net).
 
 Pictures: ``runs/pod_routed.png`` and ``runs/engine_routed.png`` (``make pictures``).
 
+The top's fourth ECO round
+--------------------------
+
+A fourth round (size, electrical, hold, antenna; ``decode_engine_ECO_FOURTH_STEPS``) ran
+on the top's third-round database with the pod's final views: 119 pins over the slew or
+capacitance limit got 39 buffers, and the round routed clean. ``signoff run
+signoff/decode_engine.toml --only slack,electrical,clocks,antenna -j 3`` on the result:
+electrical passes (its pending row is removed), clocks 16 of 16, antenna pass, hold
+passes at every corner, and setup reads -0.079 ns at ``s_rec0_tvalid`` into
+``u_pod0/s_rec_tvalid`` (2 endpoints), through two ``sg13g2_dlygate4sd3_1`` that the
+flow's hold repair put on the port's path. The full run was not repeated after the round.
+
 Not done in this pass
 ---------------------
 
-- No ECO round on the top with the pod's final views, which the top's slack and
-  electrical misses need.
+- No full run of the top after its fourth round.
 - No round for the pod's remaining setup path, whose two hold gates sit on a
   ``clk_core`` to ``clk_bit`` crossing, or for the SRAM output at 64.32 fF.
 - The record check's ``--record`` run was not made, since size and slack still miss.

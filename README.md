@@ -28,7 +28,7 @@ each pass laid out at both levels and run through `signoff` (`runs/README.rst`).
 - Flow: the pod's ports are placed by the IO placer on its own pin plan; the port-shape
   step (`flow/pod/port_shapes.tcl`) and the ECO step `pins`, which put the travel pass's
   pod ports back where that pass's top routes end, stay in the tree outside the build
-  and ran at commit 16ee985. The routed-database ECO has three rounds at each level.
+  and ran at commit 16ee985. The routed-database ECO has three rounds for the pod and four for the top.
 
 ### The layout of main: the outline pass
 
@@ -46,13 +46,17 @@ change to the flow of commit 90a05bc is the names of the top's delayed `clk_cfg`
 - Pod: setup -0.301 ns at the slow corner on 21 of 28,067 endpoints (-2.110 ns on 275 in
   the travel pass), one SRAM output at 64.32 fF against its 64 fF limit, and size
   (82,719 cells against 51,000) miss; hold passes at every corner.
-  The pod's full run was ended by the machine's out-of-memory killer after 16 of its
-  checks, beside the top's DRC; its clocks, DRC, LVS, IR drop, gate-level runs, mutants
-  and record did not report in this pass.
-- Top: setup -0.071 ns at `s_rec0_tvalid` into pod 0 and hold -0.012 ns on one scan
-  path of the matcher, and 66 pins over the slew limit on nets from the pods' outputs
-  (3.116 ns against 2.507): the top's ECO ran on the pod's views of its tree stage,
-  which leave out the pod's own output wires, and the sign-off reads the final views.
+  Its clocks pass (port skew 0.350 ns, 0.5 allowed; 0.713 ns on the travel pass), and
+  LVS 12 of 12 and IR drop (0.071%). The pod's full run was ended by the machine's
+  out-of-memory killer after 16 of its checks, beside the top's DRC; the rest were run
+  with `--only`, and its DRC, gate-level runs, mutants and record were not measured on
+  this layout.
+- Top: its full run (three ECO rounds, on the pod's views of its tree stage) read setup
+  -0.071 ns, hold -0.012 ns and 66 pins over the slew limit on the pods' output nets;
+  a fourth ECO round on the pod's final views (`decode_engine_ECO_FOURTH_STEPS`) cleared
+  the slew and hold misses (`--only slack,electrical,clocks,antenna` after it: electrical
+  and clocks pass), and setup -0.079 ns at `s_rec0_tvalid` into pod 0, through two hold
+  delay gates on the port's path, remains. The full run was not repeated after it.
 - Own checks: flat setup -0.980 ns (an input port into pod 0's ingest), port timing,
   and the clock report's skew across the block fail; 312 drivers are partly annotated.
 
@@ -85,9 +89,9 @@ from the command's full runs on the final databases (slow corner 1.08 V 125 C, f
 | pod setup, slow | >= 0 | -0.301 ns on 21 of 28,067 endpoints (a `clk_core` settings register into `u_timing`'s `related_q` through two hold delay gates and a weak gate on a long wire); -2.110 ns in the travel pass, -0.148 ns in the fifth; listed as `decode_pod:slack` | pod full run, outline pass |
 | pod hold | >= 0 | passes at every corner and mode | same run |
 | pod slew and capacitance, antenna | sign-off limits | one SRAM output (`u_ingest.u_sram_low.u_macro/B_DOUT[0]`) at 64.32 fF against 64, both modes, slow; listed as `decode_pod:electrical`; slew and antenna pass | same run |
-| pod clocks, DRC, LVS, IR drop | sign-off limits, clean, 2% | not measured in this pass: the pod's full run was ended by the machine's out-of-memory killer after its first 16 checks (beside the top's DRC), so its clocks, DRC, LVS, IR drop, gate-level runs, mutants and record did not report; the travel pass's run gave clocks 10 of 13 (listed), DRC 3 of 3, LVS 12 of 12 and IR drop 0.08% | same run |
-| top setup, hold | >= 0 | setup -0.071 ns at the slow corner (`s_rec0_tvalid` into pod 0, 2 endpoints); hold -0.012 ns at the fast corner (one scan path in the matcher); listed as `decode_engine:slack` | top full `signoff run -j 4`, outline pass |
-| top slew and capacitance | sign-off limits | 66 pins over the slew limit at the slow corner on nets from the pods' outputs to the top's antenna diodes and gates (3.116 ns against 2.507); listed as `decode_engine:electrical` | same run |
+| pod clocks, LVS, IR drop, DRC | sign-off limits, clean, 2% | clocks pass (port skew 0.350 ns against 0.5, clock pin slew 122.7 ps), LVS 12 of 12, IR drop 0.071% (0.86 mV), macros 15 of 15, power 77.7 mW; DRC, gate-level runs, mutants and record not measured on this layout: the pod's full run was ended by the machine's out-of-memory killer after its first 16 checks, beside the top's DRC | pod full run (first 16 checks) and `signoff run --only rtl,clocks,constrained,exceptions,sdc,routing,macros,power,ir,lvs`, outline pass |
+| top setup, hold | >= 0 | after the fourth ECO round: setup -0.079 ns at the slow corner (`s_rec0_tvalid` into pod 0 through two hold delay gates, 2 endpoints), hold passes; the full run before it read -0.071 ns and hold -0.012 ns; listed as `decode_engine:slack` | top `signoff run --only slack,electrical,clocks,antenna` after the fourth round, outline pass |
+| top slew and capacitance | sign-off limits | pass after the fourth ECO round; the full run before it found 66 pins over the slew limit on the pods' output nets (3.116 ns against 2.507) | same run |
 | top clocks, IR drop, DRC, LVS | sign-off limits, 1%, clean | clocks 16 of 16 (`clk_cfg` port skew within its limit), IR drop 2 of 2, power 3 of 3, macros 11 of 11, routing 6 of 6; LVS 11 of 12, the pod's item erring since the pod's own run had not shown it clean (listed as `decode_engine:lvs`); DRC, mutants, record and levels had not reported when this was written | same run |
 | insertion, `clk_bit` port to the latest sink | 5.1 ns | 4.711 ns (late arrival, slow; midpoint 4.482 ns); 5.295 ns in the travel pass | `make views` (clock report), outline pass |
 | skew within a pod's domains | 0.8 ns | `clk_bit` 0.565 ns, `clk_core` 0.678 ns, both domains of pod 2 0.815 ns; the block's `clk_bit` 4.157 ns and `clk_core` 1.129 ns across the top's own sinks; top `clk_cfg` 0.715 ns; trunk mismatch at the pod pins 0.134 ns at most | same |
@@ -150,7 +154,7 @@ in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make decode_pod-place-gp`, `make decode_engine-route` | a level through a stage; `make LEVEL-do-STEP` runs one ORFS step from the saved database before it |
 | `make decode_pod-views` | the routed pod's LEF and Liberty views, one session a corner, which the top's flow reads |
-| `make LEVEL-eco`, `make LEVEL-eco-second`, `make LEVEL-eco-third` | the routed-database ECO's rounds from the router's database (three at each level, as the Makefile names their steps), or one round alone from the round before's result; `make LEVEL-eco-fourth` serves a level that names a fourth round, which neither does now (the travel pass's pod ran a fourth with the port step `pins` at commit 16ee985) |
+| `make LEVEL-eco`, `make LEVEL-eco-second`, `make LEVEL-eco-third` | the routed-database ECO's rounds from the router's database (three for the pod and four for the top, as the Makefile names their steps), or one round alone from the round before's result; `make LEVEL-eco-fourth` runs the top's fourth alone (the travel pass's pod ran a fourth with the port step `pins` at commit 16ee985) |
 | `make own-checks` | the project's own checks on the final databases (table above) |
 | `make pictures` | the layout pictures in `runs/` from the final DEFs |
 | `make decode_pod-cts-probe` | the pod's clock tree alone on its placed database at other distances between buffers (estimates, `runs/unchain_pass.rst`) |
