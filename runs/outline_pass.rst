@@ -104,8 +104,9 @@ passes its 13 items (port skew 0.350 ns against 0.5, clock pin slew 122.7 ps) an
 only on its pending row, under which nothing fails any more, so the row is removed.
 DRC, the gate-level runs, mutants and record were not run on this layout.
 
-The top (``signoff run signoff/decode_engine.toml -j 4``): had reported the checks below when this record was written; its
-DRC, mutants, record and levels had not.
+The top (``signoff run signoff/decode_engine.toml -j 4``): ended SIGNOFF FAIL with 24 checks passed (mutants 2 of 2 among them); DRC erred on one
+of its three decks, whose KLayout session the out-of-memory killer ended (the other two
+pass), levels and record are open on their rows, and:
 
 - slack: setup -0.071 ns at the slow corner (``s_rec0_tvalid`` into
   ``u_pod0/s_rec_tvalid``, 2 of 6,479 endpoints), hold -0.012 ns at the fast corner on

@@ -92,7 +92,7 @@ from the command's full runs on the final databases (slow corner 1.08 V 125 C, f
 | pod clocks, LVS, IR drop, DRC | sign-off limits, clean, 2% | clocks pass (port skew 0.350 ns against 0.5, clock pin slew 122.7 ps), LVS 12 of 12, IR drop 0.071% (0.86 mV), macros 15 of 15, power 77.7 mW; DRC, gate-level runs, mutants and record not measured on this layout: the pod's full run was ended by the machine's out-of-memory killer after its first 16 checks, beside the top's DRC | pod full run (first 16 checks) and `signoff run --only rtl,clocks,constrained,exceptions,sdc,routing,macros,power,ir,lvs`, outline pass |
 | top setup, hold | >= 0 | after the fourth ECO round: setup -0.079 ns at the slow corner (`s_rec0_tvalid` into pod 0 through two hold delay gates, 2 endpoints), hold passes; the full run before it read -0.071 ns and hold -0.012 ns; listed as `decode_engine:slack` | top `signoff run --only slack,electrical,clocks,antenna` after the fourth round, outline pass |
 | top slew and capacitance | sign-off limits | pass after the fourth ECO round; the full run before it found 66 pins over the slew limit on the pods' output nets (3.116 ns against 2.507) | same run |
-| top clocks, IR drop, DRC, LVS | sign-off limits, 1%, clean | clocks 16 of 16 (`clk_cfg` port skew within its limit), IR drop 2 of 2, power 3 of 3, macros 11 of 11, routing 6 of 6; LVS 11 of 12, the pod's item erring since the pod's own run had not shown it clean (listed as `decode_engine:lvs`); DRC, mutants, record and levels had not reported when this was written | same run |
+| top clocks, IR drop, DRC, LVS | sign-off limits, 1%, clean | clocks 16 of 16 (`clk_cfg` port skew within its limit), IR drop 2 of 2, power 3 of 3, macros 11 of 11, routing 6 of 6; LVS 11 of 12, the pod's item erring since the pod's own run had not shown it clean (listed as `decode_engine:lvs`); mutants pass; DRC passed 2 of its 3 decks, the third's KLayout session ended by the out-of-memory killer (not listed: a miss of the machine, to be run again); the run ended SIGNOFF FAIL with 24 checks passed, levels and record open | same run |
 | insertion, `clk_bit` port to the latest sink | 5.1 ns | 4.711 ns (late arrival, slow; midpoint 4.482 ns); 5.295 ns in the travel pass | `make views` (clock report), outline pass |
 | skew within a pod's domains | 0.8 ns | `clk_bit` 0.565 ns, `clk_core` 0.678 ns, both domains of pod 2 0.815 ns; the block's `clk_bit` 4.157 ns and `clk_core` 1.129 ns across the top's own sinks; top `clk_cfg` 0.715 ns; trunk mismatch at the pod pins 0.134 ns at most | same |
 | flat timing | >= 0 | func slow setup -0.980 ns (`s_rec0_tvalid` into pod 0's ingest; -0.042 ns inside pod 1), hold -0.260 ns slow and -0.335 ns fast (`core_phase`), shift hold -0.136 and -0.203 ns; travel pass: -1.720 ns setup | `make flat-timing`, outline pass |
